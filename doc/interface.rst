@@ -1,0 +1,606 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, protocols and registers of ORILLIA-DBC
+.. ----------------------------------------------------------------------------
+
+=====================================
+ORILLIA-DBC Interface Specification
+=====================================
+
+1 Overview
+==========
+
+ORILLIA-DBC is the xHCI Debug Capability (DbC) engine of a chipset USB host
+controller. It sits on the controller's upstream memory path. Host requests pass
+from the host controller (west) to the fabric router (east), and completions
+pass back, through a fixed three-stage pipeline in each direction. The engine
+inserts its own memory requests into idle request slots, takes completions that
+carry its own tags, and moves packet data between target memory and one of four
+root ports (south). Software controls it through an APB register file (north) on
+its own clock.
+
+All times in this document are in cycles of ``clk`` (1.0 GHz) unless stated.
+The parameter ``TAGS`` (default 32, range 16 to 64) sets the number of
+outstanding debug reads.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The table below lists the clock, reset and scan ports on the north edge.
+
+=============  =====  =====  ==========================================================
+Port           Dir    Width  Description
+=============  =====  =====  ==========================================================
+clk            in     1      core clock, 1.0 GHz
+pclk           in     1      APB clock, 100 MHz, asynchronous to ``clk``
+rst_n          in     1      core reset, active low, synchronous to ``clk``
+presetn        in     1      APB reset, active low, synchronous to ``pclk``
+scan_en        in     1      scan shift enable, 0 in functional mode
+scan_in        in     8      scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+scan_out       out    8      scan chain outputs, driven low until scan insertion
+=============  =====  =====  ==========================================================
+
+2.2 Host request channel
+------------------------
+
+The request channel enters on the west edge (``hc_req_``) and leaves on the east
+edge (``fab_req_``) with the same fields. Every field is sampled on the rising
+edge of ``clk``.
+
+===================  =====  =====  ======================================================
+Port                 Dir    Width  Description
+===================  =====  =====  ======================================================
+hc_req_valid         in     1      one request beat in this cycle
+hc_req_write         in     1      1 for a write, 0 for a read
+hc_req_addr          in     64     byte address
+hc_req_len           in     8      byte count, 1 to 128 for a read, 1 to 16 for a write
+hc_req_tag           in     8      read tag, 0x00 to 0xBF from the host controller
+hc_req_data          in     128    write data in the byte lanes of the address
+hc_req_credit        out    1      one host-class request credit returned
+fab_req_valid        out    1      as ``hc_req_valid``
+fab_req_write        out    1      as ``hc_req_write``
+fab_req_addr         out    64     as ``hc_req_addr``
+fab_req_len          out    8      as ``hc_req_len``
+fab_req_tag          out    8      as ``hc_req_tag``; 0xC0 to 0xFF on debug requests
+fab_req_data         out    128    as ``hc_req_data``
+fab_req_credit       in     1      one host-class request credit returned by the fabric
+fab_req_dbg_credit   in     1      one debug-class request credit returned by the fabric
+===================  =====  =====  ======================================================
+
+2.3 Host completion channel
+---------------------------
+
+The completion channel enters on the east edge (``fab_cpl_``) and leaves on the
+west edge (``hc_cpl_``).
+
+===================  =====  =====  ======================================================
+Port                 Dir    Width  Description
+===================  =====  =====  ======================================================
+fab_cpl_valid        in     1      one completion beat in this cycle
+fab_cpl_tag          in     8      tag of the read
+fab_cpl_data         in     128    data of one 16-byte chunk of the line
+fab_cpl_last         in     1      last beat of the read
+fab_cpl_status       in     2      0 success, 1 unsupported request, 2 completer abort
+fab_cpl_credit       out    1      one host-class completion credit returned
+fab_cpl_dbg_credit   out    1      one debug-class completion credit returned
+hc_cpl_valid         out    1      as ``fab_cpl_valid``, host-class beats only
+hc_cpl_tag           out    8      as ``fab_cpl_tag``
+hc_cpl_data          out    128    as ``fab_cpl_data``
+hc_cpl_last          out    1      as ``fab_cpl_last``
+hc_cpl_status        out    2      as ``fab_cpl_status``
+hc_cpl_credit        in     1      one host-class completion credit returned by the host controller
+===================  =====  =====  ======================================================
+
+2.4 Root ports
+--------------
+
+Each of the four root ports ``rp0_`` to ``rp3_`` on the south edge carries the
+signals below. Only the port chosen by PORTSEL is used. The others see
+``rx_ready`` = 0, ``tx_valid`` = 0 and all other outputs at 0.
+
+==============  =====  =====  ============================================================
+Port            Dir    Width  Description
+==============  =====  =====  ============================================================
+rpN_rx_valid    in     1      packet beat from the debug host
+rpN_rx_ready    out    2      room for one whole packet, bit 0 control, bit 1 bulk OUT
+rpN_rx_data     in     32     packet bytes, byte 0 in bits 7:0
+rpN_rx_keep     in     4      valid bytes of the beat
+rpN_rx_last     in     1      last beat of the packet
+rpN_rx_ep       in     1      endpoint, 0 control, 1 bulk OUT
+rpN_rx_setup    in     1      the packet is a SETUP packet (endpoint 0 only)
+rpN_tx_valid    out    1      packet beat to the debug host
+rpN_tx_ready    in     2      room for one whole packet, bit 0 control, bit 1 bulk IN
+rpN_tx_data     out    32     packet bytes, byte 0 in bits 7:0
+rpN_tx_keep     out    4      valid bytes of the beat
+rpN_tx_last     out    1      last beat of the packet
+rpN_tx_ep       out    1      endpoint, 0 control, 1 bulk IN
+rpN_tx_stall    out    1      STALL handshake on endpoint 0 instead of data
+rpN_connect     in     1      a debug host is attached to this port
+rpN_bus_reset   in     1      the debug host drives a bus reset on this port
+==============  =====  =====  ============================================================
+
+2.5 APB
+-------
+
+The APB port is APB4 on ``pclk``. Its signals are listed below.
+
+=============  =====  =====  ===============================================
+Port           Dir    Width  Description
+=============  =====  =====  ===============================================
+apb_psel       in     1      select
+apb_penable    in     1      access phase
+apb_pwrite     in     1      write
+apb_paddr      in     12     byte address, bits 1:0 ignored
+apb_pwdata     in     32     write data
+apb_pstrb      in     4      byte strobes of a write
+apb_prdata     out    32     read data
+apb_pready     out    1      end of the access phase
+apb_pslverr    out    1      error response, valid with ``apb_pready``
+irq            out    1      level interrupt on ``pclk``
+=============  =====  =====  ===============================================
+
+3 Host path
+===========
+
+3.1 Request beats
+-----------------
+
+A request is one beat. A read asks for ``len`` bytes (1 to 128) starting at
+``addr``, all within one 128-byte line, so ``addr[6:0] + len`` is at most 128.
+A write carries ``len`` bytes (1 to 16) within one 16-byte line, so
+``addr[3:0] + len`` is at most 16. Its bytes sit in the byte lanes of their
+addresses (byte ``addr + i`` in lane ``(addr[3:0] + i) mod 16``, bits
+``8 * lane + 7`` to ``8 * lane``). Lanes outside the write are don't care. A
+write has no completion. ``tag`` is don't care on a write.
+
+3.2 Completion beats
+--------------------
+
+A read with status 0 returns one beat for each 16-byte chunk of the line that
+holds a requested byte, in address order, from chunk ``addr[6:4]`` up to the
+chunk that holds the last byte. Each beat carries its whole chunk, byte ``i`` of
+the chunk in lane ``i``. Only the requested bytes are defined. ``last`` is 1 on
+the final beat. A read that fails returns one beat with ``status`` 1 or 2,
+``last`` 1 and undefined data. Beats of different tags may interleave in any
+order. Beats of one tag arrive in order.
+
+3.3 Credit classes
+------------------
+
+Both channels use credits of two classes at the east edge. Tags with
+``tag[7:6]`` = 2'b11 (0xC0 to 0xFF) are debug tags and belong to the engine. The
+host controller never uses them. Every other beat is host class.
+
+The table below states who grants each credit and how many the receiver holds
+after ``rst_n``.
+
+===================  ===================  =========================  =====================
+Credit               Granted by           Spent by                   Count after reset
+===================  ===================  =========================  =====================
+host request         fabric               host controller            fabric's own count
+debug request        fabric               engine                     8
+host completion      host controller      fabric                     host controller's own
+debug completion     engine               fabric                     8
+===================  ===================  =========================  =====================
+
+A credit pulse (``*_credit`` = 1 for one cycle) returns one credit. A sender
+never spends a credit of one class on a beat of the other. Host-class credits
+pass through the engine unchanged. The engine returns a debug completion credit
+on ``fab_cpl_dbg_credit`` in the cycle after the divert stage takes the beat,
+whether or not its tag is outstanding. The fabric returns each debug request
+credit within 20 cycles of the request.
+
+3.4 Pipeline and latency
+------------------------
+
+Each channel is a fixed pipeline of three registers with no stall. A beat or
+credit sampled by the engine at clock edge ``n`` is driven on the opposite edge
+after edge ``n + 2`` and sampled by the neighbour at edge ``n + 3``. The
+latency is therefore exactly 3 cycles for every host request, host completion
+and credit, with or without debug traffic, against the limit of 4. The
+latency spread of each kind is 0.
+
+The table below names the paths and their stages.
+
+==============================  ====================  ===================  =====================
+Path                            Stage 1 (edge)        Stage 2 (centre)     Stage 3 (edge)
+==============================  ====================  ===================  =====================
+hc_req to fab_req               west input            merge                east output
+fab_cpl to hc_cpl               east input            divert               west output
+fab_req_credit to hc_req_credit east input            centre               west output
+hc_cpl_credit to fab_cpl_credit west input            centre               east output
+==============================  ====================  ===================  =====================
+
+3.5 Debug request insertion
+---------------------------
+
+The merge stage inserts one debug request into the output slot of a cycle only
+when all of the following hold.
+
+* Stage 1 holds no host request in that cycle.
+* The engine holds at least one debug request credit.
+* No debug request entered the merge stage in the three cycles before.
+
+Debug requests therefore take at most one slot in four. A host request is never
+delayed. Debug requests leave the engine in the order the engine issued them.
+
+3.6 Completion divert
+---------------------
+
+The divert stage compares ``tag[7:6]`` with 2'b11. A debug beat is removed from
+the west-bound stream, which carries ``hc_cpl_valid`` = 0 in its slot, and is
+passed to the engine. A debug beat whose tag is not outstanding is dropped and
+counted in DROPCNT. Host-class beats pass unchanged.
+
+3.7 Ordering of debug requests
+------------------------------
+
+The fabric performs debug-class requests in the order in which it receives them,
+reads included. A later debug request never passes an earlier one, and a debug
+read returns data that includes every earlier debug write. The engine relies on
+this rule in two places.
+
+* A transfer event is written after the data writes of its transfer. The engine
+  raises the event as pending (section 6.4) only after a fence read of the event
+  has completed, so software never sees an event before its data.
+* After a disable, the engine issues a fence read of the last line it wrote and
+  shows itself idle (DCST.IDLE) only when that read and every other outstanding
+  read have completed.
+
+A fence read is a 16-byte read of the 16-byte line that holds the last byte
+written. Its data is discarded.
+
+4 Debug memory traffic
+======================
+
+4.1 Tags
+--------
+
+Debug read tags are ``{2'b11, index}`` with ``index`` from 0 to ``TAGS - 1``.
+A tag is allocated when its read is issued and freed when the beat with
+``last`` = 1 (or an error beat) arrives. A tag stays busy through a disable, a
+port switch, a bus reset or an error, until its last beat has arrived. A freed
+tag may be issued again from the next cycle on. The engine never reuses a busy
+tag, so a completion always matches the read that was issued with its tag.
+
+4.2 Reads the engine issues
+---------------------------
+
+The table below lists every read kind and where its data goes.
+
+=================  =========================  =======================================
+Kind               Size                       Destination
+=================  =========================  =======================================
+context            64 bytes, three reads      DbC info and endpoint contexts
+ERST entry         16 bytes                   event ring segment base and size
+TRB prefetch       up to 128 bytes            TRB cache of the OUT or IN ring
+IN data            up to 128 bytes            TX packet buffer, at the packet position
+string             up to 128 bytes a read     string descriptor store
+fence              16 bytes                   discarded
+=================  =========================  =======================================
+
+A read never crosses a 128-byte line. IN data reads are also split at packet
+boundaries (1024 bytes of the TD), so each read belongs to one packet.
+
+4.3 Writes the engine issues
+----------------------------
+
+OUT data is written in beats of up to 16 bytes, each within one 16-byte line of
+memory, in ascending address order. Events are written as one 16-byte write at
+the event ring's enqueue pointer.
+
+4.4 Byte alignment
+------------------
+
+IN data from memory address ``A`` that lands at TX buffer offset ``P`` is
+rotated by ``(P - A) mod 16`` bytes, so each completion beat is written as up to
+two byte-masked rows of the buffer. OUT data from RX buffer offset ``Q`` to
+memory address ``B`` is rotated by ``(B - Q) mod 16`` bytes, and each write beat
+is assembled from at most two adjacent buffer rows. Buffers and memory may be
+aligned differently at every byte offset from 0 to 15.
+
+5 Registers
+===========
+
+5.1 Access rules
+----------------
+
+Registers are 32 bits wide at 4-byte aligned offsets. ``apb_pstrb`` selects the
+bytes of a write. Reads of unmapped offsets return 0. Accesses to offsets at or
+above 0x050 complete with ``apb_pslverr`` = 1 and no effect.
+
+Reads complete with no wait state. Writes to DCDB and INTEN complete with no wait
+state. Writes to every other register cross to the ``clk`` domain and hold
+``apb_pready`` low until the engine has taken the value and the status it
+returns (section 6.2) has arrived. A read that follows the completed write
+therefore shows the write's effect, including bits that it cleared. A typical
+write takes 4 to 6 ``pclk`` cycles.
+
+5.2 Register map
+----------------
+
+The register map is given below. RO is read only, RW read and write, RW1C
+cleared by writing 1, WO write only.
+
+=======  ==========  =====================================================================
+Offset   Name        Contents
+=======  ==========  =====================================================================
+0x000    DCID        RO. [7:0] capability ID 0x0A, [15:8] next 0, [20:16] DCERST max 0
+0x004    DCDB        WO, reads 0. [15:8] doorbell target, 0 OUT ring, 1 IN ring
+0x008    DCERSTSZ    RW. [15:0] event ring segment table size
+0x010    DCERSTBA    RW. [31:4] event ring segment table base, low word; [3:0] read 0
+0x014    DCERSTBA    RW. high word
+0x018    DCERDP      RW. [31:4] event ring dequeue pointer, low word; [3:0] read 0
+0x01C    DCERDP      RW. high word
+0x020    DCCTRL      [0] DCR RO, [2] HOT RW1C, [3] HIT RW1C, [4] DRC RW1C,
+                     [23:16] max burst RO 0x0F, [30:24] device address RO, [31] DCE RW
+0x024    DCST        RO. [0] ER event pending, [1] IDLE, [2] CTXERR,
+                     [31:24] debug port number (PORTSEL + 1 while DCE = 1, else 0)
+0x028    DCPORTSC    [0] CCS RO, [1] PED RO, [4] PR RO, [8:5] PLS RO, [13:10] speed RO,
+                     [17] CSC RW1C, [21] PRC RW1C, [22] PLC RW1C
+0x030    DCCP        RW. [31:6] DbC context pointer, low word; [5:0] read 0
+0x034    DCCP        RW. high word
+0x038    DCDDI1      RW. [7:0] DbC protocol, [31:16] vendor ID
+0x03C    DCDDI2      RW. [15:0] product ID, [31:16] device revision
+0x040    PORTSEL     RW. [1:0] root port used by the engine
+0x044    INTEN       RW. [0] interrupt enable
+0x048    DROPCNT     RO. [15:0] debug beats dropped for a tag that was not outstanding,
+                     saturating at 0xFFFF
+=======  ==========  =====================================================================
+
+Every RW field resets to 0. DCCTRL.DCE, the engine-owned status bits (DCR, HOT,
+HIT, DRC, device address, DCST, DCPORTSC and DROPCNT) and every RW field reset
+to 0 on ``presetn``. The engine-owned fields and DCE also clear on ``rst_n``
+alone (section 7).
+
+5.3 Port status
+---------------
+
+DCPORTSC follows the chosen port while DCE is 1. The fields are set as follows.
+
+=======  =============================================================================
+Field    Behaviour
+=======  =============================================================================
+CCS      ``rpN_connect`` of the chosen port, 0 while DCE is 0
+PR       ``rpN_bus_reset`` while CCS is 1
+PED      set when a bus reset ends with CCS 1, cleared on disconnect or disable
+PLS      5 (RxDetect) with CCS 0, 7 (Polling) with CCS 1 and PED 0, 0 (U0) with PED 1
+speed    4 (SuperSpeed) while CCS is 1, else 0
+CSC      set when CCS changes
+PRC      set when a bus reset ends
+PLC      set when PLS changes
+=======  =============================================================================
+
+Each time CSC, PRC or PLC is set from 0, the engine writes a Port Status Change
+event. A change that sets a bit that is already 1 writes no event.
+
+5.4 Concurrent updates
+----------------------
+
+Where software and the engine update one register, the outcome is fixed by the
+table below.
+
+=====================================  ==================================================================
+Case                                   Outcome
+=====================================  ==================================================================
+RW1C write and engine set, same cycle  the engine's set wins, the bit stays 1 and a new event is written
+DCE write 0 with transfers open        packets that have started on the port finish, then the engine stops
+DCE write 1 while tags are busy        the enable waits until DCST.IDLE is 1, then proceeds
+doorbell with DCE 0                    ignored
+doorbell during a disable              ignored
+PORTSEL write while DCE is 1           refused with ``apb_pslverr`` = 1, no change
+DCERDP write and a new event           pending stays 1 while the enqueue and dequeue pointers differ
+two doorbells on one ring              the second is merged into the first, since a ring is walked
+                                       until it runs out of owned TRBs
+=====================================  ==================================================================
+
+6 Operation
+===========
+
+6.1 Enable
+----------
+
+Software writes DCCP, DCERSTSZ, DCERSTBA, DCERDP, DCDDI1, DCDDI2, PORTSEL and
+INTEN, then sets DCCTRL.DCE. The engine then performs these steps.
+
+1. It waits until no tag is busy and no write is in flight (DCST.IDLE = 1).
+2. It reads the DbC info context (64 bytes at DCCP), the OUT endpoint context
+   (DCCP + 0x40) and the IN endpoint context (DCCP + 0x80).
+3. It reads entry 0 of the event ring segment table at DCERSTBA.
+4. It sets the event enqueue pointer to the segment base with cycle state 1,
+   and each transfer ring's dequeue pointer and cycle state from its endpoint
+   context.
+5. It attaches to the chosen root port. If ``rpN_connect`` is 1, CCS and CSC are
+   set and a Port Status Change event is written.
+
+If a context or ERST read fails, DCST.CTXERR is set and the engine stays
+disabled until DCE is written 0 and then 1.
+
+The context layout is given below. Reserved bytes are not read.
+
+=============  ========  ======================================================
+Offset         Size      Field
+=============  ========  ======================================================
+0x00           8         String 0 descriptor address
+0x08           8         Manufacturer string descriptor address
+0x10           8         Product string descriptor address
+0x18           8         Serial number string descriptor address
+0x20           1 each    lengths of the four string descriptors, in the order above
+0x40 + 0x08    8         OUT ring dequeue pointer [63:4], dequeue cycle state [0]
+0x80 + 0x08    8         IN ring dequeue pointer [63:4], dequeue cycle state [0]
+=============  ========  ======================================================
+
+Each ERST entry holds the segment base (bytes 0 to 7, [63:6]) and the segment
+size in TRBs (bytes 8 and 9, 16 to 4096).
+
+6.2 Register crossing
+---------------------
+
+Software-owned fields live in the ``pclk`` domain and are sent to the engine by
+a request and acknowledge handshake that holds the register index and value
+stable. Engine-owned fields live in the ``clk`` domain and return as a status
+word by a second handshake. A write completes when a status word that was taken
+after the engine applied the write has arrived. Doorbells cross as one toggle
+for each ring. ``irq`` is INTEN[0] and DCST.ER.
+
+6.3 Transfer rings
+------------------
+
+Each ring is walked from its dequeue pointer. A TRB is owned by the engine when
+its cycle bit equals the ring's cycle state. The engine prefetches up to one line
+of TRBs (8 TRBs) at a time into the TRB cache, which holds 64 TRBs for each
+ring, and processes them in order. An unowned TRB stops the walk until the next
+doorbell of that ring. A Link TRB moves the dequeue pointer to its target and
+toggles the cycle state when its TC bit is 1. A Normal TRB is a transfer
+buffer. Any other type ends its TD with a Transfer event of completion code 5
+(TRB Error) and halts the endpoint.
+
+The TRB fields the engine reads are listed below.
+
+=====================  =============================================================
+Field                  Meaning
+=====================  =============================================================
+dword 0 and 1          data buffer pointer (Normal) or ring segment pointer [63:4] (Link)
+dword 2 [16:0]         transfer length in bytes (Normal)
+dword 3 [0]            cycle bit
+dword 3 [1]            toggle cycle, TC (Link)
+dword 3 [2]            interrupt on short packet, ISP
+dword 3 [4]            chain, CH (Normal; a TD ends at a TRB with CH = 0)
+dword 3 [5]            interrupt on completion, IOC
+dword 3 [15:10]        TRB type, 1 Normal, 6 Link
+=====================  =============================================================
+
+A zero-length Normal TRB is allowed and moves no data.
+
+6.4 Events
+----------
+
+Events are 16-byte TRBs written at the enqueue pointer of the event ring, with
+the ring's cycle state in dword 3 bit 0. The enqueue pointer wraps to the
+segment base after the segment's last TRB, and the cycle state toggles. The
+ring is full when the next enqueue position equals the dequeue pointer in
+DCERDP, and the engine then waits before writing. DCST.ER (the pending level)
+is 1 while the last posted enqueue pointer differs from DCERDP. An event is
+posted once its fence read completes.
+
+The event formats are below.
+
+===========================  ==============================================================
+Event                        Fields
+===========================  ==============================================================
+Transfer (type 32)           dword 0 and 1 TRB pointer; dword 2 [23:0] residual length,
+                             [31:24] completion code; dword 3 [15:10] 32, [20:16] endpoint
+                             ID (0 OUT, 1 IN)
+Port Status Change (type 34) dword 0 [31:24] port number (PORTSEL + 1); dword 2 [31:24]
+                             completion code 1; dword 3 [15:10] 34
+===========================  ==============================================================
+
+A Transfer event is written for a TRB with IOC = 1 when its transfer completes,
+for a TRB with ISP = 1 on a short packet, and for any TRB that ends in an error.
+The completion codes are 1 Success, 13 Short Packet, 2 Data Buffer Error (a read
+that failed), 3 Babble (an OUT packet longer than the TD had room for) and 5 TRB
+Error.
+
+6.5 OUT transfers
+-----------------
+
+Bulk OUT packets of up to 1024 bytes arrive on endpoint 1 into one of eight
+1 KB slots of the RX buffer. ``rx_ready[1]`` is 1 while a slot is free, the
+device is configured (DCR = 1) and HOT is 0. The engine writes each packet into
+the buffers of the current OUT TD in order. A packet shorter than 1024 bytes
+ends the TD. The TRB where the data ended gets residual length ``TRB length -
+bytes written`` and completion code 13 if the residual is non-zero, else 1. A
+packet that does not fit in the TD's remaining space fills it, the rest is
+discarded and the TD ends with code 3. A packet's slot is freed when all of its
+write requests have been issued.
+
+6.6 IN transfers
+----------------
+
+The engine reads each IN TD's buffers into the TX buffer as packets of 1024
+bytes, the last packet holding the rest of the TD. A TD whose length is a
+multiple of 1024 (including 0) ends with a zero-length packet. A packet is
+offered on endpoint 1 once all its reads have completed and ``tx_ready[1]`` is
+1. Once every packet of a TRB has been sent, its Transfer event (if IOC = 1) is
+written with residual 0 and code 1. A failed read ends the TD with code 2 and
+sets HIT.
+
+6.7 Root port streams
+---------------------
+
+A beat moves on ``rx`` when ``rx_valid`` and ``rx_ready[rx_ep]`` are both 1, and
+on ``tx`` when ``tx_valid`` and ``tx_ready[tx_ep]`` are both 1. A ready bit,
+once 1, stays 1 until the last beat of a packet on its endpoint has moved. A
+sender starts a packet on an endpoint only while that endpoint's ready bit is 1,
+and never interleaves beats of two packets. Every beat but the last has
+``keep`` = 4'b1111. The last beat's ``keep`` is 4'b0001, 4'b0011, 4'b0111 or
+4'b1111, and a zero-length packet is one beat with ``keep`` = 0 and ``last``
+= 1. Control packets are never held behind bulk packets, since the two
+endpoints have their own ready bits.
+
+6.8 Control endpoint
+--------------------
+
+``rx_ready[0]`` is 1 while DCE is 1 and CCS is 1. A SETUP packet (8 bytes,
+``rx_setup`` = 1) starts a control transfer and aborts any transfer in
+progress. The engine answers the standard requests below. Any other request is
+answered with a STALL, one beat with ``tx_stall`` = 1, ``keep`` = 0 and
+``last`` = 1 on endpoint 0. Data stages are truncated to ``wLength``. The
+status stage is a zero-length packet, sent by the engine for requests with no
+data stage and received from the debug host after a data stage.
+
+=================================  ==================================================================
+Request                            Answer
+=================================  ==================================================================
+GET_DESCRIPTOR device              18 bytes: 0x12 0x01, bcdUSB 0x0320, class 0xDC, subclass 0x02,
+                                   protocol DCDDI1[7:0], max packet 0x09, vendor DCDDI1[31:16],
+                                   product DCDDI2[15:0], device DCDDI2[31:16], strings 1 2 3,
+                                   one configuration
+GET_DESCRIPTOR configuration       44 bytes: configuration (one interface, self powered), interface
+                                   (class 0xDC, two endpoints), bulk OUT 0x01 and bulk IN 0x81 with
+                                   1024-byte packets, each with a SuperSpeed companion of max
+                                   burst DCCTRL[23:16]
+GET_DESCRIPTOR string 0 to 3       the descriptor read from memory at the context's address for
+                                   that index, its length from the context
+SET_ADDRESS                        stores the address in DCCTRL[30:24]
+SET_CONFIGURATION 1                sets DCR and DRC; value 0 clears DCR and sets DRC
+GET_CONFIGURATION                  1 byte, 1 with DCR set, else 0
+GET_STATUS                         2 bytes, 0x0001 for the device, halt bit for an endpoint
+SET_FEATURE, CLEAR_FEATURE halt    sets or clears HOT (endpoint 0x01) or HIT (endpoint 0x81)
+=================================  ==================================================================
+
+A bus reset clears DCR, the device address, HOT and HIT, aborts any packet in
+progress on the port, and keeps the TRB state. An IN packet that was cut is sent
+again from its first byte once the device is configured again.
+
+7 Resets
+========
+
+Both resets are synchronous and active low. Each must be held for at least four
+``pclk`` cycles (40 ns), which covers the two-flop synchronizer of the other
+domain and the handshakes that it must clear. No port accepts a transfer while
+the logic behind it is in reset. ``rpN_rx_ready``, ``rpN_tx_valid``, the credit
+outputs and ``hc_cpl_valid`` and ``fab_req_valid`` are 0 during ``rst_n``, and
+``apb_pready`` is 0 during ``presetn``.
+
+The table below gives the effect of each reset.
+
+==========================  ===================================================================
+Reset                       Effect
+==========================  ===================================================================
+rst_n and presetn together  everything returns to its reset state
+rst_n alone                 the engine, the host path and the credits are cleared; the register
+                            file clears DCE and every engine-owned field, keeps the software-owned
+                            fields, and sends all of them to the engine again after ``rst_n``
+                            ends, so a later DCE write alone re-enables with the programmed values
+presetn alone               the register file returns to its defaults; the engine sees a disable
+                            and its copies of the software-owned fields return to 0; the host path
+                            is not disturbed
+==========================  ===================================================================
+
+``rst_n`` is the chipset's host-path reset, shared with the host controller and
+the fabric, so all three leave reset on the same edge. The engine accepts a
+request beat, a completion beat and a credit in the first cycle after ``rst_n``
+is released, with 8 debug request credits.
