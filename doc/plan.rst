@@ -1,0 +1,288 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : implementation plan of ORILLIA-DBC
+.. ----------------------------------------------------------------------------
+
+==========================
+ORILLIA-DBC Design Plan
+==========================
+
+1 Design
+========
+
+ORILLIA-DBC is one flat block in ASAP7 at 1.0 GHz with 20 register-file macros.
+The ports, protocols and registers are given in the interface specification.
+This plan gives the units, their interfaces, the memories, clocking, resets and
+floorplan.
+
+2 Units
+=======
+
+2.1 Hierarchy
+-------------
+
+The units and their instance names are listed below.
+
+=================  ==============  ==========================================================
+Instance           Module          Function
+=================  ==============  ==========================================================
+u_req              host_req_pipe   request channel, debug insertion, request credits
+u_cpl              host_cpl_pipe   completion channel, divert, completion credits
+u_dma              ring_dma        debug request generation, tag table, byte alignment
+u_ring             ring_mgr        ring walks, TRB prefetch, events, contexts
+u_rxbuf            pkt_buf         RX packet buffer, eight sram_1r1w_128x64
+u_txbuf            pkt_buf         TX packet buffer, eight sram_1r1w_128x64
+u_trbc             trb_cache       TRB cache, four sram_1r1w_64x64
+u_mux              ep_port_mux     root port select, packet streams, control endpoint, port status
+u_core_regs        core_regs       ``clk`` side of the register crossing
+u_regs             apb_regs        APB register file on ``pclk``
+=================  ==============  ==========================================================
+
+Every unit but ``apb_regs`` runs on ``clk`` and is reset by ``rst_n`` through
+the top's reset logic (section 5). Every SRAM wrapper takes ``test_en``, driven
+by ``scan_en``.
+
+2.2 host_req_pipe
+-----------------
+
+The request pipe has the top's ``hc_req_*``, ``hc_req_credit``, ``fab_req_*``,
+``fab_req_credit`` and ``fab_req_dbg_credit`` ports and the debug offer below.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+dbg_req_valid       in     1      a debug request is offered, held until taken
+dbg_req_write       in     1      write
+dbg_req_addr        in     64     byte address
+dbg_req_len         in     8      byte count
+dbg_req_tag         in     8      tag, {2'b11, index} on reads
+dbg_req_data        in     128    write data in address lanes
+dbg_req_take        out    1      the merge register loads the offer at the next edge
+==================  =====  =====  ===============================================================
+
+``dbg_req_*`` come straight from registers of ``ring_dma``. ``dbg_req_take`` is
+decoded from the pipe's own registers and ``dbg_req_valid``, and ``ring_dma``
+moves to its next offer on the same edge.
+
+2.3 host_cpl_pipe
+-----------------
+
+The completion pipe has the top's ``fab_cpl_*``, ``fab_cpl_credit``,
+``fab_cpl_dbg_credit``, ``hc_cpl_*`` and ``hc_cpl_credit`` ports and the divert
+outputs below, driven from the divert register.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+dbg_cpl_valid       out    1      a debug beat is in the divert register
+dbg_cpl_index       out    6      tag index, ``tag[5:0]``
+dbg_cpl_data        out    128    chunk data
+dbg_cpl_last        out    1      last beat of the read
+dbg_cpl_status      out    2      completion status
+==================  =====  =====  ===============================================================
+
+2.4 pkt_buf
+-----------
+
+The packet buffer is 512 rows of 16 bytes in four banks of two macros. Row ``r``
+lies in bank ``r[1:0]`` at macro address ``r[8:2]``. Half 0 of a bank holds row
+bytes 0 to 7 and half 1 bytes 8 to 15. The port side addresses 32-bit words
+``w`` (row ``w[10:2]``, word ``w[1:0]`` of the row). The memory side reads or
+writes two adjacent rows ``r`` and ``r + 1`` (modulo 512) at once, which always
+lie in different banks. Reads return data in the cycle after the request.
+
+The parameter ``RX`` selects the direction. With ``RX`` = 1 the port side writes
+and the memory side reads. With ``RX`` = 0 the memory side writes and the port
+side reads. Inputs of the unused side are ignored and its outputs are 0.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+clk, test_en        in     1      clock and clock-gate test enable
+port_wen            in     1      write one word (RX)
+port_waddr          in     11     word address
+port_wdata          in     32     word data
+port_wstrb          in     4      byte enables
+port_ren            in     1      read one word (TX)
+port_raddr          in     11     word address
+port_rdata          out    32     word data, the cycle after ``port_ren``
+mem_wen             in     1      write two rows (TX)
+mem_wrow            in     9      first row
+mem_wdata           in     256    row ``mem_wrow`` in bits 127:0, the next row in bits 255:128
+mem_wstrb           in     32     byte enables, same order
+mem_ren             in     1      read two rows (RX)
+mem_rrow            in     9      first row
+mem_rdata           out    256    row ``mem_rrow`` in bits 127:0, the next row in bits 255:128
+==================  =====  =====  ===============================================================
+
+Both buffers are split into eight slots of 1024 bytes (64 rows). Slot ``s``
+holds rows ``64 * s`` to ``64 * s + 63``.
+
+2.5 trb_cache
+-------------
+
+The TRB cache holds 64 TRBs for each ring. It has one write port and one read
+port for each ring.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+clk, test_en        in     1      clock and clock-gate test enable
+wen                 in     1      write one TRB
+wring               in     1      0 OUT ring, 1 IN ring
+windex              in     6      TRB slot
+wdata               in     128    TRB, dword 0 in bits 31:0
+out_ren             in     1      read one TRB of the OUT ring
+out_rindex          in     6      TRB slot
+out_rdata           out    128    TRB, the cycle after ``out_ren``
+in_ren              in     1      read one TRB of the IN ring
+in_rindex           in     6      TRB slot
+in_rdata            out    128    TRB, the cycle after ``in_ren``
+==================  =====  =====  ===============================================================
+
+2.6 core_regs
+-------------
+
+``core_regs`` holds the engine's copies of the software-owned fields, applies
+writes that arrive over the crossing, turns the doorbell toggles into pulses,
+and sends the status word back. Its outputs to the engine are below. All are
+registers.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+cfg_dce             out    1      DCCTRL.DCE, forced to 0 while ``presetn`` is seen in reset
+cfg_erstsz          out    16     DCERSTSZ
+cfg_erstba          out    60     DCERSTBA[63:4]
+cfg_erdp            out    60     DCERDP[63:4]
+cfg_dccp            out    58     DCCP[63:6]
+cfg_ddi1, cfg_ddi2  out    32     DCDDI1, DCDDI2
+cfg_portsel         out    2      PORTSEL
+doorbell_out        out    1      pulse, OUT ring doorbell
+doorbell_in         out    1      pulse, IN ring doorbell
+clear_hot           out    1      pulse, DCCTRL.HOT written 1 (likewise the five below)
+clear_hit           out    1      pulse
+clear_drc           out    1      pulse
+clear_csc           out    1      pulse
+clear_prc           out    1      pulse
+clear_plc           out    1      pulse
+==================  =====  =====  ===============================================================
+
+Its status inputs are below.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+st_pending          in     1      DCST.ER, from ring_mgr
+st_idle             in     1      DCST.IDLE, from ring_mgr
+st_ctxerr           in     1      DCST.CTXERR, from ring_mgr
+st_dropcnt          in     16     DROPCNT, from ring_dma
+st_dcr              in     1      DCCTRL.DCR, from ep_port_mux
+st_hot, st_hit      in     1      DCCTRL.HOT and HIT, from ep_port_mux
+st_drc              in     1      DCCTRL.DRC, from ep_port_mux
+st_devaddr          in     7      DCCTRL device address, from ep_port_mux
+st_portsc           in     23     DCPORTSC[22:0], from ep_port_mux
+==================  =====  =====  ===============================================================
+
+2.7 ring_mgr and ring_dma
+-------------------------
+
+``ring_mgr`` and ``ring_dma`` share a command interface of their own. The
+signals that leave them are below.
+
+=======================  =====  =====  ==========================================================
+Signal                   Dir    Width  Description
+=======================  =====  =====  ==========================================================
+cfg_*, doorbell_*        in            from core_regs
+st_pending, st_idle,     out           to core_regs
+st_ctxerr, st_dropcnt
+halt_out_set             out    1      pulse to ep_port_mux, sets HOT
+halt_in_set              out    1      pulse to ep_port_mux, sets HIT
+ep_hot, ep_hit           in     1      HOT and HIT from ep_port_mux
+rx_pkt_valid             in     1      a received bulk packet is in the RX buffer
+rx_pkt_ready             out    1      ring_mgr takes it
+rx_pkt_slot              in     3      its slot
+rx_pkt_len               in     11     its length, 0 to 1024
+rx_slot_free             out    1      pulse, the oldest taken RX slot is free
+tx_pkt_valid             out    1      a whole IN packet is in the TX buffer
+tx_pkt_ready             in     1      ep_port_mux takes it
+tx_pkt_slot              out    3      its slot
+tx_pkt_len               out    11     its length, 0 to 1024
+tx_pkt_sent              in     1      pulse, the oldest taken TX packet has been sent
+tx_slot_count            n/a           TX slots are used in order, ``ring_mgr`` keeps the count
+psc_event_req            in     1      ep_port_mux asks for a Port Status Change event
+psc_event_ack            out    1      pulse, the event is written
+str_req_valid            in     1      ep_port_mux asks for string descriptor ``str_req_index``
+str_req_index            in     2      0 to 3
+str_req_ready            out    1      the request is taken
+str_done                 out    1      pulse, the descriptor store holds it
+str_done_len             out    8      its length from the context
+str_done_error           out    1      a read of it failed
+desc_wen                 out    1      write two rows of the descriptor store (256 bytes)
+desc_wrow                out    4      first row
+desc_wdata               out    256    as ``mem_wdata`` of pkt_buf
+desc_wstrb               out    32     byte enables
+engine_running           out    1      contexts are read, the port may attach; 0 from a disable on
+configured               in     1      DCR, bulk endpoints may move data
+port_attached            in     1      PED, the port has left bus reset
+=======================  =====  =====  ==========================================================
+
+``ring_dma`` also drives the memory side of both packet buffers, the write port
+of the TRB cache and the debug offer of ``host_req_pipe``, and takes the
+divert outputs of ``host_cpl_pipe``. ``ring_mgr`` reads the TRB cache.
+
+2.8 ep_port_mux
+---------------
+
+``ep_port_mux`` has the top's ``rp0_`` to ``rp3_`` ports, the port side of both
+packet buffers, the descriptor store (256 bytes of flops, written by
+``ring_dma``), the control endpoint, DCPORTSC and the engine-owned DCCTRL
+fields. It takes ``cfg_dce``, ``cfg_portsel``, ``cfg_ddi1``, ``cfg_ddi2``,
+``clear_*`` and ``halt_*_set``, and the packet, string and event signals of
+section 2.7 from the other side. The chosen port is sampled from
+``cfg_portsel`` when ``cfg_dce`` rises.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+``clk`` clocks every unit but ``apb_regs``, which runs on ``pclk`` with its side
+of the crossings. Each macro's read and write clocks pass through a
+``clock_gate`` enabled by the port's enable, with ``scan_en`` on the test
+enable.
+
+3.2 Crossings
+-------------
+
+The crossings between the two clocks are listed below. Each uses ``sync_2ff``
+for its control bit, and every multi-bit value is held stable while it crosses.
+
+=====================  ===========  =====================================================
+Crossing               Direction    Scheme
+=====================  ===========  =====================================================
+register write         pclk to clk  request toggle, index and value held until acknowledged
+status word            clk to pclk  request toggle, word held until acknowledged
+write acknowledge      clk to pclk  echo toggle inside the status word
+doorbell OUT, IN       pclk to clk  one toggle each, edge detected in ``clk``
+presetn                pclk to clk  ``sync_2ff``, seen as a disable
+rst_n                  clk to pclk  ``sync_2ff``, holds the pclk side of each crossing
+=====================  ===========  =====================================================
+
+The write channel carries a 4-bit register index and 32 bits of data with the
+byte strobes applied in ``pclk``. The status word carries every engine-owned
+field, the pending level and the echo toggle of the last applied write. The
+``clk`` side sends a new status word when the word changes or a write has been
+applied, and only after the previous word was acknowledged.
+
+3.3 Resets
+----------
+
+``rst_n`` is synchronous to ``clk`` and resets every ``clk`` register directly.
+``presetn`` resets ``apb_regs``. Each reset is synchronized into the other
+domain. While ``presetn`` is seen low in ``clk``, ``core_regs`` holds its
+receivers in reset and its configuration copies at 0, so the engine sees a
+disable. While ``rst_n`` is seen low in ``pclk``, ``apb_regs`` holds its side of
+the crossings in reset and clears DCE and the engine-owned fields. When it
+rises, ``apb_regs`` sends every software-owned register again before it accepts
+a new write.
