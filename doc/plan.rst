@@ -230,6 +230,67 @@ port_attached            in     1      PED, the port has left bus reset
 of the TRB cache and the debug offer of ``host_req_pipe``, and takes the
 divert outputs of ``host_cpl_pipe``. ``ring_mgr`` reads the TRB cache.
 
+2.7.1 Command interface
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``ring_mgr`` gives ``ring_dma`` one command at a time over a valid and ready
+handshake. The fields are below.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+cmd_valid           out    1      a command is offered (ring_mgr to ring_dma)
+cmd_ready           in     1      ring_dma takes it at this edge
+cmd_op              out    3      operation, table below
+cmd_addr            out    64     memory byte address
+cmd_len             out    11     byte count
+cmd_offset          out    13     packet buffer byte offset
+cmd_ring            out    1      TRB cache ring, 0 OUT, 1 IN
+cmd_index           out    6      first TRB cache slot
+cmd_data            out    128    event TRB
+==================  =====  =====  ===============================================================
+
+The operations are listed below. ``ring_dma`` splits reads at 128-byte lines
+and writes at 16-byte lines.
+
+======  =========  ==============================================================================
+Code    Name       Action
+======  =========  ==============================================================================
+0       READ_REG   read up to 128 bytes within one line, beats returned on ``rsp_*``
+1       READ_TRB   read up to 8 TRBs within one line into ring ``cmd_ring`` from slot ``cmd_index``
+                   (modulo 64), one TRB a beat
+2       READ_IN    read up to 1024 bytes of one packet into the TX buffer at ``cmd_offset``
+3       READ_STR   read up to 255 bytes into the descriptor store at offset 0
+4       WRITE_OUT  write up to 1024 bytes from the RX buffer at ``cmd_offset`` to ``cmd_addr``
+5       WRITE_EVT  write the 16 bytes of ``cmd_data`` at ``cmd_addr``, then fence-read that line
+6       FENCE      read the 16-byte line at ``cmd_addr`` and discard it
+======  =========  ==============================================================================
+
+``ring_dma`` answers with the pulses below, one a cycle at most for each
+signal. ``READ_IN`` commands may complete out of order.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Description
+==================  =====  =====  ===============================================================
+rsp_valid           in     1      a READ_REG beat
+rsp_data            in     128    its chunk
+rsp_chunk           in     3      its chunk number, address bits 6:4
+rsp_last            in     1      last beat of the read
+rsp_error           in     1      the read failed, ``rsp_last`` is 1
+trb_done            in     1      a READ_TRB has completed
+trb_done_ring       in     1      its ring
+trb_done_error      in     1      it failed, no TRB of it is valid
+in_done             in     1      every read of a READ_IN has completed
+in_done_slot        in     3      ``cmd_offset[12:10]`` of that command
+in_done_error       in     1      one of its reads failed
+str_done_dma        in     1      every read of the READ_STR has completed
+str_error_dma       in     1      one of them failed
+out_done            in     1      every write of a WRITE_OUT has been taken by the merge stage
+evt_done            in     1      the fence read after a WRITE_EVT has completed
+fence_done          in     1      a FENCE has completed
+dma_idle            in     1      no tag is busy and no command is open
+==================  =====  =====  ===============================================================
+
 2.8 ep_port_mux
 ---------------
 
