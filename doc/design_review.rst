@@ -1,0 +1,75 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : findings of the plan reviews and their coverage
+.. ----------------------------------------------------------------------------
+
+=============================
+ORILLIA-DBC Design Review
+=============================
+
+1 Method
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The plan was fixed for every finding, and each fix is covered by a bench run or
+a flow run. The bench runs are described in the test plan of the testbench.
+
+2 First review
+==============
+
+The table below lists the findings of the first review of the architecture.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+DR-1   high      One completion credit count lets the fabric      Two credit classes at the east edge on both         bench ``credits``
+                 overrun the host controller's buffer with the    channels. Host credits pass through untouched and
+                 engine's 8 extra credits.                        debug beats use only the engine's 8.
+DR-2   high      An interrupt toggle flipped twice within one     The interrupt is a level (event pending) and is     bench ``irq``
+                 ``pclk`` period is never seen, and ``irq``       cleared only through DCERDP.
+                 stays low.
+DR-3   high      A reset of one domain alone is not carried       Each reset is synchronized into the other domain,   bench ``resets``
+                 across the crossings, leaving DCE or stale       the receiving side of each crossing is held in
+                 toggles behind.                                  reset, ``presetn`` acts as a disable and ``rst_n``
+                                                                  alone clears DCE and engine-owned fields.
+DR-4   high      With ``rst_n`` synchronized separately in each   ``rst_n`` is the shared synchronous host-path       bench ``resets``
+                 block, the fabric's first credit can arrive      reset, and the engine accepts a beat or credit in
+                 while the engine is still in reset.              the first cycle after release.
+DR-5   medium    A disable frees tags with reads in flight, so a  A tag stays busy until its last beat, and an enable  bench ``disable``
+                 reused tag takes a stale completion.             starts only with an empty tag table (DCST.IDLE).
+DR-6   medium    A rotated 128-byte read at 0x1003 spans two TX   Each diverted beat is rotated and written as up to  bench ``in_align``
+                 rows that other tags also write, so whole-row    two byte-masked rows in adjacent banks.
+                 writes destroy their bytes.
+DR-7   medium    Sixteen upright macros in one row leave          Two macro rows with a macro-free host band,         floorplan check in CI
+                 channels too narrow for taps and hold buffers.   taps in every channel row by script.
+DR-8   medium    Free-running macro clocks cost 5.4 mW a macro    Each macro's read and write clocks are gated on     sign-off power and IR run
+                 before the 3 mW that sign-off adds.              their enables; the grid is sized for both.
+DR-9   medium    Buses planned on M4 over the macros, which       Host-path and buffer buses run east-west inside     bus plan, global-route
+                 block M1 to M4.                                  the host band on M4 and M6.                         congestion map
+DR-10  medium    4 debug request credits do not cover a 20-cycle  8 debug request credits, fabric return within 20    bench ``workload``
+                 fabric return at the quarter-slot rate.          cycles stated and modelled.
+=====  ========  ===============================================  ==================================================  ==============================
+
+3 Second review
+===============
+
+A second review of the plan found the cases below. Each was settled in the
+interface specification before the RTL of the affected unit.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+SR-1   high      Debug writes have no completion, so an event     The fabric performs debug requests in issue order.  bench ``order``,
+                 could reach memory before its data, and a        An event is posted only after a fence read of it,   bench ``disable``
+                 disable could report idle with writes in         and a disable ends with a fence read of the last
+                 flight.                                          written line.
+SR-2   high      A SETUP packet waits behind a bulk packet that   One ready bit per endpoint on ``rx`` and ``tx``,    bench ``control``
+                 cannot enter a full RX buffer, and the control   each meaning room for a whole packet.
+                 request times out.
+SR-3   high      After ``rst_n`` alone the engine has lost the    The register file sends every software-owned        bench ``resets``
+                 settings that the register file still shows,     register again after ``rst_n`` ends.
+                 so a DCE write alone enables with zeros.
+SR-4   medium    Clearing the interrupt can erase a newer         The pending level is the posted enqueue pointer     bench ``irq``
+                 event's interrupt.                               against DCERDP, so only a DCERDP write that
+                                                                  consumes every event clears it.
+=====  ========  ===============================================  ==================================================  ==============================
