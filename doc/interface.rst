@@ -153,7 +153,9 @@ A write carries ``len`` bytes (1 to 16) within one 16-byte line, so
 ``addr[3:0] + len`` is at most 16. Its bytes sit in the byte lanes of their
 addresses (byte ``addr + i`` in lane ``(addr[3:0] + i) mod 16``, bits
 ``8 * lane + 7`` to ``8 * lane``). Lanes outside the write are don't care. A
-write has no completion. ``tag`` is don't care on a write.
+write has no completion. ``tag`` selects the credit class of a write as it
+does for a read (section 3.3). The host controller uses tags 0x00 to 0xBF on
+every request, and the engine writes with tag 0xC0.
 
 3.2 Completion beats
 --------------------
@@ -171,7 +173,8 @@ order. Beats of one tag arrive in order.
 
 Both channels use credits of two classes at the east edge. Tags with
 ``tag[7:6]`` = 2'b11 (0xC0 to 0xFF) are debug tags and belong to the engine. The
-host controller never uses them. Every other beat is host class.
+host controller never uses them, on reads or writes. Every other beat is host
+class. The class of a request beat, read or write, is given by its tag alone.
 
 The table below states who grants each credit and how many the receiver holds
 after ``rst_n``.
@@ -250,7 +253,9 @@ this rule in two places.
   read have completed.
 
 A fence read is a 16-byte read of the 16-byte line that holds the last byte
-written. Its data is discarded.
+written. Its data is discarded. The fabric completes a read only after every
+earlier debug write is visible to the processors of the target, so a completed
+fence proves that the writes before it have landed.
 
 4 Debug memory traffic
 ======================
@@ -389,7 +394,7 @@ RW1C write and engine set, same cycle  the engine's set wins, the bit stays 1 an
 DCE write 0 with transfers open        packets that have started on the port finish, then the engine stops
 DCE write 1 while tags are busy        the enable waits until DCST.IDLE is 1, then proceeds
 doorbell with DCE 0                    ignored
-doorbell during a disable              ignored
+doorbell while DCE is 1                latched, and served once the enable has completed
 PORTSEL write while DCE is 1           refused with ``apb_pslverr`` = 1, no change
 DCERDP write and a new event           pending stays 1 while the enqueue and dequeue pointers differ
 two doorbells on one ring              the second is merged into the first, since a ring is walked
@@ -405,15 +410,23 @@ two doorbells on one ring              the second is merged into the first, sinc
 Software writes DCCP, DCERSTSZ, DCERSTBA, DCERDP, DCDDI1, DCDDI2, PORTSEL and
 INTEN, then sets DCCTRL.DCE. The engine then performs these steps.
 
-1. It waits until no tag is busy and no write is in flight (DCST.IDLE = 1).
+1. It waits until the last disable has completed (DCST.IDLE = 1).
 2. It reads the DbC info context (64 bytes at DCCP), the OUT endpoint context
    (DCCP + 0x40) and the IN endpoint context (DCCP + 0x80).
 3. It reads entry 0 of the event ring segment table at DCERSTBA.
 4. It sets the event enqueue pointer to the segment base with cycle state 1,
    and each transfer ring's dequeue pointer and cycle state from its endpoint
    context.
-5. It attaches to the chosen root port. If ``rpN_connect`` is 1, CCS and CSC are
-   set and a Port Status Change event is written.
+5. It samples PORTSEL and attaches to the chosen root port. If ``rpN_connect``
+   is 1, CCS and CSC are set and a Port Status Change event is written.
+6. It walks both transfer rings once, whether or not a doorbell was rung.
+
+The enable always starts the event ring at the segment base and each transfer
+ring at its context's dequeue pointer. Before every enable, after a disable or a
+reset alike, software initializes the contexts, the transfer rings and the event
+ring in memory and points DCERDP at the segment base. The registers need not be
+written again after a reset of ``rst_n`` alone, since the register file sends
+them to the engine again.
 
 If a context or ERST read fails, DCST.CTXERR is set and the engine stays
 disabled until DCE is written 0 and then 1.
@@ -435,14 +448,27 @@ Offset         Size      Field
 Each ERST entry holds the segment base (bytes 0 to 7, [63:6]) and the segment
 size in TRBs (bytes 8 and 9, 16 to 4096).
 
+A disable (DCE written 0, or ``presetn``) proceeds as follows. Packets that
+have started on the port finish, and no new packet starts. OUT packets in the
+RX buffer that have not been written to memory are discarded, and IN packets in
+the TX buffer that have not started are discarded. A WRITE of data or an event
+that has been issued completes, and events not yet issued are dropped. Reads
+that are outstanding complete and their data is discarded. The engine then
+issues a fence read of the last line it wrote, if it wrote any since the last
+fence. DCST.IDLE becomes 1 only when all of this has completed, so software may
+reuse its buffers and switch ports once it reads IDLE.
+
 6.2 Register crossing
 ---------------------
 
 Software-owned fields live in the ``pclk`` domain and are sent to the engine by
-a request and acknowledge handshake that holds the register index and value
-stable. Engine-owned fields live in the ``clk`` domain and return as a status
+a request and acknowledge handshake that holds the register index, the value and
+the byte strobes stable. In the engine an unwritten byte keeps its value, and an
+RW1C bit acts only when its byte is written. Engine-owned fields live in the ``clk`` domain and return as a status
 word by a second handshake. A write completes when a status word that was taken
-after the engine applied the write has arrived. Doorbells cross as one toggle
+after the engine applied the write has arrived. The status sender and its held
+word are reset while either reset is seen, and the ``pclk`` side ignores status
+words until the first one sent after its own reset. Doorbells cross as one toggle
 for each ring. ``irq`` is INTEN[0] and DCST.ER.
 
 6.3 Transfer rings
@@ -452,7 +478,11 @@ Each ring is walked from its dequeue pointer. A TRB is owned by the engine when
 its cycle bit equals the ring's cycle state. The engine prefetches up to one line
 of TRBs (8 TRBs) at a time into the TRB cache, which holds 64 TRBs for each
 ring, and processes them in order. An unowned TRB stops the walk until the next
-doorbell of that ring. A Link TRB moves the dequeue pointer to its target and
+doorbell of that ring. Each ring keeps a doorbell flag that a doorbell sets and
+that a TRB read issued after it clears. When the walk stops at an unowned TRB
+with the flag set, or on a later doorbell, the engine discards the cached TRBs
+from that TRB on and reads them again from memory, so a TRB that software wrote
+after a prefetch is never missed. A Link TRB moves the dequeue pointer to its target and
 toggles the cycle state when its TC bit is 1. A Normal TRB is a transfer
 buffer. Any other type ends its TD with a Transfer event of completion code 5
 (TRB Error) and halts the endpoint.
@@ -481,9 +511,10 @@ Events are 16-byte TRBs written at the enqueue pointer of the event ring, with
 the ring's cycle state in dword 3 bit 0. The enqueue pointer wraps to the
 segment base after the segment's last TRB, and the cycle state toggles. The
 ring is full when the next enqueue position equals the dequeue pointer in
-DCERDP, and the engine then waits before writing. DCST.ER (the pending level)
-is 1 while the last posted enqueue pointer differs from DCERDP. An event is
-posted once its fence read completes.
+DCERDP, and the engine then waits before writing. An event is posted once its fence read completes. DCST.ER (the pending level)
+is 1 while DCERDP lies behind the posted enqueue pointer in ring order, that is,
+while it differs from the posted pointer and does not lie between the posted
+pointer and the last written event.
 
 The event formats are below.
 
@@ -532,7 +563,9 @@ sets HIT.
 
 A beat moves on ``rx`` when ``rx_valid`` and ``rx_ready[rx_ep]`` are both 1, and
 on ``tx`` when ``tx_valid`` and ``tx_ready[tx_ep]`` are both 1. A ready bit,
-once 1, stays 1 until the last beat of a packet on its endpoint has moved. A
+once 1, stays 1 until the last beat of a packet on its endpoint has moved,
+except on a bus reset or a disconnect. Then both sides discard a partial packet,
+and the ready bits fall. A
 sender starts a packet on an endpoint only while that endpoint's ready bit is 1,
 and never interleaves beats of two packets. Every beat but the last has
 ``keep`` = 4'b1111. The last beat's ``keep`` is 4'b0001, 4'b0011, 4'b0111 or
@@ -594,11 +627,16 @@ rst_n and presetn together  everything returns to its reset state
 rst_n alone                 the engine, the host path and the credits are cleared; the register
                             file clears DCE and every engine-owned field, keeps the software-owned
                             fields, and sends all of them to the engine again after ``rst_n``
-                            ends, so a later DCE write alone re-enables with the programmed values
+                            ends, so a later DCE write alone re-enables with the programmed addresses
 presetn alone               the register file returns to its defaults; the engine sees a disable
                             and its copies of the software-owned fields return to 0; the host path
                             is not disturbed
 ==========================  ===================================================================
+
+While ``rst_n`` is seen low in ``pclk``, a write to a software-owned register
+completes at once and is sent by the replay, and a write that sets DCE or clears
+an RW1C bit completes with ``apb_pslverr`` = 1 and no effect. A write that was
+waiting for the crossing when ``rst_n`` fell completes once ``rst_n`` is seen.
 
 ``rst_n`` is the chipset's host-path reset, shared with the host controller and
 the fabric, so all three leave reset on the same edge. The engine accepts a
