@@ -73,3 +73,49 @@ SR-4   medium    Clearing the interrupt can erase a newer         The pending le
                  event's interrupt.                               against DCERDP, so only a DCERDP write that
                                                                   consumes every event clears it.
 =====  ========  ===============================================  ==================================================  ==============================
+
+4 Review of the interface specification
+=======================================
+
+The interface specification and the unit plan extend the architecture, so they
+were reviewed the same way before the RTL was final. The findings and their
+fixes are below.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+R2-1   high      A host write with tag 0xC3 is booked as debug    The credit class of every request beat, write       bench ``credits``
+                 class, and an engine write with tag 0 as host    included, is its tag. The engine writes with tag
+                 class, so both credit counts drift.              0xC0.
+R2-2   high      A doorbell merged into a walk is lost when the   A doorbell flag for each ring forces a new read     bench ``in_align``
+                 prefetch read returned the TRB before software   of the TRBs from the first unowned one.
+                 wrote it.
+R2-3   high      After ``presetn`` alone a stale status word      The status sender is reset with either reset, and   bench ``resets``
+                 arrives and completes the next write early.      ``pclk`` ignores words sent before its own reset
+                                                                  ended. Writes during ``rst_n`` have stated
+                                                                  outcomes.
+R2-4   high      A re-enable after ``rst_n`` alone reuses stale   Every enable starts from the contexts and the       bench ``resets``
+                 ring state from memory.                          segment base, which software initializes before
+                                                                  each enable. The replay keeps only the addresses.
+R2-5   high      IDLE rises while an OUT packet is still          IDLE waits for port packets, discarded buffers,     bench ``disable``
+                 arriving, and a port switch then mixes two       issued writes and the fence. PORTSEL is sampled
+                 ports.                                           when the enable proceeds.
+R2-6   medium    A byte write to DCCTRL either clears HOT or      The byte strobes cross with the data, and RW1C      bench ``control``
+                 disables the engine, depending on how strobes    bits act only in written bytes.
+                 are applied.
+R2-7   medium    A bus reset in mid-packet leaves the root port   Both sides discard a partial packet on a bus reset  bench ``disable``
+                 holding a partial packet that the resend         or disconnect, and ready falls only then.
+                 extends.
+R2-8   medium    A doorbell during the enable sequence is         Doorbells are latched while DCE is 1, and both      bench ``resets``
+                 either ignored or served, depending on reading.  rings are walked once when the enable completes.
+R2-9   medium    IN reads split at lines and packets need 9       The workload uses 128-byte aligned buffers, and     bench ``workload``
+                 reads per packet for a misaligned buffer, which  ``TAGS`` is chosen with the rate in view.
+                 leaves ``in_gbps`` at the goal with no margin.
+R2-10  medium    The band carries 640 to 1,020 signals at its     Buffer buses may use M6 over the macro rows, and    bus plan, global-route
+                 densest cut, not 490.                            the bus plan counts the real buses before freeze.   congestion map
+R2-11  low       A fence answered from the fabric's write queue,  A read completes only after earlier writes are      bench ``order``
+                 and DCERDP moving past the posted pointer,       visible. The pending level compares in ring order.
+                 break the pending rule.
+R2-12  low       The ``pclk`` domain has about 370 flops, so its  The ``pclk`` chain holds the ``pclk`` flops and is   scan check in CI
+                 chain cannot match the seven ``clk`` chains.     not held to the ``clk`` chains' length.
+=====  ========  ===============================================  ==================================================  ==============================
