@@ -347,3 +347,46 @@ disable. While ``rst_n`` is seen low in ``pclk``, ``apb_regs`` holds its side of
 the crossings in reset and clears DCE and the engine-owned fields. When it
 rises, ``apb_regs`` sends every software-owned register again before it accepts
 a new write.
+
+4 Memories
+==========
+
+The 20 macros are listed below. Both macro views are typical only, with a
+registered read of 218 ps from the read clock, so the flow and sign-off apply a
+10% derate to them.
+
+=============  ==================  =====  ===========================================
+Memory         Macro               Count  Organisation
+=============  ==================  =====  ===========================================
+RX buffer      fakeregfile_128x64  8      4 banks x 2 halves, 512 rows of 16 bytes
+TX buffer      fakeregfile_128x64  8      as the RX buffer
+TRB cache      fakeregfile_64x64   4      2 for each ring, 64 TRBs of 16 bytes
+=============  ==================  =====  ===========================================
+
+Rows are interleaved across the four banks, so two adjacent rows always lie in
+different banks and can be read or written in the same cycle. This is what lets
+a rotated beat of any alignment be written, or read for an OUT write, in one
+cycle.
+
+Each read tag reserves the bytes of its read at issue. IN reads are split at
+128-byte lines and at packet boundaries, so each read belongs to one packet and
+one TX slot. With ``TAGS`` = 32 at most 4 KB of the 8 KB TX buffer is in
+flight.
+
+5 Throughput
+============
+
+The IN rate that the tags sustain is ``TAGS`` x 128 bytes per round trip. A tag
+is held for the 1,000-cycle memory round trip plus up to 8 beats and the
+pipeline, about 1,010 cycles, so 32 tags give 4,096 / 1,010 = 4.06 bytes a
+cycle (32.4 Gb/s) with 128-byte aligned buffers. The 32-bit port carries at
+most 4 bytes a cycle (32 Gb/s), so the port sets the IN rate. With a buffer
+that is not 128-byte aligned each 1024-byte packet takes 9 reads, and 32 tags
+then give 28.8 Gb/s with no margin. The workload therefore uses aligned
+buffers.
+
+OUT data takes one 16-byte write request per 16 bytes, and debug requests take
+at most one slot in four, so OUT writes are capped at 32 Gb/s less the read,
+TRB and event requests. The debug request loop is 5 engine cycles plus up to 20
+in the fabric, and 8 credits over 25 cycles (0.32 a cycle) cover the quarter
+slot rate.
