@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout through placement, and their checks
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD      := build/flow
+STAMPS     := $(BUILD)/stamps
+SYNTH_DIR  := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+EQUIV_DIR  := $(BUILD)/equiv
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC   := constraints/orillia_dbc_func.sdc
+SDC_SHIFT  := constraints/orillia_dbc_shift.sdc
+NETLIST    := $(SYNTH_DIR)/orillia_dbc.v
+
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY    := $(foreach vt,RVT LVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+              $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+OPENROAD   := openroad -exit -no_init -threads 8
+
+.PHONY: synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
+        layout-image FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage redoes when its stamp changes, and a stamp changes only with the
+# content of its inputs or its command line
+$(STAMPS)/%.in: FORCE
+	@scripts/stamp.sh $@ "$(COMMAND_$*)" $(INPUTS_$*)
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+INPUTS_synth  = $(RTL) $(SDC_FUNC) tools/synth.tcl
+COMMAND_synth = $(SYNTHESIZE)
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.in
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@head -3 $(SYNTH_DIR)/results.rpt | tail -2
+
+# ============================================================================
+# Floorplan: outline, macros, pins, taps, grid, scan flops
+# ============================================================================
+
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
+                    flow/grid.tcl flow/scan_swap.tcl
+INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
+COMMAND_floorplan = $(ROUTER) flow/floorplan.tcl
+
+$(STAMPS)/floorplan.in: $(NETLIST)
+
+floorplan: $(LAYOUT_DIR)/floorplan.def
+
+$(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
+	@mkdir -p $(LAYOUT_DIR)
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC_FUNC) \
+	    $(ROUTER) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/floorplan.log
+	@grep -E '^(outline|macros|pins|taps|scan):' $(LAYOUT_DIR)/floorplan.log
+
+# ============================================================================
+# Placement: global placement, scan stitching, legalization
+# ============================================================================
+
+INPUTS_place  = $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.odb $(SDC_FUNC) flow/setup.tcl \
+                flow/place.tcl flow/scan_stitch.tcl
+COMMAND_place = $(ROUTER) flow/place.tcl
+
+$(STAMPS)/place.in: $(LAYOUT_DIR)/floorplan.def
+
+place: $(LAYOUT_DIR)/place.def
+
+$(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) \
+	    $(ROUTER) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/place.log
+	@grep -E '^(scan:|Design area|wns|tns)' $(LAYOUT_DIR)/place.log
+	@if [ -s $(LAYOUT_DIR)/place_check_setup.rpt ]; then \
+	    cat $(LAYOUT_DIR)/place_check_setup.rpt; echo "unconstrained or unclocked paths"; false; fi
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# CI: synthesis to global placement, with the floorplan and scan targets
+ci-flow: place check-floorplan
+
+check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
+	CHECK_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || (grep -E 'FAIL|Error' $(LAYOUT_DIR)/check_floorplan.log; false)
+	@grep -E 'CHECK' $(LAYOUT_DIR)/check_floorplan.log
+	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_place.log 2>&1 || (grep -E 'FAIL|Error' $(LAYOUT_DIR)/check_place.log; false)
+	@grep -E 'CHECK|chain|utilization' $(LAYOUT_DIR)/check_place.log
+	SHARE_DEF=$(LAYOUT_DIR)/place.def $(OPENROAD) scripts/vt_share.tcl > $(LAYOUT_DIR)/vt_share.log 2>&1 \
+	    || (tail -3 $(LAYOUT_DIR)/vt_share.log; false)
+	@grep -E '^(cells|VT)' $(LAYOUT_DIR)/vt_share.log
+
+# The floorplan check must fail on a layout spoiled on purpose
+check-floorplan-fault: $(LAYOUT_DIR)/place.def
+	SPOIL_IN=$(LAYOUT_DIR)/place.def SPOIL_OUT=$(LAYOUT_DIR)/spoiled.def \
+	    $(OPENROAD) scripts/spoil_floorplan.tcl > $(LAYOUT_DIR)/spoil.log 2>&1
+	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_spoiled.log 2>&1; then \
+	    echo "the floorplan check passed a spoiled layout"; false; \
+	else \
+	    grep -E 'FAIL' $(LAYOUT_DIR)/check_spoiled.log | head -20; echo "spoiled layout failed as it must"; \
+	fi
+
+# Equivalence of the placed netlist with the RTL
+INPUTS_equiv  = $(LAYOUT_DIR)/place.v $(RTL) $(NETLIST) tools/equiv.sh scripts/drop_output.tcl
+COMMAND_equiv = $(EQUIVALENCE)
+
+$(STAMPS)/equiv.in: $(LAYOUT_DIR)/place.def
+
+equiv: $(BUILD)/equiv.pass
+
+$(BUILD)/equiv.pass: $(STAMPS)/equiv.in
+	@rm -f $@
+	$(EQUIVALENCE) $(EQUIV_DIR) $(LAYOUT_DIR)/place.v $(SYNTH_DIR)/stages $(LIBERTY) -- $(RTL)
+	@cp $< $@
+
+# Sign-off's early run on the placed design: constraints, exceptions, taps
+early: $(LAYOUT_DIR)/place.def
+	signoff run signoff/orillia_dbc.toml --early $(LAYOUT_DIR)/place.def
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+timing: $(LAYOUT_DIR)/place.def
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_STAGE=place FLOW_MODE=func FLOW_SDC=$(SDC_FUNC) \
+	    $(ROUTER) flow/report_timing.tcl > $(LAYOUT_DIR)/timing_func.log 2>&1 || (tail $(LAYOUT_DIR)/timing_func.log; false)
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_STAGE=place FLOW_MODE=shift FLOW_SDC=$(SDC_SHIFT) \
+	    $(ROUTER) flow/report_timing.tcl > $(LAYOUT_DIR)/timing_shift.log 2>&1 || (tail $(LAYOUT_DIR)/timing_shift.log; false)
+	@grep -h '^timing' $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log
+
+# The picture in the README, from the placed design
+layout-image: $(LAYOUT_DIR)/place.def
+	IMAGE_DEF=$(LAYOUT_DIR)/place.def IMAGE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1

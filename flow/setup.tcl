@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : SS timing views and settings shared by every stage
+# ----------------------------------------------------------------------------
+
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir  $::env(FLOW_OUT)
+file mkdir $out_dir
+
+# Standard cells first, since the first file sets ps and fF
+foreach vt {R L SL} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Cells the flow never adds
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASR* DHL* DLL* ICG* SDF*}

@@ -1,0 +1,515 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+# Usage: CHECK_DEF=FILE CHECK_STAGE=floorplan|place openroad -exit scripts/check_floorplan.tcl
+
+set def_file $::env(CHECK_DEF)
+set stage    $::env(CHECK_STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+set utilization_start  53.0
+set utilization_window {52.5 53.5}
+set utilization_placed {52.0 60.0}
+set edge_distance      14.0
+set band_height        30.0
+set halo               {1.08 0.27}
+set scan_en_fanout     32
+set clk_chains         7
+set pclk_chains        1
+set chain_spread       0.10
+set top_signal_layer   M7
+set flow_scripts       [glob [file join [file dirname [info script]] .. flow *.tcl]]
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_llx core_lly core_urx core_ury
+
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ne "CORE_WELLTAP" && [$master getType] ne "CORE_SPACER"} {
+        lappend cells $inst
+    }
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# Standard cells, flops counted at their scan twin before the swap, and
+# macros over the core
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx1_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
+        set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area   [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set window [expr {$stage eq "floorplan" ? $utilization_window : $utilization_placed}]
+puts [format "utilization: %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+          $utilization $cell_area $macro_area $core_area]
+if {$utilization < [lindex $window 0] || $utilization > [lindex $window 1]} {
+    fail [format "utilization %.2f%% outside %s" $utilization $window]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+if {abs($die_width - 2.0 * $die_height) > 0.01} {
+    fail [format "outline %.2f x %.2f um is not 2:1 with the long side east-west" $die_width $die_height]
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set north {}
+set south {}
+set band_low  $core_lly
+set band_high $core_ury
+foreach inst $macros {
+    set name  [$inst getName]
+    set box   [$inst getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] llx lly urx ury
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $name is not fixed"
+    }
+
+    # Upright, pins facing the channel of its own side
+    if {![regexp {^(u_rxbuf|u_txbuf|u_trbc)\.u_ram(\d+)\.u_macro$} $name -> unit index]} {
+        fail "macro $name belongs to no known memory"
+        continue
+    }
+    set orient [$inst getOrient]
+    set expected [expr {$index % 2 == 0 ? "R0" : "MY"}]
+    if {$orient ne $expected} {
+        fail "macro $name is $orient, expected $expected (back-to-back pair)"
+    }
+
+    # Flush with the core edge or at least 14 um from it
+    foreach {label distance} [list west [expr {$llx - $core_llx}] east [expr {$core_urx - $urx}] \
+                                   south [expr {$lly - $core_lly}] north [expr {$core_ury - $ury}]] {
+        if {$distance < -0.001 || ($distance > 0.05 && $distance < $edge_distance)} {
+            fail [format "macro %s is %.2f um from the %s core edge" $name $distance $label]
+        }
+    }
+
+    # Row by unit: RX south, TX and TRB cache north
+    if {$unit eq "u_rxbuf"} {
+        lappend south $inst
+        set band_low [expr {max($band_low, $ury)}]
+        if {$lly - $core_lly > 0.05} {
+            fail "RX macro $name is not on the south edge"
+        }
+    } else {
+        lappend north $inst
+        set band_high [expr {min($band_high, $lly)}]
+        if {$core_ury - $ury > 0.05} {
+            fail "macro $name is not on the north edge"
+        }
+    }
+}
+if {[llength $macros] != 20 || [llength $north] != 12 || [llength $south] != 8} {
+    fail "expected 20 macros, 12 north and 8 south; found [llength $macros], [llength $north] and [llength $south]"
+}
+
+# Back-to-back pairs abut
+foreach inst $macros {
+    regexp {^(.*)\.u_ram(\d+)\.u_macro$} [$inst getName] -> unit index
+    if {$index % 2 != 0} continue
+    set partner [$block findInst "$unit.u_ram[expr {$index + 1}].u_macro"]
+    if {$partner eq "NULL"} {
+        fail "macro [$inst getName] has no partner"
+    } elseif {[[$inst getBBox] xMax] != [[$partner getBBox] xMin] || [[$inst getBBox] yMin] != [[$partner getBBox] yMin]} {
+        fail "macros [$inst getName] and [$partner getName] do not stand back to back"
+    }
+}
+
+# TRB cache pairs nearest the centre of the north row
+set centre [expr {($core_llx + $core_urx) / 2.0}]
+set trb_far 0.0
+set tx_near 1e9
+foreach inst $north {
+    set box [$inst getBBox]
+    set offset [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2.0 - $centre)}]
+    if {[string match u_trbc.* [$inst getName]]} {
+        set trb_far [expr {max($trb_far, $offset)}]
+    } else {
+        set tx_near [expr {min($tx_near, $offset)}]
+    }
+}
+if {$trb_far > $tx_near} {
+    fail "a TX macro stands nearer the centre than the TRB cache"
+}
+
+# Host band free of macros
+puts [format "host band: %.2f to %.2f um" $band_low $band_high]
+if {$band_high - $band_low < $band_height} {
+    fail [format "host band of %.2f um is under %.1f um" [expr {$band_high - $band_low}] $band_height]
+}
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+lassign $halo halo_x halo_y
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set llx [expr {[$box xMin] - [ord::microns_to_dbu $halo_x] + 1}]
+    set lly [expr {[$box yMin] - [ord::microns_to_dbu $halo_y] + 1}]
+    set urx [expr {[$box xMax] + [ord::microns_to_dbu $halo_x] - 1}]
+    set ury [expr {[$box yMax] + [ord::microns_to_dbu $halo_y] - 1}]
+    foreach inst $cells {
+        if {![$inst isPlaced]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $llx && [$cell xMin] < $urx && [$cell yMax] > $lly && [$cell yMin] < $ury} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "cell [$inst getName] lies in the halo of [$macro getName]"
+            }
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells lie in macro halos"
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] <= [$die xMin]} { return west }
+        if {[$box xMax] >= [$die xMax]} { return east }
+        if {[$box yMin] <= [$die yMin]} { return south }
+        if {[$box yMax] >= [$die yMax]} { return north }
+    }
+    return none
+}
+
+set port_x [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[string match hc_* $name]} {
+        set expected west
+    } elseif {[string match fab_* $name]} {
+        set expected east
+    } elseif {[regexp {^rp(\d)_} $name -> port]} {
+        set expected south
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        dict lappend port_x $port [um [$box xMin]]
+    } else {
+        set expected north
+    }
+    set edge [port_edge $bterm]
+    if {$edge ne $expected} {
+        fail "port $name is on the $edge edge, expected $expected"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+                fail "port $name has a pin on [$layer getName]"
+            }
+        }
+    }
+}
+for {set port 0} {$port < 3} {incr port} {
+    set next [expr {$port + 1}]
+    if {[tcl::mathfunc::max {*}[dict get $port_x $port]] >= [tcl::mathfunc::min {*}[dict get $port_x $next]]} {
+        fail "root port $port pins are not west of root port $next"
+    }
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set signal_layers ""
+foreach script $flow_scripts {
+    set handle [open $script]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*set_routing_layers\s.*-signal\s+(\S+)-(\S+)} $line -> low high]} {
+            set signal_layers [list $low $high]
+        }
+    }
+    close $handle
+}
+if {$signal_layers eq ""} {
+    fail "no flow script sets the signal routing layers"
+} elseif {[[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+    fail "signals are routed up to [lindex $signal_layers 1], above $top_signal_layer"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                set shape [$box getWireShapeType]
+                if {($shape eq "FOLLOWPIN" && $layer ni {M1 M2}) || ($shape eq "STRIPE" && $layer ni {M8 M9})} {
+                    fail "supply $shape of [$net getName] on $layer"
+                    break
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 7} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+            fail "net [$net getName] is routed on [$layer getName]"
+            break
+        }
+    }
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The loads of a net through buffers and inverters, with the inversions on
+# the way, and the largest fanout of any net of the tree
+proc loads_through_buffers {net} {
+    set loads {}
+    set widest 0
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inverted
+        set nets [lrange $nets 1 end]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr fanout
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUFx* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[string match INVx* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            } else {
+                lappend loads [list $iterm $inverted]
+            }
+        }
+        set widest [expr {max($widest, $fanout)}]
+    }
+    return [list $loads $widest]
+}
+
+# The ports that a net reaches through buffers
+proc ports_through_buffers {net} {
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $ports
+}
+
+set flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        fail "flop [$inst getName] is $master, not a scan flop"
+    } elseif {[string match SDFHx1_* $master]} {
+        lappend flops $inst
+    }
+}
+puts "scan flops: [llength $flops]"
+
+# scan_en on a buffer tree to every test enable
+lassign [loads_through_buffers [[$block findBTerm scan_en] getNet]] loads widest
+set enabled 0
+foreach load $loads {
+    lassign $load iterm inverted
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+        if {$inverted} {
+            fail "scan_en reaches [[$iterm getInst] getName] inverted"
+        }
+        incr enabled
+    }
+}
+if {$enabled < [llength $flops]} {
+    fail "scan_en reaches $enabled test enables, fewer than [llength $flops] flops"
+}
+if {$stage eq "place" && $widest > $scan_en_fanout} {
+    fail "scan_en drives $widest loads from one net, over $scan_en_fanout"
+}
+
+if {$stage eq "place"} {
+    set on_chain [dict create]
+    set lengths [dict create clk {} pclk {}]
+    for {set chain 0} {$chain < $clk_chains + $pclk_chains} {incr chain} {
+        set domain [expr {$chain < $clk_chains ? "clk" : "pclk"}]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set last ""
+        while {1} {
+            set next ""
+            lassign [loads_through_buffers $net] loads
+            foreach load $loads {
+                set iterm [lindex $load 0]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            if {[dict exists $on_chain [$next getName]]} {
+                fail "flop [$next getName] is on chain $chain and chain [dict get $on_chain [$next getName]]"
+                break
+            }
+            dict set on_chain [$next getName] $chain
+            set clock [clock_port [[$next findITerm CLK] getNet]]
+            if {$clock ne $domain} {
+                fail "chain $chain on $domain holds [$next getName] clocked by $clock"
+            }
+            set last $next
+            set net [[$next findITerm QN] getNet]
+            incr length
+        }
+        set reaches_port [expr {"scan_out\[$chain\]" in [ports_through_buffers $net]}]
+        if {!$reaches_port} {
+            fail "chain $chain does not end at scan_out\[$chain\]"
+        }
+        if {$last ne "" && [string first stage1_q [$last getName]] >= 0} {
+            fail "chain $chain ends on synchronizer first stage [$last getName]"
+        }
+        puts "chain $chain ($domain): $length flops"
+        dict lappend lengths $domain $length
+    }
+    if {[dict size $on_chain] != [llength $flops]} {
+        fail "[expr {[llength $flops] - [dict size $on_chain]}] scan flops are on no chain"
+    }
+    set clk_lengths [dict get $lengths clk]
+    set longest  [tcl::mathfunc::max {*}$clk_lengths]
+    set shortest [tcl::mathfunc::min {*}$clk_lengths]
+    if {$longest > (1.0 + $chain_spread) * $shortest} {
+        fail "clk chains range from $shortest to $longest flops"
+    }
+
+    # A synchronizer's first stage feeds its second stage only, through the
+    # reset gate in front of its data pin at most
+    foreach inst $flops {
+        if {![regexp {^(.*)stage1_q} [$inst getName] -> prefix]} continue
+        set nets [list [[$inst findITerm QN] getNet]]
+        for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[string match "${prefix}stage2_q*" [$load getName]]} continue
+                    if {[string match SDF* [[$load getMaster] getName]] || [[$load getMaster] isBlock] || $level == 2} {
+                        fail "synchronizer first stage [$inst getName] also feeds [$load getName]"
+                        continue
+                    }
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal]} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures} {
+    puts "CHECK FAIL: $failures problem(s) in $def_file"
+    exit 1
+}
+puts "CHECK PASS: $def_file"
