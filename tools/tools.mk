@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# tools.mk : command lines of synthesis, layout and equivalence
+# ----------------------------------------------------------------------------
+
+# Synthesis: gatesyn script, eight threads pinned inside it
+SYNTHESIZE       = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL)
+
+# Layout and timing: laypnr runs the OpenROAD scripts of flow/, eight threads
+# pinned by flow/setup.tcl
+ROUTER           = laypnr -exit
+
+# A constraint that names nothing is only a warning in laypnr: fail on it
+ROUTER_LOG_CHECK = tools/check_log.sh
+
+# Equivalence: gatesyn's reference of the RTL against a netlist, by eqcheck
+EQUIVALENCE      = tools/equiv.sh
