@@ -223,6 +223,7 @@ desc_wdata               out    256    as ``mem_wdata`` of pkt_buf
 desc_wstrb               out    32     byte enables
 engine_running           out    1      contexts are read, the port may attach; 0 from a disable on
 configured               in     1      DCR, bulk endpoints may move data
+port_idle                in     1      no packet is open on the port and every slot handshake is flushed
 port_attached            in     1      PED, the port has left bus reset
 =======================  =====  =====  ==========================================================
 
@@ -299,8 +300,9 @@ packet buffers, the descriptor store (256 bytes of flops, written by
 ``ring_dma``), the control endpoint, DCPORTSC and the engine-owned DCCTRL
 fields. It takes ``cfg_dce``, ``cfg_portsel``, ``cfg_ddi1``, ``cfg_ddi2``,
 ``clear_*`` and ``halt_*_set``, and the packet, string and event signals of
-section 2.7 from the other side. The chosen port is sampled from
-``cfg_portsel`` when ``cfg_dce`` rises.
+section 2.7 from the other side. The chosen port follows ``cfg_portsel`` only
+while the engine is stopped and the port is quiet, so it is fixed when
+``engine_running`` rises.
 
 3 Clocks and resets
 ===================
@@ -330,8 +332,8 @@ presetn                pclk to clk  ``sync_2ff``, seen as a disable
 rst_n                  clk to pclk  ``sync_2ff``, holds the pclk side of each crossing
 =====================  ===========  =====================================================
 
-The write channel carries a 4-bit register index and 32 bits of data with the
-byte strobes applied in ``pclk``. The status word carries every engine-owned
+The write channel carries a 4-bit register index, 32 bits of data and the four
+byte strobes, which ``core_regs`` applies to its copy. The status word carries every engine-owned
 field, the pending level and the echo toggle of the last applied write. The
 ``clk`` side sends a new status word when the word changes or a write has been
 applied, and only after the previous word was acknowledged.
