@@ -46,16 +46,23 @@ set south_row $rx_pairs
 # Channels
 # ============================================================================
 
-# The north row spreads evenly with a channel on both sides of every pair, so
-# the end channels also keep the macros over 14 um from the core edge.
+# The north row spreads evenly with a channel on both sides of every pair.
+# The end channels must stay 14 um wide for their rows to take taps; if the
+# core is too narrow for that, the inner channels give way.
 set macro_width [ord::dbu_to_microns [[[lindex $north_row 0 0] getMaster] getWidth]]
 set pair_width  [expr {2.0 * $macro_width}]
-set channel     [expr {($core_urx - $core_llx - [llength $north_row] * $pair_width) / ([llength $north_row] + 1)}]
-if {$channel < 14.0} {
-    error [format "macro channels of %.2f um leave rows too short for taps" $channel]
+set free_width  [expr {$core_urx - $core_llx - [llength $north_row] * $pair_width}]
+set end_channel [expr {$free_width / ([llength $north_row] + 1)}]
+set channel     $end_channel
+if {$end_channel < 14.0} {
+    set end_channel 14.0
+    set channel [expr {($free_width - 2.0 * $end_channel) / ([llength $north_row] - 1)}]
 }
-puts [format "macros: %d north pairs, %d south pairs, channels %.2f um" \
-          [llength $north_row] [llength $south_row] $channel]
+if {$channel < 10.0} {
+    error [format "macro channels of %.2f um leave no room for pin access and hold buffers" $channel]
+}
+puts [format "macros: %d north pairs, %d south pairs, channels %.2f um, end channels %.2f um" \
+          [llength $north_row] [llength $south_row] $channel $end_channel]
 
 # Macro pins are on M4: place each macro's origin on the M4 track pitch
 set m4_pitch 0.048
@@ -92,7 +99,7 @@ proc south_y {inst} {
 # ============================================================================
 
 # North row, flush with the north edge
-set x [expr {$core_llx + $channel}]
+set x [expr {$core_llx + $end_channel}]
 foreach pair $north_row {
     place_pair $pair [snap $x 0.001 down] north_y
     set x [expr {$x + $pair_width + $channel}]

@@ -24,10 +24,12 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl
 
 # scan_en reaches every flop and clock gate: the fanout limit gives it a
-# buffer tree, though case analysis holds it in functional mode
+# buffer tree, though case analysis holds it in functional mode. The wire
+# length limit puts in the host-path repeaters at the bus plan's spacing.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length 50
+repair_timing -setup -skip_pin_swap
 
 # ============================================================================
 # Legalization

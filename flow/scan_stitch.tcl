@@ -130,17 +130,27 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # scan_out is tied low in the netlist: its buffer now takes the last QN
+    # scan_out is tied low in the netlist: its buffer, or a new one in place
+    # of the tie cell, now takes the last QN
     set driver [scan_out_driver "scan_out\[$index\]"]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        error "scan_out\[$index\] is not driven by a buffer"
+    if {$driver eq ""} {
+        error "scan_out\[$index\] has no driver"
     }
-    set buffer_input [[$driver getInst] findITerm A]
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+        set port_net [$driver getNet]
+        $driver disconnect
+        set cell [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+        [$cell findITerm Y] connect $port_net
+        lassign [[lindex $chain end] getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    set buffer_input [$cell findITerm A]
     set tie_net [$buffer_input getNet]
     $buffer_input connect $previous
-    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net
     }
 

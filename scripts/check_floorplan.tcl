@@ -376,7 +376,7 @@ proc loads_through_buffers {net} {
     return [list $loads $widest]
 }
 
-# The ports that a net reaches through buffers
+# The ports that a net reaches through buffers and inverters
 proc ports_through_buffers {net} {
     set ports {}
     set nets [list $net]
@@ -387,7 +387,8 @@ proc ports_through_buffers {net} {
             lappend ports [$bterm getName]
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match BUFx* $master] || [string match INVx* $master])} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             }
         }
