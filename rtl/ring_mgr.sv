@@ -25,6 +25,7 @@ module ring_mgr (
   // endpoint state
   output logic         engine_running,
   input  logic         configured,
+  input  logic         port_idle,
   input  logic         port_attached,
   input  logic         ep_hot,
   input  logic         ep_hit,
@@ -224,7 +225,7 @@ module ring_mgr (
   assign beat_ok  = beat && !rsp_error;
 
   // ring_dma may show a taken command as idle for a cycle or two
-  assign idle_now = dma_idle && !unfenced && !cmd_valid && (holdoff == 2'd0);
+  assign idle_now = dma_idle && port_idle && !unfenced && !cmd_valid && (holdoff == 2'd0);
 
   assign out_walker_load = beat_ok && (engine_state == ENGINE_READ_OUT);
   assign in_walker_load  = beat_ok && (engine_state == ENGINE_READ_IN);
