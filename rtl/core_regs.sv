@@ -5,6 +5,7 @@ module core_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         presetn,
+  output logic         apb_in_reset,
 
   // register crossing from apb_regs
   input  logic         write_req,
@@ -80,6 +81,7 @@ module core_regs (
   );
 
   assign hold = !registers_up;
+  assign apb_in_reset = hold;
 
   // ==========================================================================
   // Write channel

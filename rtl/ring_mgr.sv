@@ -13,6 +13,7 @@ module ring_mgr (
   input  logic [59:0]  cfg_erdp,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [57:0]  cfg_dccp,
+  input  logic [15:0]  cfg_erstsz,
   input  logic [1:0]   cfg_portsel,
   input  logic         doorbell_out,
   input  logic         doorbell_in,
@@ -248,8 +249,12 @@ module ring_mgr (
       end
 
       case (engine_state)
+        // An empty segment table leaves no event ring to write
         ENGINE_OFF: begin
-          if (cfg_dce && idle_now) begin
+          if (cfg_dce && idle_now && (cfg_erstsz == 16'd0)) begin
+            engine_state   <= ENGINE_ERROR;
+            st_ctxerr      <= 1'b1;
+          end else if (cfg_dce && idle_now) begin
             engine_state   <= ENGINE_READ_INFO;
             control_issued <= 1'b0;
             start          <= 1'b1;
