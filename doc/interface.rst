@@ -478,11 +478,12 @@ Each ring is walked from its dequeue pointer. A TRB is owned by the engine when
 its cycle bit equals the ring's cycle state. The engine prefetches up to one line
 of TRBs (8 TRBs) at a time into the TRB cache, which holds 64 TRBs for each
 ring, and processes them in order. An unowned TRB stops the walk until the next
-doorbell of that ring. Each ring keeps a doorbell flag that a doorbell sets and
-that a TRB read issued after it clears. When the walk stops at an unowned TRB
-with the flag set, or on a later doorbell, the engine discards the cached TRBs
-from that TRB on and reads them again from memory, so a TRB that software wrote
-after a prefetch is never missed. A Link TRB moves the dequeue pointer to its target and
+doorbell of that ring. When the walk has stopped at an unowned TRB, or stops at one
+after a doorbell that arrived during the walk, the engine discards the cached
+TRBs from that TRB on and reads them again from memory, once any read in flight
+has landed. A TRB that software wrote after a prefetch is therefore never
+missed. A TRB read that fails writes no event, and the ring waits for its next
+doorbell. A Link TRB moves the dequeue pointer to its target and
 toggles the cycle state when its TC bit is 1. A Normal TRB is a transfer
 buffer. Any other type ends its TD with a Transfer event of completion code 5
 (TRB Error) and halts the endpoint.
@@ -541,10 +542,11 @@ Bulk OUT packets of up to 1024 bytes arrive on endpoint 1 into one of eight
 1 KB slots of the RX buffer. ``rx_ready[1]`` is 1 while a slot is free, the
 device is configured (DCR = 1) and HOT is 0. The engine writes each packet into
 the buffers of the current OUT TD in order. A packet shorter than 1024 bytes
-ends the TD. The TRB where the data ended gets residual length ``TRB length -
+ends the TD, and so does a packet that fills the TD's buffers exactly. The TRB where the data ended gets residual length ``TRB length -
 bytes written`` and completion code 13 if the residual is non-zero, else 1. A
 packet that does not fit in the TD's remaining space fills it, the rest is
-discarded and the TD ends with code 3. A packet's slot is freed when all of its
+discarded and the TD ends with code 3 (Babble). Babble does not halt the
+endpoint. A packet's slot is freed when all of its
 write requests have been issued.
 
 6.6 IN transfers
@@ -555,8 +557,9 @@ bytes, the last packet holding the rest of the TD. A TD whose length is a
 multiple of 1024 (including 0) ends with a zero-length packet. A packet is
 offered on endpoint 1 once all its reads have completed and ``tx_ready[1]`` is
 1. Once every packet of a TRB has been sent, its Transfer event (if IOC = 1) is
-written with residual 0 and code 1. A failed read ends the TD with code 2 and
-sets HIT.
+written with residual 0 and code 1. A failed read ends the TD. Its last TRB
+gets a Transfer event with code 2 and residual 0, the packets of the TD that
+have not been sent are discarded with their IOC events, and HIT is set.
 
 6.7 Root port streams
 ---------------------
