@@ -61,7 +61,7 @@ $(NETLIST): $(STAMPS)/synth.in
 # ============================================================================
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
-                    flow/grid.tcl flow/scan_swap.tcl
+                    flow/grid.tcl flow/scan_swap.tcl flow/columns.tcl
 INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
 COMMAND_floorplan = $(ROUTER) flow/floorplan.tcl
 
@@ -74,7 +74,7 @@ $(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
 	FLOW_OUT=$(LAYOUT_DIR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC_FUNC) \
 	    $(ROUTER) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; false)
 	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/floorplan.log
-	@grep -E '^(outline|macros|pins|taps|scan):' $(LAYOUT_DIR)/floorplan.log
+	@grep -E '^(outline|macros|pins|taps|scan|columns):' $(LAYOUT_DIR)/floorplan.log
 
 # ============================================================================
 # Placement: global placement, scan stitching, legalization
@@ -95,6 +95,8 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
 	@grep -E '^(scan:|Design area|wns|tns)' $(LAYOUT_DIR)/place.log
 	@if [ -s $(LAYOUT_DIR)/place_check_setup.rpt ]; then \
 	    cat $(LAYOUT_DIR)/place_check_setup.rpt; echo "unconstrained or unclocked paths"; false; fi
+	@if grep -v -x -e '  presetn' -e '.*missing set_input_delay.*' $(LAYOUT_DIR)/place_input_delays.rpt; then \
+	    echo "inputs without a delay"; false; fi
 
 # ============================================================================
 # Checks
@@ -153,7 +155,8 @@ timing: $(LAYOUT_DIR)/place.def
 	    $(ROUTER) flow/report_timing.tcl > $(LAYOUT_DIR)/timing_shift.log 2>&1 || (tail $(LAYOUT_DIR)/timing_shift.log; false)
 	@grep -h '^timing' $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log
 
-# The picture in the README, from the placed design
+# The picture in the README, from the placed design, halved to a small file
 layout-image: $(LAYOUT_DIR)/place.def
-	IMAGE_DEF=$(LAYOUT_DIR)/place.def IMAGE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(LAYOUT_DIR)/place.def IMAGE_PNG=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1
+	python3 scripts/shrink_png.py $(LAYOUT_DIR)/layout_full.png doc/layout.png

@@ -15,6 +15,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Global placement
 # ============================================================================
 
+# A buffer on every port, so the outside load and driver see one cell
+buffer_ports
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # ============================================================================
@@ -47,7 +50,12 @@ estimate_parasitics -placement
 report_design_area
 report_wns
 report_tns
-check_setup -verbose > $out_dir/place_check_setup.rpt
+
+# Every constraint check, and apart from it the inputs without a delay: only
+# presetn may be among them, since it is bounded from its pin instead
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
+    -generated_clocks > $out_dir/place_check_setup.rpt
+check_setup -verbose -no_input_delay > $out_dir/place_input_delays.rpt
 
 write_db      $out_dir/place.odb
 write_def     $out_dir/place.def

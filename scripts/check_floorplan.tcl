@@ -22,6 +22,13 @@ set clk_chains         7
 set pclk_chains        1
 set chain_spread       0.10
 set top_signal_layer   M7
+set columns {
+    west   {0.0   12.0}  {u_req.west_ u_req.hc_req_credit u_cpl.hc_cpl_ u_cpl.credit_west}
+    centre {-12.5 12.5}  {u_req.merge_ u_req.debug_credits u_req.debug_history u_req.insert_allowed
+                          u_req.credit_centre u_cpl.divert_ u_cpl.dbg_cpl_ u_cpl.credit_centre}
+    east   {-12.0 0.0}   {u_req.fab_req_ u_req.credit_east u_req.debug_credit_in u_cpl.east_
+                          u_cpl.fab_cpl_credit u_cpl.fab_cpl_dbg_credit}
+}
 set flow_scripts       [glob [file join [file dirname [info script]] .. flow *.tcl]]
 
 # ============================================================================
@@ -216,6 +223,50 @@ foreach macro $macros {
 }
 if {$intruders > 5} {
     fail "[expr {$intruders - 5}] more cells lie in macro halos"
+}
+
+# ============================================================================
+# Host-path register columns
+# ============================================================================
+
+set anchors [dict create west $core_llx centre [expr {($core_llx + $core_urx) / 2.0}] east $core_urx]
+set placed_registers 0
+foreach {column window patterns} $columns {
+    lassign $window low high
+    set low  [expr {[dict get $anchors $column] + $low}]
+    set high [expr {[dict get $anchors $column] + $high}]
+    set count 0
+    set outside 0
+    foreach inst $cells {
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set member 0
+        foreach pattern $patterns {
+            if {[string match "${pattern}*" $name]} {
+                set member 1
+                break
+            }
+        }
+        if {!$member} continue
+        incr count
+        if {![$inst isPlaced]} continue
+        incr placed_registers
+        set box [$inst getBBox]
+        if {[um [$box xMin]] < $low - 0.001 || [um [$box xMax]] > $high + 0.001 ||
+            [um [$box yMin]] < $band_low - 0.001 || [um [$box yMax]] > $band_high + 0.001} {
+            incr outside
+            if {$outside <= 3} {
+                fail "register $name lies outside the $column column"
+            }
+        }
+    }
+    if {$count == 0} {
+        fail "no register of the $column column found"
+    }
+    if {$outside > 3} {
+        fail "[expr {$outside - 3}] more registers lie outside the $column column"
+    }
+    puts "column $column: $count registers, $outside outside"
 }
 
 # ============================================================================
@@ -478,18 +529,21 @@ if {$stage eq "place"} {
     }
 
     # A synchronizer's first stage feeds its second stage only, through the
-    # reset gate in front of its data pin at most
+    # reset gate in front of its data pin and repair buffers at most
     foreach inst $flops {
         if {![regexp {^(.*)stage1_q} [$inst getName] -> prefix]} continue
         set nets [list [[$inst findITerm QN] getNet]]
-        for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+        for {set level 0} {[llength $nets]} {incr level} {
             set next {}
             foreach net $nets {
+                if {[llength [$net getBTerms]]} {
+                    fail "synchronizer first stage [$inst getName] reaches a port"
+                }
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set load [$iterm getInst]
                     if {[string match "${prefix}stage2_q*" [$load getName]]} continue
-                    if {[string match SDF* [[$load getMaster] getName]] || [[$load getMaster] isBlock] || $level == 2} {
+                    if {[string match SDF* [[$load getMaster] getName]] || [[$load getMaster] isBlock] || $level == 6} {
                         fail "synchronizer first stage [$inst getName] also feeds [$load getName]"
                         continue
                     }
