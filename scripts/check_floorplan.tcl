@@ -159,6 +159,20 @@ foreach inst $macros {
         }
     }
 }
+# Inside the core, clear of each other
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro [$inst getName] leaves the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < [$inst getName]} continue
+        set next [$other getBBox]
+        if {[$box xMax] > [$next xMin] && [$next xMax] > [$box xMin] && [$box yMax] > [$next yMin] && [$next yMax] > [$box yMin]} {
+            fail "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
 if {[llength $macros] != 20 || [llength $north] != 12 || [llength $south] != 8} {
     fail "expected 20 macros, 12 north and 8 south; found [llength $macros], [llength $north] and [llength $south]"
 }
