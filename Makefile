@@ -28,8 +28,14 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: ci-flow equiv early check-floorplan-fault
 
 # ============================================================================
 # Content stamps
