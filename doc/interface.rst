@@ -456,7 +456,10 @@ that has been issued completes, and events not yet issued are dropped. Reads
 that are outstanding complete and their data is discarded. The engine then
 issues a fence read of the last line it wrote, if it wrote any since the last
 fence. DCST.IDLE becomes 1 only when all of this has completed, so software may
-reuse its buffers and switch ports once it reads IDLE.
+reuse its buffers, rewrite the contexts and rings, and switch ports once it
+reads IDLE, and not before. While DCE is 0 every arriving debug beat is
+discarded, its debug completion credit is returned, and its tag is freed at its
+last beat.
 
 6.2 Register crossing
 ---------------------
@@ -503,7 +506,9 @@ dword 3 [5]            interrupt on completion, IOC
 dword 3 [15:10]        TRB type, 1 Normal, 6 Link
 =====================  =============================================================
 
-A zero-length Normal TRB is allowed and moves no data.
+A zero-length Normal TRB is allowed and moves no data. Software keeps at least
+one TRB of each transfer ring free, as the xHCI ring-full rule requires, since
+the engine may still hold the Link TRB of the previous lap.
 
 6.4 Events
 ----------
@@ -512,7 +517,10 @@ Events are 16-byte TRBs written at the enqueue pointer of the event ring, with
 the ring's cycle state in dword 3 bit 0. The enqueue pointer wraps to the
 segment base after the segment's last TRB, and the cycle state toggles. The
 ring is full when the next enqueue position equals the dequeue pointer in
-DCERDP, and the engine then waits before writing. An event is posted once its fence read completes. DCST.ER (the pending level)
+DCERDP, and the engine then waits before writing. The segment holds at least 16 TRBs, and the engine never writes an event at the
+position of DCERDP, so the ring holds one entry less than its size. Each event
+is followed by its own fence read, and at most 14 events are written ahead of
+the posted pointer. An event is posted once its fence read completes. DCST.ER (the pending level)
 is 1 while DCERDP lies behind the posted enqueue pointer in ring order, that is,
 while it differs from the posted pointer and does not lie between the posted
 pointer and the last written event.
