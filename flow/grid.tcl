@@ -38,7 +38,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # ============================================================================
 
 # The register files' supplies are horizontal M4 bars: the M9 straps above
-# reach them by stacks
+# reach them by stacks. These carry a macro's whole current, so they take
+# eight columns of cuts; with two, the TRB cache macros dropped 2.7% in a
+# static estimate against under 0.1% for the standard cells.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -48,7 +50,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters \
     -halo {1.08 0.27 1.08 0.27}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
-
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 8 -cut_pitch 0.114
 
 pdngen

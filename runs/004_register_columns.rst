@@ -57,8 +57,7 @@ Equivalence, placed netlist to RTL      proved, scan_en held at 0
 
 Timing is at SS with 5% OCV, 30 ps setup and 8 ps hold uncertainty, ideal
 clocks and placement parasitics. The macros' views are typical only, so every
-figure that rests on them is an estimate. ``doc/layout.png`` is the placed
-design of this run.
+figure that rests on them is an estimate.
 
 3 Open
 ======
