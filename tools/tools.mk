@@ -14,3 +14,6 @@ ROUTER_LOG_CHECK = tools/check_log.sh
 
 # Equivalence: gatesyn's reference of the RTL against a netlist, by eqcheck
 EQUIVALENCE      = tools/equiv.sh
+
+# Four-state simulation of the bench's runs
+FOUR_STATE_SIM   = poppy sim
