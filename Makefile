@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tb/bench.mk
+include models/model.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -28,14 +30,18 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
-.PHONY: ci synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci function synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: ci-flow equiv early check-floorplan-fault
+ci: function ci-flow equiv early check-floorplan-fault
+
+# Lock, design description and bench on the RTL, in a folder of their own
+function:
+	signoff run signoff/orillia_dbc.toml -j 8 --only lock,design,bench --out build/signoff/function
 
 # ============================================================================
 # Content stamps
