@@ -45,7 +45,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top orillia_dbc {*}$sources
+# Sizing runs only: another tag count, and the units kept as modules so that
+# their cells can be counted apart. The flow itself synthesizes flat.
+set rtl_options {}
+if {[info exists ::env(SYNTH_TAGS)]} {
+    lappend rtl_options -parameter TAGS=$::env(SYNTH_TAGS)
+}
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all -across
+}
+
+read_rtl -top orillia_dbc {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ============================================================================

@@ -5,6 +5,10 @@
 # Synthesis: gatesyn script, eight threads pinned inside it
 SYNTHESIZE       = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL)
 
+# Sizing: the same script with the units kept apart for counting; the tag
+# count comes from SYNTH_TAGS and the output folder is the first word
+SYNTHESIZE_UNITS = SYNTH_BY_UNIT=1 gatesyn tools/synth.tcl
+
 # Layout and timing: laypnr runs the OpenROAD scripts of flow/, eight threads
 # pinned by flow/setup.tcl
 ROUTER           = laypnr -exit
