@@ -30,7 +30,7 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
-.PHONY: ci function synth floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci function synth sizing floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
 # ============================================================================
@@ -67,6 +67,18 @@ $(NETLIST): $(STAMPS)/synth.in
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	@head -3 $(SYNTH_DIR)/results.rpt | tail -2
+
+# Cell count by unit at each tag count the specification accepts
+SIZING_TAGS := 16 32 64
+
+sizing:
+	@mkdir -p $(BUILD)/sizing
+	@for tags in $(SIZING_TAGS); do \
+	    SYNTH_TAGS=$$tags $(SYNTHESIZE_UNITS) $(BUILD)/sizing/tags_$$tags $(SDC_FUNC) $(RTL) \
+	        > $(BUILD)/sizing/tags_$$tags.log 2>&1 || exit 1; \
+	    echo "TAGS = $$tags"; \
+	    python3 scripts/unit_cells.py $(BUILD)/sizing/tags_$$tags/orillia_dbc.v orillia_dbc $(LIBERTY) || exit 1; \
+	done
 
 # ============================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
