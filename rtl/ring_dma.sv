@@ -314,7 +314,8 @@ module ring_dma #(
   assign offer_load = evt_accept | read_issue | write_issue;
   assign rx_shifted = 128'(rx_mem_rdata >> {split_rotation, 3'b000});
 
-  // Write, length and tag reset too, so the east outputs are never unknown
+  // Writes carry tag 0xC0. Write, length and tag reset too, so the east
+  // outputs are never unknown.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
@@ -325,7 +326,7 @@ module ring_dma #(
       offer_valid <= 1'b1;
       offer_write <= ~read_issue;
       offer_len   <= evt_accept ? 8'd16 : request_len;
-      offer_index <= tag_free_index;
+      offer_index <= read_issue ? tag_free_index : 6'd0;
     end else if (dbg_req_take) begin
       offer_valid <= 1'b0;
     end
