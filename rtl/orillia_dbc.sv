@@ -2,7 +2,7 @@
 // orillia_dbc.sv : xHCI debug capability engine, top level
 // ----------------------------------------------------------------------------
 module orillia_dbc #(
-  parameter int TAGS = 32
+  parameter int TAGS = 64
 ) (
   // clocks, resets and scan
   input  logic         clk,
