@@ -19,8 +19,9 @@ root ports (south). Software controls it through an APB register file (north) on
 its own clock.
 
 All times in this document are in cycles of ``clk`` (1.0 GHz) unless stated.
-The parameter ``TAGS`` (default 32, range 16 to 64) sets the number of
-outstanding debug reads.
+The parameter ``TAGS`` (range 16 to 64) sets the number of outstanding debug
+reads. The block is built with ``TAGS`` = 64, the count that brings the design
+nearest its planned size.
 
 2 Ports
 =======
