@@ -10,6 +10,8 @@ module ring_dma #(
   // commands from ring_mgr
   input  logic         cmd_valid,
   output logic         cmd_ready,
+  output logic         cmd_read_ready,
+  output logic         cmd_write_ready,
   input  logic [2:0]   cmd_op,
   input  logic [63:0]  cmd_addr,
   input  logic [10:0]  cmd_len,
@@ -87,9 +89,9 @@ module ring_dma #(
   localparam logic [2:0] OP_READ_STR  = 3'd3;
   localparam logic [2:0] OP_WRITE_OUT = 3'd4;
   localparam logic [2:0] OP_WRITE_EVT = 3'd5;
-  localparam logic [2:0] OP_FENCE     = 3'd6;
 
   logic         offer_valid;
+  logic         offer_write;
   logic         tag_free;
   logic [5:0]   tag_free_index;
   logic         command_free;
@@ -100,172 +102,187 @@ module ring_dma #(
   // Command accept
   // ==========================================================================
 
-  logic split_active;
-  logic cmd_ready_next;
+  // Reads go to the read lane, and writes and fences to the write lane, so a
+  // read waiting for a tag never holds up a write, nor a long write the reads.
+  // Reads may pass writes, because the engine never reads what it wrote.
+  // Fences stay behind the writes of their lane.
+  logic read_busy;
+  logic write_busy;
+  logic cmd_is_read;
+  logic cmd_counted;
+  logic lane_free;
   logic cmd_accept;
-  logic evt_accept;
-  logic fence_accept;
+  logic read_accept;
+  logic write_accept;
   logic zero_out_accept;
 
+  assign cmd_is_read     = ~cmd_op[2];
+  assign cmd_counted     = (cmd_op == OP_READ_IN) | (cmd_op == OP_READ_STR);
   assign cmd_accept      = cmd_valid & cmd_ready;
-  assign evt_accept      = cmd_accept & (cmd_op == OP_WRITE_EVT);
-  assign fence_accept    = cmd_accept & ((cmd_op == OP_WRITE_EVT) | (cmd_op == OP_FENCE));
+  assign read_accept     = cmd_accept & cmd_is_read;
+  assign write_accept    = cmd_accept & ~cmd_is_read;
   assign zero_out_accept = cmd_accept & (cmd_op == OP_WRITE_OUT) & (cmd_len == 11'd0);
 
-  // Registered one cycle behind the state it tests. Only an accept can make the
-  // splitter busy, fill the offer or take a command entry, so this is safe.
-  assign cmd_ready_next = ~split_active & ~offer_valid & command_free & ~cmd_accept;
+  // The lane ready bits tell ring_mgr which lane can take a command. A lane
+  // becomes busy, and the command table full, only by an accept, which the
+  // bits show from the next cycle on. The write lane also waits until no write
+  // of its own is left in the offer, since an event parks its data there.
+  assign cmd_read_ready  = ~read_busy & command_free;
+  assign cmd_write_ready = ~write_busy & ~(offer_valid & offer_write);
 
+  assign lane_free = cmd_is_read ? (~read_busy & (~cmd_counted | command_free)) : cmd_write_ready;
+
+  // Registered one cycle behind the offered command, which holds while it
+  // waits, so ring_mgr sees no path from its own outputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= cmd_ready_next;
+      cmd_ready <= cmd_valid & lane_free & ~cmd_accept;
     end
   end
 
   // ==========================================================================
-  // Splitter
+  // Read lane
   // ==========================================================================
 
-  logic [2:0]  split_op;
-  logic [63:0] split_addr;
-  logic [10:0] split_remaining;
-  logic [12:0] split_offset;
-  logic [7:0]  split_room;
-  logic [3:0]  split_rotation;
-  logic        split_ring;
-  logic [5:0]  split_index;
-  logic [3:0]  split_command;
-
-  logic        split_write;
-  logic        split_counted;
-  logic        cmd_write;
-  logic [7:0]  cmd_room;
-  logic        request_last;
-  logic [7:0]  request_len;
-  logic        split_starting;
-  logic        split_settled;
-  logic [50:0] split_high_next;
-  logic        low_carry;
-  logic [8:0]  low_next;
-  logic [59:0] next_chunk;
-  logic [8:0]  buffer_row;
+  logic [2:0]  read_op;
+  logic        read_ring;
+  logic [5:0]  read_index;
+  logic [3:0]  read_command;
+  logic        read_counted;
+  logic        read_settled;
+  logic        read_closing;
+  logic [63:0] read_addr;
+  logic [7:0]  read_len;
+  logic        read_last;
+  logic [3:0]  read_remaining;
+  logic [8:0]  read_row;
+  logic [3:0]  read_rotation;
+  logic        read_request;
   logic        read_issue;
-  logic        write_issue;
-  logic        split_advance;
-  logic        split_close;
-  logic        rx_ready;
 
-  assign split_write   = (split_op == OP_WRITE_OUT);
-  assign split_counted = (split_op == OP_READ_IN) | (split_op == OP_READ_STR);
-
-  // Reads stop at 128-byte lines, writes at 16-byte lines. Every request after
-  // the first starts on a line, so the room left in the line is registered.
-  assign cmd_write = (cmd_op == OP_WRITE_OUT);
-
-  always_comb begin
-    if (cmd_write) begin
-      cmd_room = 8'd16 - {4'd0, cmd_addr[3:0]};
-    end else begin
-      cmd_room = 8'd128 - {1'b0, cmd_addr[6:0]};
-    end
-  end
-
-  assign request_last = (split_remaining <= {3'd0, split_room});
-  assign request_len  = request_last ? split_remaining[7:0] : split_room;
-
-  // Only bits 12:4 step per request. A command spans less than 8 KB, so bits
-  // 63:13 step at most once, to split_high_next. That value is built over two
-  // cycles (chunk flags, then the step) to avoid a 51-bit carry chain, and is
-  // ready when requests start, two cycles after accept. It is briefly stale
-  // after the step, when no second step can come.
-  logic [5:0]  high_chunk_ones;
-  logic [50:0] high_stepped;
-  logic [6:0]  chunk_step;
-
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      chunk_step[k] = &(high_chunk_ones | ~6'((7'd1 << k) - 7'd1));
-    end
-    for (int k = 0; k < 6; k++) begin
-      high_stepped[8*k +: 8] = split_addr[13+8*k +: 8] + {7'd0, chunk_step[k]};
-    end
-    high_stepped[50:48] = split_addr[63:61] + {2'd0, chunk_step[6]};
-  end
+  command_splitter #(
+    .LINE_BITS (7)
+  ) u_read_split (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .follow        (~read_busy),
+    .start         (read_accept),
+    .start_addr    (cmd_addr),
+    .start_len     (cmd_len),
+    .start_offset  ((cmd_op == OP_READ_STR) ? 13'd0 : cmd_offset),
+    .advance       (read_issue),
+    .active        (read_busy),
+    .settled       (read_settled),
+    .closing       (read_closing),
+    .addr          (read_addr),
+    .request_len   (read_len),
+    .request_last  (read_last),
+    .remaining_low (read_remaining),
+    .buffer_row    (read_row),
+    .rotation      (read_rotation)
+  );
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      high_chunk_ones[k] <= &split_addr[13+8*k +: 8];
+    if (!read_busy) begin
+      read_op      <= cmd_op;
+      read_ring    <= cmd_ring;
+      read_index   <= cmd_index;
+      read_command <= command_free_index;
     end
-    split_high_next <= high_stepped;
   end
 
-  assign {low_carry, low_next} = {1'b0, split_addr[12:7], split_write ? split_addr[6:4] : 3'b111} + 10'd1;
-  assign next_chunk            = {low_carry ? split_high_next : split_addr[63:13], low_next};
+  assign read_counted = (read_op == OP_READ_IN) | (read_op == OP_READ_STR);
+  assign read_request = read_settled & ~read_closing & tag_free;
+  assign read_issue   = read_request & ~offer_valid;
 
-  // Buffer row of lane 0 of the request's first chunk. The byte within the row
-  // is the rotation, constant over the command and kept in split_rotation.
-  assign buffer_row = 9'((split_offset - {9'd0, split_addr[3:0]}) >> 4);
+  // ==========================================================================
+  // Write lane
+  // ==========================================================================
 
-  assign read_issue    = split_settled & ~split_write & ~offer_valid & (split_remaining != 11'd0) & tag_free;
-  assign write_issue   = split_active & split_write & ~offer_valid & rx_ready;
-  assign split_advance = read_issue | write_issue;
-  assign split_close   = split_active & (split_remaining == 11'd0);
+  logic [2:0]  write_op;
+  logic        write_out;
+  logic        evt_pending;
+  logic        fence_pending;
+  logic        out_settled;
+  logic        out_closing;
+  logic        out_active;
+  logic [63:0] write_addr;
+  logic [7:0]  out_len;
+  logic        out_last;
+  logic [8:0]  out_row;
+  // Writes need only the last-request flag
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  out_remaining;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  out_rotation;
+  logic        rx_ready;
+  logic        out_request;
+  logic        evt_request;
+  logic        fence_request;
+  logic        write_select;
+  logic        write_issue;
+  logic        evt_issue;
+  logic        fence_issue;
+
+  // WRITE_EVT and FENCE use the splitter for their address only
+  command_splitter #(
+    .LINE_BITS (4)
+  ) u_write_split (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .follow        (~write_busy),
+    .start         (write_accept),
+    .start_addr    (cmd_addr),
+    .start_len     ((cmd_op == OP_WRITE_OUT) ? cmd_len : 11'd0),
+    .start_offset  (cmd_offset),
+    .advance       (write_issue),
+    .active        (out_active),
+    .settled       (out_settled),
+    .closing       (out_closing),
+    .addr          (write_addr),
+    .request_len   (out_len),
+    .request_last  (out_last),
+    .remaining_low (out_remaining),
+    .buffer_row    (out_row),
+    .rotation      (out_rotation)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!write_busy) begin
+      write_op <= cmd_op;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      split_active   <= 1'b0;
-      split_starting <= 1'b0;
-      split_settled  <= 1'b0;
-    end else if (cmd_accept) begin
-      split_active   <= 1'b1;
-      split_starting <= 1'b0;
-      split_settled  <= 1'b0;
-    end else if (split_close) begin
-      split_active   <= 1'b0;
-      split_starting <= 1'b0;
-      split_settled  <= 1'b0;
+      evt_pending   <= 1'b0;
+      fence_pending <= 1'b0;
+    end else if (write_accept) begin
+      evt_pending   <= (cmd_op == OP_WRITE_EVT);
+      fence_pending <= (cmd_op != OP_WRITE_OUT);
     end else begin
-      split_starting <= split_active;
-      split_settled  <= split_starting;
+      if (evt_issue) begin
+        evt_pending <= 1'b0;
+      end
+      if (fence_issue) begin
+        fence_pending <= 1'b0;
+      end
     end
   end
 
-  // WRITE_EVT and FENCE leave one 16-byte read of the line behind
-  always_ff @(posedge clk) begin
-    if (cmd_accept) begin
-      split_op      <= cmd_op;
-      split_ring    <= cmd_ring;
-      split_index   <= cmd_index;
-      split_command <= command_free_index;
-      if (fence_accept) begin
-        split_addr      <= {cmd_addr[63:4], 4'd0};
-        split_remaining <= 11'd16;
-        split_room      <= 8'd128;
-      end else begin
-        split_addr      <= cmd_addr;
-        split_remaining <= cmd_len;
-        split_room      <= cmd_room;
-      end
-      if (cmd_op == OP_READ_STR) begin
-        split_offset   <= 13'd0;
-        split_rotation <= 4'd0 - cmd_addr[3:0];
-      end else begin
-        split_offset   <= cmd_offset;
-        split_rotation <= cmd_offset[3:0] - cmd_addr[3:0];
-      end
-    end else if (split_advance) begin
-      split_addr   <= {next_chunk, 4'd0};
-      split_offset <= split_offset + {5'd0, split_room};
-      split_room   <= split_write ? 8'd16 : 8'd128;
-      if (request_last) begin
-        split_remaining <= 11'd0;
-      end else begin
-        split_remaining <= split_remaining - {3'd0, split_room};
-      end
-    end
-  end
+  assign write_out  = (write_op == OP_WRITE_OUT);
+  assign write_busy = out_active | evt_pending | fence_pending;
+
+  // Reads go first. They are few, and each waits a round trip for its tag.
+  assign out_request   = out_active & rx_ready;
+  assign evt_request   = evt_pending;
+  assign fence_request = fence_pending & ~evt_pending & tag_free;
+  assign write_select  = ~read_request & (out_request | evt_request | fence_request);
+  assign write_issue   = write_select & ~offer_valid & out_request;
+  assign evt_issue     = write_select & ~offer_valid & evt_request;
+  assign fence_issue   = write_select & ~offer_valid & fence_request;
 
   // ==========================================================================
   // RX buffer read for the next write
@@ -277,7 +294,7 @@ module ring_dma #(
 
   // The buffer holds its read data until the next read, so the rows wait
   // there until the offer register is free
-  assign rx_issue = split_active & split_write & (split_remaining != 11'd0) & ~rx_read & ~rx_ready;
+  assign rx_issue = out_settled & ~out_closing & ~rx_read & ~rx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +308,7 @@ module ring_dma #(
 
   always_ff @(posedge clk) begin
     if (rx_issue) begin
-      rx_row <= buffer_row;
+      rx_row <= out_row;
     end
   end
 
@@ -303,7 +320,6 @@ module ring_dma #(
   // ==========================================================================
 
   logic         offer_load;
-  logic         offer_write;
   logic [63:0]  offer_addr;
   logic [7:0]   offer_len;
   logic [5:0]   offer_index;
@@ -311,8 +327,8 @@ module ring_dma #(
   logic         offer_out_last;
   logic [127:0] rx_shifted;
 
-  assign offer_load = evt_accept | read_issue | write_issue;
-  assign rx_shifted = 128'(rx_mem_rdata >> {split_rotation, 3'b000});
+  assign offer_load = read_issue | write_issue | evt_issue | fence_issue;
+  assign rx_shifted = 128'(rx_mem_rdata >> {out_rotation, 3'b000});
 
   // Writes carry tag 0xC0. Write, length and tag reset too, so the east
   // outputs are never unknown.
@@ -324,31 +340,58 @@ module ring_dma #(
       offer_index <= 6'd0;
     end else if (offer_load) begin
       offer_valid <= 1'b1;
-      offer_write <= ~read_issue;
-      offer_len   <= evt_accept ? 8'd16 : request_len;
-      offer_index <= read_issue ? tag_free_index : 6'd0;
+      offer_write <= write_issue | evt_issue;
+      offer_index <= (read_issue | fence_issue) ? tag_free_index : 6'd0;
+      if (read_issue) begin
+        offer_len <= read_len;
+      end else if (write_issue) begin
+        offer_len <= out_len;
+      end else begin
+        offer_len <= 8'd16;
+      end
     end else if (dbg_req_take) begin
       offer_valid <= 1'b0;
     end
   end
 
-  // Address and data follow their source while the offer is empty, so that
-  // neither cmd_valid nor the take reaches their enables
+  // The address follows the selected lane while the offer is empty, so that
+  // the take reaches no wide enable. A fence reads the whole 16-byte line.
   always_ff @(posedge clk) begin
     if (!offer_valid) begin
-      if (split_active) begin
-        offer_addr <= split_addr;
-        offer_data <= rx_shifted;
+      if (write_select) begin
+        offer_addr <= {write_addr[63:4], (fence_pending & ~evt_pending) ? 4'd0 : write_addr[3:0]};
       end else begin
-        offer_addr <= cmd_addr;
-        offer_data <= cmd_data;
+        offer_addr <= read_addr;
       end
+    end
+  end
+
+  // While the write lane can take a command, the data follows cmd_data, so an
+  // event's data parks here at its accept, also while a read waits in the
+  // offer, whose data is unused. The select is cmd_write_ready one cycle late
+  // and cleared by a write accept, so it is 1 at every event accept (whose
+  // cmd_ready needed cmd_write_ready the cycle before) and 0 right after it.
+  logic data_follows_cmd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_follows_cmd <= 1'b0;
+    end else begin
+      data_follows_cmd <= cmd_write_ready & ~write_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_follows_cmd) begin
+      offer_data <= cmd_data;
+    end else if (!offer_valid && write_out) begin
+      offer_data <= rx_shifted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (offer_load) begin
-      offer_out_last <= write_issue & request_last;
+      offer_out_last <= write_issue & out_last;
     end
   end
 
@@ -371,6 +414,7 @@ module ring_dma #(
   // Tag table
   // ==========================================================================
 
+  logic [2:0]   alloc_kind;
   logic [8:0]   alloc_position;
   logic [3:0]   alloc_rotation;
   logic [3:0]   alloc_last_lane;
@@ -390,17 +434,20 @@ module ring_dma #(
   logic [127:0] beat_data;
   logic         busy_any;
 
-  // Position of the first beat: chunk number, TRB slot or buffer row
+  // Position of the first beat: chunk number, TRB slot or buffer row. Fence
+  // reads from the write lane need only their kind.
   always_comb begin
-    case (split_op)
-      OP_READ_REG: alloc_position = {6'd0, split_addr[6:4]};
-      OP_READ_TRB: alloc_position = {3'd0, split_index};
-      default:     alloc_position = buffer_row;
+    case (read_op)
+      OP_READ_REG: alloc_position = {6'd0, read_addr[6:4]};
+      OP_READ_TRB: alloc_position = {3'd0, read_index};
+      default:     alloc_position = read_row;
     endcase
   end
 
-  assign alloc_rotation  = split_counted ? split_rotation : 4'd0;
-  assign alloc_last_lane = split_addr[3:0] + request_len[3:0] - 4'd1;
+  assign alloc_kind      = read_issue ? read_op : write_op;
+  assign alloc_rotation  = read_counted ? read_rotation : 4'd0;
+  // A read that is not its command's last ends at the end of its line
+  assign alloc_last_lane = read_last ? read_addr[3:0] + read_remaining[3:0] - 4'd1 : 4'hF;
 
   tag_table #(
     .TAGS (TAGS)
@@ -409,14 +456,16 @@ module ring_dma #(
     .rst_n            (rst_n),
     .free_valid       (tag_free),
     .free_index       (tag_free_index),
-    .alloc_valid      (read_issue),
-    .alloc_kind       (split_op),
-    .alloc_ring       (split_ring),
+    .alloc_valid      (read_issue | fence_issue),
+    .alloc_kind       (alloc_kind),
+    .alloc_ring       (read_ring),
     .alloc_position   (alloc_position),
     .alloc_rotation   (alloc_rotation),
-    .alloc_first_lane (split_addr[3:0]),
+    .alloc_first_lane (read_addr[3:0]),
     .alloc_last_lane  (alloc_last_lane),
-    .alloc_command    (split_command),
+    .alloc_command    (read_command),
+    .issue_valid      (dbg_req_take & ~offer_write),
+    .issue_index      (offer_index),
     .dbg_cpl_valid    (dbg_cpl_valid),
     .dbg_cpl_index    (dbg_cpl_index),
     .dbg_cpl_data     (dbg_cpl_data),
@@ -513,13 +562,13 @@ module ring_dma #(
     .rst_n        (rst_n),
     .free_valid   (command_free),
     .free_index   (command_free_index),
-    .open_valid   (cmd_accept & ((cmd_op == OP_READ_IN) | (cmd_op == OP_READ_STR))),
+    .open_valid   (cmd_accept & cmd_counted),
     .open_string  (cmd_op == OP_READ_STR),
     .open_slot    (cmd_offset[12:10]),
-    .issue_valid  (read_issue & split_counted),
-    .issue_index  (split_command),
-    .close_valid  (split_close & split_counted),
-    .close_index  (split_command),
+    .issue_valid  (read_issue & read_counted),
+    .issue_index  (read_command),
+    .close_valid  (read_closing & read_counted),
+    .close_index  (read_command),
     .retire_valid (retire_valid),
     .retire_index (retire_command),
     .retire_error (write_error),
@@ -551,7 +600,7 @@ module ring_dma #(
     if (!rst_n) begin
       dma_idle <= 1'b1;
     end else begin
-      dma_idle <= ~busy_any & ~split_active & ~offer_valid & command_empty & ~beat_valid & ~retire_valid;
+      dma_idle <= ~busy_any & ~read_busy & ~write_busy & ~offer_valid & command_empty & ~beat_valid & ~retire_valid;
     end
   end
 

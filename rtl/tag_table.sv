@@ -19,6 +19,10 @@ module tag_table #(
   input  logic [3:0]   alloc_last_lane,
   input  logic [3:0]   alloc_command,
 
+  // a read taken by the merge register
+  input  logic         issue_valid,
+  input  logic [5:0]   issue_index,
+
   // diverted beats
   input  logic         dbg_cpl_valid,
   input  logic [5:0]   dbg_cpl_index,
@@ -47,6 +51,7 @@ module tag_table #(
   localparam int ENTRY_BITS = 29;
 
   logic [TAGS-1:0]       busy;
+  logic [TAGS-1:0]       live;
   logic [ENTRY_BITS-1:0] entry [TAGS];
   logic [2:0]            count [TAGS];
 
@@ -72,13 +77,47 @@ module tag_table #(
                         alloc_first_lane, alloc_last_lane, alloc_command};
 
   // ==========================================================================
+  // Arming
+  // ==========================================================================
+
+  // A tag is busy from allocation, but its read is outstanding only once the
+  // request has crossed the east edge. The first beat the fabric can return
+  // for a read taken at edge n is looked up in the cycle after edge n + 4, so
+  // the tag goes live at that edge. A beat on a busy tag that is not live yet
+  // is a stray and is dropped.
+  logic [3:0] arming_valid;
+  logic [5:0] arming_index [4];
+  logic [TAGS-1:0] arm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arming_valid <= 4'd0;
+    end else begin
+      arming_valid <= {arming_valid[2:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arming_index[0] <= issue_index;
+    for (int k = 1; k < 4; k++) begin
+      arming_index[k] <= arming_index[k-1];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      arm[i] = arming_valid[3] & (arming_index[3] == 6'(i));
+    end
+  end
+
+  // ==========================================================================
   // Lookup
   // ==========================================================================
 
   logic [TAGS-1:0]       hit;
   logic [ENTRY_BITS-1:0] hit_entry;
   logic [2:0]            hit_count;
-  logic                  hit_busy;
+  logic                  hit_live;
   logic                  beat_ends;
 
   always_comb begin
@@ -91,7 +130,7 @@ module tag_table #(
     end
   end
 
-  assign hit_busy  = |(hit & busy);
+  assign hit_live  = |(hit & live);
   assign beat_ends = dbg_cpl_last | (dbg_cpl_status != 2'd0);
 
   // ==========================================================================
@@ -105,7 +144,7 @@ module tag_table #(
     for (int i = 0; i < TAGS; i++) begin
       if (alloc_valid && free_lowest[i]) begin
         busy_next[i] = 1'b1;
-      end else if (hit[i] && beat_ends) begin
+      end else if (hit[i] && live[i] && beat_ends) begin
         busy_next[i] = 1'b0;
       end else begin
         busy_next[i] = busy[i];
@@ -117,9 +156,11 @@ module tag_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy       <= '0;
+      live       <= '0;
       free_valid <= 1'b1;
     end else begin
       busy       <= busy_next;
+      live       <= (live & busy_next) | arm;
       free_valid <= ~(&busy_next);
     end
   end
@@ -129,7 +170,7 @@ module tag_table #(
       if (alloc_valid && free_lowest[i]) begin
         entry[i] <= alloc_entry;
         count[i] <= 3'd0;
-      end else if (hit[i]) begin
+      end else if (hit[i] && live[i]) begin
         count[i] <= hit_count + 3'd1;
       end
     end
@@ -146,8 +187,8 @@ module tag_table #(
       beat_valid <= 1'b0;
       beat_drop  <= 1'b0;
     end else begin
-      beat_valid <= hit_busy;
-      beat_drop  <= dbg_cpl_valid & ~hit_busy;
+      beat_valid <= hit_live;
+      beat_drop  <= dbg_cpl_valid & ~hit_live;
     end
   end
 
