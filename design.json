@@ -8,6 +8,7 @@
     "rtl/cdc_send.sv",
     "rtl/cdc_receive.sv",
     "rtl/apb_regs.sv",
+    "rtl/command_splitter.sv",
     "rtl/command_table.sv",
     "rtl/completion_writer.sv",
     "rtl/control_endpoint.sv",
