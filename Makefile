@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, layout through placement, and their checks
+# Makefile : synthesis, layout to GDS, sign-off and their checks
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -30,7 +30,7 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
-.PHONY: ci function synth sizing floorplan place ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
 # ============================================================================
@@ -123,6 +123,95 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
 	    echo "inputs without a delay"; false; fi
 
 # ============================================================================
+# Clock trees: both clocks, timing and hold repair at SS and FF, both modes
+# ============================================================================
+
+LAYOUT_ENV = FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
+STAGE_SCRIPTS = flow/setup.tcl flow/scenes.tcl
+
+INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl
+COMMAND_cts = $(ROUTER) flow/cts.tcl
+
+$(STAMPS)/cts.in: $(LAYOUT_DIR)/place.def
+
+cts: $(LAYOUT_DIR)/cts.def
+
+$(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.in
+	$(LAYOUT_ENV) $(ROUTER) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/cts.log
+	@grep -E '^(clock:|slack cts)' $(LAYOUT_DIR)/cts.log
+
+# ============================================================================
+# Routing: global route, repair, detailed route
+# ============================================================================
+
+INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl
+COMMAND_route = $(ROUTER) flow/route.tcl
+
+$(STAMPS)/route.in: $(LAYOUT_DIR)/cts.def
+
+route: $(LAYOUT_DIR)/route.def
+
+$(LAYOUT_DIR)/route.def: $(STAMPS)/route.in
+	$(LAYOUT_ENV) $(ROUTER) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/route.log
+	@grep -E '^(route:|slack global)' $(LAYOUT_DIR)/route.log
+
+# ============================================================================
+# ECO: last repairs on the routed design
+# ============================================================================
+
+INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl
+COMMAND_eco = $(ROUTER) flow/eco.tcl
+
+$(STAMPS)/eco.in: $(LAYOUT_DIR)/route.def
+
+eco: $(LAYOUT_DIR)/eco.def
+
+$(LAYOUT_DIR)/eco.def: $(STAMPS)/eco.in
+	$(LAYOUT_ENV) $(ROUTER) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/eco.log
+	@grep -E '^slack (route|eco)' $(LAYOUT_DIR)/eco.log
+
+# ============================================================================
+# Finish: filler cells, final DEF and netlist, GDS
+# ============================================================================
+
+FINAL_DIR = $(BUILD)/final
+
+INPUTS_finish  = $(LAYOUT_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl
+COMMAND_finish = $(ROUTER) flow/finish.tcl
+
+$(STAMPS)/finish.in: $(LAYOUT_DIR)/eco.def
+
+finish: $(FINAL_DIR)/orillia_dbc.def
+
+$(FINAL_DIR)/orillia_dbc.def: $(STAMPS)/finish.in
+	$(LAYOUT_ENV) FLOW_IN=$(LAYOUT_DIR)/eco.odb FLOW_FINAL=$(FINAL_DIR) \
+	    $(ROUTER) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(LAYOUT_DIR)/finish.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/finish.log
+	@grep -E '^slack final' $(LAYOUT_DIR)/finish.log
+
+INPUTS_gds  = $(FINAL_DIR)/orillia_dbc.def scripts/stream_gds.py
+COMMAND_gds = klayout -zz -r scripts/stream_gds.py
+
+$(STAMPS)/gds.in: $(FINAL_DIR)/orillia_dbc.def
+
+gds: $(FINAL_DIR)/orillia_dbc.gds
+
+$(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
+	klayout -zz -r scripts/stream_gds.py -rd def=$(FINAL_DIR)/orillia_dbc.def -rd gds=$@ \
+	    > $(FINAL_DIR)/stream.log 2>&1 || (tail -5 $(FINAL_DIR)/stream.log; false)
+	@tail -1 $(FINAL_DIR)/stream.log
+
+# ============================================================================
+# Sign-off: every check on the streamed design
+# ============================================================================
+
+signoff: $(FINAL_DIR)/orillia_dbc.gds
+	signoff run signoff/orillia_dbc.toml -j 8 --out build/signoff/full
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -179,8 +268,8 @@ timing: $(LAYOUT_DIR)/place.def
 	    $(ROUTER) flow/report_timing.tcl > $(LAYOUT_DIR)/timing_shift.log 2>&1 || (tail $(LAYOUT_DIR)/timing_shift.log; false)
 	@grep -h '^timing' $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log
 
-# The picture in the README, from the placed design, halved to a small file
-layout-image: $(LAYOUT_DIR)/place.def
-	IMAGE_DEF=$(LAYOUT_DIR)/place.def IMAGE_PNG=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+# The picture in the README, from the finished design, halved to a small file
+layout-image: $(FINAL_DIR)/orillia_dbc.def
+	IMAGE_DEF=$(FINAL_DIR)/orillia_dbc.def IMAGE_PNG=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1
 	python3 scripts/shrink_png.py $(LAYOUT_DIR)/layout_full.png doc/layout.png

@@ -74,6 +74,20 @@ proc snap {value pitch direction} {
     return [expr {ceil($steps - 1e-6) * $pitch}]
 }
 
+# Each signal pin is a 24 nm square on the macro's edge, 24 nm from the end
+# of a supply bar. Where an M5 track runs within 8 nm of the pin centres, the
+# router drops vias onto the pins, and their M4 patches reach the bars; in the
+# first full route that gave some 300 violations on each such edge. Each pair
+# origin is therefore set so that the pin centres lie 16 nm from the nearest
+# M5 track in one half and midway between tracks in the other (the pair is
+# 8.36 um wide), the two cases that routed clean.
+set m5_pitch  0.048
+proc pin_clear_x {x} {
+    set phase 0.032
+    set steps [expr {floor(($x - $phase) / $::m5_pitch + 1e-6)}]
+    return [expr {$steps * $::m5_pitch + $phase}]
+}
+
 proc place_pair {pair x y_of} {
     lassign $pair low_half high_half
     set width [ord::dbu_to_microns [[$low_half getMaster] getWidth]]
@@ -101,7 +115,7 @@ proc south_y {inst} {
 # North row, flush with the north edge
 set x [expr {$core_llx + $end_channel}]
 foreach pair $north_row {
-    place_pair $pair [snap $x 0.001 down] north_y
+    place_pair $pair [pin_clear_x $x] north_y
     set x [expr {$x + $pair_width + $channel}]
 }
 
@@ -109,6 +123,6 @@ foreach pair $north_row {
 set south_span [expr {[llength $south_row] * $pair_width + ([llength $south_row] - 1) * $channel}]
 set x [expr {($core_llx + $core_urx - $south_span) / 2.0}]
 foreach pair $south_row {
-    place_pair $pair [snap $x 0.001 down] south_y
+    place_pair $pair [pin_clear_x $x] south_y
     set x [expr {$x + $pair_width + $channel}]
 }

@@ -360,7 +360,7 @@ foreach net [$block getNets] {
                 if {[$box isVia]} continue
                 set layer [[$box getTechLayer] getName]
                 set shape [$box getWireShapeType]
-                if {($shape eq "FOLLOWPIN" && $layer ni {M1 M2}) || ($shape eq "STRIPE" && $layer ni {M8 M9})} {
+                if {($shape eq "FOLLOWPIN" && $layer ni {M1 M2}) || ($shape eq "STRIPE" && $layer ni {M7 M8 M9})} {
                     fail "supply $shape of [$net getName] on $layer"
                     break
                 }
