@@ -39,9 +39,9 @@ OPENROAD   := openroad -exit -no_init -threads 8
 
 ci: function ci-flow equiv early check-floorplan-fault
 
-# Lock, design description and bench on the RTL, in a folder of their own
+# Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
-	signoff run signoff/orillia_dbc.toml -j 8 --only lock,design,bench --out build/signoff/function
+	signoff run signoff/orillia_dbc.toml -j 8 --only lock,design,bench,mutants --out build/signoff/function
 
 # ============================================================================
 # Content stamps
