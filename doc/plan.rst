@@ -392,3 +392,77 @@ at most one slot in four, so OUT writes are capped at 32 Gb/s less the read,
 TRB and event requests. The debug request loop is 5 engine cycles plus up to 20
 in the fabric, and 8 credits over 25 cycles (0.32 a cycle) cover the quarter
 slot rate.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long side east-west. The core is sized
+at the starting utilization of 53% from the synthesized netlist, with every flop
+counted at the area of its scan twin. The derivation is given below for the
+first synthesis with 64 tags (run 009 of the run table).
+
+==================  ===================  ================================================
+Figure              Value                Derivation
+==================  ===================  ================================================
+Standard cells      about 6,700 um2      synthesized netlist, flops as SDFHx1
+Macros              5,430.7 um2          16 x 8.36 x 33.6 um plus 4 x 8.36 x 28.0 um
+Core area           about 22,900 um2     (cells + macros) / 0.53
+Core                about 214 x 107 um   width = 2 x height
+Die                 core + 4.32 um       a ring of rows around the core for the grid
+==================  ===================  ================================================
+
+The outline is recomputed from each synthesis until the RTL is frozen, and is
+then fixed in the floorplan script.
+
+6.2 Macros and host band
+------------------------
+
+The north macro row holds the eight TX buffer macros and the four TRB cache
+macros as six back-to-back pairs, with the TRB cache pairs nearest the centre.
+The south row holds the eight RX buffer macros as four back-to-back pairs. Each
+row is flush with its core edge, so no row of cells is cut short beside a macro.
+Each pair stands back to back, so every macro's pins face a channel of about
+16 um, which holds the hold buffers at the macro inputs and a tap in every row.
+The band between the rows, about 37 um tall, is free of macros and carries the
+host path and the buffer buses on M4 and M6. Its register columns and buses are
+given in the bus plan.
+
+6.3 Pins
+--------
+
+The pins per edge are listed below. Every edge holds its pins at a pitch well
+above the track pitch of its layers.
+
+=====  =====  ==========================================  =======================
+Edge   Pins   Interfaces                                  Pitch at 107 or 214 um
+=====  =====  ==========================================  =======================
+West   352    hc_req, hc_req_credit, hc_cpl, hc_cpl_credit  0.30 um
+East   354    fab_req, its two credits, fab_cpl, its two     0.30 um
+              credits
+South  344    rp0 to rp3, west to east                    0.62 um
+North  107    APB, irq, scan, clocks and resets           2.0 um
+=====  =====  ==========================================  =======================
+
+6.4 Power grid
+--------------
+
+The grid has M1 and M2 rails in every row and an M8 and M9 mesh with via stacks
+down to the rails and to the macros' M4 supply bars. The top-level supply pins
+are on M9. Signal routing uses M1 to M7.
+
+7 Verification and sign-off
+===========================
+
+The interface specification and the SystemVerilog reference model came before
+the RTL. Two Murphi models checked the message protocol and the merge pipeline
+first. The self-checking bench was written from the specification by an
+engineer who did not write the RTL. Its runs are listed in the test plan.
+
+Sign-off is the installed sign-off command, configured in signoff/. Its limits
+are the specification's, locked. What it does not measure is covered by the
+project's own scripts: the scan shift simulation, a short four-state run in which
+no control output is unknown after reset, the clock skew and insertion delay
+report, the SLVT share, and the bus report against the bus plan.
