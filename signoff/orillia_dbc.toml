@@ -34,6 +34,49 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.write_req_q", "u_core_regs.u_status.req_q", "u_regs.u_status.seen_q",
+          "u_regs.doorbell_in_q", "u_regs.doorbell_out_q"]
+reason = "request and acknowledge toggles of the two handshakes, and the doorbell toggles, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.write_data_q", "u_regs.write_index_q", "u_regs.write_strb_q"]
+to     = ["u_core_regs.u_write.data_q"]
+reason = "register write held in pclk while its request toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.u_status.data_q"]
+to     = ["u_regs.u_status.data_q"]
+reason = "status word held in clk while its request toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_regs.u_rst_sync.stage1_q"]
+reason = "the core reset enters pclk through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_core_regs.u_presetn_sync.stage1_q"]
+reason = "the APB reset enters clk through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+to     = ["u_regs.*"]
+reason = "presetn is the APB side's reset, synchronous to pclk; the SDC bounds it as an asynchronous input only because it also enters clk"
+
 # Power
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 4-byte aligned, so the low two address bits are ignored"
