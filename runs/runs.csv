@@ -6,3 +6,15 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 005,placement,43398,12225,55.2,31.2,0.0,523.0,11.9,,,003_placement_resets_ports.rst
 006,placement,43334,12226,55.2,32.0,0.0,562.0,0.6,,,004_register_columns.rst
 007,placement,43762,12261,55.3,14.7,0.0,560.6,0.7,,,005_grid_macro_stacks.rst
+008,synthesis TAGS 16,35065,10581.1,,,,,,,,sizing.rst
+008,synthesis TAGS 32,36949,10864.2,,,,,,,,sizing.rst
+008,synthesis TAGS 64,41372,11422.9,,,,,,,,sizing.rst
+009,placement,,12211,56,0.0,0.0,,,,,006_grid_mesh.rst
+010,clock tree,,12783,58,5.0,0.0,566.6,8.0,,,007_clock_tree.rst
+011,clock tree,,12453,57,19.9,0.0,592.9,8.0,,,007_clock_tree.rst
+012,clock tree,,12389,56,28.5,0.0,591.6,8.0,,,007_clock_tree.rst
+013,detailed route,,,,8.1,0.0,566.1,8.8,0,1937,008_routing.rst
+014,detailed route,,12989,56,-39.8,-39.8,534.8,9.4,0,251,008_routing.rst
+015,GDS,,,,-33.7,-33.7,485.9,9.6,0,0,008_routing.rst
+016,GDS,51525,13388,57,73.0,0.0,529.6,10.5,0,0,008_routing.rst
+017,sign-off,51525,13271.2,56.8,77.9,0.0,531.6,10.1,,0,009_first_signoff.rst

@@ -12,7 +12,8 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros and pins only: the supply mesh would cover them
+# Cells, macros and pins only: the supply mesh and the filler cells would
+# cover them
 set options {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
@@ -20,4 +21,5 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     }
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend options -display_option {{Instances/Physical/Fill cell} false}
 save_image -resolution 0.25 {*}$options $::env(IMAGE_PNG)
