@@ -100,6 +100,10 @@ TX port data              32    TX bank channels to               under 40 um  M
                                 ``ep_port_mux`` in the south row
 ========================  ====  ================================  ===========  =========  ===========
 
+The supply grid rises from the rails to upright M7 straps of 0.288 um, one of
+each net every 5.5 um, which take 16% of the M7 tracks everywhere, channels
+included. M5 is free of supply straps.
+
 The densest cut is a north-south line between the west column and the centre.
 It carries the request channel (210), the completion channel (140), both host
 credits and the half of the TX write bus that feeds banks 0 and 1 (about 150),
