@@ -40,8 +40,10 @@ module event_writer (
   output logic         event_port_change,
   output logic         event_endpoint,
   output logic         event_cycle,
+  output logic [4:0]   event_seq,
   input  logic         write_grant,
   input  logic         evt_done,
+  input  logic [4:0]   evt_done_seq,
 
   output logic         st_pending
 );
@@ -67,11 +69,20 @@ module event_writer (
   logic [12:0] dequeue_distance;
   logic [12:0] enqueue_distance;
   logic [1:0]  warm;
-  logic [3:0]  open_events;
+
+  // events count modulo 32 as they are written and posted
+  logic [4:0]  written_count;
+  logic [4:0]  posted_count;
+  logic [4:0]  post_step;
+  logic [12:0] posted_sum;
+  logic        done_q;
+  logic [4:0]  done_seq_q;
+  logic        ahead_room;
 
   logic        staged;
   logic        psc_busy;
-  logic [3:0]  psc_wait;
+  logic        psc_written;
+  logic [4:0]  psc_seq;
 
   // ----------------------------------------------------------------------------
   // Decode
@@ -80,8 +91,9 @@ module event_writer (
   logic        take_psc;
   logic        drop_psc;
   logic        drop_staged;
-  logic        posted_last;
-  logic [3:0]  open_next;
+  logic [4:0]  open_events;
+  logic [4:0]  done_step;
+  logic        post_new;
   logic        psc_posted;
   logic [13:0] dequeue_ahead;
   logic [13:0] enqueue_ahead;
@@ -95,13 +107,17 @@ module event_writer (
   assign drop_psc    = !running && psc_event_req && !psc_busy && !psc_event_ack;
   assign drop_staged = !running && staged;
 
-  assign write_req     = running && staged && room && (settle == 2'd0) && (open_events != 4'd15);
+  assign write_req     = running && staged && room && (settle == 2'd0) && ahead_room;
   assign write_pointer = enqueue_pointer;
   assign event_cycle   = cycle_state;
+  assign event_seq     = written_count;
 
-  assign posted_last = (posted_index + 13'd1) == size;
-  assign open_next   = open_events + {3'd0, write_grant} - {3'd0, evt_done};
-  assign psc_posted  = psc_busy && (psc_wait == 4'd1) && evt_done;
+  // A completed fence posts every event up to its own. Fences complete in
+  // any order, so one whose events were posted by a later fence posts none.
+  assign open_events = written_count - posted_count;
+  assign done_step   = done_seq_q + 5'd1 - posted_count;
+  assign post_new    = done_q && (done_step != 5'd0) && (done_step <= open_events);
+  assign psc_posted  = psc_written && post_new && ((psc_seq - posted_count) < done_step);
 
   assign dequeue_ahead  = {1'b0, dequeue_index} - {1'b0, posted_index};
   assign enqueue_ahead  = {1'b0, enqueue_index} - {1'b0, posted_index};
@@ -113,7 +129,7 @@ module event_writer (
     if (!rst_n) begin
       staged        <= 1'b0;
       psc_busy      <= 1'b0;
-      psc_wait      <= 4'd0;
+      psc_written   <= 1'b0;
       psc_event_ack <= 1'b0;
     end else begin
       psc_event_ack <= psc_posted || drop_psc || (drop_staged && event_port_change);
@@ -130,16 +146,21 @@ module event_writer (
         psc_busy <= 1'b1;
       end
 
-      // The acknowledge waits for the fence read of the port change event itself
+      // The acknowledge waits until the port change event itself is posted
       if (write_grant && event_port_change) begin
-        psc_wait <= open_next;
-      end else if (evt_done && (psc_wait != 4'd0)) begin
-        psc_wait <= psc_wait - 4'd1;
+        psc_written <= 1'b1;
       end
 
       if (psc_posted || (drop_staged && event_port_change)) begin
-        psc_busy <= 1'b0;
+        psc_busy    <= 1'b0;
+        psc_written <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_grant && event_port_change) begin
+      psc_seq <= written_count;
     end
   end
 
@@ -176,7 +197,6 @@ module event_writer (
       cycle_state <= 1'b0;
       settle      <= 2'd0;
       room        <= 1'b0;
-      open_events <= 4'd0;
     end else if (load) begin
       ring_loaded <= 1'b1;
       cycle_state <= 1'b1;
@@ -188,7 +208,6 @@ module event_writer (
       end
 
       room        <= dequeue_index != next_index;
-      open_events <= open_next;
 
       if (write_grant) begin
         cycle_state <= cycle_state ^ next_wrap;
@@ -228,15 +247,53 @@ module event_writer (
   // ----------------------------------------------------------------------------
   // Posted position and pending level
   // ----------------------------------------------------------------------------
+  // The fence result is registered before use, since its source fans out
+  // across the die. The posted position moves a cycle after the count.
+  assign posted_sum = posted_index + {8'd0, post_step};
+
+  always_ff @(posedge clk) begin
+    done_seq_q <= evt_done_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q        <= 1'b0;
+      ahead_room    <= 1'b0;
+      written_count <= 5'd0;
+      posted_count  <= 5'd0;
+      post_step     <= 5'd0;
+    end else if (load) begin
+      done_q        <= 1'b0;
+      ahead_room    <= 1'b0;
+      written_count <= 5'd0;
+      posted_count  <= 5'd0;
+      post_step     <= 5'd0;
+    end else begin
+      done_q <= evt_done;
+
+      // Registered; writes are three cycles apart at least, so the count
+      // cannot have grown since
+      ahead_room <= open_events < 5'd14;
+
+      if (write_grant) begin
+        written_count <= written_count + 5'd1;
+      end
+
+      if (post_new) begin
+        posted_count <= done_seq_q + 5'd1;
+      end
+
+      post_step <= post_new ? done_step : 5'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       posted_index <= 13'd0;
-    end else if (evt_done) begin
-      if (posted_last) begin
-        posted_index <= 13'd0;
-      end else begin
-        posted_index <= posted_index + 13'd1;
-      end
+    end else if (posted_sum >= size) begin
+      posted_index <= posted_sum - size;
+    end else begin
+      posted_index <= posted_sum;
     end
   end
 

@@ -115,6 +115,7 @@ module in_transfer (
   logic        do_piece;
   logic        do_finish;
   logic        do_read;
+  logic        read_taken;
   logic        close;
   logic        close_end;
   logic        push;
@@ -208,7 +209,7 @@ module in_transfer (
   // ----------------------------------------------------------------------------
   // Command fields
   // ----------------------------------------------------------------------------
-  assign read_req    = piece_pending && running;
+  assign read_req    = piece_pending && running && !read_taken;
   assign read_addr   = buffer_addr;
   assign read_len    = piece;
   assign read_offset = {open_slot, packet_pos[9:0]};
@@ -223,13 +224,19 @@ module in_transfer (
       packet_seq    <= 5'd0;
       packet_pos    <= 11'd0;
       piece_pending <= 1'b0;
+      read_taken    <= 1'b0;
     end else if (start) begin
       trb_loaded    <= 1'b0;
       error_wait    <= 1'b0;
       packet_seq    <= 5'd0;
       packet_pos    <= 11'd0;
       piece_pending <= 1'b0;
+      read_taken    <= 1'b0;
     end else begin
+      // A granted read takes effect in the next cycle, so the grant reaches
+      // no counter or wide register
+      read_taken <= do_read;
+
       if (take_normal) begin
         trb_loaded <= 1'b1;
       end
@@ -248,7 +255,7 @@ module in_transfer (
       if (close) begin
         packet_seq <= packet_seq + 5'd1;
         packet_pos <= 11'd0;
-      end else if (do_read) begin
+      end else if (read_taken) begin
         packet_pos <= packet_pos + piece;
       end
 
@@ -256,20 +263,22 @@ module in_transfer (
         piece_pending <= 1'b1;
       end
 
-      if (do_read || !running) begin
+      if (read_taken || !running) begin
         piece_pending <= 1'b0;
       end
     end
   end
 
+  // The TRB fields follow the walker while no TRB is loaded, so the step
+  // decode reaches no wide enable
   always_ff @(posedge clk) begin
-    if (take_normal) begin
+    if (!trb_loaded) begin
       buffer_addr <= trb_buffer;
       trb_left    <= trb_length;
       chain       <= trb_chain;
       ioc         <= trb_ioc;
       trb_addr    <= trb_pointer;
-    end else if (do_read) begin
+    end else if (read_taken) begin
       buffer_addr <= buffer_addr + {53'd0, piece};
       trb_left    <= trb_left - {6'd0, piece};
     end
@@ -304,7 +313,7 @@ module in_transfer (
       slot_dropped <= 8'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        slot_reads[i] <= slot_reads[i] + {3'd0, do_read && (open_slot == 3'(i))} -
+        slot_reads[i] <= slot_reads[i] + {3'd0, read_taken && (open_slot == 3'(i))} -
                          {3'd0, in_done && (in_done_slot == 3'(i))};
       end
 

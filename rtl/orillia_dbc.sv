@@ -157,9 +157,11 @@ module orillia_dbc #(
   logic [10:0]    cmd_len;
   logic [12:0]    cmd_offset;
   logic [2:0]     cmd_op;
+  logic           cmd_read_ready;
   logic           cmd_ready;
   logic           cmd_ring;
   logic           cmd_valid;
+  logic           cmd_write_ready;
   logic           configured;
   logic [127:0]   dbg_cpl_data;
   logic [5:0]     dbg_cpl_index;
@@ -186,6 +188,7 @@ module orillia_dbc #(
   logic           ep_hit;
   logic           ep_hot;
   logic           evt_done;
+  logic [4:0]     evt_done_seq;
   logic           fence_done;
   logic           halt_in_set;
   logic           halt_out_set;
@@ -327,65 +330,68 @@ module orillia_dbc #(
   // ==========================================================================
 
   ring_dma #(
-    .TAGS           (TAGS)
+    .TAGS            (TAGS)
   ) u_dma (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_op         (cmd_op),
-    .cmd_addr       (cmd_addr),
-    .cmd_len        (cmd_len),
-    .cmd_offset     (cmd_offset),
-    .cmd_ring       (cmd_ring),
-    .cmd_index      (cmd_index),
-    .cmd_data       (cmd_data),
-    .rsp_valid      (rsp_valid),
-    .rsp_data       (rsp_data),
-    .rsp_chunk      (rsp_chunk),
-    .rsp_last       (rsp_last),
-    .rsp_error      (rsp_error),
-    .trb_done       (trb_done),
-    .trb_done_ring  (trb_done_ring),
-    .trb_done_error (trb_done_error),
-    .in_done        (in_done),
-    .in_done_slot   (in_done_slot),
-    .in_done_error  (in_done_error),
-    .str_done_dma   (str_done_dma),
-    .str_error_dma  (str_error_dma),
-    .out_done       (out_done),
-    .evt_done       (evt_done),
-    .fence_done     (fence_done),
-    .dma_idle       (dma_idle),
-    .st_dropcnt     (st_dropcnt),
-    .dropcnt_clear  (apb_in_reset),
-    .dbg_req_valid  (dbg_req_valid),
-    .dbg_req_write  (dbg_req_write),
-    .dbg_req_addr   (dbg_req_addr),
-    .dbg_req_len    (dbg_req_len),
-    .dbg_req_tag    (dbg_req_tag),
-    .dbg_req_data   (dbg_req_data),
-    .dbg_req_take   (dbg_req_take),
-    .dbg_cpl_valid  (dbg_cpl_valid),
-    .dbg_cpl_index  (dbg_cpl_index),
-    .dbg_cpl_data   (dbg_cpl_data),
-    .dbg_cpl_last   (dbg_cpl_last),
-    .dbg_cpl_status (dbg_cpl_status),
-    .rx_mem_ren     (rx_mem_ren),
-    .rx_mem_rrow    (rx_mem_rrow),
-    .rx_mem_rdata   (rx_mem_rdata),
-    .tx_mem_wen     (tx_mem_wen),
-    .tx_mem_wrow    (tx_mem_wrow),
-    .tx_mem_wdata   (tx_mem_wdata),
-    .tx_mem_wstrb   (tx_mem_wstrb),
-    .trb_wen        (trb_wen),
-    .trb_wring      (trb_wring),
-    .trb_windex     (trb_windex),
-    .trb_wdata      (trb_wdata),
-    .desc_wen       (desc_wen),
-    .desc_wrow      (desc_wrow),
-    .desc_wdata     (desc_wdata),
-    .desc_wstrb     (desc_wstrb)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_read_ready  (cmd_read_ready),
+    .cmd_write_ready (cmd_write_ready),
+    .cmd_op          (cmd_op),
+    .cmd_addr        (cmd_addr),
+    .cmd_len         (cmd_len),
+    .cmd_offset      (cmd_offset),
+    .cmd_ring        (cmd_ring),
+    .cmd_index       (cmd_index),
+    .cmd_data        (cmd_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_data        (rsp_data),
+    .rsp_chunk       (rsp_chunk),
+    .rsp_last        (rsp_last),
+    .rsp_error       (rsp_error),
+    .trb_done        (trb_done),
+    .trb_done_ring   (trb_done_ring),
+    .trb_done_error  (trb_done_error),
+    .in_done         (in_done),
+    .in_done_slot    (in_done_slot),
+    .in_done_error   (in_done_error),
+    .str_done_dma    (str_done_dma),
+    .str_error_dma   (str_error_dma),
+    .out_done        (out_done),
+    .evt_done        (evt_done),
+    .evt_done_seq    (evt_done_seq),
+    .fence_done      (fence_done),
+    .dma_idle        (dma_idle),
+    .st_dropcnt      (st_dropcnt),
+    .dropcnt_clear   (apb_in_reset),
+    .dbg_req_valid   (dbg_req_valid),
+    .dbg_req_write   (dbg_req_write),
+    .dbg_req_addr    (dbg_req_addr),
+    .dbg_req_len     (dbg_req_len),
+    .dbg_req_tag     (dbg_req_tag),
+    .dbg_req_data    (dbg_req_data),
+    .dbg_req_take    (dbg_req_take),
+    .dbg_cpl_valid   (dbg_cpl_valid),
+    .dbg_cpl_index   (dbg_cpl_index),
+    .dbg_cpl_data    (dbg_cpl_data),
+    .dbg_cpl_last    (dbg_cpl_last),
+    .dbg_cpl_status  (dbg_cpl_status),
+    .rx_mem_ren      (rx_mem_ren),
+    .rx_mem_rrow     (rx_mem_rrow),
+    .rx_mem_rdata    (rx_mem_rdata),
+    .tx_mem_wen      (tx_mem_wen),
+    .tx_mem_wrow     (tx_mem_wrow),
+    .tx_mem_wdata    (tx_mem_wdata),
+    .tx_mem_wstrb    (tx_mem_wstrb),
+    .trb_wen         (trb_wen),
+    .trb_wring       (trb_wring),
+    .trb_windex      (trb_windex),
+    .trb_wdata       (trb_wdata),
+    .desc_wen        (desc_wen),
+    .desc_wrow       (desc_wrow),
+    .desc_wdata      (desc_wdata),
+    .desc_wstrb      (desc_wstrb)
   );
 
   ring_mgr u_ring (
@@ -436,6 +442,8 @@ module orillia_dbc #(
     .trbc_in_rdata   (trbc_in_rdata),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
+    .cmd_read_ready  (cmd_read_ready),
+    .cmd_write_ready (cmd_write_ready),
     .cmd_op          (cmd_op),
     .cmd_addr        (cmd_addr),
     .cmd_len         (cmd_len),
@@ -448,6 +456,7 @@ module orillia_dbc #(
     .rsp_chunk       (rsp_chunk),
     .rsp_last        (rsp_last),
     .rsp_error       (rsp_error),
+    .trb_beat        (trb_wen),
     .trb_done        (trb_done),
     .trb_done_ring   (trb_done_ring),
     .trb_done_error  (trb_done_error),
@@ -458,6 +467,7 @@ module orillia_dbc #(
     .str_error_dma   (str_error_dma),
     .out_done        (out_done),
     .evt_done        (evt_done),
+    .evt_done_seq    (evt_done_seq),
     .fence_done      (fence_done),
     .dma_idle        (dma_idle)
   );
@@ -492,7 +502,10 @@ module orillia_dbc #(
     .port_wstrb (rxbuf_wstrb),
     .port_ren   (1'b0),
     .port_raddr (11'b0),
+    // The RX buffer is read only on its memory side
+    /* verilator lint_off PINCONNECTEMPTY */
     .port_rdata (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .mem_wen    (1'b0),
     .mem_wrow   (9'b0),
     .mem_wdata  (256'b0),
@@ -520,7 +533,10 @@ module orillia_dbc #(
     .mem_wstrb  (tx_mem_wstrb),
     .mem_ren    (1'b0),
     .mem_rrow   (9'b0),
+    // The TX buffer is read only on its port side
+    /* verilator lint_off PINCONNECTEMPTY */
     .mem_rdata  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // ==========================================================================

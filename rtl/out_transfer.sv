@@ -65,6 +65,7 @@ module out_transfer (
   logic        isp;
   logic [59:0] trb_addr;
   logic        skipping;
+  logic        td_started;
 
   // current packet
   logic        packet_active;
@@ -94,10 +95,13 @@ module out_transfer (
   // ----------------------------------------------------------------------------
   logic        active;
   logic        marker_full;
+  logic        marker_space;
   logic        step_ok;
   logic        trb_empty;
   logic        packet_empty;
   logic        trb_finished;
+  logic        td_filled;
+  logic        packet_ends_td;
   logic        short_event;
   logic        rx_accept;
 
@@ -107,9 +111,11 @@ module out_transfer (
   logic        do_complete;
   logic        do_packet_end;
   logic        do_babble;
+  logic        do_filled;
   logic        do_piece;
   logic        do_drop;
   logic        do_write;
+  logic        write_taken;
 
   logic        push;
   logic        push_write;
@@ -123,11 +129,12 @@ module out_transfer (
   logic        head_write;
 
   assign active       = running && !ep_hot && (halt_wait == 2'd0);
-  assign marker_full  = (marker_tail - marker_head) == 4'd8;
+  assign marker_full  = !marker_space;
   assign step_ok      = active && !piece_pending && !marker_full;
   assign trb_empty    = trb_left == 17'd0;
   assign packet_empty = packet_left == 11'd0;
   assign trb_finished = trb_empty && chain;
+  assign td_filled    = trb_empty && !chain;
   assign short_event  = ioc || (isp && !trb_empty);
   assign rx_accept    = rx_pkt_valid && rx_pkt_ready;
 
@@ -136,11 +143,18 @@ module out_transfer (
   assign take_normal  = step_ok && !trb_loaded && trb_valid && !skipping && trb_normal;
   assign trb_take     = take_skip || take_error || take_normal;
 
-  // A packet that ends exactly at a TRB end is settled before that TRB completes
+  // A short packet ends the TD, and so does one that fills the TD exactly. A
+  // packet that ends exactly at a TRB end is settled before that TRB completes.
+  assign packet_ends_td = packet_short || td_filled;
+
   assign do_packet_end = step_ok && trb_loaded && packet_active && packet_empty &&
-                         !(packet_short && short_event && event_loaded);
+                         !(packet_ends_td && short_event && event_loaded);
 
   assign do_complete   = step_ok && trb_loaded && trb_finished && !(packet_active && packet_empty) &&
+                         !(ioc && event_loaded);
+
+  // The TD's data ended at the end of a TRB and only zero-length TRBs followed
+  assign do_filled     = step_ok && trb_loaded && td_filled && !packet_active && td_started &&
                          !(ioc && event_loaded);
 
   // Packet bytes left over at the end of the TD are discarded
@@ -152,10 +166,10 @@ module out_transfer (
   assign do_drop       = !running && packet_active && !marker_full;
   assign do_write      = write_req && write_grant;
 
-  assign push_write = do_write;
+  assign push_write = write_taken;
   assign push_free  = (take_error && packet_active) || do_packet_end || do_babble || do_drop;
-  assign push_event = take_error || (do_complete && ioc) || (do_packet_end && packet_short && short_event) ||
-                      do_babble;
+  assign push_event = take_error || ((do_complete || do_filled) && ioc) ||
+                      (do_packet_end && packet_ends_td && short_event) || do_babble;
   assign push       = push_write || push_free || push_event;
   assign load_event = push_event;
 
@@ -178,7 +192,7 @@ module out_transfer (
   // ----------------------------------------------------------------------------
   // Command fields
   // ----------------------------------------------------------------------------
-  assign write_req    = piece_pending && running;
+  assign write_req    = piece_pending && running && !write_taken;
   assign write_addr   = buffer_addr;
   assign write_len    = piece;
   assign write_offset = {packet_slot, packet_pos};
@@ -191,24 +205,32 @@ module out_transfer (
     if (!rst_n) begin
       trb_loaded    <= 1'b0;
       skipping      <= 1'b0;
+      td_started    <= 1'b0;
       packet_active <= 1'b0;
       piece_pending <= 1'b0;
+      write_taken   <= 1'b0;
       halt_wait     <= 2'd0;
       halt_out_set  <= 1'b0;
       rx_pkt_ready  <= 1'b0;
     end else if (start) begin
       trb_loaded    <= 1'b0;
       skipping      <= 1'b0;
+      td_started    <= 1'b0;
       packet_active <= 1'b0;
       piece_pending <= 1'b0;
+      write_taken   <= 1'b0;
       halt_wait     <= 2'd0;
       halt_out_set  <= 1'b0;
       rx_pkt_ready  <= 1'b0;
     end else begin
+      // A granted write takes effect in the next cycle, so the grant reaches
+      // no counter or wide register
+      write_taken <= do_write;
+
       halt_out_set <= take_error;
 
       rx_pkt_ready <= active && configured && port_attached && trb_loaded && !trb_finished &&
-                      !packet_active && !piece_pending && !rx_accept;
+                      !(td_filled && td_started) && !packet_active && !piece_pending && !rx_accept;
 
       // Hold off until HOT from the halt pulse is visible
       if (take_error) begin
@@ -225,7 +247,7 @@ module out_transfer (
         trb_loaded <= 1'b1;
       end
 
-      if (take_error || do_complete || do_babble) begin
+      if (take_error || do_complete || do_babble || do_filled) begin
         trb_loaded <= 1'b0;
       end
 
@@ -235,7 +257,7 @@ module out_transfer (
 
       if (do_packet_end) begin
         packet_active <= 1'b0;
-        if (packet_short) begin
+        if (packet_ends_td) begin
           trb_loaded <= 1'b0;
           skipping   <= chain;
         end
@@ -245,25 +267,33 @@ module out_transfer (
         packet_active <= 1'b1;
       end
 
+      if (rx_accept) begin
+        td_started <= 1'b1;
+      end else if (take_error || do_babble || do_filled || (do_packet_end && packet_ends_td)) begin
+        td_started <= 1'b0;
+      end
+
       if (do_piece) begin
         piece_pending <= 1'b1;
       end
 
-      if (do_write || !running) begin
+      if (write_taken || !running) begin
         piece_pending <= 1'b0;
       end
     end
   end
 
+  // The TRB fields follow the walker while no TRB is loaded, so the step
+  // decode reaches no wide enable
   always_ff @(posedge clk) begin
-    if (take_normal) begin
+    if (!trb_loaded) begin
       buffer_addr <= trb_buffer;
       trb_left    <= trb_length;
       chain       <= trb_chain;
       ioc         <= trb_ioc;
       isp         <= trb_isp;
       trb_addr    <= trb_pointer;
-    end else if (do_write) begin
+    end else if (write_taken) begin
       buffer_addr <= buffer_addr + {53'd0, piece};
       trb_left    <= trb_left - {6'd0, piece};
     end
@@ -275,25 +305,19 @@ module out_transfer (
       packet_left  <= rx_pkt_len;
       packet_pos   <= 10'd0;
       packet_short <= !rx_pkt_len[10];
-    end else if (do_write) begin
+    end else if (write_taken) begin
       packet_left <= packet_left - piece;
       packet_pos  <= packet_pos + piece[9:0];
     end
   end
 
-  // A piece ends at the TRB end, the packet end or after 128 bytes. The limit
-  // keeps one WRITE_OUT from holding the DMA splitter for more than 32 request
-  // slots, so IN reads still find room between OUT writes.
-  logic [10:0] piece_limit;
-
-  assign piece_limit = (packet_left < 11'd128) ? packet_left : 11'd128;
-
+  // Piece ends at the TRB end or the packet end, whichever comes first
   always_ff @(posedge clk) begin
     if (do_piece) begin
-      if (trb_left < {6'd0, piece_limit}) begin
+      if (trb_left < {6'd0, packet_left}) begin
         piece <= trb_left[10:0];
       end else begin
-        piece <= piece_limit;
+        piece <= packet_left;
       end
     end
   end
@@ -307,13 +331,18 @@ module out_transfer (
       marker_tail  <= 4'd0;
       done_credit  <= 4'd0;
       rx_slot_free <= 1'b0;
+      marker_space <= 1'b1;
     end else if (start) begin
       marker_head  <= 4'd0;
       marker_tail  <= 4'd0;
       done_credit  <= 4'd0;
       rx_slot_free <= 1'b0;
+      marker_space <= 1'b1;
     end else begin
       rx_slot_free <= pop && marker_free[marker_head[2:0]];
+
+      // Registered, so one more marker may come in the next cycle at most
+      marker_space <= (marker_tail - marker_head) < 4'd7;
 
       if (push) begin
         marker_tail <= marker_tail + 4'd1;
@@ -361,9 +390,11 @@ module out_transfer (
     end
   end
 
+  // Likewise the event fields follow while no event is loaded. A TRB error
+  // is the one event raised without a loaded TRB.
   always_ff @(posedge clk) begin
-    if (load_event) begin
-      event_pointer  <= take_error ? trb_pointer : trb_addr;
+    if (!event_loaded) begin
+      event_pointer  <= trb_loaded ? trb_addr : trb_pointer;
       event_residual <= load_residual;
       event_code     <= load_code;
     end

@@ -36,6 +36,7 @@ module ring_dma #(
   output logic         str_error_dma,
   output logic         out_done,
   output logic         evt_done,
+  output logic [4:0]   evt_done_seq,
   output logic         fence_done,
   output logic         dma_idle,
 
@@ -202,6 +203,7 @@ module ring_dma #(
   // ==========================================================================
 
   logic [2:0]  write_op;
+  logic [4:0]  write_seq;
   logic        write_out;
   logic        evt_pending;
   logic        fence_pending;
@@ -249,9 +251,12 @@ module ring_dma #(
     .rotation      (out_rotation)
   );
 
+  // An event's fence carries the event's sequence number from cmd_index, so
+  // ring_mgr can post every event up to the one whose fence completed
   always_ff @(posedge clk) begin
     if (!write_busy) begin
-      write_op <= cmd_op;
+      write_op  <= cmd_op;
+      write_seq <= cmd_index[4:0];
     end
   end
 
@@ -435,13 +440,17 @@ module ring_dma #(
   logic         busy_any;
 
   // Position of the first beat: chunk number, TRB slot or buffer row. Fence
-  // reads from the write lane need only their kind.
+  // reads from the write lane keep the event sequence number there.
   always_comb begin
-    case (read_op)
-      OP_READ_REG: alloc_position = {6'd0, read_addr[6:4]};
-      OP_READ_TRB: alloc_position = {3'd0, read_index};
-      default:     alloc_position = read_row;
-    endcase
+    if (!read_issue) begin
+      alloc_position = {4'd0, write_seq};
+    end else begin
+      case (read_op)
+        OP_READ_REG: alloc_position = {6'd0, read_addr[6:4]};
+        OP_READ_TRB: alloc_position = {3'd0, read_index};
+        default:     alloc_position = read_row;
+      endcase
+    end
   end
 
   assign alloc_kind      = read_issue ? read_op : write_op;
@@ -546,6 +555,7 @@ module ring_dma #(
   assign trb_wdata      = write_data[127:0];
   assign rsp_data       = write_data[127:0];
   assign rsp_chunk      = write_row[2:0];
+  assign evt_done_seq   = write_row[4:0];
   assign rsp_last       = write_final;
   assign rsp_error      = write_error;
   assign trb_done_ring  = write_ring;

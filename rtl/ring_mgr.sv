@@ -70,6 +70,8 @@ module ring_mgr (
   // commands to ring_dma
   output logic         cmd_valid,
   input  logic         cmd_ready,
+  input  logic         cmd_read_ready,
+  input  logic         cmd_write_ready,
   output logic [2:0]   cmd_op,
   output logic [63:0]  cmd_addr,
   output logic [10:0]  cmd_len,
@@ -87,6 +89,7 @@ module ring_mgr (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         rsp_last,
   input  logic         rsp_error,
+  input  logic         trb_beat,
   input  logic         trb_done,
   input  logic         trb_done_ring,
   input  logic         trb_done_error,
@@ -97,6 +100,7 @@ module ring_mgr (
   input  logic         str_error_dma,
   input  logic         out_done,
   input  logic         evt_done,
+  input  logic [4:0]   evt_done_seq,
   input  logic         fence_done,
   input  logic         dma_idle
 );
@@ -193,6 +197,7 @@ module ring_mgr (
   logic         event_port_change;
   logic         event_endpoint;
   logic         event_cycle;
+  logic [4:0]   event_seq;
 
   logic         grant_control;
   logic         grant_event;
@@ -349,9 +354,10 @@ module ring_mgr (
   // Writes and fences
   // ----------------------------------------------------------------------------
   logic        out_write_taken;
+  logic        out_write_moved;
   logic [59:0] out_last_line;
 
-  // The OUT buffer address has moved past the write in the cycle after its grant
+  // The OUT buffer address has moved past the write two cycles after its grant
   assign out_last_line = 60'((out_write_addr - 64'd1) >> 4);
 
   always_ff @(posedge clk) begin
@@ -377,13 +383,15 @@ module ring_mgr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_write_taken <= 1'b0;
+      out_write_moved <= 1'b0;
     end else begin
       out_write_taken <= grant_out_write;
+      out_write_moved <= out_write_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_write_taken) begin
+    if (out_write_moved) begin
       fence_line <= out_last_line;
     end
   end
@@ -461,14 +469,22 @@ module ring_mgr (
   // Command arbiter
   // ----------------------------------------------------------------------------
   logic        control_req;
-  logic        command_load;
-  logic        prefer_in;
-  logic        other_busy;
+  logic        control_write;
+  logic        read_ready_q;
+  logic        write_ready_q;
+  logic        taken_q;
+  logic        read_free;
+  logic        write_free;
+  logic        read_any;
+  logic        write_any;
+  logic        read_go;
+  logic        write_go;
   logic [2:0]  control_op;
   logic [63:0] control_addr;
   logic [10:0] control_len;
 
-  assign control_req = !control_issued && (reading || (engine_state == ENGINE_FENCE));
+  assign control_req   = !control_issued && (reading || (engine_state == ENGINE_FENCE));
+  assign control_write = engine_state == ENGINE_FENCE;
 
   always_comb begin
     control_op   = OP_READ_REG;
@@ -494,82 +510,90 @@ module ring_mgr (
     endcase
   end
 
-  assign command_load    = !cmd_valid || cmd_ready;
-  assign grant_control   = command_load && control_req;
-  assign grant_event     = command_load && !control_req && event_req;
-  assign grant_string    = command_load && !control_req && !event_req && string_req;
-  assign grant_out_fetch = command_load && !control_req && !event_req && !string_req && out_fetch_req;
-  assign grant_in_fetch  = command_load && !control_req && !event_req && !string_req && !out_fetch_req &&
-                           in_fetch_req;
-  assign other_busy      = control_req || event_req || string_req || out_fetch_req || in_fetch_req;
+  // A command is offered only to a lane that can take it, so a read never
+  // waits behind a write or the reverse. The lane bits are registered here
+  // and show an accept two cycles later, so nothing is granted while a
+  // command is offered nor in the cycle after it was taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ready_q  <= 1'b0;
+      write_ready_q <= 1'b0;
+      taken_q       <= 1'b0;
+    end else begin
+      read_ready_q  <= cmd_read_ready;
+      write_ready_q <= cmd_write_ready;
+      taken_q       <= cmd_ready;
+    end
+  end
 
-  // OUT writes and IN reads take turns
-  assign grant_out_write = command_load && !other_busy && out_write_req && !(in_read_req && prefer_in);
-  assign grant_in_read   = command_load && !other_busy && in_read_req && !(out_write_req && !prefer_in);
+  assign read_free       = !cmd_valid && !taken_q && read_ready_q && !control_req;
+  assign write_free      = !cmd_valid && !taken_q && write_ready_q && !control_req;
+  assign grant_control   = !cmd_valid && !taken_q && control_req && (control_write ? write_ready_q : read_ready_q);
+
+  // Reads go first where both lanes could take a command; a read command
+  // holds its lane for longer than the next grant takes
+  assign read_any  = string_req || out_fetch_req || in_fetch_req || in_read_req;
+  assign write_any = event_req || out_write_req;
+  assign read_go   = read_free && read_any;
+  assign write_go  = write_free && write_any && !read_go;
+
+  // read lane
+  assign grant_string    = read_go && string_req;
+  assign grant_out_fetch = read_go && !string_req && out_fetch_req;
+  assign grant_in_fetch  = read_go && !string_req && !out_fetch_req && in_fetch_req;
+  assign grant_in_read   = read_go && !string_req && !out_fetch_req && !in_fetch_req;
+
+  // write lane
+  assign grant_event     = write_go && event_req;
+  assign grant_out_write = write_go && !event_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
-      prefer_in <= 1'b0;
-    end else begin
-      if (command_load) begin
-        cmd_valid <= control_req || event_req || string_req || out_fetch_req || in_fetch_req ||
-                     out_write_req || in_read_req;
-      end
-
-      if (grant_out_write) begin
-        prefer_in <= 1'b1;
-      end else if (grant_in_read) begin
-        prefer_in <= 1'b0;
-      end
+    end else if (cmd_ready) begin
+      cmd_valid <= 1'b0;
+    end else if (!cmd_valid) begin
+      cmd_valid <= grant_control || read_go || write_go;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_control) begin
-      cmd_op   <= control_op;
-      cmd_addr <= control_addr;
-      cmd_len  <= control_len;
-    end else if (grant_event) begin
-      cmd_op   <= OP_WRITE_EVT;
-      cmd_addr <= {event_write_pointer, 4'h0};
-      cmd_len  <= 11'd16;
-    end else if (grant_string) begin
-      cmd_op   <= OP_READ_STR;
-      cmd_addr <= string_address[string_index];
-      cmd_len  <= {3'd0, string_length[string_index]};
-    end else if (grant_out_fetch) begin
-      cmd_op   <= OP_READ_TRB;
-      cmd_addr <= {out_fetch_pointer, 4'h0};
-      cmd_len  <= {3'd0, out_fetch_count, 4'h0};
-    end else if (grant_in_fetch) begin
-      cmd_op   <= OP_READ_TRB;
-      cmd_addr <= {in_fetch_pointer, 4'h0};
-      cmd_len  <= {3'd0, in_fetch_count, 4'h0};
-    end else if (grant_out_write) begin
-      cmd_op   <= OP_WRITE_OUT;
-      cmd_addr <= out_write_addr;
-      cmd_len  <= out_write_len;
-    end else if (grant_in_read) begin
-      cmd_op   <= OP_READ_IN;
-      cmd_addr <= in_read_addr;
-      cmd_len  <= in_read_len;
-    end
-  end
+  // The grants are exclusive, so the fields are an AND-OR of the sources.
+  // They follow while no command is offered and hold while one is.
+  logic [2:0]  next_op;
+  logic [63:0] next_addr;
+  logic [10:0] next_len;
+
+  assign next_op   = ({3{grant_control}}   & control_op) |
+                     ({3{grant_event}}     & OP_WRITE_EVT) |
+                     ({3{grant_string}}    & OP_READ_STR) |
+                     ({3{grant_out_fetch || grant_in_fetch}} & OP_READ_TRB) |
+                     ({3{grant_out_write}} & OP_WRITE_OUT) |
+                     ({3{grant_in_read}}   & OP_READ_IN);
+
+  assign next_addr = ({64{grant_control}}   & control_addr) |
+                     ({64{grant_event}}     & {event_write_pointer, 4'h0}) |
+                     ({64{grant_string}}    & string_address[string_index]) |
+                     ({64{grant_out_fetch}} & {out_fetch_pointer, 4'h0}) |
+                     ({64{grant_in_fetch}}  & {in_fetch_pointer, 4'h0}) |
+                     ({64{grant_out_write}} & out_write_addr) |
+                     ({64{grant_in_read}}   & in_read_addr);
+
+  assign next_len  = ({11{grant_control}}   & control_len) |
+                     ({11{grant_event}}     & 11'd16) |
+                     ({11{grant_string}}    & {3'd0, string_length[string_index]}) |
+                     ({11{grant_out_fetch}} & {3'd0, out_fetch_count, 4'h0}) |
+                     ({11{grant_in_fetch}}  & {3'd0, in_fetch_count, 4'h0}) |
+                     ({11{grant_out_write}} & out_write_len) |
+                     ({11{grant_in_read}}   & in_read_len);
 
   always_ff @(posedge clk) begin
-    if (grant_out_fetch) begin
-      cmd_ring  <= 1'b0;
-      cmd_index <= out_fetch_slot;
-    end else if (grant_in_fetch) begin
-      cmd_ring  <= 1'b1;
-      cmd_index <= in_fetch_slot;
-    end
-
-    if (grant_out_write) begin
-      cmd_offset <= out_write_offset;
-    end else if (grant_in_read) begin
-      cmd_offset <= in_read_offset;
+    if (!cmd_valid) begin
+      cmd_op     <= next_op;
+      cmd_addr   <= next_addr;
+      cmd_len    <= next_len;
+      cmd_ring   <= grant_in_fetch;
+      cmd_index  <= grant_event ? {1'b0, event_seq} : grant_in_fetch ? in_fetch_slot : out_fetch_slot;
+      cmd_offset <= grant_in_read ? in_read_offset : out_write_offset;
     end
   end
 
@@ -582,7 +606,7 @@ module ring_mgr (
   logic        command_event_endpoint;
 
   always_ff @(posedge clk) begin
-    if (grant_event) begin
+    if (!cmd_valid) begin
       command_event_pointer     <= event_pointer;
       command_event_residual    <= event_residual;
       command_event_code        <= event_code;
@@ -618,6 +642,11 @@ module ring_mgr (
     .fetch_grant   (grant_out_fetch),
     .fetch_done    (trb_done && !trb_done_ring),
     .fetch_error   (trb_done_error),
+    .beat_valid    (trb_beat && !trb_done_ring),
+    .beat_cycle    (rsp_data[96]),
+    .beat_type     (rsp_data[111:106]),
+    .beat_pointer  (rsp_data[63:4]),
+    .beat_toggle   (rsp_data[97]),
     .cache_ren     (trbc_out_ren),
     .cache_rindex  (trbc_out_rindex),
     .cache_rdata   (trbc_out_rdata),
@@ -647,6 +676,11 @@ module ring_mgr (
     .fetch_grant   (grant_in_fetch),
     .fetch_done    (trb_done && trb_done_ring),
     .fetch_error   (trb_done_error),
+    .beat_valid    (trb_beat && trb_done_ring),
+    .beat_cycle    (rsp_data[96]),
+    .beat_type     (rsp_data[111:106]),
+    .beat_pointer  (rsp_data[63:4]),
+    .beat_toggle   (rsp_data[97]),
     .cache_ren     (trbc_in_ren),
     .cache_rindex  (trbc_in_rindex),
     .cache_rdata   (trbc_in_rdata),
@@ -766,8 +800,10 @@ module ring_mgr (
     .event_port_change (event_port_change),
     .event_endpoint    (event_endpoint),
     .event_cycle       (event_cycle),
+    .event_seq         (event_seq),
     .write_grant       (grant_event),
     .evt_done          (evt_done),
+    .evt_done_seq      (evt_done_seq),
     .st_pending        (st_pending)
   );
 
