@@ -242,12 +242,14 @@ Signal              Dir    Width  Description
 ==================  =====  =====  ===============================================================
 cmd_valid           out    1      a command is offered (ring_mgr to ring_dma)
 cmd_ready           in     1      ring_dma takes it at this edge
+cmd_read_ready      in     1      the read lane (READ_REG, READ_TRB, READ_IN, READ_STR) can take one
+cmd_write_ready     in     1      the write lane (WRITE_OUT, WRITE_EVT, FENCE) can take one
 cmd_op              out    3      operation, table below
 cmd_addr            out    64     memory byte address
 cmd_len             out    11     byte count
 cmd_offset          out    13     packet buffer byte offset
 cmd_ring            out    1      TRB cache ring, 0 OUT, 1 IN
-cmd_index           out    6      first TRB cache slot
+cmd_index           out    6      first TRB cache slot, or the event number on WRITE_EVT
 cmd_data            out    128    event TRB
 ==================  =====  =====  ===============================================================
 
@@ -268,7 +270,11 @@ Code    Name       Action
 ======  =========  ==============================================================================
 
 ``ring_dma`` answers with the pulses below, one a cycle at most for each
-signal. ``READ_IN`` commands may complete out of order.
+signal. ``READ_IN`` commands and event fences may complete out of order. The
+two lanes work side by side, so reads may pass writes inside the engine, and
+``ring_mgr`` offers a command only to a lane that is ready. ``trb_beat``, the
+TRB cache write strobe, lets ``ring_mgr`` judge each TRB's ownership as it
+arrives.
 
 ==================  =====  =====  ===============================================================
 Signal              Dir    Width  Description
@@ -288,6 +294,7 @@ str_done_dma        in     1      every read of the READ_STR has completed
 str_error_dma       in     1      one of them failed
 out_done            in     1      every write of a WRITE_OUT has been taken by the merge stage
 evt_done            in     1      the fence read after a WRITE_EVT has completed
+evt_done_seq        in     5      the event number of that WRITE_EVT
 fence_done          in     1      a FENCE has completed
 dma_idle            in     1      no tag is busy and no command is open
 ==================  =====  =====  ===============================================================
