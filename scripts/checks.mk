@@ -1,0 +1,253 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks beside sign-off
+# ----------------------------------------------------------------------------
+# Included by the Makefile, or run from the project root as
+# make -f scripts/checks.mk checks. Each check reads a copy of the final
+# design, taken once at the start of a run, so that every figure of one run
+# comes from one layout even while the flow writes a new one.
+
+include tools/checks_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DIR      := build/checks
+CHECKS_THREADS  := 4
+CHECKS_DESIGN   := $(CHECKS_DIR)/design
+CHECKS_DEF      := $(CHECKS_DESIGN)/orillia_dbc.def
+CHECKS_NETLIST  := $(CHECKS_DESIGN)/orillia_dbc.v
+CHECKS_OPENROAD := openroad -exit -no_init
+
+CHECKS_LIST  := check-scan check-reset-x check-clocks check-buses check-vt check-utilization
+CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-buses-fault
+
+.PHONY: checks checks-faults checks-design checks-force $(CHECKS_LIST) $(CHECKS_FAULT)
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# Every check runs even when one before it fails; the summary gives each
+# verdict and run time
+define checks_run
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).txt
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) checks-design
+	@status=0; \
+	for target in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) CHECKS_FROZEN=1 $$target; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-22s %-5s %5d s\n' $$target $$verdict $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/$(1).txt; \
+	done; \
+	echo; cat $(CHECKS_DIR)/$(1).txt; \
+	exit $$status
+endef
+
+checks:
+	$(call checks_run,summary,$(CHECKS_LIST))
+
+checks-faults:
+	$(call checks_run,fault_summary,$(CHECKS_FAULT))
+
+# ============================================================================
+# Copy of the final design
+# ============================================================================
+
+# Rewritten only when the flow's file differs, so that a new layout redoes
+# the reports and an unchanged one keeps them. Within a run the copy is
+# frozen.
+checks-force:
+
+CHECKS_REFRESH := $(if $(CHECKS_FROZEN),,checks-force)
+
+checks-design: $(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECKS_DESIGN)/floorplan.def
+	@cd $(CHECKS_DESIGN) && sha256sum orillia_dbc.def orillia_dbc.v floorplan.def > inputs.sha256
+	@ls -l --time-style=+%Y-%m-%dT%H:%M build/flow/final/orillia_dbc.def | awk '{print "design: final DEF of " $$6}'
+	@cut -c1-16,65- $(CHECKS_DESIGN)/inputs.sha256 | sed 's/^/design: /'
+
+$(CHECKS_DESIGN)/orillia_dbc.%: $(CHECKS_REFRESH)
+	@mkdir -p $(@D)
+	@test -f build/flow/final/orillia_dbc.$* || { echo "checks: build/flow/final/orillia_dbc.$* is missing"; exit 1; }
+	@cmp -s build/flow/final/orillia_dbc.$* $@ || cp build/flow/final/orillia_dbc.$* $@
+
+$(CHECKS_DESIGN)/floorplan.def: $(CHECKS_REFRESH)
+	@mkdir -p $(@D)
+	@test -f build/flow/layout/floorplan.def || { echo "checks: build/flow/layout/floorplan.def is missing"; exit 1; }
+	@cmp -s build/flow/layout/floorplan.def $@ || cp build/flow/layout/floorplan.def $@
+
+# ============================================================================
+# Scan shift on the final netlist
+# ============================================================================
+
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_MODELS  := $(SCAN_DIR)/models/cells.v $(SCAN_DIR)/models/clock_gates.v
+SCAN_SOURCES := $(SCAN_MODELS) sim/icg_cell.sv sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
+SCAN_BENCH   := scripts/scan_shift_tb.sv scripts/dbc_ports.svh
+
+$(SCAN_MODELS) &: scripts/cell_models.tcl
+	@mkdir -p $(SCAN_DIR)/models
+	MODELS_OUT=$(SCAN_DIR)/models yosys -q -l $(SCAN_DIR)/models.log -c scripts/cell_models.tcl > /dev/null
+
+# Chain lengths and polarity from the netlist, and the copy with a broken chain
+$(SCAN_DIR)/chains.args $(SCAN_DIR)/broken.v &: $(CHECKS_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(SCAN_DIR)/chains.args $(SCAN_DIR)/broken.v \
+	    > $(SCAN_DIR)/chains.log 2>&1 || (cat $(SCAN_DIR)/chains.log; false)
+	@cat $(SCAN_DIR)/chains.log
+
+define scan_build
+	@rm -rf $(SCAN_DIR)/$(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKS_THREADS) \
+	    -CFLAGS -O1 --x-initial unique --x-assign unique --top-module scan_shift_tb -Iscripts \
+	    --Mdir $(SCAN_DIR)/$(1) -o scan_shift $(SCAN_SOURCES) $(2) scripts/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/$(1)_build.log 2>&1 || (grep -m 10 '%Error' $(SCAN_DIR)/$(1)_build.log; false)
+endef
+
+$(SCAN_DIR)/good/scan_shift: $(CHECKS_NETLIST) $(SCAN_SOURCES) $(SCAN_BENCH)
+	$(call scan_build,good,$(CHECKS_NETLIST))
+
+$(SCAN_DIR)/broken/scan_shift: $(SCAN_DIR)/broken.v $(SCAN_SOURCES) $(SCAN_BENCH)
+	$(call scan_build,broken,$(SCAN_DIR)/broken.v)
+
+check-scan: $(SCAN_DIR)/good/scan_shift $(SCAN_DIR)/chains.args
+	$< $$(cat $(SCAN_DIR)/chains.args) +verilator+rand+reset+2 > $(SCAN_DIR)/good.log 2>&1 \
+	    || (grep -v '^- ' $(SCAN_DIR)/good.log | tail -n 12; false)
+	@grep -E '^(chain|SCAN)' $(SCAN_DIR)/good.log
+
+# Two flops of chain 3 swap their scan inputs: the chain loses ten flops
+check-scan-fault: $(SCAN_DIR)/broken/scan_shift $(SCAN_DIR)/chains.args
+	@if $< $$(cat $(SCAN_DIR)/chains.args) +verilator+rand+reset+2 > $(SCAN_DIR)/broken.log 2>&1; then \
+	    echo "the scan check passed a broken chain"; false; \
+	elif grep -q '^SCAN FAIL: 1 of 8 chains' $(SCAN_DIR)/broken.log && \
+	     grep -qE '^chain 3: [0-9]+ flops, [1-9][0-9]* of' $(SCAN_DIR)/broken.log; then \
+	    grep -E '^(chain 3|SCAN)' $(SCAN_DIR)/broken.log; echo "broken chain failed as it must"; \
+	else \
+	    grep -v '^- ' $(SCAN_DIR)/broken.log | tail -n 12; echo "the scan check failed for another reason"; false; \
+	fi
+
+# ============================================================================
+# Four-state run of the RTL after reset
+# ============================================================================
+
+RESET_DIR    := $(CHECKS_DIR)/reset_x
+RESET_MODELS := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv sim/icg_cell.sv
+RESET_BENCH  := scripts/reset_x_tb.sv -Iscripts --top reset_x_tb
+
+check-reset-x:
+	@mkdir -p $(RESET_DIR)
+	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard rtl/*.sv)) $(RESET_BENCH) > $(RESET_DIR)/good.log 2>&1 \
+	    || (grep -E 'unknown in [1-9]|RESET-X|rror' $(RESET_DIR)/good.log | head -n 20; false)
+	@grep -E '^(resets|RESET-X)' $(RESET_DIR)/good.log
+
+# The write-wait register of the APB side loses its reset
+check-reset-x-fault:
+	@mkdir -p $(RESET_DIR)
+	scripts/reset_fault.sh $(RESET_DIR)/fault_rtl
+	@if $(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard $(RESET_DIR)/fault_rtl/*.sv)) $(RESET_BENCH) \
+	    > $(RESET_DIR)/fault.log 2>&1; then \
+	    echo "the four-state check passed an unreset register"; false; \
+	elif grep -qE '^apb_pready: unknown in [1-9]' $(RESET_DIR)/fault.log; then \
+	    grep -E '^apb_pready: unknown|RESET-X FAIL' $(RESET_DIR)/fault.log; echo "unreset register failed as it must"; \
+	else \
+	    tail -n 12 $(RESET_DIR)/fault.log; echo "the four-state check failed for another reason"; false; \
+	fi
+
+# ============================================================================
+# Clock skew, insertion delay and tree slew at each corner and mode
+# ============================================================================
+
+CLOCK_DIR     := $(CHECKS_DIR)/clocks
+CLOCK_SPEF    := $(CLOCK_DIR)/orillia_dbc.spef
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES   := func shift
+CLOCK_ROWS    := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(corner)_$(mode).row))
+
+$(CLOCK_SPEF): $(CHECKS_DEF) scripts/final_spef.tcl
+	@mkdir -p $(CLOCK_DIR)
+	SPEF_DEF=$(CHECKS_DEF) SPEF_OUT=$@.part $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/final_spef.tcl \
+	    > $(CLOCK_DIR)/spef.log 2>&1 || (tail -n 5 $(CLOCK_DIR)/spef.log; false)
+	@mv $@.part $@
+
+# One session for each corner and mode, four at a time
+$(CLOCK_DIR)/%.row: $(CLOCK_SPEF) $(CHECKS_DEF) scripts/clock_report.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@
+	CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(word 1,$(subst _, ,$*)) \
+	    CLOCK_MODE=$(word 2,$(subst _, ,$*)) CLOCK_SDC=constraints/orillia_dbc_$(word 2,$(subst _, ,$*)).sdc \
+	    CLOCK_OUT=$@.part $(CHECKS_OPENROAD) -threads 1 scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
+	    || (grep -E 'CLOCK FAIL|Error' $(CLOCK_DIR)/$*.log; false)
+	@mv $@.part $@
+
+check-clocks: $(CLOCK_SPEF)
+	@status=0; $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) $(CLOCK_ROWS) || status=1; \
+	{ printf '%-6s %-6s %-5s %6s %8s %8s %8s %8s %8s %8s %6s %8s %8s %5s\n' Corner Mode Clock Sinks \
+	      "Ins min" "Ins mean" "Ins max" Spread "Setup sk" "Hold sk" "Tree" "Slew" "Limit" "Over"; \
+	  for row in $(CLOCK_ROWS); do \
+	    if [ -f $$row ]; then cat $$row; else echo "$$(basename $$row .row): no figures"; status=1; fi; \
+	  done; } > $(CLOCK_DIR)/clock_report.txt; \
+	grep -h '^slew limit' $(CLOCK_DIR)/*_func.log $(CLOCK_DIR)/*_shift.log | sort -u; \
+	cat $(CLOCK_DIR)/clock_report.txt; \
+	exit $$status
+
+# A clock-path slew limit below the tree's slews, added to a copy of the
+# functional SDC, must fail at the typical corner
+check-clocks-fault: $(CLOCK_SPEF)
+	@mkdir -p $(CLOCK_DIR)/fault
+	@{ cat constraints/orillia_dbc_func.sdc; echo; echo 'set_max_transition 15 -clock_path [all_clocks]'; } \
+	    > $(CLOCK_DIR)/fault/orillia_dbc_func.sdc
+	@if CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=TT CLOCK_MODE=func \
+	    CLOCK_SDC=$(CLOCK_DIR)/fault/orillia_dbc_func.sdc CLOCK_OUT=$(CLOCK_DIR)/fault/TT_func.row \
+	    $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/clock_report.tcl > $(CLOCK_DIR)/fault/TT_func.log 2>&1; then \
+	    echo "the clock report passed a tree over its slew limit"; false; \
+	elif grep -q 'limits clock-path slew to 15 ps' $(CLOCK_DIR)/fault/TT_func.log && \
+	     grep -q 'over 15.0 ps' $(CLOCK_DIR)/fault/TT_func.log; then \
+	    grep -E '^slew limit|^CLOCK FAIL' $(CLOCK_DIR)/fault/TT_func.log | head -n 4; echo "slew over the limit failed as it must"; \
+	else \
+	    grep -E 'CLOCK|Error' $(CLOCK_DIR)/fault/TT_func.log; echo "the clock report failed for another reason"; false; \
+	fi
+
+# ============================================================================
+# Host-path buses against the bus plan
+# ============================================================================
+
+BUS_DIR    := $(CHECKS_DIR)/buses
+BUS_TIMING := BUS_SPEF=$(CLOCK_SPEF) BUS_SDC=constraints/orillia_dbc_func.sdc
+
+check-buses: $(CHECKS_DEF) $(CLOCK_SPEF)
+	@mkdir -p $(BUS_DIR)
+	@status=0; BUS_DEF=$(CHECKS_DEF) $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
+	    > $(BUS_DIR)/report.log 2>&1 || status=1; \
+	sed -n '/^core /,$$p' $(BUS_DIR)/report.log | grep -v '^DEPART' > $(BUS_DIR)/bus_report.txt; \
+	cat $(BUS_DIR)/bus_report.txt; \
+	exit $$status
+
+# A merge register moved out of the centre column must be named
+check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
+	@mkdir -p $(BUS_DIR)
+	SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/spoiled.def $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl \
+	    > $(BUS_DIR)/spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/spoil.log; false)
+	@if BUS_DEF=$(BUS_DIR)/spoiled.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
+	    > $(BUS_DIR)/spoiled.log 2>&1; then \
+	    echo "the bus report passed a register outside its column"; false; \
+	elif grep -qF 'u_req.merge_data[5] lies outside the centre column' $(BUS_DIR)/spoiled.log; then \
+	    grep -F 'u_req.merge_data[5]' $(BUS_DIR)/spoiled.log; echo "moved register failed as it must"; \
+	else \
+	    grep -E 'BUS|Error' $(BUS_DIR)/spoiled.log; echo "the bus report failed for another reason"; false; \
+	fi
+
+# ============================================================================
+# SLVT share of the final design, starting utilization of the floorplan
+# ============================================================================
+
+check-vt: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	SHARE_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) -threads 1 scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1 \
+	    || (grep -E 'VT|vt_share|Error' $(CHECKS_DIR)/vt_share.log; false)
+	@grep -E '^(cells|VT)' $(CHECKS_DIR)/vt_share.log
+
+check-utilization: $(CHECKS_DESIGN)/floorplan.def
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$(CHECKS_DESIGN)/floorplan.def CHECK_STAGE=floorplan $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/utilization.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/utilization.log; false)
+	@grep -E '^(utilization|CHECK)' $(CHECKS_DIR)/utilization.log
