@@ -263,7 +263,8 @@ package orillia_dbc_model_pkg;
   endclass
 
   // A Transfer event the model predicts. need_bytes (OUT) or need_packets (IN)
-  // must be reached before the event may appear in memory.
+  // must be reached before the event may appear in memory. A final event
+  // gives software back the ring slots of its TD and of the silent TDs before.
   class event_expect;
     longint unsigned trb_addr;
     int              residual;
@@ -273,6 +274,7 @@ package orillia_dbc_model_pkg;
     longint          need_bytes;
     longint          need_packets;
     bit              final_event;
+    int              slots;
     td_item          td;
   endclass
 

@@ -28,7 +28,25 @@ class apb_request;
   int          waits;
   bit          aborted;
   bit          done;
+  bit          core_steady;
+  realtime     start;
 endclass
+
+// A write that crosses needs a round trip through both synchronizers, so it
+// can never complete in fewer than two wait states while the engine is out
+// of reset. The engine counts as out of reset 60 ns after rst_n rises.
+realtime core_rise_time = 0.0;
+realtime core_fall_time = 0.0;
+
+always @(rst_n) begin
+  if (rst_n === 1'b1) core_rise_time = $realtime;
+  else                core_fall_time = $realtime;
+end
+
+function automatic bit crossing_register(logic [11:0] addr);
+  return addr inside {REG_DCERSTSZ, REG_DCERSTBA, REG_DCERSTBAH, REG_DCERDP, REG_DCERDPH, REG_DCCTRL, REG_DCPORTSC,
+                      REG_DCCP, REG_DCCPH, REG_DCDDI1, REG_DCDDI2, REG_PORTSEL};
+endfunction
 
 apb_request apb_queue[$];
 bit         apb_busy = 0;
@@ -42,6 +60,7 @@ initial begin
       request = apb_queue.pop_front();
       apb_busy = 1;
       @(negedge pclk);
+      request.start = $realtime;
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite  = request.write;
@@ -67,6 +86,7 @@ initial begin
                  request.write ? request.wdata : apb_prdata, request.waits);
       request.rdata  = apb_prdata;
       request.slverr = apb_pslverr;
+      request.core_steady = rst_n === 1'b1 && core_rise_time + 60.0 < request.start && core_fall_time < request.start;
       @(negedge pclk);
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
@@ -98,6 +118,9 @@ function automatic void reg_write_check(apb_request request, bit expect_error);
                                                    request.wdata, request.addr, request.slverr, expect_error));
   if (request.addr == REG_DCDB || request.addr == REG_INTEN)
     check(request.waits == 0, $sformatf("write to %h took %0d wait states, none expected", request.addr, request.waits));
+  if (crossing_register(request.addr) && !expect_error && request.core_steady)
+    check(request.waits >= 2, $sformatf("write to %h completed after %0d wait states, before its crossing could return",
+                                        request.addr, request.waits));
 endfunction
 
 function automatic void reg_read_check(apb_request request);

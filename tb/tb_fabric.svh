@@ -42,6 +42,11 @@ int     fabric_credit_delay  = 20;
 bit     fabric_credit_random = 0;
 bit     fabric_hold_credits  = 0;
 bit     fabric_hold_events   = 0;
+int     fabric_hold_fences   = 0;
+int     fabric_hold_tag      = -1;
+bit     fabric_hold_in_data  = 0;
+bit     fabric_hold_ring [2] = '{0, 0};
+int     fabric_link_delay    = 0;
 int     fabric_debug_share   = 50;
 int     fabric_first_credit  = 0;
 int     fabric_first_beat    = 0;
@@ -66,6 +71,7 @@ longint       read_ready   [64];
 longint       read_arrival [64];
 int           read_status  [64];
 bit           read_held    [64];
+longint       read_covers  [64];
 logic [127:0] read_data    [64][8];
 int           reads_open   = 0;
 int           reads_open_max = 0;
@@ -117,10 +123,63 @@ function automatic void fabric_reset();
     read_held[t]    = 0;
     read_free_at[t] = 0;
   end
-  reads_open = 0;
+  reads_open      = 0;
+  last_write_edge = 0;
+  fence_done_edge = 0;
 endfunction
 
-// Releases the oldest read held back by fabric_hold_events
+// Reads held back until a run releases them: event-ring reads (all, or the
+// next fabric_hold_fences of them), one tag, IN data, or the prefetch of a ring
+function automatic bit fabric_holds(logic [63:0] addr, int index);
+  if (events_on && event_ring.holds(addr)) begin
+    if (fabric_hold_events) return 1;
+    if (fabric_hold_fences > 0) begin
+      fabric_hold_fences--;
+      return 1;
+    end
+  end
+  if (index == fabric_hold_tag) return 1;
+  if (fabric_hold_in_data && addr >= IN_BUFFERS && addr < IN_BUFFERS + BUFFER_WINDOW) return 1;
+  for (int e = 0; e < 2; e++) begin
+    if (fabric_hold_ring[e] && addr >= ring_base[e] && addr < ring_base[e] + 16 * ring_slots[e]) return 1;
+  end
+  return 0;
+endfunction
+
+// A read that covers a Link TRB returns as late as a run asks
+function automatic bit fabric_covers_link(logic [63:0] addr, int len);
+  for (int e = 0; e < 2; e++) begin
+    longint unsigned link;
+    link = ring_base[e] + 16 * (ring_slots[e] - 1);
+    if (addr <= link && addr + len > link) return 1;
+  end
+  return 0;
+endfunction
+
+function automatic void fabric_release_tag(int tag);
+  if (read_busy[tag] && read_held[tag]) begin
+    read_held[tag]  = 0;
+    read_ready[tag] = 0;
+  end
+endfunction
+
+// Held reads but one fail, returning one beat each
+function automatic void fabric_fail_held(int keep_tag);
+  foreach (read_held[t]) begin
+    if (t != keep_tag && read_busy[t] && read_held[t]) begin
+      read_held[t]   = 0;
+      read_ready[t]  = 0;
+      read_status[t] = 2;
+      read_last[t]   = read_next[t];
+    end
+  end
+endfunction
+
+function automatic void fabric_release_all();
+  foreach (read_held[t]) fabric_release_tag(t);
+endfunction
+
+// Releases the oldest read held back
 function automatic bit fabric_release_held();
   int     oldest;
   longint arrival;
@@ -186,11 +245,13 @@ function automatic void fabric_debug_request(longint now);
   read_len[index]     = (fab_req_len == 0) ? 1 : fab_req_len;
   read_arrival[index] = now;
   read_ready[index]   = now + fabric_rtt + $urandom_range(fabric_rtt_jitter, 0);
+  if (fabric_link_delay > 0 && fabric_covers_link(fab_req_addr, read_len[index]))
+    read_ready[index] = now + fabric_link_delay;
   read_status[index]  = error_for(fab_req_addr, read_len[index]);
   read_next[index]    = fab_req_addr[6:4];
   read_last[index]    = read_status[index] != 0 ? read_next[index]
                       : int'(fab_req_addr[6:4]) + read_beats(fab_req_addr, read_len[index]) - 1;
-  read_held[index]    = fabric_hold_events && event_ring.holds(fab_req_addr);
+  read_held[index]    = fabric_holds(fab_req_addr, index);
   for (int c = 0; c < 8; c++) begin
     for (int i = 0; i < 16; i++) begin
       read_data[index][c][8 * i +: 8] = memory_read({fab_req_addr[63:7], 7'b0} + 16 * c + i);
@@ -198,7 +259,7 @@ function automatic void fabric_debug_request(longint now);
   end
   reads_open++;
   if (reads_open > reads_open_max) reads_open_max = reads_open;
-  bench.software_debug_read(fab_req_addr, read_len[index], now);
+  read_covers[index] = bench.software_debug_read(fab_req_addr, read_len[index], now);
 endfunction
 
 function automatic void fabric_host_request(longint now);
@@ -327,7 +388,7 @@ always @(posedge clk) begin
         read_busy[t]    = 0;
         read_free_at[t] = now + 1;
         reads_open--;
-        bench.software_read_done(read_addr[t], read_len[t], read_status[t], now + 1, read_arrival[t]);
+        bench.software_read_done(read_addr[t], read_len[t], read_status[t], now + 1, read_arrival[t], read_covers[t]);
       end else begin
         read_next[t]++;
       end

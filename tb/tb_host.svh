@@ -23,6 +23,8 @@ bit     host_tag_busy[192];
 bit     host_stray_allowed   = 0;
 int     host_grants_wanted   = 0;
 bit     host_first_request   = 0;
+bit     host_alternate       = 0;
+int     host_tag_low         = 8'h00;
 longint host_requests_sent   = 0;
 
 function automatic logic [127:0] random_128();
@@ -76,25 +78,26 @@ always @(posedge clk) begin
     end
     hc_cpl_credit <= credit;
 
-    // Next request
-    if ((host_enable && host_req_credits > 0 && chance(host_rate)) || host_first_request) begin
+    // Next request; in alternate mode one in every other cycle
+    if ((host_enable && host_req_credits > 0 && (host_alternate ? !hc_req_valid : chance(host_rate)))
+        || host_first_request) begin
       logic [63:0] addr;
       int          length;
       int          tag;
       bit          read;
       host_first_request = 0;
       addr = HOST_REGION | {$urandom, $urandom} & 64'h0000_00FF_FFFF_FFFF;
-      read = chance(host_read_percent) && host_reads_open < 128;
+      read = chance(host_read_percent) && host_reads_open < (192 - host_tag_low) * 2 / 3;
       if (read) begin
         int room;
         room   = 128 - addr[6:0];
         length = $urandom_range((room < host_read_max_len) ? room : host_read_max_len, 1);
-        do tag = $urandom_range(8'hBF, 0); while (host_tag_busy[tag]);
+        do tag = $urandom_range(8'hBF, host_tag_low); while (host_tag_busy[tag]);
         host_tag_busy[tag] = 1;
         host_reads_open++;
       end else begin
         length = $urandom_range(16 - addr[3:0], 1);
-        tag    = $urandom_range(8'hBF, 0);
+        tag    = $urandom_range(8'hBF, host_tag_low);
       end
       hc_req_valid <= 1'b1;
       hc_req_write <= !read;

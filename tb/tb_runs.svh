@@ -120,6 +120,30 @@ endtask
 // host_pass: host traffic alone, with the engine idle and then enabled
 // ============================================================================
 
+// Every bit of every software-owned register takes both values and reads
+// back, whole words and single bytes, with the engine disabled
+task automatic register_patterns();
+  logic [11:0] registers[$];
+  logic [31:0] patterns[$];
+  registers = '{REG_DCERSTSZ, REG_DCERSTBA, REG_DCERSTBAH, REG_DCERDP, REG_DCERDPH, REG_DCCP, REG_DCCPH,
+                REG_DCDDI1, REG_DCDDI2, REG_PORTSEL, REG_INTEN};
+  patterns  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5, $urandom};
+  foreach (patterns[k]) begin
+    foreach (registers[r]) reg_write(registers[r], patterns[k] ^ {4{8'(r)}}, (k == 3) ? 4'($urandom) : 4'hF);
+    foreach (registers[r]) reg_check(registers[r]);
+  end
+  foreach (registers[r]) reg_write(registers[r], 32'h0);
+endtask
+
+// PM-11: host tags 0x80 to 0xBF pass west as host completions
+task automatic pm11_divert();
+  host_tag_low       = 8'h80;
+  host_rate          = 80;
+  host_drain_percent = 100;
+  wait_clk(3000);
+  host_tag_low       = 8'h00;
+endtask
+
 task automatic run_host_pass();
   host_enable       = 1;
   host_rate         = 100;
@@ -128,7 +152,10 @@ task automatic run_host_pass();
 
   host_rate          = 50;
   host_drain_percent = 20;
-  wait_clk(6000);
+  register_patterns();
+  wait_clk(3000);
+
+  pm11_divert();
 
   host_rate          = 70;
   host_drain_percent = 100;
@@ -181,6 +208,34 @@ task automatic run_out_align();
   out_transfer('{1200, 800}, '{1024, 1024});
   out_transfer('{300, 5}, '{400});
   out_transfer('{600}, '{100});
+
+  // A packet that fills the TD exactly ends it with code 1 and residual 0,
+  // and a zero-length packet after it makes a TD of its own
+  out_transfer('{1024}, '{1024});
+  out_transfer('{1000, 1048}, '{1024, 1024});
+  out_transfer('{300, 724}, '{1024});
+  out_transfer('{3072}, '{1024, 1024, 1024});
+  out_transfer('{500}, '{0});
+  out_transfer('{1024, 0}, '{1024});
+  out_transfer('{2048}, '{1024, 1024});
+  out_transfer('{64}, '{0});
+  out_transfer('{1024}, '{1024});
+  out_transfer('{0}, '{0});
+
+  // Short packets ending TRBs with ISP and IOC drawn at random, so that some
+  // TDs end with no event and others with an event for ISP alone
+  for (int k = 0; k < 24; k++) begin
+    int lengths[$];
+    int sizes[$];
+    int total;
+    lengths.push_back($urandom_range(400, 1));
+    if (chance(50)) lengths.push_back($urandom_range(400, 1));
+    total = 0;
+    foreach (lengths[i]) total += lengths[i];
+    sizes.push_back($urandom_range(total - 1 < 1 ? 1 : total - 1, 0));
+    out_transfer(lengths, sizes, '{}, 1, END_RANDOM);
+  end
+  out_transfer('{200}, '{10});
   software_drain(200000, "OUT transfers");
 endtask
 
@@ -188,12 +243,41 @@ endtask
 // in_align: IN data at every offset, interleaved tags, TDs and ZLPs
 // ============================================================================
 
+// PM-1: with the walk stopped at an unowned TRB, a doorbell makes the engine
+// read the slot again. The fabric holds that read, which took the unowned
+// TRB, while software writes the TD and rings the doorbell once more; the
+// transfer must still take place once the read returns.
+task automatic pm1_doorbell_in_flight(int endpoint, int delay);
+  int waited;
+  software_drain(50000, "before a held TRB read");
+  fabric_hold_ring[endpoint] = 1;
+  doorbell(endpoint);
+  waited = 0;
+  while (fabric_held_count() == 0 && waited < 3000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(fabric_held_count() != 0, $sformatf("no TRB read of ring %0d after a doorbell on a stopped walk", endpoint));
+  if (endpoint == 0) out_transfer('{$urandom_range(1500, 1100)}, '{1024, $urandom_range(60, 1)});
+  else               in_transfer('{$urandom_range(1500, 1), $urandom_range(300, 1)});
+  wait_clk(delay);
+  fabric_hold_ring[endpoint] = 0;
+  fabric_release_all();
+  software_drain(50000, $sformatf("PM-1 on ring %0d, read returned %0d cycles after the doorbell", endpoint, delay));
+endtask
+
 task automatic run_in_align();
   host_enable       = 1;
   host_rate         = 30;
   fabric_rtt        = 150;
   fabric_rtt_jitter = 120;
+  event_slots       = 128;
   software_start(0);
+
+  for (int k = 0; k < 6; k++) begin
+    pm1_doorbell_in_flight(0, 12 * k);
+    pm1_doorbell_in_flight(1, 12 * k);
+  end
 
   for (int offset = 0; offset < 16; offset++) begin
     in_transfer('{200 + $urandom_range(2400, 0)}, '{offset});
@@ -203,7 +287,7 @@ task automatic run_in_align();
   for (int length = 1; length <= 40; length++) in_transfer('{length}, '{(length * 7) % 16});
 
   // A TD that runs across the Link TRB
-  while (ring_enqueue[1] != RING_SLOTS - 2) in_transfer('{$urandom_range(300, 1)});
+  while (ring_enqueue[1] != ring_slots[1] - 2) in_transfer('{$urandom_range(300, 1)});
   in_transfer('{700, 500, 90});
 
   // Multi-TRB TDs at random offsets
@@ -233,6 +317,7 @@ task automatic run_control();
   logic [31:0] value;
   host_enable = 1;
   host_rate   = 20;
+  event_slots = 4096;
   software_start(0);
   check_device_state("after enumeration");
 
@@ -268,6 +353,28 @@ task automatic run_control();
   reg_write(REG_DCCTRL, 32'h8000_0008);
   device.hit = 0;
   check_device_state("after software clears HIT");
+
+  // Halt requests name only endpoints 0x01 and 0x81; others are stalled and
+  // change neither halt bit
+  control_request(8'h02, 8'h03, 16'h0, 16'h02, 16'h0);
+  control_request(8'h02, 8'h03, 16'h0, 16'h82, 16'h0);
+  control_request(8'h02, 8'h03, 16'h0, 16'h0181, 16'h0);
+  control_request(8'h82, 8'h00, 16'h0, 16'h02, 16'd2);
+  control_request(8'h82, 8'h00, 16'h0, 16'h82, 16'd2);
+  check_device_state("after halt requests for endpoints the device lacks");
+  control_request(8'h02, 8'h03, 16'h0, 16'h81, 16'h0);
+  control_request(8'h02, 8'h03, 16'h0, 16'h01, 16'h0);
+  control_request(8'h02, 8'h01, 16'h0, 16'h82, 16'h0);
+  control_request(8'h02, 8'h01, 16'h0, 16'h02, 16'h0);
+  control_request(8'h02, 8'h01, 16'h0, 16'h0101, 16'h0);
+  check_device_state("HOT and HIT kept through clears for other endpoints");
+  control_request(8'h82, 8'h00, 16'h0, 16'h01, 16'd2);
+  control_request(8'h82, 8'h00, 16'h0, 16'h81, 16'd2);
+  control_request(8'h02, 8'h01, 16'h0, 16'h81, 16'h0);
+  check_device_state("after CLEAR_FEATURE halt on 0x81");
+  control_request(8'h82, 8'h00, 16'h0, 16'h81, 16'd2);
+  control_request(8'h02, 8'h01, 16'h0, 16'h01, 16'h0);
+  check_device_state("after CLEAR_FEATURE halt on 0x01");
 
   // Unsupported requests
   control_request(8'h40, 8'h01, 16'h0, 16'h0, 16'h0);
@@ -339,6 +446,84 @@ task automatic run_control();
   reg_write(12'hFFC, 32'h1);
   reg_read(12'h054, value);
   reg_check_all();
+
+  psc_counts();
+endtask
+
+// Waits for a number of event fences held in the fabric
+task automatic wait_held(int count, string what);
+  int waited;
+  waited = 0;
+  while (fabric_held_count() < count && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(fabric_held_count() >= count, $sformatf("%s: %0d event fences held, %0d expected", what, fabric_held_count(), count));
+endtask
+
+task automatic reconfigure();
+  control_request(8'h00, 8'h05, 16'd7, 16'h0, 16'h0);
+  control_request(8'h00, 8'h09, 16'h1, 16'h0, 16'h0);
+endtask
+
+// Port Status Change events are counted where one change bit is set from 0
+// at a time: CSC and PLC stay set, software clears PRC, and each bus reset
+// then sets PRC alone. The change comes with 0 to 13 before events still
+// waiting for their fences, and later with five changes pending at once
+// while the engine may write no more events.
+task automatic psc_counts();
+  logic [31:0] value;
+  int          psc_before;
+  int          expected;
+
+  software_drain(50000, "before the counted port changes");
+  @(negedge clk);
+  rp_connect[active_port] = 1'b0;
+  wait_clk(300);
+  @(negedge clk);
+  rp_connect[active_port] = 1'b1;
+  wait_ready(active_port, 0, 20000, "control endpoint after a reconnect");
+  port_bus_reset(active_port, 30);
+  reconfigure();
+  reg_write(REG_DCPORTSC, 32'h0020_0000, 4'b0100);
+  software_drain(50000, "after the reconnect");
+  reg_read(REG_DCPORTSC, value);
+  check(value[17] == 1 && value[21] == 0 && value[22] == 1,
+        $sformatf("DCPORTSC %h before the counted changes, expected CSC 1 PRC 0 PLC 1", value));
+
+  psc_before = psc_events;
+  expected = 0;
+  for (int k = 0; k <= 13; k++) begin
+    fabric_hold_events = 1;
+    for (int i = 0; i < k; i++) in_transfer('{$urandom_range(60, 1)});
+    wait_held(k, $sformatf("%0d events before a port change", k));
+    port_bus_reset(active_port, 20);
+    expected++;
+    wait_held(k + 1, $sformatf("port change behind %0d events", k));
+    fabric_hold_events = 0;
+    fabric_release_all();
+    reconfigure();
+    reg_write(REG_DCPORTSC, 32'h0020_0000, 4'b0100);
+    software_drain(50000, $sformatf("port change behind %0d events", k));
+  end
+
+  fabric_hold_events = 1;
+  for (int i = 0; i < 14; i++) in_transfer('{$urandom_range(60, 1)});
+  wait_held(14, "fourteen events ahead of the posted pointer");
+  repeat (5) begin
+    port_bus_reset(active_port, 20);
+    expected++;
+    reg_write(REG_DCPORTSC, 32'h0020_0000, 4'b0100);
+  end
+  wait_clk(500);
+  fabric_hold_events = 0;
+  fabric_release_all();
+  reconfigure();
+  software_drain(50000, "five pending port changes");
+  wait_clk(500);
+  software_drain(50000, "five pending port changes");
+  check(psc_events - psc_before == expected,
+        $sformatf("%0d Port Status Change events for %0d bus resets that each set PRC from 0", psc_events - psc_before, expected));
 endtask
 
 // ============================================================================
@@ -361,8 +546,6 @@ task automatic in_error_td(int status);
   error_status.push_back(status);
   ring_wait(1, 1);
   trb.trb_addr = ring_put(1, encode_trb(trb.buffer, 200, TRB_NORMAL, 0, 0, 0, 0, 1));
-  ring_free[1]--;
-  ring_td_slots[1].push_back(1);
   td.trbs.push_back(trb);
   want = new;
   want.trb_addr       = trb.trb_addr;
@@ -373,6 +556,7 @@ task automatic in_error_td(int status);
   want.need_packets   = in_packets_total;
   want.final_event    = 1;
   want.td             = td;
+  ring_account(1, 1, '{want});
   expected_events[1].push_back(want);
   doorbell(1);
 endtask
@@ -406,6 +590,32 @@ task automatic run_errors();
   in_transfer('{1500});
   software_drain(50000, "IN TD after the failed ones");
 
+  // A TRB read that fails writes no event and moves nothing; the ring waits
+  // for its next doorbell
+  for (int endpoint = 0; endpoint < 2; endpoint++) begin
+    longint unsigned slot;
+    longint          bytes_before;
+    longint          packets_before;
+    longint          events_before;
+    slot = ring_base[endpoint] + 16 * ring_enqueue[endpoint];
+    error_low.push_back(slot);
+    error_high.push_back(slot + 16);
+    error_status.push_back(1 + endpoint);
+    bytes_before   = out_stream_done;
+    packets_before = in_packets_done;
+    events_before  = events_written;
+    if (endpoint == 0) out_transfer('{600}, '{$urandom_range(500, 1)});
+    else               in_transfer('{$urandom_range(900, 1)});
+    wait_clk(1500);
+    check(out_stream_done == bytes_before && in_packets_done == packets_before && events_written == events_before,
+          $sformatf("ring %0d moved data or wrote an event after its TRB read failed", endpoint));
+    error_low.delete();
+    error_high.delete();
+    error_status.delete();
+    doorbell(endpoint);
+    software_drain(50000, $sformatf("ring %0d after a failed TRB read and a doorbell", endpoint));
+  end
+
   // A TRB of an unknown type ends its TD with code 5
   begin
     event_expect want;
@@ -417,8 +627,7 @@ task automatic run_errors();
     want.check_residual = 0;
     want.need_packets   = in_packets_total;
     want.final_event    = 1;
-    ring_free[1]--;
-    ring_td_slots[1].push_back(1);
+    ring_account(1, 1, '{want});
     expected_events[1].push_back(want);
     doorbell(1);
     software_drain(50000, "TRB error");
@@ -474,10 +683,10 @@ task automatic run_errors();
 
   // Context read fails: CTXERR, and the engine stays disabled
   software_disable();
-  reg_poll(REG_DCST, 32'h2, 32'h2, 2000, "IDLE after disable");
+  wait_idle("IDLE after disable");
   software_layout();
-  error_low.push_back(CONTEXT_BASE + 'h40);
-  error_high.push_back(CONTEXT_BASE + 'h80);
+  error_low.push_back(context_addr + 'h40);
+  error_high.push_back(context_addr + 'h80);
   error_status.push_back(2);
   reg_write(REG_DCERDP, 32'(event_ring.base));
   software_enable(0);
@@ -488,7 +697,7 @@ task automatic run_errors();
   error_high.delete();
   error_status.delete();
   software_disable();
-  reg_poll(REG_DCST, 32'h2, 32'h2, 2000, "IDLE after disable");
+  wait_idle("IDLE after disable");
   software_layout();
   reg_write(REG_DCERDP, 32'(event_ring.base));
   software_enable(0);
@@ -516,15 +725,11 @@ task automatic quick_reenable(int port);
   software_enable(port);
 endtask
 
-task automatic run_disable();
+// PM-7: disable with every tag busy on a long round trip and nothing sent on
+// the port, then DCE set again within 200 ns. The context is read only once
+// every old read has returned.
+task automatic pm7_disable_tags();
   int waited;
-  logic [31:0] value;
-  host_enable         = 1;
-  host_rate           = 30;
-  tx_ready_mode[0][1] = 0;
-  software_start(0);
-
-  // Every tag outstanding on a long round trip, nothing sent on the port
   fabric_rtt        = 800;
   fabric_rtt_jitter = 200;
   in_transfer('{8192});
@@ -535,8 +740,6 @@ task automatic run_disable();
   end
   check(reads_open == TAGS, $sformatf("%0d of %0d tags outstanding for an 8 KB IN TD", reads_open, TAGS));
 
-  // Re-enable within 200 ns; the context must be read only once every old
-  // read has returned
   quick_reenable(0);
   waited = 0;
   while (context_reads == 0 && waited < 10000) begin
@@ -546,6 +749,95 @@ task automatic run_disable();
   end
   check(context_reads != 0, "no context read after the re-enable");
   check(reads_open <= 1, $sformatf("context read issued with %0d reads outstanding", reads_open));
+endtask
+
+// PM-8: every beat discarded after the disable has returned its credit
+task automatic pm8_discard_credit();
+  int waited;
+  waited = 0;
+  while (reads_open != 0 && waited < 5000) begin
+    @(posedge clk);
+    waited++;
+  end
+  wait_clk(10);
+  check(debug_cpl_credits == DEBUG_CREDITS,
+        $sformatf("fabric holds %0d debug completion credits after the disable's reads returned, %0d expected",
+                  debug_cpl_credits, DEBUG_CREDITS));
+endtask
+
+// A disable with one TRB read outstanding on a chosen tag: IDLE stays 0 and
+// a new enable waits until that read has returned. Held IN data reads take
+// every tag, the one on the chosen tag then completes, and the TRB read of an
+// OUT doorbell takes that tag. After the disable the fabric fails the other
+// IN data reads with one beat each.
+task automatic tag_alone(int tag);
+  int          waited;
+  logic [31:0] value;
+  software_drain(20000, "before a single-tag disable");
+  in_allocate         = ((in_allocate + 64'h100) & ~64'h7F) - 64'h40;
+  fabric_hold_in_data = 1;
+  in_transfer('{128 * TAGS}, '{0});
+  waited = 0;
+  while (!(fabric_held_count() == TAGS && reads_open == TAGS) && waited < 4000) begin
+    @(posedge clk);
+    waited++;
+  end
+  fabric_hold_in_data = 0;
+  check(fabric_held_count() == TAGS, $sformatf("%0d IN data reads held, %0d expected", fabric_held_count(), TAGS));
+
+  fabric_hold_ring[0] = 1;
+  doorbell(0);
+  wait_clk(30);
+  fabric_release_tag(tag);
+  waited = 0;
+  while (!(read_busy[tag] && read_held[tag]) && waited < 2000) begin
+    @(posedge clk);
+    waited++;
+  end
+  fabric_hold_ring[0] = 0;
+  check(read_busy[tag] && read_addr[tag] >= ring_base[0] && read_addr[tag] < ring_base[0] + 16 * ring_slots[0],
+        $sformatf("the TRB read of the OUT doorbell did not take tag %0d when it was freed", tag));
+
+  software_disable();
+  fabric_fail_held(tag);
+  waited = 0;
+  while (reads_open > 1 && waited < 3000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(reads_open == 1, $sformatf("%0d reads outstanding, only the one on tag %0d expected", reads_open, tag));
+  wait_clk(20);
+  reg_read(REG_DCST, value);
+  check(value[1] == 0, $sformatf("DCST.IDLE is 1 with the TRB read on tag %0d outstanding", tag));
+
+  // DCE set again at once: no context read until the tag is free
+  software_layout();
+  reg_write(REG_DCERDP, 32'(event_ring.base));
+  context_reads = 0;
+  software_enable(active_port);
+  wait_clk(40);
+  check(context_reads == 0, $sformatf("context read while the read on tag %0d is outstanding", tag));
+  fabric_release_all();
+  waited = 0;
+  while (context_reads < 3 && waited < 4000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(context_reads >= 3, $sformatf("no enable after the read on tag %0d returned", tag));
+  device.bus_reset();
+  control_request(8'h00, 8'h09, 16'h1, 16'h0, 16'h0);
+endtask
+
+task automatic run_disable();
+  int waited;
+  logic [31:0] value;
+  host_enable         = 1;
+  host_rate           = 30;
+  tx_ready_mode[0][1] = 0;
+  software_start(0);
+
+  pm7_disable_tags();
+  pm8_discard_credit();
   fabric_rtt          = 40;
   fabric_rtt_jitter   = 24;
   tx_ready_mode[0][1] = 1;
@@ -554,6 +846,14 @@ task automatic run_disable();
   in_transfer('{3000});
   out_transfer('{2500}, '{1024, 1024, 11});
   software_drain(100000, "transfers after the quick re-enable");
+
+  // One tag at a time left as the only read outstanding across a disable
+  tx_ready_mode[0][1] = 0;
+  for (int tag = 0; tag < TAGS; tag++) tag_alone(tag);
+  tx_ready_mode[0][1] = 1;
+  host_enumerate(0);
+  in_transfer('{1000});
+  software_drain(50000, "transfers after the single-tag disables");
 
   // Port switch with reads outstanding
   fabric_rtt = 600;
@@ -576,6 +876,32 @@ task automatic run_disable();
   in_transfer('{2000});
   out_transfer('{3000}, '{1024, 1000});
   software_drain(100000, "transfers on port 2");
+
+  // Disable with an IN packet on the port and more in the TX buffer: the
+  // packet that started finishes, the others are discarded
+  tx_ready_mode[2][1] = 2;
+  in_transfer('{5000});
+  waited = 0;
+  while (!(tx_in_packet[2] && in_packets_done >= 1) && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(tx_in_packet[2], "no IN packet in progress at the disable");
+  software_disable();
+  begin
+    longint finished;
+    finished = in_packets_done + tx_in_packet[2];
+    wait_idle("IDLE after a disable in mid-packet");
+    check(in_packets_done == finished && !tx_in_packet[2],
+          $sformatf("%0d IN packets sent after the disable, the one in progress expected", in_packets_done - finished + 1));
+  end
+  tx_ready_mode[2][1] = 1;
+  software_layout();
+  reg_write(REG_DCERDP, 32'(event_ring.base));
+  software_enable(2);
+  host_enumerate(2);
+  in_transfer('{1500});
+  software_drain(100000, "IN TD after a disable in mid-packet");
 
   // Bus reset in the middle of an IN packet: the packet is sent again whole
   rx_gap_percent = 0;
@@ -614,51 +940,21 @@ task automatic run_disable();
 endtask
 
 // ============================================================================
-// resets: each reset alone and both together, swept across a write crossing
+// resets: each reset alone and both together, mid-traffic and swept across
+// a register write crossing and a status word crossing
 // ============================================================================
 
-// Kinds: 0 rst_n alone, 1 presetn alone, 2 both
-task automatic reset_once(int kind, int delay, int first_beat);
-  logic [31:0] in_flight;
-  logic [31:0] value;
-  bit          dce_only;
+bit sweep_enabled = 0;
 
-  if (fabric_trace) $display("TRACE %0d reset kind %0d delay %0d", edge_count, kind, delay);
-
-  // Random start state: traffic both ways, doorbells and events outstanding
-  in_transfer('{$urandom_range(3000, 100)}, '{}, 0);
-  out_transfer('{$urandom_range(2500, 1100)}, '{1024, $urandom_range(70, 1)}, '{}, 0);
-  doorbell(0);
-  doorbell(1);
-  doorbell(0);
-  wait_clk($urandom_range(1500, 0));
-
-  // Before a reset of rst_n alone software points DCERDP at the segment that
-  // the next enable will use, since it then writes DCE alone
-  handler_on = 0;
-  while (handler_busy) @(posedge pclk);
-  if (kind == 0) begin
-    irq_check_on = 0;
-    reg_write(REG_DCERDP, 32'(EVENT_BASE + 64'h1000 * ((session + 1) % 16)));
-  end
-
-  // A register write crossing to clk, and the reset some cycles into it
-  in_flight = $urandom;
-  in_flight_done = 0;
-  while (apb_queue.size() != 0 || apb_busy) @(posedge pclk);
-  fork
-    begin
-      reg_write(REG_DCDDI2, in_flight);
-      in_flight_done = 1;
-    end
-  join_none
-  while (apb_psel !== 1'b1) @(posedge clk);
-  wait_clk(delay);
-
+// One reset of a kind: 0 rst_n alone, 1 presetn alone, 2 both, at the
+// shortest legal length. The neighbours send a host beat, a credit and a
+// completion beat (host or stray debug, by first_beat) in the first cycle
+// after rst_n, and software reads a register in the first cycle after presetn.
+task automatic reset_pulse(int kind, int first_beat);
   irq_check_on = 0;
   handler_on   = 0;
   if (kind != 1) begin
-    host_first_request = 1;
+    host_first_request  = 1;
     fabric_first_credit = 1;
     host_grants_wanted  = 1;
     fabric_first_beat   = first_beat;
@@ -672,12 +968,9 @@ task automatic reset_once(int kind, int delay, int first_beat);
       reg_check(REG_DCID);
     end
   join
-  while (!in_flight_done) @(posedge pclk);
 
   // What the reset leaves
   if (kind != 1) regs.core_reset();
-  if (kind != 0) regs.defaults();
-  else           regs.ddi2 = in_flight;
   for (int p = 0; p < 4; p++) begin
     rx_queue[p].delete();
     control_in[p].delete();
@@ -686,19 +979,17 @@ task automatic reset_once(int kind, int delay, int first_beat);
     software_expect_reset();
     events_on = 0;
   end
-  irq_check_on = 1;
-  wait_clk(300);
-  host_stray_allowed = 0;
+endtask
 
-  // rst_n alone: DCE and engine-owned fields clear, software fields stay
-  reg_check_all();
+// Engine-owned fields read 0 after any reset, and DROPCNT counts at most the
+// stray beat of the first cycle after rst_n
+task automatic reset_state_check(int kind, int first_beat);
+  logic [31:0] value;
   reg_read(REG_DCCTRL, value);
   check(value[31] == 0 && value[4:0] == 0 && value[30:24] == 0,
-        $sformatf("DCCTRL %h after reset, DCE and engine fields must be 0", value));
+        $sformatf("DCCTRL %h after reset kind %0d, DCE and engine fields must be 0", value, kind));
   reg_read(REG_DCST, value);
-  check(value[0] == 0 && value[2] == 0 && value[31:24] == 0, $sformatf("DCST %h after reset", value));
-  // The stray debug beat of the first cycle has its credit back; whether a
-  // beat discarded while DCE is 0 counts in DROPCNT is left open
+  check(value[0] == 0 && value[2] == 0 && value[31:24] == 0, $sformatf("DCST %h after reset kind %0d", value, kind));
   if (kind != 1) begin
     check(debug_cpl_credits == DEBUG_CREDITS,
           $sformatf("%0d debug completion credits after the first-cycle beat, %0d expected", debug_cpl_credits, DEBUG_CREDITS));
@@ -706,18 +997,71 @@ task automatic reset_once(int kind, int delay, int first_beat);
     check(value[15:0] <= (first_beat == 2 ? 1 : 0),
           $sformatf("DROPCNT %0d after reset with %0d stray beats since", value[15:0], first_beat == 2));
   end
+endtask
+
+// Handler stopped between two of its DCERDP writes
+task automatic handler_stop();
+  handler_on = 0;
+  while (handler_busy) @(posedge pclk);
+endtask
+
+// A reset from a random start state with traffic both ways, doorbells and
+// events outstanding, started some cycles into a DCDDI2 write, then a full
+// enable and transfers
+task automatic reset_once(int kind, int delay, int first_beat);
+  logic [31:0] in_flight;
+  bit          dce_only;
+
+  if (fabric_trace) $display("TRACE %0d reset kind %0d delay %0d", edge_count, kind, delay);
+
+  in_transfer('{$urandom_range(3000, 100)}, '{}, 0);
+  out_transfer('{$urandom_range(2500, 1100)}, '{1024, $urandom_range(70, 1)}, '{}, 0);
+  doorbell(0);
+  doorbell(1);
+  doorbell(0);
+  wait_clk($urandom_range(1500, 0));
+
+  // Before a reset of rst_n alone software points DCERDP at the segment that
+  // the next enable will use, since it then writes DCE alone
+  handler_stop();
+  if (kind == 0) begin
+    irq_check_on = 0;
+    reg_write(REG_DCERDP, 32'(segment_base(session + 1)));
+  end
+
+  in_flight = $urandom;
+  in_flight_done = 0;
+  while (apb_queue.size() != 0 || apb_busy) @(posedge pclk);
+  fork
+    begin
+      reg_write(REG_DCDDI2, in_flight);
+      in_flight_done = 1;
+    end
+  join_none
+  while (apb_psel !== 1'b1) @(posedge clk);
+  wait_clk(delay);
+  reset_pulse(kind, first_beat);
+  while (!in_flight_done) @(posedge pclk);
+  if (kind == 0) regs.ddi2 = in_flight;
+  irq_check_on = 1;
+  wait_clk(300);
+  host_stray_allowed = 0;
+
+  reg_check_all();
+  reset_state_check(kind, first_beat);
 
   // presetn alone leaves the engine busy for a while
   if (kind == 1) begin
-    reg_poll(REG_DCST, 32'h2, 32'h2, 2000, "IDLE after presetn");
+    wait_idle("IDLE after presetn");
     wait_clk(3000);
   end
   software_expect_reset();
   device.bus_reset();
   device.dcr = 0;
 
-  // Re-enable: DCE alone after rst_n alone, else everything
+  // Re-enable: DCE alone after rst_n alone, else everything at new addresses
   dce_only = (kind == 0);
+  if (!dce_only) software_addresses();
   software_layout();
   context_reads = 0;
   erst_reads    = 0;
@@ -732,10 +1076,216 @@ task automatic reset_once(int kind, int delay, int first_beat);
   check(context_reads >= 3 && erst_reads >= 1,
         $sformatf("%0d context and %0d ERST reads at the programmed addresses after the enable", context_reads, erst_reads));
   control_request(8'h80, 8'h06, 16'h0100, 16'h0, 16'd18);
+  for (int s = 1; s < 4; s++) control_request(8'h80, 8'h06, 16'h0300 | 16'(s), 16'h0409, 16'd255);
   out_transfer('{1600}, '{1024, $urandom_range(500, 1)});
   in_transfer('{$urandom_range(2000, 1)});
   software_drain(100000, "transfers after the reset");
   irq_check_on = 1;
+endtask
+
+// Rings and the event segment set up again at the addresses of the session
+function automatic void software_relayout();
+  ring_init(0, ring_base[0]);
+  ring_init(1, ring_base[1]);
+  for (int i = 0; i < 16 * event_slots; i++) memory_write(event_ring.base + i, 8'h00);
+  software_expect_reset();
+  event_ring.start(event_ring.base, event_slots);
+endfunction
+
+// Enable between sweep resets, programming only what the reset cleared
+task automatic sweep_enable();
+  longint unsigned segment;
+  wait_idle("IDLE before an enable of the sweep");
+  software_relayout();
+  segment = event_ring.base;
+  if (regs.dccp != context_addr) begin
+    software_program(active_port);
+  end else begin
+    reg_write(REG_DCERDP,  segment[31:0]);
+    reg_write(REG_DCERDPH, segment[63:32]);
+  end
+  device.bus_reset();
+  device.dcr = 0;
+  software_enable(active_port);
+  handler_on    = 1;
+  sweep_enabled = 1;
+endtask
+
+// One reset of the sweep. With status set it starts delay cycles after a
+// stray beat whose DROPCNT change then crosses to pclk, with the engine
+// enabled; else delay cycles after the setup phase of a DCDDI2 write, from
+// whatever state the sweep has reached.
+task automatic sweep_once(int kind, int delay, bit status);
+  logic [31:0] in_flight;
+  int          first_beat;
+  int          waited;
+
+  if (status && !sweep_enabled) sweep_enable();
+  if (!status && !sweep_enabled && chance(20)) sweep_enable();
+
+  // Random start
+  if (sweep_enabled && chance(40)) in_transfer('{$urandom_range(700, 1)});
+  if (chance(50)) doorbell($urandom_range(1, 0));
+  if (chance(30)) reg_write(REG_DCDDI1, $urandom);
+  wait_clk($urandom_range(60, 0));
+  handler_stop();
+  while (apb_queue.size() != 0 || apb_busy) @(posedge pclk);
+
+  in_flight_done = 1;
+  if (status) begin
+    stray_idle = 1;
+    waited = 0;
+    while (stray_idle != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+  end else begin
+    in_flight      = $urandom;
+    in_flight_done = 0;
+    fork
+      begin
+        reg_write(REG_DCDDI2, in_flight);
+        in_flight_done = 1;
+      end
+    join_none
+    while (apb_psel !== 1'b1) @(posedge clk);
+  end
+  wait_clk(delay);
+
+  first_beat = $urandom_range(2, 0);
+  if (fabric_trace)
+    $display("TRACE %0d sweep reset kind %0d delay %0d status %0d enabled %0d", edge_count, kind, delay, status, sweep_enabled);
+  reset_pulse(kind, first_beat);
+  sweep_enabled = 0;
+  while (!in_flight_done) @(posedge pclk);
+  if (!status && kind == 0) regs.ddi2 = in_flight;
+  irq_check_on = 1;
+  wait_clk(60);
+  host_stray_allowed = 0;
+
+  // Register file, and a write after the reset that must wait for its crossing
+  reg_check(REG_DCDDI2);
+  reset_state_check(kind, first_beat);
+  reg_write(REG_DCDDI1, $urandom);
+  reg_check(REG_DCDDI1);
+  handler_on = 1;
+endtask
+
+task automatic reset_sweep();
+  int window;
+  int start;
+
+  // Length of a register write crossing, from the setup phase to pready
+  handler_stop();
+  while (apb_queue.size() != 0 || apb_busy) @(posedge pclk);
+  fork
+    reg_write(REG_DCDDI1, $urandom);
+  join_none
+  while (apb_psel !== 1'b1) @(posedge clk);
+  start = edge_count;
+  while (!(apb_penable === 1'b1 && apb_pready === 1'b1)) @(posedge clk);
+  window = edge_count - start + 4;
+  handler_on    = 1;
+  sweep_enabled = 1;
+  $display("NOTE reset sweep: write crossing window %0d cycles, status word window 44 cycles", window);
+
+  for (int delay = 0; delay < 44; delay++) begin
+    for (int kind = 0; kind < 3; kind++) sweep_once(kind, delay, 1);
+  end
+  for (int delay = 0; delay < window; delay++) begin
+    for (int kind = 0; kind < 3; kind++) sweep_once(kind, delay, 0);
+  end
+
+  // Back to a configured engine
+  if (!sweep_enabled) sweep_enable();
+  host_enumerate(active_port);
+  in_transfer('{$urandom_range(2000, 1)});
+  software_drain(50000, "transfers after the sweep");
+endtask
+
+// presetn alone, then an enable that relies on DCERDP's reset value: the
+// segment sits at address 0, where DCERDP already points. The engine's own
+// copy of DCERDP must have returned to 0 as well.
+task automatic presetn_erdp_zero();
+  software_drain(20000, "before presetn with the segment at 0");
+  if (events_consumed % event_slots == 0) begin
+    in_transfer('{$urandom_range(100, 1)});
+    software_drain(20000, "one more event");
+  end
+  handler_stop();
+  reset_pulse(1, 0);
+  irq_check_on = 1;
+  wait_idle("IDLE after presetn");
+  reg_check(REG_DCERDP);
+
+  // Nothing is posted while the fences are held, so nothing may be pending
+  event_at_zero = 1;
+  software_addresses();
+  software_layout();
+  software_program(active_port, 1);
+  device.bus_reset();
+  device.dcr = 0;
+  fabric_hold_events = 1;
+  software_enable(active_port);
+  wait_clk(400);
+  check(irq === 1'b0, "irq is 1 after an enable with no event posted");
+  fabric_hold_events = 0;
+  fabric_release_all();
+  handler_on = 1;
+  host_enumerate(active_port);
+  for (int k = 0; k < event_slots + 4; k++) in_transfer('{$urandom_range(100, 1)});
+  software_drain(50000, "events in a segment at address 0");
+  event_at_zero = 0;
+endtask
+
+// rst_n alone held for 200 ns: a DCE write while pclk sees the reset fails,
+// a DCDDI1 write completes at once, a DCDDI2 write arrives during the replay
+// that follows, and the engine answers with both values
+task automatic replay_write();
+  apb_request request;
+  logic [31:0] first;
+  logic [31:0] second;
+
+  software_drain(20000, "before the replay");
+  handler_stop();
+  irq_check_on = 0;
+  reg_write(REG_DCERDP, 32'(event_ring.base));
+  first  = $urandom;
+  second = $urandom;
+  host_first_request  = 1;
+  fabric_first_credit = 1;
+  fork
+    core_reset(200);
+    begin
+      wait_clk(60);
+      request = apb_make(1, REG_DCCTRL, 32'h8000_0000, 4'hF);
+      apb_run(request);
+      check(request.slverr === 1'b1, "DCE write while pclk sees rst_n completed without pslverr");
+      void'(regs.write(REG_DCDDI1, first, 4'hF));
+      request = apb_make(1, REG_DCDDI1, first, 4'hF);
+      apb_run(request);
+      check(request.slverr === 1'b0 && request.waits == 0,
+            $sformatf("DCDDI1 write while pclk sees rst_n: pslverr %b after %0d wait states, none expected",
+                      request.slverr, request.waits));
+    end
+  join
+  regs.core_reset();
+  software_expect_reset();
+  events_on = 0;
+  while (core_rise_time + 60.0 > $realtime) @(posedge pclk);
+  reg_write(REG_DCDDI2, second);
+  reg_check(REG_DCCTRL);
+  irq_check_on = 1;
+
+  software_relayout();
+  device.bus_reset();
+  device.dcr = 0;
+  software_enable(regs.portsel);
+  handler_on = 1;
+  host_enumerate(active_port);
+  control_request(8'h80, 8'h06, 16'h0100, 16'h0, 16'd18);
+  in_transfer('{$urandom_range(1500, 1)});
+  software_drain(50000, "transfers after the replay");
 endtask
 
 task automatic run_resets();
@@ -743,16 +1293,107 @@ task automatic run_resets();
   host_rate   = 40;
   software_start(1);
   for (int kind = 0; kind < 3; kind++) begin
-    for (int step = 0; step < 8; step++) begin
-      reset_once(kind, 9 * step + kind, (step % 3));
-    end
+    for (int step = 0; step < 3; step++) reset_once(kind, $urandom_range(65, 0), step);
   end
+  reset_sweep();
+  presetn_erdp_zero();
+  replay_write();
 endtask
 
 // ============================================================================
 // irq: two events at every spacing, and DCERDP writes racing new events
 // ============================================================================
 
+
+// PM-2: polling software reads an event from memory and moves DCERDP past it
+// before the event's fence has completed. Nothing is pending then or after.
+task automatic pm2_poll_before_fence();
+  logic [31:0] value;
+  int          waited;
+  software_drain(20000, "before polling");
+  handler_on         = 0;
+  fabric_hold_events = 1;
+  for (int k = 0; k < 4; k++) begin
+    longint written_before;
+    written_before = events_written;
+    in_transfer('{$urandom_range(60, 1)});
+    waited = 0;
+    while ((events_written == written_before || fabric_held_count() == 0) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(events_written > written_before && fabric_held_count() != 0, "PM-2: no event written with its fence held");
+    software_poll_consume();
+    repeat (3) begin
+      reg_read(REG_DCST, value);
+      check(value[0] == 0, $sformatf("PM-2: DCST %h shows an event pending that software has already taken", value));
+      wait_clk(30);
+    end
+    check(irq === 1'b0, "PM-2: irq is 1 for an event that software has already taken");
+    void'(fabric_release_held());
+    wait_clk(150);
+    reg_read(REG_DCST, value);
+    check(value[0] == 0, $sformatf("PM-2: DCST %h shows an event pending after its late fence", value));
+  end
+  fabric_hold_events = 0;
+  handler_on         = 1;
+  software_drain(20000, "after polling");
+endtask
+
+// Sixteen posted events left unread in segments of 2^b + 16 TRBs, b from 0
+// to 11, so that DCERDP lies each power of two ahead of the posted position
+// in ring order. DCST.ER and irq stay 1 until software takes them.
+task automatic pending_sizes();
+  logic [31:0] value;
+  int          waited;
+  for (int b = 0; b < 12; b++) begin
+    software_drain(20000, "before a new segment size");
+    software_disable();
+    wait_idle("IDLE before a new segment size");
+    event_slots = (1 << b) + 16;
+    software_layout();
+    reg_write(REG_DCERDP, 32'(event_ring.base));
+    software_enable(active_port);
+    host_enumerate(active_port);
+    software_drain(20000, "enable with a new segment size");
+
+    handler_on = 0;
+    for (int k = 0; k < 16; k++) in_transfer('{$urandom_range(40, 1)});
+    waited = 0;
+    while (events_posted < events_consumed + 16 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_clk(300);
+    reg_read(REG_DCST, value);
+    check(value[0] == 1, $sformatf("DCST %h with 16 events unread in a segment of %0d", value, event_slots));
+    handler_on = 1;
+  end
+  software_drain(20000, "last segment size");
+  event_slots = 32;
+endtask
+
+// PM-3: one event fence is held back while more events than the ring holds
+// are written, posted by later fences, taken and acknowledged; the late fence
+// then completes. irq follows the posted events throughout.
+task automatic pm3_fence_held();
+  software_drain(20000, "before a held fence");
+  fabric_hold_fences = 1;
+  for (int k = 0; k < event_slots + 10; k++) in_transfer('{$urandom_range(80, 1)});
+  software_drain(50000, "events past a held fence");
+
+  // Single events far apart, each posted by its own fence alone
+  for (int k = 0; k < 3; k++) begin
+    in_transfer('{$urandom_range(80, 1)});
+    software_drain(20000, "a single event past a held fence");
+    wait_clk(400);
+  end
+  check(fabric_held_count() == 1, $sformatf("PM-3: %0d fences held, one expected", fabric_held_count()));
+  fabric_release_all();
+  wait_clk(400);
+  in_transfer('{$urandom_range(80, 1)});
+  software_drain(20000, "after the late fence");
+endtask
 
 task automatic run_irq();
   host_enable = 0;
@@ -829,6 +1470,8 @@ task automatic run_irq();
   fabric_hold_events = 0;
   handler_on = 1;
 
+  pm2_poll_before_fence();
+
   // irq follows INTEN
   reg_write(REG_INTEN, 32'h0);
   handler_on = 0;
@@ -842,11 +1485,58 @@ task automatic run_irq();
   $write("NOTE irq pair spacings reached:");
   foreach (spacing_seen[i]) $write(" %0d", spacing_seen[i]);
   $write("\n");
+
+  pending_sizes();
+  pm3_fence_held();
 endtask
 
 // ============================================================================
 // credits: host completions against a full buffer, 8 debug credits, DR-10
 // ============================================================================
+
+// PM-12: debug credits come back 1 to 8 cycles after their requests, so
+// some arrive in the cycle of a take; with none returned after that the
+// engine spends every credit it holds
+task automatic pm12_credit_same_cycle();
+  bytes_t packets[$];
+  longint base;
+  int     waited;
+  fabric_credit_delay  = 8;
+  fabric_credit_random = 1;
+  for (int k = 0; k < 8; k++) packets.push_back(random_bytes(1024));
+  packets.push_back(random_bytes(33));
+  base = out_stream_done;
+  out_transfer_packets('{3000, 3000, 3000}, packets);
+  waited = 0;
+  while (out_stream_done < base + 3000 && waited < 40000) begin
+    @(posedge clk);
+    waited++;
+  end
+
+  fabric_hold_credits = 1;
+  wait_clk(300);
+  check(debug_req_available == 0,
+        $sformatf("engine keeps %0d debug request credits unused with OUT data waiting", debug_req_available));
+  fabric_hold_credits  = 0;
+  fabric_credit_random = 0;
+  fabric_credit_delay  = 20;
+  software_drain(50000, "OUT data with credits in the cycle of a take");
+endtask
+
+// PM-10: host requests in every other cycle while debug requests wait;
+// every debug request taken reaches the fabric
+task automatic pm10_take();
+  host_enable        = 1;
+  host_alternate     = 1;
+  host_read_percent  = 40;
+  host_drain_percent = 100;
+  out_transfer('{2048, 2048}, '{1024, 1024, 1024, 1024});
+  in_transfer('{2500});
+  out_transfer('{3000}, '{1024, 1024, 500});
+  software_drain(50000, "debug requests beside host requests in alternate cycles");
+  host_alternate = 0;
+  host_enable    = 0;
+endtask
 
 task automatic run_credits();
   logic [31:0] value;
@@ -924,11 +1614,44 @@ task automatic run_credits();
                     real'(debug_requests - requests_before) / real'(finish - start)));
   end
   software_drain(50000, "OUT data at the quarter-slot rate");
+
+  pm12_credit_same_cycle();
+  pm10_take();
 endtask
 
 // ============================================================================
 // order: events after their data, irq after its event, idle after a fence
 // ============================================================================
+
+// PM-4: rings of three Normal TRBs and a Link TRB, software keeping one
+// TRB free, and every prefetch that holds a Link TRB returned late
+task automatic pm4_ring_limit();
+  software_disable();
+  wait_idle("IDLE before the smallest rings");
+
+  ring_slots[0] = 4;
+  ring_slots[1] = 4;
+  software_layout();
+  reg_write(REG_DCERDP, 32'(event_ring.base));
+  software_enable(0);
+  host_enumerate(0);
+
+  fabric_link_delay = 700;
+  fork
+    for (int k = 0; k < 8; k++) begin
+      if (chance(50)) out_transfer('{$urandom_range(300, 1)}, '{$urandom_range(60, 1)});
+      else            out_transfer('{$urandom_range(300, 1), $urandom_range(300, 1)}, '{$urandom_range(200, 1)});
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (chance(50)) in_transfer('{$urandom_range(300, 1)});
+      else            in_transfer('{$urandom_range(300, 1), $urandom_range(300, 1)});
+    end
+  join
+  software_drain(100000, "smallest rings with late Link TRB reads");
+  fabric_link_delay = 0;
+  ring_slots[0] = RING_SLOTS;
+  ring_slots[1] = RING_SLOTS;
+endtask
 
 task automatic run_order();
   logic [31:0] value;
@@ -951,8 +1674,7 @@ task automatic run_order();
   out_transfer('{3000}, '{1024, 1024, 77});
   software_drain(50000, "TD before the disable");
   software_disable();
-  reg_poll(REG_DCST, 32'h2, 32'h2, 4000, "IDLE after disable");
-  check(reads_open == 0, $sformatf("IDLE with %0d reads outstanding", reads_open));
+  wait_idle("IDLE after disable");
   check(fence_done_edge > last_write_edge,
         "IDLE without a completed read of the last written line after the last write");
   software_layout();
@@ -961,6 +1683,24 @@ task automatic run_order();
   host_enumerate(0);
   out_transfer('{100}, '{50});
   software_drain(20000, "after re-enable");
+
+  // A TD that ends with no event, and the next TD loaded with no packet yet:
+  // the disable's fence reads the last line written
+  out_transfer('{700}, '{$urandom_range(600, 1)}, '{}, 1, END_SILENT);
+  software_drain(20000, "TD with no event");
+  begin
+    bytes_t none[$];
+    out_transfer_packets('{$urandom_range(900, 1)}, none, '{}, 0);
+  end
+  wait_clk(400);
+  software_disable();
+  wait_idle("IDLE after a TD with no event");
+  software_layout();
+  reg_write(REG_DCERDP, 32'(event_ring.base));
+  software_enable(0);
+  host_enumerate(0);
+
+  pm4_ring_limit();
 endtask
 
 // ============================================================================

@@ -17,6 +17,11 @@ localparam longint unsigned BUFFER_WINDOW = 64'h0000_0000_4000_0000;
 
 localparam int RING_SLOTS = 32;
 
+// Addresses the enable reads, moved at random by software_addresses
+longint unsigned context_addr = CONTEXT_BASE;
+longint unsigned erst_addr    = ERST_BASE;
+bit              event_at_zero = 0;
+
 // ============================================================================
 // Software state
 // ============================================================================
@@ -38,10 +43,11 @@ bit              handler_busy    = 0;
 int              handler_delay   = 0;
 
 longint unsigned ring_base    [2];
+int              ring_slots   [2] = '{RING_SLOTS, RING_SLOTS};
 int              ring_enqueue [2];
 bit              ring_cycle   [2];
 int              ring_free    [2];
-int              ring_td_slots[2][$];
+int              ring_silent  [2];
 
 event_expect     expected_events [2][$];
 longint unsigned out_addr_stream[$];
@@ -149,6 +155,9 @@ function automatic void software_event(longint unsigned addr, logic [127:0] trb,
         $sformatf("event written at %h, the enqueue slot is %h", addr, event_ring.slot_addr()));
   check(trb[96] == event_ring.cycle,
         $sformatf("event at %h has cycle bit %0d, expected %0d", addr, trb[96], event_ring.cycle));
+  check(events_written + 1 - events_posted <= 14,
+        $sformatf("event %0d written with only %0d posted, at most 14 may be written ahead", events_written + 1,
+                  events_posted));
 
   if (type_field == EVT_TRANSFER) begin
     int          endpoint;
@@ -169,8 +178,7 @@ function automatic void software_event(longint unsigned addr, logic [127:0] trb,
       else
         check(in_packets_done >= want.need_packets,
               $sformatf("IN event for %h written after %0d of its %0d packets were sent", want.trb_addr, in_packets_done, want.need_packets));
-      if (want.final_event && ring_td_slots[endpoint].size() != 0)
-        ring_free[endpoint] += ring_td_slots[endpoint].pop_front();
+      if (want.final_event) ring_free[endpoint] += want.slots;
     end
   end else if (type_field == EVT_PORT_STATUS) begin
     psc_events++;
@@ -218,20 +226,24 @@ function automatic void software_debug_write(longint unsigned addr, bytes_t valu
   fail($sformatf("debug write of %0d bytes at %h, outside the event ring and the OUT buffers", values.size(), addr));
 endfunction
 
-function automatic void software_debug_read(longint unsigned addr, int len, longint now);
-  if (addr >= CONTEXT_BASE && addr < CONTEXT_BASE + 'h100) begin
-    context_reads++;
-  end
-  if (addr >= ERST_BASE && addr < ERST_BASE + 'h100) erst_reads++;
+// Returns the events that a read of the event ring posts when it completes:
+// every event up to the one its slot held when the read arrived
+function automatic longint software_debug_read(longint unsigned addr, int len, longint now);
+  int slot;
+  if (addr >= context_addr && addr < context_addr + 'h100) context_reads++;
+  if (addr >= erst_addr && addr < erst_addr + 'h10) erst_reads++;
+  if (!events_on || !event_ring.holds(addr)) return 0;
+  slot = (addr - event_ring.base) / 16;
+  return slot_written.exists(slot) ? slot_written[slot] : 0;
 endfunction
 
-// A read of an event slot that completes posts that event
-function automatic void software_read_done(longint unsigned addr, int len, int status, longint now, longint arrival);
-  int slot;
+// A fence that completes posts its event and every event before it, and a
+// late fence posts nothing new
+function automatic void software_read_done(longint unsigned addr, int len, int status, longint now, longint arrival,
+                                           longint covers);
   if ((addr & ~64'hF) == last_write_line && arrival > last_write_edge) fence_done_edge = now;
   if (!events_on || !event_ring.holds(addr)) return;
-  slot = (addr - event_ring.base) / 16;
-  if (slot_written.exists(slot) && slot_written[slot] > events_posted) events_posted = slot_written[slot];
+  if (covers > events_posted) events_posted = covers;
 endfunction
 
 function automatic void software_in_packet(int p, port_packet packet, longint now);
@@ -265,10 +277,22 @@ function automatic void ring_init(int endpoint, longint unsigned base);
   ring_base[endpoint]    = base;
   ring_enqueue[endpoint] = 0;
   ring_cycle[endpoint]   = 1;
-  ring_free[endpoint]    = RING_SLOTS - 1;
-  ring_td_slots[endpoint].delete();
-  for (int s = 0; s < RING_SLOTS - 1; s++) memory_write_128(base + 16 * s, '0);
-  memory_write_128(base + 16 * (RING_SLOTS - 1), encode_trb(base, 0, TRB_LINK, 1, 1, 0, 0, 0));
+  ring_free[endpoint]    = ring_slots[endpoint] - 1;
+  ring_silent[endpoint]  = 0;
+  for (int s = 0; s < ring_slots[endpoint] - 1; s++) memory_write_128(base + 16 * s, '0);
+  memory_write_128(base + 16 * (ring_slots[endpoint] - 1), encode_trb(base, 0, TRB_LINK, 1, 1, 0, 0, 0));
+endfunction
+
+// The final event of a TD frees its slots and those of silent TDs before it
+function automatic void ring_account(int endpoint, int slots, event_expect events[$]);
+  ring_free[endpoint] -= slots;
+  ring_silent[endpoint] += slots;
+  foreach (events[i]) begin
+    if (events[i].final_event) begin
+      events[i].slots = ring_silent[endpoint];
+      ring_silent[endpoint] = 0;
+    end
+  end
 endfunction
 
 // Writes one TRB at the enqueue slot and returns its address
@@ -278,8 +302,8 @@ function automatic longint unsigned ring_put(int endpoint, logic [127:0] trb);
   trb[96] = ring_cycle[endpoint];
   memory_write_128(addr, trb);
   ring_enqueue[endpoint]++;
-  if (ring_enqueue[endpoint] == RING_SLOTS - 1) begin
-    memory_write_128(ring_base[endpoint] + 16 * (RING_SLOTS - 1),
+  if (ring_enqueue[endpoint] == ring_slots[endpoint] - 1) begin
+    memory_write_128(ring_base[endpoint] + 16 * (ring_slots[endpoint] - 1),
                      encode_trb(ring_base[endpoint], 0, TRB_LINK, ring_cycle[endpoint], 1, 0, 0, 0));
     ring_enqueue[endpoint] = 0;
     ring_cycle[endpoint]   = !ring_cycle[endpoint];
@@ -323,9 +347,14 @@ endfunction
 // Transfers
 // ============================================================================
 
-// An OUT TD and the packets that the debug host sends into it. Flags are set
-// from where the data ends, so every TD ends with exactly one final event.
-function automatic void out_td_build(int lengths[$], bytes_t packets[$], int offsets[$], bit queue, int port);
+// Flags of the TRB where an OUT TD's data ends
+typedef enum int {END_EVENT, END_RANDOM, END_SILENT} end_flags_t;
+
+// An OUT TD and the packets that the debug host sends into it. The TRB where
+// the data ends has IOC and ISP set, or both drawn at random, or neither, so
+// that a TD can end with no event at all.
+function automatic void out_td_build(int lengths[$], bytes_t packets[$], int offsets[$], bit queue, int port,
+                                     end_flags_t end_flags = END_EVENT);
   td_item        td;
   out_prediction prediction;
   int            total;
@@ -359,18 +388,20 @@ function automatic void out_td_build(int lengths[$], bytes_t packets[$], int off
     trb.length   = lengths[i];
     trb.trb_type = TRB_NORMAL;
     trb.chain    = (i != lengths.size() - 1);
-    trb.isp      = (i == end_trb) ? 1 : chance(50);
-    trb.ioc      = (i == end_trb) ? 1 : (i < end_trb) ? chance(30) : 0;
+    trb.isp      = chance(50);
+    trb.ioc      = (i <= end_trb) ? chance(30) : 0;
+    if (i == end_trb && end_flags != END_RANDOM) begin
+      trb.isp = (end_flags == END_EVENT);
+      trb.ioc = (end_flags == END_EVENT);
+    end
     td.trbs.push_back(trb);
   end
   foreach (td.trbs[i]) begin
     td.trbs[i].trb_addr = ring_put(0, encode_trb(td.trbs[i].buffer, td.trbs[i].length, TRB_NORMAL, 0, 0,
                                                  td.trbs[i].isp, td.trbs[i].chain, td.trbs[i].ioc));
   end
-  ring_free[0] -= lengths.size();
-  ring_td_slots[0].push_back(lengths.size());
-
   prediction = predict_out(td, packets, out_stream_total);
+  ring_account(0, lengths.size(), prediction.events);
   foreach (prediction.addr_stream[i]) begin
     out_addr_stream.push_back(prediction.addr_stream[i]);
     out_data_stream.push_back(prediction.data_stream[i]);
@@ -381,16 +412,17 @@ function automatic void out_td_build(int lengths[$], bytes_t packets[$], int off
 endfunction
 
 task automatic out_transfer_packets(int lengths[$], bytes_t packets[$], int offsets[$] = {}, bit queue = 1,
-                                    bit ring = 1);
+                                    bit ring = 1, end_flags_t end_flags = END_EVENT);
   ring_wait(0, lengths.size());
-  out_td_build(lengths, packets, offsets, queue, active_port);
+  out_td_build(lengths, packets, offsets, queue, active_port, end_flags);
   if (ring) doorbell(0);
 endtask
 
-task automatic out_transfer(int lengths[$], int packet_sizes[$], int offsets[$] = {}, bit ring = 1);
+task automatic out_transfer(int lengths[$], int packet_sizes[$], int offsets[$] = {}, bit ring = 1,
+                            end_flags_t end_flags = END_EVENT);
   bytes_t packets[$];
   foreach (packet_sizes[i]) packets.push_back(random_bytes(packet_sizes[i]));
-  out_transfer_packets(lengths, packets, offsets, 1, ring);
+  out_transfer_packets(lengths, packets, offsets, 1, ring, end_flags);
 endtask
 
 // An IN TD from buffers filled with random bytes
@@ -420,10 +452,8 @@ function automatic void in_td_build(int lengths[$], int offsets[$]);
     td.trbs[i].trb_addr = ring_put(1, encode_trb(td.trbs[i].buffer, td.trbs[i].length, TRB_NORMAL, 0, 0,
                                                  td.trbs[i].isp, td.trbs[i].chain, td.trbs[i].ioc));
   end
-  ring_free[1] -= lengths.size();
-  ring_td_slots[1].push_back(lengths.size());
-
   prediction = predict_in(td, data, in_packets_total);
+  ring_account(1, lengths.size(), prediction.events);
   if (fabric_trace) begin
     $write("TRACE %0d IN TD from packet %0d:", edge_count, in_packets_total);
     foreach (td.trbs[i]) $write(" TRB %h len %0d ioc %0d buffer %h;", td.trbs[i].trb_addr, td.trbs[i].length, td.trbs[i].ioc, td.trbs[i].buffer);
@@ -444,18 +474,36 @@ endtask
 // Session set-up
 // ============================================================================
 
+function automatic longint unsigned segment_base(int number);
+  return event_at_zero ? 64'h0 : EVENT_BASE + 64'h1000 * (number % 16);
+endfunction
+
+// New context and segment table addresses, every bit of DCCP and DCERSTBA
+// taking both values over a run. Only a session that writes the registers
+// again may move them.
+function automatic void software_addresses();
+  context_addr = {$urandom, $urandom} & 64'hFFFF_FFFF_FFFF_FFC0;
+  erst_addr    = {$urandom, $urandom} & 64'hFFFF_FFFF_FFFF_FFF0;
+  if (context_addr[63:12] == '1) context_addr[63] = 1'b0;
+  if (erst_addr[63:12] == '1)    erst_addr[63]    = 1'b0;
+endfunction
+
 function automatic void software_layout();
   longint unsigned base;
+  longint unsigned segment;
   session++;
   base = RING_BASE + 64'h2000 * session;
   ring_init(0, base);
   ring_init(1, base + 64'h1000);
 
-  // String descriptors at odd addresses, some across line boundaries
+  // String descriptors at every offset in their line over the sessions,
+  // most of them long enough to fill the store's upper rows
   for (int s = 0; s < 4; s++) begin
     int length;
-    length = (s == 0) ? 4 : $urandom_range(255, 2);
-    string_addr[s] = STRING_BASE + 64'h400 * s + 64'h1000 * (session % 8) + $urandom_range(200, 0);
+    int offset;
+    length = (s == 0) ? 4 : chance(70) ? $urandom_range(255, 145) : $urandom_range(255, 2);
+    offset = (5 * (4 * session + s)) % 16 + 16 * $urandom_range(12, 0);
+    string_addr[s] = STRING_BASE + 64'h400 * s + 64'h1000 * (session % 8) + offset;
     string_data[s] = random_bytes(length);
     string_data[s][0] = 8'(length);
     string_data[s][1] = 8'h03;
@@ -463,22 +511,23 @@ function automatic void software_layout();
   end
 
   // DbC info context and endpoint contexts
-  for (int i = 0; i < 'hC0; i++) memory_write(CONTEXT_BASE + i, 8'h00);
+  for (int i = 0; i < 'hC0; i++) memory_write(context_addr + i, 8'h00);
   for (int s = 0; s < 4; s++) begin
-    for (int b = 0; b < 8; b++) memory_write(CONTEXT_BASE + 8 * s + b, string_addr[s][8 * b +: 8]);
-    memory_write(CONTEXT_BASE + 'h20 + s, string_data[s][0]);
+    for (int b = 0; b < 8; b++) memory_write(context_addr + 8 * s + b, string_addr[s][8 * b +: 8]);
+    memory_write(context_addr + 'h20 + s, string_data[s][0]);
   end
   for (int b = 0; b < 8; b++) begin
-    memory_write(CONTEXT_BASE + 'h48 + b, ((ring_base[0] & ~64'hF) | 64'h1) >> (8 * b));
-    memory_write(CONTEXT_BASE + 'h88 + b, ((ring_base[1] & ~64'hF) | 64'h1) >> (8 * b));
+    memory_write(context_addr + 'h48 + b, ((ring_base[0] & ~64'hF) | 64'h1) >> (8 * b));
+    memory_write(context_addr + 'h88 + b, ((ring_base[1] & ~64'hF) | 64'h1) >> (8 * b));
   end
 
   // Event ring segment table, one entry
-  memory_write_128(ERST_BASE, {48'h0, 16'(event_slots), EVENT_BASE + 64'h1000 * (session % 16)});
-  for (int i = 0; i < 16 * event_slots; i++) memory_write(EVENT_BASE + 64'h1000 * (session % 16) + i, 8'h00);
+  segment = segment_base(session);
+  memory_write_128(erst_addr, {48'h0, 16'(event_slots), segment});
+  for (int i = 0; i < 16 * event_slots; i++) memory_write(segment + i, 8'h00);
 
   software_expect_reset();
-  event_ring.start(EVENT_BASE + 64'h1000 * (session % 16), event_slots);
+  event_ring.start(segment, event_slots);
 endfunction
 
 function automatic void software_expect_reset();
@@ -498,17 +547,20 @@ function automatic void software_expect_reset();
   events_released  = 0;
 endfunction
 
-// Writes every register the engine needs, then DCE
-task automatic software_program(int port);
+// Writes every register the engine needs. With keep_erdp the segment sits
+// at address 0 and DCERDP keeps its reset value, which already points there.
+task automatic software_program(int port, bit keep_erdp = 0);
   longint unsigned segment;
-  segment = EVENT_BASE + 64'h1000 * (session % 16);
-  reg_write(REG_DCCP,      CONTEXT_BASE[31:0]);
-  reg_write(REG_DCCPH,     CONTEXT_BASE[63:32]);
+  segment = segment_base(session);
+  reg_write(REG_DCCP,      context_addr[31:0]);
+  reg_write(REG_DCCPH,     context_addr[63:32]);
   reg_write(REG_DCERSTSZ,  32'h1);
-  reg_write(REG_DCERSTBA,  ERST_BASE[31:0]);
-  reg_write(REG_DCERSTBAH, ERST_BASE[63:32]);
-  reg_write(REG_DCERDP,    segment[31:0]);
-  reg_write(REG_DCERDPH,   segment[63:32]);
+  reg_write(REG_DCERSTBA,  erst_addr[31:0]);
+  reg_write(REG_DCERSTBAH, erst_addr[63:32]);
+  if (!keep_erdp) begin
+    reg_write(REG_DCERDP,  segment[31:0]);
+    reg_write(REG_DCERDPH, segment[63:32]);
+  end
   reg_write(REG_DCDDI1,    {16'hD0C5, 8'h00, 8'h01});
   reg_write(REG_DCDDI2,    {16'h0102, 16'hDB61 + 16'(session)});
   reg_write(REG_PORTSEL,   32'(port));
@@ -549,6 +601,25 @@ task automatic software_consume();
   events_consumed = events_posted;
   reg_write(REG_DCERDP, pointer[31:0]);
   events_released = (events_released > events_consumed) ? events_released : events_consumed;
+endtask
+
+// Polling software takes every event that has reached memory, posted or not
+task automatic software_poll_consume();
+  longint unsigned pointer;
+  if (events_written <= events_consumed) return;
+  pointer = event_ring.base + 16 * (events_written % event_ring.size);
+  events_consumed = events_written;
+  reg_write(REG_DCERDP, pointer[31:0]);
+  events_released = (events_released > events_consumed) ? events_released : events_consumed;
+endtask
+
+// DCST.IDLE after a disable: no read outstanding, and the last write fenced
+task automatic wait_idle(string what, int limit = 4000);
+  reg_poll(REG_DCST, 32'h2, 32'h2, limit, what);
+  check(reads_open == 0, $sformatf("%s: IDLE with %0d reads outstanding", what, reads_open));
+  check(last_write_edge == 0 || fence_done_edge > last_write_edge,
+        $sformatf("%s: IDLE without a completed read of line %h after its write at edge %0d", what, last_write_line,
+                  last_write_edge));
 endtask
 
 
@@ -659,6 +730,7 @@ endtask
 
 // Full start: memory, registers, enable and enumeration
 task automatic software_start(int port);
+  software_addresses();
   software_layout();
   software_program(port);
   software_enable(port);
