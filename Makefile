@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tb/bench.mk
 include models/model.mk
+include scripts/checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -210,6 +211,7 @@ $(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
 
 signoff: $(FINAL_DIR)/orillia_dbc.gds
 	signoff run signoff/orillia_dbc.toml -j 8 --out build/signoff/full
+	$(MAKE) checks checks-faults
 
 # ============================================================================
 # Checks

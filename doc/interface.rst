@@ -380,7 +380,8 @@ PLC      set when PLS changes
 =======  =============================================================================
 
 Each time CSC, PRC or PLC is set from 0, the engine writes a Port Status Change
-event. A change that sets a bit that is already 1 writes no event.
+event. Up to seven such events can wait to be written, and further changes
+while seven wait write no event of their own. A change that sets a bit that is already 1 writes no event.
 
 5.4 Concurrent updates
 ----------------------
@@ -549,7 +550,9 @@ Error.
 
 Bulk OUT packets of up to 1024 bytes arrive on endpoint 1 into one of eight
 1 KB slots of the RX buffer. ``rx_ready[1]`` is 1 while a slot is free, the
-device is configured (DCR = 1) and HOT is 0. The engine writes each packet into
+port is enabled (PED = 1, after a bus reset), the device is configured (DCR = 1)
+and HOT is 0. Bulk data moves in either direction only while PED and DCR are
+both 1. The engine writes each packet into
 the buffers of the current OUT TD in order. A packet shorter than 1024 bytes
 ends the TD, and so does a packet that fills the TD's buffers exactly. The TRB where the data ended gets residual length ``TRB length -
 bytes written`` and completion code 13 if the residual is non-zero, else 1. A
