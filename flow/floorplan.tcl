@@ -19,11 +19,9 @@ read_sdc $::env(FLOW_SDC)
 # Outline
 # ============================================================================
 
-# The core is sized from the synthesized netlist: standard cells with every
-# flop at its scan twin's area, plus the macros, at the starting utilization.
+# Standard cells with every flop at its scan twin's area, plus the macros
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set target_utilization 0.53
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,10 +37,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# 2:1 with the long side east-west; the height is a whole number of row pairs
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set row_pair    0.54
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_pair) * $row_pair}]
+# 2:1 with the long side east-west. The outline was fixed at RTL freeze from
+# the frozen netlist at the starting utilization (201 row pairs of 0.54 um);
+# the sum above now only reports the utilization that this netlist gives.
+set core_height 108.54
 set core_width  [expr {2.0 * $core_height}]
 
 # Margins keep the die at 2:1 too, and the core origin on the M4 track grid
