@@ -182,7 +182,7 @@ $(CLOCK_DIR)/%.row: $(CLOCK_SPEF) $(CHECKS_DEF) scripts/clock_report.tcl $(wildc
 check-clocks: $(CLOCK_SPEF)
 	@status=0; $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) $(CLOCK_ROWS) || status=1; \
 	{ printf '%-6s %-6s %-5s %6s %8s %8s %8s %8s %8s %8s %6s %8s %8s %5s\n' Corner Mode Clock Sinks \
-	      "Ins min" "Ins mean" "Ins max" Spread "Setup sk" "Hold sk" "Tree" "Slew" "Limit" "Over"; \
+	      "Ins min" "Ins mean" "Ins max" Spread "Setup sk" "Hold sk" "Tree" "Slew" "Margin" "Over"; \
 	  for row in $(CLOCK_ROWS); do \
 	    if [ -f $$row ]; then cat $$row; else echo "$$(basename $$row .row): no figures"; status=1; fi; \
 	  done; } > $(CLOCK_DIR)/clock_report.txt; \

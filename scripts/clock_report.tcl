@@ -6,9 +6,9 @@
 #
 # One corner and one mode a session. Each clock gets one row in CLOCK_OUT:
 # sinks, the least, mean and largest late arrival at them, the setup and hold
-# skew that the timer reports without uncertainty, the clock-tree pins and
-# the slew nearest its limit among them. The arrival at each sink goes to a
-# file beside it, named .sinks.
+# skew that the timer reports without uncertainty, the clock-tree pins, the
+# largest slew among them and the least margin to a pin's limit. The arrival
+# at each sink goes to a file beside it, named .sinks.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(CLOCK_CORNER)
@@ -230,10 +230,12 @@ foreach clock $clocks {
         fail "$corner $mode: no hold skew reported for $clock"
     }
 
-    # Slew at every tree pin and clock pin
-    set worst      0.0
-    set worst_pin  ""
-    set worst_limit 0.0
+    # Slew at every tree pin and clock pin, the largest and the one nearest
+    # its limit
+    set largest_slew 0.0
+    set largest_pin  ""
+    set margin       1e30
+    set margin_pin   ""
     set over 0
     foreach pin [concat $tree $sinks] {
         set slew [get_property $pin slew_max]
@@ -256,10 +258,13 @@ foreach clock $clocks {
                 fail [format "%s %s: slew %.1f ps at %s, over %.1f ps" $corner $mode $slew [get_full_name $pin] $limit]
             }
         }
-        if {$slew - $limit > $worst - $worst_limit || $worst_pin eq ""} {
-            set worst $slew
-            set worst_limit $limit
-            set worst_pin [get_full_name $pin]
+        if {$slew > $largest_slew} {
+            set largest_slew $slew
+            set largest_pin  [get_full_name $pin]
+        }
+        if {$limit - $slew < $margin} {
+            set margin     [expr {$limit - $slew}]
+            set margin_pin [get_full_name $pin]
         }
     }
     if {$over > 5} {
@@ -269,9 +274,9 @@ foreach clock $clocks {
     set row [format "%-6s %-6s %-5s %6d %8s %8s %8s %8s %8s %8s %6d %8s %8s %5d" \
                  $corner $mode $clock [llength $sinks] [figure $least] [figure $mean] [figure $largest] \
                  [figure [expr {$largest - $least}]] [figure $setup_skew] [figure $hold_skew] [llength $tree] \
-                 [figure $worst] [figure $worst_limit] $over]
+                 [figure $largest_slew] [figure $margin] $over]
     puts "row: $row"
-    puts "worst slew of $clock at $worst_pin"
+    puts "largest slew of $clock at $largest_pin, least margin at $margin_pin"
     lappend rows $row
 }
 
