@@ -18,3 +18,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 015,GDS,,,,-33.7,-33.7,485.9,9.6,0,0,008_routing.rst
 016,GDS,51525,13388,57,73.0,0.0,529.6,10.5,0,0,008_routing.rst
 017,sign-off,51525,13271.2,56.8,77.9,0.0,531.6,10.1,,0,009_first_signoff.rst
+018,sign-off,51996,13289.8,56.9,44.0,0.0,541.9,10.2,,0,010_signoff_frozen_rtl.rst
