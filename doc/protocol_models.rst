@@ -11,9 +11,9 @@ ORILLIA-DBC Protocol Models
 
 Two Murphi models check the protocols of ORILLIA-DBC at the smallest size at
 which requests collide. The message model (``models/messages.m``) holds the
-credits, tags, completion beats, TRB ownership, events and disable of the
-engine as messages between the host controller, the engine, the fabric and
-software, and treats every message that its receiver does not expect as an
+credits, tags, completion beats, TRB prefetch and ownership, events and disable
+of the engine as messages between the host controller, the engine, the fabric
+and software, and treats every message that its receiver does not expect as an
 error. The pipeline model (``models/merge_pipeline.m``) holds the request and
 completion channels of the host path cycle by cycle, with the merge and divert
 tables.
@@ -22,10 +22,15 @@ tables.
 rumur, compiles the C output with ``-O2 -mcx16``, runs it on 4 threads with a
 limit of 300 seconds, and then runs every fault variant of section 6, each of
 which must stop on its own error. The constant ``FAULT`` in each model selects
-the variant, and 0 is the specified design. Logs and a summary table are
-written to ``build/model``. The target fails when the specified design does
-not pass, when a variant does not stop on its expected error, on a time-out,
-and when rumur is not installed.
+the variant, and 0 is the design as the RTL builds it. A run may also set other
+constants of a model. The message model uses this for the event number hold of
+MD-16 (``NUMBER_HOLD``) and for a smaller event segment. Logs and a summary
+table are written to ``build/model``. The target fails when a run of the design
+does not pass, when a variant does not stop on its expected error, on a
+time-out, and when rumur is not installed.
+
+The target fails at present. The message model of the design as built stops on
+counterexample PM-13 of section 6.2, and passes with the hold of MD-16.
 
 Each model also lists cover properties, which are cases the search must
 reach, such as two interleaved debug reads or a debug request at the full
@@ -46,11 +51,12 @@ Agent           State                                   Behaviour
 Host            two host tags, host request credits     issues two-beat reads, takes beats in
                                                         order, returns a host completion credit
                                                         for every beat
-Engine          debug request credits, tag table, TRB   reads the context at enable, prefetches
-                cache, dequeue pointer and cycle        TRBs, writes OUT data and transfer
-                state, one transfer in progress, event  events, issues fence reads, stops after
-                enqueue and posted positions, fence     a disable
-                state
+Engine          debug request credits, tag table,       reads the context at enable, prefetches
+                prefetch pointer and cycle state,       TRBs and follows Link TRBs ahead of the
+                doorbell flag, TRB cache in arrival     walk, writes OUT data and transfer
+                order, one transfer in progress, event  events, issues a fence read after every
+                enqueue and posted positions, the       event, stops after a disable
+                event number of each open fence
 Fabric          a queue for each request class, open    performs debug requests in issue order,
                 reads with their beats, both            returns a request credit when it
                 completion credit counts, memory        performs a request, sends the next beat
@@ -63,10 +69,32 @@ Software        enqueue pointer and cycle state,        writes TRBs and the Link
 ==============  ======================================  ==========================================
 
 Memory holds one transfer ring of three Normal TRBs and a Link TRB with
-toggle, one data buffer for each Normal TRB, an event ring of two entries and
+toggle, one data buffer for each Normal TRB, an event ring of three entries and
 the endpoint context. A TRB carries its cycle bit and a transfer sequence
 number, a data buffer the sequence number last written to it, and an event the
-cycle bit, the TRB slot and the sequence number.
+cycle bit, the TRB slot and the sequence number. Once software has read an
+event, the model forgets the event's slot and sequence number and the contents
+of its data buffer. Once the engine has taken a TRB, the model forgets the
+TRB's sequence number. Nothing reads these fields again before they are
+rewritten, and forgetting them keeps equal states equal.
+
+The prefetch reads from its pointer to the end of a line of two TRBs, one read
+at a time, when the cache has room for the whole read. Each beat is judged as
+it arrives, against the prefetch cycle state. An owned TRB is appended to the
+cache. The first unowned TRB and every later beat of the read are dropped. An
+owned Link TRB is kept and ends the read, the pointer moves to slot 0, and the
+cycle state toggles when the read lands. The walk takes TRBs from the head of
+the cache. The ring's cycle state at the head is known to the model alone, and
+the lap of each cache entry follows from the Link TRBs ahead of it.
+
+Every event write is followed by its own fence read, which carries the event
+number, and the write lane takes no further write until that fence is issued.
+A completed fence posts every event up to its own when its number lies between
+the posted count and the written count, compared modulo the range of the
+number, as ``event_writer`` does. The model also records the order in which
+open fences were issued. From that record it knows the fenced position
+exactly, which is the end of the events that a completed fence has proved to
+be in memory, and the checks compare the posted position with it.
 
 A read returns the memory contents at the moment the fabric performs it, and
 all beats of one read come from that moment. A completion credit is returned
@@ -79,7 +107,7 @@ for the safety checks.
 ---------
 
 The sizes of the message model are compared with the design's in the table
-below.
+below. The figures in parentheses are those of the small-segment run.
 
 ==================================  ==============  =====================================
 Quantity                            Model           Design
@@ -88,8 +116,11 @@ host tags                           2               192 (0x00 to 0xBF)
 debug tags                          2               ``TAGS``, 16 to 64
 beats of a read                     1 or 2          1 to 8
 TRBs in a prefetch line             2               8
-transfer ring                       3 Normal, Link  segment of 16 or more, 64 cached
-event ring                          2 entries       segment of 16 to 4096
+TRB cache                           4               64 for each ring
+transfer ring                       3 Normal, Link  segment of 16 or more
+event segment                       3 (2)           16 to 4096
+events written ahead of posted      2 (1)           14
+event number                        modulo 6 (4)    modulo 32
 host request, completion credit     1, 1            the neighbours' counts
 debug request, completion credit    2, 2            8, 8
 transfer sequence number            modulo 2        none (the model's own)
@@ -98,10 +129,22 @@ disables                            1               any number
 
 The sequence number is kept modulo 2 because the ring has three Normal TRBs,
 so a TRB or data buffer left from the lap before always carries the other
-value. Event positions count the cycle bit, so they run modulo four. The model
-allows one disable, which keeps the progress check meaningful. A state in which
-the disable is still allowed could always reach an idle ring by disabling, but
-every state after the disable must drain by itself.
+value. Event positions count the cycle bit, so they run modulo twice the
+segment. The design's 5-bit event number is likewise twice its smallest
+segment of 16, so in the model a position is also the event number.
+
+The model's window of one entry less than the segment is wider than the
+design's 14 for a segment of 16. A narrower window only takes event writes
+away, so a safety result for the model's window holds for the design's too.
+With three Normal TRBs software has at most two events unread, so a segment of
+three never fills. The small-segment run (segment 2, window 1, event number
+modulo 4) is the one in which a full event ring stops the engine, and its
+fences complete in order. The covers that need fences out of order hold
+trivially in that run, and the full-ring cover holds trivially in the main run.
+
+The model allows one disable, which keeps the progress check meaningful. A
+state in which the disable is still allowed could always reach an idle ring by
+disabling, but every state after the disable must drain by itself.
 
 2.3 Checks
 ----------
@@ -116,28 +159,36 @@ debug or host beat for a tag that is not busy, out of   error        tags, beats
 order, or with ``last`` on the wrong beat
 credit returned beyond the grant, request or beat       error        credits
 beyond the receiver's queue
-TRB beat for a cache slot that was not fetched, beat    error        tags, disable
-of a read issued before the disable taken as data
+beat of a read issued before the disable taken as data  error        tags, disable
 TRB taken out of sequence                               error        ownership, order
-software writes a TRB or Link TRB that the engine owns  error        ownership
+software writes a TRB or Link TRB that the engine       error        ownership
+holds in its cache
 event written over an event software has not read       error        event ownership
 transfer event out of order, or visible before its      error        order, data
 data
 both request credits and both completion credits are    invariant    credits
 conserved
 a busy debug tag has exactly one read in the fabric     invariant    tags, disable
-an owned TRB in the cache matches memory                invariant    ownership
+no unowned TRB is kept in the cache (every entry        invariant    ownership
+matches memory and the cycle state of its lap)
 DCST.IDLE means every debug write has landed            invariant    disable, order
-DCST.ER means the event is in memory                    invariant    events, order
-the posted pointer never falls behind DCERDP            invariant    events
-every transfer, read and tag completes (from every      liveness     deadlock
-reachable state a state with nothing outstanding, the
-engine running and every tag free is reachable)
+no event is posted before its fence completes (the      invariant    events, order
+posted position is never ahead of the fenced one)
+DCST.ER means the event is in memory                    invariant    pending level
+a fenced event that software has not read raises        invariant    pending level
+DCST.ER
+every transfer, read, tag and fence completes (from     liveness     deadlock
+every reachable state a state with nothing
+outstanding, every event posted, the engine running
+and every tag free is reachable)
 no state without a successor                            deadlock     deadlock
 ======================================================  ===========  ====================
 
 A host read can always be issued in the model, so a state with no successor
-cannot arise, and the liveness property is the real deadlock check.
+cannot arise, and the liveness property is the real deadlock check. The engine
+takes TRBs in sequence and every transfer completes, so the sequence check and
+the liveness property together show that the engine never misses a TRB that
+software has handed over.
 
 2.4 Left out
 ------------
@@ -151,11 +202,20 @@ does not change the order of messages.
   and halted endpoints.
 * Failed reads (status 1 or 2), Port Status Change events, the ERST read, the
   control endpoint and string reads. The three context reads are one 1-beat
-  read.
+  read. A Port Status Change event is posted by the same event number
+  arithmetic as a transfer event, so PM-13 applies to it too.
+* Beats past a Link TRB in the same read. The Link TRB ends a line in the
+  model, and the design drops such beats.
+* The TRB register in front of the transfer engine, which frees a cache entry
+  one TRB early. The room check therefore binds a little earlier in the model.
 * Time. Credit return within 20 cycles, the pipeline latency and the ``pclk``
   crossing are not modelled. Register writes and doorbells reach the engine
   at once, which section 6.2 of the interface specification allows, since a
-  write completes only after the engine has applied it.
+  write completes only after the engine has applied it. The registered copies
+  in the engine (the landing of a prefetch a cycle after its last beat, the
+  registered fence result and event window, and the settling cycles after an
+  event write) act at once. A doorbell in the cycle of a landing is taken as
+  one just before it, which the design treats alike.
 * Resets, host writes and reads of other lengths. Host reads are all two beats
   long, and the engine's reads cover one beat.
 * DROPCNT. A correct fabric never sends a beat for a free tag, so the model
@@ -276,32 +336,52 @@ The table below is the summary of ``make model`` on the model files of this
 revision, with rumur 2025.02.02, 4 threads and the C output compiled with
 ``-O2 -mcx16``. Times are wall-clock seconds of the checker alone. The
 liveness proof runs on one thread after the search and takes most of the time
-of a passing run.
+of a passing run. The settings column names the constants that a run sets
+apart from the committed model, and "small segment" stands for
+``NUMBER_HOLD=1,EVENT_SLOTS=2,EVENT_MOD=4,EVENT_WINDOW=1``.
 
-==============  =====  ========  ===========  =======  ===============================================
-Model           Fault  Result    States       Seconds  First error
-==============  =====  ========  ===========  =======  ===============================================
-messages        0      pass      3,165,039    70
-messages        1      fails     1,702        0        transfer event visible before its data
-messages        2      fails     620          0        DCST.ER means the event is in memory
-messages        3      fails     11           0        a busy debug tag has exactly one read in the
-                                                       fabric
-messages        4      fails     3,117,330    80       every transfer, read and tag completes
-messages        5      fails     116          0        every debug beat returns its completion credit
-messages        6      fails     1,775        0        DCST.ER means the event is in memory
-messages        7      fails     16,744       0        software wrote a Link TRB the engine owns
-messages        8      fails     130,292      1        DCST.ER means the event is in memory
-merge_pipeline  0      pass      648,550      72
-merge_pipeline  1      fails     4,558        0        debug request in more than one slot in four
-merge_pipeline  2      fails     136          0        debug request taken but not placed
-merge_pipeline  3      fails     267          0        host completion credits are conserved
-merge_pipeline  4      fails     1,348        0        debug request credits are conserved
-==============  =====  ========  ===========  =======  ===============================================
+==============  =====  ===============  ========  ===========  =======  ===============================================
+Model           Fault  Settings         Result    States       Seconds  First error
+==============  =====  ===============  ========  ===========  =======  ===============================================
+messages        0                       FAIL      930,069      8        no event is posted before its fence
+                                                                        completes (PM-13)
+messages        0      NUMBER_HOLD=1    pass      3,288,573    104
+messages        0      small segment    pass      1,550,979    48
+messages        1      NUMBER_HOLD=1    fails     1,764        0        transfer event visible before its data
+messages        2      NUMBER_HOLD=1    fails     893          0        no event is posted before its fence completes
+messages        3      NUMBER_HOLD=1    fails     11           0        a busy debug tag has exactly one read in the
+                                                                        fabric
+messages        4      NUMBER_HOLD=1    fails     3,108,735    104      every transfer, read and tag completes
+messages        5      NUMBER_HOLD=1    fails     111          0        every debug beat returns its completion credit
+messages        6      NUMBER_HOLD=1    fails     1,913        0        DCST.ER means the event is in memory
+messages        7      NUMBER_HOLD=1    fails     82,236       1        software wrote a Link TRB the engine owns
+messages        8      NUMBER_HOLD=1    fails     89,246       1        DCST.ER means the event is in memory
+messages        9      NUMBER_HOLD=1    fails     310          0        no unowned TRB is kept in the cache
+messages        10     NUMBER_HOLD=1    fails     4,744        0        no unowned TRB is kept in the cache
+messages        11     NUMBER_HOLD=1    fails     35,772       1        a fenced event that software has not read
+                                                                        raises DCST.ER
+messages        12     NUMBER_HOLD=1    fails     48,803       0        a fenced event that software has not read
+                                                                        raises DCST.ER
+merge_pipeline  0                       pass      648,550      81
+merge_pipeline  1                       fails     947          0        debug request in more than one slot in four
+merge_pipeline  2                       fails     44           0        debug request taken but not placed
+merge_pipeline  3                       fails     36           0        host completion credits are conserved
+merge_pipeline  4                       fails     1,396        0        debug request credits are conserved
+==============  =====  ===============  ========  ===========  =======  ===============================================
 
-The whole target took 5 minutes 30 seconds, translation and compilation
-included. The state counts of a failing run vary from run to run, because the
-threads find the error in a different order. Every cover property of both
-passing runs is reached.
+The whole target took 10 minutes 37 seconds, translation and compilation
+included, and ended with one case not as expected, the design as built. The
+state counts of a failing run vary from run to run, because the threads find
+the error in a different order. Every cover property of the three passing
+message runs and of the pipeline run is reached. The fault variants of the
+message model run with the hold of MD-16, so that each stops on its own error
+and not on PM-13.
+
+A first form of the message model with three debug tags, an event segment of
+four, a window of two and the event number modulo 8 took 811 seconds and
+52,438,059 states with the hold, and never filled the event ring. A ring of
+four Normal TRBs was stopped at 600 seconds. Both were cut down to the sizes
+of section 2.2.
 
 5 Decisions for the specification
 =================================
@@ -310,22 +390,30 @@ passing runs is reached.
 -------------------------------
 
 MD-1
-  A ring has at most one prefetch read outstanding. The engine keeps one bit
-  for each ring that a doorbell of the ring has arrived since that read was
-  issued. An unowned TRB stops the walk only if the bit is 0 when the TRB
-  arrives. Otherwise the slot is read again. A doorbell that arrives while the
-  walk is stopped restarts it. (PM-1)
+  A ring has at most one prefetch read outstanding. The engine keeps a
+  doorbell flag for each ring, set by a doorbell of the ring and cleared when
+  a TRB read of the ring is issued. A read that stopped at an unowned TRB reads
+  that TRB again at once if the flag is set when the read lands, or a doorbell
+  arrives in that cycle. Otherwise the prefetch stops, and the next doorbell
+  restarts it. (PM-1)
 
 MD-2
-  A prefetch read never extends past a Link TRB. TRBs after the Link TRB are
-  read once the walk has followed it, against the toggled cycle state, so the
-  TRB cache never holds TRBs of two laps.
+  The prefetch follows a Link TRB as soon as the Link TRB's beat arrives. The
+  read is cut there, the prefetch pointer takes the Link TRB's target, and the
+  prefetch cycle state toggles when the read lands, so the next read starts at
+  the target against the toggled state. The TRB cache is filled in arrival
+  order, not by ring slot, and can hold the end of one lap and the start of
+  the next. The walk moves its dequeue pointer when it reaches the cached Link
+  TRB, without another read. (PM-15)
 
 MD-3
-  Ownership is judged for each TRB when its beat arrives, against the ring's
-  cycle state at that moment. An unowned TRB is not kept in the cache. An
-  owned TRB stays cached until it is processed, since software cannot change
-  it.
+  Ownership is judged for each TRB as its beat arrives, against the prefetch
+  cycle state, which includes the toggles of the Link TRBs that the prefetch
+  has followed. The first unowned TRB of a read and every later beat of that
+  read are dropped, so nothing unowned is kept in the cache. An owned TRB stays
+  cached until it is processed, since software cannot change it. The model
+  shows that no TRB left from an earlier lap is ever taken for one of the
+  next. (PM-14, PM-15)
 
 MD-4
   After the context read the engine walks each ring once without waiting for
@@ -342,23 +430,39 @@ MD-5
 --------------------------------
 
 MD-6
-  At most one fence read for events is outstanding. A WRITE_EVT whose fence
-  cannot be issued because another is outstanding is covered by the next fence
-  read, which is issued when the outstanding one completes. A fence read posts
-  every event written before it was issued, and ``evt_done`` stands for every
-  WRITE_EVT before it. (PM-3)
+  Every event write is followed by its own fence read, which carries the
+  event's 5-bit number, and the write lane takes no further write until that
+  fence is issued. Fences may complete in any order, since they are reads on
+  different tags. A completed fence posts every event up to and including its
+  own when its number lies from the posted count up to the last event written,
+  modulo 32, and posts nothing otherwise. A fence that completes
+  after a later one therefore posts nothing. At most 14 events are written
+  ahead of the posted pointer. (PM-3, PM-16, PM-17)
 
 MD-7
-  Event positions include the lap, that is the enqueue pointer and the cycle
-  bit, counted modulo twice the segment size. DCST.ER is 1 while the posted
-  position is ahead of DCERDP. A DCERDP write that passes the posted position
-  moves the posted position to DCERDP, and a fence whose events software has
-  already read posts nothing. (PM-2, PM-3)
+  Event positions count TRBs from the segment base. DCST.ER is 1 when DCERDP,
+  measured from the posted position modulo the segment size, lies further
+  ahead than the enqueue position does. DCERDP at the posted position, or
+  anywhere from there to the enqueue position, means that software has read
+  every posted event, even one it read before the post. A DCERDP write never
+  moves the posted position. The level is right as long as fewer events than
+  the segment holds are written ahead of the posted position, which the window
+  of 14 and a segment of at least 16 ensure. (PM-2, PM-3)
 
 MD-8
   The engine never writes an event at the position of DCERDP (the ring holds
   at most one entry less than its size), so no event overwrites one that
   software has not read.
+
+MD-16
+  No event is written while an open fence carries the number that the event
+  would take, that is, while the fence of the event 32 events earlier has not
+  completed. The RTL as built has no such hold, and PM-13 shows the result.
+  One bit for each event number, set when the event is written and cleared
+  when its fence completes, is enough. With the hold, a fence that completes
+  late can never be taken for the fence of a newer event, however long the
+  fabric holds it. This decision is proposed and not yet in the interface
+  specification or the RTL.
 
 5.3 Disable and enable
 ----------------------
@@ -417,16 +521,16 @@ MD-15
 ------------------------------
 
 The cases below were found by running the models against the protocol as the
-interface specification first stated it. Each led to a decision of section 5, and each fault variant
-keeps the original behaviour so that ``make model`` shows it again.
+interface specification first stated it. Each led to a decision of section 5,
+and each fault variant keeps the original behaviour so that ``make model``
+shows it again.
 
 PM-1, doorbell during a prefetch read (messages, fault 4)
-  The engine reads slots 0 and 1 before software has written them. Software
-  writes both TRBs and rings the doorbell while the second beat is still in
-  flight. The doorbell clears the stop that the first beat caused, but the
-  second, unowned beat stops the walk again, and no further doorbell comes.
-  The model reports that from this state no transfer completes. Fixed by
-  MD-1.
+  The prefetch reads a slot before software has written it. Software writes
+  the TRB and rings the doorbell while the read is in flight. The beat then
+  arrives unowned, and a prefetch that ignores the doorbell flag stops when
+  the read lands. No further doorbell comes, and the model reports that from
+  this state no transfer completes. Fixed by MD-1.
 
   Bench test ``pm1_doorbell_in_flight``: hold the completion of a TRB prefetch
   in the fabric model, write the next TRBs and ring the doorbell before the
@@ -442,14 +546,14 @@ PM-2, DCST.ER with software ahead of the fence (messages, fault 6)
   fabric model, let the software model read the event from memory and write
   DCERDP, and check that DCST.ER and ``irq`` stay 0.
 
-PM-3, posted pointer a lap behind (messages, fault 8)
-  With a fence read for each event and no move of the posted pointer on a
-  DCERDP write, two fence reads are held back while software reads three
-  events. The posted position is then a lap behind DCERDP and, compared modulo
-  twice the segment size, appears ahead of it, so DCST.ER reads 1 with an
-  empty ring. With the event position counted modulo 8, an earlier form of the
-  model found the same kind of fault after 41,620,562 states and 284 seconds,
-  when a late fence moved the posted pointer back. Fixed by MD-6 and MD-7.
+PM-3, events a segment ahead of the posted pointer (messages, fault 8)
+  Without the window, events 0, 1 and 2 are written to a segment of three
+  while the fences of events 0 and 1 are open, and the write of event 2 is
+  still queued in the fabric. Software has read events 0 and 1. The enqueue
+  position has come round to the posted position, so the pending level sees
+  no events written ahead of it, takes DCERDP for a position behind it and
+  reads 1, while event 2 is not yet in memory. Fixed by the window of MD-6,
+  which MD-7 relies on.
 
   Bench test ``pm3_fence_held``: hold one fence completion back in the fabric
   model while more events than the event ring holds are written, read and
@@ -465,7 +569,53 @@ PM-4, full transfer ring (messages, fault 7)
   software model keeping exactly one TRB free, and the fabric model returning
   the Link TRB's prefetch as late as it may, and check that no transfer hangs.
 
-6.2 Seeded faults
+6.2 Found in the design as built
+--------------------------------
+
+The case below was found by running the message model against the prefetch
+and event rules that the RTL now follows (MD-1 to MD-3, MD-6 and MD-7). It is
+open. The committed model shows it with ``NUMBER_HOLD`` at 0, and the fix of
+MD-16 removes it.
+
+PM-13, a late fence taken for a newer event (messages, fault 0)
+  The event number has 5 bits, and fences may complete in any order with no
+  bound on how late. The steps below give the model's trace in the design's
+  numbers. The model runs them with event numbers modulo 6 and a segment of
+  three, and its trace has 89 steps.
+
+  1. Event 0 is written and lands. Its fence read is issued on one tag and
+     performed by the fabric, but the fabric holds its completion.
+  2. Events 1 to 30 are written one at a time, each with its own fence on
+     other tags. Each fence completes and posts every event up to its own,
+     event 0 included, which is correct since its write landed earlier.
+     Software reads every event and writes DCERDP. The posted count is 31.
+  3. Event 31 is written and lands, and its fence read is issued and held.
+  4. The OUT data of the next transfer and event 32 are written. Both writes
+     are still queued in the fabric. Event 32 carries number 0 again.
+  5. The completion of step 1 arrives with ``evt_done_seq`` = 0. The engine
+     computes ``done_step`` = 0 + 1 - 31 = 2 modulo 32. Two events are open,
+     so it posts events 31 and 32, and the posted count becomes 33 (1 modulo
+     32).
+  6. DCST.ER and ``irq`` rise. Software reads event 31 and writes DCERDP. The
+     posted position is still ahead of DCERDP, so DCST.ER stays 1, but event
+     32 is not in memory and its fence read has not even been issued.
+
+  A stale fence is taken for a newer one whenever at least 32 minus the open
+  events have been posted since it was issued and its number equals that of
+  an open event. With 14 events open this takes 18 posted events. The model's
+  first error is at step 5 ("no event is posted before its fence
+  completes"), and with that check removed DCST.ER is seen with no event in
+  memory at step 6. Posting too early also acknowledges a Port Status Change
+  event early, since it uses the same comparison. Fixed by MD-16, once
+  adopted.
+
+  Bench test ``pm13_fence_number_reuse``: hold the fence of one event in the
+  fabric model, pass 31 further events each with its own fence, write two more
+  with their writes and fences held, then release the first fence, and check
+  that DCST.ER, ``irq`` and the Port Status Change acknowledge follow only the
+  events in memory.
+
+6.3 Seeded faults
 -----------------
 
 The cases below are faults put into the models to show that the checks bite.
@@ -477,8 +627,8 @@ ID     Model, fault     Fault                                       First error 
 PM-5   messages, 1      fabric performs queued debug requests in    transfer event visible before its data  ``pm5_event_after_data``: the fabric model
                         any order                                                                           checks on each event write that the data
                                                                                                             writes of its transfer have landed
-PM-6   messages, 2      event posted and DCST.IDLE shown without    DCST.ER means the event is in memory    ``pm6_fence``: ``irq`` rises only after the
-                        a fence read                                                                        event has landed, and DCST.IDLE after a
+PM-6   messages, 2      event posted and DCST.IDLE shown without    no event is posted before its fence     ``pm6_fence``: ``irq`` rises only after the
+                        a fence read                                completes                               event has landed, and DCST.IDLE after a
                                                                                                             disable only with no write queued in the
                                                                                                             fabric
 PM-7   messages, 3      a disable frees the tag table               a busy debug tag has exactly one read   ``pm7_disable_tags``: disable with every
@@ -497,4 +647,21 @@ PM-11  merge, 3         divert compares tag[7] only                 host complet
 PM-12  merge, 4         a returned debug credit masks a take in     debug request credits are conserved     ``pm12_credit_same_cycle``: the fabric model
                         the same cycle                                                                      returns a debug credit in the cycle of a
                                                                                                             take and checks its buffer never exceeds 8
+PM-14  messages, 9      an unowned TRB is kept in the cache (the    no unowned TRB is kept in the cache     ``pm14_unowned_not_cached``: the fabric
+                        prefetch still stops there)                                                         model returns a line whose second TRB is
+                                                                                                            unowned and the rest owned, software then
+                                                                                                            writes the TRB and rings, and every TRB is
+                                                                                                            processed once, in order
+PM-15  messages, 10     the prefetch follows a Link TRB but         no unowned TRB is kept in the cache     ``pm15_link_ahead``: the Link TRB is cached
+                        toggles its cycle state only when the                                               while the walk is behind it, the next lap's
+                        walk reaches the Link TRB                                                           first line still holds the lap before, and
+                                                                                                            none of it is processed until software
+                                                                                                            writes it
+PM-16  messages, 11     a fence posts only its own event, and only  a fenced event that software has not    ``pm16_fence_out_of_order``: the fences of
+                        when every earlier event is posted          read raises DCST.ER                     two events complete in reverse order, and
+                                                                                                            ``irq`` rises at the first completion with
+                                                                                                            DCST.ER covering both events
+PM-17  messages, 12     a late fence moves the posted pointer back  a fenced event that software has not    ``pm17_late_fence``: the fence of the
+                        to its own event                            read raises DCST.ER                     earlier event completes last and leaves
+                                                                                                            DCST.ER and ``irq`` unchanged
 =====  ===============  ==========================================  ======================================  ===========================================

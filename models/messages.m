@@ -21,29 +21,42 @@ const
   LINK_SLOT         : 3;
   NORMAL_SLOTS      : 3;
   LINE_TRBS         : 2;
+  CACHE_TRBS        : 4;
 
   -- a TRB or buffer left from the lap before carries the other sequence value
   SEQ_MOD           : 2;
 
-  -- event positions count the cycle bit too, so modulo twice the ring
-  EVENT_SLOTS       : 2;
-  EVENT_MOD         : 4;
+  -- Event positions count the cycle bit, so modulo twice the segment, which
+  -- is also the modulus of the event number (32 for a segment of 16 in the
+  -- design). A window of one less than the segment allows more than the
+  -- design's 14 of 16.
+  EVENT_SLOTS       : 3;
+  EVENT_MOD         : 6;
+  EVENT_WINDOW      : 2;
 
   -- one disable; every state after it must still make progress without one
   DISABLES          : 1;
 
 -- ----------------------------------------------------------------------------
--- Fault switches (0 is the specified design)
+-- Fault switches (0 is the design as built)
 -- ----------------------------------------------------------------------------
 
   FAULT_REORDER         : 1;   -- fabric performs any queued debug request
   FAULT_NO_FENCE        : 2;   -- event posted and idle shown without a fence read
   FAULT_FREE_TAGS       : 3;   -- a disable frees the tag table
-  FAULT_LOST_DOORBELL   : 4;   -- doorbell during a prefetch read forgotten
+  FAULT_LOST_DOORBELL   : 4;   -- doorbell flag ignored when a prefetch lands
   FAULT_CREDIT_LEAK     : 5;   -- no completion credit for a discarded beat
-  FAULT_PENDING_UNEQUAL : 6;   -- a fence per event, pending is posted != DCERDP
+  FAULT_PENDING_UNEQUAL : 6;   -- pending is posted != DCERDP
   FAULT_FULL_RING       : 7;   -- software fills every TRB of the ring
-  FAULT_NO_CLAMP        : 8;   -- a fence per event, DCERDP leaves posted behind
+  FAULT_NO_WINDOW       : 8;   -- no limit on events written ahead of posted
+  FAULT_KEEP_UNOWNED    : 9;   -- an unowned TRB is kept in the cache
+  FAULT_STALE_CYCLE     : 10;  -- prefetch toggles its cycle state at the scan
+  FAULT_POST_IN_ORDER   : 11;  -- a fence posts only its own event, in order
+  FAULT_POST_BACK       : 12;  -- a late fence moves the posted pointer back
+
+  -- 1 holds back an event whose number an open fence still carries, which
+  -- the design as built does not do
+  NUMBER_HOLD           : 0;
 
 type
   host_tag_t     : scalarset(HOST_TAGS);
@@ -53,6 +66,8 @@ type
   slot_t         : 0..RING_SLOTS-1;
   normal_slot_t  : 0..NORMAL_SLOTS-1;
   seq_t          : 0..SEQ_MOD-1;
+  cache_index_t  : 0..CACHE_TRBS-1;
+  cache_count_t  : 0..CACHE_TRBS;
   event_slot_t   : 0..EVENT_SLOTS-1;
   event_pos_t    : 0..EVENT_MOD-1;
   epoch_t        : 0..DISABLES;
@@ -62,7 +77,6 @@ type
   read_kind_t    : enum { TRB_READ, CONTEXT_READ, FENCE_READ };
   phase_t        : enum { OFF, CONTEXT, RUN, STOPPING };
   step_t         : enum { IDLE, DATA, EVENT };
-  entry_state_t  : enum { EMPTY, PENDING, OWNED };
   sw_phase_t     : enum { SW_RUN, SW_WAIT_IDLE };
 
   -- memory contents carried by a read beat
@@ -101,18 +115,21 @@ type
     image     : array [beat_index_t] of image_t;
   end;
 
+  -- older and covered are the model's own record of fence order
   tag_entry_t : record
-    busy   : boolean;
-    expect : beat_index_t;
-    beats  : beat_count_t;
-    kind   : read_kind_t;
-    base   : slot_t;
-    post   : event_pos_t;
+    busy    : boolean;
+    expect  : beat_index_t;
+    beats   : beat_count_t;
+    kind    : read_kind_t;
+    base    : slot_t;
+    post    : event_pos_t;
+    older   : array [debug_tag_t] of boolean;
+    covered : boolean;
   end;
 
   cache_entry_t : record
-    state : entry_state_t;
-    seq   : seq_t;
+    slot : slot_t;
+    seq  : seq_t;
   end;
 
   host_tag_entry_t : record
@@ -155,13 +172,21 @@ var
     tags          : array [debug_tag_t] of tag_entry_t;
     unfenced      : boolean;
 
-    -- transfer ring
-    dequeue       : slot_t;
-    ccs           : boolean;
-    cache         : array [slot_t] of cache_entry_t;
+    -- prefetch
+    fetch_slot    : slot_t;
+    fetch_cycle   : boolean;
     fetching      : boolean;
-    rung          : boolean;
-    stalled       : boolean;
+    stopped       : boolean;
+    doorbell_flag : boolean;
+    cut           : boolean;
+    cut_link      : boolean;
+
+    -- TRB cache in arrival order, head at 0
+    cache         : array [cache_index_t] of cache_entry_t;
+    cached        : cache_count_t;
+
+    -- cycle state of the TRB at the head of the cache, and its sequence
+    ccs           : boolean;
     expect_seq    : seq_t;
 
     -- transfer in progress
@@ -169,11 +194,13 @@ var
     transfer_slot : normal_slot_t;
     transfer_seq  : seq_t;
 
-    -- event ring
+    -- event ring; a position is also the event number
     written       : event_pos_t;
     posted        : event_pos_t;
     fence_due     : boolean;
-    fencing       : boolean;
+
+    -- events that completed fences have shown to be in memory
+    fenced        : event_pos_t;
   end;
 
   software : record
@@ -225,9 +252,9 @@ begin
   return (s + 1) % NORMAL_SLOTS;
 end;
 
-function line_end(s : slot_t) : slot_t;
+function line_beats(s : slot_t) : beat_count_t;
 begin
-  return (s / LINE_TRBS) * LINE_TRBS + LINE_TRBS - 1;
+  return LINE_TRBS - s % LINE_TRBS;
 end;
 
 function tags_empty() : boolean;
@@ -235,9 +262,33 @@ begin
   return forall t : debug_tag_t do !engine.tags[t].busy end;
 end;
 
+function fence_open(t : debug_tag_t) : boolean;
+begin
+  return engine.tags[t].busy & !isundefined(engine.tags[t].kind)
+         & engine.tags[t].kind = FENCE_READ & !isundefined(engine.tags[t].post);
+end;
+
 function epoch() : epoch_t;
 begin
   return software.disables_left;
+end;
+
+-- cycle state of the lap that cache entry i belongs to
+function entry_cycle(i : cache_index_t) : boolean;
+var c : boolean;
+begin
+  c := engine.ccs;
+  for j : cache_index_t do
+    if j < i & engine.cache[j].slot = LINK_SLOT then
+      c := !c;
+    endif;
+  endfor;
+  return c;
+end;
+
+function cache_holds(s : slot_t) : boolean;
+begin
+  return exists i : cache_index_t do i < engine.cached & engine.cache[i].slot = s end;
 end;
 
 -- an event software has not read lies in slot i
@@ -245,18 +296,23 @@ function unread(i : event_slot_t) : boolean;
 var p : event_pos_t;
 begin
   p := software.consumed;
-  if event_slot(p) != i then
+  while event_slot(p) != i do
     p := next_pos(p);
-  endif;
+  endwhile;
   return memory.event[i].cycle = event_cycle(p);
 end;
 
+-- DCERDP lies outside the posted pointer up to the enqueue position
 function pending_level() : boolean;
+var dequeue_distance : event_slot_t;
+var enqueue_distance : event_slot_t;
 begin
   if FAULT = FAULT_PENDING_UNEQUAL then
-    return engine.posted != software.consumed;
+    return event_slot(engine.posted) != event_slot(software.consumed);
   endif;
-  return ahead(engine.posted, software.consumed);
+  dequeue_distance := distance(software.consumed, engine.posted) % EVENT_SLOTS;
+  enqueue_distance := distance(engine.written, engine.posted) % EVENT_SLOTS;
+  return dequeue_distance > enqueue_distance;
 end;
 
 function debug_write_queued() : boolean;
@@ -270,6 +326,11 @@ procedure clear_tag(t : debug_tag_t);
 begin
   undefine engine.tags[t];
   engine.tags[t].busy := false;
+  for u : debug_tag_t do
+    if engine.tags[u].busy & !isundefined(engine.tags[u].older[t]) then
+      engine.tags[u].older[t] := false;
+    endif;
+  endfor;
 end;
 
 procedure return_debug_cpl_credit();
@@ -278,6 +339,17 @@ begin
     error "debug completion credit returned beyond the grant";
   endif;
   fabric.debug_cpl_credits := fabric.debug_cpl_credits + 1;
+end;
+
+procedure cache_pop();
+begin
+  for i : cache_index_t do
+    if i + 1 < CACHE_TRBS then
+      engine.cache[i] := engine.cache[i+1];
+    endif;
+  endfor;
+  undefine engine.cache[CACHE_TRBS-1];
+  engine.cached := engine.cached - 1;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -351,58 +423,116 @@ begin
           undefine engine.tags[t].kind;
           undefine engine.tags[t].base;
           undefine engine.tags[t].post;
+          undefine engine.tags[t].older;
+          undefine engine.tags[t].covered;
         endif;
       endif;
     endfor;
 
-    undefine engine.dequeue;
-    undefine engine.ccs;
-    for s : slot_t do
-      undefine engine.cache[s];
-      engine.cache[s].state := EMPTY;
-    endfor;
+    undefine engine.fetch_slot;
+    undefine engine.fetch_cycle;
     engine.fetching := false;
-    undefine engine.rung;
-    undefine engine.stalled;
+    undefine engine.stopped;
+    undefine engine.doorbell_flag;
+    undefine engine.cut;
+    undefine engine.cut_link;
+    undefine engine.cache;
+    engine.cached := 0;
+    undefine engine.ccs;
     undefine engine.expect_seq;
     engine.step := IDLE;
     undefine engine.transfer_slot;
     undefine engine.transfer_seq;
     undefine engine.written;
     undefine engine.posted;
+    undefine engine.fenced;
     engine.fence_due := false;
-    engine.fencing := false;
   endif;
-end;
-
--- ----------------------------------------------------------------------------
--- Engine takes a DCERDP write
--- ----------------------------------------------------------------------------
-
--- events software has read count as posted, and a fence behind DCERDP posts nothing
-procedure dcerdp_write();
-begin
-  if ahead(software.consumed, engine.posted) then
-    engine.posted := software.consumed;
-  endif;
-  for t : debug_tag_t do
-    if engine.tags[t].busy then
-      if engine.tags[t].kind = FENCE_READ & !isundefined(engine.tags[t].post) then
-        if !ahead(engine.tags[t].post, software.consumed) then
-          undefine engine.tags[t].post;
-        endif;
-      endif;
-    endif;
-  endfor;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Engine receives a debug completion beat
 -- ----------------------------------------------------------------------------
 
+procedure trb_beat(t : debug_tag_t; index : beat_index_t; image : image_t);
+var slot  : slot_t;
+var owned : boolean;
+begin
+  slot := engine.tags[t].base + index;
+
+  -- judged against the prefetch's own cycle state, Link toggles included
+  if !engine.cut then
+    owned := image.cycle = engine.fetch_cycle;
+    if owned | FAULT = FAULT_KEEP_UNOWNED then
+      if engine.cached = CACHE_TRBS then
+        error "TRB cache overrun";
+      endif;
+      undefine engine.cache[engine.cached];
+      engine.cache[engine.cached].slot := slot;
+      if slot != LINK_SLOT & !isundefined(image.seq) then
+        engine.cache[engine.cached].seq := image.seq;
+      endif;
+      engine.cached := engine.cached + 1;
+    endif;
+
+    if !owned then
+      engine.cut := true;
+    elsif slot = LINK_SLOT then
+      engine.cut        := true;
+      engine.cut_link   := true;
+      engine.fetch_slot := 0;
+    else
+      engine.fetch_slot := slot + 1;
+    endif;
+  endif;
+end;
+
+procedure trb_landed();
+begin
+  engine.fetching := false;
+  if engine.cut_link & FAULT != FAULT_STALE_CYCLE then
+    engine.fetch_cycle := !engine.fetch_cycle;
+  endif;
+  engine.stopped := engine.cut & !engine.cut_link
+                    & (!engine.doorbell_flag | FAULT = FAULT_LOST_DOORBELL);
+  engine.doorbell_flag := false;
+  undefine engine.cut;
+  undefine engine.cut_link;
+end;
+
+-- A completed fence posts every event up to its own, judged by event number
+-- as the design does. The model's own record of fence order moves fenced.
+procedure fence_done(t : debug_tag_t);
+var step : event_pos_t;
+var open : event_pos_t;
+begin
+  if !engine.tags[t].covered then
+    engine.fenced := engine.tags[t].post;
+    for u : debug_tag_t do
+      if u != t & engine.tags[t].older[u] then
+        engine.tags[u].covered := true;
+      endif;
+    endfor;
+  endif;
+
+  step := distance(engine.tags[t].post, engine.posted);
+  open := distance(engine.written, engine.posted);
+  switch FAULT
+  case FAULT_POST_IN_ORDER:
+    if step = 1 & open >= 1 then
+      engine.posted := engine.tags[t].post;
+    endif;
+  case FAULT_POST_BACK:
+    engine.posted := engine.tags[t].post;
+  else
+    if step != 0 & step <= open then
+      engine.posted := engine.tags[t].post;
+    endif;
+  endswitch;
+end;
+
 procedure engine_beat(t : debug_tag_t; index : beat_index_t; last : boolean;
                       space : space_t; epoch_of_read : epoch_t; image : image_t);
-var slot : slot_t;
 begin
   if !engine.tags[t].busy then
     error "debug beat for a tag that is not busy";
@@ -425,62 +555,44 @@ begin
 
     switch engine.tags[t].kind
     case TRB_READ:
-      if space != TRB_SPACE then
-        error "TRB read answered with other data";
+      if space != TRB_SPACE | engine.phase != RUN then
+        error "TRB beat out of place";
       endif;
-      if engine.phase != RUN then
-        error "TRB beat while the contexts are read";
-      endif;
-      slot := engine.tags[t].base + index;
-      if engine.cache[slot].state != PENDING then
-        error "TRB beat for a cache slot that was not fetched";
-      endif;
-      if image.cycle = engine.ccs then
-        engine.cache[slot].state := OWNED;
-        if slot != LINK_SLOT then
-          engine.cache[slot].seq := image.seq;
-        endif;
-      else
-        engine.cache[slot].state := EMPTY;
-        if !engine.rung | FAULT = FAULT_LOST_DOORBELL then
-          engine.stalled := true;
-        endif;
+      trb_beat(t, index, image);
+      if last then
+        trb_landed();
       endif;
 
     case CONTEXT_READ:
       if space != CONTEXT_SPACE | engine.phase != CONTEXT then
         error "context beat out of place";
       endif;
-      engine.phase      := RUN;
-      engine.dequeue    := image.slot;
-      engine.ccs        := image.cycle;
-      engine.expect_seq := image.seq;
-      engine.fetching   := false;
-      engine.stalled    := false;
-      engine.step       := IDLE;
-      engine.written    := 0;
-      engine.posted     := 0;
-      engine.fence_due  := false;
-      engine.fencing    := false;
+      engine.phase         := RUN;
+      engine.fetch_slot    := image.slot;
+      engine.fetch_cycle   := image.cycle;
+      engine.fetching      := false;
+      engine.stopped       := false;
+      engine.doorbell_flag := false;
+      engine.cached        := 0;
+      engine.ccs           := image.cycle;
+      engine.expect_seq    := image.seq;
+      engine.step          := IDLE;
+      engine.written       := 0;
+      engine.posted        := 0;
+      engine.fenced        := 0;
+      engine.fence_due     := false;
 
     case FENCE_READ:
       if space != EVENT_SPACE then
         error "fence read answered with other data";
       endif;
-      engine.fencing := false;
       if !isundefined(engine.tags[t].post) then
-        if FAULT != FAULT_NO_CLAMP | ahead(engine.tags[t].post, engine.posted) then
-          engine.posted := engine.tags[t].post;
-        endif;
+        fence_done(t);
       endif;
     endswitch;
   endif;
 
   if last then
-    if engine.phase = RUN & engine.tags[t].kind = TRB_READ then
-      engine.fetching := false;
-      undefine engine.rung;
-    endif;
     clear_tag(t);
   else
     engine.tags[t].expect := engine.tags[t].expect + 1;
@@ -527,16 +639,13 @@ begin
   engine.phase    := OFF;
   engine.credits  := DEBUG_REQ_CREDITS;
   for t : debug_tag_t do
-    clear_tag(t);
+    engine.tags[t].busy := false;
   endfor;
-  engine.unfenced := false;
-  for s : slot_t do
-    engine.cache[s].state := EMPTY;
-  endfor;
+  engine.unfenced  := false;
   engine.fetching  := false;
+  engine.cached    := 0;
   engine.step      := IDLE;
   engine.fence_due := false;
-  engine.fencing   := false;
 
   undefine software;
   software.phase         := SW_RUN;
@@ -711,6 +820,7 @@ ruleset t : host_tag_t do
   end;
 endruleset;
 
+-- beats of different reads interleave, so fences complete in any order
 ruleset t : debug_tag_t do
   rule "fabric sends a debug beat"
     fabric.debug_reads[t].remaining > 0 & fabric.debug_cpl_credits > 0
@@ -750,55 +860,37 @@ ruleset t : debug_tag_t do
     engine.phase := CONTEXT;
   end;
 
-  -- one prefetch read at a time, from the first TRB not yet owned
+  -- one read a ring, up to the end of the line, while the cache has room
   rule "engine prefetches TRBs"
-    engine.phase = RUN & !engine.fetching & !engine.stalled
+    engine.phase = RUN & !engine.fetching & !engine.stopped
+    & engine.cached + line_beats(engine.fetch_slot) <= CACHE_TRBS
     & !engine.tags[t].busy & engine.credits > 0
-    & exists s : slot_t do s >= engine.dequeue & engine.cache[s].state = EMPTY end
   ==>
-  var first : slot_t;
-  var beats : beat_count_t;
-  var found : boolean;
   begin
-    found := false;
-    for s : slot_t do
-      if !found & s >= engine.dequeue & engine.cache[s].state != OWNED then
-        first := s;
-        found := true;
-      endif;
-    endfor;
-    if engine.cache[first].state != EMPTY then
-      error "prefetch found a slot still pending";
-    endif;
-
-    beats := 0;
-    for s : slot_t do
-      if s >= first & s <= line_end(first) & s - first = beats
-         & engine.cache[s].state = EMPTY then
-        engine.cache[s].state := PENDING;
-        beats := beats + 1;
-      endif;
-    endfor;
-
-    issue_read(t, TRB_READ, TRB_SPACE, first, beats);
-    engine.tags[t].base := first;
-    engine.fetching := true;
-    engine.rung := false;
+    issue_read(t, TRB_READ, TRB_SPACE, engine.fetch_slot, line_beats(engine.fetch_slot));
+    engine.tags[t].base  := engine.fetch_slot;
+    engine.fetching      := true;
+    engine.doorbell_flag := false;
+    engine.cut           := false;
+    engine.cut_link      := false;
   end;
 
   rule "engine issues a fence read"
-    (engine.phase = RUN & engine.fence_due
-     & (!engine.fencing | FAULT = FAULT_PENDING_UNEQUAL | FAULT = FAULT_NO_CLAMP)
-     | engine.phase = STOPPING & engine.unfenced)
+    (engine.phase = RUN & engine.fence_due | engine.phase = STOPPING & engine.unfenced)
     & FAULT != FAULT_NO_FENCE
     & !engine.tags[t].busy & engine.credits > 0
   ==>
+  var older : array [debug_tag_t] of boolean;
   begin
+    for u : debug_tag_t do
+      older[u] := u != t & fence_open(u);
+    endfor;
     if engine.phase = RUN then
       issue_read(t, FENCE_READ, EVENT_SPACE,
                  event_slot((engine.written + EVENT_MOD - 1) % EVENT_MOD), 1);
-      engine.tags[t].post := engine.written;
-      engine.fencing := true;
+      engine.tags[t].post    := engine.written;
+      engine.tags[t].older   := older;
+      engine.tags[t].covered := false;
     else
       issue_read(t, FENCE_READ, EVENT_SPACE, 0, 1);
     endif;
@@ -808,34 +900,42 @@ ruleset t : debug_tag_t do
 endruleset;
 
 rule "engine follows a Link TRB"
-  engine.phase = RUN & engine.dequeue = LINK_SLOT & engine.cache[LINK_SLOT].state = OWNED
+  engine.phase = RUN & engine.cached > 0 & engine.cache[0].slot = LINK_SLOT
 ==>
 begin
+  cache_pop();
   engine.ccs := !engine.ccs;
-  engine.dequeue := 0;
-  undefine engine.cache[LINK_SLOT];
-  engine.cache[LINK_SLOT].state := EMPTY;
+  if FAULT = FAULT_STALE_CYCLE then
+    engine.fetch_cycle := !engine.fetch_cycle;
+  endif;
 end;
 
 rule "engine takes a Normal TRB"
-  engine.phase = RUN & engine.dequeue != LINK_SLOT & engine.cache[engine.dequeue].state = OWNED
+  engine.phase = RUN & engine.cached > 0 & engine.cache[0].slot != LINK_SLOT
   & engine.step = IDLE
 ==>
+var slot : normal_slot_t;
 begin
-  if engine.cache[engine.dequeue].seq != engine.expect_seq then
+  slot := engine.cache[0].slot;
+  if isundefined(engine.cache[0].seq) then
+    error "TRB taken out of sequence";
+  endif;
+  if engine.cache[0].seq != engine.expect_seq then
     error "TRB taken out of sequence";
   endif;
   engine.expect_seq    := (engine.expect_seq + 1) % SEQ_MOD;
   engine.step          := DATA;
-  engine.transfer_slot := engine.dequeue;
-  engine.transfer_seq  := engine.cache[engine.dequeue].seq;
-  undefine engine.cache[engine.dequeue];
-  engine.cache[engine.dequeue].state := EMPTY;
-  engine.dequeue := engine.dequeue + 1;
+  engine.transfer_slot := slot;
+  engine.transfer_seq  := engine.cache[0].seq;
+  cache_pop();
+
+  -- no later read depends on the sequence of a TRB the engine has taken
+  undefine memory.trb[slot].seq;
 end;
 
+-- the write lane is busy until the last event's fence is issued
 rule "engine writes OUT data"
-  engine.phase = RUN & engine.step = DATA & engine.credits > 0
+  engine.phase = RUN & engine.step = DATA & engine.credits > 0 & !engine.fence_due
 ==>
 var image : image_t;
 begin
@@ -848,6 +948,11 @@ end;
 rule "engine writes a transfer event"
   engine.phase = RUN & engine.step = EVENT & engine.credits > 0 & !engine.fence_due
   & distance(engine.written, software.consumed) < EVENT_SLOTS - 1
+  & (distance(engine.written, engine.posted) < EVENT_WINDOW | FAULT = FAULT_NO_WINDOW)
+  & (NUMBER_HOLD = 0
+     | forall u : debug_tag_t do
+         fence_open(u) -> next_pos(engine.written) != engine.tags[u].post
+       end)
 ==>
 var image : image_t;
 begin
@@ -884,13 +989,13 @@ rule "software produces a TRB"
      | FAULT = FAULT_FULL_RING & software.outstanding < NORMAL_SLOTS)
 ==>
 begin
-  if engine.phase = RUN & engine.cache[software.enqueue].state = OWNED then
+  if engine.phase = RUN & cache_holds(software.enqueue) then
     error "software wrote a TRB the engine owns";
   endif;
   memory.trb[software.enqueue].cycle := software.pcs;
   memory.trb[software.enqueue].seq   := software.next_seq;
   if software.enqueue = NORMAL_SLOTS - 1 then
-    if engine.phase = RUN & engine.cache[LINK_SLOT].state = OWNED then
+    if engine.phase = RUN & cache_holds(LINK_SLOT) then
       error "software wrote a Link TRB the engine owns";
     endif;
     memory.trb[LINK_SLOT].cycle := software.pcs;
@@ -902,15 +1007,16 @@ begin
   software.doorbell_owed := true;
 end;
 
+-- a doorbell restarts a stopped prefetch and flags the one in flight
 rule "software rings the doorbell"
   software.doorbell_owed
 ==>
 begin
   software.doorbell_owed := false;
   if engine.phase = RUN then
-    engine.stalled := false;
+    engine.stopped := false;
     if engine.fetching then
-      engine.rung := true;
+      engine.doorbell_flag := true;
     endif;
   endif;
 end;
@@ -937,11 +1043,14 @@ begin
   software.outstanding := software.outstanding - 1;
   software.oldest_slot := next_normal(software.oldest_slot);
   software.expect_seq  := (software.expect_seq + 1) % SEQ_MOD;
+
+  -- the event and its buffer are done with; only the cycle bit still counts
+  undefine memory.event[event_slot(software.consumed)].slot;
+  undefine memory.event[event_slot(software.consumed)].seq;
+  undefine memory.data[image.slot];
+
   -- DCERDP write, applied before the write completes
   software.consumed := next_pos(software.consumed);
-  if engine.phase = RUN & FAULT != FAULT_PENDING_UNEQUAL & FAULT != FAULT_NO_CLAMP then
-    dcerdp_write();
-  endif;
 end;
 
 rule "software clears DCE"
@@ -963,6 +1072,7 @@ begin
     undefine memory.event[i];
     memory.event[i].cycle := false;
   endfor;
+  undefine memory.data;
   memory.context.slot  := software.enqueue;
   memory.context.cycle := software.pcs;
   memory.context.seq   := software.next_seq;
@@ -1001,24 +1111,31 @@ invariant "a busy debug tag has exactly one read in the fabric"
          end)
   end;
 
-invariant "an owned TRB in the cache matches memory"
+-- the lap of each entry follows from the Link TRBs ahead of it
+invariant "no unowned TRB is kept in the cache"
   engine.phase = RUN ->
-    forall s : slot_t do
-      engine.cache[s].state = OWNED ->
-        memory.trb[s].cycle = engine.ccs
-        & (s = LINK_SLOT | memory.trb[s].seq = engine.cache[s].seq)
+    forall i : cache_index_t do
+      i < engine.cached ->
+        memory.trb[engine.cache[i].slot].cycle = entry_cycle(i)
+        & (engine.cache[i].slot = LINK_SLOT
+           | !isundefined(engine.cache[i].seq)
+             & !isundefined(memory.trb[engine.cache[i].slot].seq)
+             & memory.trb[engine.cache[i].slot].seq = engine.cache[i].seq)
     end;
 
 invariant "DCST.IDLE means every debug write has landed"
   engine.phase = OFF -> !debug_write_queued();
 
-invariant "the posted pointer never falls behind DCERDP"
-  engine.phase = RUN & FAULT != FAULT_PENDING_UNEQUAL & FAULT != FAULT_NO_CLAMP ->
-    !ahead(software.consumed, engine.posted);
+invariant "no event is posted before its fence completes"
+  engine.phase = RUN -> !ahead(engine.posted, engine.fenced);
 
 invariant "DCST.ER means the event is in memory"
   software.phase = SW_RUN & engine.phase = RUN & pending_level() ->
     memory.event[event_slot(software.consumed)].cycle = event_cycle(software.consumed);
+
+invariant "a fenced event that software has not read raises DCST.ER"
+  software.phase = SW_RUN & engine.phase = RUN & ahead(engine.fenced, software.consumed) ->
+    pending_level();
 
 -- ----------------------------------------------------------------------------
 -- Cases the search must reach
@@ -1034,31 +1151,46 @@ cover "host and debug reads are open together"
   (exists t : host_tag_t do fabric.host_reads[t].remaining > 0 end)
   & (exists t : debug_tag_t do fabric.debug_reads[t].remaining > 0 end);
 
-cover "two owned TRBs wait in the cache"
+cover "the cache holds the end of one lap and the start of the next"
+  engine.phase = RUN & engine.cached = 3 & engine.cache[1].slot = LINK_SLOT;
+
+cover "the prefetch passes the Link TRB of the second lap"
   engine.phase = RUN
-  & exists s : normal_slot_t do
-      engine.cache[s].state = OWNED
-      & exists u : normal_slot_t do u != s & engine.cache[u].state = OWNED end
+  & exists i : cache_index_t do
+      i + 1 < engine.cached & !entry_cycle(i) & engine.cache[i].slot = LINK_SLOT
     end;
 
+cover "the prefetch reads past a Link TRB the walk has not reached"
+  engine.phase = RUN & engine.fetching & cache_holds(LINK_SLOT);
+
+cover "the prefetch waits for room in the cache"
+  engine.phase = RUN & !engine.fetching & !engine.stopped
+  & engine.cached + line_beats(engine.fetch_slot) > CACHE_TRBS;
+
 cover "a doorbell arrives while a prefetch read is open"
-  engine.phase = RUN & engine.fetching & engine.rung;
+  engine.phase = RUN & engine.fetching & engine.doorbell_flag;
 
-cover "an unowned TRB stalls the walk"
-  engine.phase = RUN & engine.stalled;
+cover "an unowned TRB stops the prefetch"
+  engine.phase = RUN & engine.stopped;
 
-cover "the walk has followed the Link TRB"
-  engine.phase = RUN & !engine.ccs;
+-- with a window of one, fences are in order
+cover "every tag holds an event fence"
+  EVENT_WINDOW < 2 | forall t : debug_tag_t do fence_open(t) end;
 
+cover "a fence completes after a later one"
+  EVENT_WINDOW < 2 | exists t : debug_tag_t do fence_open(t) & engine.tags[t].covered end;
+
+cover "events are written up to the window"
+  engine.phase = RUN & distance(engine.written, engine.posted) = EVENT_WINDOW;
+
+-- software has at most NORMAL_SLOTS - 1 events unread
 cover "the event ring is full"
-  engine.phase = RUN & engine.step = EVENT
+  EVENT_SLOTS > NORMAL_SLOTS - 1
+  | engine.phase = RUN & engine.step = EVENT
   & distance(engine.written, software.consumed) = EVENT_SLOTS - 1;
 
 cover "software reads an event before its fence completes"
-  engine.phase = RUN & engine.fencing
-  & exists t : debug_tag_t do
-      engine.tags[t].busy & engine.tags[t].kind = FENCE_READ & isundefined(engine.tags[t].post)
-    end;
+  engine.phase = RUN & ahead(software.consumed, engine.posted);
 
 cover "a disable waits for an open read"
   engine.phase = STOPPING & !tags_empty();
@@ -1072,4 +1204,5 @@ cover "a disable has a write to fence"
 
 liveness "every transfer, read and tag completes"
   software.phase = SW_RUN & software.outstanding = 0 & engine.phase = RUN & tags_empty()
+  & engine.posted = engine.written
   & forall t : host_tag_t do host.tags[t].total = 0 end;
