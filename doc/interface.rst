@@ -253,8 +253,9 @@ this rule in two places.
   shows itself idle (DCST.IDLE) only when that read and every other outstanding
   read have completed.
 
-A fence read is a 16-byte read of the 16-byte line that holds the last byte
-written. Its data is discarded. The fabric completes a read only after every
+The fabric completes every read within a bounded time that does not depend on
+any later request. A fence read is a 16-byte read of the 16-byte line that holds
+the last byte written. Its data is discarded. The fabric completes a read only after every
 earlier debug write is visible to the processors of the target, so a completed
 fence proves that the writes before it have landed.
 
@@ -522,7 +523,9 @@ ring is full when the next enqueue position equals the dequeue pointer in
 DCERDP, and the engine then waits before writing. The segment holds at least 16 TRBs, and the engine never writes an event at the
 position of DCERDP, so the ring holds one entry less than its size. Each event
 is followed by its own fence read, and at most 14 events are written ahead of
-the posted pointer. An event is posted once its fence read completes. DCST.ER (the pending level)
+the posted pointer. Events are numbered modulo 32, and a number is not used
+again while the fence read of the event that last had it is open, so a late
+fence can never post a newer event. An event is posted once its fence read completes. DCST.ER (the pending level)
 is 1 while DCERDP lies behind the posted enqueue pointer in ring order, that is,
 while it differs from the posted pointer and does not lie between the posted
 pointer and the last written event.
