@@ -484,11 +484,13 @@ Each ring is walked from its dequeue pointer. A TRB is owned by the engine when
 its cycle bit equals the ring's cycle state. The engine prefetches up to one line
 of TRBs (8 TRBs) at a time into the TRB cache, which holds 64 TRBs for each
 ring, and processes them in order. An unowned TRB stops the walk until the next
-doorbell of that ring. When the walk has stopped at an unowned TRB, or stops at one
-after a doorbell that arrived during the walk, the engine discards the cached
-TRBs from that TRB on and reads them again from memory, once any read in flight
-has landed. A TRB that software wrote after a prefetch is therefore never
-missed. A TRB read that fails writes no event, and the ring waits for its next
+doorbell of that ring. The ownership of each TRB is judged as its beat arrives,
+against the ring's cycle state at that point, and an unowned TRB is not kept.
+The prefetch stops there. It reads that TRB again at once if a doorbell of the
+ring arrived after the read was issued, and otherwise at the next doorbell. A
+TRB that software wrote after a prefetch read is therefore never missed. The
+prefetch follows a Link TRB as soon as it arrives, so the cache can hold the end
+of one lap and the start of the next. A TRB read that fails writes no event, and the ring waits for its next
 doorbell. A Link TRB moves the dequeue pointer to its target and
 toggles the cycle state when its TC bit is 1. A Normal TRB is a transfer
 buffer. Any other type ends its TD with a Transfer event of completion code 5
