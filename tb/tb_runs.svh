@@ -1373,23 +1373,83 @@ task automatic pending_sizes();
   event_slots = 32;
 endtask
 
-// PM-3: one event fence is held back while more events than the ring holds
-// are written, posted by later fences, taken and acknowledged; the late fence
-// then completes. irq follows the posted events throughout.
-task automatic pm3_fence_held();
-  software_drain(20000, "before a held fence");
+// Time for which the fabric model holds a fence completion back, from the
+// arrival of the read. The first bound outlasts 31 later events.
+localparam int FENCE_HOLD_LONG  = 30000;
+localparam int FENCE_HOLD_SHORT = 8000;
+
+int     fence_hold_tag    = -1;
+longint fence_hold_covers = 0;
+longint fence_hold_posted = 0;
+int     fence_hold_others = 0;
+bit     fence_hold_done   = 0;
+
+// Holds the next event fence and completes it a fixed time after it arrives,
+// whatever the engine does meanwhile
+task automatic fence_hold_bounded(int cycles);
+  fence_hold_tag     = -1;
+  fence_hold_done    = 0;
   fabric_hold_fences = 1;
-  for (int k = 0; k < event_slots + 10; k++) in_transfer('{$urandom_range(80, 1)});
-  software_drain(50000, "events past a held fence");
+  fork
+    begin
+      while (fence_hold_tag < 0) begin
+        @(posedge clk);
+        foreach (read_held[t]) if (read_busy[t] && read_held[t]) fence_hold_tag = t;
+      end
+      fence_hold_covers = read_covers[fence_hold_tag];
+      wait_clk(cycles);
+      fence_hold_posted = events_posted;
+      fence_hold_others = fabric_held_count() - 1;
+      fabric_release_tag(fence_hold_tag);
+      fence_hold_done = 1;
+    end
+  join_none
+endtask
+
+// PM-3 and PM-13: one event fence is held back while 30 later events are
+// written, posted by their own fences, taken and acknowledged. The fences of
+// the next two events are held as well, and the second of them takes the held
+// fence's event number again. The late fence then completes at its fixed time,
+// and the other two after it. irq follows the events in memory throughout.
+task automatic pm3_fence_held();
+  longint consumed_before;
+  software_drain(20000, "before a held fence");
+  consumed_before = events_consumed;
+  fence_hold_bounded(FENCE_HOLD_LONG);
+  for (int k = 0; k < 31; k++) in_transfer('{$urandom_range(80, 1)});
+  software_drain(FENCE_HOLD_LONG, "events past a held fence");
+  check(fence_hold_done == 0, "PM-13: the held fence completed before the event numbers came round to it");
+
+  fabric_hold_events = 1;
+  for (int k = 0; k < 2; k++) in_transfer('{$urandom_range(80, 1)});
+  while (fence_hold_done == 0) @(posedge clk);
+  $display("NOTE irq late fence of event %0d completed after %0d cycles, %0d events posted past it, %0d newer fences held",
+           fence_hold_covers - 1, FENCE_HOLD_LONG, fence_hold_posted - fence_hold_covers, fence_hold_others);
+  check(fence_hold_posted - fence_hold_covers > 18,
+        $sformatf("PM-13: %0d events posted past the held fence when it completed, more than 18 expected",
+                  fence_hold_posted - fence_hold_covers));
+  check(fence_hold_others >= 1, "PM-13: no newer fence held when the late fence completed");
+  wait_clk(2000);
+  fabric_hold_events = 0;
+  fabric_release_all();
+
+  for (int k = 33; k < event_slots + 10; k++) in_transfer('{$urandom_range(80, 1)});
+  software_drain(20000, "events after the late fence");
+  check(events_consumed - consumed_before == event_slots + 10,
+        $sformatf("PM-13: %0d events consumed past a held fence, %0d expected", events_consumed - consumed_before,
+                  event_slots + 10));
 
   // Single events far apart, each posted by its own fence alone
+  fence_hold_bounded(FENCE_HOLD_SHORT);
+  in_transfer('{$urandom_range(80, 1)});
   for (int k = 0; k < 3; k++) begin
-    in_transfer('{$urandom_range(80, 1)});
-    software_drain(20000, "a single event past a held fence");
     wait_clk(400);
+    in_transfer('{$urandom_range(80, 1)});
+    software_drain(2000, "a single event past a held fence");
   end
-  check(fabric_held_count() == 1, $sformatf("PM-3: %0d fences held, one expected", fabric_held_count()));
-  fabric_release_all();
+  check(fence_hold_done == 0, "PM-3: the held fence completed before the single events");
+  wait_clk(FENCE_HOLD_SHORT);
+  check(fence_hold_done == 1, "PM-3: the held fence is still open after its bound");
   wait_clk(400);
   in_transfer('{$urandom_range(80, 1)});
   software_drain(20000, "after the late fence");
