@@ -92,6 +92,8 @@ module event_writer (
   logic        drop_psc;
   logic        drop_staged;
   logic [4:0]  open_events;
+  logic [31:0] fence_open;
+  logic        number_free;
   logic [4:0]  done_step;
   logic        post_new;
   logic        psc_posted;
@@ -107,7 +109,10 @@ module event_writer (
   assign drop_psc    = !running && psc_event_req && !psc_busy && !psc_event_ack;
   assign drop_staged = !running && staged;
 
-  assign write_req     = running && staged && room && (settle == 2'd0) && ahead_room;
+  // A late fence must never be taken for a newer event of the same number,
+  // so a number is not written again while its fence is open
+  assign number_free   = !fence_open[written_count];
+  assign write_req     = running && staged && room && (settle == 2'd0) && ahead_room && number_free;
   assign write_pointer = enqueue_pointer;
   assign event_cycle   = cycle_state;
   assign event_seq     = written_count;
@@ -284,6 +289,20 @@ module event_writer (
       end
 
       post_step <= post_new ? done_step : 5'd0;
+    end
+  end
+
+  // Open fences by event number
+  always_ff @(posedge clk) begin
+    if (!rst_n || load) begin
+      fence_open <= 32'd0;
+    end else begin
+      if (done_q) begin
+        fence_open[done_seq_q] <= 1'b0;
+      end
+      if (write_grant) begin
+        fence_open[written_count] <= 1'b1;
+      end
     end
   end
 
