@@ -19,8 +19,14 @@ and one design fault left: 28 root-port inputs lost their port buffers in a
 repair step of the flow. The project's bus report also fails, since the routed
 buses do not yet follow the bus plan's layers. Both stand in signoff/pending.
 
-The RTL is frozen at commit 8620943. The outline is fixed at a core of
-217.08 x 108.54 um (die 225.72 x 112.86 um), 53.0% utilization at the floorplan.
+The RTL was frozen at commit 8620943. One change followed, with its reason
+from the protocol model: commit 99b2dae holds an event number while the fence
+read of its earlier event is open, since a late fence could otherwise post a
+newer event that was not yet in memory (case PM-13 of the protocol models, bench
+run ``irq``). Run 018 predates that change, so its figures are of commit 8620943,
+and the next full sign-off must record them again. The outline is fixed at a
+core of 217.08 x 108.54 um (die 225.72 x 112.86 um), 53.0% utilization at the
+floorplan.
 
 The table below compares the specification's targets with the measured
 results. Figures are from run 018 unless another run is named.
