@@ -29,8 +29,10 @@ table are written to ``build/model``. The target fails when a run of the design
 does not pass, when a variant does not stop on its expected error, on a
 time-out, and when rumur is not installed.
 
-The target fails at present. The message model of the design as built stops on
-counterexample PM-13 of section 6.2, and passes with the hold of MD-16.
+The design now holds an event number while its fence is open (MD-16, RTL
+commit 99b2dae), and the message model does the same by default. The earlier
+design, without the hold, is kept as a variant that must stop on counterexample
+PM-13 of section 6.2.
 
 Each model also lists cover properties, which are cases the search must
 reach, such as two interleaved debug reads or a debug request at the full

@@ -22,7 +22,7 @@ small_segment=NUMBER_HOLD=1,EVENT_SLOTS=2,EVENT_MOD=4,EVENT_WINDOW=1
 # none), then "pass" or the error the variant must stop on
 cases=(
   "messages        0   -                    pass"
-  "messages        0   NUMBER_HOLD=1        pass"
+  "messages        0   NUMBER_HOLD=0        no event is posted before its fence completes"
   "messages        0   $small_segment       pass"
   "messages        1   NUMBER_HOLD=1        transfer event visible before its data"
   "messages        2   NUMBER_HOLD=1        no event is posted before its fence completes"

@@ -54,9 +54,9 @@ const
   FAULT_POST_IN_ORDER   : 11;  -- a fence posts only its own event, in order
   FAULT_POST_BACK       : 12;  -- a late fence moves the posted pointer back
 
-  -- 1 holds back an event whose number an open fence still carries, which
-  -- the design as built does not do
-  NUMBER_HOLD           : 0;
+  -- 1 holds back an event whose number an open fence still carries, as the
+  -- design does; 0 is the earlier design, which PM-13 breaks
+  NUMBER_HOLD           : 1;
 
 type
   host_tag_t     : scalarset(HOST_TAGS);
