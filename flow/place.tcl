@@ -15,8 +15,34 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Global placement
 # ============================================================================
 
-# A buffer on every port, so the outside load and driver see one cell
+# A buffer on every port, so the outside load and driver see one cell.
+# buffer_ports leaves out scan_en, which case analysis holds in both modes.
 buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_input -net_name scan_en_tree
+
+# Setup repair takes out buffers where that gains slack, port buffers too
+# (run 018 lost those of 27 rp0_rx_data bits). Each port net is kept as it
+# stands from here to the end: its buffer may be resized but not removed,
+# and hold buffers go behind it.
+proc keep_port_nets {} {
+    set kept 0
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} continue
+        set cell [sta::find_liberty_cell [[[[lindex $iterms 0] getInst] getMaster] getName]]
+        if {[llength $iterms] == 1 && $cell ne "NULL" && [$cell is_buffer]} {
+            $net setDoNotTouch 1
+            incr kept
+        } else {
+            lappend bare [$bterm getName]
+        }
+    }
+    puts "ports: $kept port buffers kept, [llength $bare] ports without one: [lrange $bare 0 9]"
+}
+keep_port_nets
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
@@ -26,12 +52,50 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 source $flow_dir/scan_stitch.tcl
 
+# The scan outputs were tied low until the chains took their buffers
+keep_port_nets
+
 # scan_en reaches every flop and clock gate: the fanout limit gives it a
-# buffer tree, though case analysis holds it in functional mode. The wire
-# length limit puts in the host-path repeaters at the bus plan's spacing.
+# buffer tree. Case analysis holds it in both modes, which leaves the tree
+# without slews, so the case is lifted while the tree is built; the tree
+# then met the slew limits only on the placement estimates, and a fifth of
+# each limit is held back for the routed wires. The wire length limit puts
+# in the host-path repeaters at the bus plan's spacing.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length 50
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -max_wire_length 50 -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
+# Later stages set no fanout limit, and their setup repair merged the tree's
+# nets again (45 loads on one net in run 018), nor do they see its slews.
+# scan_en is a constant in both modes, so its tree is kept as built here,
+# cells and nets.
+set block [ord::get_db_block]
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_cells 0
+set widest 0
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    $net setDoNotTouch 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+        if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} continue
+        incr tree_cells
+        [$iterm getInst] setDoNotTouch 1
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tree_nets [$output getNet]
+            }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+puts "scan: scan_en tree of $tree_cells buffers and inverters on [llength $tree_nets] nets, at most $widest loads a net"
+
 repair_timing -setup -skip_pin_swap
 
 # ============================================================================

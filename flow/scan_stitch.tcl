@@ -124,7 +124,16 @@ proc scan_out_driver {port} {
 
 set index 0
 foreach chain $chains {
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # scan_in had no load when the ports were buffered, so it gets its
+    # buffer here, beside the first flop
+    set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set cell [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$cell findITerm A] connect $port_net
+    [$cell findITerm Y] connect $previous
+    lassign [[lindex $chain 0] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
