@@ -43,6 +43,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $def_file
 
+# The cells' functions, so that chains and trees are followed through every
+# buffer and inverter, whatever repair chose
+foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set failures 0
@@ -353,6 +359,7 @@ if {$signal_layers eq ""} {
 } elseif {[[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
     fail "signals are routed up to [lindex $signal_layers 1], above $top_signal_layer"
 }
+set top_signal_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] {
@@ -370,11 +377,22 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+
+    # Every shape of the wire, to its end: a via's upper layer counts too
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 7} {
-        set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                              $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]} {
+            set layer [$decoder getLayer]
+        } else {
+            continue
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
             fail "net [$net getName] is routed on [$layer getName]"
             break
         }
@@ -413,6 +431,35 @@ proc clock_port {net} {
     return ""
 }
 
+# buffer, inverter or other, from the cell's Liberty function
+proc cell_function {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::functions $master]} {
+        set cell [sta::find_liberty_cell $master]
+        if {$cell eq "NULL"} {
+            set function other
+        } elseif {[$cell is_buffer]} {
+            set function buffer
+        } elseif {[$cell is_inverter]} {
+            set function inverter
+        } else {
+            set function other
+        }
+        dict set ::functions $master $function
+    }
+    return [dict get $::functions $master]
+}
+set functions [dict create]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # The loads of a net through buffers and inverters, with the inversions on
 # the way, and the largest fanout of any net of the tree
 proc loads_through_buffers {net} {
@@ -422,18 +469,22 @@ proc loads_through_buffers {net} {
     while {[llength $nets]} {
         lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         set fanout 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr fanout
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUFx* $master]} {
-                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-            } elseif {[string match INVx* $master]} {
-                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-            } else {
-                lappend loads [list $iterm $inverted]
+            switch [cell_function $inst] {
+                buffer {
+                    lappend nets [list [output_net $inst] $inverted]
+                }
+                inverter {
+                    lappend nets [list [output_net $inst] [expr {!$inverted}]]
+                }
+                default {
+                    lappend loads [list $iterm $inverted]
+                }
             }
         }
         set widest [expr {max($widest, $fanout)}]
@@ -448,13 +499,13 @@ proc ports_through_buffers {net} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         foreach bterm [$net getBTerms] {
             lappend ports [$bterm getName]
         }
         foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && ([string match BUFx* $master] || [string match INVx* $master])} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            if {[$iterm isInputSignal] && [cell_function [$iterm getInst]] in {buffer inverter}} {
+                lappend nets [output_net [$iterm getInst]]
             }
         }
     }
@@ -484,6 +535,7 @@ foreach load $loads {
         incr enabled
     }
 }
+puts "scan_en: $enabled test enables, at most $widest loads a net"
 if {$enabled < [llength $flops]} {
     fail "scan_en reaches $enabled test enables, fewer than [llength $flops] flops"
 }

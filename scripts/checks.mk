@@ -19,7 +19,7 @@ CHECKS_DEF      := $(CHECKS_DESIGN)/orillia_dbc.def
 CHECKS_NETLIST  := $(CHECKS_DESIGN)/orillia_dbc.v
 CHECKS_OPENROAD := openroad -exit -no_init
 
-CHECKS_LIST  := check-scan check-reset-x check-clocks check-buses check-vt check-utilization
+CHECKS_LIST  := check-scan check-reset-x check-clocks check-buses check-vt check-utilization check-layout
 CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-buses-fault
 
 .PHONY: checks checks-faults checks-design checks-force $(CHECKS_LIST) $(CHECKS_FAULT)
@@ -251,3 +251,15 @@ check-utilization: $(CHECKS_DESIGN)/floorplan.def
 	CHECK_DEF=$(CHECKS_DESIGN)/floorplan.def CHECK_STAGE=floorplan $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/utilization.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/utilization.log; false)
 	@grep -E '^(utilization|CHECK)' $(CHECKS_DIR)/utilization.log
+
+# ============================================================================
+# Floorplan and scan targets on the final layout
+# ============================================================================
+
+# The floorplan check of CI, on the routed design: macros, keep-outs,
+# columns, pins, routing layers, chains and the scan_en tree
+check-layout: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$(CHECKS_DEF) CHECK_STAGE=place $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/layout.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/layout.log; false)
+	@grep -E '^(utilization|column|chain|scan_en|CHECK)' $(CHECKS_DIR)/layout.log

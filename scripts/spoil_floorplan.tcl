@@ -42,4 +42,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# One signal net routed up a via from M7 onto M8, past the top signal layer
+set tech [[ord::get_db] getTech]
+set net [$block findNet {hc_req_data[0]}]
+set x [expr {([$core xMin] + [$core xMax]) / 2}]
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer M7] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + 4000}]
+$encoder addTechVia [$tech findVia VIA78]
+$encoder addPoint [expr {$x + 4000}] [expr {$y + 4000}]
+$encoder end
+puts "spoiled: [$net getName] routed on M7 and M8"
+
 write_def $::env(SPOIL_OUT)
