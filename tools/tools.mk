@@ -10,8 +10,9 @@ SYNTHESIZE       = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL)
 SYNTHESIZE_UNITS = SYNTH_BY_UNIT=1 gatesyn tools/synth.tcl
 
 # Layout and timing: laypnr runs the OpenROAD scripts of flow/, eight threads
-# pinned by flow/setup.tcl
-ROUTER           = laypnr -exit
+# pinned by flow/setup.tcl. Its own commands stand in the hooks of
+# tools/hooks, which the flow sources by name.
+ROUTER           = FLOW_HOOKS=tools/hooks laypnr -exit
 
 # A constraint that names nothing is only a warning in laypnr: fail on it
 ROUTER_LOG_CHECK = tools/check_log.sh
