@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Nets routed again keep the bus plan's layers
+source $flow_dir/bus_nets.tcl
+source $::env(FLOW_HOOKS)/bus_layers.tcl
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

@@ -17,6 +17,17 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ============================================================================
+# Host-path buses
+# ============================================================================
+
+# Data on M6 and control and credits on M4 across the host band, with the
+# crossing layer above or below for the turns. Left alone, the router put
+# most of every bus on M4. The layer ranges are the router's own settings,
+# given in its hook.
+source $flow_dir/bus_nets.tcl
+source $::env(FLOW_HOOKS)/bus_layers.tcl
+
+# ============================================================================
 # Global route
 # ============================================================================
 

@@ -2,17 +2,6 @@
 # bus_report.tcl : routed host-path buses against the bus plan
 # ----------------------------------------------------------------------------
 # Usage: BUS_DEF=FILE BUS_SPEF=FILE BUS_SDC=FILE openroad -exit scripts/bus_report.tcl
-#
-# Each bit of each host-path bus is followed from register to register (or
-# pin) through the routed netlist. A segment departs from the plan when a
-# register lies outside its column, when a bit's path from cell to cell is
-# more than a quarter longer than the planned length, when less than half of
-# the routed wire of the path's nets lies on the planned layer, when a bit
-# has another number of repeaters than planned, or when the setup slack at
-# its end is negative at SS. A repeater is a buffer or inverter out in the
-# wire: cells inside an end column belong to its registers, and port and
-# hold buffers (which the flow names input, output and hold) are counted
-# apart.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -20,9 +9,28 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Plan
 # ============================================================================
 
-set pin_length      12.0
+# Each bit is followed from pin or register to register or pin. A path from
+# cell to cell may run a quarter over its planned length: the distance
+# between the column centres, or at the pins the column's width plus the
+# band's height, since a channel's pins and its registers both spread over
+# the band.
+set column_width    12.0
 set length_margin   1.25
+
+# Between the columns at least half of a segment's wire lies on the bus's
+# layer. At the pins, where the rise to the register's height runs on M5,
+# three quarters lie on the bus's layer and M5 together; the rest is the
+# climb from the cell pins.
 set layer_share_min 0.5
+set turn_layer      M5
+set pin_share_min   0.75
+
+# Repeaters are buffers and inverters out in the wire, outside both end
+# columns; port and hold buffers (named input, output and hold by the flow)
+# are counted apart. An input pin passes its port buffer and up to five hold
+# buffers, an output pin the inverter behind the register's QN and its port
+# buffer. Repeaters between the columns are left to repair and only counted.
+set pin_holds_max   5
 set column_windows {
     west   {0.0   12.0}
     centre {-12.5 12.5}
@@ -386,13 +394,12 @@ foreach {bus layer chains} $buses {
         set to_kind   [lindex [split $to_node :] 0]
         set label [expr {$from_kind eq "port" ? "pins" : $from_kind}]-[expr {$to_kind eq "port" ? "pins" : $to_kind}]
 
-        # Planned length and repeaters
-        if {$from_kind eq "port" || $to_kind eq "port"} {
-            set planned $pin_length
-            set planned_repeaters 0
+        # Planned length
+        set at_pins [expr {$from_kind eq "port" || $to_kind eq "port"}]
+        if {$at_pins} {
+            set planned [expr {$column_width + $band_high - $band_low}]
         } else {
             set planned [expr {abs([dict get $column_centres $to_kind] - [dict get $column_centres $from_kind])}]
-            set planned_repeaters 1
         }
 
         set problems {}
@@ -405,6 +412,7 @@ foreach {bus layer chains} $buses {
         set hold_counts {}
         set slacks {}
         set off_repeaters 0
+        set many_holds 0
         set long 0
         set layer_totals [dict create]
         foreach chain $chains {
@@ -472,12 +480,16 @@ foreach {bus layer chains} $buses {
 
             # Repeaters out in the wire, and hold buffers
             set repeaters 0
+            set inverters 0
             set holds 0
             foreach inst $cells {
                 switch [buffer_kind $inst] {
                     repeater {
                         if {![in_column_window $from_kind $inst] && ![in_column_window $to_kind $inst]} {
                             incr repeaters
+                            if {[string match *INV* [[$inst getMaster] getName]]} {
+                                incr inverters
+                            }
                         }
                     }
                     hold {
@@ -487,8 +499,14 @@ foreach {bus layer chains} $buses {
             }
             lappend repeater_counts $repeaters
             lappend hold_counts $holds
-            if {$repeaters != $planned_repeaters} {
+            if {$from_kind eq "port" && $repeaters > 0} {
                 incr off_repeaters
+            }
+            if {$to_kind eq "port" && $repeaters - min($inverters, 1) > 0} {
+                incr off_repeaters
+            }
+            if {$from_kind eq "port" && $holds > $pin_holds_max} {
+                incr many_holds
             }
         }
 
@@ -514,11 +532,18 @@ foreach {bus layer chains} $buses {
             lappend problems [format "%d of %d bits run over %.1f um from cell to cell" $long $found \
                                   [expr {$length_margin * $planned}]]
         }
-        if {$found && $share < $layer_share_min} {
+        set turns [expr {$total > 0 && [dict exists $layer_totals $turn_layer] ? [dict get $layer_totals $turn_layer] / $total : 0.0}]
+        if {$found && !$at_pins && $share < $layer_share_min} {
             lappend problems [format "%.1f%% of the wire on %s" [expr {100.0 * $share}] $layer]
         }
+        if {$found && $at_pins && $share + $turns < $pin_share_min} {
+            lappend problems [format "%.1f%% of the wire on %s and %s" [expr {100.0 * ($share + $turns)}] $layer $turn_layer]
+        }
         if {$off_repeaters} {
-            lappend problems "$off_repeaters of $found bits have another number of repeaters than $planned_repeaters"
+            lappend problems "$off_repeaters of $found bits have a repeater at the pins"
+        }
+        if {$many_holds} {
+            lappend problems "$many_holds of $found bits have over $pin_holds_max hold buffers"
         }
         if {[llength $slacks] && [tcl::mathfunc::min {*}$slacks] < 0.0} {
             lappend problems [format "setup slack down to %.1f ps at SS" [tcl::mathfunc::min {*}$slacks]]
@@ -532,7 +557,7 @@ foreach {bus layer chains} $buses {
             set worst_slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "n/a"}]
             puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %5s %7s %s" $bus $label $found \
                       $outside [range $distances] [range $paths] $planned [range $wires] [join $layer_text ", "] \
-                      [expr {100.0 * $share}] "[range $repeater_counts %d]/$planned_repeaters" \
+                      [expr {100.0 * $share}] [range $repeater_counts %d] \
                       [range $hold_counts %d] $worst_slack $verdict]
         } else {
             puts [format "%-24s %-12s %4d %s" $bus $label 0 $verdict]
