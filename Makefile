@@ -117,7 +117,7 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
 	FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) \
 	    $(ROUTER) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place.log; false)
 	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/place.log
-	@grep -E '^(scan:|Design area|wns|tns)' $(LAYOUT_DIR)/place.log
+	@grep -E '^(ports:|scan:|Design area|wns|tns)' $(LAYOUT_DIR)/place.log
 	@if [ -s $(LAYOUT_DIR)/place_check_setup.rpt ]; then \
 	    cat $(LAYOUT_DIR)/place_check_setup.rpt; echo "unconstrained or unclocked paths"; false; fi
 	@if grep -v -x -e '  presetn' -e '.*missing set_input_delay.*' $(LAYOUT_DIR)/place_input_delays.rpt; then \
@@ -129,6 +129,7 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
 
 LAYOUT_ENV = FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 STAGE_SCRIPTS = flow/setup.tcl flow/scenes.tcl
+BUS_SCRIPTS   = flow/bus_nets.tcl tools/hooks/bus_layers.tcl
 
 INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl
 COMMAND_cts = $(ROUTER) flow/cts.tcl
@@ -146,7 +147,7 @@ $(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.in
 # Routing: global route, repair, detailed route
 # ============================================================================
 
-INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl
+INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl $(BUS_SCRIPTS)
 COMMAND_route = $(ROUTER) flow/route.tcl
 
 $(STAMPS)/route.in: $(LAYOUT_DIR)/cts.def
@@ -156,13 +157,13 @@ route: $(LAYOUT_DIR)/route.def
 $(LAYOUT_DIR)/route.def: $(STAMPS)/route.in
 	$(LAYOUT_ENV) $(ROUTER) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; false)
 	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/route.log
-	@grep -E '^(route:|slack global)' $(LAYOUT_DIR)/route.log
+	@grep -E '^(buses:|route:|slack global)' $(LAYOUT_DIR)/route.log
 
 # ============================================================================
 # ECO: last repairs on the routed design
 # ============================================================================
 
-INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl
+INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl $(BUS_SCRIPTS)
 COMMAND_eco = $(ROUTER) flow/eco.tcl
 
 $(STAMPS)/eco.in: $(LAYOUT_DIR)/route.def
@@ -239,7 +240,8 @@ check-floorplan-fault: $(LAYOUT_DIR)/place.def
 	    > $(LAYOUT_DIR)/check_spoiled.log 2>&1; then \
 	    echo "the floorplan check passed a spoiled layout"; false; \
 	else \
-	    grep -E 'FAIL' $(LAYOUT_DIR)/check_spoiled.log | head -20; echo "spoiled layout failed as it must"; \
+	    grep -E 'FAIL' $(LAYOUT_DIR)/check_spoiled.log | grep -v -e '^FAIL: register' -e '^FAIL: cell'; \
+	    echo "spoiled layout failed as it must"; \
 	fi
 
 # Equivalence of the placed netlist with the RTL
