@@ -19,3 +19,11 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 016,GDS,51525,13388,57,73.0,0.0,529.6,10.5,0,0,008_routing.rst
 017,sign-off,51525,13271.2,56.8,77.9,0.0,531.6,10.1,,0,009_first_signoff.rst
 018,sign-off,51996,13289.8,56.9,44.0,0.0,541.9,10.2,,0,010_signoff_frozen_rtl.rst
+019,GDS,51669,13350,57,70.8,0.0,618.4,10.3,0,0,011_port_buffers.rst
+020,GDS,52790,13461,57,35.0,0.0,603.2,8.8,0,0,011_port_buffers.rst
+021,GDS,52116,13395,57,29.2,0.0,581.6,8.8,0,0,012_bus_layers.rst
+022,sign-off items,52116,,,42.9,0.0,580.4,8.4,,0,013_signoff_items.rst
+023,GDS,52319,13424,57,43.0,0.0,556.7,11.0,0,0,012_bus_layers.rst
+024,sign-off items,52319,,,50.3,0.0,557.0,10.6,,0,013_signoff_items.rst
+025,GDS,52442,13434,57,55.0,0.0,560.7,11.0,0,0,012_bus_layers.rst
+026,sign-off items,52442,,,56.9,0.0,564.3,10.6,,0,013_signoff_items.rst
