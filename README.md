@@ -15,9 +15,14 @@ Test command: `make ci`
 
 The design is **not signed off**. The last full sign-off (run 018, RTL of commit
 8620943, recorded in runs/signoff.csv) gave SIGNOFF FAIL with 27 checks passed
-and one design fault left: 28 root-port inputs lost their port buffers in a
-repair step of the flow. The project's bus report also fails, since the routed
-buses do not yet follow the bus plan's layers. Both stand in signoff/pending.
+and one design fault: 28 root-port inputs lost their port buffers in a repair
+step of the flow. The flow was then mended (runs 019 to 026): the port buffers
+and a scan_en buffer tree are kept to the end, and the host-path buses are
+routed on their planned layers. Sign-off's layout items (electrical, slack,
+clocks, routing, DRC, LVS) all pass on the rebuilt design of run 026. A full
+sign-off of the final commit has not been run yet. The project's bus report
+still finds three single-bit departures from the bus plan, which stand in
+signoff/pending.
 
 The RTL was frozen at commit 8620943. One change followed, with its reason
 from the protocol model: commit 99b2dae holds an event number while the fence
@@ -33,10 +38,10 @@ results. Figures are from run 018 unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | setup slack +44.0 ps | sign-off, func SS |
-| Hold at FF, 8 ps uncertainty | 0 ps | +10.2 ps | sign-off, func FF |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | setup slack +56.9 ps | sign-off items, run 026 |
+| Hold at FF, 8 ps uncertainty | 0 ps | +10.6 ps | sign-off items, run 026 |
 | APB clock | 100 MHz | met, in the same run | sign-off |
-| Scan shift mode | 100 MHz | setup +541.9 ps, hold +10.2 ps | sign-off, shift |
+| Scan shift mode | 100 MHz | setup +564.3 ps, hold +10.6 ps | sign-off items, run 026 |
 | Port budgets (west 350, east 500, south 450 ps, APB 5 ns) | as stated | sdc and slack checks pass | sign-off |
 | Host-path latency | at most 4 cycles | 3 cycles, spread 0 | bench, every run |
 | IN rate under full debug load | at least 28.8 Gb/s | 30.46 Gb/s | bench workload |
@@ -46,17 +51,18 @@ results. Figures are from run 018 unless another run is named.
 | Static IR drop, 3 mW per macro added | at most 3% | 0.97% (6.8 mV) at 93.7 mW | sign-off |
 | Size | about 48,000 cells | 42,792 synthesized, 51,996 placed | sign-off |
 | DRC and LVS | clean | clean | sign-off |
-| Port buffers | every switching port | 28 inputs without one | sign-off, pending |
-| Bus plan | routed buses follow it | 53 departures, timing met | runs/checks_001.rst, pending |
+| Port buffers | every switching port | 0 without one (28 in run 018) | sign-off items, run 026 |
+| Bus plan | routed buses follow it | 3 single-bit length departures, timing met | runs/checks_002.rst, pending |
 
 Closed by sign-off in run 018: lock, design, bench, coverage (98.9% lines,
 98.4% branches), mutants (96.7% and 90.0%), gatesim, size, equivalence, RTL
 match, structure, crossings, placement, macros, grid, routing, power, IR, DRC,
 LVS, corners, parasitics, slack, clocks, sdc, constraints and exceptions.
 
-The project's own checks (runs/checks_001.rst) pass the scan shift through all
-eight chains, the four-state run after reset, the clock skew and insertion
-report and the SLVT share, and fail the bus report.
+The project's own checks on run 025 (runs/checks_002.rst) pass the scan shift
+through all eight chains, the four-state run after reset, the clock skew and
+insertion report, the floorplan and layout check and the SLVT share, and fail
+the bus report on three bits.
 
 ## Building
 
