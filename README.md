@@ -47,7 +47,7 @@ results. Figures are from run 018 unless another run is named.
 | IN rate under full debug load | at least 28.8 Gb/s | 30.46 Gb/s | bench workload |
 | OUT rate | at least 10 Gb/s | 17.36 Gb/s | bench workload |
 | Starting utilization | 53% | 53.0% (56.9% final) | floorplan, sign-off |
-| SLVT share | at most 35% | 1.8% | runs/checks_001.rst |
+| SLVT share | at most 35% | 2.6% | runs/checks_002.rst, run 025 |
 | Static IR drop, 3 mW per macro added | at most 3% | 0.97% (6.8 mV) at 93.7 mW | sign-off |
 | Size | about 48,000 cells | 42,792 synthesized, 51,996 placed | sign-off |
 | DRC and LVS | clean | clean | sign-off |
