@@ -119,3 +119,9 @@ max    = 4
 [[goal]]
 figure = "bench_max_host_latency_spread_cycles"
 max    = 0
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen netlist,
+# core 217.08 x 108.54 um, die 225.72 x 112.86 um
+[[goal]]
+figure = "die_area_um2"
+max    = 25475.0
