@@ -120,7 +120,7 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.in
 	@grep -E '^(ports:|scan:|Design area|wns|tns)' $(LAYOUT_DIR)/place.log
 	@if [ -s $(LAYOUT_DIR)/place_check_setup.rpt ]; then \
 	    cat $(LAYOUT_DIR)/place_check_setup.rpt; echo "unconstrained or unclocked paths"; false; fi
-	@if grep -v -x -e '  presetn' -e '.*missing set_input_delay.*' $(LAYOUT_DIR)/place_input_delays.rpt; then \
+	@if grep -v -x -e '.*missing set_input_delay.*' $(LAYOUT_DIR)/place_input_delays.rpt; then \
 	    echo "inputs without a delay"; false; fi
 
 # ============================================================================

@@ -95,7 +95,7 @@ set_output_delay {*}$core_clock -min 0   $core_scan_outputs
 set apb_clock [at_mean_arrival pclk]
 
 # North, APB and interrupt
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
+set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr irq}]
 set_input_delay  {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
@@ -112,17 +112,12 @@ set_output_delay {*}$apb_clock -min 0   [get_ports {scan_out[7]}]
 # Clock domain crossings
 # ============================================================================
 
-# clk and pclk are asynchronous. Every crossing lands on a synchronizer or on
-# data held by a handshake, so its delay is bounded to one core period and
-# hold between unrelated edges is not checked.
+# clk and pclk are asynchronous. Every crossing starts at a register and lands
+# on a synchronizer or on data held by a handshake, so its delay is bounded to
+# one core period and hold between unrelated edges is not checked. Each reset
+# crosses from a register of its own clock, so rst_n and presetn keep their
+# port budgets and hold checks at the registers of their own clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# presetn also enters the core clock through a synchronizer, where its 5 ns
-# APB budget would leave nothing of one core period. It is timed as an
-# asynchronous input instead: one core period from the pin to every register,
-# those of the APB clock included, which is tighter than its budget there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]

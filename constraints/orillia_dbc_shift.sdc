@@ -51,7 +51,7 @@ set_load 10 $east_outputs
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-set core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set core_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                             hc_req_valid hc_req_write hc_req_addr hc_req_len hc_req_tag hc_req_data hc_cpl_credit
                             fab_req_credit fab_req_dbg_credit fab_cpl_valid fab_cpl_tag fab_cpl_data fab_cpl_last
                             fab_cpl_status
@@ -73,7 +73,7 @@ set_output_delay {*}$core_clock -min 0    $core_outputs
 
 set apb_clock [at_mean_arrival pclk]
 
-set apb_inputs  [get_ports {scan_in[7] apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
+set apb_inputs  [get_ports {presetn scan_in[7] apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
 set apb_outputs [get_ports {scan_out[7] apb_prdata apb_pready apb_pslverr irq}]
 set_input_delay  {*}$apb_clock -max 3000 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
@@ -85,15 +85,9 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # ============================================================================
 
 # Chains never mix clocks, so shifting crosses no domain. The functional
-# crossings stay bounded to one core period, with no hold check between
-# unrelated edges.
+# crossings, the resets' among them, start at registers and stay bounded to
+# one core period, with no hold check between unrelated edges.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# Each reset also enters the other clock through a synchronizer, where the
-# 3 ns shift budget would leave nothing of one core period. Both are timed as
-# asynchronous inputs instead: one core period from the pin to every register.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]

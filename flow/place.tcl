@@ -115,8 +115,7 @@ report_design_area
 report_wns
 report_tns
 
-# Every constraint check, and apart from it the inputs without a delay: only
-# presetn may be among them, since it is bounded from its pin instead
+# Every constraint check, and apart from it the inputs without a delay
 check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
     -generated_clocks > $out_dir/place_check_setup.rpt
 check_setup -verbose -no_input_delay > $out_dir/place_input_delays.rpt

@@ -5,6 +5,7 @@ module apb_regs (
   input  logic         pclk,
   input  logic         presetn,
   input  logic         rst_n,
+  output logic         presetn_retimed,
 
   // APB4
   input  logic         apb_psel,
@@ -66,6 +67,15 @@ module apb_regs (
   localparam logic [9:0] WORD_INTEN    = 10'h011;
   localparam logic [9:0] WORD_DROPCNT  = 10'h012;
   localparam logic [9:0] WORD_END      = 10'h014;
+
+  // ==========================================================================
+  // presetn launched into clk
+  // ==========================================================================
+
+  // The crossing starts at a register, so presetn keeps its APB budget
+  always_ff @(posedge pclk) begin
+    presetn_retimed <= presetn;
+  end
 
   // ==========================================================================
   // rst_n seen in pclk

@@ -5,6 +5,7 @@ module core_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         presetn,
+  output logic         rst_n_retimed,
   output logic         apb_in_reset,
 
   // register crossing from apb_regs
@@ -65,6 +66,15 @@ module core_regs (
   localparam logic [3:0] IDX_PORTSEL     = 4'd9;
   localparam logic [3:0] IDX_DCCTRL      = 4'd10;
   localparam logic [3:0] IDX_PORTSC      = 4'd11;
+
+  // ==========================================================================
+  // rst_n launched into pclk
+  // ==========================================================================
+
+  // The crossing starts at a register, so rst_n keeps its core budget
+  always_ff @(posedge clk) begin
+    rst_n_retimed <= rst_n;
+  end
 
   // ==========================================================================
   // presetn seen in clk

@@ -137,6 +137,8 @@ module orillia_dbc #(
   // ==========================================================================
 
   logic           apb_in_reset;
+  logic           presetn_retimed;
+  logic           rst_n_retimed;
   logic [57:0]    cfg_dccp;
   logic           cfg_dce;
   logic [31:0]    cfg_ddi1;
@@ -672,7 +674,8 @@ module orillia_dbc #(
   core_regs u_core_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .presetn             (presetn),
+    .presetn             (presetn_retimed),
+    .rst_n_retimed       (rst_n_retimed),
     .apb_in_reset        (apb_in_reset),
     .write_req           (write_req),
     .write_index         (write_index),
@@ -714,7 +717,8 @@ module orillia_dbc #(
   apb_regs u_regs (
     .pclk                (pclk),
     .presetn             (presetn),
-    .rst_n               (rst_n),
+    .rst_n               (rst_n_retimed),
+    .presetn_retimed     (presetn_retimed),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),

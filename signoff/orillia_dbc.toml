@@ -54,22 +54,16 @@ to     = ["u_regs.u_status.data_q"]
 reason = "status word held in clk while its request toggle crosses; loaded on the synchronized toggle"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
+scheme = "synchroniser"
+from   = ["u_core_regs.rst_n_retimed"]
 to     = ["u_regs.u_rst_sync.stage1_q"]
-reason = "the core reset enters pclk through its own synchronizer"
+reason = "the core reset, launched from a clk register, enters pclk through its own synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["presetn"]
+scheme = "synchroniser"
+from   = ["u_regs.presetn_retimed"]
 to     = ["u_core_regs.u_presetn_sync.stage1_q"]
-reason = "the APB reset enters clk through its own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["presetn"]
-to     = ["u_regs.*"]
-reason = "presetn is the APB side's reset, synchronous to pclk; the SDC bounds it as an asynchronous input only because it also enters clk"
+reason = "the APB reset, launched from a pclk register, enters clk through its own synchronizer"
 
 # Power
 [power]
