@@ -210,9 +210,19 @@ $(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
 # Sign-off: every check on the streamed design
 # ============================================================================
 
+# Sign-off and the project's checks both run, whichever fails; the target
+# fails at the end if either did
 signoff: $(FINAL_DIR)/orillia_dbc.gds
-	signoff run signoff/orillia_dbc.toml -j 8 --out build/signoff/full
-	$(MAKE) checks checks-faults
+	@status=0; \
+	signoff run signoff/orillia_dbc.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks checks-faults || status=$$((status + 2)); \
+	case $$status in \
+	  0) echo "sign-off and the project's checks passed" ;; \
+	  1) echo "sign-off failed; the project's checks passed" ;; \
+	  2) echo "sign-off passed; the project's checks failed" ;; \
+	  *) echo "sign-off and the project's checks failed" ;; \
+	esac; \
+	exit $$(( status != 0 ))
 
 # ============================================================================
 # Checks
