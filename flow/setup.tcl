@@ -2,7 +2,12 @@
 # setup.tcl : SS timing views and settings shared by every stage
 # ----------------------------------------------------------------------------
 
-set_thread_count 8
+# Eight threads unless FLOW_THREADS says otherwise, so that runs repeat
+set flow_threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+}
+set_thread_count $flow_threads
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
