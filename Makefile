@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/analyses.mk
 include models/model.mk
 include scripts/checks.mk
 
@@ -281,6 +282,22 @@ timing: $(LAYOUT_DIR)/place.def
 	FLOW_OUT=$(LAYOUT_DIR) FLOW_STAGE=place FLOW_MODE=shift FLOW_SDC=$(SDC_SHIFT) \
 	    $(ROUTER) flow/report_timing.tcl > $(LAYOUT_DIR)/timing_shift.log 2>&1 || (tail $(LAYOUT_DIR)/timing_shift.log; false)
 	@grep -h '^timing' $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log
+
+# Worst slack of the reset ports at their own clocks' registers, and of their
+# retimed copies into the other clock's synchronizer, at SS and FF in each mode
+RESET_DIR := build/checks/resets
+
+report-resets:
+	@$(MAKE) --no-print-directory checks-design $(CLOCK_SPEF)
+	@mkdir -p $(RESET_DIR)
+	@status=0; \
+	for corner in SS FF; do for mode in func shift; do \
+	  RESET_DEF=$(CHECKS_DEF) RESET_SPEF=$(CLOCK_SPEF) RESET_SDC=constraints/orillia_dbc_$$mode.sdc \
+	  RESET_CORNER=$$corner RESET_MODE=$$mode $(OPENROAD) scripts/reset_paths.tcl \
+	    > $(RESET_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^RESET|^reset|Error' $(RESET_DIR)/$${corner}_$$mode.log; \
+	done; done; \
+	exit $$status
 
 # The picture in the README, from the finished design, halved to a small file
 layout-image: $(FINAL_DIR)/orillia_dbc.def
