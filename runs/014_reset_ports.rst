@@ -57,14 +57,14 @@ each reset at the registers of its own clock, and of each retimed copy into
 the other clock's synchronizer. The table below lists them in functional mode;
 the shift mode gives the same hold figures.
 
-==========================================  ==========  ==========  ==========
-Path                                        Setup SS    Hold SS     Hold FF
-==========================================  ==========  ==========  ==========
-``rst_n`` to ``clk`` registers              +106.6 ps   +38.7 ps    +24.8 ps
-``presetn`` to ``pclk`` registers           +3980.6 ps  +166.2 ps   +73.3 ps
-``rst_n_retimed`` to ``pclk`` synchronizer  +844.5 ps   not checked not checked
-``presetn_retimed`` to ``clk`` synchronizer +847.2 ps   not checked not checked
-==========================================  ==========  ==========  ==========
+===========================================  ==========  ===========  ===========
+Path                                         Setup SS    Hold SS      Hold FF
+===========================================  ==========  ===========  ===========
+``rst_n`` to ``clk`` registers               +106.6 ps   +38.7 ps     +24.8 ps
+``presetn`` to ``pclk`` registers            +3980.6 ps  +166.2 ps    +73.3 ps
+``rst_n_retimed`` to ``pclk`` synchronizer   +844.5 ps   not checked  not checked
+``presetn_retimed`` to ``clk`` synchronizer  +847.2 ps   not checked  not checked
+===========================================  ==========  ===========  ===========
 
 The two crossing paths have a setup bound of one core period and no hold
 check, as every crossing between the unrelated clocks. With the SDC of commit
