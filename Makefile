@@ -213,7 +213,7 @@ $(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
 
 # Sign-off and the project's checks both run, whichever fails; the target
 # fails at the end if either did
-signoff: $(FINAL_DIR)/orillia_dbc.gds
+signoff: $(FINAL_DIR)/orillia_dbc.gds handoff
 	@status=0; \
 	signoff run signoff/orillia_dbc.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks checks-faults || status=$$((status + 2)); \
@@ -304,3 +304,90 @@ layout-image: $(FINAL_DIR)/orillia_dbc.def
 	IMAGE_DEF=$(FINAL_DIR)/orillia_dbc.def IMAGE_PNG=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1
 	python3 scripts/shrink_png.py $(LAYOUT_DIR)/layout_full.png doc/layout.png
+
+# ============================================================================
+# Hand-off views: GDS, LEF abstract, timing models, netlists, SPEF, SDC
+# ============================================================================
+
+# Built from the signed-off layout in build/flow/final into build/handoff.
+# The abstract and the four timing models are also committed as the released
+# views in views/.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_FINAL   ?= $(FINAL_DIR)
+HANDOFF_THREADS := 4
+HANDOFF_ENV      = FLOW_THREADS=$(HANDOFF_THREADS) FLOW_OUT=$(HANDOFF_DIR) \
+                   HANDOFF_DEF=$(HANDOFF_FINAL)/orillia_dbc.def
+HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/,orillia_dbc.lef orillia_dbc.spef orillia_dbc.v \
+                     orillia_dbc_physical.v orillia_dbc_pg.v orillia_dbc_func.sdc orillia_dbc_shift.sdc)
+HANDOFF_CORNERS := ss_func ss_shift ff_func ff_shift
+HANDOFF_MODELS  := $(foreach view,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orillia_dbc_$(view).lib)
+VIEWS           := orillia_dbc.lef $(foreach view,$(HANDOFF_CORNERS),orillia_dbc_$(view).lib)
+
+.PHONY: handoff views read-views read-views-fault
+
+handoff: $(HANDOFF_DIR)/orillia_dbc.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS)
+	tools/check_views.sh $(filter-out %.gds,$^)
+	@grep -h -E '^(port|insertion)' $(HANDOFF_DIR)/work/handoff.log $(HANDOFF_DIR)/work/model_*.log
+
+$(HANDOFF_DIR)/orillia_dbc.gds: $(HANDOFF_FINAL)/orillia_dbc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_FINAL)/orillia_dbc.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) \
+                     flow/handoff.tcl flow/handoff_files.tcl
+	@mkdir -p $(HANDOFF_DIR)/work
+	$(HANDOFF_ENV) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
+	    $(ROUTER) flow/handoff.tcl > $(HANDOFF_DIR)/work/handoff.log 2>&1 || (tail -20 $(HANDOFF_DIR)/work/handoff.log; false)
+	$(ROUTER_LOG_CHECK) $(HANDOFF_DIR)/work/handoff.log
+	@grep -E '^(slack handoff|handoff:)' $(HANDOFF_DIR)/work/handoff.log
+
+# One session for each corner and mode, with that corner alone loaded
+$(HANDOFF_DIR)/orillia_dbc_%.lib: $(HANDOFF_DIR)/orillia_dbc.spef $(HANDOFF_FINAL)/orillia_dbc.def \
+                                  $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_model.tcl flow/handoff_files.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) HANDOFF_MODE=$(word 2,$(subst _, ,$*)) \
+	    HANDOFF_SDC=constraints/orillia_dbc_$(word 2,$(subst _, ,$*)).sdc \
+	    $(ROUTER) flow/handoff_model.tcl > $(HANDOFF_DIR)/work/model_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/work/model_$*.log; false)
+	$(ROUTER_LOG_CHECK) $(HANDOFF_DIR)/work/model_$*.log
+	@grep -E '^model' $(HANDOFF_DIR)/work/model_$*.log
+
+# The released views, copied from a release build
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) views/
+
+# Each timing model with the abstract, read back in a session of its own and
+# timed in a small top against the port budgets
+READ_VIEWS_DIR ?= views
+READ_VIEWS_OUT := build/read_views
+VIEWS_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
+
+define read_views
+	VIEWS_LEF=$(1) VIEWS_LIB=$(READ_VIEWS_DIR)/orillia_dbc_$(2).lib VIEWS_CORNER=$(word 1,$(subst _, ,$(2))) \
+	VIEWS_MODE=$(word 2,$(subst _, ,$(2))) VIEWS_OUT=$(3) $(VIEWS_OPENROAD) scripts/read_views.tcl
+endef
+
+read-views:
+	@mkdir -p $(READ_VIEWS_OUT)
+	@status=0; \
+	$(foreach view,$(HANDOFF_CORNERS), \
+	  rm -rf $(READ_VIEWS_OUT)/$(view); \
+	  $(call read_views,$(READ_VIEWS_DIR)/orillia_dbc.lef,$(view),$(READ_VIEWS_OUT)/$(view)) \
+	    > $(READ_VIEWS_OUT)/$(view).log 2>&1 || status=1; \
+	  grep -E '^(views|pins|FAIL|READ)' $(READ_VIEWS_OUT)/$(view).log;) \
+	printf '%-4s %-6s %-14s %-4s %6s %9s %9s %9s %9s  %s\n' Corner Mode Port Dir Budget Late Margin Early Margin Verdict; \
+	cat $(READ_VIEWS_OUT)/*/ports.txt; \
+	exit $$status
+
+# An abstract that lost the pin hc_req_valid must fail
+read-views-fault:
+	@mkdir -p $(READ_VIEWS_OUT)/fault
+	sed '/^  PIN hc_req_valid$$/,/^  END hc_req_valid$$/d' $(READ_VIEWS_DIR)/orillia_dbc.lef \
+	    > $(READ_VIEWS_OUT)/fault/orillia_dbc.lef
+	@if $(call read_views,$(READ_VIEWS_OUT)/fault/orillia_dbc.lef,ss_func,$(READ_VIEWS_OUT)/fault) \
+	    > $(READ_VIEWS_OUT)/fault/read.log 2>&1; then \
+	    echo "the read-back passed an abstract without hc_req_valid"; false; \
+	elif grep -q '^FAIL: pin hc_req_valid is in the Liberty but not in the LEF' $(READ_VIEWS_OUT)/fault/read.log; then \
+	    grep -E '^(FAIL|READ)' $(READ_VIEWS_OUT)/fault/read.log; echo "abstract without a pin failed as it must"; \
+	else \
+	    tail -n 12 $(READ_VIEWS_OUT)/fault/read.log; echo "the read-back failed for another reason"; false; \
+	fi
