@@ -74,3 +74,25 @@ workload = "test=workload,seed=1"
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 4-byte aligned, so the low two address bits are ignored"
+
+# Released views: the abstract and the four timing models of views/ equal
+# those that make handoff builds from the signed-off layout
+[[rebuilt]]
+committed = "views/orillia_dbc.lef"
+built     = "build/handoff/orillia_dbc.lef"
+
+[[rebuilt]]
+committed = "views/orillia_dbc_ss_func.lib"
+built     = "build/handoff/orillia_dbc_ss_func.lib"
+
+[[rebuilt]]
+committed = "views/orillia_dbc_ss_shift.lib"
+built     = "build/handoff/orillia_dbc_ss_shift.lib"
+
+[[rebuilt]]
+committed = "views/orillia_dbc_ff_func.lib"
+built     = "build/handoff/orillia_dbc_ff_func.lib"
+
+[[rebuilt]]
+committed = "views/orillia_dbc_ff_shift.lib"
+built     = "build/handoff/orillia_dbc_ff_shift.lib"
