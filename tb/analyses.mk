@@ -46,10 +46,10 @@ GATE_FINAL   := build/flow/final
 GATE_NETLIST ?= $(GATE_DIR)/design/orillia_dbc.v
 GATE_BINARY  := $(GATE_DIR)/verilator/V$(BENCH_TOP)
 
-# Cells are modelled from the kit's Liberty functions, flops with
-# nonblocking updates. The kit's own Verilog models update their flops at
-# once, so in a zero-delay run a flop behind a longer clock path takes data
-# from a flop that has already changed.
+# Cells are modelled from the kit's Liberty functions, with flops loaded by
+# nonblocking assignment. The kit's own Verilog models load their flops at
+# once, so in a run without delays a flop can take the value that another
+# flop loaded on the same edge.
 GATE_MODELS  := $(GATE_DIR)/models/cells.v $(GATE_DIR)/models/clock_gates.v
 GATE_MACROS  := sim/icg_cell.sv sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
 GATE_FILES    = $(GATE_MODELS) $(GATE_MACROS) $(GATE_NETLIST) $(BENCH_SOURCES)
