@@ -391,14 +391,46 @@ pipeline, about 1,010 cycles, so 32 tags give 4,096 / 1,010 = 4.06 bytes a
 cycle (32.4 Gb/s) with 128-byte aligned buffers. The 32-bit port carries at
 most 4 bytes a cycle (32 Gb/s), so the port sets the IN rate. With a buffer
 that is not 128-byte aligned each 1024-byte packet takes 9 reads, and 32 tags
-then give 28.8 Gb/s with no margin. The workload therefore uses aligned
-buffers.
+then give 28.8 Gb/s with no margin. The released design has 64 tags, which
+give 57.7 Gb/s even then. The workload places each IN buffer at a random
+offset in its 16-byte line, so most of its packets take 9 reads.
 
 OUT data takes one 16-byte write request per 16 bytes, and debug requests take
 at most one slot in four, so OUT writes are capped at 32 Gb/s less the read,
 TRB and event requests. The debug request loop is 5 engine cycles plus up to 20
 in the fabric, and 8 credits over 25 cycles (0.32 a cycle) cover the quarter
 slot rate.
+
+The workload run measures these rates and the host-path latency with a
+1,000-cycle round trip. The next table gives its figures from run 034, on the
+RTL and on the routed netlist of run 025 with the released 64 tags, and on the
+RTL with 16 tags. The netlist runs without delays, from a random start state,
+with ``scan_en`` at 0.
+
+==============================  ==========  ==========  ==========  ==================
+Figure                          RTL,        Netlist,    RTL,        Goal
+                                64 tags     64 tags     16 tags
+==============================  ==========  ==========  ==========  ==================
+``in_gbps``                     30.46       30.46       13.06       28.8, or 10 at 16
+``out_gbps``                    17.36       17.64       1.73        10
+``host_latency_cycles``         3           3           3           at most 4
+``host_latency_spread_cycles``  0           0           0           0
+==============================  ==========  ==========  ==========  ==================
+
+The routed netlist keeps every host request, completion and credit at 3 cycles
+under full debug load, as the RTL does. Its OUT figure differs from the RTL's
+only through the bench's random stimulus.
+
+At 16 tags the tags set the IN rate, at most 14.4 Gb/s with the workload's
+buffers, and IN reaches 13.06 Gb/s against the specification's 10 Gb/s. OUT
+reaches 1.73 Gb/s. Each event write is followed by a fence read, which holds
+the write lane until it gets a tag, and a free tag goes to the read lane first.
+With every tag taken by IN reads a fence waited up to 5,183 cycles, and the OUT
+writes queued behind it stopped for 20,000 cycles. The specification's
+statement that 16 tags carry a 10 Gb/s port in both directions therefore holds
+for IN but not for OUT in this workload, whose port offers IN at 32 Gb/s. A
+port held to 10 Gb/s has not been measured, since the bench's port model has
+no rate setting.
 
 6 Floorplan
 ===========
