@@ -195,7 +195,8 @@ module ring_dma #(
   end
 
   assign read_counted = (read_op == OP_READ_IN) | (read_op == OP_READ_STR);
-  assign read_request = read_settled & ~read_closing & tag_free;
+  // A waiting fence takes a free tag first (write lane below)
+  assign read_request = read_settled & ~read_closing & tag_free & ~fence_request;
   assign read_issue   = read_request & ~offer_valid;
 
   // ==========================================================================
@@ -281,6 +282,8 @@ module ring_dma #(
   assign write_busy = out_active | evt_pending | fence_pending;
 
   // Reads go first. They are few, and each waits a round trip for its tag.
+  // A fence takes a free tag ahead of them, since the whole write lane waits
+  // on it, and with few tags the reads would otherwise take every one.
   assign out_request   = out_active & rx_ready;
   assign evt_request   = evt_pending;
   assign fence_request = fence_pending & ~evt_pending & tag_free;
