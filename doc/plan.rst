@@ -402,17 +402,17 @@ in the fabric, and 8 credits over 25 cycles (0.32 a cycle) cover the quarter
 slot rate.
 
 The workload run measures these rates and the host-path latency with a
-1,000-cycle round trip. The next table gives its figures from run 034, on the
-RTL and on the routed netlist of run 025 with the released 64 tags, and on the
-RTL with 16 tags. The netlist runs without delays, from a random start state,
-with ``scan_en`` at 0.
+1,000-cycle round trip. The next table gives its figures on the RTL and on the
+routed netlist of run 025 with the released 64 tags (run 028), and on the RTL
+with 16 tags after commit 7662b9f (record 016). The netlist runs without
+delays, from a random start state, with ``scan_en`` at 0.
 
 ==============================  ==========  ==========  ==========  ==================
 Figure                          RTL,        Netlist,    RTL,        Goal
                                 64 tags     64 tags     16 tags
 ==============================  ==========  ==========  ==========  ==================
-``in_gbps``                     30.46       30.46       13.06       28.8, or 10 at 16
-``out_gbps``                    17.36       17.64       1.73        10
+``in_gbps``                     30.46       30.46       11.52       28.8, or 10 at 16
+``out_gbps``                    17.36       17.64       13.46       10
 ``host_latency_cycles``         3           3           3           at most 4
 ``host_latency_spread_cycles``  0           0           0           0
 ==============================  ==========  ==========  ==========  ==================
@@ -422,15 +422,14 @@ under full debug load, as the RTL does. Its OUT figure differs from the RTL's
 only through the bench's random stimulus.
 
 At 16 tags the tags set the IN rate, at most 14.4 Gb/s with the workload's
-buffers, and IN reaches 13.06 Gb/s against the specification's 10 Gb/s. OUT
-reaches 1.73 Gb/s. Each event write is followed by a fence read, which holds
-the write lane until it gets a tag, and a free tag goes to the read lane first.
-With every tag taken by IN reads a fence waited up to 5,183 cycles, and the OUT
-writes queued behind it stopped for 20,000 cycles. The specification's
-statement that 16 tags carry a 10 Gb/s port in both directions therefore holds
-for IN but not for OUT in this workload, whose port offers IN at 32 Gb/s. A
-port held to 10 Gb/s has not been measured, since the bench's port model has
-no rate setting.
+buffers. Each event write is followed by a fence read, which holds the write
+lane until it has a tag. A waiting fence takes a free tag ahead of the read
+lane, so its wait is bounded by one round trip. Before that rule a free tag went
+to the reads first, a fence waited up to 5,183 cycles behind IN reads, and OUT
+fell to 1.73 Gb/s (run 028). With it, both directions carry more than the
+specification's 10 Gb/s at 16 tags in a workload whose port offers IN at
+32 Gb/s. A port held to 10 Gb/s has not been measured, since the bench's port
+model has no rate setting.
 
 6 Floorplan
 ===========

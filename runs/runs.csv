@@ -28,3 +28,5 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 025,GDS,52442,13434,57,55.0,0.0,560.7,11.0,0,0,012_bus_layers.rst
 026,sign-off items,52442,,,56.9,0.0,564.3,10.6,,0,013_signoff_items.rst
 027,GDS and sign-off items,52365,13401,57,98.1,0.0,650.1,10.3,0,0,014_reset_ports.rst
+028,bench analyses,,,,,,,,,,015_gate_latency_tags16.rst
+029,bench,,,,,,,,,,016_fence_tags.rst

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 034_gate_latency_tags16.rst : workload on the routed netlist and at 16 tags
+.. 015_gate_latency_tags16.rst : workload on the routed netlist and at 16 tags
 .. ----------------------------------------------------------------------------
 
 ======================================================
-Run 034: workload on the routed netlist and at 16 tags
+Run 028: workload on the routed netlist and at 16 tags
 ======================================================
 
 1 Runs
