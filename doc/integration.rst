@@ -1,0 +1,368 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : integration notes of ORILLIA-DBC for the chip
+.. ----------------------------------------------------------------------------
+
+==================================
+ORILLIA-DBC Integration Notes
+==================================
+
+1 Design
+========
+
+ORILLIA-DBC is one flat ASAP7 block on the upstream memory path of the
+chipset's USB host controller. The host controller abuts its west edge, the
+fabric router lies across a channel to the east, the four root ports enter on
+the south edge, and APB, interrupt, scan, clocks and resets are on the north
+edge. Its ports and protocols are given in the interface specification, and
+its floorplan in the design plan.
+
+The figures below are from run 036, which built the hand-off views from the
+layout of run 027 (final DEF with SHA-256 prefix ``ac1a912c846f865f``), unless
+another run is named. The design is not signed off yet. Cells marked
+*final run* are filled from the final sign-off run, and the views are then
+built again from its layout (section 10).
+
+2 Outline and origin
+====================
+
+The block is a 2:1 rectangle with its long side east-west. The abstract's
+origin is the lower left corner of the die. The block is placed unrotated
+(R0), since each of its edges faces a fixed neighbour. The outline figures are
+given below.
+
+===================  ==========================================  ============
+Figure               Value                                       Source
+===================  ==========================================  ============
+Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 036
+Core                 217.08 x 108.54 um, from (4.32, 2.16) um    design plan
+Row height           0.27 um, site ``asap7sc7p5t``               run 027
+Macros               20 register files, none on the outline      run 027
+===================  ==========================================  ============
+
+3 Pins
+======
+
+Every signal pin lies on the outline, on the layer and at the position that
+the router placed it. The next table gives each interface by edge. Positions
+count along the edge from the origin, in y on the west and east edges and in x
+on the south and north edges. The abstract lists every pin's rectangle.
+
+=====  ========================  ====  ===========  =====================
+Edge   Interface                 Pins  Layers       Position (um)
+=====  ========================  ====  ===========  =====================
+West   ``hc_cpl_*``              140   M4, M6       37.65 to 56.36
+West   ``hc_cpl_credit``         1     M4           39.37
+West   ``hc_req_*``              210   M4, M6       56.46 to 74.26
+West   ``hc_req_credit``         1     M6           74.90
+East   ``fab_cpl_credit``        1     M6           36.50
+East   ``fab_cpl_*``             140   M4, M6       39.08 to 56.36
+East   ``fab_cpl_dbg_credit``    1     M4           45.32
+East   ``fab_req_*``             210   M4, M6       56.46 to 76.05
+East   ``fab_req_dbg_credit``    1     M4           57.80
+East   ``fab_req_credit``        1     M4           72.20
+South  ``rp0_*``                 86    M5, M7       49.45 to 54.42
+South  ``rp1_*``                 86    M5, M7       83.82 to 110.80
+South  ``rp2_*``                 86    M5, M7       114.92 to 143.25
+South  ``rp3_*``                 86    M5, M7       171.37 to 176.17
+North  ``apb_*``                 85    M5, M7       11.34 to 52.04
+North  ``irq``                   1     M5           46.00
+North  ``scan_*``                17    M5, M7       72.30 to 99.28
+North  ``pclk``                  1     M5           103.88
+North  ``clk``                   1     M7           108.18
+North  ``rst_n``, ``presetn``    2     M7, M5       112.91
+=====  ========================  ====  ===========  =====================
+
+The edges carry 352 (west), 354 (east), 344 (south) and 107 (north) signal
+pins, 1,157 in all. A root port has 86 pins, since ``rx_ready`` and
+``tx_ready`` are two bits wide and ``tx_stall`` is added to the plan's list. Pin
+shapes are 0.024 um (M4, M5) or 0.032 um (M6, M7) wide and reach 0.069 to
+0.084 um into the block. The west pins face the host controller across the
+abutment, so its pins must lie at the same positions.
+
+4 Clocks
+========
+
+The block has two clocks, asynchronous to each other, each with its own tree.
+The next table gives the periods by mode.
+
+=========  ================  ===============  =================================
+Clock      ``func``          ``shift``        Clocked units
+=========  ================  ===============  =================================
+``clk``    1.0 ns (1.0 GHz)  10 ns (100 MHz)  every unit but the APB registers
+``pclk``   10 ns (100 MHz)   10 ns (100 MHz)  APB register file, its crossings
+=========  ================  ===============  =================================
+
+The insertion delay from the clock port to the registers is given below at
+each corner, with the specification's driver (BUFx2_ASAP7_75t_R) on the port
+and the block's 5% derates. The mean is the arrival that the port budgets count
+from (section 7), so the chip's registers on the block's port paths should be
+clocked at that time. The latest ``clk`` pin is a register file's clock pin.
+
+==========  ======  ===========  ===========  ====================  =========
+Clock       Corner  Earliest     Mean         Latest                Source
+==========  ======  ===========  ===========  ====================  =========
+``clk``     SS      185.5 ps     211.3 ps     257.0 ps (estimate)   run 036
+``clk``     FF      109.9 ps     127.0 ps     154.4 ps (estimate)   run 036
+``pclk``    SS      107.3 ps     119.6 ps     131.7 ps              run 036
+``pclk``    FF      66.1 ps      73.6 ps      80.8 ps               run 036
+``clk``     SS      *final run*  *final run*  *final run*           final run
+``clk``     FF      *final run*  *final run*  *final run*           final run
+``pclk``    SS      *final run*  *final run*  *final run*           final run
+``pclk``    FF      *final run*  *final run*  *final run*           final run
+==========  ======  ===========  ===========  ====================  =========
+
+The timing models give the clock tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin, against the transition at the pin.
+At a transition of 0 they are 181.7 to 227.9 ps for ``clk`` and 98.3 to
+107.6 ps for ``pclk`` at SS, and 109.1 to 139.3 ps and 62.7 to 68.8 ps at FF
+(run 036).
+
+The block's hold was closed with the port driven by BUFx2_ASAP7_75t_R. With an
+ideal edge at ``clk`` (transition 0), one scan path inside the block misses
+hold at FF by 1.2 ps (``u_mux.u_store.store_q[118][6]``, run 036). The
+block's timing therefore holds for an edge at ``clk`` like that of this
+driver, and the chip must not drive the port with a faster one.
+
+5 Resets
+========
+
+Both resets are synchronous and active low, and each is sampled by a register
+of its own clock before it crosses to the other. The table below gives their
+timing and their minimum length, which the interface specification sets in
+section 7.
+
+=============  ===========  ========  ==================================
+Reset          Clock        Budget    Minimum length
+=============  ===========  ========  ==================================
+``rst_n``      ``clk``      500 ps    4 ``pclk`` cycles (40 ns)
+``presetn``    ``pclk``     5 ns      4 ``pclk`` cycles (40 ns)
+=============  ===========  ========  ==================================
+
+``rst_n`` is the chipset's host-path reset and must be the same signal that
+resets the host controller and the fabric router, released on the same ``clk``
+edge, since the credits of the three start again from their reset counts. The
+block accepts a beat or a credit in the first cycle after its release. While a
+reset is asserted, the credit outputs, ``hc_cpl_valid``, ``fab_req_valid``,
+``rpN_rx_ready`` and ``rpN_tx_valid`` are 0 (``rst_n``), and ``apb_pready``
+is 0 (``presetn``). The effect of each reset alone is given in the interface
+specification, section 7.
+
+6 Modes and scan
+================
+
+The block has two modes, told apart by ``scan_en`` alone, as the next table
+gives.
+
+=========  =============  ==========================================================
+Mode       ``scan_en``    Operation
+=========  =============  ==========================================================
+``func``   0              normal operation at the clocks of section 4
+``shift``  1              every flop takes its scan input and every clock gate is
+                          open; both clocks at 100 MHz
+=========  =============  ==========================================================
+
+To enter shift, the chip holds ``scan_en`` at 1 and runs both clocks at
+100 MHz. ``scan_en`` drives a buffer tree to every flop's and clock gate's
+test enable. Each mode holds it constant, so neither the block's constraints
+nor its timing models time it, and the chip changes it only between modes. A
+chain shifts out after as many cycles as it has flops, 1,476 at most. The
+chains are given below.
+
+=====  ========  ================================  =======  =============
+Chain  Clock     Ports                             Flops    Polarity
+=====  ========  ================================  =======  =============
+0      ``clk``   ``scan_in[0]``, ``scan_out[0]``   1,476    non-inverting
+1      ``clk``   ``scan_in[1]``, ``scan_out[1]``   1,472    non-inverting
+2      ``clk``   ``scan_in[2]``, ``scan_out[2]``   1,472    non-inverting
+3      ``clk``   ``scan_in[3]``, ``scan_out[3]``   1,472    non-inverting
+4      ``clk``   ``scan_in[4]``, ``scan_out[4]``   1,472    non-inverting
+5      ``clk``   ``scan_in[5]``, ``scan_out[5]``   1,472    non-inverting
+6      ``clk``   ``scan_in[6]``, ``scan_out[6]``   1,472    non-inverting
+7      ``pclk``  ``scan_in[7]``, ``scan_out[7]``   387      non-inverting
+=====  ========  ================================  =======  =============
+
+The chain lengths and polarities are those of the final netlist of run 027,
+traced by the project's scan chain script in run 036. Every scan flop is an
+SDFHx1 with an inverting output, and the inversions along each chain are even
+in number. No chain mixes clocks or ends on a synchronizer's first stage, and
+every one of the 10,695 flops is on a chain.
+
+7 Port budgets
+==============
+
+The port budgets are the specification's. Each counts from the mean clock
+arrival at the block's registers (section 4), and each input is driven by
+BUFx2_ASAP7_75t_R, whose delay counts inside the budget. The table below gives
+them in ``func``. In ``shift`` every port has 3 ns against its clock, and the
+earliest time is 0 for every port in both modes.
+
+==============================================  ========  =====  ===========  ===========
+Ports                                           Clock     Edge   Budget       Output load
+==============================================  ========  =====  ===========  ===========
+``hc_req_*``, ``hc_cpl_*``                      ``clk``   west   350 ps       4 fF
+``fab_req_*``, ``fab_cpl_*``                    ``clk``   east   500 ps       10 fF
+``rpN_*``                                       ``clk``   south  450 ps       6 fF
+``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``   north  500 ps       6 fF
+``apb_*``, ``irq``, ``presetn``                 ``pclk``  north  5 ns         6 fF
+``scan_in[7]``, ``scan_out[7]``                 ``pclk``  north  500 ps       6 fF
+==============================================  ========  =====  ===========  ===========
+
+The views were read back in a top that puts a register on each side of the
+west request valid, the east request valid, the APB select and APB read data
+bit 0 (section 10.2). The next table compares the margin of each port
+against its budget, as read through the views, with the block's own slack
+under its constraints.
+
+=================  =========================  =========================
+Port               Setup at SS: model, block  Hold at FF: model, block
+=================  =========================  =========================
+``hc_req_valid``   +417.9 ps, +410.1 ps       +73.1 ps, +27.9 ps
+``fab_req_valid``  +298.6 ps, +247.4 ps       +87.0 ps, +65.7 ps
+``apb_psel``       +4067.4 ps, +4080.0 ps     +48.1 ps, +24.8 ps
+``apb_prdata[0]``  +4770.6 ps, +4752.9 ps     +79.6 ps, +68.1 ps
+=================  =========================  =========================
+
+A top timed with ideal clocks reads the models' arcs against their clock tree
+paths, the earliest for setup checks at inputs and the latest for hold checks
+and for outputs, where the budgets count from the mean. Read that way, the
+margins came out up to 51 ps larger than the block's own, at output setup and
+at input hold (run 036). The block's own figures are the ones that hold. A chip
+that times the block through its models does so with propagated clocks, where
+the arcs count from the clock pin.
+
+8 Power
+=======
+
+The block has one supply, VDD (0.63 V at SS, 0.77 V at FF) and VSS, on a mesh
+of M8 and M9 straps over the whole core. The supply pins of the abstract are
+these straps, as the next table gives.
+
+=====  =========  ======  ======  =====  ======================  ==========================
+Layer  Direction  Width   Pitch   Net    Straps                  Extent
+=====  =========  ======  ======  =====  ======================  ==========================
+M9     upright    1.6 um  5.4 um  VDD    40 at x = 7.22 + 5.4 k  y = 2.151 to 110.709 um
+M9     upright    1.6 um  5.4 um  VSS    41 at x = 4.52 + 5.4 k  y = 2.151 to 110.709 um
+M8     across     1.6 um  5.4 um  VDD    20 at y = 5.06 + 5.4 k  x = 7.22 to 219.42 um
+M8     across     1.6 um  5.4 um  VSS    20 at y = 2.36 + 5.4 k  x = 4.52 to 222.12 um
+=====  =========  ======  ======  =====  ======================  ==========================
+
+Positions are the straps' lower or left edges in um, with k counted from 0. A
+VDD strap and its VSS neighbour are 1.1 um apart. The chip feeds the block
+from its own M9 straps or bumps on the block's M9 straps, and needs no
+connection below M8. Inside the block the mesh reaches the cell rails and the
+register files through M7 straps every 5.4 um and via stacks (design plan,
+section 6.4).
+
+Sign-off's static drop inside the block is given below. It is fed at the M9
+pins, with the workload's power and 3 mW added to each register file, and is
+an estimate, since the register files' power comes from their typical-only
+views. The chip's own drop adds to it, and the two together must stay within
+the specification's 3% for each rail.
+
+==============================  ===========================  ===========
+Figure                          Value                        Source
+==============================  ===========================  ===========
+Block power, workload           93.7 mW (estimate)           run 018
+Static drop, worst rail         0.97%, 6.8 mV (estimate)     run 018
+Block power, workload           *final run*                  final run
+Static drop, worst rail         *final run*                  final run
+==============================  ===========================  ===========
+
+9 Routing blockages
+===================
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip places no
+cell and routes no wire over the block. It has no obstruction on M8 and M9,
+where its supply pins are the mesh itself. The specification reserves M8 and
+M9 for power, so the chip runs no signal over the block on these layers either,
+and its own M8 and M9 supply straps that cross the block must coincide with
+the block's straps of the same net. Signal wires reach the pins from outside
+the outline on each pin's own layer. The east pins face a routing channel to
+the fabric router, and the 352 west pins abut the host controller.
+
+10 Views
+========
+
+10.1 Files
+----------
+
+``make handoff`` builds the views below into build/handoff from the
+signed-off layout in build/flow/final, in about a minute on four threads (run
+036). The LEF abstract and the four timing models are also committed in
+views/, and ``make views`` copies them there after a release build. Sign-off holds the committed views
+equal to a fresh build. Each text view names the script that wrote it in its
+header.
+
+============================  ==========================================  ========================
+File                          Content                                     Written by
+============================  ==========================================  ========================
+``orillia_dbc.gds``           the streamed layout that sign-off passed    scripts/stream_gds.py
+``orillia_dbc.lef``           pin-position abstract                       flow/handoff.tcl
+``orillia_dbc_ss_func.lib``   timing model, SS, 0.63 V, 100 C, ``func``   flow/handoff_model.tcl
+``orillia_dbc_ss_shift.lib``  timing model, SS, ``shift``                 flow/handoff_model.tcl
+``orillia_dbc_ff_func.lib``   timing model, FF, 0.77 V, 0 C, ``func``     flow/handoff_model.tcl
+``orillia_dbc_ff_shift.lib``  timing model, FF, ``shift``                 flow/handoff_model.tcl
+``orillia_dbc.v``             netlist without taps and fillers            flow/handoff.tcl
+``orillia_dbc_physical.v``    netlist with every placed cell              flow/handoff.tcl
+``orillia_dbc_pg.v``          every cell with its supplies, for LVS       flow/handoff.tcl
+``orillia_dbc.spef``          parasitics of the routed design             flow/handoff.tcl
+``orillia_dbc_func.sdc``      constraints of ``func``                     flow/handoff.tcl
+``orillia_dbc_shift.sdc``     constraints of ``shift``                    flow/handoff.tcl
+============================  ==========================================  ========================
+
+The kit has one set of extraction rules, so the one SPEF serves SS and FF.
+Each timing model was written in a session of its own with only its corner
+loaded, so that no corner takes another's delays. The models were written
+from the mode's constraints without their driving cells, which would otherwise
+count the clock port's driver into every arc. Their setup and hold checks
+carry the block's derates (5% on cells and nets, 10% on the register files),
+and their clock-to-output arcs do not. No port arc holds clock uncertainty,
+which enters only the minimum period of ``clk`` (905.0 ps at SS). Both were
+shown by writing the SS model again without the derates and without the
+uncertainty (run 036). The chip therefore applies its own cell-delay derate
+and clock uncertainty to the instance as to any cell, and no check derate.
+Path exceptions with ``-through`` or ``-to`` are not in the models, which can
+make them tighter, never looser.
+
+The SDC files are written from a session with both corners loaded, so each
+port delay names the register nearest the mean clock arrival at SS and FF as
+its reference pin, and they read without the project's own SDC helpers.
+
+10.2 Read-back
+--------------
+
+``make read-views`` reads the technology and cell LEFs with the abstract, and
+the cell Liberty of one corner with one timing model, in a fresh OpenROAD
+session for each of the four models. It checks that the LEF and the Liberty
+have the same pins with the same directions, that the supplies have M8 and M9
+shapes and the signals none above M7, and that M1 to M7 are obstructed over the
+outline. It then times the four ports of section 7 in a small top and fails on
+any fault or on a port that misses its budget. ``make read-views-fault`` shows
+that an abstract without the pin ``hc_req_valid`` fails. The record of run 036
+gives what was read and every figure.
+
+11 Estimates
+============
+
+Both register-file macros have a typical view only, with a 10% derate each way
+in place of corners. The figures that rest on them are estimates: the block's
+power and static drop (section 8), the latest ``clk`` insertion, which is at a
+register file's clock pin (section 4), and every arc of the timing models
+whose path passes through a register file.
+
+12 Figures of the final sign-off run
+====================================
+
+The figures below come from the final sign-off run, and replace those of the
+runs named in the sections above.
+
+====================================  ==============  ==========
+Figure                                Value           Source
+====================================  ==============  ==========
+Setup slack, ``func``, SS             *final run*     final run
+Hold slack, FF                        *final run*     final run
+Setup slack, ``shift``, SS            *final run*     final run
+Clock insertion, ``clk``, SS and FF   *final run*     final run
+Static drop, worst rail               *final run*     final run
+Views built from its layout           *final run*     final run
+====================================  ==============  ==========
