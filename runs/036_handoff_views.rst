@@ -182,7 +182,7 @@ propagated clocks at the chip.
 abstract, and the read-back fails on it as it must::
 
    FAIL: pin hc_req_valid is in the Liberty but not in the LEF
-   READ-VIEWS FAIL: 1 faults in ss func
+   READ-VIEWS FAIL: ss func
    abstract without a pin failed as it must
 
 The written SDCs were also read once, without the project's SDC helper, in a

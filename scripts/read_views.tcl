@@ -135,7 +135,7 @@ foreach layer {M8 M9} {
 puts [format "pins %s: %d in the LEF, %d in the Liberty, signal pins by layer %s" $label \
           [dict size $lef_pins] [dict size $lib_pins] $signal_layers]
 if {[llength $failures]} {
-    puts "READ-VIEWS FAIL: [llength $failures] faults in $label"
+    puts "READ-VIEWS FAIL: $label"
     exit 1
 }
 
@@ -272,7 +272,7 @@ puts $handle [join $rows \n]
 close $handle
 
 if {[llength $failures]} {
-    puts "READ-VIEWS FAIL: [llength $failures] faults in $label"
+    puts "READ-VIEWS FAIL: $label"
     exit 1
 }
 puts "READ-VIEWS PASS: $label"
