@@ -77,7 +77,8 @@
       "+test=irq +seed=1",
       "+test=credits +seed=1",
       "+test=order +seed=1",
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=replay +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,7 +9,7 @@ BENCH_BUILD   ?= build/tb
 BENCH_TOP     := orillia_dbc_tb
 BENCH_PERIOD  ?= 1.0
 BENCH_SEED    ?= 1
-BENCH_RUNS    := host_pass out_align in_align control errors disable resets irq credits order workload
+BENCH_RUNS    := host_pass out_align in_align control errors disable resets irq credits order workload replay
 
 BENCH_RTL     ?= $(wildcard rtl/*.sv)
 BENCH_MODELS  := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv sim/icg_cell.sv

@@ -199,6 +199,10 @@ module orillia_dbc_tb;
 
   localparam int TAGS = 64;
 
+  // pclk of the replay run, 200 ppm slow: its edges move 2 ps against clk
+  // every cycle and pass through every phase of clk in 500 cycles
+  localparam real PCLK_DRIFTING = 10.002;
+
   string  test_name       = "host_pass";
   int     seed            = 1;
   real    clk_period      = 1.0;
@@ -213,6 +217,8 @@ module orillia_dbc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    if (test_name == "replay") pclk_period = PCLK_DRIFTING;
+    void'($value$plusargs("pclk_ns=%f", pclk_period));
     void'($urandom(seed));
   end
 

@@ -197,6 +197,32 @@ function automatic bit fabric_release_held();
   return 1;
 endfunction
 
+// Releases the newest read held back
+function automatic bit fabric_release_newest();
+  int     newest;
+  longint arrival;
+  newest  = -1;
+  arrival = 0;
+  foreach (read_held[t]) begin
+    if (read_busy[t] && read_held[t] && (newest < 0 || read_arrival[t] > arrival)) begin
+      newest  = t;
+      arrival = read_arrival[t];
+    end
+  end
+  if (newest < 0) return 0;
+  read_held[newest]  = 0;
+  read_ready[newest] = 0;
+  return 1;
+endfunction
+
+// Tag of a held read that covers a byte, or -1
+function automatic int fabric_held_covering(longint unsigned addr);
+  foreach (read_held[t]) begin
+    if (read_busy[t] && read_held[t] && addr >= read_addr[t] && addr < read_addr[t] + read_len[t]) return t;
+  end
+  return -1;
+endfunction
+
 function automatic int fabric_held_count();
   int count;
   count = 0;

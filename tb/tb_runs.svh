@@ -266,6 +266,132 @@ task automatic pm1_doorbell_in_flight(int endpoint, int delay);
   software_drain(50000, $sformatf("PM-1 on ring %0d, read returned %0d cycles after the doorbell", endpoint, delay));
 endtask
 
+// A TD of one TRB on either ring, rung at once or not
+task automatic small_td(int endpoint, bit ring = 1);
+  if (endpoint == 0) out_transfer('{$urandom_range(200, 61)}, '{$urandom_range(60, 1)}, '{}, ring);
+  else               in_transfer('{$urandom_range(200, 1)}, '{}, ring);
+endtask
+
+// Waits for a held read that covers a byte, and returns its tag
+task automatic wait_held_covering(longint unsigned addr, string what, output int tag);
+  int waited;
+  waited = 0;
+  tag    = fabric_held_covering(addr);
+  while (tag < 0 && waited < 5000) begin
+    @(posedge clk);
+    waited++;
+    tag = fabric_held_covering(addr);
+  end
+  check(tag >= 0, $sformatf("%s: no read of %h held", what, addr));
+endtask
+
+// PM-14: software writes a TD of one TRB, then a TD of three TRBs whose first
+// TRB it hands over last, as xHCI software does. The prefetch reads the line
+// in between, so the line's second TRB is still a stale TRB of the lap before
+// and the two behind it are owned. Nothing from the stale TRB on may be kept.
+// Software then writes the TRB and rings, while the read is held or after it
+// has landed, and every TRB is processed once, in order.
+task automatic pm14_unowned_not_cached(int endpoint, bit ring_while_held);
+  longint unsigned first;
+  logic [127:0]    handed;
+  logic [127:0]    stale;
+  longint          bytes_before;
+  longint          packets_before;
+  int              tag;
+  string           what;
+
+  what = $sformatf("PM-14 on ring %0d, doorbell %s", endpoint, ring_while_held ? "while the read is held" : "after it landed");
+  software_drain(50000, {what, ": before"});
+  while (ring_enqueue[endpoint] % 8 != 0) small_td(endpoint);
+  software_drain(50000, {what, ": walk at a line start"});
+
+  fabric_hold_ring[endpoint] = 1;
+  small_td(endpoint, 0);
+  bytes_before   = out_stream_total;
+  packets_before = in_packets_total;
+  first = ring_base[endpoint] + 16 * ring_enqueue[endpoint];
+  if (endpoint == 0) out_transfer('{$urandom_range(120, 100), $urandom_range(120, 100), $urandom_range(120, 100)},
+                                  '{$urandom_range(250, 130)}, '{}, 0);
+  else               in_transfer('{$urandom_range(300, 1), $urandom_range(300, 1), $urandom_range(300, 1)}, '{}, 0);
+
+  // The first TRB of the TD still holds a Normal TRB of the lap before
+  for (int i = 0; i < 16; i++) handed[8 * i +: 8] = memory_read(first + i);
+  stale = encode_trb(allocate(endpoint, 64, 0), 64, TRB_NORMAL, !handed[96], 0, 1, 0, 1);
+  memory_write_128(first, stale);
+  doorbell(endpoint);
+  wait_held_covering(first, what, tag);
+  check(tag >= 0 && read_addr[tag] == first - 16 && read_addr[tag] + read_len[tag] >= first + 48,
+        $sformatf("%s: the prefetch read %h to %h, expected the line from %h", what, read_addr[tag],
+                  read_addr[tag] + read_len[tag], first - 16));
+
+  // Software hands the TD over
+  memory_write_128(first, handed);
+  fabric_hold_ring[endpoint] = 0;
+  if (ring_while_held) begin
+    doorbell(endpoint);
+    fabric_release_all();
+  end else begin
+    fabric_release_all();
+    wait_clk(1500);
+    check(out_stream_done == bytes_before && in_packets_done == packets_before,
+          $sformatf("%s: the TD moved data before its doorbell (%0d of %0d OUT bytes, %0d of %0d IN packets)", what,
+                    out_stream_done, bytes_before, in_packets_done, packets_before));
+    doorbell(endpoint);
+  end
+  software_drain(50000, what);
+endtask
+
+// PM-15: the walk waits at a TD that cannot finish (OUT packets not yet sent,
+// or no IN packet taken by the debug host) while the prefetch runs ahead
+// through the Link TRB into the next lap, whose first line still holds TRBs
+// of this lap. None of them may be processed. Once the walk goes on and
+// software writes the next lap and rings, every TRB is processed once.
+task automatic pm15_link_ahead(int endpoint);
+  bytes_t packets[$];
+  bytes_t one[$];
+  longint start_reads;
+  int     waited;
+  string  what;
+
+  what = $sformatf("PM-15 on ring %0d", endpoint);
+  software_drain(50000, {what, ": before"});
+
+  // Second lap or later, with the walk at least 16 TRBs before the Link TRB
+  while (ring_laps[endpoint] == 0 || ring_enqueue[endpoint] < 1 || ring_enqueue[endpoint] > 14) small_td(endpoint);
+  software_drain(50000, {what, ": walk placed"});
+
+  if (endpoint == 1) tx_ready_mode[active_port][1] = 0;
+  start_reads = ring_start_reads[endpoint];
+  while (ring_enqueue[endpoint] != 0) begin
+    if (endpoint == 0) begin
+      one.delete();
+      one.push_back(random_bytes($urandom_range(60, 1)));
+      out_transfer_packets('{$urandom_range(200, 61)}, one, '{}, 0, 0);
+      packets.push_back(one[0]);
+    end else begin
+      in_transfer('{$urandom_range(200, 1)}, '{}, 0);
+    end
+  end
+  doorbell(endpoint);
+
+  waited = 0;
+  while (ring_start_reads[endpoint] == start_reads && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(ring_start_reads[endpoint] != start_reads, $sformatf("%s: the prefetch never read past the Link TRB", what));
+  wait_clk(1000);
+
+  // The walk goes on through this lap and stops at the start of the next
+  if (endpoint == 0) foreach (packets[k]) rx_queue[active_port].push_back(make_packet(1, 0, packets[k]));
+  else               tx_ready_mode[active_port][1] = 1;
+  software_drain(100000, {what, ": end of the lap"});
+  wait_clk(1000);
+
+  for (int k = 0; k < 3; k++) small_td(endpoint, k == 2);
+  software_drain(50000, {what, ": next lap"});
+endtask
+
 task automatic run_in_align();
   host_enable       = 1;
   host_rate         = 30;
@@ -277,6 +403,11 @@ task automatic run_in_align();
   for (int k = 0; k < 6; k++) begin
     pm1_doorbell_in_flight(0, 12 * k);
     pm1_doorbell_in_flight(1, 12 * k);
+  end
+  for (int endpoint = 0; endpoint < 2; endpoint++) begin
+    pm14_unowned_not_cached(endpoint, 1);
+    pm14_unowned_not_cached(endpoint, 0);
+    pm15_link_ahead(endpoint);
   end
 
   for (int offset = 0; offset < 16; offset++) begin
@@ -448,6 +579,7 @@ task automatic run_control();
   reg_check_all();
 
   psc_counts();
+  psc_ack_late_fence();
 endtask
 
 // Waits for a number of event fences held in the fabric
@@ -524,6 +656,66 @@ task automatic psc_counts();
   software_drain(50000, "five pending port changes");
   check(psc_events - psc_before == expected,
         $sformatf("%0d Port Status Change events for %0d bus resets that each set PRC from 0", psc_events - psc_before, expected));
+endtask
+
+// Port Status Change acknowledged behind a held fence. Software clears PRC
+// while the fence of its event is held: the write completes without waiting
+// for memory and PRC reads 0, and nothing is pending. Three more bus resets
+// follow, each acknowledged the same way, and each sets PRC from 0, so each
+// writes an event of its own, at once or once the fence completes. All four
+// events are taken when the fence has completed.
+task automatic psc_ack_late_fence();
+  logic [31:0] value;
+  int          psc_before;
+  longint      written_before;
+  int          waited;
+
+  software_drain(50000, "before acknowledging behind a held fence");
+  reg_read(REG_DCPORTSC, value);
+  check(value[17] == 1 && value[21] == 0 && value[22] == 1,
+        $sformatf("DCPORTSC %h before acknowledging behind a held fence, expected CSC 1 PRC 0 PLC 1", value));
+  psc_before         = psc_events;
+  written_before     = events_written;
+  fabric_hold_events = 1;
+  for (int k = 0; k < 4; k++) begin
+    port_bus_reset(active_port, 20);
+    if (k == 0) begin
+      waited = 0;
+      while ((events_written == written_before || fabric_held_count() == 0) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(events_written == written_before + 1 && fabric_held_count() == 1,
+            $sformatf("port change: %0d events written, %0d fences held", events_written - written_before,
+                      fabric_held_count()));
+    end
+    reg_poll(REG_DCPORTSC, 32'h0020_0000, 32'h0020_0000, 50, $sformatf("PRC after bus reset %0d", k));
+    reg_read(REG_DCST, value);
+    check(value[0] == 0 && irq === 1'b0,
+          $sformatf("DCST %h irq %b with the port change's fence held", value, irq));
+
+    reg_write(REG_DCPORTSC, 32'h0020_0000, 4'b0100);
+    check(fabric_held_count() != 0, "the PRC acknowledge completed only after the held fence");
+    reg_read(REG_DCPORTSC, value);
+    check(value[17] == 1 && value[21] == 0 && value[22] == 1,
+          $sformatf("DCPORTSC %h after PRC was acknowledged behind a held fence, expected CSC 1 PRC 0 PLC 1", value));
+    reconfigure();
+  end
+  reg_read(REG_DCST, value);
+  check(value[0] == 0 && irq === 1'b0, $sformatf("DCST %h irq %b with the fence held", value, irq));
+  $display("NOTE control: %0d of 4 Port Status Change events written while the first one's fence was held",
+           psc_events - psc_before);
+
+  fabric_hold_events = 0;
+  fabric_release_all();
+  software_drain(50000, "port changes acknowledged behind a held fence");
+  wait_clk(500);
+  software_drain(50000, "port changes acknowledged behind a held fence");
+  check(psc_events - psc_before == 4,
+        $sformatf("%0d Port Status Change events for 4 bus resets that each set PRC from 0, acknowledged behind a held fence",
+                  psc_events - psc_before));
+  reg_read(REG_DCPORTSC, value);
+  check(value[21] == 0, $sformatf("DCPORTSC %h after the held fence completed, PRC expected 0", value));
 endtask
 
 // ============================================================================
@@ -1455,6 +1647,77 @@ task automatic pm3_fence_held();
   software_drain(20000, "after the late fence");
 endtask
 
+// Two events written with both fences held, nothing pending yet
+task automatic two_held_events(string what);
+  logic [31:0] value;
+  longint      written_before;
+  int          waited;
+  software_drain(20000, {what, ": before"});
+  handler_on         = 0;
+  fabric_hold_events = 1;
+  written_before     = events_written;
+  in_transfer('{$urandom_range(40, 1)}, '{}, 0);
+  in_transfer('{$urandom_range(40, 1)}, '{}, 1);
+  wait_held(2, what);
+  waited = 0;
+  while (events_written < written_before + 2 && waited < 2000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(events_written == written_before + 2, $sformatf("%s: %0d events written, 2 expected", what,
+                                                        events_written - written_before));
+  wait_clk(200);
+  reg_read(REG_DCST, value);
+  check(value[0] == 0 && irq === 1'b0, $sformatf("%s: DCST %h irq %b with both fences held", what, value, irq));
+endtask
+
+task automatic wait_irq(bit level, int limit, string what);
+  int waited;
+  waited = 0;
+  while (irq !== level && waited < limit) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(irq === level, $sformatf("%s: irq still %b after %0d cycles", what, irq, limit));
+endtask
+
+// PM-16: the fence of the later event completes first and posts both
+// events, so irq rises then, and DCST.ER stays 1 once software has taken
+// the first event alone
+task automatic pm16_fence_out_of_order();
+  logic [31:0] value;
+  two_held_events("PM-16");
+  void'(fabric_release_newest());
+  wait_irq(1, 300, "PM-16: the later fence completed first");
+  software_take(1);
+  wait_clk(300);
+  reg_read(REG_DCST, value);
+  check(value[0] == 1 && irq === 1'b1,
+        $sformatf("PM-16: DCST %h irq %b with the second event posted and not yet taken", value, irq));
+endtask
+
+// PM-17: the earlier fence completes last. With the second event still
+// unread DCST.ER and irq stay 1; with both taken they stay 0.
+task automatic pm17_late_fence(bit both_taken);
+  logic [31:0] value;
+  if (both_taken) begin
+    software_take(1);
+    wait_irq(0, 300, "PM-17: both events taken");
+  end
+  void'(fabric_release_held());
+  repeat (4) begin
+    wait_clk(100);
+    reg_read(REG_DCST, value);
+    check(value[0] == !both_taken && irq === !both_taken,
+          $sformatf("PM-17: DCST %h irq %b after the earlier fence completed late, %0d of 2 events taken", value,
+                    irq, both_taken ? 2 : 1));
+  end
+  if (!both_taken) software_take(1);
+  wait_irq(0, 300, "PM-17: every event taken");
+  fabric_hold_events = 0;
+  handler_on         = 1;
+endtask
+
 task automatic run_irq();
   host_enable = 0;
   software_start(0);
@@ -1531,6 +1794,10 @@ task automatic run_irq();
   handler_on = 1;
 
   pm2_poll_before_fence();
+  pm16_fence_out_of_order();
+  pm17_late_fence(0);
+  pm16_fence_out_of_order();
+  pm17_late_fence(1);
 
   // irq follows INTEN
   reg_write(REG_INTEN, 32'h0);
@@ -1810,6 +2077,96 @@ task automatic run_workload();
 endtask
 
 
+// ============================================================================
+// replay: a write during the replay after rst_n alone, at every step of it
+// and every phase of clk; IN packets queued two deep
+// ============================================================================
+
+// rst_n alone, then a write to DCDDI1 or DCDDI2 issued 0 to 59 pclk cycles
+// after rst_n rises, so that it meets every step of the replay; every third
+// time a write to the other follows at once. DCE alone then re-enables, and
+// the engine must use the replayed addresses and the new values.
+task automatic replay_pacing();
+  for (int offset = 0; offset < 60; offset++) begin
+    logic [11:0] first_register;
+    logic [11:0] second_register;
+    string       what;
+
+    what = $sformatf("replay with a write %0d pclk cycles after rst_n", offset);
+    software_drain(20000, {what, ": before"});
+    handler_stop();
+    irq_check_on = 0;
+    reg_write(REG_DCERDP, 32'(event_ring.base));
+    host_first_request  = 1;
+    fabric_first_credit = 1;
+    core_reset(reset_cycles());
+    regs.core_reset();
+    software_expect_reset();
+    events_on = 0;
+
+    first_register  = (offset % 2 == 0) ? REG_DCDDI1 : REG_DCDDI2;
+    second_register = (offset % 2 == 0) ? REG_DCDDI2 : REG_DCDDI1;
+    repeat (offset) @(posedge pclk);
+    reg_write(first_register, $urandom);
+    if (offset % 3 == 0) reg_write(second_register, $urandom);
+    irq_check_on = 1;
+    reg_check_all();
+
+    software_relayout();
+    device.bus_reset();
+    device.dcr    = 0;
+    context_reads = 0;
+    erst_reads    = 0;
+    software_enable(regs.portsel);
+    handler_on = 1;
+    host_enumerate(active_port);
+    check(context_reads >= 3 && erst_reads >= 1,
+          $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
+    control_request(8'h80, 8'h06, 16'h0100, 16'h0, 16'd18);
+    in_transfer('{$urandom_range(300, 1)});
+    software_drain(50000, what);
+  end
+endtask
+
+// IN packets of one TD each, the debug host taking them at random, so that
+// two wait behind the one on the port: each is sent once and in order, and
+// each TD's event follows its packet. A bus reset then cuts a packet with
+// more queued behind it, and the cut packet is sent again whole first.
+task automatic in_two_queued();
+  int waited;
+  int cut_before;
+  tx_ready_mode[active_port][1] = 2;
+  for (int k = 0; k < 12; k++) in_transfer('{$urandom_range(1000, 300)}, '{}, k == 11);
+  software_drain(50000, "IN packets queued two deep");
+
+  rx_gap_percent = 0;
+  cut_before     = tx_cut[active_port];
+  for (int k = 0; k < 6; k++) in_transfer('{$urandom_range(1000, 600)}, '{}, k == 5);
+  waited = 0;
+  while (!(tx_in_packet[active_port] && tx_current[active_port].data.size() > 200 && in_packets_done >= 1)
+         && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  check(tx_in_packet[active_port], "no IN packet in progress to cut with more queued");
+  port_bus_reset(active_port, 30);
+  check(tx_cut[active_port] == cut_before + 1,
+        $sformatf("%0d IN packets cut by the bus reset", tx_cut[active_port] - cut_before));
+  tx_ready_mode[active_port][1] = 1;
+  control_request(8'h00, 8'h05, 16'd9, 16'h0, 16'h0);
+  control_request(8'h00, 8'h09, 16'h1, 16'h0, 16'h0);
+  software_drain(50000, "IN packets after a bus reset with more queued");
+endtask
+
+task automatic run_replay();
+  host_enable = 1;
+  host_rate   = 30;
+  software_start(0);
+  replay_pacing();
+  in_two_queued();
+endtask
+
+
 endclass
 
 initial begin
@@ -1851,6 +2208,7 @@ initial begin
     "credits":   bench.run_credits();
     "order":     bench.run_order();
     "workload":  bench.run_workload();
+    "replay":    bench.run_replay();
     default:     fail($sformatf("no run named %s", test_name));
   endcase
   bench.finish_run();

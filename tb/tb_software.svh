@@ -48,6 +48,8 @@ int              ring_enqueue [2];
 bit              ring_cycle   [2];
 int              ring_free    [2];
 int              ring_silent  [2];
+int              ring_laps    [2];
+longint          ring_start_reads [2] = '{0, 0};
 
 event_expect     expected_events [2][$];
 longint unsigned out_addr_stream[$];
@@ -232,6 +234,7 @@ function automatic longint software_debug_read(longint unsigned addr, int len, l
   int slot;
   if (addr >= context_addr && addr < context_addr + 'h100) context_reads++;
   if (addr >= erst_addr && addr < erst_addr + 'h10) erst_reads++;
+  for (int e = 0; e < 2; e++) if (addr == ring_base[e]) ring_start_reads[e]++;
   if (!events_on || !event_ring.holds(addr)) return 0;
   slot = (addr - event_ring.base) / 16;
   return slot_written.exists(slot) ? slot_written[slot] : 0;
@@ -279,6 +282,7 @@ function automatic void ring_init(int endpoint, longint unsigned base);
   ring_cycle[endpoint]   = 1;
   ring_free[endpoint]    = ring_slots[endpoint] - 1;
   ring_silent[endpoint]  = 0;
+  ring_laps[endpoint]    = 0;
   for (int s = 0; s < ring_slots[endpoint] - 1; s++) memory_write_128(base + 16 * s, '0);
   memory_write_128(base + 16 * (ring_slots[endpoint] - 1), encode_trb(base, 0, TRB_LINK, 1, 1, 0, 0, 0));
 endfunction
@@ -307,6 +311,7 @@ function automatic longint unsigned ring_put(int endpoint, logic [127:0] trb);
                      encode_trb(ring_base[endpoint], 0, TRB_LINK, ring_cycle[endpoint], 1, 0, 0, 0));
     ring_enqueue[endpoint] = 0;
     ring_cycle[endpoint]   = !ring_cycle[endpoint];
+    ring_laps[endpoint]++;
   end
   return addr;
 endfunction
@@ -599,6 +604,26 @@ task automatic software_consume();
   end
   pointer = event_ring.base + 16 * (events_posted % event_ring.size);
   events_consumed = events_posted;
+  reg_write(REG_DCERDP, pointer[31:0]);
+  events_released = (events_released > events_consumed) ? events_released : events_consumed;
+endtask
+
+// Takes the next count posted events and moves DCERDP past them alone
+task automatic software_take(longint count);
+  longint unsigned pointer;
+  check(events_consumed + count <= events_posted,
+        $sformatf("software takes %0d events with only %0d posted past %0d consumed", count,
+                  events_posted - events_consumed, events_consumed));
+  for (longint k = events_consumed; k < events_consumed + count; k++) begin
+    longint unsigned addr;
+    bit              cycle;
+    addr  = event_ring.base + 16 * (k % event_ring.size);
+    cycle = ((k / event_ring.size) % 2) == 0;
+    check(memory_read(addr + 12) % 2 == cycle,
+          $sformatf("posted event %0d at %h is not in memory with cycle bit %0d", k, addr, cycle));
+  end
+  events_consumed += count;
+  pointer = event_ring.base + 16 * (events_consumed % event_ring.size);
   reg_write(REG_DCERDP, pointer[31:0]);
   events_released = (events_released > events_consumed) ? events_released : events_consumed;
 endtask
