@@ -107,7 +107,7 @@ $(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
 # ============================================================================
 
 INPUTS_place  = $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.odb $(SDC_FUNC) flow/setup.tcl \
-                flow/place.tcl flow/scan_stitch.tcl
+                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl
 COMMAND_place = $(ROUTER) flow/place.tcl
 
 $(STAMPS)/place.in: $(LAYOUT_DIR)/floorplan.def

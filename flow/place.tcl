@@ -99,6 +99,15 @@ puts "scan: scan_en tree of $tree_cells buffers and inverters on [llength $tree_
 repair_timing -setup -skip_pin_swap
 
 # ============================================================================
+# Register columns
+# ============================================================================
+
+# Repair has replaced and added cells between the column registers, and left
+# some of them in a column group. The groups are drawn again from the
+# netlist, so that legalization moves the new cells into their columns.
+source $flow_dir/columns.tcl
+
+# ============================================================================
 # Legalization
 # ============================================================================
 
