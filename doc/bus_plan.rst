@@ -35,10 +35,22 @@ over their whole area, so above them M6 is the only east-west signal layer.
 ==================
 
 Every host-path register stands in one of three columns of the host band, as
-the next table gives. The x windows count from the west core edge. The floorplan
-makes each column a placement region that its registers may not leave, over the
-full height of the band, and the floorplan check holds the placed design to the
-windows.
+the next table gives. The x windows count from the west core edge. Each column
+is split at the band's middle, as the pins are: the request channel's
+registers take the upper half and the completion channel's the lower. The
+floorplan makes each half a placement region that its registers may not leave
+and that other cells may not enter, and the floorplan check holds the placed
+design to the windows.
+
+The logic between column registers joins the region of the registers that it
+feeds: the merge multiplexer and the divert and tag compare logic at the
+centre, the reset gates in front of the data pins, and the inverter behind
+each register's QN. A buffer or inverter whose loads all lie in one region
+joins it too, when its driver is in that region or repair has put it within
+5 um of it. Repeaters out on the wire between the columns stay free. The
+placement stage draws the regions again after timing repair, so that the
+cells which repair adds or replaces join their registers' region before
+legalization.
 
 ======  =======================================================  ===================
 Column  Registers                                                x window
@@ -149,22 +161,49 @@ pin segment.
 5 Repeaters
 ===========
 
-At the SS corner a BUFx4 drives with about 1.6 kohm (the slope of its delay
-table), and the kit's wire values are 20 ohm/um and 0.19 fF/um on M4 and
-12 ohm/um and 0.18 fF/um on M6. For a repeater input and output load of about
-2 fF, the delay-optimal spacing, sqrt(2 R C / (r c)), is 41 um on M4 and 55 um
-on M6. Wire delay is small at this length (under 3 ps for 41 um), so the
-spacing is set by slew and load. The placement stage inserts repeaters by a
-wire length limit of 50 um, which gives a segment between columns one or two.
+A net on a bus runs unrepeated from the cell that drives it to its loads. Its
+longest unrepeated length is the length at which the slew at its far end
+reaches the design slew at the SS corner. The design slew is 256 ps, 80% of
+the kit's 320 ps transition limit, the same 20% margin that the placement
+stage's repair uses. The far-end slew is taken as the driver's output
+transition at the wire's total capacitance and the load, from the SS tables of
+the RVT cells at a 40 ps input slew and the worse of rise and fall, plus 2.2
+times the wire's Elmore delay, r L (c L / 2 + C). The wire values are the
+kit's: 20.3 ohm/um and 0.189 fF/um on M4, 19.3 ohm/um and 0.172 fF/um on M5,
+11.9 ohm/um and 0.176 fF/um on M6. The load C is 2 fF. The LVT and SLVT cells
+drive harder than the RVT cells, so the lengths hold for them too.
 
-Timing repair then removes the repeaters that cost delay, resizes and moves
-the others, and adds buffers where a bit fans out at the centre, so the count
-on a segment between columns varies from bit to bit, from none to six over
-runs 018 to 025. Because the repeaters serve slew and load alone, the plan
-sets no count for them. Sign-off's slew and capacitance limits hold every
-net, and the report counts the repeaters of each segment without judging
-them.
+========================  ============  =====================  ==========================
+Drive in the cell's name  Cells taken   Control buses, on M4   Data buses, on M5 and M6
+========================  ============  =====================  ==========================
+under 0.5 (xp33)          INVxp33,      19 um                  21 um
+                          NAND2xp33
+0.5 to 1 (xp5, xp67)      NAND2xp5,     47 um                  52 um
+                          INVxp67
+1 to 2                    SDFHx1,       70 um                  77 um
+                          INVx1,
+                          NAND2x1
+2 to 3                    BUFx2,        119 um                 129 um
+                          INVx2,
+                          NAND2x2
+3 to 4                    BUFx3, INVx3  149 um                 162 um
+4 to 6                    BUFx4         164 um                 178 um
+6 and over                BUFx6f        185 um                 200 um
+========================  ============  =====================  ==========================
 
+Each entry is the least of its class's cells. A data bus's turns run on M5,
+whose wire is slower than M6's, so its lengths are the lesser of the two.
+``scripts/unrepeated_length.py`` prints the table from the kit's Liberty
+files.
+
+A segment between columns is 102.5 um long. A register's SDFHx1 output can
+drive 70 um of M4 or 77 um of M5 alone, so each bit needs a cell of drive 2
+or more on its way across, either a repeater or a strong inverter behind the
+register. The placement stage inserts repeaters by a wire length limit of
+50 um, which gives a segment between columns one or two. Timing repair then
+resizes, moves or removes them, so the count varies from none to five. The
+plan holds each net to the longest unrepeated length of its driver and sets
+no count.
 A segment between columns has a budget of one clock period less uncertainty,
 clock-to-output and setup, about 850 ps at SS, against about 100 ps of wire
 and repeaters and the merge or divert logic at the centre.
@@ -180,6 +219,9 @@ bits.
 * The path from cell to cell runs more than a quarter over the planned length.
 * Between columns, less than half of the wire lies on the bus's layer. At the
   pins, less than three quarters lie on the bus's layer and M5 together.
+* A net of the bit, from its driver to its loads, has more routed wire than
+  the longest unrepeated length of its driver in section 5. An input pin's
+  own net counts as driven by a BUFx2, the specification's port driver.
 * An input pin segment has a repeater or more than five hold buffers, or an
   output pin segment a repeater besides one inverter.
 * The setup slack at the segment's end is negative at SS.

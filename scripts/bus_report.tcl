@@ -29,8 +29,26 @@ set pin_share_min   0.75
 # columns; port and hold buffers (named input, output and hold by the flow)
 # are counted apart. An input pin passes its port buffer and up to five hold
 # buffers, an output pin the inverter behind the register's QN and its port
-# buffer. Repeaters between the columns are left to repair and only counted.
+# buffer. Between the columns repair sets their count, and every net of a
+# bit, from its driver to its loads, is held to the longest unrepeated length
+# below.
 set pin_holds_max   5
+
+# Longest unrepeated length, in um, of a net by the drive of the cell that
+# drives it (the figure in the cell's name, xp33 being 0.33), on the control
+# layer M4 and on the data layers M5 and M6: the length at which the far
+# end's slew reaches 256 ps at SS, 80% of the kit's 320 ps limit (bus plan,
+# section 5). Each entry gives the least drive of its class.
+set unrepeated_max {
+    0.0  {M4 19  data 21}
+    0.5  {M4 47  data 52}
+    1.0  {M4 70  data 77}
+    2.0  {M4 119 data 129}
+    3.0  {M4 149 data 162}
+    4.0  {M4 164 data 178}
+    6.0  {M4 185 data 200}
+}
+set port_driver_drive 2.0
 set column_windows {
     west   {0.0   12.0}
     centre {-12.5 12.5}
@@ -338,6 +356,31 @@ proc end_slack {node inst} {
     return [get_property $object slack_max]
 }
 
+# Drive of a cell from its name (BUFx4f is 4, NAND2xp33 is 0.33), and the
+# longest unrepeated length allowed for it on a bus's layer
+proc cell_drive {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {x(p?)(\d+)(p(\d+))?f?_ASAP7} $name -> fraction whole - tenths]} {
+        return ""
+    }
+    if {$fraction eq "p"} {
+        return "0.$whole"
+    }
+    return [expr {$tenths eq "" ? double($whole) : double("$whole.$tenths")}]
+}
+
+proc unrepeated_limit {drive layer} {
+    global unrepeated_max
+    set key [expr {$layer eq "M4" ? "M4" : "data"}]
+    set limit 0.0
+    foreach {least lengths} $unrepeated_max {
+        if {$drive + 1e-6 >= $least} {
+            set limit [dict get $lengths $key]
+        }
+    }
+    return $limit
+}
+
 proc point_of {node inst} {
     global block
     lassign [split $node :] kind name
@@ -381,8 +424,8 @@ proc in_column {column inst} {
 # ============================================================================
 
 puts ""
-puts [format "%-24s %-12s %4s %7s %12s %12s %7s %12s %-22s %7s %9s %5s %7s %s" Bus Segment Bits Outside "Distance" \
-          "Path" Plan "Wire" "Layers" "On plan" Repeaters Hold Slack Verdict]
+puts [format "%-24s %-12s %4s %7s %12s %12s %7s %12s %-22s %7s %9s %11s %5s %7s %s" Bus Segment Bits Outside "Distance" \
+          "Path" Plan "Wire" "Layers" "On plan" Repeaters "Unrepeated" Hold Slack Verdict]
 
 set wire_cache [dict create]
 foreach {bus layer chains} $buses {
@@ -414,6 +457,9 @@ foreach {bus layer chains} $buses {
         set off_repeaters 0
         set many_holds 0
         set long 0
+        set unrepeated {}
+        set over_unrepeated 0
+        set unrepeated_examples {}
         set layer_totals [dict create]
         foreach chain $chains {
             set from [lindex $chain $segment]
@@ -478,6 +524,35 @@ foreach {bus layer chains} $buses {
             }
             lappend wires $wire
 
+            # Each net of the bit against the longest unrepeated length of
+            # the cell that drives it
+            set bit_longest 0.0
+            set bit_over ""
+            foreach net $nets driver [concat [list $source] $cells] {
+                set length 0.0
+                dict for {net_layer net_length} [dict get $wire_cache [$net getName]] {
+                    set length [expr {$length + $net_length}]
+                }
+                set drive [expr {$driver eq "" ? $port_driver_drive : [cell_drive $driver]}]
+                set driver_name [expr {$driver eq "" ? "the input pin" : [[$driver getMaster] getName]}]
+                if {$drive eq ""} {
+                    lappend problems "no drive figure in the name of $driver_name"
+                    continue
+                }
+                set limit [unrepeated_limit $drive $layer]
+                set bit_longest [expr {max($bit_longest, $length)}]
+                if {$length > $limit && $bit_over eq ""} {
+                    set bit_over [format "%s: %.1f um from %s, over %d um" [$net getName] $length $driver_name $limit]
+                }
+            }
+            lappend unrepeated $bit_longest
+            if {$bit_over ne ""} {
+                incr over_unrepeated
+                if {$over_unrepeated <= 3} {
+                    lappend unrepeated_examples $bit_over
+                }
+            }
+
             # Repeaters out in the wire, and hold buffers
             set repeaters 0
             set inverters 0
@@ -539,6 +614,10 @@ foreach {bus layer chains} $buses {
         if {$found && $at_pins && $share + $turns < $pin_share_min} {
             lappend problems [format "%.1f%% of the wire on %s and %s" [expr {100.0 * ($share + $turns)}] $layer $turn_layer]
         }
+        if {$over_unrepeated} {
+            lappend problems "$over_unrepeated of $found bits have a net over the longest unrepeated length\
+                              ([join $unrepeated_examples {; }])"
+        }
         if {$off_repeaters} {
             lappend problems "$off_repeaters of $found bits have a repeater at the pins"
         }
@@ -555,9 +634,9 @@ foreach {bus layer chains} $buses {
         set verdict [expr {[llength $problems] ? "DEPARTS" : "as planned"}]
         if {$found} {
             set worst_slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "n/a"}]
-            puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %5s %7s %s" $bus $label $found \
+            puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %11s %5s %7s %s" $bus $label $found \
                       $outside [range $distances] [range $paths] $planned [range $wires] [join $layer_text ", "] \
-                      [expr {100.0 * $share}] [range $repeater_counts %d] \
+                      [expr {100.0 * $share}] [range $repeater_counts %d] [range $unrepeated %.0f] \
                       [range $hold_counts %d] $worst_slack $verdict]
         } else {
             puts [format "%-24s %-12s %4d %s" $bus $label 0 $verdict]

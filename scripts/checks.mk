@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_FLOW     ?= build/flow
 CHECKS_DIR      := build/checks
 CHECKS_THREADS  := 4
 CHECKS_DESIGN   := $(CHECKS_DIR)/design
@@ -64,18 +65,18 @@ CHECKS_REFRESH := $(if $(CHECKS_FROZEN),,checks-force)
 
 checks-design: $(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECKS_DESIGN)/floorplan.def
 	@cd $(CHECKS_DESIGN) && sha256sum orillia_dbc.def orillia_dbc.v floorplan.def > inputs.sha256
-	@ls -l --time-style=+%Y-%m-%dT%H:%M build/flow/final/orillia_dbc.def | awk '{print "design: final DEF of " $$6}'
+	@ls -l --time-style=+%Y-%m-%dT%H:%M $(CHECKS_FLOW)/final/orillia_dbc.def | awk '{print "design: final DEF of " $$6}'
 	@cut -c1-16,65- $(CHECKS_DESIGN)/inputs.sha256 | sed 's/^/design: /'
 
 $(CHECKS_DESIGN)/orillia_dbc.%: $(CHECKS_REFRESH)
 	@mkdir -p $(@D)
-	@test -f build/flow/final/orillia_dbc.$* || { echo "checks: build/flow/final/orillia_dbc.$* is missing"; exit 1; }
-	@cmp -s build/flow/final/orillia_dbc.$* $@ || cp build/flow/final/orillia_dbc.$* $@
+	@test -f $(CHECKS_FLOW)/final/orillia_dbc.$* || { echo "checks: $(CHECKS_FLOW)/final/orillia_dbc.$* is missing"; exit 1; }
+	@cmp -s $(CHECKS_FLOW)/final/orillia_dbc.$* $@ || cp $(CHECKS_FLOW)/final/orillia_dbc.$* $@
 
 $(CHECKS_DESIGN)/floorplan.def: $(CHECKS_REFRESH)
 	@mkdir -p $(@D)
-	@test -f build/flow/layout/floorplan.def || { echo "checks: build/flow/layout/floorplan.def is missing"; exit 1; }
-	@cmp -s build/flow/layout/floorplan.def $@ || cp build/flow/layout/floorplan.def $@
+	@test -f $(CHECKS_FLOW)/layout/floorplan.def || { echo "checks: $(CHECKS_FLOW)/layout/floorplan.def is missing"; exit 1; }
+	@cmp -s $(CHECKS_FLOW)/layout/floorplan.def $@ || cp $(CHECKS_FLOW)/layout/floorplan.def $@
 
 # ============================================================================
 # Scan shift on the final netlist
@@ -222,7 +223,8 @@ check-buses: $(CHECKS_DEF) $(CLOCK_SPEF)
 	cat $(BUS_DIR)/bus_report.txt; \
 	exit $$status
 
-# A merge register moved out of the centre column must be named
+# A merge register moved out of the centre column must be named, and so must
+# a bus net whose inverter is made too weak for its length
 check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(BUS_DIR)
 	SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/spoiled.def $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl \
@@ -234,6 +236,18 @@ check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	    grep -F 'u_req.merge_data[5]' $(BUS_DIR)/spoiled.log; echo "moved register failed as it must"; \
 	else \
 	    grep -E 'BUS|Error' $(BUS_DIR)/spoiled.log; echo "the bus report failed for another reason"; false; \
+	fi
+	SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/weak.def SPOIL_KIND=weak $(CHECKS_OPENROAD) -threads 1 \
+	    scripts/spoil_buses.tcl > $(BUS_DIR)/weak_spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/weak_spoil.log; false)
+	@net=$$(sed -n 's/^spoiled: .* drives \([^ ]*\), .*/\1/p' $(BUS_DIR)/weak_spoil.log); \
+	test -n "$$net" || { echo "the weak-driver spoil named no net"; exit 1; }; \
+	if BUS_DEF=$(BUS_DIR)/weak.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
+	    > $(BUS_DIR)/weak.log 2>&1; then \
+	    echo "the bus report passed a net over its longest unrepeated length"; false; \
+	elif grep -F "($$net:" $(BUS_DIR)/weak.log | grep -qF 'over the longest unrepeated length'; then \
+	    grep -F "($$net:" $(BUS_DIR)/weak.log; echo "weak driver failed as it must"; \
+	else \
+	    grep -E 'BUS|Error' $(BUS_DIR)/weak.log; echo "the bus report failed for another reason"; false; \
 	fi
 
 # ============================================================================
