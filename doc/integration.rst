@@ -16,7 +16,7 @@ the south edge, and APB, interrupt, scan, clocks and resets are on the north
 edge. Its ports and protocols are given in the interface specification, and
 its floorplan in the design plan.
 
-The figures below are from run 036, which built the hand-off views from the
+The figures below are from run 030, which built the hand-off views from the
 layout of run 027 (final DEF with SHA-256 prefix ``ac1a912c846f865f``), unless
 another run is named. The design is not signed off yet. Cells marked
 *final run* are filled from the final sign-off run, and the views are then
@@ -33,7 +33,7 @@ given below.
 ===================  ==========================================  ============
 Figure               Value                                       Source
 ===================  ==========================================  ============
-Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 036
+Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 030
 Core                 217.08 x 108.54 um, from (4.32, 2.16) um    design plan
 Row height           0.27 um, site ``asap7sc7p5t``               run 027
 Macros               20 register files, none on the outline      run 027
@@ -101,10 +101,10 @@ clocked at that time. The latest ``clk`` pin is a register file's clock pin.
 ==========  ======  ===========  ===========  ====================  =========
 Clock       Corner  Earliest     Mean         Latest                Source
 ==========  ======  ===========  ===========  ====================  =========
-``clk``     SS      185.5 ps     211.3 ps     257.0 ps (estimate)   run 036
-``clk``     FF      109.9 ps     127.0 ps     154.4 ps (estimate)   run 036
-``pclk``    SS      107.3 ps     119.6 ps     131.7 ps              run 036
-``pclk``    FF      66.1 ps      73.6 ps      80.8 ps               run 036
+``clk``     SS      185.5 ps     211.3 ps     257.0 ps (estimate)   run 030
+``clk``     FF      109.9 ps     127.0 ps     154.4 ps (estimate)   run 030
+``pclk``    SS      107.3 ps     119.6 ps     131.7 ps              run 030
+``pclk``    FF      66.1 ps      73.6 ps      80.8 ps               run 030
 ``clk``     SS      *final run*  *final run*  *final run*           final run
 ``clk``     FF      *final run*  *final run*  *final run*           final run
 ``pclk``    SS      *final run*  *final run*  *final run*           final run
@@ -115,11 +115,11 @@ The timing models give the clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, against the transition at the pin.
 At a transition of 0 they are 181.7 to 227.9 ps for ``clk`` and 98.3 to
 107.6 ps for ``pclk`` at SS, and 109.1 to 139.3 ps and 62.7 to 68.8 ps at FF
-(run 036).
+(run 030).
 
 The block's hold was closed with the port driven by BUFx2_ASAP7_75t_R. With an
 ideal edge at ``clk`` (transition 0), one scan path inside the block misses
-hold at FF by 1.2 ps (``u_mux.u_store.store_q[118][6]``, run 036). The
+hold at FF by 1.2 ps (``u_mux.u_store.store_q[118][6]``, run 030). The
 block's timing therefore holds for an edge at ``clk`` like that of this
 driver, and the chip must not drive the port with a faster one.
 
@@ -182,7 +182,7 @@ Chain  Clock     Ports                             Flops    Polarity
 =====  ========  ================================  =======  =============
 
 The chain lengths and polarities are those of the final netlist of run 027,
-traced by the project's scan chain script in run 036. Every scan flop is an
+traced by the project's scan chain script in run 030. Every scan flop is an
 SDFHx1 with an inverting output, and the inversions along each chain are even
 in number. No chain mixes clocks or ends on a synchronizer's first stage, and
 every one of the 10,695 flops is on a chain.
@@ -226,7 +226,7 @@ A top timed with ideal clocks reads the models' arcs against their clock tree
 paths, the earliest for setup checks at inputs and the latest for hold checks
 and for outputs, where the budgets count from the mean. Read that way, the
 margins came out up to 51 ps larger than the block's own, at output setup and
-at input hold (run 036). The block's own figures are the ones that hold. A chip
+at input hold (run 030). The block's own figures are the ones that hold. A chip
 that times the block through its models does so with propagated clocks, where
 the arcs count from the clock pin.
 
@@ -288,7 +288,7 @@ the fabric router, and the 352 west pins abut the host controller.
 
 ``make handoff`` builds the views below into build/handoff from the
 signed-off layout in build/flow/final, in about a minute on four threads (run
-036). The LEF abstract and the four timing models are also committed in
+030). The LEF abstract and the four timing models are also committed in
 views/, and ``make views`` copies them there after a release build. Sign-off holds the committed views
 equal to a fresh build. Each text view names the script that wrote it in its
 header.
@@ -319,7 +319,7 @@ carry the block's derates (5% on cells and nets, 10% on the register files),
 and their clock-to-output arcs do not. No port arc holds clock uncertainty,
 which enters only the minimum period of ``clk`` (905.0 ps at SS). Both were
 shown by writing the SS model again without the derates and without the
-uncertainty (run 036). The chip therefore applies its own cell-delay derate
+uncertainty (run 030). The chip therefore applies its own cell-delay derate
 and clock uncertainty to the instance as to any cell, and no check derate.
 Path exceptions with ``-through`` or ``-to`` are not in the models, which can
 make them tighter, never looser.
@@ -338,7 +338,7 @@ have the same pins with the same directions, that the supplies have M8 and M9
 shapes and the signals none above M7, and that M1 to M7 are obstructed over the
 outline. It then times the four ports of section 7 in a small top and fails on
 any fault or on a port that misses its budget. ``make read-views-fault`` shows
-that an abstract without the pin ``hc_req_valid`` fails. The record of run 036
+that an abstract without the pin ``hc_req_valid`` fails. The record of run 030
 gives what was read and every figure.
 
 11 Estimates

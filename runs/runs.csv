@@ -30,3 +30,6 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 027,GDS and sign-off items,52365,13401,57,98.1,0.0,650.1,10.3,0,0,014_reset_ports.rst
 028,bench analyses,,,,,,,,,,015_gate_latency_tags16.rst
 029,bench,,,,,,,,,,016_fence_tags.rst
+030,hand-off views,,,,,,,,,,017_handoff_views.rst
+031,GDS,52467,13428,57,77.1,0.0,724.4,3.7,0,0,018_bus_cones.rst
+032,GDS and sign-off slack,53338,13487,57,32.7,0.0,701.3,9.2,0,0,018_bus_cones.rst

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 036_handoff_views.rst : hand-off views of run 027, built and read back
+.. 017_handoff_views.rst : hand-off views of run 027, built and read back
 .. ----------------------------------------------------------------------------
 
 ==============================================
-Run 036: hand-off views of the layout of 027
+Run 030: hand-off views of the layout of 027
 ==============================================
 
 1 Run
