@@ -2079,7 +2079,7 @@ endtask
 
 // ============================================================================
 // replay: a write during the replay after rst_n alone, at every step of it
-// and every phase of clk; IN packets queued two deep
+// and every phase of clk; DCE written during it; IN packets queued two deep
 // ============================================================================
 
 // rst_n alone, then a write to DCDDI1 or DCDDI2 issued 0 to 59 pclk cycles
@@ -2128,6 +2128,49 @@ task automatic replay_pacing();
   end
 endtask
 
+// DCE written while the replay after rst_n alone is still running, with
+// rst_n released at each clk edge of a pclk period. The write must wait for
+// a status word that the engine took after it, so DCPORTSC already follows
+// the port in the read that comes next (PLS 5 while CCS is 0).
+task automatic replay_enable();
+  for (int phase = 0; phase < 10; phase++) begin
+    logic [31:0] value;
+    string       what;
+
+    what = $sformatf("DCE written during the replay, rst_n released %0d clk cycles late", phase);
+    software_drain(20000, {what, ": before"});
+    handler_stop();
+    irq_check_on = 0;
+    reg_write(REG_DCERDP, 32'(event_ring.base));
+    host_first_request  = 1;
+    fabric_first_credit = 1;
+    core_reset(reset_cycles() + phase);
+    regs.core_reset();
+    software_expect_reset();
+    events_on = 0;
+
+    software_relayout();
+    device.bus_reset();
+    device.dcr    = 0;
+    context_reads = 0;
+    erst_reads    = 0;
+
+    // A DCE write is refused until pclk has seen rst_n rise
+    repeat (5) @(posedge pclk);
+    software_enable(regs.portsel);
+    reg_read(REG_DCPORTSC, value);
+    check(value[8:5] == expected_pls(value[0], value[1]) && value[13:10] == (value[0] ? 4'd4 : 4'd0),
+          $sformatf("%s: DCPORTSC %h does not follow the port after the write completed", what, value));
+
+    handler_on = 1;
+    host_enumerate(active_port);
+    check(context_reads >= 3 && erst_reads >= 1,
+          $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
+    in_transfer('{$urandom_range(300, 1)});
+    software_drain(50000, what);
+  end
+endtask
+
 // IN packets of one TD each, the debug host taking them at random, so that
 // two wait behind the one on the port: each is sent once and in order, and
 // each TD's event follows its packet. A bus reset then cuts a packet with
@@ -2163,6 +2206,7 @@ task automatic run_replay();
   host_rate   = 30;
   software_start(0);
   replay_pacing();
+  replay_enable();
   in_two_queued();
 endtask
 
