@@ -14,8 +14,11 @@ endclass
 // Settings and state
 // ============================================================================
 
-// tx_ready per endpoint: 0 held off, 1 on, 2 random
+// tx_ready per endpoint: 0 held off, 1 on, 2 random, 3 off for
+// tx_ready_delay + 1 cycles after each last beat
 int         tx_ready_mode [4][2];
+int         tx_ready_delay [4][2];
+int         tx_ready_low   [4][2];
 int         rx_gap_percent        = 0;
 logic [3:0] port_quiet_mask       = 4'hF;
 
@@ -30,6 +33,7 @@ longint     rx_bulk_bytes [4];
 port_packet tx_current    [4];
 bit         tx_in_packet  [4];
 int         tx_cut        [4];
+int         tx_refused    [4];
 port_packet control_in    [4][$];
 longint     in_bytes_seen      = 0;
 longint     in_packets_seen    = 0;
@@ -38,10 +42,15 @@ initial begin
   for (int p = 0; p < 4; p++) begin
     tx_ready_mode[p][0] = 1;
     tx_ready_mode[p][1] = 1;
+    tx_ready_delay[p][0] = 0;
+    tx_ready_delay[p][1] = 0;
+    tx_ready_low[p][0]   = 0;
+    tx_ready_low[p][1]   = 0;
     rx_active[p]        = 0;
     tx_in_packet[p]     = 0;
     rx_aborted[p]       = 0;
     tx_cut[p]           = 0;
+    tx_refused[p]       = 0;
     rx_bulk_bytes[p]    = 0;
     rx_last_edge[p][0]  = -1;
     rx_last_edge[p][1]  = -1;
@@ -89,6 +98,7 @@ function automatic void port_receive(int p, longint now);
   moved = rp_tx_valid[p] === 1'b1 && rp_tx_ready[p][rp_tx_ep[p]] === 1'b1;
   if (fabric_trace && rp_tx_valid[p] === 1'b1 && !tx_in_packet[p])
     $display("TRACE %0d port %0d tx ep %0d ready %b moved %0d", now, p, rp_tx_ep[p], rp_tx_ready[p], moved);
+  if (rp_tx_valid[p] === 1'b1 && !moved && !tx_in_packet[p] && !rp_bus_reset[p]) tx_refused[p]++;
   if (!moved || rp_bus_reset[p]) return;
   last     = rp_tx_last[p];
   endpoint = rp_tx_ep[p];
@@ -210,7 +220,12 @@ function automatic void port_ready(int p);
     else if (rp_tx_ready[p][e] && !last_moved)  next = 1;
     else if (tx_ready_mode[p][e] == 1)          next = 1;
     else if (tx_ready_mode[p][e] == 2)          next = chance(50);
+    else if (tx_ready_mode[p][e] == 3)          next = !last_moved && tx_ready_low[p][e] == 0;
     else                                        next = 0;
+
+    if (rp_bus_reset[p])                        tx_ready_low[p][e] = 0;
+    else if (last_moved)                        tx_ready_low[p][e] = tx_ready_delay[p][e];
+    else if (tx_ready_low[p][e] != 0)           tx_ready_low[p][e]--;
     rp_tx_ready[p][e] <= next;
   end
 endfunction

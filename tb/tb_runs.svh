@@ -2201,6 +2201,54 @@ task automatic in_two_queued();
   software_drain(50000, "IN packets after a bus reset with more queued");
 endtask
 
+// IN packets of 13 to 24 bytes, one TD each and queued back to back, on a
+// port whose tx_ready[1] falls after every last beat and stays low for 1 to
+// 5 cycles. A packet that follows at once finds the ready bit low and its
+// first beat is refused, yet every packet must arrive once, whole and in
+// order, ahead of its event.
+task automatic in_refused_first_beat();
+  for (int delay = 0; delay <= 4; delay++) begin
+    int    refused[2];
+    string low;
+    tx_ready_delay[active_port][1] = delay;
+    if (delay == 0) low = "tx_ready[1] low for 1 cycle after each packet";
+    else            low = $sformatf("tx_ready[1] low for %0d cycles after each packet", delay + 1);
+
+    // Every length from 4 to 6 beats as the reads complete, then packets of
+    // 5 beats from a backlog that the port held back
+    for (int round = 0; round < 2; round++) begin
+      int     lengths[$];
+      int     refused_start;
+      longint packets_start;
+      string  what;
+
+      for (int k = 0; k < 12; k++) lengths.push_back((round == 0) ? 13 + k : $urandom_range(20, 17));
+      lengths.shuffle();
+      what = $sformatf("IN packets of %0d to %0d bytes, %s", (round == 0) ? 13 : 17, (round == 0) ? 24 : 20, low);
+      refused_start = tx_refused[active_port];
+      packets_start = in_packets_done;
+      tx_ready_mode[active_port][1] = (round == 0) ? 3 : 0;
+      foreach (lengths[k]) in_transfer('{lengths[k]}, '{}, k == lengths.size() - 1);
+      if (round == 1) begin
+        int waited;
+        waited = 0;
+        while (in_packets_done == packets_start && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_clk(1000);
+        tx_ready_mode[active_port][1] = 3;
+      end
+      software_drain(20000, what);
+      refused[round] = tx_refused[active_port] - refused_start;
+    end
+    $display("NOTE %s: %s, %0d first beats refused as the reads completed and %0d from the backlog", test_name, low,
+             refused[0], refused[1]);
+  end
+  tx_ready_mode[active_port][1]  = 1;
+  tx_ready_delay[active_port][1] = 0;
+endtask
+
 task automatic run_replay();
   host_enable = 1;
   host_rate   = 30;
@@ -2208,6 +2256,7 @@ task automatic run_replay();
   replay_pacing();
   replay_enable();
   in_two_queued();
+  in_refused_first_beat();
 endtask
 
 

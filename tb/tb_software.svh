@@ -57,6 +57,7 @@ byte unsigned    out_data_stream[$];
 longint          out_stream_total = 0;
 longint          out_stream_done  = 0;
 bytes_t          expected_in[$];
+bytes_t          last_in_packet;
 longint          in_packets_total = 0;
 longint          in_packets_done  = 0;
 
@@ -249,25 +250,45 @@ function automatic void software_read_done(longint unsigned addr, int len, int s
   if (covers > events_posted) events_posted = covers;
 endfunction
 
+function automatic bit same_bytes(bytes_t first, bytes_t second);
+  if (first.size() != second.size()) return 0;
+  foreach (first[i]) if (first[i] != second[i]) return 0;
+  return 1;
+endfunction
+
+// Names the packet that arrived in place of the expected one
+function automatic string in_packet_origin(bytes_t data);
+  if (in_packets_done != 0 && same_bytes(data, last_in_packet))
+    return $sformatf(", a second copy of packet %0d", in_packets_done - 1);
+  foreach (expected_in[k])
+    if (k != 0 && same_bytes(data, expected_in[k])) return $sformatf(", which is packet %0d", in_packets_done + k);
+  return "";
+endfunction
+
 function automatic void software_in_packet(int p, port_packet packet, longint now);
   bytes_t want;
   if (p != active_port) fail($sformatf("bulk IN packet on port %0d, which is not chosen", p));
   if (expected_in.size() == 0) begin
-    fail($sformatf("bulk IN packet of %0d bytes with none expected", packet.data.size()));
+    fail($sformatf("bulk IN packet of %0d bytes with none expected%s", packet.data.size(),
+                   in_packet_origin(packet.data)));
     return;
   end
-  want = expected_in.pop_front();
+  want = expected_in[0];
   if (packet.data.size() != want.size()) begin
-    fail($sformatf("bulk IN packet %0d has %0d bytes, expected %0d", in_packets_done, packet.data.size(), want.size()));
+    fail($sformatf("bulk IN packet %0d has %0d bytes, expected %0d%s", in_packets_done, packet.data.size(),
+                   want.size(), in_packet_origin(packet.data)));
   end else begin
     foreach (want[i]) begin
       if (packet.data[i] != want[i]) begin
-        fail($sformatf("bulk IN packet %0d byte %0d is %h, expected %h (bytes %s, expected %s)", in_packets_done, i,
-                       packet.data[i], want[i], bytes_text(packet.data, i, 8), bytes_text(want, i, 8)));
+        fail($sformatf("bulk IN packet %0d byte %0d is %h, expected %h (bytes %s, expected %s)%s", in_packets_done, i,
+                       packet.data[i], want[i], bytes_text(packet.data, i, 8), bytes_text(want, i, 8),
+                       in_packet_origin(packet.data)));
         break;
       end
     end
   end
+  void'(expected_in.pop_front());
+  last_in_packet = packet.data;
   in_packets_done++;
   if (measuring) measure_in += packet.data.size();
 endfunction
