@@ -78,6 +78,9 @@ module packet_transmit (
   // packet on the port finish
   assign flush = !engine_running && !pipe_busy;
 
+  // The port refuses a first beat five cycles after it is issued, which for a
+  // packet of five beats is the cycle that issues its last one: that count is
+  // taken back too, so the refused packet is offered again
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       queued_q     <= 2'd0;
@@ -89,7 +92,7 @@ module packet_transmit (
       if (port_abort) begin
         issued_q <= 2'd0;
       end else begin
-        issued_q <= issued_q - {1'b0, sent} + {1'b0, issue_done} - {1'b0, refused && counted_q};
+        issued_q <= issued_q - {1'b0, sent} + {1'b0, issue_done} - {1'b0, refused && (counted_q || issue_done)};
       end
     end
   end
