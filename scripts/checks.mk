@@ -132,27 +132,27 @@ check-scan-fault: $(SCAN_DIR)/broken/scan_shift $(SCAN_DIR)/chains.args
 # Four-state run of the RTL after reset
 # ============================================================================
 
-RESET_DIR    := $(CHECKS_DIR)/reset_x
+RESET_X_DIR  := $(CHECKS_DIR)/reset_x
 RESET_MODELS := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv sim/icg_cell.sv
 RESET_BENCH  := scripts/reset_x_tb.sv -Iscripts --top reset_x_tb
 
 check-reset-x:
-	@mkdir -p $(RESET_DIR)
-	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard rtl/*.sv)) $(RESET_BENCH) > $(RESET_DIR)/good.log 2>&1 \
-	    || (grep -E 'unknown in [1-9]|RESET-X|rror' $(RESET_DIR)/good.log | head -n 20; false)
-	@grep -E '^(resets|RESET-X)' $(RESET_DIR)/good.log
+	@mkdir -p $(RESET_X_DIR)
+	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard rtl/*.sv)) $(RESET_BENCH) > $(RESET_X_DIR)/good.log 2>&1 \
+	    || (grep -E 'unknown in [1-9]|RESET-X|rror' $(RESET_X_DIR)/good.log | head -n 20; false)
+	@grep -E '^(resets|RESET-X)' $(RESET_X_DIR)/good.log
 
 # The write-wait register of the APB side loses its reset
 check-reset-x-fault:
-	@mkdir -p $(RESET_DIR)
-	scripts/reset_fault.sh $(RESET_DIR)/fault_rtl
-	@if $(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard $(RESET_DIR)/fault_rtl/*.sv)) $(RESET_BENCH) \
-	    > $(RESET_DIR)/fault.log 2>&1; then \
+	@mkdir -p $(RESET_X_DIR)
+	scripts/reset_fault.sh $(RESET_X_DIR)/fault_rtl
+	@if $(CHECKS_FOUR_STATE) $(RESET_MODELS) $(RESET_X_DIR)/fault_rtl/*.sv $(RESET_BENCH) \
+	    > $(RESET_X_DIR)/fault.log 2>&1; then \
 	    echo "the four-state check passed an unreset register"; false; \
-	elif grep -qE '^apb_pready: unknown in [1-9]' $(RESET_DIR)/fault.log; then \
-	    grep -E '^apb_pready: unknown|RESET-X FAIL' $(RESET_DIR)/fault.log; echo "unreset register failed as it must"; \
+	elif grep -qE '^apb_pready: unknown in [1-9]' $(RESET_X_DIR)/fault.log; then \
+	    grep -E '^apb_pready: unknown|RESET-X FAIL' $(RESET_X_DIR)/fault.log; echo "unreset register failed as it must"; \
 	else \
-	    tail -n 12 $(RESET_DIR)/fault.log; echo "the four-state check failed for another reason"; false; \
+	    tail -n 12 $(RESET_X_DIR)/fault.log; echo "the four-state check failed for another reason"; false; \
 	fi
 
 # ============================================================================
