@@ -201,9 +201,13 @@ drive 70 um of M4 or 77 um of M5 alone, so each bit needs a cell of drive 2
 or more on its way across, either a repeater or a strong inverter behind the
 register. The placement stage inserts repeaters by a wire length limit of
 50 um, which gives a segment between columns one or two. Timing repair then
-resizes, moves or removes them, so the count varies from none to five. The
-plan holds each net to the longest unrepeated length of its driver and sets
-no count.
+resizes, moves or removes them, so the count varies from none to five, and it
+sizes a driver for delay alone: run 035 left 47 bits with an INVx1, INVx2 or
+BUFx2 on up to 155 um of wire. The ECO stage therefore measures each bus
+net's routed wire and swaps any driver over its length for the least
+stronger cell of its family and threshold flavour whose length covers the
+wire with 10% to spare. The plan holds each net to the longest unrepeated
+length of its driver and sets no count.
 A segment between columns has a budget of one clock period less uncertainty,
 clock-to-output and setup, about 850 ps at SS, against about 100 ps of wire
 and repeaters and the merge or divert logic at the centre.

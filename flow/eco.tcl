@@ -42,6 +42,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+source $flow_dir/bus_drive.tcl
 
 foreach inst [$block getInsts] {
     set name [$inst getName]

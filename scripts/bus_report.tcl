@@ -34,20 +34,10 @@ set pin_share_min   0.75
 # below.
 set pin_holds_max   5
 
-# Longest unrepeated length, in um, of a net by the drive of the cell that
-# drives it (the figure in the cell's name, xp33 being 0.33), on the control
-# layer M4 and on the data layers M5 and M6: the length at which the far
-# end's slew reaches 256 ps at SS, 80% of the kit's 320 ps limit (bus plan,
-# section 5). Each entry gives the least drive of its class.
-set unrepeated_max {
-    0.0  {M4 19  data 21}
-    0.5  {M4 47  data 52}
-    1.0  {M4 70  data 77}
-    2.0  {M4 119 data 129}
-    3.0  {M4 149 data 162}
-    4.0  {M4 164 data 178}
-    6.0  {M4 185 data 200}
-}
+# Each net of a bit is held to the longest unrepeated length of its driver,
+# from the table that the flow's ECO stage also sizes drivers by. An input
+# pin's own net counts as driven by a BUFx2, the specification's port driver.
+source [file join [file dirname [file normalize [info script]]] .. flow bus_lengths.tcl]
 set port_driver_drive 2.0
 set column_windows {
     west   {0.0   12.0}
@@ -356,31 +346,6 @@ proc end_slack {node inst} {
     return [get_property $object slack_max]
 }
 
-# Drive of a cell from its name (BUFx4f is 4, NAND2xp33 is 0.33), and the
-# longest unrepeated length allowed for it on a bus's layer
-proc cell_drive {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regexp {x(p?)(\d+)(p(\d+))?f?_ASAP7} $name -> fraction whole - tenths]} {
-        return ""
-    }
-    if {$fraction eq "p"} {
-        return "0.$whole"
-    }
-    return [expr {$tenths eq "" ? double($whole) : double("$whole.$tenths")}]
-}
-
-proc unrepeated_limit {drive layer} {
-    global unrepeated_max
-    set key [expr {$layer eq "M4" ? "M4" : "data"}]
-    set limit 0.0
-    foreach {least lengths} $unrepeated_max {
-        if {$drive + 1e-6 >= $least} {
-            set limit [dict get $lengths $key]
-        }
-    }
-    return $limit
-}
-
 proc point_of {node inst} {
     global block
     lassign [split $node :] kind name
@@ -533,13 +498,13 @@ foreach {bus layer chains} $buses {
                 dict for {net_layer net_length} [dict get $wire_cache [$net getName]] {
                     set length [expr {$length + $net_length}]
                 }
-                set drive [expr {$driver eq "" ? $port_driver_drive : [cell_drive $driver]}]
+                set drive [expr {$driver eq "" ? $port_driver_drive : [bus_drive [[$driver getMaster] getName]]}]
                 set driver_name [expr {$driver eq "" ? "the input pin" : [[$driver getMaster] getName]}]
                 if {$drive eq ""} {
                     lappend problems "no drive figure in the name of $driver_name"
                     continue
                 }
-                set limit [unrepeated_limit $drive $layer]
+                set limit [bus_unrepeated_limit $drive $layer]
                 set bit_longest [expr {max($bit_longest, $length)}]
                 if {$length > $limit && $bit_over eq ""} {
                     set bit_over [format "%s: %.1f um from %s, over %d um" [$net getName] $length $driver_name $limit]

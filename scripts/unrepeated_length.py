@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/unrepeated_length.py
 #
-# Prints the table of the bus plan's section on repeaters and the limits that
-# scripts/bus_report.tcl holds each bus net to.
+# Prints the table of the bus plan's section on repeaters, which
+# flow/bus_lengths.tcl holds for the ECO stage and the bus report.
 import bisect
 import gzip
 import os
