@@ -216,7 +216,7 @@ $(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
 signoff: $(FINAL_DIR)/orillia_dbc.gds handoff
 	@status=0; \
 	signoff run signoff/orillia_dbc.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory checks checks-faults || status=$$((status + 2)); \
+	$(MAKE) --no-print-directory -k checks checks-faults || status=$$((status + 2)); \
 	case $$status in \
 	  0) echo "sign-off and the project's checks passed" ;; \
 	  1) echo "sign-off failed; the project's checks passed" ;; \
