@@ -16,11 +16,11 @@ the south edge, and APB, interrupt, scan, clocks and resets are on the north
 edge. Its ports and protocols are given in the interface specification, and
 its floorplan in the design plan.
 
-The figures below are from run 030, which built the hand-off views from the
-layout of run 027 (final DEF with SHA-256 prefix ``ac1a912c846f865f``), unless
-another run is named. The design is not signed off yet. Cells marked
-*final run* are filled from the final sign-off run, and the views are then
-built again from its layout (section 10).
+The figures below are from run 039, the sign-off run of release 1.0, which
+built the layout and the hand-off views of commit 54ccf59 (final DEF with
+SHA-256 prefix ``8dc8e4afa86c7023``), unless another run is named. Sign-off
+passed on it. One bit of the bus plan departs from its length, so the block
+is not signed off in full (README and the release record).
 
 2 Outline and origin
 ====================
@@ -33,10 +33,10 @@ given below.
 ===================  ==========================================  ============
 Figure               Value                                       Source
 ===================  ==========================================  ============
-Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 030
+Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 039
 Core                 217.08 x 108.54 um, from (4.32, 2.16) um    design plan
-Row height           0.27 um, site ``asap7sc7p5t``               run 027
-Macros               20 register files, none on the outline      run 027
+Row height           0.27 um, site ``asap7sc7p5t``               run 039
+Macros               20 register files, none on the outline      run 039
 ===================  ==========================================  ============
 
 3 Pins
@@ -45,31 +45,32 @@ Macros               20 register files, none on the outline      run 027
 Every signal pin lies on the outline, on the layer and at the position that
 the router placed it. The next table gives each interface by edge. Positions
 count along the edge from the origin, in y on the west and east edges and in x
-on the south and north edges. The abstract lists every pin's rectangle.
+on the south and north edges, to the pin's centre. The abstract lists every
+pin's rectangle, and ``scripts/pin_table.py`` prints this table from it.
 
 =====  ========================  ====  ===========  =====================
 Edge   Interface                 Pins  Layers       Position (um)
 =====  ========================  ====  ===========  =====================
-West   ``hc_cpl_*``              140   M4, M6       37.65 to 56.36
-West   ``hc_cpl_credit``         1     M4           39.37
-West   ``hc_req_*``              210   M4, M6       56.46 to 74.26
-West   ``hc_req_credit``         1     M6           74.90
-East   ``fab_cpl_credit``        1     M6           36.50
-East   ``fab_cpl_*``             140   M4, M6       39.08 to 56.36
-East   ``fab_cpl_dbg_credit``    1     M4           45.32
-East   ``fab_req_*``             210   M4, M6       56.46 to 76.05
-East   ``fab_req_dbg_credit``    1     M4           57.80
-East   ``fab_req_credit``        1     M4           72.20
-South  ``rp0_*``                 86    M5, M7       49.45 to 54.42
-South  ``rp1_*``                 86    M5, M7       83.82 to 110.80
-South  ``rp2_*``                 86    M5, M7       114.92 to 143.25
-South  ``rp3_*``                 86    M5, M7       171.37 to 176.17
-North  ``apb_*``                 85    M5, M7       11.34 to 52.04
-North  ``irq``                   1     M5           46.00
+West   ``hc_cpl_*``              140   M4, M6       35.86 to 56.36
+West   ``hc_cpl_credit``         1     M4           35.82
+West   ``hc_req_*``              210   M4, M6       56.46 to 75.47
+West   ``hc_req_credit``         1     M6           69.39
+East   ``fab_cpl_credit``        1     M4           35.82
+East   ``fab_cpl_*``             140   M4, M6       35.86 to 56.36
+East   ``fab_cpl_dbg_credit``    1     M6           42.51
+East   ``fab_req_*``             210   M4, M6       56.46 to 76.62
+East   ``fab_req_dbg_credit``    1     M4           61.16
+East   ``fab_req_credit``        1     M4           67.79
+South  ``rp0_*``                 86    M5, M7       48.91 to 54.42
+South  ``rp1_*``                 86    M5, M7       72.46 to 110.80
+South  ``rp2_*``                 86    M5, M7       114.92 to 141.13
+South  ``rp3_*``                 86    M5, M7       171.37 to 176.14
+North  ``apb_*``                 85    M5, M7       11.34 to 50.51
+North  ``irq``                   1     M5           44.46
 North  ``scan_*``                17    M5, M7       72.30 to 99.28
 North  ``pclk``                  1     M5           103.88
 North  ``clk``                   1     M7           108.18
-North  ``rst_n``, ``presetn``    2     M7, M5       112.91
+North  ``rst_n``, ``presetn``    2     M5, M7       112.91 to 118.67
 =====  ========================  ====  ===========  =====================
 
 The edges carry 352 (west), 354 (east), 344 (south) and 107 (north) signal
@@ -93,33 +94,31 @@ Clock      ``func``          ``shift``        Clocked units
 =========  ================  ===============  =================================
 
 The insertion delay from the clock port to the registers is given below at
-each corner, with the specification's driver (BUFx2_ASAP7_75t_R) on the port
-and the block's 5% derates. The mean is the arrival that the port budgets count
-from (section 7), so the chip's registers on the block's port paths should be
-clocked at that time. The latest ``clk`` pin is a register file's clock pin.
+each corner, as the late arrival with the block's 5% derates, from the
+project's clock report. The mean that the port budgets count from (section 7)
+is the mean arrival with the specification's driver (BUFx2_ASAP7_75t_R) on
+the port and no derate, as the hand-off stage reports it, so the chip's
+registers on the block's port paths should be clocked at that time. The
+latest ``clk`` pin is a register file's clock pin.
 
-==========  ======  ===========  ===========  ====================  =========
-Clock       Corner  Earliest     Mean         Latest                Source
-==========  ======  ===========  ===========  ====================  =========
-``clk``     SS      185.5 ps     211.3 ps     257.0 ps (estimate)   run 030
-``clk``     FF      109.9 ps     127.0 ps     154.4 ps (estimate)   run 030
-``pclk``    SS      107.3 ps     119.6 ps     131.7 ps              run 030
-``pclk``    FF      66.1 ps      73.6 ps      80.8 ps               run 030
-``clk``     SS      *final run*  *final run*  *final run*           final run
-``clk``     FF      *final run*  *final run*  *final run*           final run
-``pclk``    SS      *final run*  *final run*  *final run*           final run
-``pclk``    FF      *final run*  *final run*  *final run*           final run
-==========  ======  ===========  ===========  ====================  =========
+==========  ======  ========  ========  ====================  ================  =========
+Clock       Corner  Earliest  Mean      Latest                Mean for budgets  Source
+==========  ======  ========  ========  ====================  ================  =========
+``clk``     SS      208.6 ps  218.6 ps  239.4 ps (estimate)   211.4 ps          run 039
+``clk``     FF      121.8 ps  128.6 ps  143.3 ps (estimate)   128.7 ps          run 039
+``pclk``    SS      126.4 ps  128.3 ps  130.2 ps              121.9 ps          run 039
+``pclk``    FF      77.0 ps   78.6 ps   80.4 ps               76.6 ps           run 039
+==========  ======  ========  ========  ====================  ================  =========
 
 The timing models give the clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, against the transition at the pin.
-At a transition of 0 they are 181.7 to 227.9 ps for ``clk`` and 98.3 to
-107.6 ps for ``pclk`` at SS, and 109.1 to 139.3 ps and 62.7 to 68.8 ps at FF
-(run 030).
+At a transition of 0 they are 179.7 to 219.1 ps for ``clk`` and 100.1 to
+110.9 ps for ``pclk`` at SS, and 106.3 to 139.9 ps and 65.5 to 72.8 ps at FF
+(run 039).
 
 The block's hold was closed with the port driven by BUFx2_ASAP7_75t_R. With an
-ideal edge at ``clk`` (transition 0), one scan path inside the block misses
-hold at FF by 1.2 ps (``u_mux.u_store.store_q[118][6]``, run 030). The
+ideal edge at ``clk`` (transition 0), as the FF timing model's own session
+times it, a path inside the block misses hold at FF by 1.5 ps (run 039). The
 block's timing therefore holds for an edge at ``clk`` like that of this
 driver, and the chip must not drive the port with a faster one.
 
@@ -181,8 +180,8 @@ Chain  Clock     Ports                             Flops    Polarity
 7      ``pclk``  ``scan_in[7]``, ``scan_out[7]``   387      non-inverting
 =====  ========  ================================  =======  =============
 
-The chain lengths and polarities are those of the final netlist of run 027,
-traced by the project's scan chain script in run 030. Every scan flop is an
+The chain lengths and polarities are those of the final netlist of run 039,
+traced by the project's scan chain script in the same run. Every scan flop is an
 SDFHx1 with an inverting output, and the inversions along each chain are even
 in number. No chain mixes clocks or ends on a synchronizer's first stage, and
 every one of the 10,695 flops is on a chain.
@@ -216,17 +215,17 @@ under its constraints.
 =================  =========================  =========================
 Port               Setup at SS: model, block  Hold at FF: model, block
 =================  =========================  =========================
-``hc_req_valid``   +417.9 ps, +410.1 ps       +73.1 ps, +27.9 ps
-``fab_req_valid``  +298.6 ps, +247.4 ps       +87.0 ps, +65.7 ps
-``apb_psel``       +4067.4 ps, +4080.0 ps     +48.1 ps, +24.8 ps
-``apb_prdata[0]``  +4770.6 ps, +4752.9 ps     +79.6 ps, +68.1 ps
+``hc_req_valid``   +413.7 ps, +404.5 ps       +71.2 ps, +27.2 ps
+``fab_req_valid``  +283.0 ps, +233.6 ps       +96.4 ps, +65.0 ps
+``apb_psel``       +4024.7 ps, +4031.5 ps     +57.7 ps, +33.0 ps
+``apb_prdata[0]``  +4752.6 ps, +4733.0 ps     +89.3 ps, +77.3 ps
 =================  =========================  =========================
 
 A top timed with ideal clocks reads the models' arcs against their clock tree
 paths, the earliest for setup checks at inputs and the latest for hold checks
 and for outputs, where the budgets count from the mean. Read that way, the
-margins came out up to 51 ps larger than the block's own, at output setup and
-at input hold (run 030). The block's own figures are the ones that hold. A chip
+margins came out up to 49 ps larger than the block's own, at output setup and
+at input hold, and at most 7 ps smaller elsewhere (run 039). The block's own figures are the ones that hold. A chip
 that times the block through its models does so with propagated clocks, where
 the arcs count from the clock pin.
 
@@ -262,10 +261,9 @@ the specification's 3% for each rail.
 ==============================  ===========================  ===========
 Figure                          Value                        Source
 ==============================  ===========================  ===========
-Block power, workload           93.7 mW (estimate)           run 018
-Static drop, worst rail         0.97%, 6.8 mV (estimate)     run 018
-Block power, workload           *final run*                  final run
-Static drop, worst rail         *final run*                  final run
+Block power, workload           94.26 mW (estimate)          run 039
+Register files' share           67.9 mW (estimate)           run 039
+Static drop, worst rail         0.97%, 6.8 mV (estimate)     run 039
 ==============================  ===========================  ===========
 
 9 Routing blockages
@@ -287,8 +285,8 @@ the fabric router, and the 352 west pins abut the host controller.
 ----------
 
 ``make handoff`` builds the views below into build/handoff from the
-signed-off layout in build/flow/final, in about a minute on four threads (run
-030). The LEF abstract and the four timing models are also committed in
+signed-off layout in build/flow/final, in about a minute on four threads (runs
+030 and 039). The LEF abstract and the four timing models are also committed in
 views/, and ``make views`` copies them there after a release build. Sign-off holds the committed views
 equal to a fresh build. Each text view names the script that wrote it in its
 header.
@@ -317,7 +315,7 @@ from the mode's constraints without their driving cells, which would otherwise
 count the clock port's driver into every arc. Their setup and hold checks
 carry the block's derates (5% on cells and nets, 10% on the register files),
 and their clock-to-output arcs do not. No port arc holds clock uncertainty,
-which enters only the minimum period of ``clk`` (905.0 ps at SS). Both were
+which enters only the minimum period of ``clk`` (964.2 ps at SS, run 039). Both were
 shown by writing the SS model again without the derates and without the
 uncertainty (run 030). The chip therefore applies its own cell-delay derate
 and clock uncertainty to the instance as to any cell, and no check derate.
@@ -339,7 +337,7 @@ shapes and the signals none above M7, and that M1 to M7 are obstructed over the
 outline. It then times the four ports of section 7 in a small top and fails on
 any fault or on a port that misses its budget. ``make read-views-fault`` shows
 that an abstract without the pin ``hc_req_valid`` fails. The record of run 030
-gives what was read and every figure.
+gives what was read, and the release record the figures of run 039.
 
 11 Estimates
 ============
@@ -353,16 +351,15 @@ whose path passes through a register file.
 12 Figures of the final sign-off run
 ====================================
 
-The figures below come from the final sign-off run, and replace those of the
-runs named in the sections above.
+The main figures of run 039, the sign-off run of release 1.0, are given below.
 
-====================================  ==============  ==========
-Figure                                Value           Source
-====================================  ==============  ==========
-Setup slack, ``func``, SS             *final run*     final run
-Hold slack, FF                        *final run*     final run
-Setup slack, ``shift``, SS            *final run*     final run
-Clock insertion, ``clk``, SS and FF   *final run*     final run
-Static drop, worst rail               *final run*     final run
-Views built from its layout           *final run*     final run
-====================================  ==============  ==========
+====================================  ==========================  ==========
+Figure                                Value                       Source
+====================================  ==========================  ==========
+Setup slack, ``func``, SS             +44.9 ps                    run 039
+Hold slack, FF                        +9.9 ps                     run 039
+Setup slack, ``shift``, SS            +720.2 ps                   run 039
+Clock insertion, ``clk``, SS and FF   218.6 ps and 128.6 ps mean  run 039
+Static drop, worst rail               0.97% (estimate)            run 039
+Views built from its layout           commit 54ccf59              run 039
+====================================  ==========================  ==========
