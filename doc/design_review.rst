@@ -119,3 +119,50 @@ R2-11  low       A fence answered from the fabric's write queue,  A read complet
 R2-12  low       The ``pclk`` domain has about 370 flops, so its  The ``pclk`` chain holds the ``pclk`` flops and is   scan check in CI
                  chain cannot match the seven ``clk`` chains.     not held to the ``clk`` chains' length.
 =====  ========  ===============================================  ==================================================  ==============================
+
+5 Review of the implementation
+==============================
+
+A reading of the implementation at commit 62208ff, against the specification
+and the sign-off configuration, found cases IM-1 to IM-6 below. IM-7 was found
+while the bench was extended for the mutant survivors, by reading the transmit
+pipeline, and was shown by a directed test before the fix. Each was fixed at
+its cause.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+IM-1   high      Both SDCs set a false hold path from             Each reset is retimed by a register of its own      ``make report-resets``, run
+                 ``presetn``, and the shift SDC from ``rst_n``,   clock before the other clock's synchronizer. Both   027: hold at FF +24.8 ps
+                 so the hold of these synchronous inputs at the   ports keep their input budgets and hold checks,     (``rst_n``), +73.3 ps
+                 registers of their own clocks was never          and only register-to-synchronizer paths are         (``presetn``); fails on the
+                 checked.                                         bounded across clocks (commit 287a8aa).             SDC of commit 5b80b15
+IM-2   high      The bus plan stated no repeater spacing and the  The plan derives each net's longest unrepeated      ``make check-buses`` and its
+                 bus report only counted repeaters. Three bits    length from the design slew, the driver's tables    fault runs, records 018 and
+                 ran over their planned length because the merge  and the wire's RC, the report holds every net to    019: 6 departing segments
+                 and divert logic left the centre column.         it, and the ECO stage sizes drivers for it. The     before, 1 in run 039, which
+                                                                  logic between column registers joins their          stands in the pending list
+                                                                  placement region (commits 686e818, cbefb86,
+                                                                  dcaa8e7).
+IM-3   medium    ``make signoff`` stopped at a failing sign-off   The target runs sign-off and the project's checks   ``make signoff``, runs 033,
+                 run, so the project's checks never ran on a      whichever fails, and fails at the end if either     035 and 039, section 3 of
+                 failing design.                                  did (commit ef09ca8), and the fault runs even       the release record
+                                                                  after a failing check (commit b6d877f).
+IM-4   low       A static drop estimate stood beside sign-off's   The script was removed (commit 5b80b15). Sign-off   sign-off ``ir``
+                 IR check, referenced by nothing.                 gives the project's IR figure.
+IM-5   medium    Protocol-model cases PM-14 to PM-17 and a Port   Each is a bench test from the specification, in     bench ``in_align``, ``irq``,
+                 Status Change acknowledge behind a late fence    the runs that the test plan names (commit           ``control``
+                 had no bench test.                               284e90c). Every run passes on the RTL.
+IM-6   medium    Two mutants survived: a macro clock-gate enable  The macro models fail a run on a clock edge while    sign-off ``mutants``, run
+                 stuck at 1, and the replay pacing at the         the port's enable is low (commit bbffe3d), and the  035: 30 of 30 and 19 of 20
+                 specified clock ratio.                           run ``replay`` has ``pclk`` 200 ppm slow with a     caught; the survivor left
+                                                                  write at every step of the replay (commit           is listed in the test plan
+                                                                  284e90c). Of the two survivors of the next draw,
+                                                                  the replay sent without waiting for each echo is
+                                                                  caught by a DCE write during the replay (commit
+                                                                  ebc247c); the other is listed with its reason.
+IM-7   high      A first IN beat refused in the cycle that        The refusal takes back that cycle's issued count    bench ``replay`` (commit
+                 issues a five-beat packet's last beat left the   too (commit c55423b).                               4938e65), failed at
+                 packet counted as issued, so it was never sent                                                       157,939 ns before the fix
+                 and the next packet went twice.
+=====  ========  ===============================================  ==================================================  ==============================
