@@ -33,3 +33,11 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 030,hand-off views,,,,,,,,,,017_handoff_views.rst
 031,GDS,52467,13428,57,77.1,0.0,724.4,3.7,0,0,018_bus_cones.rst
 032,GDS and sign-off slack,53338,13487,57,32.7,0.0,701.3,9.2,0,0,018_bus_cones.rst
+033,GDS and full sign-off,53338,13487,57,32.7,0.0,701.3,9.2,0,0,019_release_1_0.rst
+034,gate-level workload,,,,,,,,,,019_release_1_0.rst
+035,GDS and full sign-off,52905,13436,57,45.0,0.0,720.2,9.9,0,0,019_release_1_0.rst
+036,gate-level workload,,,,,,,,,,019_release_1_0.rst
+037,ECO stage from run 035,,,,35.8,0.0,711.7,9.1,0,0,019_release_1_0.rst
+038,GDS (change dropped),,13447,57,35.9,0.0,,10.1,0,0,019_release_1_0.rst
+039,GDS and full sign-off,52905,13438,57,44.9,0.0,720.2,9.9,0,0,019_release_1_0.rst
+040,gate-level workload,,,,,,,,,,019_release_1_0.rst

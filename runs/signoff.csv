@@ -3,16 +3,16 @@ orillia_dbc,bench_host_latency_cycles,3
 orillia_dbc,bench_host_latency_spread_cycles,0
 orillia_dbc,bench_in_gbps,30.46
 orillia_dbc,bench_out_gbps,17.36
-orillia_dbc,cell_area_um2,7859.13
+orillia_dbc,cell_area_um2,7890.54
 orillia_dbc,core_area_um2,23561.9
 orillia_dbc,die_area_um2,25474.8
-orillia_dbc,excepted_endpoints,3558
-orillia_dbc,exceptions,14
-orillia_dbc,hold_slack_ns,0.010243
+orillia_dbc,excepted_endpoints,352
+orillia_dbc,exceptions,10
+orillia_dbc,hold_slack_ns,0.009931
 orillia_dbc,max_delays_ns,1
 orillia_dbc,period_ns,1
-orillia_dbc,power_mw,93.7198
-orillia_dbc,setup_slack_ns,0.043961
-orillia_dbc,synth_cells,42792
-orillia_dbc,timed_endpoints,49066
-orillia_dbc,wire_length_um,589920
+orillia_dbc,power_mw,94.2557
+orillia_dbc,setup_slack_ns,0.044902
+orillia_dbc,synth_cells,42934
+orillia_dbc,timed_endpoints,49202
+orillia_dbc,wire_length_um,622096
