@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 019_release_1_0.rst : release 1.0, runs 033 to 040
+.. 019_release_1_0.rst : release 1.0, runs 033 to 041
 .. ----------------------------------------------------------------------------
 
 =====================================
-Release 1.0: runs 033 to 040
+Release 1.0: runs 033 to 041
 =====================================
 
 1 Release
@@ -17,6 +17,15 @@ SIGNOFF PASS with 29 checks passed, none failed, and frozen, antenna, levels,
 faults and record not applicable, and it wrote runs/signoff.csv. The project's
 own checks then passed but for the bus report, which fails on one bit, so the
 block is not signed off in full. signoff/pending lists that bit.
+
+Run 041 repeated ``make signoff SIGNOFF_ARGS=--record`` on commit 658e5a0,
+which adds only documents, records and the Makefile's ``-k`` to 54ccf59, from
+a clean clone with an empty build folder: synthesis to GDS in 7 minutes, 35
+minutes in all. It built the same final DEF (SHA-256 prefix
+``8dc8e4afa86c7023``), gave SIGNOFF PASS with 29 checks passed and the same
+figures, and left runs/signoff.csv unchanged. Its project checks gave the
+same verdicts as run 039, and with ``-k`` the four fault runs followed the
+failing bus report and passed.
 
 The main sign-off figures of run 039 are given below.
 
@@ -214,8 +223,11 @@ repeated.
 6 Not run
 =========
 
-``signoff run --release`` was not run on this commit while the bus bit stands
-in signoff/pending, since a release run allows nothing open. The DRC deck ran
+``signoff run signoff/orillia_dbc.toml --release`` ran on the build of run
+041 (commit 658e5a0, 16 minutes, ``-j 8``) and gave SIGNOFF PASS with 30
+checks passed, among them the record check (19 of 19 figures within 2% of
+runs/signoff.csv). The sign-off command does not run the project's bus
+report, so its release verdict does not cover the listed bus bit. The DRC deck ran
 on 56 of the die's 276 windows, as sign-off draws them. The register files
 have typical views only, so power, IR drop and every path through them are
 estimates. The four-state simulator did not run the bench's ``replay`` run

@@ -41,3 +41,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 038,GDS (change dropped),,13447,57,35.9,0.0,,10.1,0,0,019_release_1_0.rst
 039,GDS and full sign-off,52905,13438,57,44.9,0.0,720.2,9.9,0,0,019_release_1_0.rst
 040,gate-level workload,,,,,,,,,,019_release_1_0.rst
+041,GDS and full sign-off,52905,13438,57,44.9,0.0,720.2,9.9,0,0,019_release_1_0.rst
