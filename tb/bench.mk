@@ -20,7 +20,7 @@ BENCH_FILES    = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES)
 # Command of the four-state simulator, set in the tools' make include
 FOUR_STATE_SIM ?= $(error FOUR_STATE_SIM is not set; the tools make include sets it)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 # ============================================================================
 # Verilator, as sign-off builds it
@@ -53,7 +53,7 @@ bench: bench-build
 # Four-state simulator, the same runs
 # ============================================================================
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_BUILD)/four_state
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
