@@ -17,8 +17,8 @@ Release 1.0 is the design and views of commit 54ccf59. A clean checkout of
 that commit, built by `make signoff SIGNOFF_ARGS=--record` (run 039), gave
 **SIGNOFF PASS** from the sign-off command with 29 checks passed and none
 failed, and runs/signoff.csv holds that run's figures. The commits after it
-change documents, records and the Makefile's sign-off target only. Run 041
-rebuilt commit 658e5a0 from an empty build folder to the same layout and the
+change documents, records and two make targets only (the sign-off target's
+`-k` and a renamed bench target). Run 041 rebuilt commit 658e5a0 from an empty build folder to the same layout and the
 same SIGNOFF PASS, and `signoff run signoff/orillia_dbc.toml --release` on that
 build passed with 30 checks, the record check among them.
 
