@@ -32,7 +32,7 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
-.PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
 # ============================================================================
@@ -208,15 +208,67 @@ $(FINAL_DIR)/orillia_dbc.gds: $(STAMPS)/gds.in
 	@tail -1 $(FINAL_DIR)/stream.log
 
 # ============================================================================
+# ECO 1: release 1.1 on a copy of the released routed database
+# ============================================================================
+
+# The RTL, constraints and scripts of release 1.0 stay as they are. The ECO
+# starts from a copy of the released database, which sign-off's frozen check
+# also compares the result with.
+ECO1_DIR    := build/eco1
+ECO1_START  := $(ECO1_DIR)/start
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_FINAL  := $(ECO1_DIR)/final
+ECO1_ENV     = FLOW_OUT=$(ECO1_LAYOUT) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
+
+.PHONY: eco1
+
+eco1: $(ECO1_FINAL)/orillia_dbc.gds
+
+$(ECO1_START)/orillia_dbc.def: $(FINAL_DIR)/orillia_dbc.def
+	@mkdir -p $(ECO1_START) $(ECO1_LAYOUT)
+	cp $(LAYOUT_DIR)/final.odb $(ECO1_START)/orillia_dbc.odb
+	cp $(LAYOUT_DIR)/floorplan.def $(ECO1_LAYOUT)/floorplan.def
+	cp $< $@
+
+INPUTS_eco1  = $(ECO1_START)/orillia_dbc.def $(ECO1_START)/orillia_dbc.odb $(SDC_FUNC) $(SDC_SHIFT) \
+               $(STAGE_SCRIPTS) flow/eco1.tcl $(BUS_SCRIPTS)
+COMMAND_eco1 = $(ROUTER) flow/eco1.tcl
+
+$(STAMPS)/eco1.in: $(ECO1_START)/orillia_dbc.def
+
+$(ECO1_LAYOUT)/eco1.def: $(STAMPS)/eco1.in
+	$(ECO1_ENV) FLOW_IN=$(ECO1_START)/orillia_dbc.odb \
+	    $(ROUTER) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/eco1.log; false)
+	$(ROUTER_LOG_CHECK) $(ECO1_LAYOUT)/eco1.log
+	@grep -E '^(eco1:|slack (start|eco1))' $(ECO1_LAYOUT)/eco1.log
+
+# Fillers, final DEF and netlist by the finish stage of release 1.0
+INPUTS_eco1_finish  = $(ECO1_LAYOUT)/eco1.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl
+COMMAND_eco1_finish = $(ROUTER) flow/finish.tcl
+
+$(STAMPS)/eco1_finish.in: $(ECO1_LAYOUT)/eco1.def
+
+$(ECO1_FINAL)/orillia_dbc.def: $(STAMPS)/eco1_finish.in
+	$(ECO1_ENV) FLOW_IN=$(ECO1_LAYOUT)/eco1.odb FLOW_FINAL=$(ECO1_FINAL) \
+	    $(ROUTER) flow/finish.tcl > $(ECO1_LAYOUT)/finish.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/finish.log; false)
+	$(ROUTER_LOG_CHECK) $(ECO1_LAYOUT)/finish.log
+	@grep -E '^slack final' $(ECO1_LAYOUT)/finish.log
+
+$(ECO1_FINAL)/orillia_dbc.gds: $(ECO1_FINAL)/orillia_dbc.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd gds=$@ \
+	    > $(ECO1_FINAL)/stream.log 2>&1 || (tail -5 $(ECO1_FINAL)/stream.log; false)
+	@tail -1 $(ECO1_FINAL)/stream.log
+
+# ============================================================================
 # Sign-off: every check on the streamed design
 # ============================================================================
 
 # Sign-off and the project's checks both run, whichever fails; the target
 # fails at the end if either did
-signoff: $(FINAL_DIR)/orillia_dbc.gds handoff
+define signoff_run
 	@status=0; \
-	signoff run signoff/orillia_dbc.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-faults || status=$$((status + 2)); \
+	signoff run $(1) -j 8 $(SIGNOFF_ARGS) --out $(2) || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-faults $(3) || status=$$((status + 2)); \
 	case $$status in \
 	  0) echo "sign-off and the project's checks passed" ;; \
 	  1) echo "sign-off failed; the project's checks passed" ;; \
@@ -224,6 +276,15 @@ signoff: $(FINAL_DIR)/orillia_dbc.gds handoff
 	  *) echo "sign-off and the project's checks failed" ;; \
 	esac; \
 	exit $$(( status != 0 ))
+endef
+
+# Release 1.0
+signoff: $(FINAL_DIR)/orillia_dbc.gds handoff-1.0
+	$(call signoff_run,signoff/orillia_dbc.toml,build/signoff/full,)
+
+# Release 1.1, the ECO on release 1.0, with its checks in a folder of their own
+signoff-eco1: $(ECO1_FINAL)/orillia_dbc.gds handoff
+	$(call signoff_run,signoff/orillia_dbc_eco1.toml,build/signoff/eco1,CHECKS_FLOW=$(ECO1_DIR) CHECKS_DIR=build/checks_eco1)
 
 # ============================================================================
 # Checks
@@ -309,11 +370,12 @@ layout-image: $(FINAL_DIR)/orillia_dbc.def
 # Hand-off views: GDS, LEF abstract, timing models, netlists, SPEF, SDC
 # ============================================================================
 
-# Built from the signed-off layout in build/flow/final into build/handoff.
-# The abstract and the four timing models are also committed as the released
-# views in views/.
+# Built from the layout of the current release, the ECO's in build/eco1/final,
+# into build/handoff. The abstract and the four timing models are also
+# committed as the released views in views/. Release 1.0's views are built
+# by handoff-1.0 from build/flow/final and stand in views/release_1_0.
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_FINAL   ?= $(FINAL_DIR)
+HANDOFF_FINAL   ?= $(ECO1_FINAL)
 HANDOFF_THREADS := 4
 HANDOFF_ENV      = FLOW_THREADS=$(HANDOFF_THREADS) FLOW_OUT=$(HANDOFF_DIR) \
                    HANDOFF_DEF=$(HANDOFF_FINAL)/orillia_dbc.def
@@ -323,7 +385,10 @@ HANDOFF_CORNERS := ss_func ss_shift ff_func ff_shift
 HANDOFF_MODELS  := $(foreach view,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orillia_dbc_$(view).lib)
 VIEWS           := orillia_dbc.lef $(foreach view,$(HANDOFF_CORNERS),orillia_dbc_$(view).lib)
 
-.PHONY: handoff views read-views read-views-fault
+.PHONY: handoff handoff-1.0 views read-views read-views-fault
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_1_0 HANDOFF_FINAL=$(FINAL_DIR)
 
 handoff: $(HANDOFF_DIR)/orillia_dbc.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS)
 	tools/check_views.sh $(filter-out %.gds,$^)
