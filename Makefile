@@ -360,11 +360,12 @@ report-resets:
 	done; done; \
 	exit $$status
 
-# The picture in the README, from the finished design, halved to a small file
-layout-image: $(FINAL_DIR)/orillia_dbc.def
-	IMAGE_DEF=$(FINAL_DIR)/orillia_dbc.def IMAGE_PNG=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1
-	python3 scripts/shrink_png.py $(LAYOUT_DIR)/layout_full.png doc/layout.png
+# The picture in the README, from the current release's layout, halved to a
+# small file
+layout-image: $(ECO1_FINAL)/orillia_dbc.def
+	IMAGE_DEF=$(ECO1_FINAL)/orillia_dbc.def IMAGE_PNG=$(ECO1_LAYOUT)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_image.tcl > $(ECO1_LAYOUT)/layout_image.log 2>&1
+	python3 scripts/shrink_png.py $(ECO1_LAYOUT)/layout_full.png doc/layout.png
 
 # ============================================================================
 # Hand-off views: GDS, LEF abstract, timing models, netlists, SPEF, SDC

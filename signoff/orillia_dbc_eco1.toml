@@ -12,15 +12,14 @@ synth = "build/flow/synth/orillia_dbc.v"
 def   = "build/eco1/final/orillia_dbc.def"
 gds   = "build/eco1/final/orillia_dbc.gds"
 
-# Placement is kept but for one gate and the fillers. The AND2 in front of
-# u_req.debug_credits[0] is moved beside its register to bring the debug
-# request credit within the bus plan, and the fillers are taken out for the
-# new hold buffers and put back after them.
+# Placement is kept but for one gate: the AND2 in front of
+# u_req.debug_credits[0] is moved beside its register, to bring the debug
+# request credit within the bus plan. The hold buffers are new cells.
 [frozen]
 start  = "build/eco1/start/orillia_dbc.def"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_072644_", "FILLER_*"]
-reason = "the debug request credit gate is moved beside its register, and fillers make room for hold buffers"
+except = ["_072644_"]
+reason = "the debug request credit gate is moved beside its register"
 
 # Release 1.1 views, built by make handoff from the ECO layout
 [[rebuilt]]
