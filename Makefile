@@ -422,38 +422,96 @@ views: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) views/
 
 # Each timing model with the abstract, read back in a session of its own and
-# timed in a small top against the port budgets
-READ_VIEWS_DIR ?= views
-READ_VIEWS_OUT := build/read_views
-VIEWS_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
+# timed in a small top against the port budgets with propagated clocks. The
+# block's own slack at the same ports comes from its routed layout with the
+# hand-off parasitics, from which the models were written, and each model's
+# margin must lie within the tolerance of it.
+READ_VIEWS_DIR   ?= views
+READ_VIEWS_OUT   ?= build/read_views
+READ_VIEWS_FINAL ?= $(HANDOFF_FINAL)
+READ_VIEWS_SPEF  ?= $(HANDOFF_DIR)/orillia_dbc.spef
+READ_VIEWS_PORTS := hc_req_valid fab_req_valid apb_psel apb_prdata[0]
+READ_VIEWS_BLOCK := $(foreach view,$(HANDOFF_CORNERS),$(READ_VIEWS_OUT)/block/$(view).txt)
+VIEWS_OPENROAD   := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 
+# Abstract, model, corner and mode, output folder
 define read_views
-	VIEWS_LEF=$(1) VIEWS_LIB=$(READ_VIEWS_DIR)/orillia_dbc_$(2).lib VIEWS_CORNER=$(word 1,$(subst _, ,$(2))) \
-	VIEWS_MODE=$(word 2,$(subst _, ,$(2))) VIEWS_OUT=$(3) $(VIEWS_OPENROAD) scripts/read_views.tcl
+	VIEWS_LEF=$(1) VIEWS_LIB=$(2) VIEWS_CORNER=$(word 1,$(subst _, ,$(3))) VIEWS_MODE=$(word 2,$(subst _, ,$(3))) \
+	VIEWS_BLOCK=$(READ_VIEWS_OUT)/block/$(3).txt VIEWS_OUT=$(4) $(VIEWS_OPENROAD) scripts/read_views.tcl
 endef
 
-read-views:
-	@mkdir -p $(READ_VIEWS_OUT)
+READ_VIEWS_HEADER := printf '%-4s %-6s %-14s %-4s %6s %9s %9s  %-5s %9s %9s %6s  %s\n' \
+                       Corner Mode Port Dir Budget Setup Hold Check Block Apart Limit Verdict
+
+.PHONY: read-views-1.0 read-views-driver-fault
+
+read-views: $(READ_VIEWS_BLOCK)
 	@status=0; \
 	$(foreach view,$(HANDOFF_CORNERS), \
 	  rm -rf $(READ_VIEWS_OUT)/$(view); \
-	  $(call read_views,$(READ_VIEWS_DIR)/orillia_dbc.lef,$(view),$(READ_VIEWS_OUT)/$(view)) \
+	  $(call read_views,$(READ_VIEWS_DIR)/orillia_dbc.lef,$(READ_VIEWS_DIR)/orillia_dbc_$(view).lib,$(view),$(READ_VIEWS_OUT)/$(view)) \
 	    > $(READ_VIEWS_OUT)/$(view).log 2>&1 || status=1; \
 	  grep -E '^(views|pins|FAIL|READ)' $(READ_VIEWS_OUT)/$(view).log;) \
-	printf '%-4s %-6s %-14s %-4s %6s %9s %9s %9s %9s  %s\n' Corner Mode Port Dir Budget Late Margin Early Margin Verdict; \
-	cat $(READ_VIEWS_OUT)/*/ports.txt; \
+	$(READ_VIEWS_HEADER); \
+	cat $(foreach view,$(HANDOFF_CORNERS),$(READ_VIEWS_OUT)/$(view)/ports.txt); \
 	exit $$status
+
+# Release 1.0's views against its own layout and parasitics
+read-views-1.0:
+	@$(MAKE) --no-print-directory read-views READ_VIEWS_DIR=views/release_1_0 READ_VIEWS_FINAL=$(FINAL_DIR) \
+	    READ_VIEWS_SPEF=build/handoff_1_0/orillia_dbc.spef READ_VIEWS_OUT=$(READ_VIEWS_OUT)/release_1_0
+
+# The block's own slack, redone when the layout, parasitics, constraints or
+# script change. A SPEF of another layout only warns, so its warnings fail.
+$(READ_VIEWS_BLOCK:.txt=.in): $(READ_VIEWS_OUT)/block/%.in: FORCE
+	@scripts/stamp.sh $@ "$(READ_VIEWS_PORTS)" $(READ_VIEWS_FINAL)/orillia_dbc.def $(READ_VIEWS_SPEF) \
+	    $(SDC_FUNC) $(SDC_SHIFT) scripts/port_slack.tcl
+
+$(READ_VIEWS_BLOCK): $(READ_VIEWS_OUT)/block/%.txt: $(READ_VIEWS_OUT)/block/%.in
+	SLACK_DEF=$(READ_VIEWS_FINAL)/orillia_dbc.def SLACK_SPEF=$(READ_VIEWS_SPEF) \
+	SLACK_SDC=constraints/orillia_dbc_$(word 2,$(subst _, ,$*)).sdc SLACK_CORNER=$(word 1,$(subst _, ,$*)) \
+	SLACK_PORTS="$(READ_VIEWS_PORTS)" SLACK_OUT=$@.part \
+	    $(VIEWS_OPENROAD) scripts/port_slack.tcl > $(@D)/$*.log 2>&1 || (tail -5 $(@D)/$*.log; false)
+	@if grep -E 'STA-(1648|1650)' $(@D)/$*.log | head -3 | grep .; then \
+	    echo "FAIL: $(READ_VIEWS_SPEF) is not the parasitics of $(READ_VIEWS_FINAL)/orillia_dbc.def"; false; fi
+	@mv $@.part $@
 
 # An abstract that lost the pin hc_req_valid must fail
 read-views-fault:
 	@mkdir -p $(READ_VIEWS_OUT)/fault
 	sed '/^  PIN hc_req_valid$$/,/^  END hc_req_valid$$/d' $(READ_VIEWS_DIR)/orillia_dbc.lef \
 	    > $(READ_VIEWS_OUT)/fault/orillia_dbc.lef
-	@if $(call read_views,$(READ_VIEWS_OUT)/fault/orillia_dbc.lef,ss_func,$(READ_VIEWS_OUT)/fault) \
+	@if $(call read_views,$(READ_VIEWS_OUT)/fault/orillia_dbc.lef,$(READ_VIEWS_DIR)/orillia_dbc_ss_func.lib,ss_func,$(READ_VIEWS_OUT)/fault) \
 	    > $(READ_VIEWS_OUT)/fault/read.log 2>&1; then \
 	    echo "the read-back passed an abstract without hc_req_valid"; false; \
 	elif grep -q '^FAIL: pin hc_req_valid is in the Liberty but not in the LEF' $(READ_VIEWS_OUT)/fault/read.log; then \
 	    grep -E '^(FAIL|READ)' $(READ_VIEWS_OUT)/fault/read.log; echo "abstract without a pin failed as it must"; \
 	else \
 	    tail -n 12 $(READ_VIEWS_OUT)/fault/read.log; echo "the read-back failed for another reason"; false; \
+	fi
+
+# A model whose arcs count the clock port's driving cell must fail the
+# comparison on fab_req_valid. The router's writer leaves the driving cells
+# out whether the SDC holds them or not, so OpenROAD's writer, which counts
+# them, writes the SS functional model with them kept.
+DRIVER_FAULT_DIR := $(READ_VIEWS_OUT)/fault/driver
+
+read-views-driver-fault: $(READ_VIEWS_OUT)/block/ss_func.txt
+	@rm -rf $(DRIVER_FAULT_DIR)
+	@mkdir -p $(DRIVER_FAULT_DIR)/work
+	ln -s $(abspath $(READ_VIEWS_SPEF)) $(DRIVER_FAULT_DIR)/orillia_dbc.spef
+	FLOW_THREADS=$(HANDOFF_THREADS) FLOW_OUT=$(DRIVER_FAULT_DIR) HANDOFF_DEF=$(READ_VIEWS_FINAL)/orillia_dbc.def \
+	HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_KEEP_DRIVERS=1 \
+	    $(VIEWS_OPENROAD) flow/handoff_model.tcl > $(DRIVER_FAULT_DIR)/work/model.log 2>&1 \
+	    || (tail -20 $(DRIVER_FAULT_DIR)/work/model.log; false)
+	@grep -E '^model' $(DRIVER_FAULT_DIR)/work/model.log
+	@if $(call read_views,$(READ_VIEWS_DIR)/orillia_dbc.lef,$(DRIVER_FAULT_DIR)/orillia_dbc_ss_func.lib,ss_func,$(DRIVER_FAULT_DIR)/read) \
+	    > $(DRIVER_FAULT_DIR)/read.log 2>&1; then \
+	    grep -E '^(FAIL|READ)' $(DRIVER_FAULT_DIR)/read.log; \
+	    echo "the read-back passed a model that counts the clock driver"; false; \
+	elif grep -q '^FAIL: fab_req_valid setup at ss func: ' $(DRIVER_FAULT_DIR)/read.log; then \
+	    grep -E '^(FAIL|READ)' $(DRIVER_FAULT_DIR)/read.log; \
+	    echo "model that counts the clock driver failed as it must"; \
+	else \
+	    tail -n 12 $(DRIVER_FAULT_DIR)/read.log; echo "the read-back failed for another reason"; false; \
 	fi

@@ -2,9 +2,7 @@
 # read_views.tcl : block views read back and timed in a top
 # ----------------------------------------------------------------------------
 # Usage: VIEWS_LEF=FILE VIEWS_LIB=FILE VIEWS_CORNER=ss|ff VIEWS_MODE=func|shift
-#        VIEWS_OUT=DIR openroad -exit -no_init scripts/read_views.tcl
-
-package require json
+#        VIEWS_BLOCK=FILE VIEWS_OUT=DIR openroad -exit -no_init scripts/read_views.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   [string toupper $::env(VIEWS_CORNER)]
@@ -140,130 +138,160 @@ if {[llength $failures]} {
 }
 
 # ============================================================================
-# Top: a register on each side of a host-path and an APB port
+# Top: the block between ports that carry its budgets
 # ============================================================================
 
-# The west request valid enters from a register through the specification's
-# input driver, and the east request valid leaves into a register; the APB
-# select and read data bit 0 likewise
+# The top's clock ports drive the block's clock pins, and the four timed pins
+# reach top ports of the same names, as a chip that times the block through
+# its model with propagated clocks
 set top $out_dir/top.v
 set handle [open $top w]
-puts $handle "module views_top (clk, pclk, host_d, apb_d, host_q, apb_q);
-  input  clk, pclk, host_d, apb_d;
-  output host_q, apb_q;
-  wire   host_launched, host_in, host_out, apb_launched, apb_in, apb_out;
-  DFFHQNx1_ASAP7_75t_R host_launch  (.CLK(clk),  .D(host_d),   .QN(host_launched));
-  BUFx2_ASAP7_75t_R    host_drive   (.A(host_launched), .Y(host_in));
-  DFFHQNx1_ASAP7_75t_R host_capture (.CLK(clk),  .D(host_out), .QN(host_q));
-  DFFHQNx1_ASAP7_75t_R apb_launch   (.CLK(pclk), .D(apb_d),    .QN(apb_launched));
-  BUFx2_ASAP7_75t_R    apb_drive    (.A(apb_launched), .Y(apb_in));
-  DFFHQNx1_ASAP7_75t_R apb_capture  (.CLK(pclk), .D(apb_out),  .QN(apb_q));
+puts $handle "module views_top (clk, pclk, hc_req_valid, fab_req_valid, apb_psel, apb_prdata);
+  input         clk, pclk, hc_req_valid, apb_psel;
+  output        fab_req_valid;
+  output \[31:0\] apb_prdata;
   orillia_dbc u_block (.clk(clk), .pclk(pclk),
-                       .hc_req_valid(host_in), .fab_req_valid(host_out),
-                       .apb_psel(apb_in), .apb_prdata({31'b0, apb_out}));
+                       .hc_req_valid(hc_req_valid), .fab_req_valid(fab_req_valid),
+                       .apb_psel(apb_psel), .apb_prdata(apb_prdata));
 endmodule"
 close $handle
 read_verilog $top
 link_design views_top
 
 # ============================================================================
-# Clocks and budgets
+# Block figures
 # ============================================================================
 
-# Ideal clocks: the top's registers and the block's own are clocked at one
-# edge, as the budgets count from the mean clock arrival at the registers
+# The block's own slack at each port and the early and late arrival of the
+# register that its budgets count from, from the routed layout at this
+# corner and mode
+set references [dict create]
+set block_slack [dict create]
+if {![file readable $::env(VIEWS_BLOCK)]} {
+    puts "FAIL: no block figures in $::env(VIEWS_BLOCK)"
+    puts "READ-VIEWS FAIL: $label"
+    exit 1
+}
+set handle [open $::env(VIEWS_BLOCK) r]
+foreach line [split [read $handle] \n] {
+    switch -regexp -matchvar match -- $line {
+        {^reference (\S+) (\S+) (\S+) } {
+            dict set references [lindex $match 1] [lrange $match 2 3]
+        }
+        {^port (\S+) (\S+) (\S+)$} {
+            dict set block_slack [lindex $match 1] [lrange $match 2 3]
+        }
+        {^$} {
+        }
+        default {
+            fail "unread line in the block figures: $line"
+        }
+    }
+}
+close $handle
+
+# ============================================================================
+# Clocks, drivers, loads and budgets
+# ============================================================================
+
 set periods [dict create func {clk 1000 pclk 10000} shift {clk 10000 pclk 10000}]
 foreach clock {clk pclk} {
     create_clock -name $clock -period [dict get $periods $mode $clock] [get_ports $clock]
 }
-set setup_uncertainty 30
-set hold_uncertainty  8
-set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
 
-# The specification's budgets, late and early, in ps, and its output loads.
-# An input is measured at the input of its driver, an output at the pin with
-# its load on the net.
-#   port            clock  direction  outside        load  func       shift
+# The block's own derates, which the model's clock-to-output arcs leave to
+# the chip
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# The specification's budgets, late and early, in ps, and its output loads
+#   port            clock  direction  load  func       shift
 set budgets {
-    hc_req_valid    clk    in         host_drive/A   -     {350 0}    {3000 0}
-    fab_req_valid   clk    out        host_out       10    {500 0}    {3000 0}
-    apb_psel        pclk   in         apb_drive/A    -     {5000 0}   {3000 0}
-    apb_prdata[0]   pclk   out        apb_out        6     {5000 0}   {3000 0}
+    hc_req_valid    clk    in         -     {350 0}    {3000 0}
+    fab_req_valid   clk    out        10    {500 0}    {3000 0}
+    apb_psel        pclk   in         -     {5000 0}   {3000 0}
+    apb_prdata[0]   pclk   out        6     {5000 0}   {3000 0}
 }
-foreach {port clock direction outside load func shift} $budgets {
-    if {$direction eq "out"} {
-        set_load $load [get_nets $outside]
+
+# A budget counts from the late arrival of the block's reference register
+# for setup and from its early arrival for hold, as in the block's SDC. The
+# model hides that register, so its arrivals are added to the delays.
+foreach {port clock direction load func shift} $budgets {
+    if {![dict exists $references $clock]} {
+        fail "the block figures give no reference arrival of $clock"
+        continue
+    }
+    lassign [dict get $references $clock] reference_early reference_late
+    lassign [expr {$mode eq "func" ? $func : $shift}] late early
+    if {$direction eq "in"} {
+        set_input_delay  -clock $clock -max [expr {$late + $reference_late}]   [get_ports $port]
+        set_input_delay  -clock $clock -min [expr {$early + $reference_early}] [get_ports $port]
+    } else {
+        set_load $load [get_ports $port]
+        set_output_delay -clock $clock -max [expr {$late - $reference_late}]   [get_ports $port]
+        set_output_delay -clock $clock -min [expr {$early - $reference_early}] [get_ports $port]
     }
 }
 
 # ============================================================================
-# Port timing
+# Margins against the block's own slack
 # ============================================================================
 
-# One path through the block pin, as a dictionary of the JSON report
-proc port_path {pin side} {
-    set file $::out_dir/path.json
-    report_checks -path_delay $side -through [get_pins $pin] -format json > $file
-    set handle [open $file r]
-    set report [json::json2dict [read $handle]]
-    close $handle
-    set paths [dict get $report checks]
-    if {![llength $paths]} {
+# Setup is compared at SS and hold at FF, within the tolerance that the
+# integration notes derive in section 7
+set tolerance 2.0
+set compared [expr {$corner eq "SS" ? "setup" : "hold"}]
+
+proc port_slack {port side} {
+    set path [lindex [find_timing_paths -through [get_ports $port] -path_delay $side] 0]
+    if {$path eq ""} {
         return {}
     }
-    return [lindex $paths 0]
-}
-
-proc pin_arrival {path pin} {
-    foreach point [dict get $path source_path] {
-        if {[dict get $point pin] eq $pin} {
-            return [expr {[dict get $point arrival] * 1e12}]
-        }
-    }
-    error "$pin is not on the path"
+    return [get_property $path slack]
 }
 
 set rows {}
-foreach {port clock direction outside load func shift} $budgets {
+foreach {port clock direction load func shift} $budgets {
     lassign [expr {$mode eq "func" ? $func : $shift}] late early
-    set period [dict get $periods $mode $clock]
-    set pin u_block/$port
-    set late_path  [port_path $pin max]
-    set early_path [port_path $pin min]
-    if {$late_path eq {} || $early_path eq {}} {
+    set setup_margin [port_slack $port max]
+    set hold_margin  [port_slack $port min]
+    if {$setup_margin eq {} || $hold_margin eq {}} {
         fail "$port has no timed path in $label"
         continue
-    }
-
-    # Inputs: the outside gets the time up to the required time less the
-    # driver's delay, as the block's own driving cell counts inside it.
-    # Outputs: the outside gets what the block leaves of the period.
-    if {$direction eq "in"} {
-        set setup_time [expr {[dict get $late_path required_time] * 1e12 \
-                              - [pin_arrival $late_path $pin] + [pin_arrival $late_path $outside]}]
-        set hold_time  [expr {[dict get $early_path required_time] * 1e12 \
-                              - [pin_arrival $early_path $pin] + [pin_arrival $early_path $outside]}]
-        set setup_margin [expr {$setup_time - $late}]
-        set hold_margin  [expr {$early - $hold_time}]
-    } else {
-        set setup_time [pin_arrival $late_path $pin]
-        set hold_time  [pin_arrival $early_path $pin]
-        set setup_margin [expr {$period - $setup_uncertainty - $setup_time - $late}]
-        set hold_margin  [expr {$hold_time - $hold_uncertainty - $early}]
     }
     set verdict pass
     if {$setup_margin < 0 || $hold_margin < 0} {
         set verdict FAIL
         fail "$port misses its budget in $label"
     }
-    lappend rows [format "%-4s %-6s %-14s %-4s %6d %9.1f %9.1f %9.1f %9.1f  %s" \
+
+    if {![dict exists $block_slack $port]} {
+        fail "the block figures give no slack of $port"
+        continue
+    }
+    set margin [expr {$compared eq "setup" ? $setup_margin : $hold_margin}]
+    set block  [lindex [dict get $block_slack $port] [expr {$compared eq "setup" ? 0 : 1}]]
+    set difference [expr {round(($margin - $block) * 10) / 10.0}]
+    if {abs($difference) > $tolerance} {
+        set verdict FAIL
+        fail [format "%s %s at %s: %+.1f ps through the model, %+.1f ps in the block, %+.1f ps apart, tolerance %.1f ps" \
+                  $port $compared $label $margin $block $difference $tolerance]
+    }
+    lappend rows [format "%-4s %-6s %-14s %-4s %6d %9.1f %9.1f  %-5s %9.1f %+9.1f %6.1f  %s" \
                       [string tolower $corner] $mode $port $direction $late \
-                      $setup_time $setup_margin $hold_time $hold_margin $verdict]
+                      $setup_margin $hold_margin $compared $block $difference $tolerance $verdict]
 }
 
-puts [format "%-4s %-6s %-14s %-4s %6s %9s %9s %9s %9s  %s" Corner Mode Port Dir Budget \
-          "Late" "Margin" "Early" "Margin" Verdict]
+set header [format "%-4s %-6s %-14s %-4s %6s %9s %9s  %-5s %9s %9s %6s  %s" Corner Mode Port Dir Budget \
+                Setup Hold Check Block Apart Limit Verdict]
+puts $header
 foreach row $rows {
     puts $row
 }
