@@ -206,28 +206,86 @@ Ports                                           Clock     Edge   Budget       Ou
 ``scan_in[7]``, ``scan_out[7]``                 ``pclk``  north  500 ps       6 fF
 ==============================================  ========  =====  ===========  ===========
 
-The views were read back in a top that puts a register on each side of the
-west request valid, the east request valid, the APB select and APB read data
-bit 0 (section 10.2). The next table compares the margin of each port
-against its budget, as read through the views, with the block's own slack
-under its constraints.
+The views were read back in a top whose clock ports drive the block's clock
+pins through BUFx2_ASAP7_75t_R, with the clocks propagated, as a chip times
+the block through its models (section 10.2). The west request valid, the east
+request valid, the APB select and APB read data bit 0 reach top ports that
+carry the budgets above with the block's drivers, loads, derates and clock
+uncertainty. The block's constraints count each budget from the register
+nearest the mean arrival, setup from its late arrival and hold from its early
+one. The model hides that register, so the top adds both arrivals to its port
+delays. The block's own slack was timed on the routed layout one corner at a
+time, with the mode's constraints and the hand-off SPEF from which the models
+were written.
 
-=================  =========================  =========================
-Port               Setup at SS: model, block  Hold at FF: model, block
-=================  =========================  =========================
-``hc_req_valid``   +413.7 ps, +404.5 ps       +71.2 ps, +27.2 ps
-``fab_req_valid``  +283.0 ps, +233.6 ps       +96.4 ps, +65.0 ps
-``apb_psel``       +4024.7 ps, +4031.5 ps     +57.7 ps, +33.0 ps
-``apb_prdata[0]``  +4752.6 ps, +4733.0 ps     +89.3 ps, +77.3 ps
-=================  =========================  =========================
+The next table compares the margin of each port, read through the models of
+release 1.0 (``make read-views-1.0``), with the block's own slack (run 042).
+The two differ by 0.9 ps at most. The models of release 1.1, which ``make
+read-views`` reads, differ from their own block by the same amounts to 0.1 ps.
 
-A top timed with ideal clocks reads the models' arcs against their clock tree
-paths, the earliest for setup checks at inputs and the latest for hold checks
-and for outputs, where the budgets count from the mean. Read that way, the
-margins came out up to 49 ps larger than the block's own, at output setup and
-at input hold, and at most 7 ps smaller elsewhere (run 039). The block's own figures are the ones that hold. A chip
-that times the block through its models does so with propagated clocks, where
-the arcs count from the clock pin.
+=================  =======  ==========================  =========================
+Port               Mode     Setup at SS: model, block   Hold at FF: model, block
+=================  =======  ==========================  =========================
+``hc_req_valid``   func     +403.8 ps, +404.7 ps        +27.9 ps, +27.2 ps
+``hc_req_valid``   shift    +6753.8 ps, +6754.7 ps      +27.9 ps, +27.2 ps
+``fab_req_valid``  func     +256.9 ps, +257.2 ps        +79.3 ps, +79.1 ps
+``fab_req_valid``  shift    +6756.9 ps, +6757.2 ps      +79.3 ps, +79.1 ps
+``apb_psel``       func     +4031.3 ps, +4031.6 ps      +33.0 ps, +33.0 ps
+``apb_psel``       shift    +6031.3 ps, +6031.6 ps      +33.0 ps, +33.0 ps
+``apb_prdata[0]``  func     +4741.5 ps, +4741.6 ps      +82.5 ps, +82.4 ps
+``apb_prdata[0]``  shift    +6741.5 ps, +6741.6 ps      +82.5 ps, +82.4 ps
+=================  =======  ==========================  =========================
+
+The hand-off stage prints its own port figures from one session that holds
+both corners and both modes. Its inputs agree with the table, and its outputs
+read 5 to 24 ps lower (``fab_req_valid`` setup +233.6 ps). Sign-off extracts
+the layout again with settings of its own. With its parasitics the block's own
+slack at these ports is 3 to 19 ps larger for setup at SS and 1.2 to 1.9 ps
+smaller for hold at FF (run 042), so against sign-off the models are up to
+1.9 ps optimistic for hold.
+
+A model cannot carry the block's timing exactly in the places that the next
+table lists. Each bound was found at SS, where every one is largest, from the
+release 1.0 models and the block's own timing of run 042.
+
+=============================  =======  ======================================================
+Source                         Bound    Reason
+=============================  =======  ======================================================
+Data edge at an input pin      1.0 ps   The top's driver loads the pin's lumped capacitance
+                                        and the block's driver its RC net, so
+                                        ``hc_req_valid`` switches in 44.2 ps against 46.6 ps.
+                                        The setup and hold tables move by up to 0.4 ps for
+                                        each ps of transition there.
+Clock edge at a clock pin      0.4 ps   The top's clock reaches the pin 0.2 ps before the
+                                        block's reaches its first clock buffer, and its
+                                        transition is up to 0.5 ps shorter, which moves the
+                                        tables by 0.1 ps.
+Table interpolation            0.5 ps   The clock-to-output tables keep some of the output
+                                        driver's loads only (5.76 then 23.04 fF at
+                                        ``apb_prdata[0]``), and the check tables double their
+                                        transition steps from 5 ps up. A quadratic through
+                                        the three nearest points moves the linear value by
+                                        0.46 ps at most.
+Clock reconvergence            0 ps     Each port path of the block starts or ends at the
+                                        reference register's arrival, and the timer removes
+                                        no pessimism between that register and the port's
+                                        own (0.0 ps on all 16 paths). The model's arcs hold
+                                        none either.
+Derates on arcs                0 ps     The setup and hold arcs hold the block's 5% derates
+                                        and the clock-to-output arcs none. The top derates
+                                        those arcs by 5% as a whole, as the block derates
+                                        each of their stages.
+=============================  =======  ======================================================
+
+The bounds add to 1.9 ps, so the read-back fails a port whose margin through
+its model differs from the block's own slack by more than 2 ps. A model that
+counts the clock port's driver into its arcs lies far outside that. The
+router's model writer leaves the driving cells out whether the constraints
+name them or not, and wrote the SS functional model byte for byte the same
+with them kept (run 042). OpenROAD's own writer counts them, and its SS
+functional model written so misses by 44.2 ps at ``fab_req_valid``, which
+``make read-views-driver-fault`` shows. That writer's model misses by 26.9 ps
+there even without the driving cells, so it is no substitute for the router's.
 
 8 Power
 =======
