@@ -498,11 +498,16 @@ DRIVER_FAULT_DIR := $(READ_VIEWS_OUT)/fault/driver
 
 read-views-driver-fault: $(READ_VIEWS_OUT)/block/ss_func.txt
 	@rm -rf $(DRIVER_FAULT_DIR)
-	@mkdir -p $(DRIVER_FAULT_DIR)/work
+	@mkdir -p $(DRIVER_FAULT_DIR)/work $(DRIVER_FAULT_DIR)/flow
 	ln -s $(abspath $(READ_VIEWS_SPEF)) $(DRIVER_FAULT_DIR)/orillia_dbc.spef
+	cp flow/handoff_files.tcl $(DRIVER_FAULT_DIR)/flow/
+	sed 's/-not -regexp $$lines {^\\s\*set_driving_cell\\s}/-not -regexp $$lines {^$$}/' flow/handoff_model.tcl \
+	    > $(DRIVER_FAULT_DIR)/flow/handoff_model.tcl
+	@if cmp -s flow/handoff_model.tcl $(DRIVER_FAULT_DIR)/flow/handoff_model.tcl; then \
+	    echo "the copy of flow/handoff_model.tcl still drops the driving cells"; false; fi
 	FLOW_THREADS=$(HANDOFF_THREADS) FLOW_OUT=$(DRIVER_FAULT_DIR) HANDOFF_DEF=$(READ_VIEWS_FINAL)/orillia_dbc.def \
-	HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_KEEP_DRIVERS=1 \
-	    $(VIEWS_OPENROAD) flow/handoff_model.tcl > $(DRIVER_FAULT_DIR)/work/model.log 2>&1 \
+	HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) \
+	    $(VIEWS_OPENROAD) $(DRIVER_FAULT_DIR)/flow/handoff_model.tcl > $(DRIVER_FAULT_DIR)/work/model.log 2>&1 \
 	    || (tail -20 $(DRIVER_FAULT_DIR)/work/model.log; false)
 	@grep -E '^model' $(DRIVER_FAULT_DIR)/work/model.log
 	@if $(call read_views,$(READ_VIEWS_DIR)/orillia_dbc.lef,$(DRIVER_FAULT_DIR)/orillia_dbc_ss_func.lib,ss_func,$(DRIVER_FAULT_DIR)/read) \

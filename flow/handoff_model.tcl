@@ -34,18 +34,14 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(HANDOFF_DEF)
 read_spef $out_dir/orillia_dbc.spef
 
-# OpenROAD's writer would count the clock port's driving cell into every
-# arc, so the mode's constraints are read without their set_driving_cell
-# lines. HANDOFF_KEEP_DRIVERS=1 keeps them for the read-back's fault run.
+# The model would count the clock port's driving cell into every arc, so
+# the mode's constraints are read without their set_driving_cell lines
 set source [open $::env(HANDOFF_SDC) r]
 set lines [split [read $source] \n]
 close $source
-if {![info exists ::env(HANDOFF_KEEP_DRIVERS)] || !$::env(HANDOFF_KEEP_DRIVERS)} {
-    set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-}
 set sdc $work_dir/${name}_model.sdc
 set target [open $sdc w]
-puts $target [join $lines \n]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $target
 
 set ::clock_tree_built 1
