@@ -16,3 +16,20 @@ orillia_dbc,setup_slack_ns,0.044902
 orillia_dbc,synth_cells,42934
 orillia_dbc,timed_endpoints,49202
 orillia_dbc,wire_length_um,622096
+orillia_dbc-eco1,bench_host_latency_cycles,3
+orillia_dbc-eco1,bench_host_latency_spread_cycles,0
+orillia_dbc-eco1,bench_in_gbps,30.46
+orillia_dbc-eco1,bench_out_gbps,17.36
+orillia_dbc-eco1,cell_area_um2,7891.26
+orillia_dbc-eco1,core_area_um2,23561.9
+orillia_dbc-eco1,die_area_um2,25474.8
+orillia_dbc-eco1,excepted_endpoints,352
+orillia_dbc-eco1,exceptions,10
+orillia_dbc-eco1,hold_slack_ns,0.009931
+orillia_dbc-eco1,max_delays_ns,1
+orillia_dbc-eco1,period_ns,1
+orillia_dbc-eco1,power_mw,94.2592
+orillia_dbc-eco1,setup_slack_ns,0.044437
+orillia_dbc-eco1,synth_cells,42934
+orillia_dbc-eco1,timed_endpoints,49202
+orillia_dbc-eco1,wire_length_um,622191
