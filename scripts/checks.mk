@@ -20,8 +20,8 @@ CHECKS_DEF      := $(CHECKS_DESIGN)/orillia_dbc.def
 CHECKS_NETLIST  := $(CHECKS_DESIGN)/orillia_dbc.v
 CHECKS_OPENROAD := openroad -exit -no_init
 
-CHECKS_LIST  := check-scan check-reset-x check-clocks check-buses check-vt check-utilization check-layout
-CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-buses-fault
+CHECKS_LIST  := check-scan check-reset-x check-clocks check-hold-edges check-buses check-vt check-utilization check-layout
+CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-hold-edges-fault check-buses-fault
 
 .PHONY: checks checks-faults checks-design checks-force $(CHECKS_LIST) $(CHECKS_FAULT)
 
@@ -206,6 +206,82 @@ check-clocks-fault: $(CLOCK_SPEF)
 	    grep -E '^slew limit|^CLOCK FAIL' $(CLOCK_DIR)/fault/TT_func.log | head -n 4; echo "slew over the limit failed as it must"; \
 	else \
 	    grep -E 'CLOCK|Error' $(CLOCK_DIR)/fault/TT_func.log; echo "the clock report failed for another reason"; false; \
+	fi
+
+# Hold from an ideal edge to the port driver
+EDGE_DIR   := $(CHECKS_DIR)/hold_edges
+EDGE_ROWS  := $(foreach corner,FF SS,$(foreach mode,$(CLOCK_MODES),$(foreach kind,driver ideal,$(EDGE_DIR)/$(corner)_$(mode)_$(kind).row)))
+EDGE_LOGS  := $(EDGE_ROWS:.row=.log)
+EDGE_INPUT := scripts/hold_edges.tcl $(wildcard constraints/*.sdc)
+
+# A session keeps its rows when it fails, so that the ideal edge is timed
+# beside a failing driver; the verdict is read from its log
+define edge_session
+	@rm -f $(7)/$(1)_$(2)_$(3).row $(7)/$(1)_$(2)_$(3).row.part
+	EDGE_DEF=$(4) EDGE_SPEF=$(5) EDGE_SDC=$(6) EDGE_CORNER=$(1) EDGE_MODE=$(2) EDGE_KIND=$(3) \
+	    EDGE_PORTS=$(7)/$(1)_$(2).ports EDGE_OUT=$(7)/$(1)_$(2)_$(3).row.part \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/hold_edges.tcl > $(7)/$(1)_$(2)_$(3).log 2>&1 \
+	    || grep -E '^HOLD FAIL|Error' $(7)/$(1)_$(2)_$(3).log | head -n 8
+	@mv $(7)/$(1)_$(2)_$(3).row.part $(7)/$(1)_$(2)_$(3).row
+endef
+
+edge_corner = $(word 1,$(subst _, ,$(1)))
+edge_mode   = $(word 2,$(subst _, ,$(1)))
+
+$(EDGE_DIR)/%_driver.row: $(CLOCK_SPEF) $(CHECKS_DEF) $(EDGE_INPUT)
+	@mkdir -p $(EDGE_DIR)
+	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),driver,$(CHECKS_DEF),$(CLOCK_SPEF),constraints/orillia_dbc_$(call edge_mode,$*).sdc,$(EDGE_DIR))
+
+$(EDGE_DIR)/%_ideal.row: $(EDGE_DIR)/%_driver.row $(CLOCK_SPEF) $(CHECKS_DEF) $(EDGE_INPUT)
+	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),ideal,$(CHECKS_DEF),$(CLOCK_SPEF),constraints/orillia_dbc_$(call edge_mode,$*).sdc,$(EDGE_DIR))
+
+# Fails on a session that did not pass, a missing row, a slack that is not a
+# number and a negative hold
+check-hold-edges: $(CLOCK_SPEF)
+	@status=0; $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) $(EDGE_ROWS) || status=1; \
+	{ printf '%-6s %-6s %-10s %6s %6s  %-6s %-5s %8s  %s\n' Corner Mode Edge "clk" "pclk" Check Clock Slack Endpoint; \
+	  for row in $(EDGE_ROWS); do \
+	    if [ -f $$row ]; then cat $$row; else echo "$$(basename $$row .row): no figures"; status=1; fi; \
+	  done; } > $(EDGE_DIR)/hold_edges.txt; \
+	for log in $(EDGE_LOGS); do \
+	  grep -q '^HOLD PASS' $$log 2>/dev/null || { echo "$$(basename $$log .log): no pass"; status=1; }; \
+	done; \
+	awk 'NR > 1 && ($$8 !~ /^[+-][0-9]+\.[0-9]$$/ || ($$6 == "hold" && $$8 < 0)) { print "hold edges: " $$0; bad = 1 } \
+	     END { exit bad }' $(EDGE_DIR)/hold_edges.txt || status=1; \
+	grep -h '^note' $(EDGE_LOGS) 2>/dev/null | sort -u; \
+	echo "transition at the clock ports in ps, slack in ps"; \
+	cat $(EDGE_DIR)/hold_edges.txt; \
+	exit $$status
+
+# The release 1.0 layout, timed with an ideal edge and 11 ps more hold
+# uncertainty than the constraints give, must fail at its worst clk path.
+# Its driver session, which gives the other inputs' slews, keeps the
+# constraints as they are.
+RELEASE_FINAL  ?= build/flow/final
+EDGE_FAULT_DIR := $(EDGE_DIR)/fault
+EDGE_FAULT_END := u_ring.u_in_walker.dequeue_pointer[18]$$_DFFE_PP_/SI
+
+$(EDGE_FAULT_DIR)/orillia_dbc.spef: $(RELEASE_FINAL)/orillia_dbc.def scripts/final_spef.tcl
+	@mkdir -p $(EDGE_FAULT_DIR)
+	SPEF_DEF=$< SPEF_OUT=$@.part $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/final_spef.tcl \
+	    > $(EDGE_FAULT_DIR)/spef.log 2>&1 || (tail -n 5 $(EDGE_FAULT_DIR)/spef.log; false)
+	@mv $@.part $@
+
+check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
+	@{ cat constraints/orillia_dbc_func.sdc; echo; echo 'set_clock_uncertainty -hold 19 [all_clocks]'; } \
+	    > $(EDGE_FAULT_DIR)/orillia_dbc_func.sdc
+	$(call edge_session,FF,func,driver,$(RELEASE_FINAL)/orillia_dbc.def,$<,constraints/orillia_dbc_func.sdc,$(EDGE_FAULT_DIR))
+	@rm -f $(EDGE_FAULT_DIR)/FF_func_ideal.row
+	@log=$(EDGE_FAULT_DIR)/FF_func_ideal.log; \
+	if EDGE_DEF=$(RELEASE_FINAL)/orillia_dbc.def EDGE_SPEF=$< EDGE_SDC=$(EDGE_FAULT_DIR)/orillia_dbc_func.sdc \
+	    EDGE_CORNER=FF EDGE_MODE=func EDGE_KIND=ideal EDGE_PORTS=$(EDGE_FAULT_DIR)/FF_func.ports \
+	    EDGE_OUT=$(EDGE_FAULT_DIR)/FF_func_ideal.row $(CHECKS_OPENROAD) -threads 1 scripts/hold_edges.tcl > $$log 2>&1; then \
+	    echo "the hold check passed a layout short of hold at the ideal edge"; false; \
+	elif grep -F 'FF func ideal: hold slack -' $$log | grep -qF 'at $(EDGE_FAULT_END)' && \
+	     ! grep '^HOLD FAIL' $$log | grep -v -e 'hold slack -' -e 'problem(s) at' | grep -q .; then \
+	    grep -E '^(row: FF +func +ideal|HOLD FAIL)' $$log; echo "hold short at the ideal edge failed as it must"; \
+	else \
+	    grep -E '^HOLD|Error' $$log; echo "the hold check failed for another reason"; false; \
 	fi
 
 # ============================================================================
