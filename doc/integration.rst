@@ -219,7 +219,7 @@ time, with the mode's constraints and the hand-off SPEF from which the models
 were written.
 
 The next table compares the margin of each port, read through the models of
-release 1.0 (``make read-views-1.0``), with the block's own slack (run 042).
+release 1.0 (``make read-views-1.0``), with the block's own slack (run 047).
 The two differ by 0.9 ps at most. The models of release 1.1, which ``make
 read-views`` reads, differ from their own block by the same amounts to 0.1 ps.
 
@@ -241,12 +241,12 @@ both corners and both modes. Its inputs agree with the table, and its outputs
 read 5 to 24 ps lower (``fab_req_valid`` setup +233.6 ps). Sign-off extracts
 the layout again with settings of its own. With its parasitics the block's own
 slack at these ports is 3 to 19 ps larger for setup at SS and 1.2 to 1.9 ps
-smaller for hold at FF (run 042), so against sign-off the models are up to
+smaller for hold at FF (run 047), so against sign-off the models are up to
 1.9 ps optimistic for hold.
 
 A model cannot carry the block's timing exactly in the places that the next
 table lists. Each bound was found at SS, where every one is largest, from the
-release 1.0 models and the block's own timing of run 042.
+release 1.0 models and the block's own timing of run 047.
 
 =============================  =======  ======================================================
 Source                         Bound    Reason
@@ -282,7 +282,7 @@ its model differs from the block's own slack by more than 2 ps. A model that
 counts the clock port's driver into its arcs lies far outside that. The
 router's model writer leaves the driving cells out whether the constraints
 name them or not, and wrote the SS functional model byte for byte the same
-with them kept (run 042). OpenROAD's own writer counts them, and its SS
+with them kept (run 047). OpenROAD's own writer counts them, and its SS
 functional model written so misses by 44.2 ps at ``fab_req_valid``, which
 ``make read-views-driver-fault`` shows. That writer's model misses by 26.9 ps
 there even without the driving cells, so it is no substitute for the router's.
