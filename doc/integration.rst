@@ -16,11 +16,14 @@ the south edge, and APB, interrupt, scan, clocks and resets are on the north
 edge. Its ports and protocols are given in the interface specification, and
 its floorplan in the design plan.
 
-The figures below are from run 039, the sign-off run of release 1.0, which
-built the layout and the hand-off views of commit 54ccf59 (final DEF with
-SHA-256 prefix ``8dc8e4afa86c7023``), unless another run is named. Sign-off
-passed on it. One bit of the bus plan departs from its length, so the block
-is not signed off in full (README and the release record).
+The figures below are from run 044, the sign-off run of release 1.1, unless
+another run is named. Release 1.1 is an ECO on the routed database of release
+1.0 (final DEF with SHA-256 prefix ``16e91e1d8e2d5823``). It adds ten hold
+buffers and moves one gate, and keeps release 1.0's pins, outline, logic and
+clock trees. Sign-off passed on it and the project's own checks all pass
+(run 049), so release 1.1 is signed off in full. Release 1.0 (commit 54ccf59,
+run 039) has the same abstract, and its timing models stand in
+views/release_1_0.
 
 2 Outline and origin
 ====================
@@ -33,10 +36,10 @@ given below.
 ===================  ==========================================  ============
 Figure               Value                                       Source
 ===================  ==========================================  ============
-Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 039
+Die (LEF ``SIZE``)   225.72 x 112.86 um, 25,474.8 um2            run 044
 Core                 217.08 x 108.54 um, from (4.32, 2.16) um    design plan
-Row height           0.27 um, site ``asap7sc7p5t``               run 039
-Macros               20 register files, none on the outline      run 039
+Row height           0.27 um, site ``asap7sc7p5t``               run 044
+Macros               20 register files, none on the outline      run 044
 ===================  ==========================================  ============
 
 3 Pins
@@ -101,26 +104,44 @@ the port and no derate, as the hand-off stage reports it, so the chip's
 registers on the block's port paths should be clocked at that time. The
 latest ``clk`` pin is a register file's clock pin.
 
-==========  ======  ========  ========  ====================  ================  =========
+==========  ======  ========  ========  ====================  ================  ==============
 Clock       Corner  Earliest  Mean      Latest                Mean for budgets  Source
-==========  ======  ========  ========  ====================  ================  =========
-``clk``     SS      208.6 ps  218.6 ps  239.4 ps (estimate)   211.4 ps          run 039
-``clk``     FF      121.8 ps  128.6 ps  143.3 ps (estimate)   128.7 ps          run 039
-``pclk``    SS      126.4 ps  128.3 ps  130.2 ps              121.9 ps          run 039
-``pclk``    FF      77.0 ps   78.6 ps   80.4 ps               76.6 ps           run 039
-==========  ======  ========  ========  ====================  ================  =========
+==========  ======  ========  ========  ====================  ================  ==============
+``clk``     SS      208.6 ps  218.6 ps  239.4 ps (estimate)   211.4 ps          runs 049, 043
+``clk``     FF      121.9 ps  128.6 ps  143.3 ps (estimate)   128.7 ps          runs 049, 043
+``pclk``    SS      126.4 ps  128.3 ps  130.2 ps              121.9 ps          runs 049, 043
+``pclk``    FF      77.0 ps   78.6 ps   80.4 ps               76.6 ps           runs 049, 043
+==========  ======  ========  ========  ====================  ================  ==============
 
 The timing models give the clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, against the transition at the pin.
 At a transition of 0 they are 179.7 to 219.1 ps for ``clk`` and 100.1 to
 110.9 ps for ``pclk`` at SS, and 106.3 to 139.9 ps and 65.5 to 72.8 ps at FF
-(run 039).
+(run 043, equal to release 1.0's to 0.1 ps).
 
-The block's hold was closed with the port driven by BUFx2_ASAP7_75t_R. With an
-ideal edge at ``clk`` (transition 0), as the FF timing model's own session
-times it, a path inside the block misses hold at FF by 1.5 ps (run 039). The
-block's timing therefore holds for an edge at ``clk`` like that of this
-driver, and the chip must not drive the port with a faster one.
+The block meets hold for any edge at ``clk`` and ``pclk`` from an ideal one
+(transition 0) to that of the specification's driver, BUFx2_ASAP7_75t_R,
+whose transition at FF is 12.3 ps at ``clk`` and 13.2 ps at ``pclk``. The
+project's hold check times both modes at FF with the driver on the clock
+ports, with their driving cell left out, and with ramps of a quarter to the
+whole of the driver's transition. The next table gives the worst hold on the
+release 1.1 layout (run 049). The chip can therefore drive either clock port
+with any edge up to this driver's.
+
+=========  ==============  ==============  ==============================
+Clock      Ideal edge      Driver's edge   Edges between
+=========  ==============  ==============  ==============================
+``clk``    +10.1 ps        +10.1 ps        +10.1 ps at each ramp
+``pclk``   +20.0 ps        +18.0 ps        +19.8 to +19.3 ps
+=========  ==============  ==============  ==============================
+
+The ``clk`` figure is a scan path between two registers of one tree, so the
+edge cancels. The ``pclk`` figure is the scan input ``scan_in[7]``, whose
+hold falls as the clock edge slows. The FF timing model's session, which
+leaves out the driving cell of every input, reads -1.5 ps. That is the input
+``hc_req_data[73]`` driven by an ideal data edge, which the port budgets of
+section 7 exclude, since each input is driven by BUFx2_ASAP7_75t_R. Release
+1.0's notes read it as a clock-edge limit, which it is not.
 
 5 Resets
 ========
@@ -180,8 +201,8 @@ Chain  Clock     Ports                             Flops    Polarity
 7      ``pclk``  ``scan_in[7]``, ``scan_out[7]``   387      non-inverting
 =====  ========  ================================  =======  =============
 
-The chain lengths and polarities are those of the final netlist of run 039,
-traced by the project's scan chain script in the same run. Every scan flop is an
+The chain lengths and polarities are those of the final netlist of release
+1.1, traced by the project's scan chain script in run 049. Every scan flop is an
 SDFHx1 with an inverting output, and the inversions along each chain are even
 in number. No chain mixes clocks or ends on a synchronizer's first stage, and
 every one of the 10,695 flops is on a chain.
@@ -319,9 +340,9 @@ the specification's 3% for each rail.
 ==============================  ===========================  ===========
 Figure                          Value                        Source
 ==============================  ===========================  ===========
-Block power, workload           94.26 mW (estimate)          run 039
-Register files' share           67.9 mW (estimate)           run 039
-Static drop, worst rail         0.97%, 6.8 mV (estimate)     run 039
+Block power, workload           94.26 mW (estimate)          run 044
+Register files' share           67.9 mW (estimate)           run 044
+Static drop, worst rail         0.97%, 6.8 mV (estimate)     run 044
 ==============================  ===========================  ===========
 
 9 Routing blockages
@@ -342,12 +363,14 @@ the fabric router, and the 352 west pins abut the host controller.
 10.1 Files
 ----------
 
-``make handoff`` builds the views below into build/handoff from the
-signed-off layout in build/flow/final, in about a minute on four threads (runs
-030 and 039). The LEF abstract and the four timing models are also committed in
-views/, and ``make views`` copies them there after a release build. Sign-off holds the committed views
-equal to a fresh build. Each text view names the script that wrote it in its
-header.
+``make handoff`` builds the views below into build/handoff from the layout of
+release 1.1 in build/eco1/final, in about a minute on four threads (run 043).
+The LEF abstract and the four timing models are also committed in views/, and
+``make views`` copies them there after a release build. ``make handoff-1.0``
+builds release 1.0's views into build/handoff_1_0 from its layout in
+build/flow/final, and its abstract and models stand in views/release_1_0.
+Each release's sign-off holds its committed views equal to a fresh build.
+Each text view names the script that wrote it in its header.
 
 ============================  ==========================================  ========================
 File                          Content                                     Written by
@@ -369,11 +392,12 @@ File                          Content                                     Writte
 The kit has one set of extraction rules, so the one SPEF serves SS and FF.
 Each timing model was written in a session of its own with only its corner
 loaded, so that no corner takes another's delays. The models were written
-from the mode's constraints without their driving cells, which would otherwise
-count the clock port's driver into every arc. Their setup and hold checks
+from the mode's constraints without their driving cells. The router's model
+writer leaves them out in any case, and OpenROAD's own writer would count the
+clock port's driver into every arc (section 7). Their setup and hold checks
 carry the block's derates (5% on cells and nets, 10% on the register files),
 and their clock-to-output arcs do not. No port arc holds clock uncertainty,
-which enters only the minimum period of ``clk`` (964.2 ps at SS, run 039). Both were
+which enters only the minimum period of ``clk`` (964.2 ps at SS, run 043). Both were
 shown by writing the SS model again without the derates and without the
 uncertainty (run 030). The chip therefore applies its own cell-delay derate
 and clock uncertainty to the instance as to any cell, and no check derate.
@@ -392,10 +416,14 @@ the cell Liberty of one corner with one timing model, in a fresh OpenROAD
 session for each of the four models. It checks that the LEF and the Liberty
 have the same pins with the same directions, that the supplies have M8 and M9
 shapes and the signals none above M7, and that M1 to M7 are obstructed over the
-outline. It then times the four ports of section 7 in a small top and fails on
-any fault or on a port that misses its budget. ``make read-views-fault`` shows
-that an abstract without the pin ``hc_req_valid`` fails. The record of run 030
-gives what was read, and the release record the figures of run 039.
+outline. It then times the four ports of section 7 in a small top with
+propagated clocks, and fails on any fault, on a port that misses its budget,
+or on a port whose margin differs from the block's own slack by more than
+2 ps (section 7). ``make read-views-1.0`` reads release 1.0's views so
+against their own layout. ``make read-views-fault`` shows that an abstract
+without the pin ``hc_req_valid`` fails, and ``make read-views-driver-fault``
+that a model which counts the clock port's driver fails. The record of run
+030 gives what was read, and the ECO record the figures of run 047.
 
 11 Estimates
 ============
@@ -409,15 +437,15 @@ whose path passes through a register file.
 12 Figures of the final sign-off run
 ====================================
 
-The main figures of run 039, the sign-off run of release 1.0, are given below.
+The main figures of run 044, the sign-off run of release 1.1, are given below.
 
 ====================================  ==========================  ==========
 Figure                                Value                       Source
 ====================================  ==========================  ==========
-Setup slack, ``func``, SS             +44.9 ps                    run 039
-Hold slack, FF                        +9.9 ps                     run 039
-Setup slack, ``shift``, SS            +720.2 ps                   run 039
-Clock insertion, ``clk``, SS and FF   218.6 ps and 128.6 ps mean  run 039
-Static drop, worst rail               0.97% (estimate)            run 039
-Views built from its layout           commit 54ccf59              run 039
+Setup slack, ``func``, SS             +44.4 ps                    run 044
+Hold slack, FF                        +9.9 ps                     run 044
+Setup slack, ``shift``, SS            +720.2 ps                   run 044
+Clock insertion, ``clk``, SS and FF   218.6 ps and 128.6 ps mean  run 049
+Static drop, worst rail               0.97% (estimate)            run 044
+Views built from its layout           commit 5183680              run 043
 ====================================  ==========================  ==========

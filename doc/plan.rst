@@ -402,17 +402,18 @@ in the fabric, and 8 credits over 25 cycles (0.32 a cycle) cover the quarter
 slot rate.
 
 The workload run measures these rates and the host-path latency with a
-1,000-cycle round trip. The next table gives its figures on the RTL and on the
-routed netlist of run 025 with the released 64 tags (run 028), and on the RTL
-with 16 tags after commit 7662b9f (record 016). The netlist runs without
-delays, from a random start state, with ``scan_en`` at 0.
+1,000-cycle round trip. The next table gives its figures on the RTL with the
+released 64 tags (run 044), on the final netlist of release 1.1 (run 046),
+and on the RTL with 16 tags (run 045), all with the RTL of release 1.0. The
+netlist runs without delays, from a random start state, with ``scan_en`` at
+0.
 
 ==============================  ==========  ==========  ==========  ==================
 Figure                          RTL,        Netlist,    RTL,        Goal
                                 64 tags     64 tags     16 tags
 ==============================  ==========  ==========  ==========  ==================
 ``in_gbps``                     30.46       30.46       11.52       28.8, or 10 at 16
-``out_gbps``                    17.36       17.64       13.46       10
+``out_gbps``                    17.36       17.42       13.46       10
 ``host_latency_cycles``         3           3           3           at most 4
 ``host_latency_spread_cycles``  0           0           0           0
 ==============================  ==========  ==========  ==========  ==================

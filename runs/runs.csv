@@ -42,3 +42,11 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 039,GDS and full sign-off,52905,13438,57,44.9,0.0,720.2,9.9,0,0,019_release_1_0.rst
 040,gate-level workload,,,,,,,,,,019_release_1_0.rst
 041,GDS and full sign-off,52905,13438,57,44.9,0.0,720.2,9.9,0,0,019_release_1_0.rst
+042,ECO 1 on release 1.0's routed database,52915,13439,57,35.8,0.0,711.7,9.2,0,0,020_eco1.rst
+043,ECO 1 views and first sign-off (frozen list),52915,13439,57,44.4,0.0,720.2,9.9,0,0,020_eco1.rst
+044,ECO 1 full sign-off (recorded),52915,13439,57,44.4,0.0,720.2,9.9,0,0,020_eco1.rst
+045,16-tag workload on the RTL,,,,,,,,,,020_eco1.rst
+046,gate-level workload on the ECO netlist,,,,,,,,,,020_eco1.rst
+047,view read-back with propagated clocks,,,,,,,,,,020_eco1.rst
+048,hold across clock edges on release 1.0,,,,,,,,,,020_eco1.rst
+049,project checks on the ECO layout,,,,,,,,,,020_eco1.rst
