@@ -35,8 +35,9 @@ DR-3   high      A reset of one domain alone is not carried       Each reset is 
 DR-4   high      With ``rst_n`` synchronized separately in each   ``rst_n`` is the shared synchronous host-path       bench ``resets``
                  block, the fabric's first credit can arrive      reset, and the engine accepts a beat or credit in
                  while the engine is still in reset.              the first cycle after release.
-DR-5   medium    A disable frees tags with reads in flight, so a  A tag stays busy until its last beat, and an enable  bench ``disable``
-                 reused tag takes a stale completion.             starts only with an empty tag table (DCST.IDLE).
+DR-5   medium    A disable frees tags with reads in flight, so a  A tag stays busy until its last beat, and an         bench ``disable``
+                 reused tag takes a stale completion.             enable starts only with an empty tag table
+                                                                  (DCST.IDLE).
 DR-6   medium    A rotated 128-byte read at 0x1003 spans two TX   Each diverted beat is rotated and written as up to  bench ``in_align``
                  rows that other tags also write, so whole-row    two byte-masked rows in adjacent banks.
                  writes destroy their bytes.
@@ -153,7 +154,7 @@ IM-4   low       A static drop estimate stood beside sign-off's   The script was
 IM-5   medium    Protocol-model cases PM-14 to PM-17 and a Port   Each is a bench test from the specification, in     bench ``in_align``, ``irq``,
                  Status Change acknowledge behind a late fence    the runs that the test plan names (commit           ``control``
                  had no bench test.                               284e90c). Every run passes on the RTL.
-IM-6   medium    Two mutants survived: a macro clock-gate enable  The macro models fail a run on a clock edge while    sign-off ``mutants``, run
+IM-6   medium    Two mutants survived: a macro clock-gate enable  The macro models fail a run on a clock edge while   sign-off ``mutants``, run
                  stuck at 1, and the replay pacing at the         the port's enable is low (commit bbffe3d), and the  035: 30 of 30 and 19 of 20
                  specified clock ratio.                           run ``replay`` has ``pclk`` 200 ppm slow with a     caught; the survivor left
                                                                   write at every step of the replay (commit           is listed in the test plan

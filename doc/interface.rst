@@ -208,14 +208,14 @@ latency spread of each kind is 0.
 
 The table below names the paths and their stages.
 
-==============================  ====================  ===================  =====================
-Path                            Stage 1 (edge)        Stage 2 (centre)     Stage 3 (edge)
-==============================  ====================  ===================  =====================
-hc_req to fab_req               west input            merge                east output
-fab_cpl to hc_cpl               east input            divert               west output
-fab_req_credit to hc_req_credit east input            centre               west output
-hc_cpl_credit to fab_cpl_credit west input            centre               east output
-==============================  ====================  ===================  =====================
+===============================  ====================  ===================  =====================
+Path                             Stage 1 (edge)        Stage 2 (centre)     Stage 3 (edge)
+===============================  ====================  ===================  =====================
+hc_req to fab_req                west input            merge                east output
+fab_cpl to hc_cpl                east input            divert               west output
+fab_req_credit to hc_req_credit  east input            centre               west output
+hc_cpl_credit to fab_cpl_credit  west input            centre               east output
+===============================  ====================  ===================  =====================
 
 3.5 Debug request insertion
 ---------------------------
@@ -534,15 +534,15 @@ pointer and the last written event.
 
 The event formats are below.
 
-===========================  ==============================================================
-Event                        Fields
-===========================  ==============================================================
-Transfer (type 32)           dword 0 and 1 TRB pointer; dword 2 [23:0] residual length,
-                             [31:24] completion code; dword 3 [15:10] 32, [20:16] endpoint
-                             ID (0 OUT, 1 IN)
-Port Status Change (type 34) dword 0 [31:24] port number (PORTSEL + 1); dword 2 [31:24]
-                             completion code 1; dword 3 [15:10] 34
-===========================  ==============================================================
+============================  ==============================================================
+Event                         Fields
+============================  ==============================================================
+Transfer (type 32)            dword 0 and 1 TRB pointer; dword 2 [23:0] residual length,
+                              [31:24] completion code; dword 3 [15:10] 32, [20:16] endpoint
+                              ID (0 OUT, 1 IN)
+Port Status Change (type 34)  dword 0 [31:24] port number (PORTSEL + 1); dword 2 [31:24]
+                              completion code 1; dword 3 [15:10] 34
+============================  ==============================================================
 
 A Transfer event is written for a TRB with IOC = 1 when its transfer completes,
 for a TRB with ISP = 1 on a short packet, and for any TRB that ends in an error.

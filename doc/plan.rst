@@ -475,15 +475,15 @@ given in the bus plan.
 The pins per edge are listed below. Every edge holds its pins at a pitch well
 above the track pitch of its layers.
 
-=====  =====  ==========================================  =======================
-Edge   Pins   Interfaces                                  Pitch at 107 or 214 um
-=====  =====  ==========================================  =======================
+=====  =====  ============================================  =======================
+Edge   Pins   Interfaces                                    Pitch at 107 or 214 um
+=====  =====  ============================================  =======================
 West   352    hc_req, hc_req_credit, hc_cpl, hc_cpl_credit  0.30 um
-East   354    fab_req, its two credits, fab_cpl, its two     0.30 um
+East   354    fab_req, its two credits, fab_cpl, its two    0.30 um
               credits
-South  344    rp0 to rp3, west to east                    0.62 um
-North  107    APB, irq, scan, clocks and resets           2.0 um
-=====  =====  ==========================================  =======================
+South  344    rp0 to rp3, west to east                      0.62 um
+North  107    APB, irq, scan, clocks and resets             2.0 um
+=====  =====  ============================================  =======================
 
 6.4 Power grid
 --------------

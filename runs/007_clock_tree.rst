@@ -38,13 +38,13 @@ gate of the register tree, so no macro tree is built, and the macro clocks
 arrive with the flops. The table below compares the three trees on the same
 placed netlist, at SS and FF with 5% OCV and propagated clocks.
 
-=====  =================================  ==========  ==========  ============  ============
-Run    Register-file clocks               Pin slew    Pin arrival Hold buffers  Setup WNS
-=====  =================================  ==========  ==========  ============  ============
-010    ICGx1, pins off during the tree    287 ps      428 ps      5,664         +5.0 ps
-011    ICGx4, pins off during the tree    (not read)  (not read)  1,887         +19.9 ps
-012    ICGx4, pins on their gates         22 to 28 ps 236-247 ps  1,131         +28.5 ps
-=====  =================================  ==========  ==========  ============  ============
+=====  =================================  ===========  ===========  ============  ============
+Run    Register-file clocks               Pin slew     Pin arrival  Hold buffers  Setup WNS
+=====  =================================  ===========  ===========  ============  ============
+010    ICGx1, pins off during the tree    287 ps       428 ps       5,664         +5.0 ps
+011    ICGx4, pins off during the tree    (not read)   (not read)   1,887         +19.9 ps
+012    ICGx4, pins on their gates         22 to 28 ps  236-247 ps   1,131         +28.5 ps
+=====  =================================  ===========  ===========  ============  ============
 
 In run 012 the ``clk`` flops arrive between 208 and 235 ps at SS, and the
 register-file clock pins between 236 and 247 ps. Hold is met by 8.0 ps at FF

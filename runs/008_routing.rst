@@ -68,16 +68,16 @@ Setup is at SS, hold the worse of SS and FF, both modes. Placement and clock
 tree figures use placement estimates, global route the route estimates, and
 the routed stages the router's own extraction.
 
-==============  ==========  ===========  ==========  ========  =====
-Stage           Setup, func Setup, shift Hold        Overflow  DRC
-==============  ==========  ===========  ==========  ========  =====
-Placement       -25.1 ps    (ideal)      (ideal)
-Clock tree      +22.2 ps    +543.9 ps    +8.1 ps
-Global route    +68.3 ps    +512.9 ps    +8.9 ps     0
-Detailed route  +73.0 ps    +529.6 ps    +7.3 ps     0         0
-ECO             +73.0 ps    +529.6 ps    +10.5 ps    0         0
-Final           +73.0 ps    +529.6 ps    +10.5 ps    0         0
-==============  ==========  ===========  ==========  ========  =====
+==============  ===========  ============  ==========  ========  =====
+Stage           Setup, func  Setup, shift  Hold        Overflow  DRC
+==============  ===========  ============  ==========  ========  =====
+Placement       -25.1 ps     (ideal)       (ideal)
+Clock tree      +22.2 ps     +543.9 ps     +8.1 ps
+Global route    +68.3 ps     +512.9 ps     +8.9 ps     0
+Detailed route  +73.0 ps     +529.6 ps     +7.3 ps     0         0
+ECO             +73.0 ps     +529.6 ps     +10.5 ps    0         0
+Final           +73.0 ps     +529.6 ps     +10.5 ps    0         0
+==============  ===========  ============  ==========  ========  =====
 
 The final design holds 51,525 standard cells besides taps and fillers, with
 13,388 um2 of cells and macros (57% of the core of 216.00 x 108.00 um). The

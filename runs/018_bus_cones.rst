@@ -55,7 +55,7 @@ Setup WNS, func, SS, flow                +77.1 ps          +30.7 ps
 Hold WNS, FF, flow                       +3.7 ps           +9.7 ps
 Setup slack, func, SS, sign-off          not run           +32.7 ps
 Hold slack, FF, sign-off                 not run           +9.2 ps
-Cells in the column regions             1,067 registers   3,068 in all   
+Cells in the column regions              1,067 registers   3,068 in all   
 Bits over 128.2 um between columns       2                 0
 Nets over their unrepeated length        4                 0
 Segments departing from the bus plan     6 of 27           0 of 27

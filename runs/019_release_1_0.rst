@@ -190,14 +190,14 @@ apb_prdata[0]   5000    +4752.6        +89.3          +4733.0        +77.3
 The clock report of the project gives the late arrival at the registers in
 ``func`` below (ps).
 
-======  =====  ======  =======  ====  =====  ======
-Corner  Clock  Sinks   Least    Mean  Most   Slew
-======  =====  ======  =======  ====  =====  ======
-SS      clk    10,348  208.6    218.6 239.4  54.4
-SS      pclk   387     126.4    128.3 130.2  38.7
-FF      clk    10,348  121.8    128.6 143.3  41.2
-FF      pclk   387     77.0     78.6  80.4   34.0
-======  =====  ======  =======  ====  =====  ======
+======  =====  ======  =======  =====  =====  ======
+Corner  Clock  Sinks   Least    Mean   Most   Slew
+======  =====  ======  =======  =====  =====  ======
+SS      clk    10,348  208.6    218.6  239.4  54.4
+SS      pclk   387     126.4    128.3  130.2  38.7
+FF      clk    10,348  121.8    128.6  143.3  41.2
+FF      pclk   387     77.0     78.6   80.4   34.0
+======  =====  ======  =======  =====  =====  ======
 
 The project's reset report (``make report-resets``) on the same layout gives
 the worst slack of each reset at the registers of its own clock, and of each
