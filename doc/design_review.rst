@@ -127,8 +127,8 @@ R2-12  low       The ``pclk`` domain has about 370 flops, so its  The ``pclk`` c
 A reading of the implementation at commit 62208ff, against the specification
 and the sign-off configuration, found cases IM-1 to IM-6 below. IM-7 was found
 while the bench was extended for the mutant survivors, by reading the transmit
-pipeline, and was shown by a directed test before the fix. Each was fixed at
-its cause.
+pipeline, and was shown by a directed test before the fix. IM-8 and IM-9 were
+found while release 1.1 was prepared. Each was fixed at its cause.
 
 =====  ========  ===============================================  ==================================================  ==============================
 ID     Severity  Failing case                                     Fix                                                 Covered by
@@ -141,10 +141,11 @@ IM-1   high      Both SDCs set a false hold path from             Each reset is 
 IM-2   high      The bus plan stated no repeater spacing and the  The plan derives each net's longest unrepeated      ``make check-buses`` and its
                  bus report only counted repeaters. Three bits    length from the design slew, the driver's tables    fault runs, records 018 and
                  ran over their planned length because the merge  and the wire's RC, the report holds every net to    019: 6 departing segments
-                 and divert logic left the centre column.         it, and the ECO stage sizes drivers for it. The     before, 1 in run 039, which
-                                                                  logic between column registers joins their          stands in the pending list
-                                                                  placement region (commits 686e818, cbefb86,
-                                                                  dcaa8e7).
+                 and divert logic left the centre column.         it, and the ECO stage sizes drivers for it. The     before, 1 in run 039, none
+                                                                  logic between column registers joins their          in release 1.1 (record 020,
+                                                                  placement region (commits 686e818, cbefb86,         run 049)
+                                                                  dcaa8e7). Release 1.1's ECO moves the last
+                                                                  bit's AND2 beside its register (commit c4ded69).
 IM-3   medium    ``make signoff`` stopped at a failing sign-off   The target runs sign-off and the project's checks   ``make signoff``, runs 033,
                  run, so the project's checks never ran on a      whichever fails, and fails at the end if either     035 and 039, section 3 of
                  failing design.                                  did (commit ef09ca8), and the fault runs even       the release record
@@ -166,4 +167,14 @@ IM-7   high      A first IN beat refused in the cycle that        The refusal ta
                  issues a five-beat packet's last beat left the   too (commit c55423b).                               4938e65), failed at
                  packet counted as issued, so it was never sent                                                       157,939 ns before the fix
                  and the next packet went twice.
+IM-8   medium    The integration notes barred the chip from       The notes give hold at FF for every edge from       ``make check-hold-edges`` and
+                 driving the clock ports faster than a BUFx2 on   ideal to BUFx2 and drop the limit. Timed with       its fault run, runs 048 and
+                 a 1.5 ps hold miss that came from the timing     the model's constraints, the miss is the input      049: +10.1 ps (``clk``) for
+                 model session, where no input, data inputs too,  ``hc_req_data[73]`` with no driver, which the       every edge
+                 has a driving cell.                              port budgets exclude. A project check times hold
+                                                                  across the range of clock edges (commit e786190).
+IM-9   medium    The view read-back timed the models with ideal   The read-back times them with propagated clocks     ``make read-views``, run 047:
+                 clocks, so its margins read up to 49 ps larger   and fails a port more than 2 ps from the block's    0.9 ps at most; a model that
+                 than the block's own and could not show a model  own slack, a tolerance derived in the integration   counts the clock driver
+                 that is wrong at the clock pin.                  notes (commits 74f3cef, 121174e).                   fails by 44.2 ps
 =====  ========  ===============================================  ==================================================  ==============================
