@@ -126,7 +126,7 @@ project's hold check times both modes at FF with the driver on the clock
 ports, with their driving cell left out, and with ramps of a quarter to the
 whole of the driver's transition. The next table gives the worst hold on the
 release 1.1 layout (run 049). The chip can therefore drive either clock port
-with any edge up to this driver's.
+with any edge from an ideal one to this driver's, and no slower.
 
 =========  ==============  ==============  ==============================
 Clock      Ideal edge      Driver's edge   Edges between
