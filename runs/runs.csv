@@ -50,3 +50,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 047,view read-back with propagated clocks,,,,,,,,,,020_eco1.rst
 048,hold across clock edges on release 1.0,,,,,,,,,,020_eco1.rst
 049,project checks on the ECO layout,,,,,,,,,,020_eco1.rst
+050,release 1.1 from a clean checkout (both releases),52915,13439,57,44.4,0.0,720.2,9.9,0,0,021_release_1_1.rst
