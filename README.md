@@ -75,7 +75,8 @@ The runs named above were made on these commits.
 |---|---|---|
 | 039, 041 | 54ccf59, 658e5a0 | release 1.0 built and signed off |
 | 042 | c4ded69 | the ECO on release 1.0's routed database |
-| 043, 044 | 38e6921 with the views of 5183680 | the ECO's views and its recorded sign-off |
+| 043 | c4ded69 | the ECO's views and a first sign-off, whose frozen list named the fillers |
+| 044 | 38e6921 with the views of 5183680 | the ECO's recorded sign-off |
 | 045 | 53178bf (release 1.0's RTL) | the workload at 16 tags |
 | 046 | ECO netlist of run 042 | the workload on the final netlist |
 | 047 | 74f3cef | the views of both releases read back with propagated clocks |
