@@ -45,6 +45,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Settings of a speed grade, where the make target names a file of them
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    source $::env(SYNTH_SETTINGS)
+}
+
 # Sizing runs only: another tag count, and the units kept as modules so that
 # their cells can be counted apart. The flow itself synthesizes flat.
 set rtl_options {}
