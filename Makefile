@@ -32,6 +32,11 @@ LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 
 OPENROAD   := openroad -exit -no_init -threads 8
 
+# Grade settings: empty for the 1.0 GHz releases, set by the grade's targets
+SYNTH_SETTINGS ?=
+FLOW_SETTINGS  ?=
+export SYNTH_SETTINGS FLOW_SETTINGS
+
 .PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
@@ -60,7 +65,7 @@ FORCE:
 # Synthesis
 # ============================================================================
 
-INPUTS_synth  = $(RTL) $(SDC_FUNC) tools/synth.tcl
+INPUTS_synth  = $(RTL) $(SDC_FUNC) tools/synth.tcl $(SYNTH_SETTINGS)
 COMMAND_synth = $(SYNTHESIZE)
 
 synth: $(NETLIST)
@@ -88,7 +93,7 @@ sizing:
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
                     flow/grid.tcl flow/scan_swap.tcl flow/columns.tcl
-INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
+INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS)
 COMMAND_floorplan = $(ROUTER) flow/floorplan.tcl
 
 $(STAMPS)/floorplan.in: $(NETLIST)
@@ -107,7 +112,7 @@ $(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
 # ============================================================================
 
 INPUTS_place  = $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.odb $(SDC_FUNC) flow/setup.tcl \
-                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl
+                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl $(FLOW_SETTINGS)
 COMMAND_place = $(ROUTER) flow/place.tcl
 
 $(STAMPS)/place.in: $(LAYOUT_DIR)/floorplan.def
@@ -132,7 +137,7 @@ LAYOUT_ENV = FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SH
 STAGE_SCRIPTS = flow/setup.tcl flow/scenes.tcl
 BUS_SCRIPTS   = flow/bus_nets.tcl tools/hooks/bus_layers.tcl
 
-INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl
+INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl $(FLOW_SETTINGS)
 COMMAND_cts = $(ROUTER) flow/cts.tcl
 
 $(STAMPS)/cts.in: $(LAYOUT_DIR)/place.def
@@ -148,7 +153,7 @@ $(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.in
 # Routing: global route, repair, detailed route
 # ============================================================================
 
-INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl $(BUS_SCRIPTS)
+INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
 COMMAND_route = $(ROUTER) flow/route.tcl
 
 $(STAMPS)/route.in: $(LAYOUT_DIR)/cts.def
@@ -164,7 +169,7 @@ $(LAYOUT_DIR)/route.def: $(STAMPS)/route.in
 # ECO: last repairs on the routed design
 # ============================================================================
 
-INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl flow/bus_drive.tcl flow/bus_lengths.tcl $(BUS_SCRIPTS)
+INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl flow/bus_drive.tcl flow/bus_lengths.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
 COMMAND_eco = $(ROUTER) flow/eco.tcl
 
 $(STAMPS)/eco.in: $(LAYOUT_DIR)/route.def
@@ -182,7 +187,7 @@ $(LAYOUT_DIR)/eco.def: $(STAMPS)/eco.in
 
 FINAL_DIR = $(BUILD)/final
 
-INPUTS_finish  = $(LAYOUT_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl
+INPUTS_finish  = $(LAYOUT_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl $(FLOW_SETTINGS)
 COMMAND_finish = $(ROUTER) flow/finish.tcl
 
 $(STAMPS)/finish.in: $(LAYOUT_DIR)/eco.def
@@ -258,6 +263,23 @@ $(ECO1_FINAL)/orillia_dbc.gds: $(ECO1_FINAL)/orillia_dbc.def scripts/stream_gds.
 	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd gds=$@ \
 	    > $(ECO1_FINAL)/stream.log 2>&1 || (tail -5 $(ECO1_FINAL)/stream.log; false)
 	@tail -1 $(ECO1_FINAL)/stream.log
+
+# ============================================================================
+# 1.2 GHz grade: the same block with clk at 833 ps, in build/1g2
+# ============================================================================
+
+# Every stage of release 1.0's flow, run with the grade's constraints and
+# settings into a build folder of its own
+GRADE_DIR  := build/1g2
+GRADE_SDC  := constraints/orillia_dbc_1g2
+GRADE_VARS  = BUILD=$(GRADE_DIR)/flow SDC_FUNC=$(GRADE_SDC)_func.sdc SDC_SHIFT=$(GRADE_SDC)_shift.sdc \
+              SYNTH_SETTINGS=tools/synth_1g2.tcl FLOW_SETTINGS=flow/settings_1g2.tcl
+GRADE_STAGES := synth floorplan place cts route eco finish gds equiv timing check-floorplan
+
+.PHONY: $(addsuffix -1g2,$(GRADE_STAGES))
+
+$(addsuffix -1g2,$(GRADE_STAGES)):
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $(@:-1g2=)
 
 # ============================================================================
 # Sign-off: every check on the streamed design

@@ -27,3 +27,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 # Cells the flow never adds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASR* DHL* DLL* ICG* SDF*}
+
+# Settings of a speed grade, where the make target names a file of them
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
