@@ -542,3 +542,10 @@ read-views-driver-fault: $(READ_VIEWS_OUT)/block/ss_func.txt
 	else \
 	    tail -n 12 $(DRIVER_FAULT_DIR)/read.log; echo "the read-back failed for another reason"; false; \
 	fi
+
+# ============================================================================
+# 1.2 GHz grade: bench, CI and hand-off views
+# ============================================================================
+
+include scripts/function_1g2.mk
+include flow/views_1g2.mk
