@@ -178,3 +178,34 @@ IM-9   medium    The view read-back timed the models with ideal   The read-back 
                  than the block's own and could not show a model  own slack, a tolerance derived in the integration   counts the clock driver
                  that is wrong at the clock pin.                  notes (commits 74f3cef, 121174e).                   fails by 44.2 ps
 =====  ========  ===============================================  ==================================================  ==============================
+
+6 Review of the 1.2 GHz grade
+=============================
+
+The 1.2 GHz grade (ORILLIA-DBC Architecture, section 10, Speed grade 1.2 GHz)
+was reviewed by one reviewer who had only the requirements and the plan. The
+budgets, hold, crossings, power and drop, throughput and the rebuild of the
+earlier releases were worked through at 833 ps. The two findings below were
+shown with a failing case, and the plan was fixed for each. No failing case
+was found for power and drop (estimated at about 113 mW and 1.2% at
+1.2 GHz), the one-period bound on the crossings, macro paths with the 10%
+derate, hold, scan shift, the SLVT share, utilization, the debug credit loop
+or the rebuild of releases 1.0 and 1.1.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+SG-1   high      Port budgets scaled with the period (``rst_n``   Every port budget keeps release 1.1's value in ps.  sign-off of
+                 at 416.5 ps) assume that the chip's reset net    The reset path is closed by a reset tree built for  ``orillia_dbc_1g2`` (setup and
+                 and edge wiring get faster, but the chip's       it and by the reset applied at the last gate        ``rst_n`` paths at SS), the
+                 wiring does not change. With the chip's 500 ps,  before each register's data pin. ``rst_n`` stays    project's reset report at
+                 ``rst_n`` needs 955 ps against 833 ps (-122 ps,  one signal released on the same edge in all three   0.833 ns
+                 not -39 ps), and about 239 ps are left from the  blocks, and any change of that is reviewed again.
+                 north pin to registers up to 216 um away.
+SG-2   low       The IN floor of 28.8 Gb/s is 90% of a 32 Gb/s    The grade's IN floor is 34.56 Gb/s. The bench's     goal ``bench_in_gbps`` of the
+                 port stream. At 833 ps the 32-bit stream         round trip of 1,000 cycles is 833 ns at the grade,  workload at 0.833 ns on the
+                 carries 38.4 Gb/s, so an IN stream idle in one   and at 1,200 cycles 64 tags still allow 65.5 Gb/s,  RTL and on the grade's final
+                 cycle of five (30.7 Gb/s) would pass.            so the port limits the rate.                        netlist (targets
+                                                                                                                      ``function-1g2`` and
+                                                                                                                      ``bench-gate-1g2``)
+=====  ========  ===============================================  ==================================================  ==============================
