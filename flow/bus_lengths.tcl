@@ -18,6 +18,25 @@ set unrepeated_max {
     6.0  {M4 185 data 200}
 }
 
+# Plan of the 1.2 GHz grade when BUS_GRADE is 1g2. Between the columns and
+# at the west pins the table above holds at 833 ps. At the east pins only
+# 303 ps of the period stay inside the block, so a net there is held to the
+# length whose delay fits what the register, the inverter and the port
+# buffer leave (bus plan, section 7, from scripts/unrepeated_length.py).
+set bus_grade [expr {[info exists ::env(BUS_GRADE)] ? $::env(BUS_GRADE) : ""}]
+if {$bus_grade ni {"" 1g2}} {
+    error "BUS_GRADE is empty or 1g2, not $bus_grade"
+}
+set unrepeated_east_max {
+    0.0  {M4 16  data 17}
+    0.5  {M4 30  data 33}
+    1.0  {M4 41  data 45}
+    2.0  {M4 73  data 80}
+    3.0  {M4 92  data 100}
+    4.0  {M4 112 data 121}
+    6.0  {M4 127 data 138}
+}
+
 # Drive of a cell from its master's name (BUFx4f is 4, NAND2xp33 is 0.33)
 proc bus_drive {master_name} {
     if {![regexp {x(p?)(\d+)(p(\d+))?f?_ASAP7} $master_name -> fraction whole - tenths]} {
@@ -29,11 +48,14 @@ proc bus_drive {master_name} {
     return [expr {$tenths eq "" ? double($whole) : double("$whole.$tenths")}]
 }
 
-proc bus_unrepeated_limit {drive layer} {
-    global unrepeated_max
+# A net of an east pin segment names its place as east; the grade's table
+# applies to it only when BUS_GRADE is 1g2
+proc bus_unrepeated_limit {drive layer {place ""}} {
+    global unrepeated_max unrepeated_east_max bus_grade
+    set table [expr {$place eq "east" && $bus_grade eq "1g2" ? $unrepeated_east_max : $unrepeated_max}]
     set key [expr {$layer eq "M4" ? "M4" : "data"}]
     set limit 0.0
-    foreach {least lengths} $unrepeated_max {
+    foreach {least lengths} $table {
         if {$drive + 1e-6 >= $least} {
             set limit [dict get $lengths $key]
         }
