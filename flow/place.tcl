@@ -52,6 +52,12 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 source $flow_dir/scan_stitch.tcl
 
+# A reset port that the grade's settings name gets a tree of its own, built
+# before the fanout repair below would buffer its net by count alone
+if {[info exists reset_tree_port]} {
+    source $flow_dir/reset_tree.tcl
+}
+
 # The scan outputs were tied low until the chains took their buffers
 keep_port_nets
 

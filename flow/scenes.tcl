@@ -32,11 +32,47 @@ proc read_modes {} {
             define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
         }
     }
+    if {[info exists ::hold_ideal_edges] && $::hold_ideal_edges} {
+        read_ideal_modes
+    }
+}
+
+# Each mode again with an ideal edge at clk and pclk: the constraints with
+# the clock ports left out of the driving cell, which leaves them a
+# transition of 0. Repair then holds both ends of the range of edges.
+proc read_ideal_modes {} {
+    foreach {mode variable} {func FLOW_SDC shift FLOW_SDC_SHIFT} {
+        set source [open $::env($variable) r]
+        set lines [split [read $source] \n]
+        close $source
+        set ideal_sdc $::out_dir/orillia_dbc_${mode}_ideal.sdc
+        set changed 0
+        set target [open $ideal_sdc w]
+        foreach line $lines {
+            if {[regexp {^\s*set_driving_cell\s.*\[all_inputs\]\s*$} $line]} {
+                set line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line]
+                incr changed
+            }
+            puts $target $line
+        }
+        close $target
+        if {$changed != 1} {
+            error "scenes: $changed driving cell lines on all inputs in the $mode constraints, expected 1"
+        }
+        read_sdc -mode ${mode}_ideal $ideal_sdc
+        foreach corner {slow fast} {
+            define_scene ${mode}_ideal_$corner -mode ${mode}_ideal -liberty [dict get $::corner_libraries $corner]
+        }
+    }
 }
 
 # Worst setup and hold of each scene, one line each, for the run table
 proc report_scenes {stage} {
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set scenes {func_slow func_fast shift_slow shift_fast}
+    if {[info exists ::hold_ideal_edges] && $::hold_ideal_edges} {
+        lappend scenes func_ideal_slow func_ideal_fast shift_ideal_slow shift_ideal_fast
+    }
+    foreach scene $scenes {
         set setup [worst_slack -max -scene $scene]
         set hold  [worst_slack -min -scene $scene]
         puts [format "slack %s %s: setup %.1f ps, hold %.1f ps" $stage $scene $setup $hold]
