@@ -37,6 +37,7 @@ SYNTH_SETTINGS ?=
 FLOW_SETTINGS  ?=
 export SYNTH_SETTINGS FLOW_SETTINGS
 
+.PHONY: signoff-1g2
 .PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
@@ -112,7 +113,7 @@ $(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
 # ============================================================================
 
 INPUTS_place  = $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.odb $(SDC_FUNC) flow/setup.tcl \
-                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl $(FLOW_SETTINGS)
+                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl flow/reset_tree.tcl $(FLOW_SETTINGS)
 COMMAND_place = $(ROUTER) flow/place.tcl
 
 $(STAMPS)/place.in: $(LAYOUT_DIR)/floorplan.def
@@ -274,6 +275,7 @@ GRADE_DIR  := build/1g2
 GRADE_SDC  := constraints/orillia_dbc_1g2
 GRADE_VARS  = BUILD=$(GRADE_DIR)/flow SDC_FUNC=$(GRADE_SDC)_func.sdc SDC_SHIFT=$(GRADE_SDC)_shift.sdc \
               SYNTH_SETTINGS=tools/synth_1g2.tcl FLOW_SETTINGS=flow/settings_1g2.tcl
+GRADE_CHECKS  = CHECKS_FLOW=$(GRADE_DIR)/flow CHECKS_DIR=build/checks_1g2 CHECKS_SDC=$(GRADE_SDC)
 GRADE_STAGES := synth floorplan place cts route eco finish gds equiv timing check-floorplan
 
 .PHONY: $(addsuffix -1g2,$(GRADE_STAGES))
@@ -307,6 +309,12 @@ signoff: $(FINAL_DIR)/orillia_dbc.gds handoff-1.0
 # Release 1.1, the ECO on release 1.0, with its checks in a folder of their own
 signoff-eco1: $(ECO1_FINAL)/orillia_dbc.gds handoff
 	$(call signoff_run,signoff/orillia_dbc_eco1.toml,build/signoff/eco1,CHECKS_FLOW=$(ECO1_DIR) CHECKS_DIR=build/checks_eco1)
+
+# Release 2.0, the 1.2 GHz grade. Its frozen check compares the outline and
+# pins with release 1.1's final layout, which is built first.
+signoff-1g2: $(ECO1_FINAL)/orillia_dbc.def
+	@$(MAKE) --no-print-directory gds-1g2 handoff-1g2
+	$(call signoff_run,signoff/orillia_dbc_1g2.toml,build/signoff/1g2,$(GRADE_CHECKS))
 
 # ============================================================================
 # Checks
@@ -381,6 +389,32 @@ report-resets:
 	  grep -E '^RESET|^reset|Error' $(RESET_DIR)/$${corner}_$$mode.log; \
 	done; done; \
 	exit $$status
+
+# Setup and hold by path class at SS and FF in each mode, from a routed layout
+# and sign-off's parasitics of it. The grade's start is release 1.1's layout
+# timed with the grade's constraints.
+CLASS_OUT    ?= $(GRADE_DIR)/classes
+CLASS_DEF    ?= $(GRADE_DIR)/flow/final/orillia_dbc.def
+CLASS_SPEF   ?= build/signoff/1g2/parasitics
+CLASS_SDC    ?= $(GRADE_SDC)
+CLASS_WINDOW ?= 50
+
+.PHONY: report-classes report-classes-1g2-start
+
+report-classes:
+	@mkdir -p $(CLASS_OUT)
+	@status=0; \
+	for corner in SS FF; do for mode in func shift; do \
+	  CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF)/$$corner.spef CLASS_SDC=$(CLASS_SDC)_$$mode.sdc \
+	  CLASS_CORNER=$$corner CLASS_MODE=$$mode CLASS_WINDOW=$(CLASS_WINDOW) CLASS_OUT=$(CLASS_OUT)/$${corner}_$$mode.txt \
+	    $(OPENROAD) scripts/path_classes.tcl > $(CLASS_OUT)/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^class|Error' $(CLASS_OUT)/$${corner}_$$mode.log; \
+	done; done; \
+	exit $$status
+
+report-classes-1g2-start:
+	@$(MAKE) --no-print-directory report-classes CLASS_DEF=$(ECO1_FINAL)/orillia_dbc.def \
+	    CLASS_SPEF=build/signoff/eco1/parasitics CLASS_OUT=$(GRADE_DIR)/classes_start
 
 # The picture in the README, from the current release's layout, halved to a
 # small file

@@ -4,13 +4,18 @@
 # Usage: CLASS_DEF=FILE CLASS_SPEF=FILE CLASS_SDC=FILE CLASS_CORNER=SS|FF
 #        CLASS_MODE=NAME CLASS_OUT=FILE openroad -exit scripts/path_classes.tcl
 #
-# One corner and one mode a session. Every endpoint that fails setup or hold
-# is written to CLASS_OUT with its worst path's start, slack and class, and
-# each class gets a summary line: endpoints, worst slack and total.
+# One corner and one mode a session. Every endpoint whose setup or hold slack
+# lies below CLASS_WINDOW ps (0 unless given) is written to CLASS_OUT with its
+# worst path's start, slack and class. Each class gets a summary line: those
+# endpoints, the failing ones among them, worst slack and total negative.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(CLASS_CORNER)
 set mode     $::env(CLASS_MODE)
+set window   0.0
+if {[info exists ::env(CLASS_WINDOW)]} {
+    set window $::env(CLASS_WINDOW)
+}
 
 # ============================================================================
 # Path classes
@@ -24,7 +29,7 @@ set class_rules {
     pointer    {.*}                                            {(buffer_addr|_pointer)}
     tags       {^u_dma\.u_tags\.}                               {.*}
     tags       {.*}                                            {^u_dma\.(offer_|u_tags\.)}
-    counter    {(trb_left|packet_pos|post_step|posted_index|written_count|remaining|room)} {.*}
+    counter    {(trb_left|packet_pos|post_step|posted_index|written_count|remaining|room|_index|_distance)} {.*}
     host       {^(hc_|fab_|u_req\.|u_cpl\.)}                   {^(hc_|fab_|u_req\.|u_cpl\.)}
     south      {^rp[0-9]_}                                     {.*}
     south      {.*}                                            {^rp[0-9]_}
@@ -83,7 +88,7 @@ set handle [open $::env(CLASS_OUT) w]
 set summary [dict create]
 foreach check {setup hold} delay {max min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
-                   -unique_paths_to_endpoint -slack_max 0.0]
+                   -unique_paths_to_endpoint -slack_max $window]
     foreach path $paths {
         set start [register_name [get_property $path startpoint]]
         set end   [register_name [get_property $path endpoint]]
@@ -92,10 +97,14 @@ foreach check {setup hold} delay {max min} {
         puts $handle [format "%s %s %s %-12s %9.1f %s -> %s" $corner $mode $check $class $slack $start $end]
         set key "$check $class"
         if {![dict exists $summary $key]} {
-            dict set summary $key [list 0 0.0 0.0]
+            dict set summary $key [list 0 0 $slack 0.0]
         }
-        lassign [dict get $summary $key] count worst total
-        dict set summary $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+        lassign [dict get $summary $key] count failing worst total
+        if {$slack < 0.0} {
+            incr failing
+            set total [expr {$total + $slack}]
+        }
+        dict set summary $key [list [incr count] $failing [expr {min($worst, $slack)}] $total]
     }
 }
 close $handle
@@ -105,7 +114,7 @@ foreach check {setup hold} delay {max min} {
               [worst_slack -$delay] [total_negative_slack -$delay]]
 }
 foreach key [lsort [dict keys $summary]] {
-    lassign [dict get $summary $key] count worst total
-    puts [format "class %s %s %-18s endpoints %6d  worst %8.1f ps  total %10.1f ps" $corner $mode $key \
-              $count $worst $total]
+    lassign [dict get $summary $key] count failing worst total
+    puts [format "class %s %s %-18s endpoints %6d  failing %6d  worst %8.1f ps  total %10.1f ps" $corner $mode \
+              $key $count $failing $worst $total]
 }
