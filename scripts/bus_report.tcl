@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bus_report.tcl : routed host-path buses against the bus plan
 # ----------------------------------------------------------------------------
-# Usage: BUS_DEF=FILE BUS_SPEF=FILE BUS_SDC=FILE openroad -exit scripts/bus_report.tcl
+# Usage: BUS_DEF=FILE BUS_SPEF=FILE BUS_SDC=FILE [BUS_GRADE=1g2] openroad -exit scripts/bus_report.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -39,6 +39,13 @@ set pin_holds_max   5
 # pin's own net counts as driven by a BUFx2, the specification's port driver.
 source [file join [file dirname [file normalize [info script]]] .. flow bus_lengths.tcl]
 set port_driver_drive 2.0
+
+# In the 1.2 GHz grade (BUS_GRADE=1g2) only 303 ps stay inside the block at
+# the east pins, so their nets take the grade's lengths and an east input
+# passes at most four hold buffers. The worst path into a segment's end can
+# come from elsewhere (rst_n reaches every column register), so each bit's
+# own path from its start to its end is timed too.
+set east_holds_max  4
 set column_windows {
     west   {0.0   12.0}
     centre {-12.5 12.5}
@@ -168,6 +175,9 @@ foreach {column window} $column_windows {
     dict set column_centres $column [expr {[dict get $anchors $column] + ($low + $high) / 2.0}]
 }
 puts [format "core %.2f to %.2f um, host band %.2f to %.2f um" $core_llx $core_urx $band_low $band_high]
+if {$bus_grade eq "1g2"} {
+    puts "plan of the 1.2 GHz grade: east pin lengths and hold buffers, own path slack"
+}
 
 # ============================================================================
 # Wires
@@ -346,6 +356,56 @@ proc end_slack {node inst} {
     return [get_property $object slack_max]
 }
 
+# Timing object of a segment's start or end: a port, a register's clock
+# pins or its D pin
+proc timing_node {node inst pin} {
+    lassign [split $node :] kind name
+    if {$kind eq "port"} {
+        return [get_ports $name]
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+        set cell [get_cells -quiet [string map {\\ {}} [$inst getName]]]
+    }
+    if {$cell eq ""} {
+        return ""
+    }
+    return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $pin"]
+}
+
+# Worst setup slack of the bit's own paths, from its start to its end, in ps.
+# A search from a register's clock pin also meets the clk to pclk crossings,
+# which the SDC bounds by set_max_delay, and warns once for each about the
+# two periods.
+if {$bus_grade eq "1g2"} {
+    suppress_message STA 1010
+}
+proc own_slack {from to source sink} {
+    set start [timing_node $from $source CLK]
+    set end   [timing_node $to $sink D]
+    if {[llength $start] != 1 || [llength $end] != 1} {
+        return n/a
+    }
+    set paths [find_timing_paths -from $start -to $end -path_delay max]
+    if {[llength $paths] == 0} {
+        return n/a
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Start of the worst setup path into a segment's end
+proc end_start {node inst} {
+    set end [timing_node $node $inst D]
+    if {[llength $end] != 1} {
+        return "?"
+    }
+    set paths [find_timing_paths -to $end -path_delay max]
+    if {[llength $paths] == 0} {
+        return "?"
+    }
+    return [string map {\\ {}} [get_property [get_property [lindex $paths 0] startpoint] full_name]]
+}
+
 proc point_of {node inst} {
     global block
     lassign [split $node :] kind name
@@ -389,8 +449,13 @@ proc in_column {column inst} {
 # ============================================================================
 
 puts ""
-puts [format "%-24s %-12s %4s %7s %12s %12s %7s %12s %-22s %7s %9s %11s %5s %7s %s" Bus Segment Bits Outside "Distance" \
-          "Path" Plan "Wire" "Layers" "On plan" Repeaters "Unrepeated" Hold Slack Verdict]
+if {$bus_grade eq "1g2"} {
+    puts [format "%-24s %-12s %4s %7s %12s %12s %7s %12s %-22s %7s %9s %11s %5s %7s %7s %s" Bus Segment Bits Outside \
+              "Distance" "Path" Plan "Wire" "Layers" "On plan" Repeaters "Unrepeated" Hold Slack Own Verdict]
+} else {
+    puts [format "%-24s %-12s %4s %7s %12s %12s %7s %12s %-22s %7s %9s %11s %5s %7s %s" Bus Segment Bits Outside "Distance" \
+              "Path" Plan "Wire" "Layers" "On plan" Repeaters "Unrepeated" Hold Slack Verdict]
+}
 
 set wire_cache [dict create]
 foreach {bus layer chains} $buses {
@@ -404,6 +469,8 @@ foreach {bus layer chains} $buses {
 
         # Planned length
         set at_pins [expr {$from_kind eq "port" || $to_kind eq "port"}]
+        set place [expr {$bus_grade eq "1g2" && $at_pins && "east" in [list $from_kind $to_kind] ? "east" : ""}]
+        set holds_max [expr {$place eq "east" ? $east_holds_max : $pin_holds_max}]
         if {$at_pins} {
             set planned [expr {$column_width + $band_high - $band_low}]
         } else {
@@ -419,6 +486,8 @@ foreach {bus layer chains} $buses {
         set repeater_counts {}
         set hold_counts {}
         set slacks {}
+        set own_slacks {}
+        set slack_start ""
         set off_repeaters 0
         set many_holds 0
         set long 0
@@ -445,7 +514,19 @@ foreach {bus layer chains} $buses {
             if {![string is double -strict $slack] || abs($slack) > 1e20} {
                 lappend problems "no setup slack at $to"
             } else {
+                if {$bus_grade eq "1g2" && $slack < 0.0 &&
+                    ([llength $slacks] == 0 || $slack < [tcl::mathfunc::min {*}$slacks])} {
+                    set slack_start [end_start $to $sink]
+                }
                 lappend slacks $slack
+            }
+            if {$bus_grade eq "1g2"} {
+                set own [own_slack $from $to $source $sink]
+                if {![string is double -strict $own] || abs($own) > 1e20} {
+                    lappend problems "no setup path from $from to $to"
+                } else {
+                    lappend own_slacks $own
+                }
             }
 
             # Register columns
@@ -504,7 +585,7 @@ foreach {bus layer chains} $buses {
                     lappend problems "no drive figure in the name of $driver_name"
                     continue
                 }
-                set limit [bus_unrepeated_limit $drive $layer]
+                set limit [bus_unrepeated_limit $drive $layer $place]
                 set bit_longest [expr {max($bit_longest, $length)}]
                 if {$length > $limit && $bit_over eq ""} {
                     set bit_over [format "%s: %.1f um from %s, over %d um" [$net getName] $length $driver_name $limit]
@@ -545,7 +626,7 @@ foreach {bus layer chains} $buses {
             if {$to_kind eq "port" && $repeaters - min($inverters, 1) > 0} {
                 incr off_repeaters
             }
-            if {$from_kind eq "port" && $holds > $pin_holds_max} {
+            if {$from_kind eq "port" && $holds > $holds_max} {
                 incr many_holds
             }
         }
@@ -587,10 +668,19 @@ foreach {bus layer chains} $buses {
             lappend problems "$off_repeaters of $found bits have a repeater at the pins"
         }
         if {$many_holds} {
-            lappend problems "$many_holds of $found bits have over $pin_holds_max hold buffers"
+            lappend problems "$many_holds of $found bits have over $holds_max hold buffers"
         }
         if {[llength $slacks] && [tcl::mathfunc::min {*}$slacks] < 0.0} {
-            lappend problems [format "setup slack down to %.1f ps at SS" [tcl::mathfunc::min {*}$slacks]]
+            if {$bus_grade eq "1g2"} {
+                lappend problems [format "setup slack at the end down to %.1f ps at SS, on a path from %s" \
+                                      [tcl::mathfunc::min {*}$slacks] $slack_start]
+            } else {
+                lappend problems [format "setup slack down to %.1f ps at SS" [tcl::mathfunc::min {*}$slacks]]
+            }
+        }
+        if {[llength $own_slacks] && [tcl::mathfunc::min {*}$own_slacks] < 0.0} {
+            lappend problems [format "setup slack of the bits' own paths down to %.1f ps at SS" \
+                                  [tcl::mathfunc::min {*}$own_slacks]]
         }
         if {$found == 0} {
             lappend problems "no bit traced"
@@ -599,10 +689,18 @@ foreach {bus layer chains} $buses {
         set verdict [expr {[llength $problems] ? "DEPARTS" : "as planned"}]
         if {$found} {
             set worst_slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "n/a"}]
-            puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %11s %5s %7s %s" $bus $label $found \
-                      $outside [range $distances] [range $paths] $planned [range $wires] [join $layer_text ", "] \
-                      [expr {100.0 * $share}] [range $repeater_counts %d] [range $unrepeated %.0f] \
-                      [range $hold_counts %d] $worst_slack $verdict]
+            if {$bus_grade eq "1g2"} {
+                set worst_own [expr {[llength $own_slacks] ? [format %.1f [tcl::mathfunc::min {*}$own_slacks]] : "n/a"}]
+                puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %11s %5s %7s %7s %s" $bus $label \
+                          $found $outside [range $distances] [range $paths] $planned [range $wires] \
+                          [join $layer_text ", "] [expr {100.0 * $share}] [range $repeater_counts %d] \
+                          [range $unrepeated %.0f] [range $hold_counts %d] $worst_slack $worst_own $verdict]
+            } else {
+                puts [format "%-24s %-12s %4d %7d %12s %12s %7.1f %12s %-22s %6.0f%% %9s %11s %5s %7s %s" $bus $label $found \
+                          $outside [range $distances] [range $paths] $planned [range $wires] [join $layer_text ", "] \
+                          [expr {100.0 * $share}] [range $repeater_counts %d] [range $unrepeated %.0f] \
+                          [range $hold_counts %d] $worst_slack $verdict]
+            }
         } else {
             puts [format "%-24s %-12s %4d %s" $bus $label 0 $verdict]
         }
@@ -613,8 +711,9 @@ foreach {bus layer chains} $buses {
 }
 
 puts ""
+set plan_name [expr {$bus_grade eq "1g2" ? "the 1.2 GHz grade's bus plan" : "the bus plan"}]
 if {$failures} {
-    puts "BUS FAIL: $failures departure(s) from the bus plan in $::env(BUS_DEF)"
+    puts "BUS FAIL: $failures departure(s) from $plan_name in $::env(BUS_DEF)"
     exit 1
 }
 puts "BUS PASS: every host-path segment as planned in $::env(BUS_DEF)"
