@@ -229,3 +229,173 @@ bits.
 * An input pin segment has a repeater or more than five hold buffers, or an
   output pin segment a repeater besides one inverter.
 * The setup slack at the segment's end is negative at SS.
+
+7 Speed grade 1.2 GHz
+=====================
+
+The 1.2 GHz grade runs ``clk`` at 833 ps in the outline of release 1.1, with
+the same pins, macro rows, host band, register columns and bus layers. The port
+budgets keep their values in picoseconds, so a pin segment keeps less of the
+period inside the block than at 1.0 GHz, and most of all at the east edge.
+The scripts take the grade's figures when ``BUS_GRADE=1g2`` is set. Every
+figure that this section does not change holds at 833 ps as given in sections
+1 to 6.
+
+The figures measured on release 1.1 come from its final layout with its
+sign-off SPEF and the grade's functional constraints, timed at SS. The
+slacks are those of the bus report with ``BUS_GRADE=1g2`` (the grade's
+"before" report), and the cell delays those of the same bits' worst setup
+paths. The estimates come from ``BUS_GRADE=1g2 python3 scripts/unrepeated_length.py``,
+which adds the driver's SS tables, the wire's Elmore delay and the 5% late
+derate.
+
+7.1 Budgets
+-----------
+
+A segment's budget inside the block is the period less the 30 ps setup
+uncertainty and, at the pins, less the port budget. The next table gives the
+budgets of both grades and the worst setup slack of the bits' own paths in
+release 1.1's layout timed at 833 ps.
+
+================  =======  =======  ===========  ===================================
+Segment           1.0 GHz  833 ps   Release 1.1  Worst bit
+                                    at 833 ps
+================  =======  =======  ===========  ===================================
+Between columns   970 ps   803 ps   +218.9 ps    ``u_req.west_valid`` to
+                                                 ``u_req.merge_valid``
+West input pins   620 ps   453 ps   +212.9 ps    ``hc_req_data[116]``
+West output pins  620 ps   453 ps   +205.5 ps    ``hc_cpl_data[59]``
+East input pins   470 ps   303 ps   +53.7 ps     ``fab_cpl_data[89]``
+East output pins  470 ps   303 ps   +42.8 ps     ``fab_req_data[33]``
+================  =======  =======  ===========  ===================================
+
+Between the columns and at the west pins more than 200 ps remain, and the
+figures of sections 3 to 5 hold there. At the east pins the cells that every
+bit passes take most of the 303 ps. The east output ``fab_req_data[33]``
+spends 112.1 ps in its register's clock-to-output, 52.4 ps in the inverter
+behind QN and 88.5 ps in the port buffer at the 10 fF load. The east input
+``fab_cpl_data[89]`` spends 33.2 ps in the chip's driver, 48.1 ps in the port
+buffer and 104.3 ps in three hold buffers, and its register's clock comes
+31.2 ps before the mean arrival, with 32.3 ps of setup.
+
+7.2 Segment lengths
+-------------------
+
+The grade keeps the planned lengths, 102.5 um between the columns and
+53.3 um at the pins, and the quarter over them that a path may run from cell
+to cell (128.2 and 66.6 um).
+
+Between the columns a crossing of 128.2 um on M4, driven by the register to
+its longest length of section 5 (70 um) and by an INVx1 for the rest, takes
+an estimated 412 ps from the clock edge, against 352 ps with a BUFx2 every
+50 um. After about 35 ps of setup and up to 60 ps of merge or divert gates
+(an AO21 or AO32 in release 1.1), about 700 ps of the 803 ps remain, so even
+a crossing at the limits of section 5 keeps about 290 ps.
+
+At the east outputs the segment fits only with stronger drivers. The next
+table gives the estimated delay of an east output pin segment, with the port
+register's clock 10.3 ps after the mean (the port register skew of release
+1.1), when all of its wire lies behind the inverter or behind the port
+buffer.
+
+=====================  ===========  ===========  ===========  ===========
+Inverter, port buffer  Inverter,    Inverter,    Buffer,      Buffer,
+                       53.3 um      66.6 um      53.3 um      66.6 um
+=====================  ===========  ===========  ===========  ===========
+INVx1, BUFx2 (RVT)     328 ps       353 ps       261 ps       276 ps
+INVx2, BUFx4 (RVT)     289 ps       308 ps       238 ps       248 ps
+INVx2, BUFx4 (LVT)     254 ps       268 ps       216 ps       225 ps
+INVx3, BUFx4 (LVT)     245 ps       257 ps       219 ps       228 ps
+=====================  ===========  ===========  ===========  ===========
+
+The cells of release 1.1 fit the 303 ps only while the wire lies behind the
+port buffer. In release 1.1 it does, since the request data and address
+carry up to 55.3 um of wire behind a port buffer and at most 16.5 um behind
+an inverter. The grade therefore drives each east
+output with an LVT inverter of drive 2 or more behind the register and an LVT
+port buffer of drive 4 or more. The segment then keeps at least 35 ps at
+66.6 um wherever its wire lies.
+
+7.3 Longest unrepeated lengths
+------------------------------
+
+The lengths of section 5 follow from the design slew, which does not depend
+on the period, and they hold between the columns and at the west pins. At
+the east pins a net is held to the shorter of that length and the length
+whose delay fits what the cells leave. The register (with the 3.6 fF of
+inverter and scan chain that its QN drives in release 1.1), an INVx1 and a
+BUFx2 port buffer at the 10 fF load take 199.7 ps at SS with the late
+derate. With 10.3 ps for the port register's clock arrival, 93.0 ps of the
+303 ps are left for wire. A net's delay counts its driver's added delay at
+the wire's load, the wire's Elmore delay and the port buffer's added delay
+from the slower slew. The east pin lengths are given in the next table, from
+the RVT cells, so that they hold for LVT and SLVT too.
+
+========================  ============  =====================  ==========================
+Drive in the cell's name  Cells taken   East pins, M4          East pins, M5 and M6
+========================  ============  =====================  ==========================
+under 0.5 (xp33)          INVxp33,      16 um                  17 um
+                          NAND2xp33
+0.5 to 1 (xp5, xp67)      NAND2xp5,     30 um                  33 um
+                          INVxp67
+1 to 2                    SDFHx1,       41 um                  45 um
+                          INVx1,
+                          NAND2x1
+2 to 3                    BUFx2,        73 um                  80 um
+                          INVx2,
+                          NAND2x2
+3 to 4                    BUFx3, INVx3  92 um                  100 um
+4 to 6                    BUFx4         112 um                 121 um
+6 and over                BUFx6f        127 um                 138 um
+========================  ============  =====================  ==========================
+
+An input pin's own net counts as driven by a BUFx2, as in section 6, so it may
+run 80 um at the east pins. The drivers of section 7.2 cover the longest pin
+segment, 66.6 um, with this table.
+
+7.4 Repeaters and hold buffers
+------------------------------
+
+The placement stage keeps inserting repeaters by a wire length limit of
+50 um. A crossing of 128.2 um with a BUFx2 at its longest length of 119 um
+takes an estimated 345 ps, against 352 ps at 50 um, so the spacing moves a
+crossing by less than 10 ps, and a segment between the columns keeps more
+than 200 ps either way. The spacing, and the ECO stage's driver sizing by
+the lengths of section 5, hold at 833 ps.
+
+An east input of release 1.1 has 239.5 ps from its pin to its register's
+required time at 833 ps (``fab_cpl_data[89]``). The chip's driver and the
+port buffer take 81.3 ps of it, which leaves 158.2 ps. The hold buffers on
+the worst setup paths of the 143 east inputs take 26.4 to 44.2 ps each at SS,
+37.4 ps on average, and each input carries two to four. Four such buffers take
+150 ps, so an east input pin segment may carry at most four hold buffers,
+against five at 1.0 GHz. The west inputs keep 453 ps and the limit of five.
+
+7.5 Report
+----------
+
+With ``BUS_GRADE=1g2`` the bus report holds the routed grade to section 6
+with the changes below.
+
+* A net of an east pin segment is held to the east pin length of section 7.3.
+* An east input pin segment departs with more than four hold buffers.
+* Each bit's own path, from its input pin or its register's clock to its
+  register's data pin or its output pin, must have no negative setup slack
+  at SS. The report also gives the worst slack into each segment's end, as
+  section 6 asks, with the start of that path when it is negative.
+
+The worst path into a column register can start elsewhere, since ``rst_n``
+reaches every column register through its reset gate. In the layout of
+release 1.1 at 833 ps, 10 of the 27 segments depart only by that slack, down to
+-97.0 ps at ``u_cpl.credit_west``, and every path comes from ``rst_n``. The
+buses' own paths keep +42.8 ps or more, and no length, layer, column,
+repeater or hold buffer departs. The host-path request control that
+ORILLIA-DBC Architecture, section 10, lists near the limit (+126.4 and
++142.3 ps at 1.0 GHz) is such a reset path. Its own paths keep +357.3 ps
+(centre to east) and +218.9 ps (west to centre) at 833 ps.
+
+A fault run with ``SPOIL_KIND=east`` gives the port buffer of
+``fab_req_data[60]``, whose pin net is 39.9 um long, an HB1xp67. Its length
+is 52 um at 1.0 GHz and 33 um at the east pins of the grade. The grade's
+report names that net and a setup slack of -28.5 ps on its own path, while
+the report of section 6 does not name the net.
