@@ -70,7 +70,7 @@ keep_port_nets
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -max_wire_length 50 -slew_margin 20
+repair_design -case_ports -max_wire_length $place_max_wire_length -slew_margin $place_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Later stages set no fanout limit, and their setup repair merged the tree's

@@ -6,6 +6,12 @@
 # Placement
 # ============================================================================
 
+# The scan_en tree is frozen from placement on, and run 054's routed tree
+# broke the 320 ps slew limit in shift at SS by 8% on a net that placement
+# had estimated at 291 ps. Twice the releases' share of each limit is held
+# back for the routed wires.
+set place_slew_margin 40
+
 # Core reset tree from the north pin: LVT buffers, leaves of 16 reset gates,
 # branches of 8
 set reset_tree_port         rst_n
@@ -23,3 +29,6 @@ set reset_tree_inverter_cell INVx4_ASAP7_75t_L
 # Hold is repaired for an ideal clock edge at clk and pclk as well as for the
 # specification's BUFx2 driver, from the clock tree on
 set hold_ideal_edges 1
+
+# Host-path driver sizes of the ECO stage from the grade's bus plan
+set ::env(BUS_GRADE) 1g2

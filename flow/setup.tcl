@@ -28,6 +28,11 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 # Cells the flow never adds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASR* DHL* DLL* ICG* SDF*}
 
+# Repair at placement: the host-path repeater spacing in um, and the share of
+# each slew limit in percent held back for the routed wires
+set place_max_wire_length 50
+set place_slew_margin     20
+
 # Settings of a speed grade, where the make target names a file of them
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
