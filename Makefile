@@ -113,7 +113,7 @@ $(LAYOUT_DIR)/floorplan.def: $(STAMPS)/floorplan.in
 # ============================================================================
 
 INPUTS_place  = $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.odb $(SDC_FUNC) flow/setup.tcl \
-                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl flow/reset_tree.tcl $(FLOW_SETTINGS)
+                flow/place.tcl flow/scan_stitch.tcl flow/columns.tcl flow/reset_tree.tcl flow/east_drivers.tcl $(FLOW_SETTINGS)
 COMMAND_place = $(ROUTER) flow/place.tcl
 
 $(STAMPS)/place.in: $(LAYOUT_DIR)/floorplan.def
@@ -138,7 +138,7 @@ LAYOUT_ENV = FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SH
 STAGE_SCRIPTS = flow/setup.tcl flow/scenes.tcl
 BUS_SCRIPTS   = flow/bus_nets.tcl tools/hooks/bus_layers.tcl
 
-INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl $(FLOW_SETTINGS)
+INPUTS_cts  = $(LAYOUT_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/cts.tcl flow/columns.tcl $(FLOW_SETTINGS)
 COMMAND_cts = $(ROUTER) flow/cts.tcl
 
 $(STAMPS)/cts.in: $(LAYOUT_DIR)/place.def
@@ -154,7 +154,7 @@ $(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.in
 # Routing: global route, repair, detailed route
 # ============================================================================
 
-INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
+INPUTS_route  = $(LAYOUT_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/route.tcl flow/columns.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
 COMMAND_route = $(ROUTER) flow/route.tcl
 
 $(STAMPS)/route.in: $(LAYOUT_DIR)/cts.def

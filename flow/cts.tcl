@@ -61,6 +61,11 @@ report_scenes cts_built
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 
+# Repair cells join the host-path columns, where the settings ask for it
+if {[info exists columns_after_repair] && $columns_after_repair} {
+    source $flow_dir/columns.tcl
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

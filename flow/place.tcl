@@ -44,6 +44,11 @@ proc keep_port_nets {} {
 }
 keep_port_nets
 
+# East output drivers, where the grade's settings name them
+if {[info exists east_output_buffer]} {
+    source $flow_dir/east_drivers.tcl
+}
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # ============================================================================

@@ -43,6 +43,9 @@ report_scenes global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
+if {[info exists columns_after_repair] && $columns_after_repair} {
+    source $flow_dir/columns.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
 

@@ -22,9 +22,20 @@ set reset_tree_leaf_cell    BUFx8_ASAP7_75t_L
 set reset_tree_branch_cell  BUFx12f_ASAP7_75t_L
 set reset_tree_inverter_cell INVx4_ASAP7_75t_L
 
+# East outputs: the port buffer and the inverter behind the register's QN
+# at the drives of the grade's bus plan
+set east_output_buffer   BUFx4_ASAP7_75t_L
+set east_output_inverter INVx2_ASAP7_75t_L
+
 # ============================================================================
 # Clock trees, routing and ECO
 # ============================================================================
+
+# Repair at 833 ps strings inverter pairs between a column register and its
+# loads, and left free the first of a pair stood up to 30 um out in the band
+# (run 052). The column groups are drawn again after each repair round, as
+# after placement.
+set columns_after_repair 1
 
 # Hold is repaired for an ideal clock edge at clk and pclk as well as for the
 # specification's BUFx2 driver, from the clock tree on
