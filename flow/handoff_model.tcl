@@ -32,7 +32,13 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(HANDOFF_DEF)
-read_spef $out_dir/orillia_dbc.spef
+
+# A grade's models are written from sign-off's own parasitics of the corner
+set spef $out_dir/orillia_dbc.spef
+if {[info exists ::env(HANDOFF_SPEF)]} {
+    set spef $::env(HANDOFF_SPEF)
+}
+read_spef $spef
 
 # The model would count the clock port's driving cell into every arc, so
 # the mode's constraints are read without their set_driving_cell lines

@@ -2,7 +2,8 @@
 # read_views.tcl : block views read back and timed in a top
 # ----------------------------------------------------------------------------
 # Usage: VIEWS_LEF=FILE VIEWS_LIB=FILE VIEWS_CORNER=ss|ff VIEWS_MODE=func|shift
-#        VIEWS_BLOCK=FILE VIEWS_OUT=DIR openroad -exit -no_init scripts/read_views.tcl
+#        VIEWS_BLOCK=FILE VIEWS_OUT=DIR [VIEWS_CLK_PERIOD=PS]
+#        openroad -exit -no_init scripts/read_views.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   [string toupper $::env(VIEWS_CORNER)]
@@ -194,7 +195,12 @@ close $handle
 # Clocks, drivers, loads and budgets
 # ============================================================================
 
-set periods [dict create func {clk 1000 pclk 10000} shift {clk 10000 pclk 10000}]
+# clk runs at 1000 ps in func unless a speed grade names its own period
+set clk_period 1000
+if {[info exists ::env(VIEWS_CLK_PERIOD)]} {
+    set clk_period $::env(VIEWS_CLK_PERIOD)
+}
+set periods [dict create func [list clk $clk_period pclk 10000] shift {clk 10000 pclk 10000}]
 foreach clock {clk pclk} {
     create_clock -name $clock -period [dict get $periods $mode $clock] [get_ports $clock]
 }
