@@ -6,7 +6,7 @@
 # cells on up to 155 um of wire, beyond the bus plan's longest unrepeated
 # length (run 035). Each driver over its length is swapped for the least
 # stronger cell of its family and threshold flavour whose length covers the
-# routed wire with 10% to spare for the new route.
+# routed wire with a share to spare for the new route (bus_drive_spare).
 source $flow_dir/bus_lengths.tcl
 
 set stronger [dict create]
@@ -39,7 +39,7 @@ dict for {layers nets} $bus_nets {
         set master [$driver getMaster]
         set drive [bus_drive [$master getName]]
         if {$drive eq ""} continue
-        set need [expr {1.1 * [bus_wire_length $net]}]
+        set need [expr {$bus_drive_spare * [bus_wire_length $net]}]
         if {$need <= [bus_unrepeated_limit $drive $layer]} continue
 
         regexp {^(.+?x)p?\d+(p\d+)?f?(_ASAP7_75t_\w+)$} [$master getName] -> family - flavour

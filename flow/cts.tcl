@@ -59,7 +59,9 @@ estimate_parasitics -placement
 
 report_scenes cts_built
 repair_timing -setup -setup_margin 10
+hold_cells_free
 repair_timing -hold -hold_margin 8
+hold_cells_barred
 
 # Repair cells join the host-path columns, where the settings ask for it
 if {[info exists columns_after_repair] && $columns_after_repair} {

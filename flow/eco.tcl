@@ -41,7 +41,13 @@ source $::env(FLOW_HOOKS)/bus_layers.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+hold_cells_free
 repair_timing -hold -hold_margin 5
+hold_cells_barred
+if {[info exists bus_nets_after_repair] && $bus_nets_after_repair} {
+    source $flow_dir/bus_nets.tcl
+    source $::env(FLOW_HOOKS)/bus_layers.tcl
+}
 source $flow_dir/bus_drive.tcl
 
 foreach inst [$block getInsts] {

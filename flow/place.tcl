@@ -107,6 +107,26 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 }
 puts "scan: scan_en tree of $tree_cells buffers and inverters on [llength $tree_nets] nets, at most $widest loads a net"
 
+# Inverters of the tree below the grade's least drive are sized up to it
+if {[info exists scan_tree_inverter]} {
+    set sized 0
+    set inverter_master [[ord::get_db] findMaster $scan_tree_inverter]
+    set least [regsub {^INVx([0-9]+).*} $scan_tree_inverter {\1}]
+    foreach net $tree_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^INVx([0-9]+)_} [[$inst getMaster] getName] -> drive] && $drive < $least} {
+                $inst setDoNotTouch 0
+                $inst swapMaster $inverter_master
+                $inst setDoNotTouch 1
+                incr sized
+            }
+        }
+    }
+    puts "scan: $sized tree inverters sized up to $scan_tree_inverter"
+}
+
 repair_timing -setup -skip_pin_swap
 
 # ============================================================================

@@ -42,7 +42,9 @@ report_scenes global_route
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+hold_cells_free
 repair_timing -hold -hold_margin 8
+hold_cells_barred
 if {[info exists columns_after_repair] && $columns_after_repair} {
     source $flow_dir/columns.tcl
 }

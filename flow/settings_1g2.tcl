@@ -12,6 +12,12 @@
 # back for the routed wires.
 set place_slew_margin 40
 
+# The same INVx1 over eight SE pins broke it again in run 055 at 348 ps. The
+# stages' multi-corner timer reads 30 ps on that net under the case analysis
+# of scan_en, so no later repair can see it. Every inverter of the tree is
+# therefore built at drive 2 at least, about half the resistance of INVx1.
+set scan_tree_inverter INVx2_ASAP7_75t_R
+
 # Core reset tree from the north pin: LVT buffers, leaves of 16 reset gates,
 # branches of 8
 set reset_tree_port         rst_n
@@ -41,5 +47,22 @@ set columns_after_repair 1
 # specification's BUFx2 driver, from the clock tree on
 set hold_ideal_edges 1
 
-# Host-path driver sizes of the ECO stage from the grade's bus plan
+# Hold for an ideal edge strung five BUFx2 on some east inputs in three
+# repair rounds (run 056), where the grade's bus plan allows four. Hold
+# repair may use the kit's delay cells as well, which give the same delay
+# in fewer cells.
+set hold_delay_cells [list HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R]
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Host-path driver sizes from the grade's bus plan. Nets that the ECO's own
+# repair adds join the buses before drivers are sized: three bus nets of
+# run 056 ended 1% to 5% over their BUFx2's longest unrepeated length. With
+# a quarter in hand in place of the tenth (run 057) the stage resized 305
+# drivers where it had resized 136, and eleven west-to-centre bits then ran
+# over their length from cell to cell, each through an inverter 17 to 31 um
+# east of the west column, so the tenth stays.
 set ::env(BUS_GRADE) 1g2
+set bus_nets_after_repair 1

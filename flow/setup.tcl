@@ -33,6 +33,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DF
 set place_max_wire_length 50
 set place_slew_margin     20
 
+# ECO stage: the routed length of a bus net times this must lie within its
+# driver's longest unrepeated length
+set bus_drive_spare 1.1
+
+# Delay cells that hold repair may use beside buffers, none unless a grade's
+# settings name them
+set hold_delay_cells {}
+
+proc hold_cells_free {} {
+    if {[llength $::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
+}
+
+proc hold_cells_barred {} {
+    if {[llength $::hold_delay_cells]} {
+        set_dont_use $::hold_delay_cells
+    }
+}
+
 # Settings of a speed grade, where the make target names a file of them
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
