@@ -20,10 +20,22 @@ CHECKS_DEF      := $(CHECKS_DESIGN)/orillia_dbc.def
 CHECKS_NETLIST  := $(CHECKS_DESIGN)/orillia_dbc.v
 CHECKS_OPENROAD := openroad -exit -no_init
 
+# The constraints of each mode are CHECKS_SDC_func.sdc and _shift.sdc. A
+# speed grade is named by what their prefix adds to the releases' (1g2 for
+# orillia_dbc_1g2), and the releases have no grade.
+CHECKS_SDC   ?= constraints/orillia_dbc
+CHECKS_GRADE ?= $(patsubst orillia_dbc_%,%,$(filter orillia_dbc_%,$(notdir $(CHECKS_SDC))))
+
+# The release layout of the hold check's fault runs: release 1.0's for the
+# releases, and release 1.1's for a grade, which starts from that layout and
+# replaces it in the chip. Both have their hold repaired for the ideal edge.
+RELEASE_FINAL  ?= $(if $(CHECKS_GRADE),build/eco1/final,build/flow/final)
+CHECKS_RELEASE := $(CHECKS_DESIGN)/release.def
+
 CHECKS_LIST  := check-scan check-reset-x check-clocks check-hold-edges check-buses check-vt check-utilization check-layout
 CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-hold-edges-fault check-buses-fault
 
-.PHONY: checks checks-faults checks-design checks-force $(CHECKS_LIST) $(CHECKS_FAULT)
+.PHONY: checks checks-faults checks-design checks-force check-resets $(CHECKS_LIST) $(CHECKS_FAULT)
 
 # ============================================================================
 # All checks
@@ -63,10 +75,11 @@ checks-force:
 
 CHECKS_REFRESH := $(if $(CHECKS_FROZEN),,checks-force)
 
-checks-design: $(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECKS_DESIGN)/floorplan.def
+checks-design: $(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECKS_DESIGN)/floorplan.def $(CHECKS_RELEASE)
 	@cd $(CHECKS_DESIGN) && sha256sum orillia_dbc.def orillia_dbc.v floorplan.def > inputs.sha256
 	@ls -l --time-style=+%Y-%m-%dT%H:%M $(CHECKS_FLOW)/final/orillia_dbc.def | awk '{print "design: final DEF of " $$6}'
 	@cut -c1-16,65- $(CHECKS_DESIGN)/inputs.sha256 | sed 's/^/design: /'
+	@sha256sum $(CHECKS_RELEASE) | cut -c1-16 | sed 's|^|release: $(RELEASE_FINAL)/orillia_dbc.def, |'
 
 $(CHECKS_DESIGN)/orillia_dbc.%: $(CHECKS_REFRESH)
 	@mkdir -p $(@D)
@@ -77,6 +90,13 @@ $(CHECKS_DESIGN)/floorplan.def: $(CHECKS_REFRESH)
 	@mkdir -p $(@D)
 	@test -f $(CHECKS_FLOW)/layout/floorplan.def || { echo "checks: $(CHECKS_FLOW)/layout/floorplan.def is missing"; exit 1; }
 	@cmp -s $(CHECKS_FLOW)/layout/floorplan.def $@ || cp $(CHECKS_FLOW)/layout/floorplan.def $@
+
+# A released layout that a fault run times, copied like the design, since a
+# rule on the flow's own file would have make build that release again
+$(CHECKS_RELEASE): $(CHECKS_REFRESH)
+	@mkdir -p $(@D)
+	@test -f $(RELEASE_FINAL)/orillia_dbc.def || { echo "checks: $(RELEASE_FINAL)/orillia_dbc.def is missing"; exit 1; }
+	@cmp -s $(RELEASE_FINAL)/orillia_dbc.def $@ || cp $(RELEASE_FINAL)/orillia_dbc.def $@
 
 # ============================================================================
 # Scan shift on the final netlist
@@ -132,18 +152,36 @@ check-scan-fault: $(SCAN_DIR)/broken/scan_shift $(SCAN_DIR)/chains.args
 # Four-state run of the RTL after reset
 # ============================================================================
 
-RESET_X_DIR  := $(CHECKS_DIR)/reset_x
-RESET_MODELS := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv sim/icg_cell.sv
-RESET_BENCH  := scripts/reset_x_tb.sv -Iscripts --top reset_x_tb
+RESET_X_DIR   := $(CHECKS_DIR)/reset_x
+RESET_MODELS  := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv sim/icg_cell.sv
+RESET_X_TB    := $(RESET_X_DIR)/bench/reset_x_tb.sv
+RESET_BENCH   := $(RESET_X_TB) -Iscripts --top reset_x_tb
 
-check-reset-x:
+# A copy of the bench runs clk at the period of the functional constraints
+# and holds rst_n for the clk edges that its minimum length of 40 ns spans at
+# the least: 40 at 1,000 ps, as the bench stands, and 48 at 833 ps
+$(RESET_X_TB): scripts/reset_x_tb.sv $(CHECKS_SDC)_func.sdc
+	@mkdir -p $(@D)
+	@period=$$(awk '$$1 == "create_clock" && $$3 == "clk" { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
+	    $(CHECKS_SDC)_func.sdc); \
+	case "$$period" in ''|*[!0-9]*) echo "checks: no clk period in ps in $(CHECKS_SDC)_func.sdc"; exit 1 ;; esac; \
+	half=$$(awk -v period=$$period 'BEGIN { print period / 2000 }'); \
+	edges=$$(( 40000 / period )); \
+	sed -e "s/^\(  localparam real CLK_HALF *= \)0\.5;/\1$$half;/" \
+	    -e "s/^\(  localparam int  RESET_CLKS *= \)40;/\1$$edges;/" $< > $@.part; \
+	grep -q "^  localparam real CLK_HALF *= $$half;" $@.part && grep -q "^  localparam int  RESET_CLKS *= $$edges;" $@.part \
+	    || { echo "checks: the clock and reset lines of $< were not found"; exit 1; }; \
+	echo "four-state bench: clk $$period ps, rst_n held for $$edges clk edges"
+	@mv $@.part $@
+
+check-reset-x: $(RESET_X_TB)
 	@mkdir -p $(RESET_X_DIR)
 	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard rtl/*.sv)) $(RESET_BENCH) > $(RESET_X_DIR)/good.log 2>&1 \
 	    || (grep -E 'unknown in [1-9]|RESET-X|rror' $(RESET_X_DIR)/good.log | head -n 20; false)
 	@grep -E '^(resets|RESET-X)' $(RESET_X_DIR)/good.log
 
 # The write-wait register of the APB side loses its reset
-check-reset-x-fault:
+check-reset-x-fault: $(RESET_X_TB)
 	@mkdir -p $(RESET_X_DIR)
 	scripts/reset_fault.sh $(RESET_X_DIR)/fault_rtl
 	@if $(CHECKS_FOUR_STATE) $(RESET_MODELS) $(RESET_X_DIR)/fault_rtl/*.sv $(RESET_BENCH) \
@@ -175,7 +213,7 @@ $(CLOCK_SPEF): $(CHECKS_DEF) scripts/final_spef.tcl
 $(CLOCK_DIR)/%.row: $(CLOCK_SPEF) $(CHECKS_DEF) scripts/clock_report.tcl $(wildcard constraints/*.sdc)
 	@rm -f $@
 	CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(word 1,$(subst _, ,$*)) \
-	    CLOCK_MODE=$(word 2,$(subst _, ,$*)) CLOCK_SDC=constraints/orillia_dbc_$(word 2,$(subst _, ,$*)).sdc \
+	    CLOCK_MODE=$(word 2,$(subst _, ,$*)) CLOCK_SDC=$(CHECKS_SDC)_$(word 2,$(subst _, ,$*)).sdc \
 	    CLOCK_OUT=$@.part $(CHECKS_OPENROAD) -threads 1 scripts/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
 	    || (grep -E 'CLOCK FAIL|Error' $(CLOCK_DIR)/$*.log; false)
 	@mv $@.part $@
@@ -195,7 +233,7 @@ check-clocks: $(CLOCK_SPEF)
 # functional SDC, must fail at the typical corner
 check-clocks-fault: $(CLOCK_SPEF)
 	@mkdir -p $(CLOCK_DIR)/fault
-	@{ cat constraints/orillia_dbc_func.sdc; echo; echo 'set_max_transition 15 -clock_path [all_clocks]'; } \
+	@{ cat $(CHECKS_SDC)_func.sdc; echo; echo 'set_max_transition 15 -clock_path [all_clocks]'; } \
 	    > $(CLOCK_DIR)/fault/orillia_dbc_func.sdc
 	@if CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=TT CLOCK_MODE=func \
 	    CLOCK_SDC=$(CLOCK_DIR)/fault/orillia_dbc_func.sdc CLOCK_OUT=$(CLOCK_DIR)/fault/TT_func.row \
@@ -230,10 +268,10 @@ edge_mode   = $(word 2,$(subst _, ,$(1)))
 
 $(EDGE_DIR)/%_driver.row: $(CLOCK_SPEF) $(CHECKS_DEF) $(EDGE_INPUT)
 	@mkdir -p $(EDGE_DIR)
-	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),driver,$(CHECKS_DEF),$(CLOCK_SPEF),constraints/orillia_dbc_$(call edge_mode,$*).sdc,$(EDGE_DIR))
+	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),driver,$(CHECKS_DEF),$(CLOCK_SPEF),$(CHECKS_SDC)_$(call edge_mode,$*).sdc,$(EDGE_DIR))
 
 $(EDGE_DIR)/%_ideal.row: $(EDGE_DIR)/%_driver.row $(CLOCK_SPEF) $(CHECKS_DEF) $(EDGE_INPUT)
-	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),ideal,$(CHECKS_DEF),$(CLOCK_SPEF),constraints/orillia_dbc_$(call edge_mode,$*).sdc,$(EDGE_DIR))
+	$(call edge_session,$(call edge_corner,$*),$(call edge_mode,$*),ideal,$(CHECKS_DEF),$(CLOCK_SPEF),$(CHECKS_SDC)_$(call edge_mode,$*).sdc,$(EDGE_DIR))
 
 # Fails on a session that did not pass, a missing row, a slack that is not a
 # number and a negative hold
@@ -253,27 +291,26 @@ check-hold-edges: $(CLOCK_SPEF)
 	cat $(EDGE_DIR)/hold_edges.txt; \
 	exit $$status
 
-# The release 1.0 layout, timed with an ideal edge and 11 ps more hold
-# uncertainty than the constraints give, must fail at its worst clk path.
-# Its driver session, which gives the other inputs' slews, keeps the
+# The release layout, timed with an ideal edge, the mode's constraints and
+# 11 ps more hold uncertainty than they give, must fail at its worst clk
+# path. Its driver session, which gives the other inputs' slews, keeps the
 # constraints as they are.
-RELEASE_FINAL  ?= build/flow/final
 EDGE_FAULT_DIR := $(EDGE_DIR)/fault
 EDGE_FAULT_END := u_ring.u_in_walker.dequeue_pointer[18]$$_DFFE_PP_/SI
 
-$(EDGE_FAULT_DIR)/orillia_dbc.spef: $(RELEASE_FINAL)/orillia_dbc.def scripts/final_spef.tcl
+$(EDGE_FAULT_DIR)/orillia_dbc.spef: $(CHECKS_RELEASE) scripts/final_spef.tcl
 	@mkdir -p $(EDGE_FAULT_DIR)
 	SPEF_DEF=$< SPEF_OUT=$@.part $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/final_spef.tcl \
 	    > $(EDGE_FAULT_DIR)/spef.log 2>&1 || (tail -n 5 $(EDGE_FAULT_DIR)/spef.log; false)
 	@mv $@.part $@
 
 check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
-	@{ cat constraints/orillia_dbc_func.sdc; echo; echo 'set_clock_uncertainty -hold 19 [all_clocks]'; } \
+	@{ cat $(CHECKS_SDC)_func.sdc; echo; echo 'set_clock_uncertainty -hold 19 [all_clocks]'; } \
 	    > $(EDGE_FAULT_DIR)/orillia_dbc_func.sdc
-	$(call edge_session,FF,func,driver,$(RELEASE_FINAL)/orillia_dbc.def,$<,constraints/orillia_dbc_func.sdc,$(EDGE_FAULT_DIR))
+	$(call edge_session,FF,func,driver,$(CHECKS_RELEASE),$<,$(CHECKS_SDC)_func.sdc,$(EDGE_FAULT_DIR))
 	@rm -f $(EDGE_FAULT_DIR)/FF_func_ideal.row
 	@log=$(EDGE_FAULT_DIR)/FF_func_ideal.log; \
-	if EDGE_DEF=$(RELEASE_FINAL)/orillia_dbc.def EDGE_SPEF=$< EDGE_SDC=$(EDGE_FAULT_DIR)/orillia_dbc_func.sdc \
+	if EDGE_DEF=$(CHECKS_RELEASE) EDGE_SPEF=$< EDGE_SDC=$(EDGE_FAULT_DIR)/orillia_dbc_func.sdc \
 	    EDGE_CORNER=FF EDGE_MODE=func EDGE_KIND=ideal EDGE_PORTS=$(EDGE_FAULT_DIR)/FF_func.ports \
 	    EDGE_OUT=$(EDGE_FAULT_DIR)/FF_func_ideal.row $(CHECKS_OPENROAD) -threads 1 scripts/hold_edges.tcl > $$log 2>&1; then \
 	    echo "the hold check passed a layout short of hold at the ideal edge"; false; \
@@ -285,11 +322,38 @@ check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
 	fi
 
 # ============================================================================
+# Reset ports at their own clocks
+# ============================================================================
+
+# Setup and hold of both reset ports and their retimed copies at SS and FF in
+# each mode, with the period of the constraints. A session keeps its report
+# when it fails, and the verdict is read from its log.
+RESET_REPORT_DIR  := $(CHECKS_DIR)/resets
+RESET_REPORT_LOGS := $(foreach corner,SS FF,$(foreach mode,$(CLOCK_MODES),$(RESET_REPORT_DIR)/$(corner)_$(mode).log))
+
+$(RESET_REPORT_DIR)/%.log: $(CLOCK_SPEF) $(CHECKS_DEF) scripts/reset_paths.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	-RESET_DEF=$(CHECKS_DEF) RESET_SPEF=$(CLOCK_SPEF) RESET_SDC=$(CHECKS_SDC)_$(word 2,$(subst _, ,$*)).sdc \
+	    RESET_CORNER=$(word 1,$(subst _, ,$*)) RESET_MODE=$(word 2,$(subst _, ,$*)) \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/reset_paths.tcl > $@.part 2>&1
+	@mv $@.part $@
+
+check-resets: $(CLOCK_SPEF)
+	@status=0; $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) $(RESET_REPORT_LOGS) || status=1; \
+	for log in $(RESET_REPORT_LOGS); do \
+	  grep -E '^RESET|^reset|Error' $$log 2>/dev/null || echo "$$(basename $$log .log): no report"; \
+	  grep -q '^RESET PASS' $$log 2>/dev/null || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Host-path buses against the bus plan
 # ============================================================================
 
+# The grade goes to the report and the spoils in BUS_GRADE, empty for the
+# releases, so that a grade's segments are held to its own bus plan
 BUS_DIR    := $(CHECKS_DIR)/buses
-BUS_TIMING := BUS_SPEF=$(CLOCK_SPEF) BUS_SDC=constraints/orillia_dbc_func.sdc
+BUS_TIMING := BUS_SPEF=$(CLOCK_SPEF) BUS_SDC=$(CHECKS_SDC)_func.sdc BUS_GRADE=$(CHECKS_GRADE)
 
 check-buses: $(CHECKS_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(BUS_DIR)
@@ -303,7 +367,8 @@ check-buses: $(CHECKS_DEF) $(CLOCK_SPEF)
 # a bus net whose inverter is made too weak for its length
 check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(BUS_DIR)
-	SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/spoiled.def $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl \
+	BUS_GRADE=$(CHECKS_GRADE) SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/spoiled.def \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl \
 	    > $(BUS_DIR)/spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/spoil.log; false)
 	@if BUS_DEF=$(BUS_DIR)/spoiled.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
 	    > $(BUS_DIR)/spoiled.log 2>&1; then \
@@ -313,8 +378,8 @@ check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	else \
 	    grep -E 'BUS|Error' $(BUS_DIR)/spoiled.log; echo "the bus report failed for another reason"; false; \
 	fi
-	SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/weak.def SPOIL_KIND=weak $(CHECKS_OPENROAD) -threads 1 \
-	    scripts/spoil_buses.tcl > $(BUS_DIR)/weak_spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/weak_spoil.log; false)
+	BUS_GRADE=$(CHECKS_GRADE) SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/weak.def SPOIL_KIND=weak \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl > $(BUS_DIR)/weak_spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/weak_spoil.log; false)
 	@net=$$(sed -n 's/^spoiled: .* drives \([^ ]*\), .*/\1/p' $(BUS_DIR)/weak_spoil.log); \
 	test -n "$$net" || { echo "the weak-driver spoil named no net"; exit 1; }; \
 	if BUS_DEF=$(BUS_DIR)/weak.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \

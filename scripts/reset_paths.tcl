@@ -6,7 +6,9 @@
 #
 # Each reset port gets the worst setup and hold slack to the registers of its
 # own clock, and its retimed copy the worst setup slack into the other
-# clock's synchronizer, where the crossing bound applies.
+# clock's synchronizer, where the crossing bound applies. The worst setup
+# path of each port is also given from the pin to the register, beside the
+# time that its clock's period leaves for it.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(RESET_CORNER)
@@ -40,7 +42,7 @@ read_sdc $::env(RESET_SDC)
 
 set failures 0
 
-proc slack_row {label path_delay from to} {
+proc slack_row {label path_delay from to {inside ""}} {
     set paths [find_timing_paths -path_delay $path_delay -from $from -to $to -group_path_count 1]
     if {[llength $paths] == 0} {
         puts "RESET FAIL: no timed path for $label"
@@ -54,15 +56,26 @@ proc slack_row {label path_delay from to} {
     if {$slack < 0} {
         incr ::failures
     }
+
+    # The port's own point comes before its driving cell, so the time from
+    # the pin counts the specified driver, as the port budget does
+    if {$inside ne ""} {
+        lassign $inside inside_label clock
+        set points [get_property $path points]
+        set delay  [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set period [get_property [get_clocks $clock] period]
+        puts [format "reset %-5s %-2s %-34s %-5s %8.1f ps  of %.1f ps left at a %s period of %.0f ps" $::mode $::corner \
+                  $inside_label $path_delay $delay [expr {$delay + $slack}] $clock $period]
+    }
 }
 
 set clk_registers  [all_registers -clock clk -data_pins]
 set pclk_registers [all_registers -clock pclk -data_pins]
 
-foreach path_delay {max min} {
-    slack_row "rst_n to clk registers"    $path_delay [get_ports rst_n]   $clk_registers
-    slack_row "presetn to pclk registers" $path_delay [get_ports presetn] $pclk_registers
-}
+slack_row "rst_n to clk registers"    max [get_ports rst_n]   $clk_registers  {"rst_n pin to its register" clk}
+slack_row "presetn to pclk registers" max [get_ports presetn] $pclk_registers {"presetn pin to its register" pclk}
+slack_row "rst_n to clk registers"    min [get_ports rst_n]   $clk_registers
+slack_row "presetn to pclk registers" min [get_ports presetn] $pclk_registers
 
 set rst_copy     [get_cells -hierarchical u_core_regs.rst_n_retimed*]
 set presetn_copy [get_cells -hierarchical u_regs.presetn_retimed*]
