@@ -286,7 +286,7 @@ check-hold-edges: $(CLOCK_SPEF)
 	done; \
 	awk 'NR > 1 && ($$8 !~ /^[+-][0-9]+\.[0-9]$$/ || ($$6 == "hold" && $$8 < 0)) { print "hold edges: " $$0; bad = 1 } \
 	     END { exit bad }' $(EDGE_DIR)/hold_edges.txt || status=1; \
-	grep -h '^note' $(EDGE_LOGS) 2>/dev/null | sort -u; \
+	grep -h '^register files' $(EDGE_LOGS) 2>/dev/null; \
 	echo "transition at the clock ports in ps, slack in ps"; \
 	cat $(EDGE_DIR)/hold_edges.txt; \
 	exit $$status
@@ -297,6 +297,9 @@ check-hold-edges: $(CLOCK_SPEF)
 # constraints as they are.
 EDGE_FAULT_DIR := $(EDGE_DIR)/fault
 EDGE_FAULT_END := u_ring.u_in_walker.dequeue_pointer[18]$$_DFFE_PP_/SI
+EDGE_FAULTS    := check-hold-edges-fault-ideal check-hold-edges-fault-macros check-hold-edges-fault-gates
+
+.PHONY: $(EDGE_FAULTS)
 
 $(EDGE_FAULT_DIR)/orillia_dbc.spef: $(CHECKS_RELEASE) scripts/final_spef.tcl
 	@mkdir -p $(EDGE_FAULT_DIR)
@@ -304,7 +307,10 @@ $(EDGE_FAULT_DIR)/orillia_dbc.spef: $(CHECKS_RELEASE) scripts/final_spef.tcl
 	    > $(EDGE_FAULT_DIR)/spef.log 2>&1 || (tail -n 5 $(EDGE_FAULT_DIR)/spef.log; false)
 	@mv $@.part $@
 
-check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
+check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) -O $(EDGE_FAULTS)
+
+check-hold-edges-fault-ideal: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
 	@{ cat $(CHECKS_SDC)_func.sdc; echo; echo 'set_clock_uncertainty -hold 19 [all_clocks]'; } \
 	    > $(EDGE_FAULT_DIR)/orillia_dbc_func.sdc
 	$(call edge_session,FF,func,driver,$(CHECKS_RELEASE),$<,$(CHECKS_SDC)_func.sdc,$(EDGE_FAULT_DIR))
@@ -320,6 +326,41 @@ check-hold-edges-fault: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
 	else \
 	    grep -E '^HOLD|Error' $$log; echo "the hold check failed for another reason"; false; \
 	fi
+
+# In shift the register files are timed through their open clock gates. With
+# 22 ps more hold uncertainty at their clock pins, about 2 ps more than their
+# worst hold in shift on either release layout (+20.3 ps), the check must
+# fail at a register-file input. A copy of the constraints that holds every
+# gate's enable at 1 leaves their clock pins without an edge, which must fail
+# as well.
+EDGE_MACRO_HOLD   := 30
+EDGE_MACRO_CLOCKS := [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*"] -filter "is_clock"]
+EDGE_GATE_ENABLES := [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+
+# Name, line added to the shift constraints, grep pattern of the failure
+# that must be found, other failures allowed beside it, message
+define edge_shift_fault
+	@mkdir -p $(EDGE_FAULT_DIR)/$(1)
+	@{ cat $(CHECKS_SDC)_shift.sdc; echo; echo '$(2)'; } > $(EDGE_FAULT_DIR)/$(1)/orillia_dbc_shift.sdc
+	@log=$(EDGE_FAULT_DIR)/$(1)/FF_shift_driver.log; \
+	if EDGE_DEF=$(CHECKS_RELEASE) EDGE_SPEF=$(EDGE_FAULT_DIR)/orillia_dbc.spef \
+	    EDGE_SDC=$(EDGE_FAULT_DIR)/$(1)/orillia_dbc_shift.sdc EDGE_CORNER=FF EDGE_MODE=shift EDGE_KIND=driver \
+	    EDGE_PORTS=$(EDGE_FAULT_DIR)/$(1)/FF_shift.ports EDGE_OUT=$(EDGE_FAULT_DIR)/$(1)/FF_shift_driver.row \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/hold_edges.tcl > $$log 2>&1; then \
+	    echo "the hold check passed a $(5)"; false; \
+	elif grep '^HOLD FAIL: FF shift BUFx2: ' $$log | grep -q '$(3)' && \
+	     ! grep '^HOLD FAIL' $$log | grep -v -e '$(3)' -e '$(4)' -e 'problem(s) at' | grep -q .; then \
+	    grep -E '^(register files|HOLD FAIL)' $$log; echo "$(5) failed as it must"; \
+	else \
+	    grep -E '^HOLD|Error' $$log; echo "the hold check failed for another reason"; false; \
+	fi
+endef
+
+check-hold-edges-fault-macros: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
+	$(call edge_shift_fault,macros,set_clock_uncertainty -hold $(EDGE_MACRO_HOLD) $(EDGE_MACRO_CLOCKS),hold slack -[0-9.]* ps at u_[a-z]*\.u_ram[0-9]*\.u_macro/,hold slack -[0-9.]* ps at u_[a-z]*\.u_ram[0-9]*\.u_macro/,register file short of hold in shift)
+
+check-hold-edges-fault-gates: $(EDGE_FAULT_DIR)/orillia_dbc.spef $(EDGE_INPUT)
+	$(call edge_shift_fault,gates,set_case_analysis 1 $(EDGE_GATE_ENABLES),register-file clock pins without a clock edge,register-file inputs without a hold check,register file without a clock edge in shift)
 
 # ============================================================================
 # Reset ports at their own clocks

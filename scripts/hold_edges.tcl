@@ -89,6 +89,22 @@ set ::clock_tree_built 1
 # since sign-off times hold with the constraints as they stand
 read_sdc $sdc_file
 
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, which in shift leaves every register file without a clock. Those
+# test enables alone are set to unknown, so that the timer keeps every arc
+# of the gate and takes the worst of them, while scan_en stays at 1 at every
+# flop. A gate whose functional enable is held stays as the constraints say.
+set held_gates {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_gates $pin
+    }
+}
+if {[llength $held_gates]} {
+    set_logic_dc $held_gates
+}
+puts "gates: [llength $held_gates] clock gates with the test enable held at 1, set to unknown"
+
 # ============================================================================
 # Input transitions
 # ============================================================================
@@ -231,6 +247,61 @@ report_checks -path_delay [expr {$check eq "hold" ? "min" : "max"}] -fields {sle
 rows $edge $check
 
 # ============================================================================
+# Register files
+# ============================================================================
+
+# Every register-file clock pin must have an edge, and every input that is
+# not tied off must be timed by the session's check
+set clock_pins    0
+set clocked       0
+set timed         0
+set tied          0
+set untimed       {}
+set macro_slack   1e30
+set macro_pin     ""
+set slack_of      [expr {$check eq "hold" ? "slack_min" : "slack_max"}]
+foreach cell [get_cells -filter "ref_name =~ fakeregfile*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            incr clock_pins
+            if {[number [get_property $pin arrival_max_rise]]} {
+                incr clocked
+            }
+            continue
+        }
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr tied
+            continue
+        }
+        set slack [get_property $pin $slack_of]
+        if {![number $slack]} {
+            lappend untimed [get_full_name $pin]
+            continue
+        }
+        incr timed
+        if {$slack < $macro_slack} {
+            set macro_slack $slack
+            set macro_pin   [get_full_name $pin]
+        }
+    }
+}
+if {$clock_pins == 0} {
+    fail "$corner $mode $edge: no register-file clock pin found"
+}
+if {$clocked < $clock_pins} {
+    fail "$corner $mode $edge: [expr {$clock_pins - $clocked}] of $clock_pins register-file clock pins without a clock edge"
+}
+if {[llength $untimed]} {
+    fail "$corner $mode $edge: [llength $untimed] register-file inputs without a $check check, [lindex $untimed 0] first"
+}
+set worst_text "none timed"
+if {[number $macro_slack]} {
+    set worst_text [format "worst %+.1f ps at %s" $macro_slack $macro_pin]
+}
+puts [format "register files: %s %s %s: %d of %d clock pins with an edge, %d inputs timed for %s (%d tied off), %s" \
+          $corner $mode $edge $clocked $clock_pins $timed $check $tied $worst_text]
+
+# ============================================================================
 # Edges between the two ends
 # ============================================================================
 
@@ -255,30 +326,6 @@ if {$kind eq "ideal" && $check eq "hold"} {
         rows "ramp-$fraction" hold
     }
 }
-
-# ============================================================================
-# Register files in shift
-# ============================================================================
-
-# The timer passes no edge through a clock gate whose test enable is held
-# at 1, so in shift the register files' clock pins get no clock and their
-# hold checks go untimed here. The same paths are timed in func.
-set unclocked 0
-set clock_pins 0
-foreach cell [get_cells -filter "ref_name =~ fakeregfile*"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            incr clock_pins
-            if {![number [get_property $pin arrival_max_rise]]} {
-                incr unclocked
-            }
-        }
-    }
-}
-if {$clock_pins == 0} {
-    fail "$corner $mode: no register-file clock pin found"
-}
-puts "note: $corner $mode $edge: $unclocked of $clock_pins register-file clock pins without a clock edge"
 
 set handle [open $::env(EDGE_OUT) w]
 puts $handle [join $rows "\n"]
