@@ -35,6 +35,7 @@ OPENROAD   := openroad -exit -no_init -threads 8
 # Grade settings: empty for the 1.0 GHz releases, set by the grade's targets
 SYNTH_SETTINGS ?=
 FLOW_SETTINGS  ?=
+FLOW_INPUTS    ?=
 export SYNTH_SETTINGS FLOW_SETTINGS
 
 .PHONY: signoff-1g2
@@ -94,7 +95,7 @@ sizing:
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
                     flow/grid.tcl flow/scan_swap.tcl flow/columns.tcl
-INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS)
+INPUTS_floorplan  = $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 COMMAND_floorplan = $(ROUTER) flow/floorplan.tcl
 
 $(STAMPS)/floorplan.in: $(NETLIST)
@@ -274,7 +275,7 @@ $(ECO1_FINAL)/orillia_dbc.gds: $(ECO1_FINAL)/orillia_dbc.def scripts/stream_gds.
 GRADE_DIR  := build/1g2
 GRADE_SDC  := constraints/orillia_dbc_1g2
 GRADE_VARS  = BUILD=$(GRADE_DIR)/flow SDC_FUNC=$(GRADE_SDC)_func.sdc SDC_SHIFT=$(GRADE_SDC)_shift.sdc \
-              SYNTH_SETTINGS=tools/synth_1g2.tcl FLOW_SETTINGS=flow/settings_1g2.tcl
+              SYNTH_SETTINGS=tools/synth_1g2.tcl FLOW_SETTINGS=flow/settings_1g2.tcl FLOW_INPUTS=views/orillia_dbc.lef
 GRADE_CHECKS  = CHECKS_FLOW=$(GRADE_DIR)/flow CHECKS_DIR=build/checks_1g2 CHECKS_SDC=$(GRADE_SDC)
 GRADE_STAGES := synth floorplan place cts route eco finish gds equiv timing check-floorplan
 

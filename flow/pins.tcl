@@ -83,4 +83,46 @@ set_io_pin_constraint -region [span top [expr {0.46 * $die_width}] [expr {0.50 *
 set_io_pin_constraint -region [span top [expr {0.50 * $die_width}] [expr {0.54 * $die_width}]] \
     -pin_names {rst_n presetn}
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+# A grade that drops into a released floorplan takes every signal pin, its
+# layer and its shape from that release's abstract. place_pins would follow
+# the grade's own netlist and move them.
+if {[info exists pins_from_abstract]} {
+    set handle [open $pins_from_abstract]
+    set text [read $handle]
+    close $handle
+    set tech [ord::get_db_tech]
+    set placed 0
+    set name ""
+    set layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set layer ""
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$name ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x1 y1 x2 y2]} {
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+                foreach bpin [$bterm getBPins] {
+                    odb::dbBPin_destroy $bpin
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+                    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+                $bpin setPlacementStatus PLACED
+                incr placed
+            }
+            set name ""
+        }
+    }
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "pins: $placed of $signals signal pins found in $pins_from_abstract"
+    }
+    puts "pins: $placed pins placed as in $pins_from_abstract"
+} else {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+}
