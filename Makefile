@@ -171,7 +171,7 @@ $(LAYOUT_DIR)/route.def: $(STAMPS)/route.in
 # ECO: last repairs on the routed design
 # ============================================================================
 
-INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl flow/bus_drive.tcl flow/bus_lengths.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
+INPUTS_eco  = $(LAYOUT_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco.tcl flow/delay_trim.tcl flow/bus_drive.tcl flow/bus_lengths.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
 COMMAND_eco = $(ROUTER) flow/eco.tcl
 
 $(STAMPS)/eco.in: $(LAYOUT_DIR)/route.def

@@ -60,7 +60,7 @@ estimate_parasitics -placement
 report_scenes cts_built
 repair_timing -setup -setup_margin 10
 hold_cells_free
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 hold_cells_barred
 
 # Repair cells join the host-path columns, where the settings ask for it

@@ -30,7 +30,9 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
-        $inst setPlacementStatus LOCKED
+        if {!$eco_lock_after_repair} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 
@@ -42,8 +44,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 hold_cells_free
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 hold_cells_barred
+if {[info exists delay_trim_setup_aim]} {
+    source $flow_dir/delay_trim.tcl
+}
 if {[info exists bus_nets_after_repair] && $bus_nets_after_repair} {
     source $flow_dir/bus_nets.tcl
     source $::env(FLOW_HOOKS)/bus_layers.tcl
@@ -52,8 +57,11 @@ source $flow_dir/bus_drive.tcl
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
+    } elseif {$eco_lock_after_repair} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement

@@ -43,7 +43,7 @@ report_scenes global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 hold_cells_free
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 hold_cells_barred
 if {[info exists columns_after_repair] && $columns_after_repair} {
     source $flow_dir/columns.tcl

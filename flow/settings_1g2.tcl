@@ -62,6 +62,13 @@ set hold_ideal_edges 1
 # in fewer cells.
 set hold_delay_cells [list HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R]
 
+# Delay cells are slow at SS (an HB4xp67 took 120 ps on fab_cpl_data[39]).
+# With release 1.1's pins (run 059) repair at global route left setup at
+# +2.0 ps on the router's estimate, the extracted wires took 19 ps more, and
+# 24 east input endpoints behind delay cells missed by up to 18.9 ps at
+# sign-off. Hold repair keeps 20 ps of setup on every path it pads.
+set hold_repair_options {-setup_margin 20}
+
 # ============================================================================
 # ECO
 # ============================================================================
@@ -75,3 +82,19 @@ set hold_delay_cells [list HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # east of the west column, so the tenth stays.
 set ::env(BUS_GRADE) 1g2
 set bus_nets_after_repair 1
+
+# Repair does not size locked cells, so run 060's last setup miss (-0.6 ps
+# at sign-off behind a delay cell on fab_cpl_data[96]) stood through the
+# ECO. Start cells are locked only after repair, and those it resized are
+# legalized as before.
+set eco_lock_after_repair 1
+
+# That was not enough: run 061 still missed by 0.6 ps at sign-off, on
+# fab_cpl_data[109], whose hold at FF had +60 ps against an HB4xp67 of 51 ps
+# put in at the clock tree stage. Delay cells on paths under 5 ps of setup
+# at SS are stepped down while the endpoint keeps 8 ps of hold at every fast
+# scene.
+set delay_trim_slow_scenes  {func_slow func_ideal_slow}
+set delay_trim_fast_scenes  {func_fast func_ideal_fast shift_fast shift_ideal_fast}
+set delay_trim_setup_aim    5.0
+set delay_trim_hold_margin  8.0

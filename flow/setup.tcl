@@ -41,6 +41,14 @@ set bus_drive_spare 1.1
 # settings name them
 set hold_delay_cells {}
 
+# The ECO stage locks its start cells before repair, or only after it where
+# a grade's settings ask, so that repair may size them
+set eco_lock_after_repair 0
+
+# Further options of every hold repair, none unless a grade's settings give
+# them
+set hold_repair_options {}
+
 proc hold_cells_free {} {
     if {[llength $::hold_delay_cells]} {
         unset_dont_use $::hold_delay_cells
