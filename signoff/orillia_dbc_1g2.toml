@@ -82,3 +82,12 @@ workload = "test=workload,seed=1"
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 4-byte aligned, so the low two address bits are ignored"
+
+# Views of the grade, built by make handoff-1g2 from its layout
+[[rebuilt]]
+committed = "views/1g2/orillia_dbc.lef"
+built     = "build/1g2/handoff/orillia_dbc.lef"
+
+[[rebuilt]]
+committed = "views/1g2/orillia_dbc_*.lib"
+built     = "build/1g2/handoff/orillia_dbc_*.lib"
