@@ -38,7 +38,7 @@ FLOW_SETTINGS  ?=
 FLOW_INPUTS    ?=
 export SYNTH_SETTINGS FLOW_SETTINGS
 
-.PHONY: signoff-1g2
+.PHONY: signoff-1g2 layout-image-1g2
 .PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
@@ -423,6 +423,12 @@ layout-image: $(ECO1_FINAL)/orillia_dbc.def
 	IMAGE_DEF=$(ECO1_FINAL)/orillia_dbc.def IMAGE_PNG=$(ECO1_LAYOUT)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_image.tcl > $(ECO1_LAYOUT)/layout_image.log 2>&1
 	python3 scripts/shrink_png.py $(ECO1_LAYOUT)/layout_full.png doc/layout.png
+
+# The grade's picture, from its final layout
+layout-image-1g2: $(GRADE_DIR)/flow/final/orillia_dbc.def
+	IMAGE_DEF=$< IMAGE_PNG=$(GRADE_DIR)/flow/layout/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_image.tcl > $(GRADE_DIR)/flow/layout/layout_image.log 2>&1
+	python3 scripts/shrink_png.py $(GRADE_DIR)/flow/layout/layout_full.png doc/layout_1g2.png
 
 # ============================================================================
 # Hand-off views: GDS, LEF abstract, timing models, netlists, SPEF, SDC
