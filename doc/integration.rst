@@ -449,3 +449,175 @@ Clock insertion, ``clk``, SS and FF   218.6 ps and 128.6 ps mean  run 049
 Static drop, worst rail               0.97% (estimate)            run 044
 Views built from its layout           commit 5183680              run 043
 ====================================  ==========================  ==========
+
+13 Views of the 1.2 GHz grade
+=============================
+
+The 1.2 GHz grade (release 2.0) is the same block with ``clk`` at 833 ps in
+``func``, and takes release 1.1's place in the chip. Its outline, pins and
+supply straps are release 1.1's, so sections 2, 3 and 9 and the strap table
+of section 8 hold for it unchanged. The grade's figures below are of its
+layout of run 062 (final DEF with SHA-256 prefix ``753b9bf88200330b``).
+
+13.1 Clocks
+-----------
+
+The periods by mode are given below. ``pclk`` and the shift mode are as in
+release 1.1.
+
+=========  ================  ===============
+Clock      ``func``          ``shift``
+=========  ================  ===============
+``clk``    833 ps (1.2 GHz)  10 ns (100 MHz)
+``pclk``   10 ns (100 MHz)   10 ns (100 MHz)
+=========  ================  ===============
+
+The next table gives the insertion delay at each corner as section 4 does,
+with the earliest, mean and latest late arrival under the block's derates
+from the project's clock report. The mean that the port budgets count from
+is the one that sign-off's own timing gives. The latest ``clk`` pin is a
+register file's clock pin.
+
+==========  ======  ========  ========  ====================  ================
+Clock       Corner  Earliest  Mean      Latest                Mean for budgets
+==========  ======  ========  ========  ====================  ================
+``clk``     SS      220.6 ps  228.9 ps  244.2 ps (estimate)   220.1 ps
+``clk``     FF      130.5 ps  135.5 ps  144.5 ps (estimate)   134.6 ps
+``pclk``    SS      130.1 ps  131.5 ps  133.8 ps              124.7 ps
+``pclk``    FF      79.4 ps   80.5 ps   82.5 ps               78.4 ps
+==========  ======  ========  ========  ====================  ================
+
+At a transition of 0 the timing models give the ``clk`` tree as 190.8 to
+223.2 ps at SS and 116.5 to 140.8 ps at FF, and the ``pclk`` tree as 104.1
+to 114.0 ps and 68.0 to 74.5 ps. The minimum period of ``clk`` in the SS
+models is 794.7 ps.
+
+The grade meets hold at FF in both modes for any edge at ``clk`` and
+``pclk`` from an ideal one to that of BUFx2_ASAP7_75t_R (12.2 ps at ``clk``,
+12.9 ps at ``pclk``), as the project's hold check across clock edges gives in
+the next table. The chip can therefore drive either clock port with any edge
+in that range, and no slower.
+
+=========  ==============  ==============  ==============================
+Clock      Ideal edge      Driver's edge   Edges between
+=========  ==============  ==============  ==============================
+``clk``    +10.0 ps        +10.0 ps        +10.0 ps at each ramp
+``pclk``   +16.0 ps        +14.0 ps        +15.8 to +15.4 ps
+=========  ==============  ==============  ==============================
+
+The 2,616 timed inputs of the register files hold by +20.8 ps at every edge
+in both modes. The FF model sessions, which leave the driving cell off every
+input, read +5.1 ps, so the grade also holds with an ideal data edge.
+
+13.2 Files
+----------
+
+``make handoff-1g2`` builds the files of section 10.1 into build/1g2/handoff
+from the grade's layout in build/1g2/flow/final, in about nine minutes on
+three threads, and ``make views-1g2`` copies the abstract and the four timing
+models to views/1g2. The grade's sign-off holds the committed views equal to
+a fresh build. The hand-off differs from release 1.1's in three ways.
+
+* The SPEF is the one that sign-off extracts from the layout (``signoff run
+  --only parasitics`` into build/1g2/handoff/signoff) under the hand-off
+  header, and every timing model is written from it. The build fails if
+  sign-off's SS and FF files differ or if that run did not read the grade's
+  final DEF.
+* The block's own slack at the four read-back ports is timed in OpenROAD,
+  one corner a session, on sign-off's parasitics. It must equal sign-off's
+  own figure wherever sign-off's timing lists the port's path. All 20 such
+  figures are equal to 0.01 ps, in the hand-off's sign-off run and in the
+  grade's full sign-off run.
+* ``make check-pins-1g2`` holds every pin of the abstract to release 1.1's
+  abstract by name, direction, use, layer and rectangle, and the outline to
+  its size. All 1,159 pins are equal. An earlier layout of the grade, placed
+  before run 059 took its pins from release 1.1, failed it with 1,041 pins
+  moved, and ``make check-pins-1g2-fault``, which moves ``hc_req_valid`` by
+  48 nm in a copy, fails on that pin.
+
+13.3 Release 1.1's two weaknesses
+---------------------------------
+
+Section 7 leaves two weaknesses of release 1.1's views. Their causes were
+found on release 1.1's layout with its own constraints, and neither holds for
+the grade.
+
+The hand-off stage's port figures come from the router's timer, which takes
+the reference register of an output delay as a capture clock. It uses the
+register's early arrival for setup and its late arrival for hold, less the
+pessimism of the clock path shared with the launching register. OpenSTA,
+which sign-off runs, takes the late arrival for setup and the early one for
+hold, as the budgets count them. An input delay launches from the same
+arrivals in both timers, so inputs agree to 0.9 ps. The next table gives
+``fab_req_valid`` with release 1.1's hand-off SPEF.
+
+======================================  ============  ============
+Session                                 Setup at SS   Hold at FF
+======================================  ============  ============
+Hand-off stage, router, both corners    +233.6 ps     +65.0 ps
+Router, one corner a session            +233.2 ps     +68.8 ps
+OpenROAD, one corner a session          +256.8 ps     +78.9 ps
+======================================  ============  ============
+
+At SS the reference register arrives 194.4 ps early and 228.4 ps late, and
+the router credits 11.2 ps of shared clock path, which leaves 22.8 ps. The
+router's own choice of reference register, 0.7 ps earlier, makes up the
+23.6 ps between the last two rows. With both corners loaded the router also picks
+one reference register for both, which takes 3.8 ps more off hold at FF.
+Reading the SPEF once or once for each corner changes nothing in the router.
+In an OpenROAD session with both corners, one ``read_spef`` put
+``fab_req_valid`` 17.8 ps high at SS and 9.2 ps low at FF in ``shift``, while
+``read_spef -corner`` for each scene agreed with one corner a session to
+0.7 ps. On the grade's layout the router's session would read the same port
+24.9 ps low for setup at SS and 14.7 ps low for hold at FF.
+
+Release 1.1's models were written from the router's own extraction, while
+sign-off extracts the layout again with OpenRCX and the kit's via
+resistances. The next table gives the hold margin at FF in ``func``, less
+sign-off's own slack, so that a positive figure is optimistic.
+
+=================  ====================  ===========  ====================  ====================
+Port               Release 1.1 block,    Release 1.1  Grade model from      Grade model from
+                   router's extraction   model        router's extraction   sign-off's (views)
+=================  ====================  ===========  ====================  ====================
+``hc_req_valid``   +1.4 ps               +2.2 ps      +2.7 ps               +0.2 ps
+``fab_req_valid``  +1.5 ps               +1.8 ps      +0.0 ps               +0.2 ps
+``apb_psel``       +1.5 ps               +1.9 ps      +4.3 ps               +0.0 ps
+``apb_prdata[0]``  +1.9 ps               +1.5 ps      +0.7 ps               +0.1 ps
+=================  ====================  ===========  ====================  ====================
+
+The optimism thus came with the parasitics, not from the model writer. With
+sign-off's parasitics the model writer still leaves the driving cells out:
+the FF functional model written with them kept is the same byte for byte. For
+setup at SS the router's extraction put release 1.1's models 3.5 to 19.6 ps
+below sign-off, which is pessimistic.
+
+13.4 Read-back
+--------------
+
+``make read-views-1g2`` reads the committed abstract and each model as
+section 10.2 does, with ``clk`` at 833 ps in ``func``, and fails a port whose
+margin lies more than 2 ps from the block's own slack on sign-off's
+parasitics (section 7). The next table gives the result. The models lie 0.1
+to 0.5 ps below the block for setup and at most 0.2 ps above it for hold,
+within the 1.0 ps that section 7 allows for the data edge at an input pin.
+
+=================  =======  ==========================  =========================
+Port               Mode     Setup at SS: model, block   Hold at FF: model, block
+=================  =======  ==========================  =========================
+``hc_req_valid``   func     +226.9 ps, +227.3 ps        +30.5 ps, +30.3 ps
+``hc_req_valid``   shift    +6743.9 ps, +6744.3 ps      +30.5 ps, +30.3 ps
+``fab_req_valid``  func     +160.6 ps, +160.7 ps        +56.8 ps, +56.6 ps
+``fab_req_valid``  shift    +6827.6 ps, +6827.7 ps      +56.8 ps, +56.6 ps
+``apb_psel``       func     +3966.2 ps, +3966.7 ps      +48.4 ps, +48.5 ps
+``apb_psel``       shift    +5966.2 ps, +5966.7 ps      +48.4 ps, +48.5 ps
+``apb_prdata[0]``  func     +4711.0 ps, +4711.3 ps      +92.7 ps, +92.6 ps
+``apb_prdata[0]``  shift    +6711.0 ps, +6711.3 ps      +92.7 ps, +92.6 ps
+=================  =======  ==========================  =========================
+
+``make read-views-1g2-fault`` writes the SS functional model from the
+router's own extraction, as release 1.1's were. The read-back fails it on
+three ports (``apb_psel`` 17.7 ps apart), and the block's slack timed on that
+extraction fails the comparison with sign-off's figures on five figures and
+both reference registers. The read-back times four ports, not every port of
+each interface.
