@@ -515,8 +515,8 @@ input, read +5.1 ps, so the grade also holds with an ideal data edge.
 ``make handoff-1g2`` builds the files of section 10.1 into build/1g2/handoff
 from the grade's layout in build/1g2/flow/final, in about nine minutes on
 three threads, and ``make views-1g2`` copies the abstract and the four timing
-models to views/1g2. The grade's sign-off holds the committed views equal to
-a fresh build. The hand-off differs from release 1.1's in three ways.
+models to views/1g2. The grade's sign-off (run 063) found the committed
+views equal to a fresh build. The hand-off differs from release 1.1's in three ways.
 
 * The SPEF is the one that sign-off extracts from the layout (``signoff run
   --only parasitics`` into build/1g2/handoff/signoff) under the hand-off
@@ -527,7 +527,7 @@ a fresh build. The hand-off differs from release 1.1's in three ways.
   one corner a session, on sign-off's parasitics. It must equal sign-off's
   own figure wherever sign-off's timing lists the port's path. All 20 such
   figures are equal to 0.01 ps, in the hand-off's sign-off run and in the
-  grade's full sign-off run.
+  grade's full sign-off run 063.
 * ``make check-pins-1g2`` holds every pin of the abstract to release 1.1's
   abstract by name, direction, use, layer and rectangle, and the outline to
   its size. All 1,159 pins are equal. An earlier layout of the grade, placed
