@@ -4,7 +4,8 @@
 
 # Core reset at the last gate before each register's data pin, so that
 # rst_n leaves the data cones and reaches every register through one AND
-# or OR behind its own tree. presetn is named too, so that reset detection
-# stays as in release 1.1's netlist for the APB registers.
-set_reset_inputs {rst_n presetn}
+# or OR behind its own tree. presetn, with its 5 ns budget, keeps its
+# reset in the logic: gates on the APB registers too took the starting
+# utilization to 53.55% in the fixed outline.
+set_reset_inputs {rst_n}
 set_reset_gates
