@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 023_grade_closure.rst : the 1.2 GHz grade's layout, runs 052 to 062
+.. 023_grade_closure.rst : the 1.2 GHz grade's layout, runs 052 to 064
 .. ----------------------------------------------------------------------------
 
 ==============================================
-Closing the 1.2 GHz grade: runs 052 to 062
+Closing the 1.2 GHz grade: runs 052 to 064
 ==============================================
 
 1 Starting point
@@ -99,7 +99,24 @@ less than 5 ps of setup at SS, every HB2 to HB4 delay cell of its worst path
 steps down one size at a time, and a step is taken back if the endpoint's
 hold in any fast scene falls under 8 ps. On run 061's database the script
 took setup from -2.9 to +5.9 ps in 12 steps on 12 endpoints, with hold at
-+10.1 ps unchanged. Its layout is the grade's layout.
++10.1 ps unchanged. In run 062 itself it stepped six cells down, and
+sign-off's setup slack came to +0.7 ps.
+
+Run 063 signed off run 062's layout in full (``make signoff-1g2
+SIGNOFF_ARGS=--record``, commit f16bccb): SIGNOFF PASS with 30 checks. Two
+of the project's checks failed on it. The bus report found one completion
+control bit (``u_cpl.divert_tag[1]`` to ``u_cpl.hc_cpl_tag[1]``) at 137.8 um
+from cell to cell against 128.2 um, through an inverter pair whose first
+cell stood 9.4 um east of the centre column. The floorplan check read a
+starting utilization of 53.55%, outside 52.5 to 53.5%: with the outline
+fixed, the reset gates of both resets had added 1,227 cells to the
+netlist. CI, which runs that check on the placed grade, failed on it too.
+
+Run 064 (commit a6e3afe) keeps the reset gates for ``rst_n`` alone. The
+APB registers keep ``presetn`` in their logic, which its 5 ns budget
+allows, the netlist has 43,848 cells, and the starting utilization is
+53.4%. Its layout is the grade's layout: sign-off's setup slack is
++32.5 ps, hold +9.1 ps, and the bus report passes.
 
 3 Results
 =========
@@ -108,43 +125,51 @@ The next table gives the worst setup slack of each class in ``func`` at SS,
 from sign-off's parasitics, before and after. A class that has no endpoint
 within 50 ps of the limit is shown as over +50.
 
-=========  ===============  ===============  ===============  ===============
-Class      Run 051 (ps)     Run 052 (ps)     Run 054 (ps)     Run 058 (ps)
-=========  ===============  ===============  ===============  ===============
-reset      -122.6           +6.6             +21.3            +34.3
-pointer    -120.3           over +50         over +50         +44.8
-tags       -117.6           over +50         over +50         over +50
-counter    -115.4           +25.0            +43.9            +29.6
-south      -82.2            +32.4            +37.8            +44.3
-packet     -67.7            +36.2            over +50         over +50
-engine     -39.6            over +50         over +50         over +50
-host       +39.4            over +50         +47.7            +41.7
-=========  ===============  ===============  ===============  ===============
+=========  ============  ============  ============  ============  ============
+Class      Run 051 (ps)  Run 052 (ps)  Run 054 (ps)  Run 062 (ps)  Run 064 (ps)
+=========  ============  ============  ============  ============  ============
+reset      -122.6        +6.6          +21.3         +24.1         +38.6
+pointer    -120.3        over +50      over +50      +49.7         over +50
+tags       -117.6        over +50      over +50      over +50      over +50
+counter    -115.4        +25.0         +43.9         +38.4         over +50
+south      -82.2         +32.4         +37.8         +38.3         +48.1
+packet     -67.7         +36.2         over +50      over +50      over +50
+engine     -39.6         over +50      over +50      over +50      over +50
+host       +39.4         over +50      +47.7         +0.7          +32.5
+=========  ============  ============  ============  ============  ============
 
 The next table follows the flow and sign-off figures of each run. Flow
 figures are the finish stage's worst over every scene it times, sign-off's
 come from its slack and electrical checks.
 
-=====  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+=====  ==========  ==========  ==========  ==========  ===========  ==========  =============
 Run    Flow setup  Flow hold   Sign-off    Sign-off    Electrical   SLVT share  Bus report
        (ps)        (ps)        setup (ps)  hold (ps)
-=====  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+=====  ==========  ==========  ==========  ==========  ===========  ==========  =============
 052    +7.0        +11.7       +6.6        +11.0       pass         7.4%        5 departures
 054    +19.8       +8.8        +11.5       +8.5        fail (9)
 055    +28.6       +9.9        +33.5       +7.2        fail (9)
 056    +26.2       +9.5                                                         4 departures
 057    +28.6       +9.9                                                         2 departures
 058    +22.2       +9.7        +29.6       +9.0        pass         8.3%        pass
-=====  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+059    -21.7       +10.1       -18.9       +9.9        pass
+060    -1.7        +8.4        -0.6        +8.0        pass
+061    -2.9        +10.1       -0.6        +9.9        pass
+062    -0.0        +10.1       +0.7        +9.9        pass                     1 departure
+064    +27.6       +10.2       +32.5       +9.1        pass         6.7%        pass
+=====  ==========  ==========  ==========  ==========  ===========  ==========  =============
 
-Run 052's bus report was read on its sign-off parasitics, the others' on
-the router's extraction of the final DEF. Run 058 has 53,993 cells, of
-which 4,490 are SLVT, against the limit of 35%.
+Run 052's bus report was read on its sign-off parasitics, run 062's in the
+project's checks of run 063, and the others' on the router's extraction of
+the final DEF. Run 064 has 53,280 cells, of which 3,544 are SLVT, against
+the limit of 35%.
 
 4 Not checked
 =============
 
-Runs 053, 056 and 057 had no sign-off run. The hold figures of the flow
-cover the ideal edge from run 054 on. The reset gates cost 1,203 cells in
-synthesis (44,181 against 42,978 at 833 ps), which no run separates from
-the rest of the growth.
+Runs 053, 056 and 057 had no sign-off run, and runs 052 to 062 and 064
+had sign-off's slack and electrical checks alone. The hold figures of the
+flow cover the ideal edge from run 054 on. The reset gates of ``rst_n``
+cost 870 cells in synthesis (43,848 against 42,978 in run 052). Moving the
+reset gates changes no function, and sign-off's equivalence and RTL checks
+of run 067 prove the netlist against the RTL; no RTL patch was made.

@@ -51,3 +51,17 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 048,hold across clock edges on release 1.0,,,,,,,,,,020_eco1.rst
 049,project checks on the ECO layout,,,,,,,,,,020_eco1.rst
 050,release 1.1 from a clean checkout (both releases),52915,13439,57,44.4,0.0,720.2,9.9,0,0,021_release_1_1.rst
+051,release 1.1's layout timed at 833 ps (sign-off parasitics),52915,,,-122.6,-68545.8,553.2,9.9,,,022_grade_start.rst
+052,grade flow to GDS with the grade's constraints alone,53905,,,6.6,0.0,593.8,11.0,0,,023_grade_closure.rst
+053,grade flow with reset gates (settings changed during the run),,,,,,,,0,,023_grade_closure.rst
+054,grade flow with reset gates and reset tree,54728,,,11.5,0.0,574.4,8.5,0,,023_grade_closure.rst
+055,grade flow with 40% slew margin at placement,,,,33.5,0.0,,7.2,0,,023_grade_closure.rst
+056,grade flow with east drivers and columns after repair (flow figures),,,,26.2,0.0,,9.5,0,,023_grade_closure.rst
+057,grade flow with delay cells for hold (flow figures),,,,28.6,0.0,,9.9,0,,023_grade_closure.rst
+058,grade flow with scan_en inverters at drive 2,53993,,,29.6,0.0,581.1,9.0,0,,023_grade_closure.rst
+059,grade flow with release 1.1's pins,,,,-18.9,-171.8,,9.9,0,,023_grade_closure.rst
+060,grade flow with hold repair keeping 20 ps of setup,,,,-0.6,-0.6,,8.0,0,,023_grade_closure.rst
+061,grade flow with the ECO locking after repair,,,,-0.6,-0.6,,9.9,0,,023_grade_closure.rst
+062,grade flow with delay cells stepped down in the ECO,,,,0.7,0.0,580.8,9.9,0,,023_grade_closure.rst
+063,full sign-off of run 062 (recorded; superseded),,,,0.7,0.0,580.8,9.9,0,0,023_grade_closure.rst
+064,grade flow with reset gates for rst_n alone,53280,,,32.5,0.0,549.7,9.1,0,,023_grade_closure.rst
