@@ -209,3 +209,14 @@ SG-2   low       The IN floor of 28.8 Gb/s is 90% of a 32 Gb/s    The grade's IN
                                                                                                                       ``function-1g2`` and
                                                                                                                       ``bench-gate-1g2``)
 =====  ========  ===============================================  ==================================================  ==============================
+
+Both findings are closed on release 2.0. For SG-1, the grade's sign-off
+(run 067) meets setup at SS with +32.5 ps, and the ``rst_n`` paths, the
+worst class at the start (-122.6 ps on release 1.1's layout, run 051), keep
++38.6 ps there (run 064). The project's reset report at 833 ps (run 068,
+``make check-resets`` with the grade's constraints) gives ``rst_n`` to the
+``clk`` registers +43.9 ps of setup at SS and +40.1 ps of hold at FF, and
+186.2 ps from the pin to its latest register of the 230.1 ps that the budget
+leaves. For SG-2, the workload at 0.833 ns gives IN 35.96 Gb/s on the RTL
+(sign-off's bench, run 067) and 37.19 Gb/s on the grade's final netlist (run
+065), both above 34.56 Gb/s.

@@ -457,7 +457,8 @@ The 1.2 GHz grade (release 2.0) is the same block with ``clk`` at 833 ps in
 ``func``, and takes release 1.1's place in the chip. Its outline, pins and
 supply straps are release 1.1's, so sections 2, 3 and 9 and the strap table
 of section 8 hold for it unchanged. The grade's figures below are of its
-layout of run 062 (final DEF with SHA-256 prefix ``753b9bf88200330b``).
+layout of run 064 (final DEF with SHA-256 prefix ``c9b0d17bb6ecd95d``), from
+the project's checks and read-back of run 068 and the sign-off of run 067.
 
 13.1 Clocks
 -----------
@@ -481,16 +482,16 @@ register file's clock pin.
 ==========  ======  ========  ========  ====================  ================
 Clock       Corner  Earliest  Mean      Latest                Mean for budgets
 ==========  ======  ========  ========  ====================  ================
-``clk``     SS      220.6 ps  228.9 ps  244.2 ps (estimate)   220.1 ps
-``clk``     FF      130.5 ps  135.5 ps  144.5 ps (estimate)   134.6 ps
-``pclk``    SS      130.1 ps  131.5 ps  133.8 ps              124.7 ps
-``pclk``    FF      79.4 ps   80.5 ps   82.5 ps               78.4 ps
+``clk``     SS      204.0 ps  216.2 ps  236.5 ps (estimate)   207.6 ps
+``clk``     FF      121.0 ps  127.8 ps  140.3 ps (estimate)   127.0 ps
+``pclk``    SS      125.5 ps  127.9 ps  129.8 ps              121.5 ps
+``pclk``    FF      76.9 ps   78.6 ps   80.7 ps               76.8 ps
 ==========  ======  ========  ========  ====================  ================
 
-At a transition of 0 the timing models give the ``clk`` tree as 190.8 to
-223.2 ps at SS and 116.5 to 140.8 ps at FF, and the ``pclk`` tree as 104.1
-to 114.0 ps and 68.0 to 74.5 ps. The minimum period of ``clk`` in the SS
-models is 794.7 ps.
+At a transition of 0 the timing models give the ``clk`` tree (rising
+edge) as 174.5 to 216.4 ps at SS and 108.5 to 136.1 ps at FF, and the
+``pclk`` tree as 99.6 to 111.1 ps and 65.4 to 73.6 ps. The minimum period of
+``clk`` in the SS models is 782.3 ps.
 
 The grade meets hold at FF in both modes for any edge at ``clk`` and
 ``pclk`` from an ideal one to that of BUFx2_ASAP7_75t_R (12.2 ps at ``clk``,
@@ -501,13 +502,18 @@ in that range, and no slower.
 =========  ==============  ==============  ==============================
 Clock      Ideal edge      Driver's edge   Edges between
 =========  ==============  ==============  ==============================
-``clk``    +10.0 ps        +10.0 ps        +10.0 ps at each ramp
-``pclk``   +16.0 ps        +14.0 ps        +15.8 to +15.4 ps
+``clk``    +10.1 ps        +10.1 ps        +10.1 ps at each ramp
+``pclk``   +12.0 ps        +10.0 ps        +11.8 to +11.3 ps
 =========  ==============  ==============  ==============================
 
-The 2,616 timed inputs of the register files hold by +20.8 ps at every edge
-in both modes. The FF model sessions, which leave the driving cell off every
-input, read +5.1 ps, so the grade also holds with an ideal data edge.
+The 2,616 timed inputs of the register files hold by +17.5 ps at every edge
+in both modes, with all 40 register-file clock pins timed in ``shift`` too.
+The FF model sessions, which leave the driving cell off every input, read
+-2.9 ps. With only the clock ports' driving cell left out, the worst hold on
+sign-off's parasitics is +9.6 ps, so the miss is a scan input driven by an
+ideal data edge (``u_req.west_addr[46]`` at -1.0 ps in OpenROAD), which the
+port budgets of section 7 exclude, since each input is driven by
+BUFx2_ASAP7_75t_R.
 
 13.2 Files
 ----------
@@ -515,7 +521,7 @@ input, read +5.1 ps, so the grade also holds with an ideal data edge.
 ``make handoff-1g2`` builds the files of section 10.1 into build/1g2/handoff
 from the grade's layout in build/1g2/flow/final, in about nine minutes on
 three threads, and ``make views-1g2`` copies the abstract and the four timing
-models to views/1g2. The grade's sign-off (run 063) found the committed
+models to views/1g2. The grade's sign-off (run 067) found the committed
 views equal to a fresh build. The hand-off differs from release 1.1's in three ways.
 
 * The SPEF is the one that sign-off extracts from the layout (``signoff run
@@ -525,9 +531,9 @@ views equal to a fresh build. The hand-off differs from release 1.1's in three w
   final DEF.
 * The block's own slack at the four read-back ports is timed in OpenROAD,
   one corner a session, on sign-off's parasitics. It must equal sign-off's
-  own figure wherever sign-off's timing lists the port's path. All 20 such
-  figures are equal to 0.01 ps, in the hand-off's sign-off run and in the
-  grade's full sign-off run 063.
+  own figure wherever sign-off's timing lists the port's path. All 24 such
+  figures of run 064's layout are equal to 0.01 ps in the hand-off's own
+  sign-off run.
 * ``make check-pins-1g2`` holds every pin of the abstract to release 1.1's
   abstract by name, direction, use, layer and rectangle, and the outline to
   its size. All 1,159 pins are equal. An earlier layout of the grade, placed
@@ -568,8 +574,8 @@ Reading the SPEF once or once for each corner changes nothing in the router.
 In an OpenROAD session with both corners, one ``read_spef`` put
 ``fab_req_valid`` 17.8 ps high at SS and 9.2 ps low at FF in ``shift``, while
 ``read_spef -corner`` for each scene agreed with one corner a session to
-0.7 ps. On the grade's layout the router's session would read the same port
-24.9 ps low for setup at SS and 14.7 ps low for hold at FF.
+0.7 ps. On the grade's layout of run 062 the router's session would read the
+same port 24.9 ps low for setup at SS and 14.7 ps low for hold at FF.
 
 Release 1.1's models were written from the router's own extraction, while
 sign-off extracts the layout again with OpenRCX and the kit's via
@@ -598,26 +604,27 @@ below sign-off, which is pessimistic.
 ``make read-views-1g2`` reads the committed abstract and each model as
 section 10.2 does, with ``clk`` at 833 ps in ``func``, and fails a port whose
 margin lies more than 2 ps from the block's own slack on sign-off's
-parasitics (section 7). The next table gives the result. The models lie 0.1
-to 0.5 ps below the block for setup and at most 0.2 ps above it for hold,
-within the 1.0 ps that section 7 allows for the data edge at an input pin.
+parasitics (section 7). The next table gives the result of run 068. The
+models lie up to 0.5 ps below the block for setup and at most 0.2 ps above
+it for hold, within the 1.0 ps that section 7 allows for the data edge at an
+input pin.
 
 =================  =======  ==========================  =========================
 Port               Mode     Setup at SS: model, block   Hold at FF: model, block
 =================  =======  ==========================  =========================
-``hc_req_valid``   func     +226.9 ps, +227.3 ps        +30.5 ps, +30.3 ps
-``hc_req_valid``   shift    +6743.9 ps, +6744.3 ps      +30.5 ps, +30.3 ps
-``fab_req_valid``  func     +160.6 ps, +160.7 ps        +56.8 ps, +56.6 ps
-``fab_req_valid``  shift    +6827.6 ps, +6827.7 ps      +56.8 ps, +56.6 ps
-``apb_psel``       func     +3966.2 ps, +3966.7 ps      +48.4 ps, +48.5 ps
-``apb_psel``       shift    +5966.2 ps, +5966.7 ps      +48.4 ps, +48.5 ps
-``apb_prdata[0]``  func     +4711.0 ps, +4711.3 ps      +92.7 ps, +92.6 ps
-``apb_prdata[0]``  shift    +6711.0 ps, +6711.3 ps      +92.7 ps, +92.6 ps
+``hc_req_valid``   func     +228.9 ps, +229.2 ps        +29.8 ps, +29.6 ps
+``hc_req_valid``   shift    +6745.9 ps, +6746.2 ps      +29.8 ps, +29.6 ps
+``fab_req_valid``  func     +150.9 ps, +151.0 ps        +62.4 ps, +62.2 ps
+``fab_req_valid``  shift    +6817.9 ps, +6818.0 ps      +62.4 ps, +62.2 ps
+``apb_psel``       func     +4173.9 ps, +4174.4 ps      +46.0 ps, +46.0 ps
+``apb_psel``       shift    +6173.9 ps, +6174.4 ps      +46.0 ps, +46.0 ps
+``apb_prdata[0]``  func     +4760.6 ps, +4760.8 ps      +73.7 ps, +73.6 ps
+``apb_prdata[0]``  shift    +6760.6 ps, +6760.8 ps      +73.7 ps, +73.6 ps
 =================  =======  ==========================  =========================
 
 ``make read-views-1g2-fault`` writes the SS functional model from the
-router's own extraction, as release 1.1's were. The read-back fails it on
-three ports (``apb_psel`` 17.7 ps apart), and the block's slack timed on that
-extraction fails the comparison with sign-off's figures on five figures and
-both reference registers. The read-back times four ports, not every port of
+router's own extraction, as release 1.1's were. In run 068 the read-back
+failed it on all four ports (``apb_psel`` 11.7 ps apart), and the block's
+slack timed on that extraction failed the comparison with sign-off's
+figures and both reference registers. The read-back times four ports, not every port of
 each interface.

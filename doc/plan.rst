@@ -485,7 +485,21 @@ South  344    rp0 to rp3, west to east                      0.62 um
 North  107    APB, irq, scan, clocks and resets             2.0 um
 =====  =====  ============================================  =======================
 
-6.4 Power grid
+6.4 The 1.2 GHz grade
+---------------------
+
+The grade keeps release 1.1's outline, macro rows, host band, grid and pins.
+Its pins are taken from release 1.1's abstract in place of the pin placer,
+which would follow the grade's own netlist. No path class of the grade's
+runs (runs 051 to 064) ran into a macro or the band: the worst classes were
+the reset, the pointer increments, the tag encoder and the counters, all
+inside the units, and the east inputs, whose registers sit beside their
+pins. So no macro was moved. The grade's core reset tree, east output
+drivers and column rules are given in the closure record of runs 052 to 064.
+With the outline fixed, the starting utilization follows the grade's
+netlist, and is 53.4%.
+
+6.5 Power grid
 --------------
 
 The grid has M1 and M2 rails in every row and an M8 and M9 mesh with via stacks

@@ -4,22 +4,97 @@ ORILLIA-DBC is the xHCI Debug Capability engine on the upstream memory path of a
 chipset USB host controller. Host requests and completions pass through it in a
 fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
-of four root ports. It is one flat ASAP7 block at 1.0 GHz with 20 register-file
-macros and 64 outstanding read tags.
+of four root ports. It is one flat ASAP7 block with 20 register-file macros and
+64 outstanding read tags, in two speed grades with one outline and one set of
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (release 2.0, level
+`orillia_dbc_1g2`).
 
-![Layout of release 1.1](doc/layout.png)
+| Release 1.1, 1.0 GHz | Release 2.0, 1.2 GHz |
+|---|---|
+| ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.0](doc/layout_1g2.png) |
 
 Test command: `make ci`
 
 ## Status
 
-Two releases stand in this repository. Release 1.1 is signed off in full and
-is the one to integrate. Release 1.0 stays buildable and provable beside it.
+Three releases stand in this repository. Release 2.0 is the 1.2 GHz grade
+and release 1.1 the 1.0 GHz product; both are signed off in full, and either
+drops into the same place in the chip. Release 1.0 stays buildable and
+provable beside them.
 
-| Release | Layout | Views | Sign-off | Project checks |
-|---|---|---|---|---|
-| 1.1 | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050) | all pass (runs 049 and 050) |
-| 1.0 | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 with the record check in run 050 | bus report fails on one bit |
+| Release | Grade | Layout | Views | Sign-off | Project checks |
+|---|---|---|---|---|---|
+| 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069) | all pass (run 067) |
+| 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in run 066) | all pass (runs 049, 050 and 066) |
+| 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050 and 066 | bus report fails on one bit |
+
+### Release 2.0, 1.2 GHz
+
+Release 2.0 is commit 92d6f05. Run 067 built it from a clean checkout next to
+the locked files with an empty build folder: `make signoff-1g2` built releases
+1.0 and 1.1 again on the way (their final DEFs are the frozen check's start),
+then the grade's layout (final DEF with SHA-256 prefix `c9b0d17bb6ecd95d`)
+and its views, and gave SIGNOFF PASS on signoff/orillia_dbc_1g2.toml with
+every project check and fault run passing. Its figures are recorded in
+runs/signoff.csv. Run 066 ran `make signoff` and `make signoff-eco1` in
+another clean checkout (commit a6e3afe, whose scripts and configurations equal
+release 2.0's): both releases gave their released final DEFs
+(8dc8e4afa86c7023 and 16e91e1d8e2d5823) and SIGNOFF PASS again.
+
+The grade runs `clk` at 833 ps in `func` with every port budget of release 1.1
+unchanged in picoseconds. Its outline and its 1,159 pins equal release 1.1's
+(sign-off's frozen check and `make check-pins-1g2`). No RTL change was
+needed. Synthesis and every repair aim at 833 ps, the core reset is applied
+by one gate before each register's data pin behind a reset tree of its own,
+hold is repaired for every clock edge from an ideal one to the BUFx2 driver's,
+and the east outputs have the drivers of the grade's bus plan. The grade's
+start is in runs/022_grade_start.rst, its closure in
+runs/023_grade_closure.rst and its release in runs/024_release_2_0.rst.
+signoff/pending is empty.
+
+The next table compares each target of the grade with its figures from run
+067 (sign-off and the project's checks of the clean build of commit
+92d6f05), unless another run is named. The 1.0 GHz table of release 1.1
+follows it.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup slack +32.5 ps | sign-off, run 067 |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.1 ps | sign-off, run 067 |
+| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.1 ps (`clk`), +10.0 to +12.0 ps (`pclk`), register files +17.5 ps in both modes | hold check across edges, run 068 |
+| APB clock | 100 MHz | met (pclk paths in the same setup and hold figures) | sign-off, run 067 |
+| Scan shift mode | 100 MHz | setup +549.7 ps, hold +9.1 ps | sign-off, run 067 |
+| West port budget | 350 ps | `hc_req_valid` setup +229.2 ps at SS, hold +29.6 ps at FF | block's own timing on sign-off's parasitics, run 068 |
+| East port budget | 500 ps | `fab_req_valid` setup +151.0 ps, hold +62.2 ps | run 068 |
+| South port budget | 450 ps | every `rpN_*` path met | sign-off, run 067 |
+| APB port budget | 5 ns | `apb_psel` setup +4174.4 ps, `apb_prdata[0]` +4760.8 ps | run 068 |
+| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most | `make read-views-1g2`, run 068 |
+| `rst_n` from the north pin | 500 ps budget at 833 ps | setup +43.9 ps at SS, hold +40.1 ps at FF; 186.2 ps from the pin to the latest register of the 230.1 ps left | reset report, run 068 |
+| Port registers' clock skew | 5% of the period | 10.5 ps of 41.7 ps | sign-off, run 067 |
+| Host-path latency under full debug load | at most 4 cycles | 3 cycles, spread 0, on the RTL and on the final netlist | bench, run 067; gate-level workload, run 065 |
+| IN rate under full debug load | at least 34.56 Gb/s | 35.96 Gb/s on the RTL, 37.19 Gb/s on the final netlist | bench, run 067; run 065 |
+| OUT rate | at least 10 Gb/s | 21.36 Gb/s on the RTL, 20.89 Gb/s on the final netlist | bench, run 067; run 065 |
+| Starting utilization | 53% | 53.4% at the floorplan, 57.1% final | floorplan check and sign-off, run 067 |
+| SLVT share | at most 35% | 6.7% (3,544 of 53,280 cells) | project check, run 067 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.97% VDD, 0.91% VSS (estimate) at 100.3 mW with the workload at 0.833 ns | sign-off, run 067 |
+| Size | about 48,000 cells | 43,828 synthesized, 43,774 logic cells and 53,280 placed | sign-off, run 067 |
+| Outline | release 1.1's, 25,475 um2 at most | 225.72 x 112.86 um, 25,474.8 um2, pins equal | sign-off's frozen check, run 067 |
+| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 067 |
+| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned, at most 3 hold cells on an east input | bus report, run 067 |
+
+Closed by sign-off in run 067: lock, design, bench, coverage (98.9% lines,
+98.4% branches), mutants (30 of 30, and 19 of 20 in control logic),
+gatesim, size, equivalence, RTL match, structure, crossings, frozen (ports,
+pins, pin order and outline of release 1.1), placement, macros, grid,
+routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
+project's own checks on the grade's layout (run 067) pass the scan shift
+through all eight chains, the four-state run after reset, the clock report
+at SS, TT and FF in both modes, the hold check across clock edges with the
+register files timed in `shift`, the grade's bus report, the floorplan and
+layout check, the SLVT share and each check's fault run.
+
+### Release 1.1, 1.0 GHz
 
 Release 1.1 is commit e531a9a. Run 050 built it from a clean checkout with an
 empty build folder: `make signoff` gave release 1.0's layout again (same
@@ -36,9 +111,9 @@ runs/020_eco1.rst, and the release record, runs/021_release_1_1.rst, give
 every figure.
 
 Release 1.0's bus report still fails on that bit, as its release record
-says, so release 1.0 is not signed off in full. signoff/pending is empty.
+says, so release 1.0 is not signed off in full.
 
-The table below compares each target of the specification with the figures
+The next table compares each target of the specification with the figures
 of release 1.1 from run 044 (sign-off of the ECO layout of commit 38e6921 and
 the views of 5183680), unless another run is named. Figures that rest on the
 register files' typical-only views are estimates.
@@ -69,7 +144,7 @@ register files' typical-only views are estimates.
 | DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 044 |
 | Bus plan | routed buses follow it | 27 of 27 segments as planned | bus report, run 049 |
 
-The runs named above were made on these commits.
+The runs named in both tables were made on these commits.
 
 | Run | Commit | What |
 |---|---|---|
@@ -82,6 +157,13 @@ The runs named above were made on these commits.
 | 047 | 74f3cef | the views of both releases read back with propagated clocks |
 | 048, 049 | e786190 | the hold check across clock edges, and every project check on the ECO layout |
 | 050 | e531a9a | release 1.1 from a clean checkout |
+| 051 | 550fab1 | release 1.1's layout timed with the grade's constraints |
+| 052 to 064 | 82702a3 to a6e3afe | the grade's closure runs (runs/023_grade_closure.rst) |
+| 065 | a6e3afe (run 064's netlist) | the workload at 0.833 ns on the grade's final netlist |
+| 066 | a6e3afe | releases 1.0 and 1.1 from a clean checkout |
+| 067 | 92d6f05 | release 2.0 from a clean checkout, recorded |
+| 068 | 92d6f05 | the grade's views read back, its pin check and their fault runs |
+| 069 | 92d6f05 | `--release` on the grade |
 
 Closed by sign-off in run 044: lock, design, bench, coverage (98.9% lines,
 98.4% branches), mutants (30 of 30, and 19 of 20 in control logic),
@@ -101,7 +183,14 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, in about ten minutes |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, in about thirteen minutes |
+| `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
+| `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
+| `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
+| `make read-views-1g2`, `make check-pins-1g2` | the grade's models read back against sign-off's port slack, and its abstract's pins against release 1.1's; each has a `-fault` target that must fail |
+| `make report-classes`, `make report-classes-1g2-start` | setup and hold by path class at SS and FF, on the grade's layout or on release 1.1's with the grade's constraints |
+| `make function-1g2`, `make bench-1g2`, `make bench-gate-1g2` | the grade's lock, design and bench in sign-off, the bench alone at 0.833 ns, and the workload on the grade's final netlist |
+| `make layout-image-1g2` | the grade's picture in doc/layout_1g2.png |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
 | `make signoff-eco1` | release 1.1: the ECO, its views, the full sign-off on signoff/orillia_dbc_eco1.toml and the project's checks on the ECO layout in build/checks_eco1, which all run whichever fails (`SIGNOFF_ARGS=--record` records the figures) |
@@ -110,12 +199,12 @@ run.
 | `make handoff-1.0` | release 1.0's views in build/handoff_1_0 |
 | `make views` | copies release 1.1's abstract and timing models to views/ |
 | `make read-views`, `make read-views-1.0` | reads each committed timing model back with the abstract, times four ports with propagated clocks against their budgets and against the block's own slack |
-| `make checks`, `make checks-faults` | the project's own checks, and their fault runs, on release 1.0's layout; with `CHECKS_FLOW=build/eco1 CHECKS_DIR=build/checks_eco1` on release 1.1's |
+| `make checks`, `make checks-faults` | the project's own checks, and their fault runs, on release 1.0's layout; with `CHECKS_FLOW=build/eco1 CHECKS_DIR=build/checks_eco1` on release 1.1's, and with `CHECKS_FLOW=build/1g2/flow CHECKS_DIR=build/checks_1g2 CHECKS_SDC=constraints/orillia_dbc_1g2` on the grade's |
 | `make report-resets` | setup and hold of both reset ports at their own clocks |
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip.
+doc/integration.rst describes how the block is placed and connected in a chip, and its section 13 the grade. design.json and design_1g2.json are the design descriptions of the two grades.
 
 ## Repository
 
@@ -126,12 +215,12 @@ doc/integration.rst describes how the block is placed and connected in a chip.
 | tb/ | self-checking top-level testbench and its test plan |
 | model/ | reference model used by the testbench |
 | models/ | protocol models |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode, of each grade |
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of both releases, their shared settings, locked limits, pending items |
-| views/ | release 1.1's LEF abstract and timing models, and release 1.0's in views/release_1_0 |
+| signoff/ | sign-off configurations of the three releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0 and release 2.0's in views/1g2 |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
