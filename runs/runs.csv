@@ -65,3 +65,8 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 062,grade flow with delay cells stepped down in the ECO,,,,0.7,0.0,580.8,9.9,0,,023_grade_closure.rst
 063,full sign-off of run 062 (recorded; superseded),,,,0.7,0.0,580.8,9.9,0,0,023_grade_closure.rst
 064,grade flow with reset gates for rst_n alone,53280,,,32.5,0.0,549.7,9.1,0,,023_grade_closure.rst
+065,workload at 0.833 ns on run 064's final netlist,,,,,,,,,,024_release_2_0.rst
+066,releases 1.0 and 1.1 from a clean checkout of a6e3afe,52915,13439,57,44.4,0.0,720.2,9.9,0,0,024_release_2_0.rst
+067,release 2.0 from a clean checkout of 92d6f05 (recorded),53280,13333,57,32.5,0.0,549.7,9.1,0,0,024_release_2_0.rst
+068,grade views read back and project reports on run 064's layout,,,,,,,,,,024_release_2_0.rst
+069,release bars on the grade (signoff --release),53280,13333,57,32.5,0.0,549.7,9.1,0,0,024_release_2_0.rst

@@ -37,16 +37,16 @@ orillia_dbc_1g2,bench_host_latency_cycles,3
 orillia_dbc_1g2,bench_host_latency_spread_cycles,0
 orillia_dbc_1g2,bench_in_gbps,35.96
 orillia_dbc_1g2,bench_out_gbps,21.36
-orillia_dbc_1g2,cell_area_um2,7973.83
+orillia_dbc_1g2,cell_area_um2,7902.35
 orillia_dbc_1g2,core_area_um2,23561.9
 orillia_dbc_1g2,die_area_um2,25474.8
 orillia_dbc_1g2,excepted_endpoints,352
 orillia_dbc_1g2,exceptions,10
-orillia_dbc_1g2,hold_slack_ns,0.009893
+orillia_dbc_1g2,hold_slack_ns,0.009126
 orillia_dbc_1g2,max_delays_ns,0.833
 orillia_dbc_1g2,period_ns,0.833
-orillia_dbc_1g2,power_mw,100.461
-orillia_dbc_1g2,setup_slack_ns,0.000719
-orillia_dbc_1g2,synth_cells,44161
+orillia_dbc_1g2,power_mw,100.287
+orillia_dbc_1g2,setup_slack_ns,0.032517
+orillia_dbc_1g2,synth_cells,43828
 orillia_dbc_1g2,timed_endpoints,49202
-orillia_dbc_1g2,wire_length_um,617762
+orillia_dbc_1g2,wire_length_um,621902
