@@ -69,15 +69,16 @@ Bench at 0.833 ns                              IN 35.96, OUT 21.36 Gb/s, latency
 Project checks                                 all 8 pass, all 5 fault runs fail as they must
 =============================================  ==================================================
 
-Run 065 gave IN 37.19 and OUT 20.89 Gb/s with host-path latency 3 and
-spread 0 on the final netlist. Run 066 gave release 1.0's final DEF and
-SIGNOFF PASS with 30 checks, its project checks as released (all pass but
-the bus report's one bit), and release 1.1's final DEF and SIGNOFF PASS
-with 31 checks, with every project check passing and every fault run failing as it must. Run 068 read the grade's views back within
-0.5 ps of sign-off's own port slack on all 16 comparisons, and its fault
-run failed on all four ports; every pin of the abstract equals release
-1.1's, and the moved-pin fault failed. Run 069 gave SIGNOFF PASS with 31 checks passed, the record check 19 of 19
-against run 067's figures.
+Run 065 gave IN 37.19 and OUT 20.89 Gb/s with host-path latency 3 and spread
+0 on the final netlist. Run 066 gave release 1.0's final DEF and SIGNOFF
+PASS with 30 checks, its project checks as released (all pass but the bus
+report's one bit), and release 1.1's final DEF and SIGNOFF PASS with 31
+checks, with every project check passing and every fault run failing as it
+must. Run 068 read the grade's views back within 0.5 ps of sign-off's own
+port slack on all 16 comparisons, and its fault run failed on all four
+ports; every pin of the abstract equals release 1.1's, and the moved-pin
+fault failed. Run 069 gave SIGNOFF PASS with 31 checks passed, the record
+check 19 of 19 against run 067's figures.
 
 4 Open items and weaknesses
 ===========================
@@ -100,6 +101,6 @@ against run 067's figures.
 5 Not checked
 =============
 
-The bus report and the reset report time the layout with the router's
-extraction (OpenROAD), not sign-off's. The read-back times four ports. No
+The bus report and the reset report time the layout with the project's
+own extraction (scripts/final_spef.tcl), not sign-off's. The read-back times four ports. No
 CI run records figures.
