@@ -97,6 +97,11 @@ check 19 of 19 against run 067's figures.
   typical-only views.
 * The survivor mutant 106 (IN queue guard) stays listed as unreachable from
   the ports in tb/test_plan.rst.
+* The grade's reset report (``make check-resets`` with the grade's
+  constraints) is not among the project's checks of ``make signoff-1g2`` and
+  has no fault run of its own. It was seen to fail on release 1.1's layout
+  at 833 ps (``rst_n`` -116.3 ps). The Makefile's ``report-resets`` still
+  names the release constraints.
 
 5 Not checked
 =============
