@@ -225,10 +225,21 @@ when all of the following hold.
 
 * Stage 1 holds no host request in that cycle.
 * The engine holds at least one debug request credit.
-* No debug request entered the merge stage in the three cycles before.
+* No debug request entered the merge stage in the 4 x 2^GAP - 1 cycles before,
+  where GAP is the field of DBGCTL (section 5.5).
 
-Debug requests therefore take at most one slot in four. A host request is never
-delayed. Debug requests leave the engine in the order the engine issued them.
+A debug request that is waiting enters in the first cycle in which all three
+hold. Debug requests therefore take at most one slot in 4, 8, 16 or 32 for GAP
+= 0 to 3. GAP = 0, the reset value, gives the one slot in four of the releases
+before 2.1. A host request is never delayed, at any setting. Debug requests
+leave the engine in the order the engine issued them.
+
+Software may change GAP at any time, also while DCE is 1 and debug requests
+are flowing. The engine applies the new value in the cycle in which it takes
+the write, which is before the write completes (section 6.2). Two consecutive
+debug requests on either side of that cycle are never closer than the smaller
+of the old and the new spacing, and never closer than 4 cycles. Every later
+pair keeps the new spacing.
 
 3.6 Completion divert
 ---------------------
@@ -355,6 +366,7 @@ Offset   Name        Contents
 0x044    INTEN       RW. [0] interrupt enable
 0x048    DROPCNT     RO. [15:0] debug beats dropped for a tag that was not outstanding,
                      saturating at 0xFFFF
+0x04C    DBGCTL      RW. [1:0] GAP, spacing of debug requests (section 5.5); [31:2] read 0
 =======  ==========  =====================================================================
 
 Every RW field resets to 0. DCCTRL.DCE, the engine-owned status bits (DCR, HOT,
@@ -402,7 +414,58 @@ PORTSEL write while DCE is 1           refused with ``apb_pslverr`` = 1, no chan
 DCERDP write and a new event           pending stays 1 while the enqueue and dequeue pointers differ
 two doorbells on one ring              the second is merged into the first, since a ring is walked
                                        until it runs out of owned TRBs
+DBGCTL write while DCE is 1            accepted, and the spacing changes as section 3.5 gives
 =====================================  ==================================================================
+
+5.5 Debug share control
+-----------------------
+
+DBGCTL lets the chipset hold the engine's share of the request slots below a
+quarter while the host controller carries latency-sensitive traffic. Its one
+field, GAP, sets the spacing of debug requests at the merge stage (section
+3.5). Host requests, completions and credits keep their latency of 3 cycles
+and spread 0 at every setting. The fields are given below.
+
+=======  =====  ======  =====  ==========================================================
+Bits     Field  Access  Reset  Description
+=======  =====  ======  =====  ==========================================================
+1:0      GAP    RW      0      debug requests at least 4 x 2^GAP cycles apart
+31:2     --     RO      0      read 0, written bits are ignored
+=======  =====  ======  =====  ==========================================================
+
+GAP is software-owned like PORTSEL. A write crosses to ``clk`` with wait states
+(section 5.1) and is accepted at any time, DCE = 1 included. GAP returns to 0
+on ``presetn``, in the register file and in the engine. Through ``rst_n`` alone
+it keeps its value and is sent to the engine again with the other
+software-owned registers (section 7), before any later write takes effect.
+
+The share costs debug bandwidth, mostly OUT. An OUT write carries at most 16
+bytes, so OUT moves at most 16 / (4 x 2^GAP) bytes a cycle. An IN read fetches
+up to 128 bytes, so the spacing allows IN at most 128 / (4 x 2^GAP) bytes a
+cycle. That is 4 bytes a cycle (38.4 Gb/s at 1.2 GHz) at GAP = 3, and 8, 16
+and 32 bytes a cycle at GAP = 2, 1 and 0. The 32-bit port stream carries 4
+bytes a cycle, and 64 tags carry 64 x 128 bytes per round trip (8.2 bytes a
+cycle at 1,000 cycles), so at GAP = 0 to 2 the port stream and the tags limit
+IN before the spacing does. The two directions share the slots with the TRB
+prefetch, context and event requests, so IN / 128 + OUT / 16, in bytes a
+cycle, is at most 1 / (4 x 2^GAP). The table below gives the resulting bounds
+at the 1.2 GHz grade.
+
+===  ============  ==============  =====================  ==============================================
+GAP  Spacing       Share of slots  OUT at most            IN at most
+===  ============  ==============  =====================  ==============================================
+0    4 cycles      1 in 4          38.4 Gb/s              38.4 Gb/s, the port stream
+1    8 cycles      1 in 8          19.2 Gb/s              38.4 Gb/s, the port stream
+2    16 cycles     1 in 16         9.6 Gb/s               38.4 Gb/s, the port stream
+3    32 cycles     1 in 32         4.8 Gb/s               38.4 Gb/s with no other debug request, less
+                                                          128 bytes for each slot that another takes
+===  ============  ==============  =====================  ==============================================
+
+DBGCTL exists from release 2.1 of the 1.2 GHz grade. In releases 1.0, 1.1
+and 2.0, 0x04C is an unmapped offset inside the decoded range: it reads 0, and
+a write has no effect and completes without a wait state and without
+``apb_pslverr``. Software finds the register by writing a non-zero GAP and
+reading it back, since a release without it reads 0.
 
 6 Operation
 ===========
