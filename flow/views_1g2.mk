@@ -26,6 +26,7 @@ GRADE_FINAL       ?= $(GRADE_DIR)/flow/final
 GRADE_HANDOFF_DIR ?= $(GRADE_DIR)/handoff
 GRADE_SIGNOFF     ?= signoff/orillia_dbc_1g2.toml
 GRADE_VIEWS_DIR   ?= views/1g2
+GRADE_PINS        ?= views/orillia_dbc.lef
 GRADE_THREADS     := 3
 GRADE_OPENROAD    := openroad -exit -no_init -threads $(GRADE_THREADS)
 
@@ -122,7 +123,7 @@ $(GRADE_PORTS): $(GRADE_WORK)/ports_%.txt: $(GRADE_WORK)/layout.in $(GRADE_PARAS
 
 handoff-1g2: $(GRADE_HANDOFF_DIR)/orillia_dbc.gds $(GRADE_LAYOUT) $(GRADE_MODELS) $(GRADE_PORTS)
 	tools/check_views.sh $(GRADE_LAYOUT) $(GRADE_MODELS)
-	@scripts/compare_pins.py views/orillia_dbc.lef $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
+	@scripts/compare_pins.py $(GRADE_PINS) $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
 	@grep -h '^insertion' $(GRADE_WORK)/handoff.log
 	@for view in $(HANDOFF_CORNERS); do \
 	    awk -v view=$$view '$$1 == "port" {printf "port %s %s: setup slack %.2f ps, hold slack %.2f ps\n", view, $$2, $$3, $$4}' \
@@ -136,13 +137,14 @@ views-1g2: handoff-1g2
 	cp $(addprefix $(GRADE_HANDOFF_DIR)/,$(VIEWS)) $(GRADE_VIEWS_DIR)/
 
 # ============================================================================
-# Pins against release 1.1
+# Pins against the release it replaces
 # ============================================================================
 
-# The grade takes release 1.1's place in the chip, so its abstract must have
-# the same outline and every pin with the same direction, use and shapes
+# The grade takes release 1.1's place in the chip, and release 2.1 takes
+# release 2.0's, so the abstract must have the same outline and every pin
+# with the same direction, use and shapes as GRADE_PINS
 check-pins-1g2: $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
-	scripts/compare_pins.py views/orillia_dbc.lef $<
+	scripts/compare_pins.py $(GRADE_PINS) $<
 
 # A copy of the abstract with hc_req_valid moved by 48 nm must fail
 check-pins-1g2-fault: $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
@@ -150,7 +152,7 @@ check-pins-1g2-fault: $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
 	awk '/^  PIN hc_req_valid$$/ {inside = 1} \
 	     inside && !moved && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048; $$0 = "        " $$0; moved = 1} \
 	     /^  END hc_req_valid$$/ {inside = 0} {print}' $< > $(GRADE_READ)/fault/moved_pin.lef
-	@if scripts/compare_pins.py views/orillia_dbc.lef $(GRADE_READ)/fault/moved_pin.lef > $(GRADE_READ)/fault/pins.log; then \
+	@if scripts/compare_pins.py $(GRADE_PINS) $(GRADE_READ)/fault/moved_pin.lef > $(GRADE_READ)/fault/pins.log; then \
 	    cat $(GRADE_READ)/fault/pins.log; echo "the pin check passed an abstract with a moved pin"; false; \
 	elif grep -q '^FAIL: pin hc_req_valid: shapes not as released$$' $(GRADE_READ)/fault/pins.log; then \
 	    cat $(GRADE_READ)/fault/pins.log; echo "abstract with a moved pin failed as it must"; \
