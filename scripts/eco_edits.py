@@ -1,0 +1,1037 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_edits.py : netlist edits of a functional ECO
+# ----------------------------------------------------------------------------
+# Usage: python3 scripts/eco_edits.py --old OLD.v --new NEW.v --start CELLS.txt
+#            --liberty LIB... --edits EDITS.txt --report REPORT.txt
+#
+# CELLS.txt is the routed start written by flow/eco2.tcl: one line a cell,
+# pin or port, tab-separated.
+import argparse
+import gzip
+import hashlib
+import math
+import random
+import re
+import subprocess
+import tempfile
+from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
+
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+PREFIX = "eco2_"
+
+SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
+REPEATER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+DELAY_CELL = re.compile(r"HB\dxp67_ASAP7_75t_(R|L|SL)$")
+SE_INVERTER = "INVx2_ASAP7_75t_R"
+SE_FANOUT = 32
+
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.buses = {}
+        self.kind = "comb"
+        self.state = None
+
+
+def parse_expression(text):
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            node = alternation()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text!r}")
+        elif token == "!":
+            node = ("not", primary())
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def conjunction():
+        node = primary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, primary())
+        return node
+
+    def exclusive():
+        node = conjunction()
+        while peek() == "^":
+            take()
+            node = ("xor", node, conjunction())
+        return node
+
+    def alternation():
+        node = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    node = alternation()
+    if position[0] != len(tokens):
+        raise ValueError(f"unparsed function {text!r}")
+    return node
+
+
+def python_of(node):
+    kind = node[0]
+    if kind == "var":
+        return f"v[{node[1]!r}]"
+    if kind == "const":
+        return "M" if node[1] else "0"
+    if kind == "not":
+        return f"(M ^ {python_of(node[1])})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({python_of(node[1])} {operator} {python_of(node[2])})"
+
+
+def smt_of(node, names):
+    kind = node[0]
+    if kind == "var":
+        return names[node[1]]
+    if kind == "const":
+        return "true" if node[1] else "false"
+    if kind == "not":
+        return f"(not {smt_of(node[1], names)})"
+    return f"({kind} {smt_of(node[1], names)} {smt_of(node[2], names)})"
+
+
+def groups(text, start, end):
+    """Direct child groups of text[start:end]: (type, argument, body start, body end)."""
+    found = []
+    opening = re.compile(r"(\w+)\s*\(([^()]*)\)\s*\{|\{|\}")
+    depth = 0
+    position = start
+    current = None
+    while True:
+        match = opening.search(text, position, end)
+        if not match:
+            break
+        position = match.end()
+        token = match.group(0)
+        if token == "}":
+            depth -= 1
+            if depth == 0 and current:
+                found.append((current[0], current[1], current[2], match.start()))
+                current = None
+        else:
+            if depth == 0 and match.group(1):
+                current = (match.group(1), match.group(2).strip().strip('"'), match.end())
+            depth += 1
+    return found
+
+
+def attribute(text, start, end, name):
+    """An attribute at the top level of text[start:end]."""
+    body = text[start:end]
+    depth = 0
+    flat = []
+    for piece in re.split(r"([{}])", body):
+        if piece == "{":
+            depth += 1
+        elif piece == "}":
+            depth -= 1
+        elif depth == 0:
+            flat.append(piece)
+    found = re.search(r"(?<![\w])" + name + r"\s*:\s*(\"[^\"]*\"|[^;]*);", "".join(flat))
+    return found.group(1).strip().strip('"') if found else None
+
+
+def read_liberty(paths, wanted):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name not in wanted or name in cells:
+                continue
+            depth = 1
+            position = match.end()
+            braces = re.compile(r"[{}]")
+            while depth:
+                brace = braces.search(text, position)
+                depth += 1 if brace.group(0) == "{" else -1
+                position = brace.end()
+            cell = Cell(name)
+            if attribute(text, match.end(), position - 1, "clock_gating_integrated_cell"):
+                cell.kind = "gate"
+            for kind, argument, start, end in groups(text, match.end(), position - 1):
+                if kind in ("pin", "bus"):
+                    direction = attribute(text, start, end, "direction")
+                    if kind == "bus":
+                        cell.buses[argument] = direction
+                    if direction == "input":
+                        cell.inputs.append(argument)
+                    elif direction == "output":
+                        function = attribute(text, start, end, "function")
+                        cell.outputs[argument] = parse_expression(function) if function else None
+                elif kind == "ff":
+                    variables = [part.strip() for part in argument.split(",")]
+                    cell.kind = "flop"
+                    cell.state = (variables, parse_expression(attribute(text, start, end, "next_state")))
+                elif kind == "latch":
+                    cell.kind = "latch"
+            if cell.kind == "comb" and cell.outputs and all(f is None for f in cell.outputs.values()):
+                cell.kind = "tie" if name.startswith("TIE") else "macro"
+            cells[name] = cell
+    missing = wanted - set(cells)
+    if missing:
+        raise SystemExit(f"no Liberty cell for {', '.join(sorted(missing))}")
+    return cells
+
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+class Netlist:
+    def __init__(self, tag):
+        self.tag = tag
+        self.cells = {}
+        self.masters = {}
+        self.places = {}
+        self.ports = {}
+        self.port_nets = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.kinds = {}
+
+    def index(self, library):
+        self.by_plain = {unescaped(inst): inst for inst in self.cells}
+        for inst, pins in self.cells.items():
+            cell = library[self.masters[inst]]
+            for pin, net in pins.items():
+                if is_output(cell, pin):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        for port, direction in self.ports.items():
+            net = self.port_nets.get(port, port)
+            if direction == "input":
+                self.driver[net] = ("", port)
+            else:
+                self.loads[net].append(("", port))
+
+
+def is_output(cell, pin):
+    base = pin.split("[")[0]
+    return pin in cell.outputs or (base in cell.buses and cell.buses[base] == "output")
+
+
+def is_input(cell, pin):
+    base = pin.split("[")[0]
+    return pin in cell.inputs or (base in cell.buses and cell.buses[base] == "input")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_verilog(path, tag):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    netlist = Netlist(tag)
+    body = text[text.index(";") + 1:text.rindex("endmodule")]
+    statements = re.findall(r"(?:\\\S+\s|[^;\\])+;", body)
+    widths = {}
+    for statement in statements:
+        statement = statement.strip()
+        declared = re.match(r"(input|output|wire|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(.*);$", statement, re.S)
+        if declared:
+            kind, high, low, names = declared.groups()
+            if kind in ("input", "output"):
+                for name in re.split(r"\s*,\s*", names.strip()):
+                    name = plain(name.strip())
+                    if high is None:
+                        netlist.ports[name] = kind
+                    else:
+                        for bit in range(int(low), int(high) + 1):
+                            netlist.ports[f"{name}[{bit}]"] = kind
+            continue
+        if statement.startswith("assign"):
+            raise SystemExit(f"{path}: assign statements are not read: {statement[:80]}")
+        found = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;$", statement, re.S)
+        if not found:
+            continue
+        master, name, connections = found.groups()
+        name = plain(name)
+        netlist.masters[name] = master
+        netlist.cells[name] = {}
+        for pin, value in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\}|\\\S+\s|[^()\s])*)\s*\)", connections):
+            value = value.strip()
+            if not value:
+                continue
+            if value.startswith("{"):
+                members = [plain(member.strip()) for member in value[1:-1].split(",")]
+                for index, member in enumerate(members):
+                    netlist.cells[name][f"{pin}[{len(members) - 1 - index}]"] = member
+            else:
+                netlist.cells[name][pin] = plain(value)
+    return netlist
+
+
+def read_start(path):
+    """The routed start: cells with places, their pins, and the ports."""
+    netlist = Netlist("start")
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "cell":
+                _, name, master, x, y, status = fields
+                netlist.masters[name] = master
+                netlist.cells[name] = {}
+                netlist.places[name] = (int(x), int(y), status)
+            elif fields[0] == "pin":
+                _, name, pin, net = fields
+                netlist.cells[name][pin] = net
+            elif fields[0] == "port":
+                _, port, net, direction = fields
+                netlist.ports[port] = direction.lower()
+                netlist.port_nets[port] = net
+            elif fields[0] == "net":
+                netlist.kinds[fields[1]] = fields[2]
+    return netlist
+
+
+def unescaped(name):
+    return name.replace("\\", "")
+
+
+# ============================================================================
+# Cut points and simulation
+# ============================================================================
+
+def flop_output(cell, pin, value):
+    """Output pin of a flop whose D held value, scan held off."""
+    variables, next_state = cell.state
+    names = {pin_name: 0 for pin_name in cell.inputs}
+    names["D"] = value
+    state = evaluate(next_state, names)
+    return evaluate(cell.outputs[pin], {variables[0]: state, variables[1]: MASK ^ state})
+
+
+def evaluate(node, values):
+    kind = node[0]
+    if kind == "var":
+        return values[node[1]]
+    if kind == "const":
+        return MASK if node[1] else 0
+    if kind == "not":
+        return MASK ^ evaluate(node[1], values)
+    left = evaluate(node[1], values)
+    right = evaluate(node[2], values)
+    return left & right if kind == "and" else left | right if kind == "or" else left ^ right
+
+
+def pattern(name):
+    """Random values of a cut point, the same in every netlist. Half the
+    words are even, the other half lean to 0 or 1 by a factor of 15."""
+    seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    value = 0
+    block = WIDTH // 8
+    for index in range(8):
+        words = generator.getrandbits(block)
+        if index >= 4:
+            extra = [generator.getrandbits(block) for _ in range(3)]
+            if generator.random() < 0.5:
+                for word in extra:
+                    words &= word
+            else:
+                for word in extra:
+                    words |= word
+        value |= words << (index * block)
+    return value
+
+
+def source_of(netlist, library, net):
+    """Name of the cut point that drives net, or None for logic."""
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return f"undriven:{netlist.tag}:{net}"
+    inst, pin = driver
+    if inst == "":
+        return f"port:{pin}"
+    cell = library[netlist.masters[inst]]
+    name = unescaped(inst)
+    if cell.kind == "flop":
+        return f"reg:{name}"
+    if cell.kind in ("macro", "gate", "latch"):
+        return f"cut:{name}/{pin}"
+    return None
+
+
+class Simulation:
+    def __init__(self, netlist, library):
+        self.netlist = netlist
+        self.library = library
+        self.values = {}
+        self.compiled = {}
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            node = self.library[master].outputs[pin]
+            self.compiled[key] = eval(f"lambda v, M: {python_of(node)}")
+        return self.compiled[key]
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = source_of(self.netlist, self.library, current)
+            if source is not None:
+                if source.startswith("reg:"):
+                    inst, pin = self.netlist.driver[current]
+                    cell = self.library[self.netlist.masters[inst]]
+                    self.values[current] = flop_output(cell, pin, pattern(source))
+                else:
+                    self.values[current] = pattern(source)
+                stack.pop()
+                continue
+            inst, pin = self.netlist.driver[current]
+            master = self.netlist.masters[inst]
+            cell = self.library[master]
+            if cell.kind == "tie":
+                self.values[current] = MASK if master.startswith("TIEHI") else 0
+                stack.pop()
+                continue
+            pending = [self.netlist.cells[inst].get(name) for name in cell.inputs]
+            missing = [item for item in pending if item is not None and item not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {name: self.values.get(self.netlist.cells[inst].get(name), 0) for name in cell.inputs}
+            self.values[current] = self.function(master, pin)(inputs, MASK)
+            stack.pop()
+        return self.values[net]
+
+
+# ============================================================================
+# Endpoints
+# ============================================================================
+
+def endpoints(netlist, library):
+    """Each endpoint's key and the net at it: data and clock pins of flops,
+    inputs of macros and clock gates, output ports."""
+    found = {}
+    for inst, pins in netlist.cells.items():
+        cell = library[netlist.masters[inst]]
+        name = unescaped(inst)
+        if cell.kind == "flop":
+            found[f"reg:{name}"] = pins.get("D")
+            found[f"clock:{name}"] = pins.get("CLK")
+        elif cell.kind in ("macro", "gate", "latch"):
+            for pin, net in pins.items():
+                if is_input(cell, pin) and not (cell.kind == "gate" and pin == "SE"):
+                    found[f"cut:{name}/{pin}"] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not port.startswith("scan_out"):
+            found[f"port:{port}"] = netlist.port_nets.get(port, port)
+    return found
+
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+class Prover:
+    """Equivalence of nets of two netlists over their shared cut points,
+    by an SMT solver."""
+
+    def __init__(self, library):
+        self.library = library
+
+    def cone(self, netlist, net, prefix, lines, declared, defined):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (prefix, current)
+            if key in defined:
+                stack.pop()
+                continue
+            source = source_of(netlist, self.library, current)
+            symbol = f"|{prefix}:{current}|"
+            if source is not None:
+                if source.startswith("reg:"):
+                    inst, pin = netlist.driver[current]
+                    cell = self.library[netlist.masters[inst]]
+                    variable = f"|{source}|"
+                    if variable not in declared:
+                        declared.add(variable)
+                        lines.append(f"(declare-const {variable} Bool)")
+                    expression = variable if flop_output(cell, pin, MASK) == MASK else f"(not {variable})"
+                else:
+                    if source.startswith("undriven:"):
+                        source = f"undriven:{prefix}:{current}"
+                    expression = f"|{source}|"
+                    if expression not in declared:
+                        declared.add(expression)
+                        lines.append(f"(declare-const {expression} Bool)")
+                lines.append(f"(define-fun {symbol} () Bool {expression})")
+                defined.add(key)
+                stack.pop()
+                continue
+            inst, pin = netlist.driver[current]
+            master = netlist.masters[inst]
+            cell = self.library[master]
+            if cell.kind == "tie":
+                lines.append(f"(define-fun {symbol} () Bool {'true' if master.startswith('TIEHI') else 'false'})")
+                defined.add(key)
+                stack.pop()
+                continue
+            nets = {name: netlist.cells[inst].get(name) for name in cell.inputs}
+            missing = [item for item in nets.values() if item is not None and (prefix, item) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            names = {name: (f"|{prefix}:{item}|" if item is not None else "false") for name, item in nets.items()}
+            lines.append(f"(define-fun {symbol} () Bool {smt_of(cell.outputs[pin], names)})")
+            defined.add(key)
+            stack.pop()
+        return f"|{prefix}:{net}|"
+
+    def equal(self, pairs):
+        """pairs: (netlist, net, netlist, net, inverted). True where proved
+        equal, False where a difference exists."""
+        if not pairs:
+            return []
+        lines = ["(set-option :produce-models false)"]
+        declared = set()
+        defined = set()
+        checks = []
+        for first, first_net, second, second_net, inverted in pairs:
+            left = self.cone(first, first_net, first.tag, lines, declared, defined)
+            right = self.cone(second, second_net, second.tag, lines, declared, defined)
+            right = f"(not {right})" if inverted else right
+            checks.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+        with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+            handle.write("\n".join(lines + checks) + "\n")
+            path = handle.name
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True, timeout=3600)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(answer not in ("sat", "unsat") for answer in answers):
+            raise SystemExit(f"solver answered {result.stdout[:200]!r} {result.stderr[:200]!r}")
+        return [answer == "unsat" for answer in answers]
+
+    def equal_all(self, pairs, threads):
+        if not pairs:
+            return []
+        count = max(1, min(threads, len(pairs) // 200 + 1))
+        batches = [pairs[index::count] for index in range(count)]
+        with ThreadPoolExecutor(count) as pool:
+            answers = list(pool.map(self.equal, batches))
+        results = [None] * len(pairs)
+        for index, batch_answers in enumerate(answers):
+            for position, answer in enumerate(batch_answers):
+                results[index + position * count] = answer
+        return results
+
+
+# ============================================================================
+# Change between the two syntheses
+# ============================================================================
+
+def clock_root(netlist, library, net):
+    """The port or clock gate behind a clock net, through repeaters."""
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None
+        inst, pin = driver
+        if inst == "":
+            return f"port:{pin}"
+        master = netlist.masters[inst]
+        if library[master].kind == "gate":
+            return f"gate:{unescaped(inst)}"
+        if not (REPEATER.match(master) or INVERTER.match(master)):
+            return None
+        net = netlist.cells[inst].get("A")
+    return None
+
+
+def clock_domain(netlist, library, root):
+    """The clock port of a root, through clock gates."""
+    while root is not None and root.startswith("gate:"):
+        inst = netlist.by_plain[root[5:]]
+        root = clock_root(netlist, library, netlist.cells[inst].get("CLK"))
+    return root
+
+
+def compare(old, new, library, prover, threads):
+    old_simulation = Simulation(old, library)
+    new_simulation = Simulation(new, library)
+    old_ends = endpoints(old, library)
+    new_ends = endpoints(new, library)
+    added = sorted(key for key in new_ends if key not in old_ends and key.startswith("reg:"))
+    removed = sorted(key for key in old_ends if key not in new_ends and key.startswith("reg:"))
+    changed = []
+    alike = []
+    for key, net in sorted(new_ends.items()):
+        if key not in old_ends:
+            continue
+        old_net = old_ends[key]
+        if net is None or old_net is None:
+            if (net is None) != (old_net is None):
+                changed.append(key)
+        elif key.startswith("clock:"):
+            if clock_root(new, library, net) != clock_root(old, library, old_net):
+                changed.append(key)
+        elif new_simulation.value(net) != old_simulation.value(old_net):
+            changed.append(key)
+        else:
+            alike.append(key)
+    proofs = prover.equal_all([(old, old_ends[key], new, new_ends[key], False) for key in alike], threads)
+    proved = sum(proofs)
+    changed += [key for key, equal in zip(alike, proofs) if not equal]
+    return sorted(changed), added, removed, proved, new_simulation
+
+
+# ============================================================================
+# Edits on the start
+# ============================================================================
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+class Patch:
+    def __init__(self, new, start, library, prover, threads):
+        self.new = new
+        self.start = start
+        self.library = library
+        self.prover = prover
+        self.threads = threads
+        self.resolved = {}
+        self.cells = {}
+        self.nets = []
+        self.reconnects = []
+        self.counts = defaultdict(int)
+        self.notes = []
+
+        self.simulation = Simulation(start, library)
+        self.index = defaultdict(list)
+        for net, (inst, pin) in start.driver.items():
+            if start.kinds.get(net, "SIGNAL") != "SIGNAL":
+                continue
+            if inst and library[start.masters[inst]].kind == "gate":
+                continue
+            self.index[self.simulation.value(net)].append(net)
+
+    # Names of new objects
+    def net_name(self, net):
+        return f"{PREFIX}net_{net.strip('_')}".replace("[", "_").replace("]", "")
+
+    def add_cell(self, name, master, kind, pins):
+        self.cells[name] = {"master": master, "kind": kind, "pins": pins}
+        self.counts[kind] += 1
+
+    def add_net(self, name):
+        self.nets.append(name)
+        return ("net", name)
+
+    # Nets of the new synthesis, as nets of the start or new ones
+    def resolve(self, wanted, new_simulation):
+        pending = set(wanted)
+        while pending:
+            frontier = sorted(net for net in pending if net not in self.resolved)
+            pending = set()
+            candidates = {}
+            pairs = []
+            for net in frontier:
+                driver = self.new.driver.get(net)
+                if driver and driver[0] and self.library[self.new.masters[driver[0]]].kind == "tie":
+                    candidates[net] = []
+                    continue
+                value = new_simulation.value(net)
+                found = [(item, False) for item in self.index.get(value, [])]
+                found += [(item, True) for item in self.index.get(MASK ^ value, [])]
+                found.sort(key=lambda item: (item[1], self.delayed(item[0])))
+                candidates[net] = found[:40]
+                pairs += [(self.new, net, self.start, item, inverted) for item, inverted in candidates[net]]
+            proofs = iter(self.prover.equal_all(pairs, self.threads))
+            for net in frontier:
+                good = [candidate for candidate in candidates[net] if next(proofs)]
+                direct = [item for item, inverted in good if not inverted]
+                if direct:
+                    self.resolved[net] = ("tap", direct)
+                elif good:
+                    name = f"{self.net_name(net)}_inverted"
+                    self.add_cell(f"{PREFIX}inverter_{net.strip('_')}", "INVx1_ASAP7_75t_R", "logic",
+                                  {"A": ("tap", [item for item, _ in good]), "Y": self.add_net(name)})
+                    self.resolved[net] = ("net", name)
+                else:
+                    pending |= self.build(net)
+        return self.resolved
+
+    def delayed(self, net):
+        inst, _ = self.start.driver[net]
+        return bool(inst) and bool(DELAY_CELL.match(self.start.masters[inst]))
+
+    def build(self, net):
+        """The cell of the new synthesis that drives net, added to the start.
+        Returns the nets its inputs need."""
+        inst, _ = self.new.driver[net]
+        if inst == "":
+            raise SystemExit(f"port net {net} has no partner in the start")
+        master = self.new.masters[inst]
+        cell = self.library[master]
+        pins = {}
+        for pin in cell.outputs:
+            output = self.new.cells[inst].get(pin)
+            if output is not None and output not in self.resolved:
+                name = self.net_name(output)
+                pins[pin] = self.add_net(name)
+                self.resolved[output] = ("net", name)
+        inputs = {pin: self.new.cells[inst].get(pin) for pin in cell.inputs}
+        name = unescaped(inst)
+        if cell.kind == "flop":
+            found = PLAIN_FLOP.match(master)
+            if not found:
+                raise SystemExit(f"new register {name} is a {master}")
+            master = f"SDFHx1_ASAP7_75t_{found.group(1)}"
+            pins["D"] = ("new", inputs["D"])
+            pins["CLK"] = ("clock", clock_root(self.new, self.library, inputs["CLK"]))
+            self.add_cell(name, master, "flop", pins)
+            return {inputs["D"]}
+        if cell.kind == "tie":
+            self.add_cell(f"{PREFIX}cell_{name.strip('_')}", master, "tie", pins)
+            return set()
+        if cell.kind != "comb":
+            raise SystemExit(f"{name} ({master}) has no partner in the start")
+        for pin, item in inputs.items():
+            pins[pin] = ("new", item)
+        self.add_cell(f"{PREFIX}cell_{name.strip('_')}", master, "logic", pins)
+        return {item for item in inputs.values() if item is not None}
+
+    def target(self, item):
+        """A pin's connection once its new net is resolved."""
+        if item[0] != "new":
+            return item
+        return self.resolved[item[1]]
+
+    # ------------------------------------------------------------------------
+    # Places, taps, clocks and scan
+    # ------------------------------------------------------------------------
+
+    def reach(self, net, point):
+        """Distance from point to the nearest pin of a start net."""
+        best = math.inf
+        inst, _ = self.start.driver.get(net, ("", ""))
+        members = [inst] + [load for load, _ in self.start.loads.get(net, [])]
+        for member in members:
+            if member in self.start.places:
+                best = min(best, distance(self.start.places[member][:2], point))
+        if self.delayed(net):
+            best += 50000
+        return best
+
+    def nearest(self, nets, point):
+        return min(nets, key=lambda net: (self.reach(net, point), net))
+
+    def place(self):
+        places = self.start.places
+        producer = {}
+        for name, cell in self.cells.items():
+            for pin, item in cell["pins"].items():
+                if item[0] == "net" and pin in self.library[cell["master"]].outputs:
+                    producer[item[1]] = name
+        anchors = defaultdict(list)
+        links = defaultdict(list)
+        for name, cell in self.cells.items():
+            for pin, item in cell["pins"].items():
+                item = self.target(item)
+                if item[0] == "tap":
+                    drivers = [self.start.driver[net][0] for net in item[1]]
+                    sources = [inst for inst in drivers if inst and not REPEATER.match(self.start.masters[inst])
+                               and not INVERTER.match(self.start.masters[inst])]
+                    if len(sources) == 1:
+                        anchors[name].append(places[sources[0]][:2])
+                elif item[0] == "net" and item[1] in producer and producer[item[1]] != name:
+                    links[name].append(producer[item[1]])
+                    links[producer[item[1]]].append(name)
+        for inst, pin, item in self.reconnects:
+            item = self.target(item)
+            if item[0] == "net" and item[1] in producer:
+                anchors[producer[item[1]]] += [places[inst][:2]] * 2
+
+        # A new register is drawn to the middle of its own unit's registers
+        # as well, so that each copy of a field sits with its own block
+        for name, cell in self.cells.items():
+            if cell["kind"] != "flop":
+                continue
+            unit = re.split(r"[\[$]", name)[0].rsplit(".", 1)[0] + "."
+            members = sorted(places[inst][:2] for inst in self.start.cells
+                             if unescaped(inst).startswith(unit) and SCAN_FLOP.match(self.start.masters[inst]))
+            if members:
+                middle = (sorted(p[0] for p in members)[len(members) // 2],
+                          sorted(p[1] for p in members)[len(members) // 2])
+                anchors[name] += [middle] * 4
+        everything = [point for points in anchors.values() for point in points]
+        middle = (sum(p[0] for p in everything) / len(everything), sum(p[1] for p in everything) / len(everything))
+        self.places = {}
+        for name in self.cells:
+            points = anchors[name] or [middle]
+            self.places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        for _ in range(200):
+            for name in sorted(self.cells):
+                points = anchors[name] + [self.places[other] for other in links[name]]
+                if points:
+                    self.places[name] = (sum(p[0] for p in points) / len(points),
+                                         sum(p[1] for p in points) / len(points))
+        self.places = {name: (int(x), int(y)) for name, (x, y) in self.places.items()}
+
+    def choose_taps(self):
+        for name, cell in self.cells.items():
+            for pin, item in cell["pins"].items():
+                item = self.target(item)
+                if item[0] == "tap":
+                    item = ("net", self.nearest(item[1], self.places[name]))
+                cell["pins"][pin] = item
+        for index, (inst, pin, item) in enumerate(self.reconnects):
+            item = self.target(item)
+            if item[0] == "tap":
+                item = ("net", self.nearest(item[1], self.start.places[inst][:2]))
+            self.reconnects[index] = (inst, pin, item)
+
+    def scan(self):
+        start = self.start
+        library = self.library
+        flops = [inst for inst, master in start.masters.items() if SCAN_FLOP.match(master)]
+        roots = {inst: clock_root(start, library, start.cells[inst].get("CLK")) for inst in flops}
+        domains = {inst: clock_domain(start, library, root) for inst, root in roots.items()}
+        scan_inputs = {inst: start.cells[inst].get("SI") for inst in flops}
+
+        leaves = {}
+        for inst in flops:
+            net = start.cells[inst].get("SE")
+            driver = start.driver.get(net, ("", ""))[0]
+            found = re.match(r"INVx(\d+)_", start.masters.get(driver, ""))
+            if found and int(found.group(1)) >= 2:
+                leaves[net] = [start.places[driver][:2], len(start.loads[net]), driver]
+        self.scan_notes = []
+        self.clock_notes = []
+
+        for name in sorted(name for name, cell in self.cells.items() if cell["kind"] == "flop"):
+            cell = self.cells[name]
+            point = self.places[name]
+            root = cell["pins"]["CLK"][1]
+            domain = clock_domain(self.new, library, root)
+            same_root = [inst for inst in flops if roots[inst] == root]
+            if not same_root:
+                raise SystemExit(f"no flop of the start is clocked from {root}, as {name} is")
+            neighbour = min(same_root, key=lambda inst: (distance(start.places[inst][:2], point), inst))
+            cell["pins"]["CLK"] = ("net", start.cells[neighbour]["CLK"])
+            self.clock_notes.append((name, start.cells[neighbour]["CLK"], unescaped(neighbour)))
+
+            # Chain: the new flop goes in front of its nearest flop of the
+            # same clock that is not a synchronizer's second stage
+            followers = [inst for inst in flops if domains[inst] == domain and "stage2_q" not in inst]
+            follower = min(followers, key=lambda inst: (distance(start.places[inst][:2], point), inst))
+            output = cell["pins"]["QN"][1]
+            cell["pins"]["SI"] = ("net", scan_inputs[follower])
+            self.reconnects.append((follower, "SI", ("net", output)))
+            scan_inputs[follower] = output
+
+            # Test enable by the rule for new SE pins
+            usable = [net for net, (place, loads, _) in leaves.items() if loads + 1 <= SE_FANOUT]
+            leaf = min(usable, key=lambda net: (distance(leaves[net][0], point), net))
+            if distance(leaves[leaf][0], point) > 20000:
+                pair = f"{PREFIX}scan_enable_{len(self.scan_notes)}"
+                self.add_cell(f"{pair}_first", SE_INVERTER, "scan",
+                              {"A": ("net", leaf), "Y": self.add_net(f"{pair}_inverted")})
+                self.add_cell(f"{pair}_second", SE_INVERTER, "scan",
+                              {"A": ("net", f"{pair}_inverted"), "Y": self.add_net(f"{pair}_net")})
+                self.places[f"{pair}_first"] = point
+                self.places[f"{pair}_second"] = point
+                leaves[leaf][1] += 1
+                leaves[f"{pair}_net"] = [point, 0, f"{pair}_second"]
+                leaf = f"{pair}_net"
+            cell["pins"]["SE"] = ("net", leaf)
+            leaves[leaf][1] += 1
+            self.scan_notes.append((name, domain, unescaped(follower), leaf, leaves[leaf][2]))
+        self.leaves = leaves
+
+    # ------------------------------------------------------------------------
+    # Logic the change leaves without loads
+    # ------------------------------------------------------------------------
+
+    def unloaded(self):
+        start = self.start
+        loads = {net: set(items) for net, items in start.loads.items()}
+        for inst, pin, _ in self.reconnects:
+            net = start.cells[inst].get(pin)
+            if net in loads:
+                loads[net].discard((inst, pin))
+        dead = set()
+        changed = True
+        while changed:
+            changed = False
+            for inst, pins in start.cells.items():
+                if inst in dead:
+                    continue
+                cell = self.library[start.masters[inst]]
+                if cell.kind not in ("comb",) or not cell.outputs:
+                    continue
+                outputs = [net for pin, net in pins.items() if is_output(cell, pin)]
+                if outputs and all(not loads.get(net) for net in outputs):
+                    dead.add(inst)
+                    changed = True
+                    for pin, net in pins.items():
+                        if is_input(cell, pin) and net in loads:
+                            loads[net].discard((inst, pin))
+        return sorted(dead - {inst for inst in start.cells if not any(
+            is_output(self.library[start.masters[inst]], pin) for pin in start.cells[inst])})
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    old = read_verilog(args.old, "old")
+    new = read_verilog(args.new, "new")
+    start = read_start(args.start)
+    wanted = set(old.masters.values()) | set(new.masters.values()) | set(start.masters.values())
+    wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER}
+    wanted |= {f"SDFHx1_ASAP7_75t_{vt}" for vt in ("R", "L", "SL")}
+    library = read_liberty(args.liberty, wanted)
+    for netlist in (old, new, start):
+        netlist.index(library)
+    prover = Prover(library)
+
+    # Endpoints whose logic changed, and registers added or removed
+    changed, added, removed, proved, new_simulation = compare(old, new, library, prover, args.threads)
+    report = open(args.report, "w")
+    report.write(f"endpoints proved unchanged: {proved}\n")
+    report.write(f"endpoints changed: {len(changed)}\n")
+    for key in changed:
+        report.write(f"  changed {key}\n")
+    report.write(f"registers added: {len(added)}\n")
+    for key in added:
+        report.write(f"  added {key[4:]}\n")
+    report.write(f"registers removed: {len(removed)}\n")
+    for key in removed:
+        report.write(f"  removed {key[4:]} (left in place)\n")
+    renamed = {key.split("$")[0] for key in added} & {key.split("$")[0] for key in removed}
+    if renamed:
+        raise SystemExit(f"registers renamed by the change: {', '.join(sorted(renamed))}")
+
+    # Nets of the new logic, and where the changed endpoints connect
+    new_ends = endpoints(new, library)
+    patch = Patch(new, start, library, prover, args.threads)
+    wanted_nets = []
+    for key in changed:
+        kind, _, name = key.partition(":")
+        if kind == "reg":
+            inst, pin = start.by_plain.get(name), "D"
+        elif kind == "cut":
+            inst_name, pin = name.rsplit("/", 1)
+            inst = start.by_plain.get(inst_name)
+        else:
+            raise SystemExit(f"{key} changed, which the edits do not cover")
+        if inst is None:
+            raise SystemExit(f"{key} has no cell in the start")
+        patch.reconnects.append((inst, pin, ("new", new_ends[key])))
+        wanted_nets.append(new_ends[key])
+    for key in added:
+        wanted_nets.append(new.cells[new.by_plain[key[4:]]]["QN"])
+    patch.resolve(wanted_nets, new_simulation)
+    for key in added:
+        if key[4:] not in patch.cells:
+            raise SystemExit(f"new register {key[4:]} matches logic of the start")
+    patch.place()
+    patch.choose_taps()
+    patch.scan()
+
+    # Edits
+    with open(args.edits, "w") as edits:
+        for net in patch.nets:
+            edits.write(f"net\t{net}\n")
+        for name, cell in sorted(patch.cells.items()):
+            x, y = patch.places[name]
+            edits.write(f"cell\t{odb_name(name)}\t{cell['master']}\t{x}\t{y}\t{cell['kind']}\n")
+        for name, cell in sorted(patch.cells.items()):
+            for pin, item in sorted(cell["pins"].items()):
+                edits.write(f"pin\t{odb_name(name)}\t{pin}\t{item[1]}\n")
+        final = {}
+        for inst, pin, item in patch.reconnects:
+            final[(inst, pin)] = item[1]
+        for (inst, pin), net in final.items():
+            edits.write(f"pin\t{inst}\t{pin}\t{net}\n")
+
+    taps = sum(1 for cell in patch.cells.values() for item in cell["pins"].values()
+               if item[0] == "net" and item[1] not in patch.nets)
+    report.write(f"cells added: {len(patch.cells)}\n")
+    for kind in ("logic", "flop", "tie", "scan"):
+        report.write(f"  {kind}: {patch.counts[kind]}\n")
+    report.write(f"pins on nets of the start: {taps}\n")
+    report.write(f"pins moved on cells of the start: {len(patch.reconnects)}\n")
+    for inst, pin, item in patch.reconnects:
+        report.write(f"  {unescaped(inst)}/{pin} to {item[1]}\n")
+    for name, net, neighbour in patch.clock_notes:
+        report.write(f"clock {name}: {net}, the leaf of {neighbour}\n")
+    for name, domain, follower, leaf, driver in patch.scan_notes:
+        report.write(f"scan {name}: {domain[5:]} chain, in front of {follower}; "
+                     f"SE from {unescaped(driver)} ({patch.cells[driver]['master'] if driver in patch.cells else start.masters[driver]}), "
+                     f"{patch.leaves[leaf][1]} loads on {leaf}\n")
+    dead = patch.unloaded()
+    report.write(f"cells of the start left without loads: {len(dead)}\n")
+    for inst in dead:
+        report.write(f"  unloaded {unescaped(inst)} ({start.masters[inst]})\n")
+    report.close()
+    print(open(args.report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()
