@@ -18,6 +18,7 @@ set edge_distance      14.0
 set band_height        30.0
 set halo               {1.08 0.27}
 set scan_en_fanout     32
+set spare_prefix       spare_
 set clk_chains         7
 set pclk_chains        1
 set chain_spread       0.10
@@ -513,15 +514,54 @@ proc ports_through_buffers {net} {
 }
 
 set flops {}
+set spares {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} {
         fail "flop [$inst getName] is $master, not a scan flop"
     } elseif {[string match SDFHx1_* $master]} {
-        lappend flops $inst
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend flops $inst
+        }
     }
 }
 puts "scan flops: [llength $flops]"
+
+# Spare flops join no chain and no clock tree. Each of their inputs must be
+# held by a tie cell and QN must stay open, so a functional flop named like a
+# spare fails here.
+proc tied {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set ties 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {![regexp {^TIE(LO|HI)x} [[[$iterm getInst] getMaster] getName]]} {
+                return 0
+            }
+            incr ties
+        }
+    }
+    return [expr {$ties > 0}]
+}
+
+foreach inst $spares {
+    foreach pin {CLK D SE SI} {
+        if {![tied [[$inst findITerm $pin] getNet]]} {
+            fail "spare flop [$inst getName] has $pin not tied"
+        }
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        fail "spare flop [$inst getName] drives [$net getName]"
+    }
+}
+if {[llength $spares]} {
+    puts "spare flops: [llength $spares], counted apart"
+}
 
 # scan_en on a buffer tree to every test enable
 lassign [loads_through_buffers [[$block findBTerm scan_en] getNet]] loads widest
@@ -561,6 +601,9 @@ if {$stage eq "place"} {
                 }
             }
             if {$next eq ""} break
+            if {[string match ${spare_prefix}* [$next getName]]} {
+                fail "spare flop [$next getName] is on chain $chain"
+            }
             if {[dict exists $on_chain [$next getName]]} {
                 fail "flop [$next getName] is on chain $chain and chain [dict get $on_chain [$next getName]]"
                 break
@@ -584,8 +627,9 @@ if {$stage eq "place"} {
         puts "chain $chain ($domain): $length flops"
         dict lappend lengths $domain $length
     }
-    if {[dict size $on_chain] != [llength $flops]} {
-        fail "[expr {[llength $flops] - [dict size $on_chain]}] scan flops are on no chain"
+    set chained [llength [lsearch -all -not -glob [dict keys $on_chain] ${spare_prefix}*]]
+    if {$chained != [llength $flops]} {
+        fail "[expr {[llength $flops] - $chained}] scan flops are on no chain"
     }
     set clk_lengths [dict get $lengths clk]
     set longest  [tcl::mathfunc::max {*}$clk_lengths]

@@ -2,11 +2,14 @@
 # scan_chains.py : scan chain lengths and polarity from a netlist
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/scan_chains.py NETLIST PLUSARGS [BROKEN]
+#        python3 scripts/scan_chains.py --spoil renamed|untied NETLIST OUT
 #
 # Follows each chain from scan_in[i] to scan_out[i] through buffers and
 # inverters, writes its length and polarity as plusargs of the shift bench,
 # and with BROKEN also writes a copy of the netlist in which two flops of
-# chain 3 have swapped their scan inputs.
+# chain 3 have swapped their scan inputs. Spare flops, named with the spare
+# prefix, are counted apart. --spoil writes a copy that must fail: a flop of
+# chain 3 renamed with the prefix, or a spare flop's SE left open.
 import re
 import sys
 
@@ -19,6 +22,10 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
 BROKEN_CHAIN = 3
 BROKEN_POSITIONS = (100, 110)
+
+SPARE_PREFIX = "spare_"
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
+TIE = re.compile(r"TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
 
 
 def read_netlist(path):
@@ -59,6 +66,28 @@ def next_stage(net, cells, loads):
     return reached
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith(SPARE_PREFIX)
+
+
+def check_spares(text, cells, loads):
+    """Spare flops: every input on a net driven by a tie cell, QN open"""
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
+    spares = [name for name, (master, _, _, _) in cells.items() if SCAN_FLOP.match(master) and is_spare(name)]
+    for name in spares:
+        pins = cells[name][1]
+        for pin in SPARE_INPUTS:
+            net = pins.get(pin, "")
+            ties = [load for load, tie_pin in loads.get(net, [])
+                    if TIE.match(cells[load][0]) and tie_pin in ("L", "H")]
+            if not net or not ties:
+                raise SystemExit(f"spare flop {name.lstrip(chr(92))}: {pin} is not tied")
+        net = pins.get("QN", "")
+        if net and (len(loads.get(net, [])) > 1 or net.split("[")[0] in ports):
+            raise SystemExit(f"spare flop {name.lstrip(chr(92))}: QN drives {net}")
+    return spares
+
+
 def trace(index, cells, loads):
     flops = []
     inversions = 0
@@ -76,6 +105,8 @@ def trace(index, cells, loads):
             return flops, inversions
         if name in flops:
             raise SystemExit(f"chain {index} loops at {name}")
+        if is_spare(name):
+            raise SystemExit(f"chain {index}: spare flop {name.lstrip(chr(92))} is on the chain")
         flops.append(name)
         inversions += 1
         net = cells[name][1]["QN"]
@@ -95,9 +126,38 @@ def swap_scan_inputs(text, cells, first, second):
     return text
 
 
+def spoil(kind, netlist, out):
+    text, cells, loads = read_netlist(netlist)
+    if kind == "renamed":
+        name = trace(BROKEN_CHAIN, cells, loads)[0][BROKEN_POSITIONS[0]]
+        renamed = "\\" + SPARE_PREFIX + name[1:] if name.startswith("\\") else SPARE_PREFIX + name
+        text, count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(name) + r"(\s)", lambda found: found.group(1) + renamed
+                              + found.group(2), text, count=1)
+        print(f"spoiled: {name.lstrip(chr(92))} renamed {renamed.lstrip(chr(92))}")
+    elif kind == "untied":
+        spares = sorted(name for name, (master, _, _, _) in cells.items() if SCAN_FLOP.match(master) and is_spare(name))
+        if not spares:
+            raise SystemExit("no spare flop to untie")
+        name = spares[0]
+        _, pins, start, end = cells[name]
+        body = re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE()", text[start:end])
+        text, count = text[:start] + body + text[end:], 1
+        print(f"spoiled: {name.lstrip(chr(92))} SE left open")
+    else:
+        raise SystemExit(f"unknown spoil {kind}")
+    if count != 1:
+        raise SystemExit(f"spoil {kind} changed nothing")
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
 def main():
+    if sys.argv[1] == "--spoil":
+        spoil(*sys.argv[2:5])
+        return
     netlist, plusargs = sys.argv[1], sys.argv[2]
     text, cells, loads = read_netlist(netlist)
+    spares = check_spares(text, cells, loads)
 
     chains = []
     for index in range(CHAINS):
@@ -109,8 +169,10 @@ def main():
             handle.write(f"+length{index}={len(flops)} +invert{index}={inversions % 2}\n")
 
     on_chains = sum(len(flops) for flops in chains)
-    scan_flops = sum(1 for master, _, _, _ in cells.values() if SCAN_FLOP.match(master))
+    scan_flops = sum(1 for master, _, _, _ in cells.values() if SCAN_FLOP.match(master)) - len(spares)
     print(f"scan flops: {scan_flops}, on chains: {on_chains}")
+    if spares:
+        print(f"spare flops: {len(spares)}, counted apart")
     if on_chains != scan_flops:
         raise SystemExit(f"{scan_flops - on_chains} scan flops are on no chain")
 
