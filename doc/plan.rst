@@ -499,7 +499,144 @@ drivers and column rules are given in the closure record of runs 052 to 064.
 With the outline fixed, the starting utilization follows the grade's
 netlist, and is 53.4%.
 
-6.5 Power grid
+6.5 Spare cells
+---------------
+
+Release 2.1 reopens the base layers, so its ECO also places groups of spare
+cells for later fixes in metal only. Each group holds a fixed mix of small
+gates and one scan flop, with its inputs tied low and its outputs open. The
+groups stand on a grid over the standard-cell area outside the register
+columns and the macro halos. ``flow/spare_cells.tcl`` places them and
+``scripts/spare_report.py`` reports them.
+
+6.5.1 Count and mix
+^^^^^^^^^^^^^^^^^^^
+
+One percent of release 2.0's 53,280 placed cells is 533. The grid of
+section 6.5.3 has 71 groups, so each group holds nine spare cells and a tie
+cell. That makes 639 spare cells (1.2%) and 710 cells in all, 81.8 um2,
+which raises the placed utilization by 0.35% of the core. The mix of a
+group is given in the next table.
+
+==========  =====  ================================================================
+Cell        Count  Use in a fix
+==========  =====  ================================================================
+INVx2       2      an inversion, the select of a multiplexer, drive for a long detour
+NAND2x1     1      a term added to or taken from an enable
+NOR2x1      1      the same in the other polarity
+AOI21x1     1      an and-or term in one stage
+OAI21x1     1      an or-and term in one stage
+AOI22x1     1      a 2:1 multiplexer with one of the inverters
+BUFx2       1      a net that the fix lengthens, buffered again
+SDFHx1      1      a missing register stage or state bit
+TIELOx1     1      holds every input of the group low
+==========  =====  ================================================================
+
+The kit has no multiplexer cell, so the AOI22 and an inverter stand in for
+one. Every cell is RVT, the threshold of most of the design, because a
+metal fix cannot change a cell's implant. The gates have drive 1, the
+smallest that the flow uses. The inverters have drive 2 so that they can
+drive the wire of a detour, and so that one can serve as the ``scan_en``
+leaf inverter that a new flop's SE pin needs.
+
+6.5.2 Ties, names and spare flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each group has one TIELOx1, whose net holds every input of the group at 0,
+the flop's CLK, D, SE and SI included. Every output is left open. With every
+input low the spare flop's clock stays at rest and its SE at its functional
+value, and each gate's output has a known static value. The tie net has 22
+pins, and a group spans at most 3.5 um by 3.3 um, so a fix cuts one input
+from a short net in metal.
+
+Every spare cell and tie net carries the prefix ``spare_`` and the group's
+grid column and row, as the next table gives.
+
+==========  ==================  ===================
+Object      Name                Example
+==========  ==================  ===================
+Cell        spare_CC_R_KIND     ``spare_04_3_nand2``
+Tie cell    spare_CC_R_tie      ``spare_04_3_tie``
+Tie net     spare_CC_R_low      ``spare_04_3_low``
+==========  ==================  ===================
+
+The kinds are inv0, inv1, nand2, nor2, aoi21, oai21, aoi22, buf and flop.
+
+The spare flops join no scan chain, and the scan shift check and the
+floorplan check count them apart by the prefix. A spare flop on a chain would
+be a sink of the frozen clock trees, with a clock leaf, an exception in the
+frozen table and a chain stitched again, for a cell that does nothing until a
+fix uses it. Both checks require each flop named ``spare_`` to have CLK, D,
+SE and SI driven by a tie cell and QN open. Every other scan flop must be on
+a chain and reach ``scan_en`` exactly as before, so a functional flop given
+the prefix fails both checks.
+
+6.5.3 Grid and distance
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal fix runs a signal from its net to a spare cell and from the cell back
+to the load, and each leg is as long as the distance to the nearest group.
+Each leg is given 5% of the 833 ps period at SS (41.7 ps), so the detour
+costs at most a tenth of the period beyond the spare cell's own delay. The
+next table gives the delay that each um of M4 adds behind each driver, and
+the longest leg within 41.7 ps. The figures follow the method of the bus
+plan's section 5: the SS tables of the RVT cells at a 40 ps input slew, the
+kit's M4 values, the Elmore delay of the wire and the 5% late derate, here
+with a NAND2x1 input (0.92 fF) as the load.
+
+=====================  ===========  ===========
+Driver                 Added delay  Longest leg
+=====================  ===========  ===========
+INVx1, a net's driver  1.55 ps/um   29.0 um
+INVx2                  1.00 ps/um   49.5 um
+NAND2x1                1.42 ps/um   30.1 um
+NOR2x1                 1.33 ps/um   30.6 um
+AOI21x1                1.45 ps/um   29.6 um
+OAI21x1                1.38 ps/um   30.2 um
+AOI22x1                1.36 ps/um   30.4 um
+BUFx2                  0.68 ps/um   56.6 um
+SDFHx1 (QN)            1.98 ps/um   25.3 um
+=====================  ===========  ===========
+
+The flop sets the bound. Every point of the standard-cell rows must lie within
+25 um of a group, measured to the group's farthest cell, so that every cell
+of the mix is within that distance.
+
+The grid's columns stand half the pitch of the macro pairs apart (16.704 um),
+from the middle of the west end channel (12.64 um), so every channel between
+macro pairs holds one column of groups. Seven rows divide the core height
+(15.506 um, from 9.91 um). On a full grid the worst distance would be
+(16.70 + 15.51) / 2 = 16.1 um. Of the 91 points, 20 lie over a macro and hold
+no group. Nine points fall in a register column and move out across its
+nearest edge, so their neighbours must reach into the column, and the worst
+point lies there. Six rows would leave about 24 um from the middle of the
+centre column to the nearest grid point, too near the bound once a group's
+cells spread around it. With the 71 groups placed on a copy of release 2.0's
+routed database, the worst distance is 22.76 um, at the east edge of the
+east column (221.40, 48.73 um).
+
+6.5.4 Placement and check
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO sources ``flow/spare_cells.tcl`` once the change's own cells are
+placed, and before routing. The script puts each cell on the free site
+nearest to its group's point, outside the halos and the register columns, and
+never moves or removes a cell. It marks the spare cells and tie nets
+do-not-touch, so that later repairs leave them alone, and prints one line a
+group. A fix that uses a spare in that database clears the mark first.
+
+``make check-spares`` reports every group with its cells and centre, and the
+worst distance from the rows' centre lines to the nearest group with the
+point where it lies. It fails when a planned group is missing, a group's mix
+differs from the table, a spare cell lies in a register column or a halo, a
+spare input is not on its group's tie net, a spare output is connected, or
+the worst distance exceeds 25 um. ``make check-spares-fault`` removes group
+04_3 from one copy of the DEF and unties its flop's SE in another, and each
+must fail. ``make check-spare-flops-fault`` gives the floorplan check and the
+chain script a copy with a functional flop renamed with the prefix and a copy
+with a spare flop's SE untied, and all four must fail.
+
+6.6 Power grid
 --------------
 
 The grid has M1 and M2 rails in every row and an M8 and M9 mesh with via stacks
