@@ -40,12 +40,12 @@ $(ECO2_START)/orillia_dbc.def: $(ECO2_STAMPS)/start.in
 # Edits, placement, repair and routing
 # ============================================================================
 
-ECO2_INPUTS = $(ECO2_START)/orillia_dbc.def $(ECO2_START)/orillia_dbc.odb $(ECO2_START)/orillia_dbc_synth.v \
+ECO2_EDIT_INPUTS = $(ECO2_START)/orillia_dbc.def $(ECO2_START)/orillia_dbc.odb $(ECO2_START)/orillia_dbc_synth.v \
               $(ECO2_NETLIST) $(GRADE_SDC)_func.sdc $(GRADE_SDC)_shift.sdc $(STAGE_SCRIPTS) flow/eco2.tcl \
               scripts/eco_edits.py flow/settings_1g2.tcl $(BUS_SCRIPTS) $(wildcard flow/spare_cells.tcl)
 
 $(ECO2_STAMPS)/eco2.in: FORCE $(ECO2_START)/orillia_dbc.def $(ECO2_NETLIST)
-	@scripts/stamp.sh $@ "$(ROUTER) flow/eco2.tcl" $(ECO2_INPUTS)
+	@scripts/stamp.sh $@ "$(ROUTER) flow/eco2.tcl" $(ECO2_EDIT_INPUTS)
 
 $(ECO2_LAYOUT)/eco2.def: $(ECO2_STAMPS)/eco2.in
 	$(ECO2_ENV) FLOW_IN=$(ECO2_START)/orillia_dbc.odb ECO2_START_NETLIST=$(ECO2_START)/orillia_dbc_synth.v \
