@@ -46,7 +46,7 @@ export SYNTH_SETTINGS FLOW_SETTINGS
 # Continuous integration
 # ============================================================================
 
-ci: function ci-flow equiv early check-floorplan-fault function-1g2 ci-flow-1g2 equiv-1g2 early-1g2
+ci: function ci-flow equiv early check-floorplan-fault function-1g2 ci-flow-1g2 equiv-1g2 early-1g2 function-eco2
 
 # Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
@@ -590,3 +590,35 @@ read-views-driver-fault: $(READ_VIEWS_OUT)/block/ss_func.txt
 
 include scripts/function_1g2.mk
 include flow/views_1g2.mk
+
+# ============================================================================
+# Release 2.1: DBGCTL by ECO on release 2.0's routed database, in build/eco2
+# ============================================================================
+
+# Patched sources, their synthesis and bench, and the ECO on a copy of
+# release 2.0's final database
+include scripts/eco2_sources.mk
+include scripts/eco2_function.mk
+include flow/eco2.mk
+
+# Views of the ECO's layout by the grade's hand-off rules, with the pins held
+# to release 2.0's abstract
+ECO2_VIEWS = GRADE_FINAL=$(ECO2_DIR)/final GRADE_HANDOFF_DIR=$(ECO2_DIR)/handoff \
+             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco2.toml GRADE_VIEWS_DIR=views/1g2_eco2 GRADE_PINS=views/1g2/orillia_dbc.lef
+ECO2_VIEW_TARGETS := handoff views check-pins check-pins-fault read-views read-views-fault
+
+.PHONY: $(addsuffix -eco2,$(ECO2_VIEW_TARGETS)) signoff-eco2
+
+handoff-eco2: eco2
+
+$(addsuffix -eco2,$(ECO2_VIEW_TARGETS)):
+	@$(MAKE) --no-print-directory $(ECO2_VIEWS) $(@:-eco2=-1g2)
+
+# The project's checks on the ECO's layout and the patched RTL
+ECO2_CHECKS = CHECKS_FLOW=$(ECO2_DIR) CHECKS_DIR=build/checks_eco2 CHECKS_SDC=$(GRADE_SDC)
+
+# Release 2.1's sign-off. Its frozen check compares the layout with release
+# 2.0's, which the ECO's start copies.
+signoff-eco2: eco2
+	@$(MAKE) --no-print-directory handoff-eco2
+	$(call signoff_run,signoff/orillia_dbc_1g2_eco2.toml,build/signoff/eco2,$(ECO2_CHECKS))
