@@ -21,21 +21,7 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    localparam logic [9:0] WORD_END      = 10'h014;
  
    // ==========================================================================
-@@ -198,11 +200,12 @@
-       WORD_PORTSEL:  cross_index = IDX_PORTSEL;
-       WORD_DCCTRL:   cross_index = IDX_DCCTRL;
-       WORD_PORTSC:   cross_index = IDX_PORTSC;
-+      WORD_DBGCTL:   cross_index = IDX_DBGCTL;
-       default:       crossing    = 1'b0;
-     endcase
-   end
- 
--  assign software_owned = crossing && (cross_index <= IDX_PORTSEL);
-+  assign software_owned = crossing && ((cross_index <= IDX_PORTSEL) || (cross_index == IDX_DBGCTL));
- 
-   // ==========================================================================
-   // Software-owned copies
-@@ -218,6 +221,7 @@
+@@ -218,6 +220,7 @@
    logic [15:0] vendor_q;
    logic [31:0] ddi2_q;
    logic [1:0]  portsel_q;
@@ -43,7 +29,23 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    assign portsel_refused    = (word == WORD_PORTSEL) && dce_q;
    assign sets_dce_or_clears = ((word == WORD_DCCTRL) && ((apb_pstrb[3] && apb_pwdata[31]) ||
-@@ -247,6 +251,7 @@
+@@ -231,11 +234,15 @@
+   logic write_error;
+   logic write_accepted;
+   logic write_waits;
++  logic dbgctl_write;
++  logic dbgctl_waits;
+ 
+   assign write_access   = setup && apb_pwrite;
+   assign write_error    = !in_range || portsel_refused || (hold && sets_dce_or_clears);
+   assign write_accepted = write_access && !write_error;
+   assign write_waits    = write_accepted && crossing && engine_up;
++  assign dbgctl_write   = word == WORD_DBGCTL;
++  assign dbgctl_waits   = write_accepted && dbgctl_write && engine_up;
+ 
+   always_ff @(posedge pclk) begin
+     if (!presetn) begin
+@@ -247,6 +254,7 @@
        vendor_q   <= 16'd0;
        ddi2_q     <= 32'd0;
        portsel_q  <= 2'd0;
@@ -51,7 +53,7 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        inten_q    <= 1'b0;
      end else if (write_accepted) begin
        case (word)
-@@ -264,6 +269,7 @@
+@@ -264,6 +272,7 @@
          WORD_DDI2:     ddi2_q          <= (ddi2_q & ~mask) | (apb_pwdata & mask);
          WORD_PORTSEL:  portsel_q       <= (portsel_q & ~mask[1:0]) | (apb_pwdata[1:0] & mask[1:0]);
          WORD_INTEN:    inten_q         <= (inten_q & ~mask[0]) | (apb_pwdata[0] & mask[0]);
@@ -59,7 +61,7 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
          default: ;
        endcase
      end
-@@ -305,6 +311,7 @@
+@@ -305,6 +314,7 @@
        IDX_DCCP_HIGH:   value = dccp_q[57:26];
        IDX_DDI1:        value = {vendor_q, 8'd0, protocol_q};
        IDX_DDI2:        value = ddi2_q;
@@ -67,7 +69,45 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        default:         value = {30'd0, portsel_q};
      endcase
      return value;
-@@ -393,7 +400,8 @@
+@@ -320,6 +330,7 @@
+       WORD_PORTSC:   read_value = value_portsc;
+       WORD_INTEN:    read_value = {31'd0, inten_q};
+       WORD_DROPCNT:  read_value = {16'd0, st_dropcnt};
++      WORD_DBGCTL:   read_value = {30'd0, gap_q};
+       default: begin
+         if (software_owned) begin
+           read_value = software_value(cross_index);
+@@ -347,6 +358,7 @@
+   logic [3:0]  replay_index_q;
+   logic        send_replay;
+   logic        send_access;
++  logic        send_dbgctl;
+ 
+   // A write is busy until a status word carries its echo
+   assign busy        = write_req_q ^ st_echo;
+@@ -355,6 +367,9 @@
+   assign send_access = (write_waits || (wait_q && !sent_q)) && can_send && !replay_q;
+   assign wait_done   = wait_q && (hold || (sent_q && !busy));
+ 
++  // A waiting access holds its address, so dbgctl_write still names it
++  assign send_dbgctl = send_replay && (replay_index_q == IDX_DBGCTL) && wait_q && dbgctl_write;
++
+   always_ff @(posedge pclk) begin
+     if (!presetn || hold) begin
+       write_req_q <= 1'b0;
+@@ -383,30 +398,47 @@
+       wait_q <= 1'b0;
+       sent_q <= 1'b0;
+     end else begin
+-      if (write_waits) begin
++      if (write_waits || dbgctl_waits) begin
+         wait_q <= 1'b1;
+       end
+-      if (send_access) begin
++      if (send_access || send_dbgctl) begin
+         sent_q <= 1'b1;
+       end
+     end
    end
  
    // Every software-owned register is sent again after rst_n alone, and after
@@ -77,19 +117,48 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    always_ff @(posedge pclk) begin
      if (!presetn) begin
        replay_q       <= 1'b0;
-@@ -404,8 +412,12 @@
+       replay_index_q <= IDX_ERSTSZ;
+     end else if (hold) begin
+       replay_index_q <= IDX_ERSTSZ;
+-      if (engine_up_q || (write_accepted && software_owned)) begin
++      if (engine_up_q || (write_accepted && (software_owned || dbgctl_write))) begin
          replay_q <= 1'b1;
        end
-     end else if (send_replay) begin
+-    end else if (send_replay) begin
 -      replay_index_q <= replay_index_q + 4'd1;
-       if (replay_index_q == IDX_PORTSEL) begin
-+        replay_index_q <= IDX_DBGCTL;
-+      end else begin
-+        replay_index_q <= replay_index_q + 4'd1;
+-      if (replay_index_q == IDX_PORTSEL) begin
+-        replay_q <= 1'b0;
++    end else begin
++      if (send_replay) begin
++        if (replay_index_q == IDX_PORTSEL) begin
++          replay_index_q <= IDX_DBGCTL;
++        end else begin
++          replay_index_q <= replay_index_q + 4'd1;
++        end
++        if (replay_index_q == IDX_DBGCTL) begin
++          replay_q <= 1'b0;
++        end
 +      end
-+      if (replay_index_q == IDX_DBGCTL) begin
-         replay_q <= 1'b0;
++
++      // A DBGCTL write is sent as a replay step, so the access path to the
++      // write channel stays as it was. A replay under way sends the new value
++      // at its end, and a step that is sending the old value is repeated.
++      if (dbgctl_waits) begin
++        replay_q <= 1'b1;
++        if (!replay_q || (replay_index_q == IDX_DBGCTL)) begin
++          replay_index_q <= IDX_DBGCTL;
++        end
        end
+     end
+   end
+@@ -458,7 +490,7 @@
+       error_q    <= 1'b0;
+       irq_q      <= 1'b0;
+     end else begin
+-      response_q <= setup && !write_waits;
++      response_q <= setup && !write_waits && !dbgctl_waits;
+       error_q    <= setup && (!in_range || (apb_pwrite && write_error));
+       irq_q      <= inten_q && st_pending;
      end
 diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
