@@ -376,15 +376,17 @@ timing: $(LAYOUT_DIR)/place.def
 	@grep -h '^timing' $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log
 
 # Worst slack of the reset ports at their own clocks' registers, and of their
-# retimed copies into the other clock's synchronizer, at SS and FF in each mode
-RESET_DIR := build/checks/resets
+# retimed copies into the other clock's synchronizer, at SS and FF in each
+# mode, with the constraints and into the checks folder of the level named by
+# CHECKS_SDC and CHECKS_DIR
+RESET_DIR := $(CHECKS_DIR)/resets
 
 report-resets:
 	@$(MAKE) --no-print-directory checks-design $(CLOCK_SPEF)
 	@mkdir -p $(RESET_DIR)
 	@status=0; \
 	for corner in SS FF; do for mode in func shift; do \
-	  RESET_DEF=$(CHECKS_DEF) RESET_SPEF=$(CLOCK_SPEF) RESET_SDC=constraints/orillia_dbc_$$mode.sdc \
+	  RESET_DEF=$(CHECKS_DEF) RESET_SPEF=$(CLOCK_SPEF) RESET_SDC=$(CHECKS_SDC)_$$mode.sdc \
 	  RESET_CORNER=$$corner RESET_MODE=$$mode $(OPENROAD) scripts/reset_paths.tcl \
 	    > $(RESET_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep -E '^RESET|^reset|Error' $(RESET_DIR)/$${corner}_$$mode.log; \

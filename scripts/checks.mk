@@ -28,14 +28,28 @@ CHECKS_GRADE ?= $(patsubst orillia_dbc_%,%,$(filter orillia_dbc_%,$(notdir $(CHE
 
 # The release layout of the hold check's fault runs: release 1.0's for the
 # releases, and release 1.1's for a grade, which starts from that layout and
-# replaces it in the chip. Both have their hold repaired for the ideal edge.
+# replaces it in the chip. An ECO on the grade names release 2.0's
+# (build/1g2/flow/final). All have their hold repaired for the ideal edge.
 RELEASE_FINAL  ?= $(if $(CHECKS_GRADE),build/eco1/final,build/flow/final)
 CHECKS_RELEASE := $(CHECKS_DESIGN)/release.def
 
-CHECKS_LIST  := check-scan check-reset-x check-clocks check-hold-edges check-buses check-vt check-utilization check-layout
-CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-hold-edges-fault check-buses-fault
+# The four-state run simulates the RTL in CHECKS_RTL, and with CHECKS_GATES
+# set the final netlist as well. CHECKS_SPARES adds the spare-cell report of
+# a layout that has spare cells.
+CHECKS_RTL    ?= rtl
+CHECKS_GATES  ?=
+CHECKS_SPARES ?=
 
-.PHONY: checks checks-faults checks-design checks-force check-resets $(CHECKS_LIST) $(CHECKS_FAULT)
+# A grade's list adds the reset report at the grade's period
+CHECKS_LIST  := check-scan check-reset-x check-clocks check-hold-edges check-buses check-vt check-utilization check-layout \
+                $(if $(CHECKS_GRADE),check-resets) $(if $(CHECKS_GATES),check-reset-x-gates) \
+                $(if $(CHECKS_SPARES),check-spares)
+CHECKS_FAULT := check-scan-fault check-reset-x-fault check-clocks-fault check-hold-edges-fault check-buses-fault \
+                $(if $(CHECKS_GRADE),check-resets-fault) $(if $(CHECKS_GATES),check-reset-x-gates-fault) \
+                $(if $(CHECKS_SPARES),check-spares-fault check-spare-flops-fault)
+
+.PHONY: checks checks-faults checks-design checks-force check-resets check-resets-fault check-reset-x-gates \
+        check-reset-x-gates-fault $(CHECKS_LIST) $(CHECKS_FAULT)
 
 # ============================================================================
 # All checks
@@ -174,16 +188,19 @@ $(RESET_X_TB): scripts/reset_x_tb.sv $(CHECKS_SDC)_func.sdc
 	echo "four-state bench: clk $$period ps, rst_n held for $$edges clk edges"
 	@mv $@.part $@
 
+RESET_X_RTL := $(sort $(wildcard $(CHECKS_RTL)/*.sv))
+
 check-reset-x: $(RESET_X_TB)
+	@test -n "$(RESET_X_RTL)" || { echo "checks: no RTL in $(CHECKS_RTL)"; exit 1; }
 	@mkdir -p $(RESET_X_DIR)
-	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(sort $(wildcard rtl/*.sv)) $(RESET_BENCH) > $(RESET_X_DIR)/good.log 2>&1 \
+	$(CHECKS_FOUR_STATE) $(RESET_MODELS) $(RESET_X_RTL) $(RESET_BENCH) > $(RESET_X_DIR)/good.log 2>&1 \
 	    || (grep -E 'unknown in [1-9]|RESET-X|rror' $(RESET_X_DIR)/good.log | head -n 20; false)
 	@grep -E '^(resets|RESET-X)' $(RESET_X_DIR)/good.log
 
 # The write-wait register of the APB side loses its reset
 check-reset-x-fault: $(RESET_X_TB)
 	@mkdir -p $(RESET_X_DIR)
-	scripts/reset_fault.sh $(RESET_X_DIR)/fault_rtl
+	scripts/reset_fault.sh rtl $(CHECKS_RTL) $(RESET_X_DIR)/fault_rtl
 	@if $(CHECKS_FOUR_STATE) $(RESET_MODELS) $(RESET_X_DIR)/fault_rtl/*.sv $(RESET_BENCH) \
 	    > $(RESET_X_DIR)/fault.log 2>&1; then \
 	    echo "the four-state check passed an unreset register"; false; \
@@ -191,6 +208,86 @@ check-reset-x-fault: $(RESET_X_TB)
 	    grep -E '^apb_pready: unknown|RESET-X FAIL' $(RESET_X_DIR)/fault.log; echo "unreset register failed as it must"; \
 	else \
 	    tail -n 12 $(RESET_X_DIR)/fault.log; echo "the four-state check failed for another reason"; false; \
+	fi
+
+# ============================================================================
+# Four-state run of the final netlist after reset
+# ============================================================================
+
+# The kit's cell models come for RVT alone, so the LVT and SLVT cells get
+# renamed copies of them
+RESET_GATES_DIR   := $(RESET_X_DIR)/gates
+RESET_KIT_MODELS  := $(foreach vt,R L SL,$(RESET_GATES_DIR)/models/cells_$(vt).v)
+RESET_GATE_MODELS := $(RESET_KIT_MODELS) sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
+RESET_GATE_BENCH  := $(RESET_BENCH) +netlist +signatures
+
+$(RESET_KIT_MODELS) &: scripts/kit_models.sh
+	scripts/kit_models.sh $(RESET_GATES_DIR)/models
+
+# A control output that is unknown in four states fails, unless
+# scripts/reset_x_pessimism.txt lists it with the X-pessimism traced in the
+# netlist as its cause (a line of the output's name and the cause). Two-state
+# runs from registers and memories at 0, at 1 and at three random starts
+# must then give it the same values, and the list of unknown outputs names
+# what drives each.
+RESET_LISTED := $(wildcard scripts/reset_x_pessimism.txt)
+RESET_STARTS := zeros ones random1 random2 random3
+reset_start   = $(if $(filter zeros,$(1)),0,$(if $(filter ones,$(1)),1,random:$(patsubst random%,%,$(1))))
+reset_starts  = $(foreach start,$(RESET_STARTS),$(RESET_GATES_DIR)/$(1)/start_$(start).log)
+
+$(RESET_GATES_DIR)/good/four_state.log: $(CHECKS_NETLIST) $(RESET_X_TB) $(RESET_GATE_MODELS) tools/checks_tools.mk
+	@mkdir -p $(@D)
+	-$(CHECKS_FOUR_STATE_GATES) $(RESET_GATE_MODELS) $(CHECKS_NETLIST) $(RESET_GATE_BENCH) > $@.part 2>&1
+	@mv $@.part $@
+
+$(RESET_GATES_DIR)/good/start_%.log: $(CHECKS_NETLIST) $(RESET_X_TB) $(RESET_GATE_MODELS) tools/checks_tools.mk
+	@mkdir -p $(@D)
+	@-$(call checks_two_state,$(call reset_start,$*)) $(RESET_GATE_MODELS) $(CHECKS_NETLIST) $(RESET_GATE_BENCH) \
+	    > $@.part 2>&1
+	@mv $@.part $@
+
+$(RESET_GATES_DIR)/fault/orillia_dbc.v: $(CHECKS_NETLIST) scripts/reset_fault.sh
+	@mkdir -p $(@D)
+	scripts/reset_fault.sh netlist $< $@ > $(@D)/diff.log || (cat $(@D)/diff.log; false)
+	@cat $(@D)/diff.log
+
+$(RESET_GATES_DIR)/fault/four_state.log: $(RESET_GATES_DIR)/fault/orillia_dbc.v $(RESET_X_TB) $(RESET_GATE_MODELS) \
+                                         tools/checks_tools.mk
+	-$(CHECKS_FOUR_STATE_GATES) $(RESET_GATE_MODELS) $< $(RESET_GATE_BENCH) > $@.part 2>&1
+	@mv $@.part $@
+
+$(RESET_GATES_DIR)/fault/start_%.log: $(RESET_GATES_DIR)/fault/orillia_dbc.v $(RESET_X_TB) $(RESET_GATE_MODELS) \
+                                      tools/checks_tools.mk
+	@-$(call checks_two_state,$(call reset_start,$*)) $(RESET_GATE_MODELS) $< $(RESET_GATE_BENCH) > $@.part 2>&1
+	@mv $@.part $@
+
+# The four-state run takes the checks' threads and goes first, then the
+# starts run one thread each. $(1) is good or fault, $(2) the netlist.
+define reset_gate_runs
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(RESET_GATES_DIR)/$(1)/four_state.log
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_THREADS) $(call reset_starts,$(1))
+	@grep -E '^resets' $(RESET_GATES_DIR)/$(1)/four_state.log || true
+	@status=0; python3 scripts/reset_x_unknowns.py $(if $(RESET_LISTED),--listed $(RESET_LISTED)) $(2) \
+	    $(RESET_GATES_DIR)/$(1)/four_state.log $(call reset_starts,$(1)) > $(RESET_GATES_DIR)/$(1)/unknowns.txt || status=1; \
+	cat $(RESET_GATES_DIR)/$(1)/unknowns.txt; \
+	echo $$status > $(RESET_GATES_DIR)/$(1)/status
+endef
+
+check-reset-x-gates: $(RESET_X_TB) $(RESET_GATE_MODELS) $(CHECKS_NETLIST)
+	$(call reset_gate_runs,good,$(CHECKS_NETLIST))
+	@test "$$(cat $(RESET_GATES_DIR)/good/status)" = 0
+
+# The netlist's write-wait register keeps the value it starts with, which
+# must show at apb_pready and differ between the starts
+check-reset-x-gates-fault: $(RESET_X_TB) $(RESET_GATE_MODELS) $(RESET_GATES_DIR)/fault/orillia_dbc.v
+	$(call reset_gate_runs,fault,$(RESET_GATES_DIR)/fault/orillia_dbc.v)
+	@list=$(RESET_GATES_DIR)/fault/unknowns.txt; \
+	if [ "$$(cat $(RESET_GATES_DIR)/fault/status)" = 0 ]; then \
+	    echo "the four-state check passed a register that keeps its start value"; false; \
+	elif grep -qE '^apb_pready +yes +[1-9][0-9]* +[0-9]+ +[2-9] value sets' $$list && grep -q '^RESET-X GATES FAIL: [0-9]* of' $$list; then \
+	    echo "register that keeps its start value failed as it must"; \
+	else \
+	    echo "the four-state check failed for another reason"; false; \
 	fi
 
 # ============================================================================
@@ -296,7 +393,9 @@ check-hold-edges: $(CLOCK_SPEF)
 # path. Its driver session, which gives the other inputs' slews, keeps the
 # constraints as they are.
 EDGE_FAULT_DIR := $(EDGE_DIR)/fault
-EDGE_FAULT_END := u_ring.u_in_walker.dequeue_pointer[18]$$_DFFE_PP_/SI
+EDGE_FAULT_END := $(strip $(if $(filter build/1g2/flow/final,$(RELEASE_FINAL)), \
+                    u_dma.u_tags.entry[51][27]$$_DFFE_PP_/SI, \
+                    u_ring.u_in_walker.dequeue_pointer[18]$$_DFFE_PP_/SI))
 EDGE_FAULTS    := check-hold-edges-fault-ideal check-hold-edges-fault-macros check-hold-edges-fault-gates
 
 .PHONY: $(EDGE_FAULTS)
@@ -387,6 +486,28 @@ check-resets: $(CLOCK_SPEF)
 	done; \
 	exit $$status
 
+# With rst_n arriving a whole clk period after its reference edge, a copy of
+# the functional constraints leaves the reset no time inside the block on any
+# layout. The report must fail at SS on the setup row of rst_n alone.
+RESET_FAULT_DIR := $(RESET_REPORT_DIR)/fault
+
+check-resets-fault: $(CLOCK_SPEF)
+	@mkdir -p $(RESET_FAULT_DIR)
+	@period=$$(awk '$$1 == "create_clock" && $$3 == "clk" { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
+	    $(CHECKS_SDC)_func.sdc); \
+	case "$$period" in ''|*[!0-9]*) echo "checks: no clk period in ps in $(CHECKS_SDC)_func.sdc"; exit 1 ;; esac; \
+	{ cat $(CHECKS_SDC)_func.sdc; echo; echo "set_input_delay {*}\$$core_clock -max $$period [get_ports rst_n]"; } \
+	    > $(RESET_FAULT_DIR)/orillia_dbc_func.sdc
+	@log=$(RESET_FAULT_DIR)/SS_func.log; \
+	if RESET_DEF=$(CHECKS_DEF) RESET_SPEF=$(CLOCK_SPEF) RESET_SDC=$(RESET_FAULT_DIR)/orillia_dbc_func.sdc \
+	    RESET_CORNER=SS RESET_MODE=func $(CHECKS_OPENROAD) -threads 1 scripts/reset_paths.tcl > $$log 2>&1; then \
+	    echo "the reset report passed a reset with no time left"; false; \
+	elif grep -qE '^reset func +SS rst_n to clk registers +max +-[0-9.]+ ps' $$log && grep -q '^RESET FAIL: 1 rows' $$log; then \
+	    grep -E '^reset func +SS rst_n|^RESET' $$log; echo "late reset failed as it must"; \
+	else \
+	    grep -E '^RESET|^reset|Error' $$log; echo "the reset report failed for another reason"; false; \
+	fi
+
 # ============================================================================
 # Host-path buses against the bus plan
 # ============================================================================
@@ -459,3 +580,14 @@ check-layout: $(CHECKS_DEF)
 	CHECK_DEF=$(CHECKS_DEF) CHECK_STAGE=place $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/layout.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/layout.log; false)
 	@grep -E '^(utilization|column|chain|scan_en|CHECK)' $(CHECKS_DIR)/layout.log
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The spare-cell report and the spare checks' fault runs, which read the
+# copy of the final design above. The guard keeps spares.mk from being read
+# twice when it is the makefile named on the command line.
+ifeq ($(filter scripts/spares.mk,$(MAKEFILE_LIST)),)
+include scripts/spares.mk
+endif

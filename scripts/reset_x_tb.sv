@@ -134,16 +134,29 @@ module reset_x_tb;
   // Check, every clk cycle after both resets have ended
   // ==========================================================================
 
-  int unknown_cycles [CONTROLS];
-  int first_unknown  [CONTROLS];
-  int high_cycles    [CONTROLS];
+  // On a netlist (+netlist) each scan output in func is the last flop of its
+  // chain, which may hold data that reset does not clear, so the scan outputs
+  // are reported there and not judged. +signatures prints a hash of each
+  // output's values, which runs from different start states compare.
+  int          unknown_cycles [CONTROLS];
+  int          first_unknown  [CONTROLS];
+  int          high_cycles    [CONTROLS];
+  logic [31:0] signature      [CONTROLS];
+
+  function automatic bit judged(int index);
+    return !($test$plusargs("netlist") && names[index].substr(0, 7) == "scan_out");
+  endfunction
 
   initial begin
     int failed;
+    int judged_outputs;
 
     wait (resets_done);
     $display("resets released: rst_n after %0d clk, presetn after %0d pclk cycles, at %0t", RESET_CLKS,
              RESET_PCLKS, $realtime);
+    for (int index = 0; index < CONTROLS; index++) begin
+      signature[index] = 32'h811c9dc5;
+    end
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       for (int index = 0; index < CONTROLS; index++) begin
@@ -152,25 +165,40 @@ module reset_x_tb;
             first_unknown[index] = cycle;
           end
           unknown_cycles[index]++;
-        end else if (controls[index]) begin
-          high_cycles[index]++;
+          signature[index] = (signature[index] ^ 32'd2) * 32'h01000193;
+        end else begin
+          if (controls[index]) begin
+            high_cycles[index]++;
+          end
+          signature[index] = (signature[index] ^ 32'(controls[index])) * 32'h01000193;
         end
       end
     end
 
-    failed = 0;
+    failed         = 0;
+    judged_outputs = 0;
     for (int index = CONTROLS - 1; index >= 0; index--) begin
-      $display("%s: high in %0d cycles, unknown in %0d", names[index], high_cycles[index], unknown_cycles[index]);
-      if (unknown_cycles[index] != 0) begin
-        $display("%s: unknown in %0d of %0d cycles, first in cycle %0d", names[index], unknown_cycles[index],
-                 CHECK_CYCLES, first_unknown[index]);
-        failed++;
+      if (!judged(index)) begin
+        $display("%s: high in %0d cycles, unknown in %0d, scan data in func, not judged", names[index],
+                 high_cycles[index], unknown_cycles[index]);
+      end else begin
+        judged_outputs++;
+        $display("%s: high in %0d cycles, unknown in %0d", names[index], high_cycles[index], unknown_cycles[index]);
+        if (unknown_cycles[index] != 0) begin
+          $display("%s: unknown in %0d of %0d cycles, first in cycle %0d", names[index], unknown_cycles[index],
+                   CHECK_CYCLES, first_unknown[index]);
+          failed++;
+        end
+      end
+      if ($test$plusargs("signatures")) begin
+        $display("signature %s %08h", names[index], signature[index]);
       end
     end
     if (failed != 0) begin
-      $error("RESET-X FAIL: %0d of %0d control outputs unknown after reset", failed, CONTROLS);
+      $error("RESET-X FAIL: %0d of %0d control outputs unknown after reset", failed, judged_outputs);
     end else begin
-      $display("RESET-X PASS: %0d control outputs known in each of %0d cycles after reset", CONTROLS, CHECK_CYCLES);
+      $display("RESET-X PASS: %0d control outputs known in each of %0d cycles after reset", judged_outputs,
+               CHECK_CYCLES);
     end
     $finish;
   end
