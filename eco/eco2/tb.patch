@@ -165,8 +165,27 @@
  // Rings and the event segment set up again at the addresses of the session
  function automatic void software_relayout();
    ring_init(0, ring_base[0]);
-@@ -1450,6 +1499,15 @@
-     core_reset(200);
+@@ -1430,9 +1479,11 @@
+   event_at_zero = 0;
+ endtask
+ 
+-// rst_n alone held for 200 ns: a DCE write while pclk sees the reset fails,
+-// a DCDDI1 write completes at once, a DCDDI2 write arrives during the replay
+-// that follows, and the engine answers with both values
++// rst_n alone held for 260 cycles: a DBGCTL write while pclk sees the reset
++// completes at once, a DCE write fails, a DCDDI1 write completes at once, a
++// DCDDI2 write arrives during the replay that follows, and the engine answers
++// with all three values. The reset outlasts the three writes, so that the
++// writes end before rst_n rises, as they did with two writes in 200 cycles.
+ task automatic replay_write();
+   apb_request request;
+   logic [31:0] first;
+@@ -1447,9 +1498,18 @@
+   host_first_request  = 1;
+   fabric_first_credit = 1;
+   fork
+-    core_reset(200);
++    core_reset(260);
      begin
        wait_clk(60);
 +      gap_before     = regs.gap;
@@ -181,7 +200,7 @@
        request = apb_make(1, REG_DCCTRL, 32'h8000_0000, 4'hF);
        apb_run(request);
        check(request.slverr === 1'b1, "DCE write while pclk sees rst_n completed without pslverr");
-@@ -1467,17 +1525,22 @@
+@@ -1467,17 +1527,22 @@
    while (core_rise_time + 60.0 > $realtime) @(posedge pclk);
    reg_write(REG_DCDDI2, second);
    reg_check(REG_DCCTRL);
@@ -204,7 +223,7 @@
  endtask
  
  task automatic run_resets();
-@@ -2034,10 +2097,22 @@
+@@ -2034,10 +2099,22 @@
  // workload: both directions at full debug load beside 60% host traffic
  // ============================================================================
  
@@ -230,7 +249,7 @@
  
    host_enable       = 1;
    host_rate         = 60;
-@@ -2048,32 +2123,79 @@
+@@ -2048,32 +2125,79 @@
    fabric_credit_delay = 20;
    software_start(1);
  
@@ -319,7 +338,7 @@
  endtask
  
  
-@@ -2109,6 +2231,7 @@
+@@ -2109,6 +2233,7 @@
      repeat (offset) @(posedge pclk);
      reg_write(first_register, $urandom);
      if (offset % 3 == 0) reg_write(second_register, $urandom);
@@ -327,7 +346,7 @@
      irq_check_on = 1;
      reg_check_all();
  
-@@ -2126,6 +2249,7 @@
+@@ -2126,6 +2251,7 @@
      in_transfer('{$urandom_range(300, 1)});
      software_drain(50000, what);
    end
