@@ -18,7 +18,16 @@ gds   = "build/eco2/final/orillia_dbc.gds"
 [frozen]
 start  = "build/eco2/start/orillia_dbc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "DBGCTL and its spacing counter are added by ECO on release 2.0's routed database"
+except = ["u_regs.gap_q[0]$_DFFE_PP_", "u_regs.gap_q[1]$_DFFE_PP_",
+          "u_core_regs.gap_q[0]$_SDFFE_PN0P_", "u_core_regs.gap_q[1]$_SDFFE_PN0P_",
+          "u_req.debug_spacing[0]$_SDFFE_PN0P_", "u_req.debug_spacing[1]$_SDFFE_PN0P_",
+          "u_req.debug_spacing[2]$_SDFFE_PN0P_", "u_req.debug_spacing[3]$_SDFFE_PN0P_",
+          "u_req.debug_spacing[4]$_SDFFE_PN0P_", "spare_*_flop"]
+reason = """DBGCTL is added by ECO on release 2.0's routed database. The clock trees gain \
+its nine registers as sinks, each on the leaf of its neighbours: the field in pclk \
+(u_regs.gap_q), its core copy and the spacing count in clk (u_core_regs.gap_q, \
+u_req.debug_spacing). The 71 spare flops, one in each spare group, are counted as \
+added sinks although their clock pins are tied low and join no tree."""
 
 # Modes, with the grade's constraints
 [[mode]]
