@@ -346,7 +346,7 @@
      irq_check_on = 1;
      reg_check_all();
  
-@@ -2126,6 +2251,7 @@
+@@ -2126,49 +2251,55 @@
      in_transfer('{$urandom_range(300, 1)});
      software_drain(50000, what);
    end
@@ -354,6 +354,89 @@
  endtask
  
  // DCE written while the replay after rst_n alone is still running, with
+-// rst_n released at each clk edge of a pclk period. The write must wait for
+-// a status word that the engine took after it, so DCPORTSC already follows
+-// the port in the read that comes next (PLS 5 while CCS is 0).
++// rst_n released at each clk edge of a pclk period, and then written 6 to 30
++// pclk cycles after the release so that it meets each step of the replay.
++// The write must wait for a status word that the engine took after it, so
++// DCPORTSC already follows the port in the read that comes next (PLS 5 while
++// CCS is 0).
+ task automatic replay_enable();
+-  for (int phase = 0; phase < 10; phase++) begin
+-    logic [31:0] value;
+-    string       what;
++  for (int phase = 0; phase < 10; phase++) replay_enable_at(phase, 5);
++  for (int delay = 6; delay <= 30; delay++) replay_enable_at(delay % 10, delay);
++endtask
+ 
+-    what = $sformatf("DCE written during the replay, rst_n released %0d clk cycles late", phase);
+-    software_drain(20000, {what, ": before"});
+-    handler_stop();
+-    irq_check_on = 0;
+-    reg_write(REG_DCERDP, 32'(event_ring.base));
+-    host_first_request  = 1;
+-    fabric_first_credit = 1;
+-    core_reset(reset_cycles() + phase);
+-    regs.core_reset();
+-    software_expect_reset();
+-    events_on = 0;
++task automatic replay_enable_at(int phase, int delay);
++  logic [31:0] value;
++  string       what;
+ 
+-    software_relayout();
+-    device.bus_reset();
+-    device.dcr    = 0;
+-    context_reads = 0;
+-    erst_reads    = 0;
++  what = $sformatf("DCE written %0d pclk cycles into the replay, rst_n released %0d clk cycles late", delay, phase);
++  software_drain(20000, {what, ": before"});
++  handler_stop();
++  irq_check_on = 0;
++  reg_write(REG_DCERDP, 32'(event_ring.base));
++  host_first_request  = 1;
++  fabric_first_credit = 1;
++  core_reset(reset_cycles() + phase);
++  regs.core_reset();
++  software_expect_reset();
++  events_on = 0;
+ 
+-    // A DCE write is refused until pclk has seen rst_n rise
+-    repeat (5) @(posedge pclk);
+-    software_enable(regs.portsel);
+-    reg_read(REG_DCPORTSC, value);
+-    check(value[8:5] == expected_pls(value[0], value[1]) && value[13:10] == (value[0] ? 4'd4 : 4'd0),
+-          $sformatf("%s: DCPORTSC %h does not follow the port after the write completed", what, value));
++  software_relayout();
++  device.bus_reset();
++  device.dcr    = 0;
++  context_reads = 0;
++  erst_reads    = 0;
+ 
+-    handler_on = 1;
+-    host_enumerate(active_port);
+-    check(context_reads >= 3 && erst_reads >= 1,
+-          $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
+-    in_transfer('{$urandom_range(300, 1)});
+-    software_drain(50000, what);
+-  end
++  // A DCE write is refused until pclk has seen rst_n rise
++  repeat (delay) @(posedge pclk);
++  software_enable(regs.portsel);
++  reg_read(REG_DCPORTSC, value);
++  check(value[8:5] == expected_pls(value[0], value[1]) && value[13:10] == (value[0] ? 4'd4 : 4'd0),
++        $sformatf("%s: DCPORTSC %h does not follow the port after the write completed", what, value));
++
++  handler_on = 1;
++  host_enumerate(active_port);
++  check(context_reads >= 3 && erst_reads >= 1,
++        $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
++  in_transfer('{$urandom_range(300, 1)});
++  software_drain(50000, what);
+ endtask
+ 
+ // IN packets of one TD each, the debug host taking them at random, so that
 --- a/tb/tb_software.svh
 +++ b/tb/tb_software.svh
 @@ -101,13 +101,21 @@
