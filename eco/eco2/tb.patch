@@ -346,50 +346,92 @@
      irq_check_on = 1;
      reg_check_all();
  
-@@ -2126,49 +2251,55 @@
+@@ -2126,49 +2251,96 @@
      in_transfer('{$urandom_range(300, 1)});
      software_drain(50000, what);
    end
 +  reg_write(REG_DBGCTL, 32'h0);
  endtask
  
- // DCE written while the replay after rst_n alone is still running, with
+-// DCE written while the replay after rst_n alone is still running, with
 -// rst_n released at each clk edge of a pclk period. The write must wait for
 -// a status word that the engine took after it, so DCPORTSC already follows
 -// the port in the read that comes next (PLS 5 while CCS is 0).
+-task automatic replay_enable();
+-  for (int phase = 0; phase < 10; phase++) begin
+-    logic [31:0] value;
+-    string       what;
++// rst_n alone, then DBGCTL written 0 to 58 pclk cycles after rst_n rises, so
++// that the write meets each step of the replay, with GAP going round 0 to 3.
++// After the enable and an OUT packet the engine must space its requests by
++// the value written and by no other.
++task automatic replay_gap_write();
++  for (int offset = 0; offset < 60; offset += 2) begin
++    int    gap;
++    string what;
+ 
+-    what = $sformatf("DCE written during the replay, rst_n released %0d clk cycles late", phase);
++    gap  = (offset / 2) % 4;
++    what = $sformatf("DBGCTL written with %0d %0d pclk cycles after rst_n", gap, offset);
+     software_drain(20000, {what, ": before"});
+     handler_stop();
+     irq_check_on = 0;
+     reg_write(REG_DCERDP, 32'(event_ring.base));
+     host_first_request  = 1;
+     fabric_first_credit = 1;
+-    core_reset(reset_cycles() + phase);
++    core_reset(reset_cycles());
+     regs.core_reset();
+     software_expect_reset();
+     events_on = 0;
+ 
++    repeat (offset) @(posedge pclk);
++    reg_write(REG_DBGCTL, 32'(gap));
++    irq_check_on = 1;
++    reg_check_all();
++
+     software_relayout();
+     device.bus_reset();
+-    device.dcr    = 0;
+-    context_reads = 0;
+-    erst_reads    = 0;
+-
+-    // A DCE write is refused until pclk has seen rst_n rise
+-    repeat (5) @(posedge pclk);
++    device.dcr = 0;
++    host_path.mark();
+     software_enable(regs.portsel);
+-    reg_read(REG_DCPORTSC, value);
+-    check(value[8:5] == expected_pls(value[0], value[1]) && value[13:10] == (value[0] ? 4'd4 : 4'd0),
+-          $sformatf("%s: DCPORTSC %h does not follow the port after the write completed", what, value));
+-
+     handler_on = 1;
+     host_enumerate(active_port);
+-    check(context_reads >= 3 && erst_reads >= 1,
+-          $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
+-    in_transfer('{$urandom_range(300, 1)});
++    out_transfer('{1100}, '{1024, $urandom_range(70, 1)});
+     software_drain(50000, what);
++    gap_in_use(gap, what);
+   end
++  reg_write(REG_DBGCTL, 32'h0);
++endtask
++
++// DCE written while the replay after rst_n alone is still running, with
 +// rst_n released at each clk edge of a pclk period, and then written 6 to 30
 +// pclk cycles after the release so that it meets each step of the replay.
 +// The write must wait for a status word that the engine took after it, so
 +// DCPORTSC already follows the port in the read that comes next (PLS 5 while
 +// CCS is 0).
- task automatic replay_enable();
--  for (int phase = 0; phase < 10; phase++) begin
--    logic [31:0] value;
--    string       what;
++task automatic replay_enable();
 +  for (int phase = 0; phase < 10; phase++) replay_enable_at(phase, 5);
 +  for (int delay = 6; delay <= 30; delay++) replay_enable_at(delay % 10, delay);
 +endtask
- 
--    what = $sformatf("DCE written during the replay, rst_n released %0d clk cycles late", phase);
--    software_drain(20000, {what, ": before"});
--    handler_stop();
--    irq_check_on = 0;
--    reg_write(REG_DCERDP, 32'(event_ring.base));
--    host_first_request  = 1;
--    fabric_first_credit = 1;
--    core_reset(reset_cycles() + phase);
--    regs.core_reset();
--    software_expect_reset();
--    events_on = 0;
++
 +task automatic replay_enable_at(int phase, int delay);
 +  logic [31:0] value;
 +  string       what;
- 
--    software_relayout();
--    device.bus_reset();
--    device.dcr    = 0;
--    context_reads = 0;
--    erst_reads    = 0;
++
 +  what = $sformatf("DCE written %0d pclk cycles into the replay, rst_n released %0d clk cycles late", delay, phase);
 +  software_drain(20000, {what, ": before"});
 +  handler_stop();
@@ -401,26 +443,13 @@
 +  regs.core_reset();
 +  software_expect_reset();
 +  events_on = 0;
- 
--    // A DCE write is refused until pclk has seen rst_n rise
--    repeat (5) @(posedge pclk);
--    software_enable(regs.portsel);
--    reg_read(REG_DCPORTSC, value);
--    check(value[8:5] == expected_pls(value[0], value[1]) && value[13:10] == (value[0] ? 4'd4 : 4'd0),
--          $sformatf("%s: DCPORTSC %h does not follow the port after the write completed", what, value));
++
 +  software_relayout();
 +  device.bus_reset();
 +  device.dcr    = 0;
 +  context_reads = 0;
 +  erst_reads    = 0;
- 
--    handler_on = 1;
--    host_enumerate(active_port);
--    check(context_reads >= 3 && erst_reads >= 1,
--          $sformatf("%s: %0d context and %0d ERST reads at the replayed addresses", what, context_reads, erst_reads));
--    in_transfer('{$urandom_range(300, 1)});
--    software_drain(50000, what);
--  end
++
 +  // A DCE write is refused until pclk has seen rst_n rise
 +  repeat (delay) @(posedge pclk);
 +  software_enable(regs.portsel);
@@ -437,6 +466,14 @@
  endtask
  
  // IN packets of one TD each, the debug host taking them at random, so that
+@@ -2254,6 +2426,7 @@
+   host_rate   = 30;
+   software_start(0);
+   replay_pacing();
++  replay_gap_write();
+   replay_enable();
+   in_two_queued();
+   in_refused_first_beat();
 --- a/tb/tb_software.svh
 +++ b/tb/tb_software.svh
 @@ -101,13 +101,21 @@
