@@ -111,11 +111,29 @@ foreach vt {R L SL} {
 }
 lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib
 
+# New cells stand beside the logic they join. The spacing counter and its
+# logic take the merge stage's region in the centre column, and the core copy
+# of the field stands beside the core copy of PORTSEL.
+set unit_groups    {u_req centre_request}
+set register_sides {u_core_regs.gap_q u_core_regs.portsel_q}
+
+set place_options {}
+foreach {unit group_name} $unit_groups {
+    if {[$block findGroup $group_name] eq "NULL"} {
+        error "eco2: the start has no group $group_name"
+    }
+    set box [lindex [[[$block findGroup $group_name] getRegion] getBoundaries] 0]
+    lappend place_options --group "$unit=$group_name:[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+}
+foreach {register partner} $register_sides {
+    lappend place_options --beside $register=$partner
+}
+
 set edits_file $out_dir/eco2_edits.txt
 exec python3 [file join [file dirname $flow_dir] scripts eco_edits.py] \
     --old $::env(ECO2_START_NETLIST) --new $::env(ECO2_NETLIST) --start $cells_file \
     --liberty {*}$liberty_files --edits $edits_file --report $out_dir/eco2_edits.rpt \
-    --threads $flow_threads >@ stdout 2>@ stderr
+    --threads $flow_threads {*}$place_options >@ stdout 2>@ stderr
 
 # ============================================================================
 # Edits
@@ -148,10 +166,13 @@ foreach line [split [read $source] \n] {
             odb::dbNet_create $block [lindex $fields 1]
         }
         cell {
-            lassign $fields - name master x y kind
+            lassign $fields - name master x y kind group_name
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            if {$group_name ne "-"} {
+                [$block findGroup $group_name] addInst $inst
+            }
             dict set added_kinds $name $kind
         }
         pin {
@@ -215,6 +236,27 @@ global_route -start_incremental
 # is locked
 repair_design
 repair_timing -setup -setup_margin 5
+
+# A new cell on a path with under 40 ps of setup slack takes the SLVT cell
+# of its footprint. Synthesis gives the reset gates LVT, and the grade's
+# repair swapped most of the start's own to SLVT, so a new register's reset
+# path would otherwise be the block's worst.
+set vt_swaps 0
+foreach path [find_timing_paths -path_delay max -scenes func_slow -slack_max 40 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        if {![dict exists $added_kinds $name] || [dict get $added_kinds $name] ne "logic"} continue
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] - stem]} continue
+        $inst swapMaster [$db findMaster ${stem}SL]
+        incr vt_swaps
+    }
+}
+puts "eco2: $vt_swaps new cells swapped to SLVT"
+
 hold_cells_free
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 hold_cells_barred
@@ -288,7 +330,7 @@ global_connect
 # Figures
 # ============================================================================
 
-set kinds [dict create logic 0 flop 0 tie 0 scan 0 repair 0 spare 0]
+set kinds [dict create logic 0 flop 0 tie 0 tree 0 scan 0 repair 0 spare 0]
 dict for {name kind} $added_kinds {
     if {[$block findInst $name] ne "NULL"} {
         dict incr kinds $kind
@@ -319,6 +361,64 @@ foreach line $resized {
     puts "eco2: resized $line"
 }
 puts "eco2: nets rerouted [llength [lsort -unique $rerouted]]"
+
+# New registers against the places they were given
+foreach {unit group_name} $unit_groups {
+    set box [lindex [[[$block findGroup $group_name] getRegion] getBoundaries] 0]
+    puts [format "eco2: %s region x %.3f to %.3f um, y %.3f to %.3f um" $group_name \
+              [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+              [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    set inside 0
+    set members 0
+    dict for {name kind} $added_kinds {
+        set inst [$block findInst $name]
+        if {$kind ni {logic flop tree} || ![string match "$unit.*" $name] && [$inst getGroup] eq "NULL"} continue
+        incr members
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+            [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            incr inside
+        }
+    }
+    puts "eco2: $unit cells inside $group_name $inside of $members"
+}
+dict for {name kind} $added_kinds {
+    if {$kind ne "flop"} continue
+    set inst [$block findInst $name]
+    set cell [$inst getBBox]
+    set x [ord::dbu_to_microns [$cell xMin]]
+    set y [ord::dbu_to_microns [$cell yMin]]
+    set place "in no group"
+    if {[$inst getGroup] ne "NULL"} {
+        set box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+        set outside [expr {max([$box xMin] - [$cell xMin], [$cell xMax] - [$box xMax], 0) +
+                           max([$box yMin] - [$cell yMin], [$cell yMax] - [$box yMax], 0)}]
+        set place [format "%.3f um outside %s" [ord::dbu_to_microns $outside] [[$inst getGroup] getName]]
+    }
+    set plain [string map {\\ {}} $name]
+    foreach {register partner} $register_sides {
+        if {[string first "$register\[" $plain] != 0} continue
+        set bit [lindex [split [string range $plain [string length $register] end] \$] 0]
+        foreach other [dict keys $start_cells] {
+            if {[string first "$partner$bit" [string map {\\ {}} $other]] == 0} {
+                lassign [[$block findInst $other] getLocation] partner_x partner_y
+                set place [format "%.3f um from %s" \
+                               [ord::dbu_to_microns [expr {abs($partner_x - [$cell xMin]) + abs($partner_y - [$cell yMin])}]] \
+                               [string map {\\ {}} $other]]
+            }
+        }
+    }
+    puts [format "eco2: register %s at %.3f %.3f um, %s" $plain $x $y $place]
+}
+
+# Every cell the ECO added, by kind, for the layout picture
+set listing [open $out_dir/eco2_cells.txt w]
+dict for {name kind} $added_kinds {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $listing "$kind\t$name"
+    }
+}
+close $listing
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes eco2

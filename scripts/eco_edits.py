@@ -29,6 +29,9 @@ INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 DELAY_CELL = re.compile(r"HB\dxp67_ASAP7_75t_(R|L|SL)$")
 SE_INVERTER = "INVx2_ASAP7_75t_R"
 SE_FANOUT = 32
+TREE_BUFFER = "BUFx2_ASAP7_75t_R"
+SHARED_TREE_PINS = 2
+TREE_REACH = 20000
 
 
 # ============================================================================
@@ -631,6 +634,10 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+def unit_of(name):
+    return re.split(r"[\[$]", unescaped(name))[0].rsplit(".", 1)[0]
+
+
 class Patch:
     def __init__(self, new, start, library, prover, threads):
         self.new = new
@@ -644,6 +651,9 @@ class Patch:
         self.reconnects = []
         self.counts = defaultdict(int)
         self.notes = []
+        self.partners = {}
+        self.tree_notes = []
+        self.port_nets = {start.port_nets.get(port, port) for port in start.ports}
 
         self.simulation = Simulation(start, library)
         self.index = defaultdict(list)
@@ -683,7 +693,9 @@ class Patch:
                 found = [(item, False) for item in self.index.get(value, [])]
                 found += [(item, True) for item in self.index.get(MASK ^ value, [])]
                 found.sort(key=lambda item: (item[1], self.delayed(item[0])))
-                candidates[net] = found[:40]
+                # The reset alone has over a hundred equal nets, and the
+                # nearest leaf must be among those proved
+                candidates[net] = found[:200]
                 pairs += [(self.new, net, self.start, item, inverted) for item, inverted in candidates[net]]
             proofs = iter(self.prover.equal_all(pairs, self.threads))
             for net in frontier:
@@ -758,15 +770,91 @@ class Patch:
         for member in members:
             if member in self.start.places:
                 best = min(best, distance(self.start.places[member][:2], point))
-        if self.delayed(net):
+        if self.delayed(net) or self.trunk(net):
             best += 50000
+
+        # A port's net is taken last of all, since the views and the port
+        # budgets hold its load
+        if net in self.port_nets:
+            best += 10 ** 9
         return best
+
+    def trunk(self, net):
+        """A net that drives repeaters, such as the trunk of the reset tree.
+        A pin added there slows every path behind it, so a leaf is taken
+        where one lies within 50 um more."""
+        return any(load and (REPEATER.match(self.start.masters[load]) or INVERTER.match(self.start.masters[load]))
+                   for load, _ in self.start.loads.get(net, []))
 
     def nearest(self, nets, point):
         return min(nets, key=lambda net: (self.reach(net, point), net))
 
-    def place(self):
+    def units(self):
+        """The unit of every new cell: a register's own, and for logic the
+        one unit of all the registers it feeds through new logic."""
+        loads = defaultdict(list)
+        for name, cell in self.cells.items():
+            for pin, item in cell["pins"].items():
+                item = self.target(item)
+                if item[0] == "net" and pin not in self.library[cell["master"]].outputs:
+                    loads[item[1]].append(name)
+        ends = defaultdict(list)
+        for inst, pin, item in self.reconnects:
+            item = self.target(item)
+            if item[0] == "net":
+                ends[item[1]].append(unescaped(inst))
+        found = {}
+        for name, cell in self.cells.items():
+            if cell["kind"] == "flop":
+                found[name] = unit_of(name)
+                continue
+            registers = set()
+            queue = [name]
+            seen = {name}
+            while queue:
+                current = queue.pop()
+                for pin, item in self.cells[current]["pins"].items():
+                    item = self.target(item)
+                    if item[0] != "net" or pin not in self.library[self.cells[current]["master"]].outputs:
+                        continue
+                    registers |= {unit_of(end) for end in ends.get(item[1], [])}
+                    for load in loads.get(item[1], []):
+                        if self.cells[load]["kind"] == "flop":
+                            registers.add(unit_of(load))
+                        elif load not in seen:
+                            seen.add(load)
+                            queue.append(load)
+            found[name] = registers.pop() if len(registers) == 1 else None
+        return found
+
+    def place(self, groups, beside):
         places = self.start.places
+        self.units_of = self.units()
+
+        # A register named under beside stands on the start register of the
+        # same bit, and the placer takes the nearest free site
+        fixed = {}
+        for name, cell in self.cells.items():
+            for register, partner in beside.items():
+                if cell["kind"] != "flop" or not name.startswith(register + "["):
+                    continue
+                bit = name[len(register):].split("$")[0]
+                partners = sorted(inst for inst in self.start.cells if unescaped(inst).startswith(partner + "[")
+                                  or unescaped(inst).startswith(partner + "$"))
+                same_bit = [inst for inst in partners if unescaped(inst).startswith(partner + bit)]
+                if not partners:
+                    raise SystemExit(f"no start register {partner} for {name}")
+                fixed[name] = places[(same_bit or partners)[0]][:2]
+                self.partners[name] = unescaped((same_bit or partners)[0])
+
+        # Cells of a unit that has a group stay inside its region
+        def inside(name, point):
+            group = groups.get(self.units_of[name])
+            if group is None:
+                return point
+            x_low, y_low, x_high, y_high = group[1]
+            return (min(max(point[0], x_low), x_high), min(max(point[1], y_low), y_high))
+
         producer = {}
         for name, cell in self.cells.items():
             for pin, item in cell["pins"].items():
@@ -796,7 +884,7 @@ class Patch:
         for name, cell in self.cells.items():
             if cell["kind"] != "flop":
                 continue
-            unit = re.split(r"[\[$]", name)[0].rsplit(".", 1)[0] + "."
+            unit = unit_of(name) + "."
             members = sorted(places[inst][:2] for inst in self.start.cells
                              if unescaped(inst).startswith(unit) and SCAN_FLOP.match(self.start.masters[inst]))
             if members:
@@ -808,14 +896,19 @@ class Patch:
         self.places = {}
         for name in self.cells:
             points = anchors[name] or [middle]
-            self.places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            self.places[name] = inside(name, (sum(p[0] for p in points) / len(points),
+                                              sum(p[1] for p in points) / len(points)))
+        self.places.update(fixed)
         for _ in range(200):
             for name in sorted(self.cells):
+                if name in fixed:
+                    continue
                 points = anchors[name] + [self.places[other] for other in links[name]]
                 if points:
-                    self.places[name] = (sum(p[0] for p in points) / len(points),
-                                         sum(p[1] for p in points) / len(points))
+                    self.places[name] = inside(name, (sum(p[0] for p in points) / len(points),
+                                                      sum(p[1] for p in points) / len(points)))
         self.places = {name: (int(x), int(y)) for name, (x, y) in self.places.items()}
+        self.groups = {name: groups[unit][0] for name, unit in self.units_of.items() if unit in groups}
 
     def choose_taps(self):
         for name, cell in self.cells.items():
@@ -829,6 +922,71 @@ class Patch:
             if item[0] == "tap":
                 item = ("net", self.nearest(item[1], self.start.places[inst][:2]))
             self.reconnects[index] = (inst, pin, item)
+
+    def tree_depth(self, net):
+        """Repeaters between an input port and a net of its buffer tree, or
+        None for a net that logic drives."""
+        depth = 0
+        while depth < 64:
+            inst, _ = self.start.driver.get(net, (None, None))
+            if inst is None:
+                return None
+            if inst == "":
+                return depth
+            master = self.start.masters[inst]
+            if not (REPEATER.match(master) or INVERTER.match(master)):
+                return None
+            net = self.start.cells[inst].get("A")
+            depth += 1
+        return None
+
+    def nearest_pin(self, net, point):
+        driver, _ = self.start.driver[net]
+        members = [driver] + [load for load, _ in self.start.loads.get(net, [])]
+        places = [self.start.places[member][:2] for member in members if member in self.start.places]
+        return min(places, key=lambda place: distance(place, point)) if places else None
+
+    def share_tree_taps(self, groups):
+        """Nets of an input port's buffer tree, the resets above all, take
+        at most SHARED_TREE_PINS new pins each. More share one buffer, fed
+        from the shallowest net of that tree with a pin within TREE_REACH of
+        them and placed at that pin. The tree's own registers then keep
+        their timing, and the new ones get the signal early."""
+        start = self.start
+        tree_values = set()
+        for port, direction in start.ports.items():
+            if direction == "input":
+                value = self.simulation.value(start.port_nets.get(port, port))
+                tree_values |= {value, MASK ^ value}
+        pins_on = defaultdict(list)
+        for name, cell in sorted(self.cells.items()):
+            for pin, item in sorted(cell["pins"].items()):
+                if item[0] == "net" and item[1] in start.driver and pin not in self.library[cell["master"]].outputs:
+                    pins_on[item[1]].append((name, pin))
+        for net, pins in sorted(pins_on.items()):
+            value = self.simulation.value(net)
+            if len(pins) <= SHARED_TREE_PINS or value not in tree_values:
+                continue
+            loads = [self.places[name] for name, _ in pins]
+            centre = (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
+            choices = []
+            for other in [net] + self.index.get(value, []):
+                depth = self.tree_depth(other)
+                place = self.nearest_pin(other, centre)
+                if place is not None and (other == net or (depth is not None and distance(place, centre) <= TREE_REACH)):
+                    choices.append((depth if depth is not None else 64, distance(place, centre), other, place))
+            depth, _, source, point = min(choices)
+            buffer = f"{PREFIX}tree_{net.strip('_')}"
+            output = self.add_net(f"{buffer}_net")
+            self.add_cell(buffer, TREE_BUFFER, "tree", {"A": ("net", source), "Y": output})
+            self.places[buffer] = point
+            units = {self.units_of.get(name) for name, _ in pins}
+            for unit, (group, box) in groups.items():
+                if units == {unit} and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                    self.groups[buffer] = group
+            for name, pin in pins:
+                self.cells[name]["pins"][pin] = output
+            self.tree_notes.append((buffer, net, source, len(pins)))
 
     def scan(self):
         start = self.start
@@ -937,13 +1095,21 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--group", action="append", default=[], metavar="UNIT=GROUP:XL,YL,XH,YH")
+    parser.add_argument("--beside", action="append", default=[], metavar="REGISTER=START_REGISTER")
     args = parser.parse_args()
+    groups = {}
+    for value in args.group:
+        unit, _, rest = value.partition("=")
+        group, _, box = rest.partition(":")
+        groups[unit] = (group, tuple(int(number) for number in box.split(",")))
+    beside = dict(value.split("=", 1) for value in args.beside)
 
     old = read_verilog(args.old, "old")
     new = read_verilog(args.new, "new")
     start = read_start(args.start)
     wanted = set(old.masters.values()) | set(new.masters.values()) | set(start.masters.values())
-    wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER}
+    wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER, TREE_BUFFER}
     wanted |= {f"SDFHx1_ASAP7_75t_{vt}" for vt in ("R", "L", "SL")}
     library = read_liberty(args.liberty, wanted)
     for netlist in (old, new, start):
@@ -990,8 +1156,9 @@ def main():
     for key in added:
         if key[4:] not in patch.cells:
             raise SystemExit(f"new register {key[4:]} matches logic of the start")
-    patch.place()
+    patch.place(groups, beside)
     patch.choose_taps()
+    patch.share_tree_taps(groups)
     patch.scan()
 
     # Edits
@@ -1000,7 +1167,8 @@ def main():
             edits.write(f"net\t{net}\n")
         for name, cell in sorted(patch.cells.items()):
             x, y = patch.places[name]
-            edits.write(f"cell\t{odb_name(name)}\t{cell['master']}\t{x}\t{y}\t{cell['kind']}\n")
+            group = patch.groups.get(name, "-")
+            edits.write(f"cell\t{odb_name(name)}\t{cell['master']}\t{x}\t{y}\t{cell['kind']}\t{group}\n")
         for name, cell in sorted(patch.cells.items()):
             for pin, item in sorted(cell["pins"].items()):
                 edits.write(f"pin\t{odb_name(name)}\t{pin}\t{item[1]}\n")
@@ -1013,12 +1181,23 @@ def main():
     taps = sum(1 for cell in patch.cells.values() for item in cell["pins"].values()
                if item[0] == "net" and item[1] not in patch.nets)
     report.write(f"cells added: {len(patch.cells)}\n")
-    for kind in ("logic", "flop", "tie", "scan"):
+    for kind in ("logic", "flop", "tie", "tree", "scan"):
         report.write(f"  {kind}: {patch.counts[kind]}\n")
     report.write(f"pins on nets of the start: {taps}\n")
     report.write(f"pins moved on cells of the start: {len(patch.reconnects)}\n")
     for inst, pin, item in patch.reconnects:
         report.write(f"  {unescaped(inst)}/{pin} to {item[1]}\n")
+    by_unit = defaultdict(int)
+    for name, cell in patch.cells.items():
+        if cell["kind"] == "logic":
+            by_unit[patch.units_of.get(name) or "shared"] += 1
+    for unit, count in sorted(by_unit.items()):
+        group = f", group {groups[unit][0]}" if unit in groups else ""
+        report.write(f"logic of {unit}: {count}{group}\n")
+    for buffer, net, source, count in patch.tree_notes:
+        report.write(f"tree {buffer}: {count} new pins of {net}, fed from {source}\n")
+    for name, partner in sorted(patch.partners.items()):
+        report.write(f"place {name}: beside {partner}\n")
     for name, net, neighbour in patch.clock_notes:
         report.write(f"clock {name}: {net}, the leaf of {neighbour}\n")
     for name, domain, follower, leaf, driver in patch.scan_notes:
