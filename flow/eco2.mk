@@ -16,7 +16,7 @@ ECO2_RELEASE := $(GRADE_DIR)/flow
 ECO2_ENV      = FLOW_THREADS=$(ECO2_THREADS) FLOW_OUT=$(ECO2_LAYOUT) FLOW_SDC=$(GRADE_SDC)_func.sdc \
                 FLOW_SDC_SHIFT=$(GRADE_SDC)_shift.sdc FLOW_SETTINGS=flow/settings_1g2.tcl
 
-.PHONY: eco2
+.PHONY: eco2 layout-image-eco2
 
 eco2: $(ECO2_FINAL)/orillia_dbc.gds
 
@@ -74,3 +74,18 @@ $(ECO2_FINAL)/orillia_dbc.gds: $(ECO2_FINAL)/orillia_dbc.def scripts/stream_gds.
 	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd gds=$@ \
 	    > $(ECO2_FINAL)/stream.log 2>&1 || (tail -5 $(ECO2_FINAL)/stream.log; false)
 	@tail -1 $(ECO2_FINAL)/stream.log
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+# The ECO's cells in the first highlight colour and the spare groups in the
+# second, over the macros and register columns, halved like the release
+# pictures
+layout-image-eco2: $(ECO2_FINAL)/orillia_dbc.def
+	awk -F'\t' '{print ($$1 == "spare" ? 2 : 1) "\t" $$2}' $(ECO2_LAYOUT)/eco2_cells.txt > $(ECO2_LAYOUT)/layout_highlight.txt
+	IMAGE_DEF=$< IMAGE_PNG=$(ECO2_LAYOUT)/layout_full.png IMAGE_HIGHLIGHT=$(ECO2_LAYOUT)/layout_highlight.txt \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 scripts/layout_image.tcl \
+	    > $(ECO2_LAYOUT)/layout_image.log 2>&1 || (tail -5 $(ECO2_LAYOUT)/layout_image.log; false)
+	@grep '^layout_image' $(ECO2_LAYOUT)/layout_image.log
+	python3 scripts/shrink_png.py $(ECO2_LAYOUT)/layout_full.png doc/layout_eco2.png

@@ -2,6 +2,7 @@
 # layout_image.tcl : small picture of a placed or routed layout
 # ----------------------------------------------------------------------------
 # Usage: IMAGE_DEF=FILE IMAGE_PNG=FILE QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+#        with IMAGE_HIGHLIGHT=FILE, openroad -gui -exit
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -22,4 +23,33 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend options -display_option {{Instances/Physical/Fill cell} false}
-save_image -resolution 0.25 {*}$options $::env(IMAGE_PNG)
+
+# Highlighted cells: one line a cell, the highlight group (0 to 7) and the
+# instance name. Only the GUI highlights, and the other standard cells are
+# hidden because a highlighted cell is about one pixel wide.
+set area_option {}
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    if {![gui::enabled]} {
+        error "layout_image: IMAGE_HIGHLIGHT needs openroad -gui"
+    }
+    set listing [open $::env(IMAGE_HIGHLIGHT) r]
+    set count 0
+    foreach line [split [read $listing] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign [split $line \t] group name
+        if {[select -type Inst -name $name -highlight $group] < 1} {
+            error "layout_image: no instance $name"
+        }
+        incr count
+    }
+    close $listing
+    puts "layout_image: $count cells highlighted"
+
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::fit
+    set die [[ord::get_db_block] getDieArea]
+    set area_option [list -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        ord::dbu_to_microns $value
+    }]]
+}
+save_image {*}$area_option -resolution 0.25 {*}$options $::env(IMAGE_PNG)
