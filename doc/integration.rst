@@ -198,13 +198,14 @@ Chain  Clock     Ports                             Flops    Polarity
 4      ``clk``   ``scan_in[4]``, ``scan_out[4]``   1,472    non-inverting
 5      ``clk``   ``scan_in[5]``, ``scan_out[5]``   1,472    non-inverting
 6      ``clk``   ``scan_in[6]``, ``scan_out[6]``   1,472    non-inverting
-7      ``pclk``  ``scan_in[7]``, ``scan_out[7]``   387      non-inverting
+7      ``pclk``  ``scan_in[7]``, ``scan_out[7]``   387      inverting
 =====  ========  ================================  =======  =============
 
 The chain lengths and polarities are those of the final netlist of release
 1.1, traced by the project's scan chain script in run 049. Every scan flop is an
-SDFHx1 with an inverting output, and the inversions along each chain are even
-in number. No chain mixes clocks or ends on a synchronizer's first stage, and
+SDFHx1 with an inverting output. The inversions along chains 0 to 6 are even
+in number, and along chain 7 odd (397 with its 10 inverters), so chain 7
+shifts out the complement of what it took in. No chain mixes clocks or ends on a synchronizer's first stage, and
 every one of the 10,695 flops is on a chain.
 
 7 Port budgets
