@@ -607,17 +607,20 @@ include flow/eco2.mk
 # to release 2.0's abstract
 ECO2_VIEWS = GRADE_FINAL=$(ECO2_DIR)/final GRADE_HANDOFF_DIR=$(ECO2_DIR)/handoff \
              GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco2.toml GRADE_VIEWS_DIR=views/1g2_eco2 GRADE_PINS=views/1g2/orillia_dbc.lef
-ECO2_VIEW_TARGETS := handoff views check-pins check-pins-fault read-views read-views-fault
+ECO2_VIEW_TARGETS := handoff-eco2 views-eco2 check-pins-eco2 check-pins-eco2-fault read-views-eco2 read-views-eco2-fault
 
-.PHONY: $(addsuffix -eco2,$(ECO2_VIEW_TARGETS)) signoff-eco2
+.PHONY: $(ECO2_VIEW_TARGETS) signoff-eco2
 
 handoff-eco2: eco2
 
-$(addsuffix -eco2,$(ECO2_VIEW_TARGETS)):
-	@$(MAKE) --no-print-directory $(ECO2_VIEWS) $(@:-eco2=-1g2)
+$(ECO2_VIEW_TARGETS):
+	@$(MAKE) --no-print-directory $(ECO2_VIEWS) $(subst -eco2,-1g2,$@)
 
-# The project's checks on the ECO's layout and the patched RTL
-ECO2_CHECKS = CHECKS_FLOW=$(ECO2_DIR) CHECKS_DIR=build/checks_eco2 CHECKS_SDC=$(GRADE_SDC)
+# The project's checks on the ECO's layout: the four-state run on the patched
+# RTL and the final netlist, the spare cells, and release 2.0's layout for
+# the hold check's fault runs
+ECO2_CHECKS = CHECKS_FLOW=$(ECO2_DIR) CHECKS_DIR=build/checks_eco2 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO2_SRC)/rtl \
+              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
 
 # Release 2.1's sign-off. Its frozen check compares the layout with release
 # 2.0's, which the ECO's start copies.

@@ -127,3 +127,12 @@ max    = 3
 [[goal]]
 figure = "bench_max_host_latency_spread_cycles"
 max    = 0
+
+# Views of release 2.1, built by make handoff-eco2 from the ECO's layout
+[[rebuilt]]
+committed = "views/1g2_eco2/orillia_dbc.lef"
+built     = "build/eco2/handoff/orillia_dbc.lef"
+
+[[rebuilt]]
+committed = "views/1g2_eco2/orillia_dbc_*.lib"
+built     = "build/eco2/handoff/orillia_dbc_*.lib"
