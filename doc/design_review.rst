@@ -220,3 +220,41 @@ worst class at the start (-122.6 ps on release 1.1's layout, run 051), keep
 leaves. For SG-2, the workload at 0.833 ns gives IN 35.96 Gb/s on the RTL
 (sign-off's bench, run 067) and 37.19 Gb/s on the grade's final netlist (run
 065), both above 34.56 Gb/s.
+
+7 Review of the late change
+===========================
+
+The late change of release 2.1 (ORILLIA-DBC Architecture, section 11, Late
+change: debug share control) was reviewed by one reviewer who had the
+requirements, the plan and release 2.0's sources and records. Register writes
+during traffic, each reset alone, the crossing, the frozen table and
+equivalence, the bench's limits, the scan and floorplan checks, timing at the
+merge stage, throughput and utilization were worked through. The three
+findings below were shown with a failing case, and the plan was fixed for
+each. No failing case was found for the merge stage at 833 ps, the throughput
+figures, a write of GAP during traffic, the replay after ``rst_n`` alone,
+``presetn`` alone, the crossing, the register's offset, the frozen table
+without ``logic``, equivalence against the patched RTL synthesized again,
+utilization or the balance of the scan chains.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+LC-1   high      Spare scan flops with tied inputs are on no      Spare cells carry the prefix ``spare_``. Spare      scan shift check and
+                 chain. The scan chain check and the floorplan    flops join no chain, and both checks count them     floorplan check on the ECO's
+                 check count every scan flop, so the change's     apart by the prefix, with every input tied. Every   layout with their fault runs
+                 sign-off run fails its own checks.               other flop is held to the same rules as before.     (``check-spare-flops-fault``);
+                                                                                                                      spare-cell report
+                                                                                                                      (``make check-spares``)
+LC-2   high      The bench has its twelve runs and the patch      The patch adds stimulus and checks inside the       bench on the patched RTL and
+                 could only add checks, so no run writes          existing runs. The workload keeps its GAP = 0       on the ECO's final netlist,
+                 ``DBGCTL``. The spacing goals at GAP 1 to 3 and  window for the rates and for power, then steps GAP  coverage and mutants on the
+                 across a change have no figure, the replay       to 1, 2 and 3 under load with each change written   patched RTL, goals on the
+                 after ``rst_n`` alone is never exercised, and    during traffic. The reset runs write ``DBGCTL``     spacing figures
+                 the new logic's mutants survive.                 before each reset alone.
+LC-3   medium    Each new flop adds an SE pin to a ``scan_en``    New SE pins go to a leaf inverter of drive 2 or     sign-off's electrical check on
+                 leaf, whose slew the flow's timer reads at       more whose net stays within 32 loads, or to an      the ECO's layout, ``shift`` at
+                 about 30 ps where sign-off reads 348 ps. A pin   added INVx2 pair. Sign-off's electrical check       SS
+                 added to a leaf near the 320 ps limit goes       judges the slew.
+                 unseen until sign-off fails after routing.
+=====  ========  ===============================================  ==================================================  ==============================

@@ -330,7 +330,7 @@ VDD strap and its VSS neighbour are 1.1 um apart. The chip feeds the block
 from its own M9 straps or bumps on the block's M9 straps, and needs no
 connection below M8. Inside the block the mesh reaches the cell rails and the
 register files through M7 straps every 5.4 um and via stacks (design plan,
-section 6.4).
+section 6.6).
 
 Sign-off's static drop inside the block is given below. It is fed at the M9
 pins, with the workload's power and 3 mW added to each register file, and is
@@ -629,3 +629,98 @@ failed it on all four ports (``apb_psel`` 11.7 ps apart), and the block's
 slack timed on that extraction failed the comparison with sign-off's
 figures and both reference registers. The read-back times four ports, not every port of
 each interface.
+
+14 Release 2.1: debug share control
+===================================
+
+Release 2.1 is the 1.2 GHz grade with the register DBGCTL at 0x04C, added by
+an ECO on release 2.0's routed database. It takes release 2.0's place in the
+chip with the same outline, pins, supply straps, clocks, port budgets and
+resets, so sections 2 to 5 and 7 to 9 and section 13's clocks hold for it.
+Its figures below are of the ECO's layout (final DEF with SHA-256 prefix
+``fa14a23ea7be63df``) from runs 071 and 072 on the working build, and
+from the sign-off of the clean build of release 2.1.
+
+14.1 The register for software
+------------------------------
+
+DBGCTL.GAP (bits 1:0, RW, reset 0) spaces the engine's requests at the merge
+stage at least 4 x 2^GAP cycles apart, so that debug traffic takes at most one
+request slot in 4, 8, 16 or 32. The interface specification gives the field
+in section 5.5 and the rule in section 3.5. The write crosses to ``clk`` with
+wait states like PORTSEL's and may be made at any time, while the engine runs
+as well. A change takes effect at once, and two requests are never closer
+than 4 cycles nor closer than the smaller of the old and the new spacing.
+GAP returns to 0 on ``presetn``. Through ``rst_n`` alone it keeps its value
+and is sent to the engine again at the end of the replay of the
+software-owned registers. The workload at 0.833 ns gives the rates below
+(bench on the patched RTL, run 070). GAP = 0 is release 2.0's rule, and
+its rates are release 2.0's.
+
+===  ============  =================  =================  ==================
+GAP  Spacing       IN, full load      OUT, full load     Minimum spacing
+===  ============  =================  =================  ==================
+0    4 cycles      35.96 Gb/s         21.36 Gb/s         4 cycles
+1    8 cycles      38.09 Gb/s         9.76 Gb/s          8 cycles
+2    16 cycles     38.08 Gb/s         2.46 Gb/s          16 cycles
+3    32 cycles     21.98 Gb/s         0.89 Gb/s          32 cycles
+===  ============  =================  =================  ==================
+
+Across the changes of the run the closest pair stood 4 cycles apart, and the
+host path kept its 3 cycles and spread 0 throughout. Releases 1.0, 1.1 and
+2.0 read 0x04C as 0 and ignore a write to it without ``apb_pslverr``, so
+software writes a non-zero GAP and reads it back to tell release 2.1 from
+them.
+
+14.2 Scan chains
+----------------
+
+The nine new registers join the chains of their clocks, each in front of a
+neighbour, so three chains grow and chain 3 changes polarity. The table below
+gives the chains of release 2.1's final netlist, traced by the project's scan
+chain script. The 71 spare flops join no chain.
+
+=====  ========  =======  =============  ============================================
+Chain  Clock     Flops    Polarity       New registers
+=====  ========  =======  =============  ============================================
+0      ``clk``   1,478    non-inverting  ``u_core_regs.gap_q[1:0]``
+1      ``clk``   1,472    non-inverting
+2      ``clk``   1,472    non-inverting
+3      ``clk``   1,477    inverting      ``u_req.debug_spacing[4:0]``
+4      ``clk``   1,472    non-inverting
+5      ``clk``   1,472    non-inverting
+6      ``clk``   1,472    non-inverting
+7      ``pclk``  389      inverting      ``u_regs.gap_q[1:0]``
+=====  ========  =======  =============  ============================================
+
+14.3 Spare cells
+----------------
+
+The ECO also places 71 groups of spare cells for later fixes in metal only,
+on a grid over the standard-cell rows outside the register columns and the
+macro halos (design plan, section 6.5). Each group holds two INVx2, a NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, AOI22x1, BUFx2 and SDFHx1, all RVT, and a TIELOx1
+whose net holds every input of the group low. Every output is open. Cells
+are named ``spare_CC_R_KIND`` by the group's grid column and row (for example
+``spare_04_3_nand2``), and the tie net ``spare_CC_R_low``. No point of the
+rows lies more than 22.87 um from a group (``make check-spares``, run 072, at
+(4.32, 64.12) um on the west edge of the core),
+within the 25 um that keeps each leg of a detour under 5% of the period.
+
+A fix in metal only connects a spare cell as follows, on a copy of the routed
+database with the base layers frozen.
+
+1. The nearest group with a free cell of the kind is chosen, and the cell's
+   do-not-touch mark is cleared.
+2. Each input that the fix uses is cut from the group's tie net and joined to
+   its signal. Inputs left unused stay on the tie net.
+3. The output is joined to its loads, whose old driver loses them. A spare
+   flop's CLK goes to the clock leaf of its neighbours, its SE to a
+   ``scan_en`` leaf inverter of drive 2 or more with fewer than 32 loads, and
+   its SI and QN into the chain in front of a neighbour, so that it is counted
+   on a chain from then on.
+4. Only the touched nets are routed again, and sign-off's frozen check keeps
+   ``base_layers`` against the database before the fix.
+
+A fix that uses a spare flop changes a chain, as section 14.2 did, and the
+chain table of the integration notes goes with it.
