@@ -113,6 +113,19 @@ release 2.0's, and the 16 read-back comparisons lay within 0.5 ps of
 sign-off's port slack (hold at most 0.2 ps optimistic). Both fault runs
 failed as they must.
 
+The project's checks of run 072 passed all eleven on the ECO's layout: scan
+shift through all 8 chains, the four-state run after reset on the patched
+RTL (37 control outputs known in each of 2,000 cycles) and on the final
+netlist with the kit's cell models (29 control outputs known from 5 start
+states, none unknown from X-pessimism alone), the clock report, hold across
+clock edges with the register files in ``shift``, the bus report, the reset
+report, the SLVT share, utilization, the floorplan and layout check and the
+spare cells (71 groups, every point of the rows within 22.87 um of one,
+against 25 um). All nine fault runs failed as they must. The reset report
+gives ``rst_n`` +43.4 ps of setup at SS (186.9 ps from the pin to its latest
+register of the 230.4 ps left) and +28.8 ps of hold at FF, at
+``u_req.debug_spacing[0]``.
+
 4 Open items and weaknesses
 ===========================
 
