@@ -116,8 +116,9 @@ failed as they must.
 The project's checks of run 072 passed all eleven on the ECO's layout: scan
 shift through all 8 chains, the four-state run after reset on the patched
 RTL (37 control outputs known in each of 2,000 cycles) and on the final
-netlist with the kit's cell models (29 control outputs known from 5 start
-states, none unknown from X-pessimism alone), the clock report, hold across
+netlist with the kit's cell models (29 control outputs known, none unknown
+from X-pessimism alone, with two-state runs from 5 start states beside the
+four-state run), the clock report, hold across
 clock edges with the register files in ``shift``, the bus report, the reset
 report, the SLVT share, utilization, the floorplan and layout check and the
 spare cells (71 groups, every point of the rows within 22.87 um of one,
@@ -134,5 +135,11 @@ register of the 230.4 ps left) and +28.8 ps of hold at FF, at
   a net), and sign-off's electrical check passed in run 070 (worst slew in
   ``shift`` at SS 279.1 ps of 320 ps, on a hold buffer).
 * 52 start cells are left without loads in the ECO's layout.
+* The four-state run on the final netlist does not judge the eight scan
+  outputs. In ``func`` chains 0 to 6 end on registers that no reset clears,
+  so ``scan_out[0]`` to ``scan_out[6]`` stay unknown, where the RTL ties them
+  to 0. The run lists them with their driving registers.
+* The two-state runs from random start states are a sample. An unknown
+  control output fails unless a cause traced in the netlist is listed.
 * ``flow/delay_trim.tcl`` was not used by the ECO and is unchanged, so it
   still checks hold at the setup path's endpoint alone.
