@@ -50,3 +50,33 @@ orillia_dbc_1g2,setup_slack_ns,0.032517
 orillia_dbc_1g2,synth_cells,43828
 orillia_dbc_1g2,timed_endpoints,49202
 orillia_dbc_1g2,wire_length_um,621902
+orillia_dbc_1g2-eco2,bench_dbg_min_spacing_change,4
+orillia_dbc_1g2-eco2,bench_dbg_min_spacing_gap0,4
+orillia_dbc_1g2-eco2,bench_dbg_min_spacing_gap1,8
+orillia_dbc_1g2-eco2,bench_dbg_min_spacing_gap2,16
+orillia_dbc_1g2-eco2,bench_dbg_min_spacing_gap3,32
+orillia_dbc_1g2-eco2,bench_host_latency_cycles,3
+orillia_dbc_1g2-eco2,bench_host_latency_spread_cycles,0
+orillia_dbc_1g2-eco2,bench_in_gbps,35.96
+orillia_dbc_1g2-eco2,bench_in_gbps_gap1,38.09
+orillia_dbc_1g2-eco2,bench_in_gbps_gap2,38.08
+orillia_dbc_1g2-eco2,bench_in_gbps_gap3,21.98
+orillia_dbc_1g2-eco2,bench_out_gbps,21.36
+orillia_dbc_1g2-eco2,bench_out_gbps_gap1,9.76
+orillia_dbc_1g2-eco2,bench_out_gbps_gap2,2.46
+orillia_dbc_1g2-eco2,bench_out_gbps_gap3,0.89
+orillia_dbc_1g2-eco2,bench_rate_window_end_ns,20197
+orillia_dbc_1g2-eco2,bench_rate_window_start_ns,6853
+orillia_dbc_1g2-eco2,cell_area_um2,8002.03
+orillia_dbc_1g2-eco2,core_area_um2,23561.9
+orillia_dbc_1g2-eco2,die_area_um2,25474.8
+orillia_dbc_1g2-eco2,excepted_endpoints,352
+orillia_dbc_1g2-eco2,exceptions,10
+orillia_dbc_1g2-eco2,hold_slack_ns,0.009225
+orillia_dbc_1g2-eco2,max_delays_ns,0.833
+orillia_dbc_1g2-eco2,period_ns,0.833
+orillia_dbc_1g2-eco2,power_mw,103.945
+orillia_dbc_1g2-eco2,setup_slack_ns,0.0318
+orillia_dbc_1g2-eco2,synth_cells,43846
+orillia_dbc_1g2-eco2,timed_endpoints,49238
+orillia_dbc_1g2-eco2,wire_length_um,623839
