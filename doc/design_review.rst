@@ -258,3 +258,20 @@ LC-3   medium    Each new flop adds an SE pin to a ``scan_en``    New SE pins go
                  added to a leaf near the 320 ps limit goes       judges the slew.
                  unseen until sign-off fails after routing.
 =====  ========  ===============================================  ==================================================  ==============================
+
+All three findings are closed on release 2.1. For LC-1, the 71 spare flops
+carry the prefix ``spare_`` with every input tied, and the scan shift check
+(8 chains, 10,704 flops on chains, 71 spare flops counted apart) and the
+floorplan and layout check pass on the ECO's layout, while a functional flop
+given the prefix and a spare flop with its SE untied each fail both
+(``make check-spare-flops-fault``). The spare-cell report passes with 71
+groups, and fails with a group removed (run 073). For LC-2, the workload
+keeps its GAP = 0 window (IN 35.96, OUT 21.36 Gb/s, as release 2.0) and gives
+minimum spacings of 4, 8, 16 and 32 cycles at GAP 0 to 3 and 4 cycles across
+changes, with a bench assertion on every pair; the reset runs write DBGCTL
+before each reset alone. The bench passes on the patched RTL and on the
+ECO's final netlist, coverage reaches 98.9% of lines and 98.6% of branches,
+and the mutants 30 of 30 and 19 of 20 (run 073). For LC-3, every new SE pin
+hangs on a ``scan_en`` leaf inverter of drive 2 or 4 with 16 to 24 loads, and
+sign-off's electrical check passes, with the worst slew in ``shift`` at SS
+280.3 ps of 320 ps on a hold buffer (run 073).

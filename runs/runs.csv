@@ -74,3 +74,5 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 071,ECO with the new cells placed by the plan (e73fb06),,,,31.8,,549.2,9.2,0,0,025_eco2.rst
 072,release 2.1 views read back and project checks on run 071's layout,,,,,,,,,,025_eco2.rst
 073,release 2.1 from a clean checkout of 25d03ed (recorded),54173,13432.7,57.5,31.8,0.0,549.2,9.2,0,0,026_release_2_1.rst
+074,releases 1.0 1.1 and 2.0 from a clean checkout of c85769d,,,,,,,,,,026_release_2_1.rst
+075,release bars on release 2.1 (signoff --release),54173,13432.7,57.5,31.8,0.0,549.2,9.2,0,0,026_release_2_1.rst

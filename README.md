@@ -6,27 +6,112 @@ fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
 of four root ports. It is one flat ASAP7 block with 20 register-file macros and
 64 outstanding read tags, in two speed grades with one outline and one set of
-pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (release 2.0, level
-`orillia_dbc_1g2`).
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 and 2.1, level
+`orillia_dbc_1g2`). Release 2.1 adds the debug share control register DBGCTL.
 
 | Release 1.1, 1.0 GHz | Release 2.0, 1.2 GHz |
 |---|---|
 | ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.0](doc/layout_1g2.png) |
 
+| Release 2.1, 1.2 GHz: the ECO's cells and the spare groups in white |
+|---|
+| ![Layout of release 2.1](doc/layout_eco2.png) |
+
 Test command: `make ci`
 
 ## Status
 
-Three releases stand in this repository. Release 2.0 is the 1.2 GHz grade
-and release 1.1 the 1.0 GHz product; both are signed off in full, and either
-drops into the same place in the chip. Release 1.0 stays buildable and
-provable beside them.
+Four releases stand in this repository. Release 2.1 is the 1.2 GHz grade
+with DBGCTL, release 2.0 the grade without it, and release 1.1 the 1.0 GHz
+product. All three are signed off in full, and each drops into the same
+place in the chip. Release 1.0 stays buildable and provable beside them.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
-| 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069) | all pass (run 067) |
-| 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in run 066) | all pass (runs 049, 050 and 066) |
-| 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050 and 066 | bus report fails on one bit |
+| 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2`, build/eco2/final) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075) | all pass (run 073) |
+| 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069; 31 checks in run 074) | all pass (runs 067 and 074, with the reset report in 074) |
+| 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066 and 074) | all pass (runs 049, 050, 066 and 074) |
+| 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066 and 074 | bus report fails on one bit |
+
+### Release 2.1, 1.2 GHz with DBGCTL
+
+Release 2.1 is release 2.0 with the debug share control register DBGCTL at
+0x04C (interface specification, sections 3.5 and 5.5), added by an ECO on
+release 2.0's routed database. Its GAP field spaces the engine's requests at
+the merge stage at least 4 x 2^GAP cycles apart, so that debug traffic takes
+at most one request slot in 4, 8, 16 or 32. GAP = 0, the reset value, is
+release 2.0's rule. Release 2.0's RTL, testbench, model, constraints, scripts
+and layout stay as they are: the RTL, model and testbench changes are
+patches in eco/eco2/ that make applies to copies in build/eco2/src, and
+`make eco2` edits a copy of release 2.0's routed database toward a fresh
+synthesis of the patched RTL. The ECO adds 128 gates, 9 registers, 2
+reset-tree buffers, 44 repair cells and 71 groups of spare cells (710
+cells) for later fixes in metal only, and moves, removes or resizes no cell
+of release 2.0. Its record is runs/025_eco2.rst and its release record
+runs/026_release_2_1.rst.
+
+Release 2.1 is commit 25d03ed. Run 073 cloned it next to the locked files
+with an empty build folder and an empty HOME and ran `make signoff-eco2
+SIGNOFF_ARGS=--record`. The target built release 2.0's layout again (final
+DEF `c9b0d17bb6ecd95d`, the ECO's start), the ECO's layout (final DEF
+`fa14a23ea7be63df`) and its views, equal to those committed in
+views/1g2_eco2, and gave SIGNOFF PASS on signoff/orillia_dbc_1g2_eco2.toml
+with 30 checks passed, frozen and goals among them. Every project check
+passed on the ECO's layout and every fault run failed as it must. Its
+figures are recorded in runs/signoff.csv, and run 075 passed `--release` on
+them. Run 074 built releases 1.0, 1.1 and 2.0 in another clean checkout
+(commit c85769d, whose flow, checks and configurations of those releases
+equal 2.1's) to their released final DEFs and gave SIGNOFF PASS on each,
+with every project check passing on releases 1.1 and 2.0 and release 1.0's
+as released. The commits after 25d03ed change documents and
+records only. signoff/pending is empty.
+
+The change's own targets stand as goals on the bench's figures in its
+configuration. The locked limits of the grade stay as they are, and every
+one of them holds on the ECO's layout.
+
+The next table compares the change's targets with their figures.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Spacing of debug requests, GAP 0 / 1 / 2 / 3 | at least 4 / 8 / 16 / 32 cycles | 4 / 8 / 16 / 32 cycles | bench on the patched RTL, run 073 (goals) |
+| Spacing across GAP changes during traffic | at least 4 cycles and the smaller spacing | 4 cycles; bench assertion on every pair | run 073 |
+| Host-path latency and spread, every GAP | 3 cycles, spread 0 | 3 cycles, spread 0 | run 073 (goals) |
+| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 35.96, OUT 21.36 Gb/s, as release 2.0 | run 073 |
+| IN and OUT at GAP 1 / 2 / 3 | stated, no floor | IN 38.09 / 38.08 / 21.98, OUT 9.76 / 2.46 / 0.89 Gb/s | run 073 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup slack +31.8 ps (release 2.0 +32.5 ps) | sign-off, run 073 |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.2 ps | sign-off, run 073 |
+| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.1 ps (`clk`), +10.0 to +12.0 ps (`pclk`), register files +22.5 ps in both modes | hold check across edges, run 073 |
+| Scan shift mode | 100 MHz | setup +549.2 ps, hold +9.2 ps; SE pins by rule, worst slew in `shift` at SS 280.3 ps of 320 ps | sign-off, run 073 |
+| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +228.3 ps at SS, hold +29.7 ps at FF; `fab_req_valid` +151.7 ps, +62.2 ps; `apb_psel` +4140.3 ps, `apb_prdata[0]` +4731.8 ps | block's own timing on sign-off's parasitics, run 072 |
+| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract's 1,159 pins equal to release 2.0's | `make read-views-eco2`, `make check-pins-eco2`, run 072 |
+| `rst_n` from the north pin | 500 ps budget at 833 ps | setup +43.4 ps at SS, hold +28.8 ps at FF; 186.9 ps of the 230.4 ps left | reset report, run 073 |
+| Port registers' clock skew | 5% of the period | 10.5 ps of 41.7 ps | sign-off, run 073 |
+| Change by ECO | release 2.0's layout kept | 893 cells added, 0 moved, removed or resized; ports, pins, pin order, outline and placement unchanged; clock trees gain only the 9 new registers (and the 71 tied spare flops, which join no tree) | sign-off's frozen check, run 073 |
+| Function | the patched RTL | final netlist equal to a fresh synthesis of the patched RTL and to the patched RTL | sign-off's equiv and rtl, run 073 |
+| Spare cells | about 1% of cells, every point near a group | 639 spare cells and 71 tie cells in 71 groups (1.2% of release 2.0's cells); every point of the rows within 22.87 um of a group (bound 25 um) | spare-cell report, run 073 |
+| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.0% final; SLVT 6.5% (3,547 of 54,173 cells) | project checks, run 073 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 103.9 mW over the GAP = 0 window | sign-off, run 073 |
+| Size | about 48,000 cells | 43,846 synthesized, 43,795 logic cells and 54,173 placed | sign-off, run 073 |
+| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 073 |
+| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned | bus report, run 073 |
+
+Closed by sign-off in run 073: lock, design, bench, coverage (98.9% lines,
+98.6% branches), mutants (30 of 30, and 19 of 20 in control logic),
+gatesim on the fresh synthesis and on the ECO's final netlist, size,
+equivalence, RTL match, structure, crossings, frozen, placement, macros,
+grid, routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
+project's checks on the ECO's layout (run 073) pass the scan shift through
+all eight chains with the spare flops counted apart, the four-state run
+after reset on the patched RTL and on the final netlist with the kit's cell
+models, the clock report, the hold check across clock edges with the
+register files in `shift`, the grade's bus report, the reset report, the
+SLVT share, utilization, the floorplan and layout check and the spare-cell
+report, each with its fault run. The four-state run of releases 1.0 to 2.0
+simulates rtl/, and that of release 2.1 the patched copy in
+build/eco2/src/rtl and the final netlist. The netlist run does not judge the
+scan outputs, which no reset clears in `func` (runs/025_eco2.rst).
 
 ### Release 2.0, 1.2 GHz
 
@@ -164,6 +249,12 @@ The runs named in both tables were made on these commits.
 | 067 | 92d6f05 | release 2.0 from a clean checkout, recorded |
 | 068 | 92d6f05 | the grade's views read back, its pin check and their fault runs |
 | 069 | 92d6f05 | `--release` on the grade |
+| 070 | 8534be1 | the ECO of release 2.1 and its full sign-off |
+| 071 | e73fb06 | the ECO with the new cells placed as planned, its path classes |
+| 072 | 25d03ed | release 2.1's views, read-back, pin check and project checks |
+| 073 | 25d03ed | release 2.1 from a clean checkout, recorded |
+| 074 | c85769d | releases 1.0, 1.1 and 2.0 from a clean checkout |
+| 075 | 25d03ed with its record | `--release` on release 2.1 |
 
 Closed by sign-off in run 044: lock, design, bench, coverage (98.9% lines,
 98.4% branches), mutants (30 of 30, and 19 of 20 in control logic),
@@ -183,7 +274,7 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, in about thirteen minutes |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, and release 2.1's lock, design, bench, coverage and mutants on the patched RTL, in about fifteen minutes |
 | `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
 | `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
 | `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
@@ -191,6 +282,12 @@ run.
 | `make report-classes`, `make report-classes-1g2-start` | setup and hold by path class at SS and FF, on the grade's layout or on release 1.1's with the grade's constraints |
 | `make function-1g2`, `make bench-1g2`, `make bench-gate-1g2` | the grade's lock, design and bench in sign-off, the bench alone at 0.833 ns, and the workload on the grade's final netlist |
 | `make layout-image-1g2` | the grade's picture in doc/layout_1g2.png |
+| `make eco2` | release 2.1: the patched sources (`eco2-sources`), their synthesis (`synth-eco2`) and the ECO on a copy of release 2.0's routed database with its GDS in build/eco2/final, in about three minutes once release 2.0 is built |
+| `make signoff-eco2` | release 2.1: release 2.0's layout, the ECO, its views, the full sign-off on signoff/orillia_dbc_1g2_eco2.toml and the project's checks on the ECO's layout in build/checks_eco2 |
+| `make handoff-eco2`, `make views-eco2`, `make read-views-eco2`, `make check-pins-eco2` | release 2.1's views in build/eco2/handoff and views/1g2_eco2, read back against sign-off's port slack, and its pins against release 2.0's; the last two have `-fault` targets |
+| `make function-eco2`, `make bench-eco2` | release 2.1's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the patched copies |
+| `make layout-image-eco2` | release 2.1's picture in doc/layout_eco2.png, the ECO's cells and spare groups highlighted |
+| `make check-spares` | the spare-cell report, with `check-spares-fault` and `check-spare-flops-fault` |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
 | `make signoff-eco1` | release 1.1: the ECO, its views, the full sign-off on signoff/orillia_dbc_eco1.toml and the project's checks on the ECO layout in build/checks_eco1, which all run whichever fails (`SIGNOFF_ARGS=--record` records the figures) |
@@ -204,7 +301,7 @@ run.
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip, and its section 13 the grade. design.json and design_1g2.json are the design descriptions of the two grades.
+doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade and its section 14 release 2.1. design.json and design_1g2.json are the design descriptions of the two grades, and design_1g2_eco2.json that of release 2.1 on its patched copies.
 
 ## Repository
 
@@ -219,8 +316,9 @@ doc/integration.rst describes how the block is placed and connected in a chip, a
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of the three releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
-| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0 and release 2.0's in views/1g2 |
+| signoff/ | sign-off configurations of the four releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2 and release 2.1's in views/1g2_eco2 |
+| eco/eco2/ | release 2.1's patches of the RTL, the model and the testbench, which make applies to copies |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
@@ -230,5 +328,6 @@ The installed sign-off command `signoff` is required. It is the project's
 sign-off, and only its SIGNOFF PASS counts. The synthesis, place-and-route,
 simulation and equivalence tools are listed with their versions, and the step
 each runs, in tools/README.rst. OpenROAD, Verilator, Yosys and KLayout are also
-needed, and rumur for the protocol models. scripts/install_packages.sh
+needed, rumur for the protocol models, and the z3 solver for the ECO's edit
+list (`make eco2`). scripts/install_packages.sh
 installs the Debian packages that the checks use.
