@@ -639,7 +639,10 @@ chip with the same outline, pins, supply straps, clocks, port budgets and
 resets, so sections 2 to 5 and 7 to 9 and section 13's clocks hold for it.
 Its figures below are of the ECO's layout (final DEF with SHA-256 prefix
 ``fa14a23ea7be63df``) from runs 071 and 072 on the working build, and
-from the sign-off of the clean build of release 2.1.
+from run 073, the sign-off of a clean build of release 2.1. That sign-off
+gives +31.8 ps of setup at SS and +9.2 ps of hold at FF, and the views in
+views/1g2_eco2 read back within 0.5 ps of its port slack (run 072). The
+abstract's pins equal release 2.0's.
 
 14.1 The register for software
 ------------------------------
