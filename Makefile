@@ -627,3 +627,10 @@ ECO2_CHECKS = CHECKS_FLOW=$(ECO2_DIR) CHECKS_DIR=build/checks_eco2 CHECKS_SDC=$(
 signoff-eco2: eco2
 	@$(MAKE) --no-print-directory handoff-eco2
 	$(call signoff_run,signoff/orillia_dbc_1g2_eco2.toml,build/signoff/eco2,$(ECO2_CHECKS))
+
+# ============================================================================
+# Release 2.2: DBGCTL.PAUSE in metal only on release 2.1's routed database,
+# in build/eco3
+# ============================================================================
+
+include scripts/eco3_sources.mk
