@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# orillia_dbc_1g2_eco3.toml : sign-off of release 2.2, PAUSE in metal only
+# ----------------------------------------------------------------------------
+include = "signoff/orillia_dbc_1g2.limits.toml"
+name    = "orillia_dbc_1g2-eco3"
+design  = "design_1g2_eco3.json"
+
+# The netlist of synthesis is a fresh one of the patched RTL, against which
+# equivalence proves the ECO's final netlist
+[files]
+synth = "build/eco3/flow/synth/orillia_dbc.v"
+def   = "build/eco3/final/orillia_dbc.def"
+gds   = "build/eco3/final/orillia_dbc.gds"
+
+# Release 2.1's routed layout is the start. The change is in metal only:
+# the same cells stay in the same places, fill and spare cells included, and
+# only the spare flops that become registers join a clock tree
+[frozen]
+start  = "build/eco3/start/orillia_dbc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+
+# Modes, with the grade's constraints
+[[mode]]
+name = "func"
+sdc  = ["constraints/orillia_dbc_1g2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orillia_dbc_1g2_shift.sdc"]
+
+# Macros, with the project's own models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.write_req_q", "u_core_regs.u_status.req_q", "u_regs.u_status.seen_q",
+          "u_regs.doorbell_in_q", "u_regs.doorbell_out_q"]
+reason = "request and acknowledge toggles of the two handshakes, and the doorbell toggles, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.write_data_q", "u_regs.write_index_q", "u_regs.write_strb_q"]
+to     = ["u_core_regs.u_write.data_q"]
+reason = "register write held in pclk while its request toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.u_status.data_q"]
+to     = ["u_regs.u_status.data_q"]
+reason = "status word held in clk while its request toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.rst_n_retimed"]
+to     = ["u_regs.u_rst_sync.stage1_q"]
+reason = "the core reset, launched from a clk register, enters pclk through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.presetn_retimed"]
+to     = ["u_core_regs.u_presetn_sync.stage1_q"]
+reason = "the APB reset, launched from a pclk register, enters clk through its own synchronizer"
+
+# Power over the workload's GAP = 0 window, where the rates are measured;
+# the run steps GAP to 1, 2 and 3 and pauses after it
+[power]
+workload = "test=workload,seed=1"
+from_ns  = "rate_window_start_ns"
+to_ns    = "rate_window_end_ns"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 4-byte aligned, so the low two address bits are ignored"
+
+# The change's targets on the bench figures: spacing of debug requests at
+# each GAP and across changes, and the host path's latency at every setting
+[[goal]]
+figure = "bench_dbg_min_spacing_gap0"
+min    = 4
+
+[[goal]]
+figure = "bench_dbg_min_spacing_gap1"
+min    = 8
+
+[[goal]]
+figure = "bench_dbg_min_spacing_gap2"
+min    = 16
+
+[[goal]]
+figure = "bench_dbg_min_spacing_gap3"
+min    = 32
+
+[[goal]]
+figure = "bench_dbg_min_spacing_change"
+min    = 4
+
+[[goal]]
+figure = "bench_max_host_latency_cycles"
+max    = 3
+
+[[goal]]
+figure = "bench_max_host_latency_spread_cycles"
+max    = 0
+
+# Views of release 2.1, built by make handoff-eco2 from the ECO's layout
+[[rebuilt]]
+committed = "views/1g2_eco3/orillia_dbc.lef"
+built     = "build/eco3/handoff/orillia_dbc.lef"
+
+[[rebuilt]]
+committed = "views/1g2_eco3/orillia_dbc_*.lib"
+built     = "build/eco3/handoff/orillia_dbc_*.lib"
