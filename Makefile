@@ -634,3 +634,16 @@ signoff-eco2: eco2
 # ============================================================================
 
 include scripts/eco3_sources.mk
+
+# Views of the ECO's layout by the grade's hand-off rules, with the pins held
+# to release 2.1's abstract
+ECO3_VIEWS = GRADE_FINAL=$(ECO3_DIR)/final GRADE_HANDOFF_DIR=$(ECO3_DIR)/handoff \
+             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco3.toml GRADE_VIEWS_DIR=views/1g2_eco3 GRADE_PINS=views/1g2_eco2/orillia_dbc.lef
+ECO3_VIEW_TARGETS := handoff-eco3 views-eco3 check-pins-eco3 check-pins-eco3-fault read-views-eco3 read-views-eco3-fault
+
+.PHONY: $(ECO3_VIEW_TARGETS) signoff-eco3
+
+handoff-eco3: eco3
+
+$(ECO3_VIEW_TARGETS):
+	@$(MAKE) --no-print-directory $(ECO3_VIEWS) $(subst -eco3,-1g2,$@)
