@@ -227,12 +227,19 @@ when all of the following hold.
 * The engine holds at least one debug request credit.
 * No debug request entered the merge stage in the 4 x 2^GAP - 1 cycles before,
   where GAP is the field of DBGCTL (section 5.5).
+* The engine held PAUSE = 0 (section 5.6) in each of the cycles from
+  4 x 2^GAP - 1 cycles before to 3 cycles before.
 
-A debug request that is waiting enters in the first cycle in which all three
+A debug request that is waiting enters in the first cycle in which all four
 hold. Debug requests therefore take at most one slot in 4, 8, 16 or 32 for GAP
 = 0 to 3. GAP = 0, the reset value, gives the one slot in four of the releases
 before 2.1. A host request is never delayed, at any setting. Debug requests
 leave the engine in the order the engine issued them.
+
+The PAUSE term reaches back only to 3 cycles before, because PAUSE acts one
+register ahead of the insertion. Each cycle of a pause therefore counts for
+the spacing as a cycle in which a request entered, but the pause starts to
+hold requests two cycles late.
 
 Software may change GAP at any time, also while DCE is 1 and debug requests
 are flowing. The engine applies the new value in the cycle in which it takes
@@ -366,7 +373,8 @@ Offset   Name        Contents
 0x044    INTEN       RW. [0] interrupt enable
 0x048    DROPCNT     RO. [15:0] debug beats dropped for a tag that was not outstanding,
                      saturating at 0xFFFF
-0x04C    DBGCTL      RW. [1:0] GAP, spacing of debug requests (section 5.5); [31:2] read 0
+0x04C    DBGCTL      RW. [1:0] GAP, spacing of debug requests (section 5.5), [2] PAUSE,
+                     debug requests held (section 5.6); [31:3] read 0
 =======  ==========  =====================================================================
 
 Every RW field resets to 0. DCCTRL.DCE, the engine-owned status bits (DCR, HOT,
@@ -414,23 +422,31 @@ PORTSEL write while DCE is 1           refused with ``apb_pslverr`` = 1, no chan
 DCERDP write and a new event           pending stays 1 while the enqueue and dequeue pointers differ
 two doorbells on one ring              the second is merged into the first, since a ring is walked
                                        until it runs out of owned TRBs
-DBGCTL write while DCE is 1            accepted, and the spacing changes as section 3.5 gives
+DBGCTL write while DCE is 1            accepted, the spacing changes as section 3.5 gives, and PAUSE
+                                       holds or releases the requests as section 5.6 gives
+DCE write 0 while PAUSE is 1           the disable's writes and fence read wait with the other requests,
+                                       and while any of them remain DCST.IDLE stays 0 until PAUSE = 0
+                                       is taken and they have completed
+DCE write 1 while PAUSE is 1           the enable starts, and its first read waits until PAUSE = 0 is
+                                       taken
 =====================================  ==================================================================
 
 5.5 Debug share control
 -----------------------
 
 DBGCTL lets the chipset hold the engine's share of the request slots below a
-quarter while the host controller carries latency-sensitive traffic. Its one
-field, GAP, sets the spacing of debug requests at the merge stage (section
-3.5). Host requests, completions and credits keep their latency of 3 cycles
-and spread 0 at every setting. The fields are given below.
+quarter while the host controller carries latency-sensitive traffic. GAP sets
+the spacing of debug requests at the merge stage (section 3.5), and PAUSE
+stops them for a while (section 5.6). Host requests, completions and credits
+keep their latency of 3 cycles and spread 0 at every setting. The fields are
+given below.
 
 =======  =====  ======  =====  ==========================================================
 Bits     Field  Access  Reset  Description
 =======  =====  ======  =====  ==========================================================
 1:0      GAP    RW      0      debug requests at least 4 x 2^GAP cycles apart
-31:2     --     RO      0      read 0, written bits are ignored
+2        PAUSE  RW      0      1 holds every debug request back (section 5.6)
+31:3     --     RO      0      read 0, written bits are ignored
 =======  =====  ======  =====  ==========================================================
 
 GAP is software-owned like PORTSEL. A write crosses to ``clk`` with wait states
@@ -466,6 +482,110 @@ and 2.0, 0x04C is an unmapped offset inside the decoded range: it reads 0, and
 a write has no effect and completes without a wait state and without
 ``apb_pslverr``. Software finds the register by writing a non-zero GAP and
 reading it back, since a release without it reads 0.
+
+5.6 Debug pause
+---------------
+
+PAUSE stops the engine's memory requests without a disable, for example while
+the chipset changes the host controller's memory map, and keeps the engine's
+state. While the engine holds PAUSE = 1, no debug request enters the merge
+stage. The engine's own requests wait inside it in the order of issue, and
+debug requests that have already entered the merge stage leave as usual.
+Completions are still diverted and their tags freed, debug completion credits
+are returned, and the root-port streams, the APB and ``irq`` keep working.
+OUT packets stay in the RX buffer and IN data is not read, so the ports see
+back-pressure once the buffers fill (``rx_ready[1]`` falls when no RX slot is
+free). Events and string descriptors wait for their writes and reads in the
+same way. Host requests, completions and credits keep their latency of 3
+cycles and spread 0, paused or not.
+
+The engine takes a write of DBGCTL at the ``clk`` edge at which its own copy
+of the register loads the value, and it holds the value from that edge on.
+The write's setup edge t_S is the rising ``pclk`` edge at which ``apb_psel``
+= 1 and ``apb_penable`` = 0 are sampled. When the engine is out of reset and
+no replay is under way (section 7), the register file sends the write to the
+engine at t_S + 10 ns. The engine takes it at a ``clk`` edge later than
+t_S + 10 ns + 3 cycles and no later than t_S + 10 ns + 5 cycles. The first
+``clk`` edge to capture the write is followed by the synchronizer's second
+stage, the receiving register and the engine's copy. The fifth cycle allows
+the synchronizer to resolve a toggle that arrives with a ``clk`` edge. In a
+simulation without delays the take is no later than t_S + 10 ns + 4 cycles.
+
+A write of DBGCTL completes (``apb_pready`` = 1 sampled) no earlier than
+t_S + 50 ns. The status word that carries the write's echo leaves the engine
+4 cycles after the take, which is before t_S + 20 ns, and returns through the
+two-flop synchronizer and the status register in ``pclk``. The write thus
+completes at least 40 ns - 5 cycles after the take (35.8 ns, 43 cycles at
+833 ps). It completes later while the status crossing still carries an
+earlier word.
+
+After the engine takes PAUSE = 1 at edge E, a debug request can still enter
+the merge stage at edge E + 1 or E + 2, and at most one of the two. None
+enters from E + 3 until PAUSE = 0 is taken. N, the number of cycles after the
+take in which a request can still be inserted, is therefore 2. Such a request
+is sampled by the fabric at ``fab_req`` at E + 3 or E + 4 (section 3.4),
+no later than t_S + 10 ns + 9 cycles, which is more than 30 ns before the
+write completes. No debug request appears at ``fab_req`` after a write of
+PAUSE = 1 has completed.
+
+After the engine takes PAUSE = 0 at edge R, the first debug request enters
+the merge stage at edge R + 4 x 2^GAP - 1, when a request is waiting and
+stage 1 holds no host request in that slot. The pause spaces it as if a debug
+request had entered at edge R - 1. GAP is the value written with PAUSE = 0,
+so a write that clears PAUSE and changes GAP resumes at the new spacing. Each
+slot in which stage 1 then holds a host request delays the request by one
+cycle, and the fabric samples it at ``fab_req`` 2 cycles after it enters.
+The credit condition of section 3.5 always holds at a resume. The engine
+takes the write of 0 only after the write of 1 has completed, at least 43
+cycles after the take of 1, and the fabric returns each credit within 20
+cycles (section 3.3). The table below gives these counts for each GAP, with
+no host request in the way.
+
+===  ======================  =====================  ==============================
+GAP  Enters the merge stage  Sampled at fab_req     Bound after t_S + 10 ns
+===  ======================  =====================  ==============================
+0    R + 3                   R + 5                  10 + H cycles
+1    R + 7                   R + 9                  14 + H cycles
+2    R + 15                  R + 17                 22 + H cycles
+3    R + 31                  R + 33                 38 + H cycles
+===  ======================  =====================  ==============================
+
+A testbench checks a resume from the ports. Let t_D be the ``clk`` edge at
+which the fabric samples the first debug request at ``fab_req`` after t_S,
+and H the number of host requests that the fabric samples at ``fab_req`` at
+edges after t_S + 10 ns + (4 x 2^GAP + 4) cycles and before t_D. Then::
+
+    t_S + 10 ns + (4 x 2^GAP + 4) cycles  <  t_D  <=  t_S + 10 ns + (4 x 2^GAP + 6 + H) cycles
+
+The upper bound adds the take (at most 5 cycles), the merge stage's
+4 x 2^GAP - 1 cycles, one cycle for each slot that stage 1 holds from the
+earliest possible end of the spacing on, and the 2 cycles from the merge
+stage to ``fab_req``. Each host request counted in H was sampled at ``hc_req``
+3 cycles earlier. H can include a host request that did not delay the resume,
+so the bound is safe but not tight. The bound holds when a debug request is
+waiting from the take on. A request that the engine offers later enters as
+section 3.5 gives.
+
+GAP and PAUSE are independent, and one write may change both. They share
+byte 0, so every write of PAUSE also writes GAP. The spacing of section 3.5
+holds across a pause. The first request after a resume is spaced from edge
+R - 1, and therefore lies further from the last request before the pause.
+
+PAUSE is software-owned like GAP. It can be written at any time, DCE = 1
+included, and a write completes only after the engine holds the value. It is
+sent to the engine with GAP in the DBGCTL step of the replay after ``rst_n``
+alone, and a write of DBGCTL made while the replay runs is sent at that step.
+PAUSE returns to 0 on ``presetn``, in the register file and in the engine.
+Through ``rst_n`` alone the register file keeps it and the replay restores the
+engine's copy. Section 7 gives the order of events after each reset alone.
+
+DBGCTL bit 2 exists from release 2.2. A release 2.1 part reads bit 2 as 0
+and ignores it on a write, which completes as a GAP write does, with wait
+states. In releases 1.0 to 2.0, 0x04C is unmapped (section 5.5). Software
+detects release 2.2 while the engine is disabled and idle (DCE = 0 and
+DCST.IDLE = 1), where a pause holds no request back. It writes DBGCTL with
+PAUSE = 1 and the GAP that it wants, reads bit 2, and writes PAUSE = 0 with
+the same GAP. Bit 2 reads 1 only on release 2.2.
 
 6 Operation
 ===========
@@ -720,6 +840,17 @@ While ``rst_n`` is seen low in ``pclk``, a write to a software-owned register
 completes at once and is sent by the replay, and a write that sets DCE or clears
 an RW1C bit completes with ``apb_pslverr`` = 1 and no effect. A write that was
 waiting for the crossing when ``rst_n`` fell completes once ``rst_n`` is seen.
+
+DBGCTL.PAUSE follows these rules as GAP does. ``presetn`` alone ends a pause,
+and ``rst_n`` alone does not. After ``presetn`` alone both copies of PAUSE are 0, and the engine
+clears its copy at the same ``clk`` edge as DCE, so the disable of section 6.1
+proceeds without waiting for a resume. After ``rst_n`` alone the engine's copy
+is 0, but the engine is disabled and issues no request. The replay sends DBGCTL
+as its last step. A DCE write made while the replay runs waits, with
+``apb_pready`` low, until the engine has taken that step and its echo has
+returned, and only then crosses. An enable after ``rst_n`` alone therefore
+starts with the PAUSE that software last wrote, and no debug request leaves
+between the reset and the replay.
 
 ``rst_n`` is the chipset's host-path reset, shared with the host controller and
 the fabric, so all three leave reset on the same edge. The engine accepts a
