@@ -75,8 +75,8 @@ from   = ["u_regs.presetn_retimed"]
 to     = ["u_core_regs.u_presetn_sync.stage1_q"]
 reason = "the APB reset, launched from a pclk register, enters clk through its own synchronizer"
 
-# Power over the workload's GAP = 0 window, where the rates are measured;
-# the run steps GAP to 1, 2 and 3 and pauses after it
+# Power over the workload's GAP = 0 window, where the rates are measured.
+# The GAP steps and the pauses come after it in the same run.
 [power]
 workload = "test=workload,seed=1"
 from_ns  = "rate_window_start_ns"
@@ -88,7 +88,7 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 4-byte aligned, so the low two address bits are ignored"
 
-# The change's targets on the bench figures: spacing of debug requests at
+# Release 2.1's targets on the bench figures: spacing of debug requests at
 # each GAP and across changes, and the host path's latency at every setting
 [[goal]]
 figure = "bench_dbg_min_spacing_gap0"
@@ -117,6 +117,21 @@ max    = 3
 [[goal]]
 figure = "bench_max_host_latency_spread_cycles"
 max    = 0
+
+# The pause's targets: no debug request from the completion of a write of
+# PAUSE = 1 to the setup edge of the write of 0, every resume within the
+# specification's bound, and at least eight pauses under the workload's load
+[[goal]]
+figure = "bench_dbg_requests_paused"
+max    = 0
+
+[[goal]]
+figure = "bench_pause_resume_over_bound"
+max    = 0
+
+[[goal]]
+figure = "bench_pause_count"
+min    = 8
 
 # Views of release 2.1, built by make handoff-eco2 from the ECO's layout
 [[rebuilt]]
