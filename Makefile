@@ -634,6 +634,7 @@ signoff-eco2: eco2
 # ============================================================================
 
 include scripts/eco3_sources.mk
+include flow/eco3.mk
 include scripts/eco3_function.mk
 
 # Views of the ECO's layout by the grade's hand-off rules, with the pins held
