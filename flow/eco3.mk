@@ -58,6 +58,7 @@ $(ECO3_LAYOUT)/eco3_patched.def: $(ECO3_STAMPS)/eco3.in
 # ============================================================================
 
 ECO3_ROUTE_INPUTS = $(ECO3_LAYOUT)/eco3_patched.def $(ECO3_LAYOUT)/eco3_nets.txt flow/eco3_route.tcl \
+                    tools/hooks/metal_route.tcl \
                     scripts/splice_nets.py
 
 $(ECO3_STAMPS)/route.in: FORCE $(ECO3_LAYOUT)/eco3_patched.def

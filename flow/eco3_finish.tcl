@@ -23,7 +23,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # The spliced wiring is checked as a whole, since each part was routed
 # against the other only as fixed shapes
-detailed_route -check_only -output_drc $out_dir/eco3_final_drc.rpt
+drt::check_drc -output_file $out_dir/eco3_final_drc.rpt
 check_antennas
 check_placement -verbose
 
@@ -49,6 +49,8 @@ foreach scene {func_fast func_ideal_fast shift_fast shift_ideal_fast} {
 }
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
+puts [format "eco3 final: slew violators %d, capacitance violators %d, fanout violators %d" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # ============================================================================
 # Results

@@ -79,6 +79,6 @@ puts "eco3 route: $held nets held, $routed to route"
 # Antennas are cured by metal bridges alone, since a diode or a repeater is
 # a base-layer change
 global_route
-detailed_route -output_drc $out_dir/eco3_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -bridge_antennas \
-    -no_timing -verbose 1
+set route_options [list -output_drc $out_dir/eco3_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1]
+source $::env(FLOW_HOOKS)/metal_route.tcl
 write_def $out_dir/eco3_routed.def
