@@ -133,7 +133,7 @@ max    = 0
 figure = "bench_pause_count"
 min    = 8
 
-# Views of release 2.1, built by make handoff-eco2 from the ECO's layout
+# Views of release 2.2, built by make handoff-eco3 from the ECO's layout
 [[rebuilt]]
 committed = "views/1g2_eco3/orillia_dbc.lef"
 built     = "build/eco3/handoff/orillia_dbc.lef"
