@@ -46,7 +46,7 @@ export SYNTH_SETTINGS FLOW_SETTINGS
 # Continuous integration
 # ============================================================================
 
-ci: function ci-flow equiv early check-floorplan-fault function-1g2 ci-flow-1g2 equiv-1g2 early-1g2 function-eco2
+ci: function ci-flow equiv early check-floorplan-fault function-1g2 ci-flow-1g2 equiv-1g2 early-1g2 function-eco2 function-eco3
 
 # Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
