@@ -513,25 +513,10 @@ proc ports_through_buffers {net} {
     return $ports
 }
 
-set flops {}
-set spares {}
-foreach inst $cells {
-    set master [[$inst getMaster] getName]
-    if {[string match DFF* $master]} {
-        fail "flop [$inst getName] is $master, not a scan flop"
-    } elseif {[string match SDFHx1_* $master]} {
-        if {[string match ${spare_prefix}* [$inst getName]]} {
-            lappend spares $inst
-        } else {
-            lappend flops $inst
-        }
-    }
-}
-puts "scan flops: [llength $flops]"
-
-# Spare flops join no chain and no clock tree. Each of their inputs must be
-# held by a tie cell and QN must stay open, so a functional flop named like a
-# spare fails here.
+# A spare cell is unused while every input is on a tie cell and its output
+# is open. A spare flop in any other state is a functional flop, held to
+# every rule below. A spare gate in use drives a load from at least one
+# signal, with each other input on a signal or a tie cell.
 proc tied {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return 0
@@ -548,24 +533,84 @@ proc tied {net} {
     return [expr {$ties > 0}]
 }
 
-foreach inst $spares {
-    foreach pin {CLK D SE SI} {
-        if {![tied [[$inst findITerm $pin] getNet]]} {
-            fail "spare flop [$inst getName] has $pin not tied"
+proc connected {net} {
+    return [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])}]
+}
+
+# The pins that keep a spare cell from being unused
+proc spare_uses {inst} {
+    set uses {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend uses "$pin open"
+            } elseif {![tied $net]} {
+                lappend uses "$pin on [$net getName]"
+            }
+        } elseif {[$iterm isOutputSignal] && [connected $net]} {
+            lappend uses "$pin on [$net getName]"
         }
     }
-    set net [[$inst findITerm QN] getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-        fail "spare flop [$inst getName] drives [$net getName]"
+    return $uses
+}
+
+set flops {}
+set spares {}
+set used_flops [dict create]
+set spare_gates 0
+set used_gates 0
+foreach inst $cells {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set spare  [string match ${spare_prefix}* $name]
+    if {$spare && ![regexp "^${spare_prefix}\\d\\d_\\d_\[a-z0-9\]+\$" $name]} {
+        fail "spare cell $name names no group"
+    }
+    if {[string match DFF* $master]} {
+        fail "flop $name is $master, not a scan flop"
+    } elseif {[string match SDFHx1_* $master]} {
+        set uses [expr {$spare ? [spare_uses $inst] : {}}]
+        if {$spare && ![llength $uses]} {
+            lappend spares $inst
+        } else {
+            lappend flops $inst
+            if {$spare} {
+                dict set used_flops $name [join $uses ", "]
+            }
+        }
+    } elseif {$spare && ![regexp {^TIE(LO|HI)x} $master]} {
+        incr spare_gates
+        set uses [spare_uses $inst]
+        if {![llength $uses]} continue
+        incr used_gates
+        set output 0
+        set inputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [connected [$iterm getNet]]
+            } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![tied [$iterm getNet]]} {
+                incr inputs
+            }
+        }
+        if {!$output || !$inputs || [lsearch -glob $uses "* open"] >= 0} {
+            fail "spare gate $name is neither unused nor in use ([join $uses {, }])"
+        }
     }
 }
-if {[llength $spares]} {
-    puts "spare flops: [llength $spares], counted apart"
+puts "scan flops: [llength $flops]"
+if {[llength $spares] || [dict size $used_flops]} {
+    puts "spare flops: [llength $spares] unused, counted apart, and [dict size $used_flops] in use"
+}
+if {$spare_gates} {
+    puts "spare gates: [expr {$spare_gates - $used_gates}] unused and $used_gates in use, counted as logic"
 }
 
 # scan_en on a buffer tree to every test enable
 lassign [loads_through_buffers [[$block findBTerm scan_en] getNet]] loads widest
 set enabled 0
+set enabled_flops [dict create]
 foreach load $loads {
     lassign $load iterm inverted
     if {[[$iterm getMTerm] getName] eq "SE"} {
@@ -573,11 +618,21 @@ foreach load $loads {
             fail "scan_en reaches [[$iterm getInst] getName] inverted"
         }
         incr enabled
+        dict set enabled_flops [[$iterm getInst] getName] 1
     }
 }
 puts "scan_en: $enabled test enables, at most $widest loads a net"
-if {$enabled < [llength $flops]} {
-    fail "scan_en reaches $enabled test enables, fewer than [llength $flops] flops"
+set unenabled 0
+foreach inst $flops {
+    if {![dict exists $enabled_flops [$inst getName]]} {
+        incr unenabled
+        if {$unenabled <= 5} {
+            fail "scan_en does not reach the test enable of [$inst getName]"
+        }
+    }
+}
+if {$unenabled > 5} {
+    fail "scan_en does not reach the test enables of [expr {$unenabled - 5}] more flops"
 }
 if {$stage eq "place" && $widest > $scan_en_fanout} {
     fail "scan_en drives $widest loads from one net, over $scan_en_fanout"
@@ -601,9 +656,6 @@ if {$stage eq "place"} {
                 }
             }
             if {$next eq ""} break
-            if {[string match ${spare_prefix}* [$next getName]]} {
-                fail "spare flop [$next getName] is on chain $chain"
-            }
             if {[dict exists $on_chain [$next getName]]} {
                 fail "flop [$next getName] is on chain $chain and chain [dict get $on_chain [$next getName]]"
                 break
@@ -627,7 +679,19 @@ if {$stage eq "place"} {
         puts "chain $chain ($domain): $length flops"
         dict lappend lengths $domain $length
     }
-    set chained [llength [lsearch -all -not -glob [dict keys $on_chain] ${spare_prefix}*]]
+    set chained 0
+    foreach inst $flops {
+        if {[dict exists $on_chain [$inst getName]]} {
+            incr chained
+        }
+    }
+    dict for {name uses} $used_flops {
+        if {[dict exists $on_chain $name]} {
+            puts "spare flop $name in use on chain [dict get $on_chain $name] ($uses)"
+        } else {
+            fail "spare flop $name is neither unused nor on a chain ($uses)"
+        }
+    }
     if {$chained != [llength $flops]} {
         fail "[expr {[llength $flops] - $chained}] scan flops are on no chain"
     }

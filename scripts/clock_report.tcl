@@ -188,9 +188,13 @@ set hold_skews  [skews hold]
 # ============================================================================
 
 set rows {}
+set sink_clocks [dict create]
 set latencies [open [file rootname [file rootname $::env(CLOCK_OUT)]].sinks w]
 foreach clock $clocks {
     lassign [clock_tree $clock] tree sinks
+    foreach pin $sinks {
+        dict set sink_clocks [get_full_name $pin] $clock
+    }
 
     set arrivals {}
     set unread 0
@@ -281,6 +285,51 @@ foreach clock $clocks {
 }
 
 close $latencies
+
+# ============================================================================
+# Flops
+# ============================================================================
+
+# Every flop is a sink of a clock, spare flops in use included. Only an
+# unused spare flop may have its CLK on a tie cell instead.
+set flop_sinks 0
+set tied_spares 0
+set unclocked 0
+set spare_sinks [dict create]
+foreach cell [concat [get_cells -quiet -filter "ref_name =~ SDF*" *] [get_cells -quiet -filter "ref_name =~ DFF*" *]] {
+    set name  [get_full_name $cell]
+    set pin   [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set spare [string match spare_* $name]
+    if {[dict exists $sink_clocks [get_full_name $pin]]} {
+        incr flop_sinks
+        if {$spare} {
+            dict incr spare_sinks [dict get $sink_clocks [get_full_name $pin]]
+        }
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set tie 0
+    if {$net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tie 1
+            }
+        }
+    }
+    if {$spare && $tie} {
+        incr tied_spares
+        continue
+    }
+    incr unclocked
+    if {$unclocked <= 5} {
+        fail "$corner $mode: flop $name has its CLK on [expr {$net eq "" ? "no net" : [get_full_name $net]}], which no clock reaches"
+    }
+}
+if {$unclocked > 5} {
+    fail "$corner $mode: [expr {$unclocked - 5}] more flops that no clock reaches"
+}
+set in_use [join [lmap clock $clocks {expr {[dict exists $spare_sinks $clock] ? "$clock [dict get $spare_sinks $clock]" : "$clock 0"}}] ", "]
+puts "flops: $flop_sinks sinks of a clock, spare flops in use among them: $in_use; $tied_spares unused spare flops with CLK tied"
 
 set handle [open $::env(CLOCK_OUT) w]
 puts $handle [join $rows "\n"]

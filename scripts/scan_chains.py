@@ -2,14 +2,17 @@
 # scan_chains.py : scan chain lengths and polarity from a netlist
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/scan_chains.py NETLIST PLUSARGS [BROKEN]
-#        python3 scripts/scan_chains.py --spoil renamed|untied NETLIST OUT
+#        python3 scripts/scan_chains.py --spoil renamed|untied|clocked NETLIST OUT
 #
 # Follows each chain from scan_in[i] to scan_out[i] through buffers and
 # inverters, writes its length and polarity as plusargs of the shift bench,
 # and with BROKEN also writes a copy of the netlist in which two flops of
-# chain 3 have swapped their scan inputs. Spare flops, named with the spare
-# prefix, are counted apart. --spoil writes a copy that must fail: a flop of
-# chain 3 renamed with the prefix, or a spare flop's SE left open.
+# chain 3 have swapped their scan inputs. A spare flop with CLK, D, SE and SI
+# on tie cells and QN open is unused and counted apart. Any other spare flop
+# is in use and must be on a chain like every functional flop. --spoil writes
+# a copy that must fail: a flop of chain 3 renamed with the spare prefix, a
+# spare flop's SE left open, or a spare flop clocked from a leaf of chain 3's
+# clock and left off every chain.
 import re
 import sys
 
@@ -24,6 +27,7 @@ BROKEN_CHAIN = 3
 BROKEN_POSITIONS = (100, 110)
 
 SPARE_PREFIX = "spare_"
+SPARE_FLOP = re.compile(r"spare_\d\d_\d_flop$")
 SPARE_INPUTS = ("CLK", "D", "SE", "SI")
 TIE = re.compile(r"TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
 
@@ -70,22 +74,36 @@ def is_spare(name):
     return name.lstrip("\\").startswith(SPARE_PREFIX)
 
 
+def bare(name):
+    return name.lstrip("\\")
+
+
 def check_spares(text, cells, loads):
-    """Spare flops: every input on a net driven by a tie cell, QN open"""
+    """Spare flops split into unused (inputs on tie cells, QN open) and in use,
+    each in use with the pins that make it so"""
     ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
-    spares = [name for name, (master, _, _, _) in cells.items() if SCAN_FLOP.match(master) and is_spare(name)]
-    for name in spares:
+    unused, used = [], {}
+    for name in sorted(name for name, (master, _, _, _) in cells.items() if SCAN_FLOP.match(master) and is_spare(name)):
+        if not SPARE_FLOP.fullmatch(bare(name)):
+            raise SystemExit(f"spare flop {bare(name)}: names no group")
         pins = cells[name][1]
+        uses = []
         for pin in SPARE_INPUTS:
             net = pins.get(pin, "")
             ties = [load for load, tie_pin in loads.get(net, [])
                     if TIE.match(cells[load][0]) and tie_pin in ("L", "H")]
-            if not net or not ties:
-                raise SystemExit(f"spare flop {name.lstrip(chr(92))}: {pin} is not tied")
+            if not net:
+                uses.append(f"{pin} open")
+            elif not ties:
+                uses.append(f"{pin} on {bare(net)}")
         net = pins.get("QN", "")
         if net and (len(loads.get(net, [])) > 1 or net.split("[")[0] in ports):
-            raise SystemExit(f"spare flop {name.lstrip(chr(92))}: QN drives {net}")
-    return spares
+            uses.append(f"QN on {bare(net)}")
+        if uses:
+            used[name] = ", ".join(uses)
+        else:
+            unused.append(name)
+    return unused, used
 
 
 def trace(index, cells, loads):
@@ -105,8 +123,6 @@ def trace(index, cells, loads):
             return flops, inversions
         if name in flops:
             raise SystemExit(f"chain {index} loops at {name}")
-        if is_spare(name):
-            raise SystemExit(f"chain {index}: spare flop {name.lstrip(chr(92))} is on the chain")
         flops.append(name)
         inversions += 1
         net = cells[name][1]["QN"]
@@ -128,21 +144,28 @@ def swap_scan_inputs(text, cells, first, second):
 
 def spoil(kind, netlist, out):
     text, cells, loads = read_netlist(netlist)
+    unused = check_spares(text, cells, loads)[0]
     if kind == "renamed":
         name = trace(BROKEN_CHAIN, cells, loads)[0][BROKEN_POSITIONS[0]]
         renamed = "\\" + SPARE_PREFIX + name[1:] if name.startswith("\\") else SPARE_PREFIX + name
         text, count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(name) + r"(\s)", lambda found: found.group(1) + renamed
                               + found.group(2), text, count=1)
-        print(f"spoiled: {name.lstrip(chr(92))} renamed {renamed.lstrip(chr(92))}")
-    elif kind == "untied":
-        spares = sorted(name for name, (master, _, _, _) in cells.items() if SCAN_FLOP.match(master) and is_spare(name))
-        if not spares:
-            raise SystemExit("no spare flop to untie")
-        name = spares[0]
+        print(f"spoiled: {bare(name)} renamed {bare(renamed)}")
+    elif kind in ("untied", "clocked"):
+        if not unused:
+            raise SystemExit("no unused spare flop to spoil")
+        name = unused[0]
         _, pins, start, end = cells[name]
-        body = re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE()", text[start:end])
+        if kind == "untied":
+            body = re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE()", text[start:end])
+            print(f"spoiled: {bare(name)} SE left open")
+        else:
+            neighbour = trace(BROKEN_CHAIN, cells, loads)[0][BROKEN_POSITIONS[0]]
+            clock = cells[neighbour][1]["CLK"]
+            body = re.sub(r"\.CLK\(\s*[^()]*?\s*\)", f".CLK({clock}{' ' if clock.startswith(chr(92)) else ''})",
+                          text[start:end])
+            print(f"spoiled: {bare(name)} CLK on {bare(clock)}, the leaf of {bare(neighbour)}")
         text, count = text[:start] + body + text[end:], 1
-        print(f"spoiled: {name.lstrip(chr(92))} SE left open")
     else:
         raise SystemExit(f"unknown spoil {kind}")
     if count != 1:
@@ -157,22 +180,32 @@ def main():
         return
     netlist, plusargs = sys.argv[1], sys.argv[2]
     text, cells, loads = read_netlist(netlist)
-    spares = check_spares(text, cells, loads)
+    unused, used = check_spares(text, cells, loads)
 
     chains = []
     for index in range(CHAINS):
         flops, inversions = trace(index, cells, loads)
         chains.append(flops)
         print(f"chain {index}: {len(flops)} flops, {inversions} inversions, "
-              f"first {flops[0].lstrip(chr(92))}, last {flops[-1].lstrip(chr(92))}")
+              f"first {bare(flops[0])}, last {bare(flops[-1])}")
         with open(plusargs, "a" if index else "w") as handle:
             handle.write(f"+length{index}={len(flops)} +invert{index}={inversions % 2}\n")
 
+    # Spare flops in use count as functional flops
+    places = {name: (index, position) for index, flops in enumerate(chains) for position, name in enumerate(flops)}
     on_chains = sum(len(flops) for flops in chains)
-    scan_flops = sum(1 for master, _, _, _ in cells.values() if SCAN_FLOP.match(master)) - len(spares)
+    scan_flops = sum(1 for master, _, _, _ in cells.values() if SCAN_FLOP.match(master)) - len(unused)
     print(f"scan flops: {scan_flops}, on chains: {on_chains}")
-    if spares:
-        print(f"spare flops: {len(spares)}, counted apart")
+    if unused or used:
+        print(f"spare flops: {len(unused)} unused, counted apart, and {len(used)} in use")
+    for name, uses in sorted(used.items()):
+        if name in places:
+            print(f"spare flop {bare(name)} in use on chain {places[name][0]} at flop {places[name][1]} ({uses})")
+    off = [name for name in used if name not in places]
+    for name in sorted(off):
+        print(f"spare flop {bare(name)} is neither unused nor on a chain ({used[name]})")
+    if off:
+        raise SystemExit(f"{len(off)} spare flops in use are on no chain")
     if on_chains != scan_flops:
         raise SystemExit(f"{scan_flops - on_chains} scan flops are on no chain")
 
@@ -180,7 +213,7 @@ def main():
         first, second = (chains[BROKEN_CHAIN][position] for position in BROKEN_POSITIONS)
         with open(sys.argv[3], "w") as handle:
             handle.write(swap_scan_inputs(text, cells, first, second))
-        print(f"broken copy: scan inputs of {first.lstrip(chr(92))} and {second.lstrip(chr(92))} swapped")
+        print(f"broken copy: scan inputs of {bare(first)} and {bare(second)} swapped")
 
 
 if __name__ == "__main__":

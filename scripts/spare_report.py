@@ -2,11 +2,13 @@
 # spare_report.py : spare-cell groups and their reach over the core
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/spare_report.py DEF
-#        python3 scripts/spare_report.py --spoil missing|untied|renamed DEF OUT
+#        python3 scripts/spare_report.py --spoil missing|untied|renamed|clocked DEF OUT [GROUP]
 #
-# With --spoil it writes a copy of the DEF that the checks must fail: group
-# 04_3 removed, the SE pin of its flop left untied, or a functional scan flop
-# renamed with the spare prefix.
+# With --spoil it writes a copy of the DEF that the checks must fail: the
+# group (04_3 unless named) removed, the SE pin of its flop left untied, a
+# functional scan flop renamed with the spare prefix, or the group's flop
+# clocked from its nearest functional flop's leaf with its other pins left
+# as they were.
 import os
 import re
 import sys
@@ -43,6 +45,13 @@ SPOIL_GROUP = "04_3"
 
 GROUP_NAME = re.compile(r"^%s(\d\d_\d)_(\w+)$" % PREFIX)
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+TIE = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
+# Cells that a clock or scan_en tree passes, with the input it passes from
+# and whether it inverts
+TREE_CELLS = [(re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$"), "A", 0),
+              (re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$"), "A", 1),
+              (re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$"), "CLK", 0)]
+CLOCKS = ("clk", "pclk")
 
 
 # ============================================================================
@@ -210,6 +219,105 @@ def reach(rows, groups, units):
 
 
 # ============================================================================
+# Connections
+# ============================================================================
+
+def tree_root(net, cells, nets, pin_nets, pins):
+    """The port that drives a net through buffers, inverters and clock gates,
+    with the inversions on the way; None where another cell drives it"""
+    inversions = 0
+    for _ in range(64):
+        members = nets.get(net, [])
+        sources = [instance for instance, pin in members
+                   if instance in cells and pins.get(cells[instance][0], {}).get(pin) == "OUTPUT"]
+        if not sources:
+            ports = [pin for instance, pin in members if instance == "PIN"]
+            return (ports[0] if ports else None), inversions
+        master = cells[sources[0]][0]
+        for pattern, input_pin, inverts in TREE_CELLS:
+            if pattern.match(master):
+                net = pin_nets.get((sources[0], input_pin))
+                inversions += inverts
+                break
+        else:
+            return None, inversions
+    return None, inversions
+
+
+def enabled(net, cells, nets, pin_nets, pins):
+    root, inversions = tree_root(net, cells, nets, pin_nets, pins)
+    return root == "scan_en" and inversions % 2 == 0
+
+
+def tied(net, cells, nets):
+    return any(instance in cells and TIE.match(cells[instance][0]) for instance, _ in nets.get(net, []))
+
+
+def judge(name, master, tie_net, cells, nets, pin_nets, pins):
+    """Whether a spare cell is in use, from its output's loads or a clock at
+    its CLK, and the rules that it breaks"""
+    inputs = sorted(pin for pin, direction in pins[master].items() if direction == "INPUT")
+    outputs = sorted(pin for pin, direction in pins[master].items() if direction == "OUTPUT")
+    driving = [pin for pin in outputs if len(nets.get(pin_nets.get((name, pin)), [])) > 1]
+    flop = SCAN_FLOP.match(master)
+    clock = flop and tree_root(pin_nets.get((name, "CLK")), cells, nets, pin_nets, pins)[0]
+    problems = []
+
+    if not driving and clock not in CLOCKS:
+        for pin in inputs:
+            net = pin_nets.get((name, pin))
+            if net is None:
+                problems.append("%s/%s is not tied" % (name, pin))
+            elif net != tie_net:
+                problems.append("%s/%s is on %s, not on its group's tie net" % (name, pin, net))
+        return False, problems
+
+    if flop:
+        wrong = []
+        for pin in inputs:
+            net = pin_nets.get((name, pin))
+            if net is None:
+                wrong.append("%s open" % pin)
+            elif pin == "CLK" and clock not in CLOCKS:
+                wrong.append("CLK on %s, which no clock reaches" % net)
+            elif pin == "SE" and not enabled(net, cells, nets, pin_nets, pins):
+                wrong.append("SE %s" % ("tied" if tied(net, cells, nets) else "on %s, off scan_en's tree" % net))
+            elif pin in ("D", "SI") and tied(net, cells, nets):
+                wrong.append("%s tied" % pin)
+        wrong += ["%s open" % pin for pin in outputs if pin not in driving]
+        if wrong:
+            problems.append("%s is in use but not connected as a register: %s" % (name, ", ".join(wrong)))
+        return True, problems
+
+    signals = 0
+    for pin in inputs:
+        net = pin_nets.get((name, pin))
+        if net is None:
+            problems.append("%s/%s is open in a gate in use" % (name, pin))
+        elif net != tie_net and tied(net, cells, nets):
+            problems.append("%s/%s is on %s, a tie net of another group" % (name, pin, net))
+        elif net != tie_net:
+            signals += 1
+    if not signals:
+        problems.append("%s drives %s with every input tied" % (name, pin_nets[(name, driving[0])]))
+    return True, problems
+
+
+def describe(name, master, tie_net, nets, pin_nets, pins):
+    """Inputs of a spare cell in use and the loads of its output"""
+    inputs, outputs = [], []
+    for pin, direction in sorted(pins[master].items()):
+        net = pin_nets.get((name, pin))
+        if direction == "INPUT":
+            inputs.append("%s %s" % (pin, "tied" if net == tie_net else "on %s" % net))
+        elif net is not None:
+            loads = ["%s/%s" % (instance, load) for instance, load in nets[net] if instance != name]
+            more = " and %d more" % (len(loads) - 4) if len(loads) > 4 else ""
+            outputs.append("%s drives %s to %s%s" % (pin, net, ", ".join(loads[:4]), more))
+    return "%s; %s" % (", ".join(inputs), "; ".join(outputs) or "no load")
+
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -236,14 +344,15 @@ def report(path):
     for group in sorted(set(groups) - set(planned)):
         failures.append("group %s is not on the planned grid" % group)
 
-    # Each pin of each spare cell, with the other pins on its net
+    # The net on each pin of each cell
     pin_nets = {}
     for net, pins_on in nets.items():
         for instance, pin in pins_on:
-            if instance.startswith(PREFIX):
-                pin_nets[(instance, pin)] = net
+            pin_nets[(instance, pin)] = net
 
     centres = {}
+    in_use = {}
+    unused = {}
     print("%-6s %5s %20s  %s" % ("Group", "Cells", "Centre (um)", "Cells of the mix"))
     for group in planned:
         members = groups.get(group, {})
@@ -254,6 +363,7 @@ def report(path):
         if set(kinds) != set(MIX):
             failures.append("group %s holds %s, planned %s" % (group, " ".join(kinds), " ".join(sorted(MIX))))
         points = []
+        used_kinds = []
         tie_net = None
         tie = members.get("tie")
         if tie:
@@ -270,20 +380,18 @@ def report(path):
                 if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]:
                     failures.append("%s lies in a register column or a macro halo" % name)
                     break
-            points.append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+            centre = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+            points.append(centre)
+            if kind == "tie":
+                continue
 
-            # Inputs on the group's tie net, outputs open
-            for pin, direction in sorted(pins[master].items()):
-                net = pin_nets.get((name, pin))
-                if kind == "tie":
-                    continue
-                if direction == "INPUT":
-                    if net is None:
-                        failures.append("%s/%s is not tied" % (name, pin))
-                    elif net != tie_net:
-                        failures.append("%s/%s is on %s, not on its group's tie net" % (name, pin, net))
-                elif net is not None and len(nets[net]) > 1:
-                    failures.append("%s/%s is connected (%s)" % (name, pin, net))
+            used, problems = judge(name, master, tie_net, cells, nets, pin_nets, pins)
+            failures.extend(problems)
+            if used:
+                used_kinds.append(kind)
+                in_use[name] = (group, master, tie_net)
+            else:
+                unused.setdefault(master, {})[name] = [centre]
         if tie and tie_net is None:
             failures.append("%s drives no net" % tie[0])
         elif tie:
@@ -294,9 +402,10 @@ def report(path):
             centres[group] = points
             x = sum(point[0] for point in points) / len(points) / units
             y = sum(point[1] for point in points) / len(points) / units
-            print("%-6s %5d %20s  %s" % (group, len(members), "(%.2f, %.2f)" % (x, y), " ".join(kinds)))
+            print("%-6s %5d %20s  %s%s" % (group, len(members), "(%.2f, %.2f)" % (x, y), " ".join(kinds),
+                                           "; in use: " + " ".join(used_kinds) if used_kinds else ""))
 
-    # Reach over the standard-cell rows
+    # Reach of the groups over the standard-cell rows
     if not centres:
         failures.append("no spare group found")
     else:
@@ -309,9 +418,25 @@ def report(path):
             failures.append("the point (%.2f, %.2f) um lies %.2f um from the nearest group, over %.1f um"
                             % (point[0], point[1], worst, WORST_DISTANCE_UM))
 
+    # Reach of the unused cells of each kind
+    print("%-8s %6s  %s" % ("Cell", "Unused", "Nearest unused cell from every point of the rows, worst (um)"))
+    for master in sorted(set(MIX.values()) - {MIX["tie"]}, key=list(MIX.values()).index):
+        if unused.get(master):
+            worst, point, _ = reach(rows, unused[master], units)
+            print("%-8s %6d  %.2f at (%.2f, %.2f)" % (master.split("_")[0], len(unused[master]), worst, point[0], point[1]))
+        else:
+            print("%-8s %6d  none left" % (master.split("_")[0], 0))
+
     count = sum(len(members) for members in groups.values())
     flops = sum(1 for members in groups.values() for _, master, _ in members.values() if SCAN_FLOP.match(master))
+    whole = [group for group in centres if not any(name.startswith(PREFIX + group + "_") for name in in_use)]
+    print("groups left whole: %d of %d" % (len(whole), len(centres)))
     print("spare cells: %d in %d groups, %d of them flops" % (count, len(groups), flops))
+    print("spare cells in use: %d, %d of them flops" % (len(in_use), sum(1 for group, master, _ in in_use.values()
+                                                                          if SCAN_FLOP.match(master))))
+    for name, (group, master, tie_net) in sorted(in_use.items()):
+        print("in use: %s (group %s, %s): %s" % (name, group, master, describe(name, master, tie_net, nets, pin_nets,
+                                                                               pins)))
     for failure in failures:
         print("FAIL: " + failure)
     if failures:
@@ -324,29 +449,35 @@ def report(path):
 # Spoiled copies
 # ============================================================================
 
-def spoil(kind, path, out):
+def untie(nets, group, pin):
+    """The NETS section with a pin of the group's flop taken off its tie net"""
+    found = re.search(r"(?ms)^\s*- %slow .*?;$" % re.escape(group), nets)
+    cut = "( %sflop %s ) " % (group, pin)
+    if not found or cut not in found.group(0):
+        raise SystemExit("no %sflop %s on %slow" % (group, pin, group))
+    return nets[:found.start()] + found.group(0).replace(cut, "", 1) + nets[found.end():]
+
+
+def spoil(kind, path, out, spoiled=SPOIL_GROUP):
     text = open(path).read()
     head, rest = text.split("\nCOMPONENTS ", 1)
     components, rest = rest.split("\nEND COMPONENTS", 1)
     middle, rest = rest.split("\nNETS ", 1)
     nets, tail = rest.split("\nEND NETS", 1)
-    group = PREFIX + SPOIL_GROUP + "_"
+    group = PREFIX + spoiled + "_"
 
     if kind == "missing":
         names = re.findall(r"^\s*- (%s\w+) " % group, components, re.M)
         if not names:
-            raise SystemExit("no group %s to remove" % SPOIL_GROUP)
+            raise SystemExit("no group %s to remove" % spoiled)
         components = re.sub(r"^\s*- %s\w+ .*\n" % group, "", components, flags=re.M)
         nets = re.sub(r"^\s*- %s\w+ .*?;\n" % group, "", nets, flags=re.M | re.S)
         nets = re.sub(r"\( %s\w+ \w+ \) ?" % group, "", nets)
         components = re.sub(r"^\d+ ;", "%d ;" % len(re.findall(r"^\s*- ", components, re.M)), components)
         nets = re.sub(r"^\d+ ;", "%d ;" % len(re.findall(r"^    - ", nets, re.M)), nets)
-        print("spoiled: group %s removed (%d cells)" % (SPOIL_GROUP, len(names)))
+        print("spoiled: group %s removed (%d cells)" % (spoiled, len(names)))
     elif kind == "untied":
-        pin = "( %sflop SE ) " % group
-        if pin not in nets:
-            raise SystemExit("no %sflop SE on a net" % group)
-        nets = nets.replace(pin, "", 1)
+        nets = untie(nets, group, "SE")
         print("spoiled: %sflop SE left untied" % group)
     elif kind == "renamed":
         names = [name for name in re.findall(r"^\s*- (\S+) SDFHx1_ASAP7_75t_R ", components, re.M)
@@ -357,6 +488,20 @@ def spoil(kind, path, out):
         components = components.replace("- %s " % name, "- %s%s " % (PREFIX, name), 1)
         nets = nets.replace("( %s " % name, "( %s%s " % (PREFIX, name))
         print("spoiled: %s renamed %s%s" % (name, PREFIX, name))
+    elif kind == "clocked":
+        _, _, cells, net_pins = read_def(path)
+        flop = group + "flop"
+        nets = untie(nets, group, "CLK")
+        x, y = cells[flop][1]
+        neighbours = sorted((abs(place[0] - x) + abs(place[1] - y), name) for name, (master, place, _) in cells.items()
+                            if SCAN_FLOP.match(master) and place and not name.startswith(PREFIX))
+        neighbour = neighbours[0][1]
+        clock = [net for net, members in net_pins.items() if (neighbour, "CLK") in members][0]
+        nets, count = re.subn(r"(?m)^(\s*- %s )" % re.escape(clock), lambda found: found.group(1) + "( %s CLK ) " % flop,
+                              nets, count=1)
+        if count != 1:
+            raise SystemExit("no net %s" % clock)
+        print("spoiled: %s CLK on %s, the leaf of %s" % (flop, clock, neighbour))
     else:
         raise SystemExit("unknown spoil %s" % kind)
 
@@ -366,7 +511,7 @@ def spoil(kind, path, out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 5 and sys.argv[1] == "--spoil":
+    if len(sys.argv) in (5, 6) and sys.argv[1] == "--spoil":
         spoil(*sys.argv[2:])
     elif len(sys.argv) == 2:
         report(sys.argv[1])
