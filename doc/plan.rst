@@ -562,14 +562,11 @@ Tie net     spare_CC_R_low      ``spare_04_3_low``
 
 The kinds are inv0, inv1, nand2, nor2, aoi21, oai21, aoi22, buf and flop.
 
-The spare flops join no scan chain, and the scan shift check and the
-floorplan check count them apart by the prefix. A spare flop on a chain would
-be a sink of the frozen clock trees, with a clock leaf, an exception in the
-frozen table and a chain stitched again, for a cell that does nothing until a
-fix uses it. Both checks require each flop named ``spare_`` to have CLK, D,
-SE and SI driven by a tie cell and QN open. Every other scan flop must be on
-a chain and reach ``scan_en`` exactly as before, so a functional flop given
-the prefix fails both checks.
+An unused spare flop joins no scan chain. On a chain it would be a sink of
+the frozen clock trees, with a clock leaf, an exception in the frozen table
+and a chain stitched again, for a cell that does nothing until a fix uses it.
+The checks therefore count unused spare flops apart, and section 6.5.5 gives
+how they tell an unused spare from one that a fix has put to use.
 
 6.5.3 Grid and distance
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -629,12 +626,71 @@ group. A fix that uses a spare in that database clears the mark first.
 worst distance from the rows' centre lines to the nearest group with the
 point where it lies. It fails when a planned group is missing, a group's mix
 differs from the table, a spare cell lies in a register column or a halo, a
-spare input is not on its group's tie net, a spare output is connected, or
-the worst distance exceeds 25 um. ``make check-spares-fault`` removes group
-04_3 from one copy of the DEF and unties its flop's SE in another, and each
-must fail. ``make check-spare-flops-fault`` gives the floorplan check and the
-chain script a copy with a functional flop renamed with the prefix and a copy
-with a spare flop's SE untied, and all four must fail.
+spare cell is in none of the states of section 6.5.5, or the worst distance
+exceeds 25 um. The distance bound holds for the groups as placed, whether
+their cells are used or not, because a metal fix moves no cell.
+
+6.5.5 Spares in use
+^^^^^^^^^^^^^^^^^^^
+
+A fix in metal only turns spare cells into functional cells, which keep the
+prefix. The scan shift check, the floorplan check, the clock report and the
+spare report therefore judge each spare cell by its connections. The next
+table gives the two states that they accept.
+
+======  =====================================================  ==================================================
+State   Spare flop                                             Spare gate
+======  =====================================================  ==================================================
+Unused  CLK, D, SE and SI on a tie cell, QN open               every input on a tie cell, the output open
+In use  CLK on a leaf of ``clk`` or ``pclk``, D on a signal,   the output drives a load, at least one input takes
+        SE reached from ``scan_en`` without inversion, on a    a signal, and every other input stays on the
+        chain of its clock like every functional flop          group's tie net
+======  =====================================================  ==================================================
+
+A spare cell in any other state fails. A spare flop with any pin off its tie
+net is a functional flop, so the scan shift check and the floorplan check
+hold it to every rule of a functional flop and fail it when it is on no
+chain. A half-made connection therefore fails as well, for example a flop
+clocked from a leaf but never stitched, a flop whose SE was cut and left
+open, or a gate with an input cut from the tie net and its output open. A
+cell that carries the prefix must also name its group in the form of section
+6.5.2, so a functional flop renamed with the prefix fails both checks. The
+spare report holds the tie connections to the group's own tie net, where the
+other checks accept any tie cell. The next table gives what each check does
+with spares.
+
+=====================  =========================================================================================
+Check                  Spares
+=====================  =========================================================================================
+Scan shift             counts unused spare flops apart, traces spare flops in use with the functional flops and
+                       names the chain and position of each
+Floorplan and layout   as the scan shift check, and also requires ``scan_en`` to reach the SE pin of every
+                       functional flop, spare flops in use included. Counts the spare gates unused and in use.
+Clock report           requires every flop to be a sink of ``clk`` or ``pclk``, except an unused spare flop
+                       with CLK on a tie cell, and counts the spare flops in use among the sinks of each clock
+Spare report           judges every spare cell against its group's tie net, and gives the groups left whole,
+                       for each cell of the mix the worst distance from the rows to the nearest unused cell of
+                       that kind with the point where it lies, and every spare in use with its group, its
+                       inputs and the loads that it drives
+=====================  =========================================================================================
+
+The distances to the nearest unused cell of each kind are reported without a
+bound, because each cell that a fix uses widens the gap around it and a fix
+in metal cannot add a cell. They tell the next fix how far its legs may have
+to reach. With every group whole
+on release 2.1's layout they range from 20.90 um (INVx2) to 22.87 um
+(SDFHx1).
+
+``make check-spares-fault`` gives the spare report three copies of the DEF,
+each of which must fail: one without group 04_3, one with that group's flop
+SE untied, and one with that flop clocked from the leaf of its nearest
+functional flop and its other pins left tied. ``make
+check-spare-flops-fault`` gives the floorplan check and the chain script a
+copy with a functional flop renamed with the prefix, a copy with a spare
+flop's SE untied and a copy with a spare flop clocked from a leaf and left
+off every chain, and all six runs must fail. Their group is 04_3 unless
+``SPARES_GROUP`` names another, and it must be left whole by the layout
+under check.
 
 6.6 Power grid
 --------------
