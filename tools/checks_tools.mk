@@ -1,6 +1,16 @@
 # ----------------------------------------------------------------------------
-# checks_tools.mk : simulator commands of the project's own checks
+# checks_tools.mk : tool commands of the project's own checks
 # ----------------------------------------------------------------------------
+
+# Floorplan check, threshold share and the spoiled layouts of the fault
+# runs: laypnr runs their OpenROAD scripts
+CHECKS_ROUTER = laypnr -exit -no_init
+
+# Scan shift on the final netlist, built by Poppy's Verilator front end; the
+# plusargs start every register at random
+CHECKS_SCAN_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    -CFLAGS -O1 --x-initial unique --x-assign unique
+CHECKS_SCAN_START = +verilator+rand+reset+2
 
 # Four-state run of a small bench on the RTL, on the checks' threads; the
 # project's macro models carry no time unit of their own

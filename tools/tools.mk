@@ -22,3 +22,7 @@ EQUIVALENCE      = tools/equiv.sh
 
 # Four-state simulation of the bench's runs
 FOUR_STATE_SIM   = poppy sim
+
+# Floorplan check, threshold share, spoiled layout and view read-back:
+# laypnr runs their OpenROAD scripts, without the flow's hooks
+ROUTER_REPORT    = laypnr -exit -no_init
