@@ -325,21 +325,21 @@ signoff-1g2: $(ECO1_FINAL)/orillia_dbc.def
 ci-flow: place check-floorplan
 
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
-	CHECK_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_STAGE=floorplan $(ROUTER_REPORT) -threads 8 scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || (grep -E 'FAIL|Error' $(LAYOUT_DIR)/check_floorplan.log; false)
 	@grep -E 'CHECK' $(LAYOUT_DIR)/check_floorplan.log
-	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_STAGE=place $(ROUTER_REPORT) -threads 8 scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_place.log 2>&1 || (grep -E 'FAIL|Error' $(LAYOUT_DIR)/check_place.log; false)
 	@grep -E 'CHECK|chain|utilization' $(LAYOUT_DIR)/check_place.log
-	SHARE_DEF=$(LAYOUT_DIR)/place.def $(OPENROAD) scripts/vt_share.tcl > $(LAYOUT_DIR)/vt_share.log 2>&1 \
+	SHARE_DEF=$(LAYOUT_DIR)/place.def $(ROUTER_REPORT) -threads 8 scripts/vt_share.tcl > $(LAYOUT_DIR)/vt_share.log 2>&1 \
 	    || (tail -3 $(LAYOUT_DIR)/vt_share.log; false)
 	@grep -E '^(cells|VT)' $(LAYOUT_DIR)/vt_share.log
 
 # The floorplan check must fail on a layout spoiled on purpose
 check-floorplan-fault: $(LAYOUT_DIR)/place.def
 	SPOIL_IN=$(LAYOUT_DIR)/place.def SPOIL_OUT=$(LAYOUT_DIR)/spoiled.def \
-	    $(OPENROAD) scripts/spoil_floorplan.tcl > $(LAYOUT_DIR)/spoil.log 2>&1
-	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl \
+	    $(ROUTER_REPORT) -threads 8 scripts/spoil_floorplan.tcl > $(LAYOUT_DIR)/spoil.log 2>&1
+	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled.def CHECK_STAGE=place $(ROUTER_REPORT) -threads 8 scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_spoiled.log 2>&1; then \
 	    echo "the floorplan check passed a spoiled layout"; false; \
 	else \
@@ -502,7 +502,7 @@ VIEWS_OPENROAD   := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 # Abstract, model, corner and mode, output folder
 define read_views
 	VIEWS_LEF=$(1) VIEWS_LIB=$(2) VIEWS_CORNER=$(word 1,$(subst _, ,$(3))) VIEWS_MODE=$(word 2,$(subst _, ,$(3))) \
-	VIEWS_BLOCK=$(READ_VIEWS_OUT)/block/$(3).txt VIEWS_OUT=$(4) $(VIEWS_OPENROAD) scripts/read_views.tcl
+	VIEWS_BLOCK=$(READ_VIEWS_OUT)/block/$(3).txt VIEWS_OUT=$(4) $(ROUTER_REPORT) -threads $(HANDOFF_THREADS) scripts/read_views.tcl
 endef
 
 READ_VIEWS_HEADER := printf '%-4s %-6s %-14s %-4s %6s %9s %9s  %-5s %9s %9s %6s  %s\n' \

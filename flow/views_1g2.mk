@@ -170,7 +170,7 @@ check-pins-1g2-fault: $(GRADE_HANDOFF_DIR)/orillia_dbc.lef
 # sign-off's wherever sign-off's timing lists the port.
 GRADE_READ_VIEWS = VIEWS_LEF=$(1) VIEWS_LIB=$(2) VIEWS_CORNER=$(call view_corner,$(3)) VIEWS_MODE=$(call view_mode,$(3)) \
                    VIEWS_BLOCK=$(GRADE_WORK)/ports_$(3).txt VIEWS_OUT=$(4) VIEWS_CLK_PERIOD=$(GRADE_PERIOD_PS) \
-                   $(GRADE_OPENROAD) scripts/read_views.tcl
+                   $(ROUTER_REPORT) -threads $(GRADE_THREADS) scripts/read_views.tcl
 
 read-views-1g2: $(GRADE_PORTS)
 	@mkdir -p $(GRADE_READ)

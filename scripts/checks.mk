@@ -121,9 +121,9 @@ SCAN_MODELS  := $(SCAN_DIR)/models/cells.v $(SCAN_DIR)/models/clock_gates.v
 SCAN_SOURCES := $(SCAN_MODELS) sim/icg_cell.sv sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
 SCAN_BENCH   := scripts/scan_shift_tb.sv scripts/dbc_ports.svh
 
-$(SCAN_MODELS) &: scripts/cell_models.tcl
+$(SCAN_MODELS) &: tools/cell_models.sh
 	@mkdir -p $(SCAN_DIR)/models
-	MODELS_OUT=$(SCAN_DIR)/models yosys -q -l $(SCAN_DIR)/models.log -c scripts/cell_models.tcl > /dev/null
+	tools/cell_models.sh $(SCAN_DIR)/models > $(SCAN_DIR)/models.log 2>&1 || (tail -n 5 $(SCAN_DIR)/models.log; false)
 
 # Chain lengths and polarity from the netlist, and the copy with a broken chain
 $(SCAN_DIR)/chains.args $(SCAN_DIR)/broken.v &: $(CHECKS_NETLIST) scripts/scan_chains.py
@@ -134,8 +134,8 @@ $(SCAN_DIR)/chains.args $(SCAN_DIR)/broken.v &: $(CHECKS_NETLIST) scripts/scan_c
 
 define scan_build
 	@rm -rf $(SCAN_DIR)/$(1)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECKS_THREADS) \
-	    -CFLAGS -O1 --x-initial unique --x-assign unique --top-module scan_shift_tb -Iscripts \
+	$(CHECKS_SCAN_BUILD) -j $(CHECKS_THREADS) \
+	    --top-module scan_shift_tb -Iscripts \
 	    --Mdir $(SCAN_DIR)/$(1) -o scan_shift $(SCAN_SOURCES) $(2) scripts/scan_shift_tb.sv \
 	    > $(SCAN_DIR)/$(1)_build.log 2>&1 || (grep -m 10 '%Error' $(SCAN_DIR)/$(1)_build.log; false)
 endef
@@ -147,13 +147,13 @@ $(SCAN_DIR)/broken/scan_shift: $(SCAN_DIR)/broken.v $(SCAN_SOURCES) $(SCAN_BENCH
 	$(call scan_build,broken,$(SCAN_DIR)/broken.v)
 
 check-scan: $(SCAN_DIR)/good/scan_shift $(SCAN_DIR)/chains.args
-	$< $$(cat $(SCAN_DIR)/chains.args) +verilator+rand+reset+2 > $(SCAN_DIR)/good.log 2>&1 \
+	$< $$(cat $(SCAN_DIR)/chains.args) $(CHECKS_SCAN_START) > $(SCAN_DIR)/good.log 2>&1 \
 	    || (grep -v '^- ' $(SCAN_DIR)/good.log | tail -n 12; false)
 	@grep -E '^(chain|SCAN)' $(SCAN_DIR)/good.log
 
 # Two flops of chain 3 swap their scan inputs: the chain loses ten flops
 check-scan-fault: $(SCAN_DIR)/broken/scan_shift $(SCAN_DIR)/chains.args
-	@if $< $$(cat $(SCAN_DIR)/chains.args) +verilator+rand+reset+2 > $(SCAN_DIR)/broken.log 2>&1; then \
+	@if $< $$(cat $(SCAN_DIR)/chains.args) $(CHECKS_SCAN_START) > $(SCAN_DIR)/broken.log 2>&1; then \
 	    echo "the scan check passed a broken chain"; false; \
 	elif grep -q '^SCAN FAIL: 1 of 8 chains' $(SCAN_DIR)/broken.log && \
 	     grep -qE '^chain 3: [0-9]+ flops, [1-9][0-9]* of' $(SCAN_DIR)/broken.log; then \
@@ -530,7 +530,7 @@ check-buses: $(CHECKS_DEF) $(CLOCK_SPEF)
 check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(BUS_DIR)
 	BUS_GRADE=$(CHECKS_GRADE) SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/spoiled.def \
-	    $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl \
+	    $(CHECKS_ROUTER) -threads 1 scripts/spoil_buses.tcl \
 	    > $(BUS_DIR)/spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/spoil.log; false)
 	@if BUS_DEF=$(BUS_DIR)/spoiled.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
 	    > $(BUS_DIR)/spoiled.log 2>&1; then \
@@ -541,7 +541,7 @@ check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 	    grep -E 'BUS|Error' $(BUS_DIR)/spoiled.log; echo "the bus report failed for another reason"; false; \
 	fi
 	BUS_GRADE=$(CHECKS_GRADE) SPOIL_IN=$(CHECKS_DEF) SPOIL_OUT=$(BUS_DIR)/weak.def SPOIL_KIND=weak \
-	    $(CHECKS_OPENROAD) -threads 1 scripts/spoil_buses.tcl > $(BUS_DIR)/weak_spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/weak_spoil.log; false)
+	    $(CHECKS_ROUTER) -threads 1 scripts/spoil_buses.tcl > $(BUS_DIR)/weak_spoil.log 2>&1 || (tail -n 5 $(BUS_DIR)/weak_spoil.log; false)
 	@net=$$(sed -n 's/^spoiled: .* drives \([^ ]*\), .*/\1/p' $(BUS_DIR)/weak_spoil.log); \
 	test -n "$$net" || { echo "the weak-driver spoil named no net"; exit 1; }; \
 	if BUS_DEF=$(BUS_DIR)/weak.def $(BUS_TIMING) $(CHECKS_OPENROAD) -threads 1 scripts/bus_report.tcl \
@@ -559,13 +559,13 @@ check-buses-fault: $(CHECKS_DEF) $(CLOCK_SPEF)
 
 check-vt: $(CHECKS_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	SHARE_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) -threads 1 scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1 \
+	SHARE_DEF=$(CHECKS_DEF) $(CHECKS_ROUTER) -threads 1 scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1 \
 	    || (grep -E 'VT|vt_share|Error' $(CHECKS_DIR)/vt_share.log; false)
 	@grep -E '^(cells|VT)' $(CHECKS_DIR)/vt_share.log
 
 check-utilization: $(CHECKS_DESIGN)/floorplan.def
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_DEF=$(CHECKS_DESIGN)/floorplan.def CHECK_STAGE=floorplan $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
+	CHECK_DEF=$(CHECKS_DESIGN)/floorplan.def CHECK_STAGE=floorplan $(CHECKS_ROUTER) -threads 1 scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/utilization.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/utilization.log; false)
 	@grep -E '^(utilization|CHECK)' $(CHECKS_DIR)/utilization.log
 
@@ -577,7 +577,7 @@ check-utilization: $(CHECKS_DESIGN)/floorplan.def
 # columns, pins, routing layers, chains and the scan_en tree
 check-layout: $(CHECKS_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_DEF=$(CHECKS_DEF) CHECK_STAGE=place $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl \
+	CHECK_DEF=$(CHECKS_DEF) CHECK_STAGE=place $(CHECKS_ROUTER) -threads 1 scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/layout.log 2>&1 || (grep -E 'FAIL|Error' $(CHECKS_DIR)/layout.log; false)
 	@grep -E '^(utilization|column|chain|scan_en|CHECK)' $(CHECKS_DIR)/layout.log
 

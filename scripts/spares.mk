@@ -79,7 +79,7 @@ define spare_flop_fault
 	fi
 endef
 
-SPARES_FLOORPLAN = $(CHECKS_OPENROAD) -threads 1 scripts/check_floorplan.tcl
+SPARES_FLOORPLAN = $(CHECKS_ROUTER) -threads 1 scripts/check_floorplan.tcl
 SPARES_CHAINS    = python3 scripts/scan_chains.py
 SPARES_OFF_CHAIN = is neither unused nor on a chain
 
