@@ -112,6 +112,6 @@ check-wiring-eco3: $(ECO3_FINAL)/orillia_dbc.def
 check-wiring-eco3-fault: $(ECO3_FINAL)/orillia_dbc.def
 	python3 scripts/compare_wiring.py --spoil $(ECO3_LAYOUT)/wiring_fault.def $(ECO3_START)/orillia_dbc.def $< \
 	    $(ECO3_LAYOUT)/eco3_nets.txt > $(ECO3_LAYOUT)/wiring_fault.log 2>&1; \
-	status=$$?; tail -3 $(ECO3_LAYOUT)/wiring_fault.log; \
+	status=$$?; rm -f $(ECO3_LAYOUT)/wiring_fault.def; tail -3 $(ECO3_LAYOUT)/wiring_fault.log; \
 	if [ $$status -ne 1 ]; then echo "check-wiring-eco3-fault: the spoiled copy passed"; exit 1; fi; \
 	echo "check-wiring-eco3-fault: the spoiled copy failed as it must"

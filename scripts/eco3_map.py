@@ -322,7 +322,7 @@ class Mapping:
         start_partner = self.start.by_plain.get(partner)
         if start_partner is None:
             raise SystemExit(f"no register {partner} in the start")
-        flop = self.take("flop", self.place(start_partner), f"register {register}")
+        flop = self.take("flop", self.place(start_partner), f"register {register.split('$')[0]}")
         self.patch.connect(flop, "CLK", self.start.cells[start_partner]["CLK"])
         self.patch.alias(flop, register)
         output = self.new_net(f"{register.split('$')[0].replace('.', '_')}_qn")
@@ -363,9 +363,9 @@ class Mapping:
         term = self.new_net(f"{register.split('$')[0].replace('.', '_')}_data")
         d_net = self.new_net(f"{register.split('$')[0].replace('.', '_')}_d")
         group = self.group_for(["nand2", "aoi22"], point)
-        self.gate("nand2", point, f"{register.split('$')[0]}: data and reset",
+        self.gate("nand2", point, f"{register.split('$')[0]}: ~(data bit & reset) from {data}, {reset}",
                   {"A": data, "B": reset}, term, group)
-        self.gate("aoi22", point, f"{register.split('$')[0]}: write or hold",
+        self.gate("aoi22", point, f"{register.split('$')[0]}: D = write ? data & reset : q, the partner's enables",
                   {"A1": write, "A2": term, "B1": hold, "B2": output}, d_net, group)
         self.patch.connect(flop, "D", d_net)
         return flop
@@ -423,10 +423,11 @@ class Mapping:
         d_net = self.new_net(f"{register.split('$')[0].replace('.', '_')}_d")
         name = register.split("$")[0]
         group = self.group_for(["aoi22", "nand2", "nor2"], point)
-        self.gate("aoi22", point, f"{name}: apply ? data : q",
+        self.gate("aoi22", point, f"{name}: apply ? data bit : q, the partner's enables",
                   {"A1": apply, "A2": data_inverted, "B1": not_apply, "B2": output}, selected, group)
-        self.gate("nand2", point, f"{name}: hold", {"A": selected, "B": not_hold}, held, group)
-        self.gate("nor2", point, f"{name}: reset", {"A": reset_inverted, "B": held}, d_net, group)
+        self.gate("nand2", point, f"{name}: ~(mux & ~hold)", {"A": selected, "B": not_hold}, held, group)
+        self.gate("nor2", point, f"{name}: D, reset from {reset_inverted} in the last gate",
+                  {"A": reset_inverted, "B": held}, d_net, group)
         self.patch.connect(flop, "D", d_net)
         return flop
 
@@ -573,8 +574,12 @@ class Mapping:
         for kind, inputs, output in cells:
             nets[output] = self.new_net(f"{stem}_{kind}")
         for kind, inputs, output in cells:
-            use = f"{name}: " + {"nand2": "either term", "oai21": "term or ~PAUSE", "inv": "inversion"}[kind] \
-                if form == "and" else f"{name}: " + {"inv": "inversion", "nand2": "or PAUSE"}[kind]
+            target = f"{plain(inst)}/{pin}"
+            use = {("and", "nand2"): f"{name}: either select term",
+                   ("and", "oai21"): f"{name}: ~({net} & (select | ~PAUSE))",
+                   ("and", "inv"): f"{name}: {net} & (select | ~PAUSE) into {target}",
+                   ("or", "inv"): f"{name}: ~{net}",
+                   ("or", "nand2"): f"{name}: {net} | PAUSE into {target}"}[(form, kind)]
             self.gate(kind, cell_place, use, {key: nets.get(value, value) for key, value in inputs.items()},
                       nets[output], group)
         self.patch.connect(inst, pin, nets[cells[-1][2]])
@@ -631,7 +636,7 @@ class Mapping:
             if not choices:
                 raise SystemExit(f"no spare BUFx2 on the way from {net} to {plain(far[0][0])}")
             buffer = min(choices, key=lambda item: (self.microns(self.place(item), target), item))
-            self.used[buffer] = f"repeater of {net}"
+            self.used[buffer] = f"repeater of {net}, {self.microns(current, self.place(buffer)):.1f} um on"
             output = self.new_net(f"{net.replace(PREFIX, '')}_repeated{count}")
             self.patch.connect(buffer, "A", source)
             self.patch.connect(buffer, "Y", output)
@@ -851,7 +856,7 @@ def main():
     for inst, use in sorted(mapping.used.items(), key=lambda item: plain(item[0])):
         group = SPARE_CELL.match(plain(inst)).group(1)
         x, y = mapping.place(inst)
-        report.write(f"  spare {plain(inst):22s} group {group}  {master_stem(start.masters[inst]):8s} "
+        report.write(f"  {plain(inst):18s} group {group}  {master_stem(start.masters[inst]):8s} "
                      f"({x / args.dbu:7.2f}, {y / args.dbu:7.2f}) um  {use}\n")
     report.write(f"repeaters: {repeaters}\n")
     report.write(f"connections changed: {count}, new nets: {len(mapping.nets)}\n")
@@ -877,6 +882,23 @@ def main():
                       default=0.0)
         report.write(f"leg {net}: {len(mapping.loads_of(net))} loads, longest {longest:.1f} um "
                      f"of {mapping.leg_limit(net):.1f}\n")
+
+    # Nets of the start that gained a pin, from their driver to each new pin
+    gained = defaultdict(list)
+    for inst, pins in mapping.patch.cells.maps[0].items():
+        real = mapping.real(inst)
+        if not pins:
+            continue
+        for pin, net in pins.items():
+            if net in start.driver and start.cells[real].get(pin) != net and \
+                    not base.is_output(library[start.masters[real]], pin):
+                gained[net].append(real)
+    for net, loads in sorted(gained.items()):
+        driver, _ = start.driver[net]
+        origin = mapping.driver_place(net)
+        longest = max(mapping.microns(mapping.place(load), origin) for load in loads)
+        report.write(f"leg {net}: {len(loads)} new pins, longest {longest:.1f} um from "
+                     f"{plain(driver) if driver else 'its port'}\n")
     report.close()
     print(open(args.report).read(), end="")
 
