@@ -84,14 +84,15 @@ ECO3_FINISH_INPUTS = $(ECO3_LAYOUT)/eco3.def $(ECO3_LAYOUT)/eco3_endpoints.txt $
 $(ECO3_STAMPS)/finish.in: FORCE $(ECO3_LAYOUT)/eco3.def
 	@scripts/stamp.sh $@ "$(ROUTER) flow/eco3_finish.tcl" $(ECO3_FINISH_INPUTS)
 
-# The final DEF must keep every other net's wiring exactly as release 2.1
-# had it
+# The final DEF is the spliced one as it stands, so that every other net
+# keeps its text, and it must keep their wiring exactly as release 2.1 had it
 $(ECO3_FINAL)/orillia_dbc.def: $(ECO3_STAMPS)/finish.in
 	$(ECO3_ENV) FLOW_IN=$(ECO3_LAYOUT)/eco3.def FLOW_FINAL=$(ECO3_FINAL) \
 	ECO3_ENDPOINTS=$(ECO3_LAYOUT)/eco3_endpoints.txt \
 	    $(ROUTER) flow/eco3_finish.tcl > $(ECO3_LAYOUT)/finish.log 2>&1 || (tail -20 $(ECO3_LAYOUT)/finish.log; false)
 	$(ROUTER_LOG_CHECK) $(ECO3_LAYOUT)/finish.log
 	@grep -E '^(slack eco3|eco3 final:)' $(ECO3_LAYOUT)/finish.log
+	cp $(ECO3_LAYOUT)/eco3.def $@
 	python3 scripts/compare_wiring.py $(ECO3_START)/orillia_dbc.def $@ $(ECO3_LAYOUT)/eco3_nets.txt \
 	    > $(ECO3_LAYOUT)/wiring.log || (cat $(ECO3_LAYOUT)/wiring.log; rm -f $@; false)
 	@tail -2 $(ECO3_LAYOUT)/wiring.log

@@ -62,9 +62,6 @@ set fillers {}
 foreach vt {R L SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-# The final DEF is the spliced one as it stands, so that every other net
-# keeps its text
 set final_dir $::env(FLOW_FINAL)
 file mkdir $final_dir
-file copy -force $::env(FLOW_IN) $final_dir/orillia_dbc.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $final_dir/orillia_dbc.v
