@@ -559,7 +559,7 @@ proc spare_uses {inst} {
 set flops {}
 set spares {}
 set used_flops [dict create]
-set spare_gates 0
+set unused_gates 0
 set used_gates 0
 foreach inst $cells {
     set name   [$inst getName]
@@ -581,10 +581,11 @@ foreach inst $cells {
             }
         }
     } elseif {$spare && ![regexp {^TIE(LO|HI)x} $master]} {
-        incr spare_gates
         set uses [spare_uses $inst]
-        if {![llength $uses]} continue
-        incr used_gates
+        if {![llength $uses]} {
+            incr unused_gates
+            continue
+        }
         set output 0
         set inputs 0
         foreach iterm [$inst getITerms] {
@@ -596,6 +597,8 @@ foreach inst $cells {
         }
         if {!$output || !$inputs || [lsearch -glob $uses "* open"] >= 0} {
             fail "spare gate $name is neither unused nor in use ([join $uses {, }])"
+        } else {
+            incr used_gates
         }
     }
 }
@@ -603,8 +606,8 @@ puts "scan flops: [llength $flops]"
 if {[llength $spares] || [dict size $used_flops]} {
     puts "spare flops: [llength $spares] unused, counted apart, and [dict size $used_flops] in use"
 }
-if {$spare_gates} {
-    puts "spare gates: [expr {$spare_gates - $used_gates}] unused and $used_gates in use, counted as logic"
+if {$unused_gates || $used_gates} {
+    puts "spare gates: $unused_gates unused and $used_gates in use, counted as logic"
 }
 
 # scan_en on a buffer tree to every test enable
