@@ -18,6 +18,13 @@ gds   = "build/eco3/final/orillia_dbc.gds"
 [frozen]
 start  = "build/eco3/start/orillia_dbc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_00_5_flop", "spare_01_4_flop"]
+reason = """PAUSE is made in metal only from release 2.1's spare cells. Two spare \
+flops become its registers and join a clock tree, each on the leaf of its \
+neighbours: spare_00_5_flop is u_regs.pause_q (pclk, clknet_leaf_4_pclk of \
+u_regs.gap_q[0]) and spare_01_4_flop is u_core_regs.pause_q (clk, \
+clknet_leaf_30_clk of u_core_regs.gap_q[0]). Before the change their clock pins \
+were tied low."""
 
 # Modes, with the grade's constraints
 [[mode]]
