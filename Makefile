@@ -649,3 +649,16 @@ handoff-eco3: eco3
 
 $(ECO3_VIEW_TARGETS):
 	@$(MAKE) --no-print-directory $(ECO3_VIEWS) $(subst -eco3,-1g2,$@)
+
+# The project's checks on the ECO's layout: the four-state run on the RTL
+# with both patches and on the final netlist, the spare cells by their
+# connections, and release 2.0's layout for the hold check's fault runs
+ECO3_CHECKS = CHECKS_FLOW=$(ECO3_DIR) CHECKS_DIR=build/checks_eco3 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO3_SRC)/rtl \
+              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
+
+# Release 2.2's sign-off. Its frozen check compares the layout with release
+# 2.1's, which the ECO's start copies, and the wiring check holds every net
+# that the change does not touch to release 2.1's wiring.
+signoff-eco3: eco3
+	@$(MAKE) --no-print-directory handoff-eco3 check-wiring-eco3 check-wiring-eco3-fault
+	$(call signoff_run,signoff/orillia_dbc_1g2_eco3.toml,build/signoff/eco3,$(ECO3_CHECKS))
