@@ -14,7 +14,7 @@ ECO3_THREADS ?= 6
 ECO3_ENV      = FLOW_THREADS=$(ECO3_THREADS) FLOW_OUT=$(ECO3_LAYOUT) FLOW_SDC=$(GRADE_SDC)_func.sdc \
                 FLOW_SDC_SHIFT=$(GRADE_SDC)_shift.sdc FLOW_SETTINGS=flow/settings_1g2.tcl
 
-.PHONY: eco3 check-wiring-eco3 check-wiring-eco3-fault
+.PHONY: eco3 check-wiring-eco3 check-wiring-eco3-fault layout-image-eco3
 
 eco3: $(ECO3_FINAL)/orillia_dbc.gds
 
@@ -116,3 +116,30 @@ check-wiring-eco3-fault: $(ECO3_FINAL)/orillia_dbc.def
 	status=$$?; rm -f $(ECO3_LAYOUT)/wiring_fault.def; tail -3 $(ECO3_LAYOUT)/wiring_fault.log; \
 	if [ $$status -ne 1 ]; then echo "check-wiring-eco3-fault: the spoiled copy passed"; exit 1; fi; \
 	echo "check-wiring-eco3-fault: the spoiled copy failed as it must"
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+ECO3_IMAGE_DIR ?= $(ECO3_LAYOUT)
+
+# The spare cells in use ringed (highlight 4), the nets routed again (1) and
+# the unused spare cells (2), from the mapping report, the net list and the
+# final DEF, halved in colour so that the three stay apart
+layout-image-eco3: $(ECO3_FINAL)/orillia_dbc.def
+	@mkdir -p $(ECO3_IMAGE_DIR)
+	awk -v OFS='\t' \
+	    'FNR == 1 {file++} \
+	     file == 1 && /^spare cells used/ {used = 1} \
+	     file == 1 && /^repeaters/ {used = 0} \
+	     file == 1 && used && /^  spare_/ {taken[$$1] = 1; print 4, $$1, "mark"} \
+	     file == 2 {print 1, $$1, "net"} \
+	     file == 3 && /^COMPONENTS/ {inside = 1} \
+	     file == 3 && /^END COMPONENTS/ {inside = 0} \
+	     inside && $$1 == "-" && $$2 ~ /^spare_/ && !($$2 in taken) {print 2, $$2}' \
+	    $(ECO3_LAYOUT)/eco3_map.rpt $(ECO3_LAYOUT)/eco3_nets.txt $< > $(ECO3_IMAGE_DIR)/layout_highlight.txt
+	IMAGE_DEF=$< IMAGE_PNG=$(ECO3_IMAGE_DIR)/layout_full.png IMAGE_HIGHLIGHT=$(ECO3_IMAGE_DIR)/layout_highlight.txt \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 2 scripts/layout_image.tcl \
+	    > $(ECO3_IMAGE_DIR)/layout_image.log 2>&1 || (tail -5 $(ECO3_IMAGE_DIR)/layout_image.log; false)
+	@grep '^layout_image' $(ECO3_IMAGE_DIR)/layout_image.log
+	python3 scripts/shrink_png.py --colour $(ECO3_IMAGE_DIR)/layout_full.png doc/layout_eco3.png

@@ -24,9 +24,10 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend options -display_option {{Instances/Physical/Fill cell} false}
 
-# Highlighted cells: one line a cell, the highlight group (0 to 7) and the
-# instance name. Only the GUI highlights, and the other standard cells are
-# hidden because a highlighted cell is about one pixel wide.
+# Highlighted objects: one line each, the highlight group (0 to 7), the
+# name, and "net" for a net's wiring or "mark" for a cell that also gets a
+# ring. Only the GUI highlights, and the other standard cells are hidden
+# because a highlighted cell is about one pixel wide.
 set area_option {}
 if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
     if {![gui::enabled]} {
@@ -34,16 +35,44 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
     }
     set listing [open $::env(IMAGE_HIGHLIGHT) r]
     set count 0
+    set nets 0
+    set marks {}
     foreach line [split [read $listing] \n] {
         if {[string trim $line] eq ""} continue
-        lassign [split $line \t] group name
-        if {[select -type Inst -name $name -highlight $group] < 1} {
-            error "layout_image: no instance $name"
+        lassign [split $line \t] group name kind
+        switch -- $kind {
+            ""      { set type Inst }
+            mark    { set type Inst; lappend marks $name }
+            net     { set type Net }
+            default { error "layout_image: unknown kind $kind of $name" }
         }
-        incr count
+        if {[select -type $type -name $name -highlight $group] < 1} {
+            error "layout_image: no [expr {$type eq "Net" ? "net" : "instance"}] $name"
+        }
+        if {$type eq "Net"} {
+            incr nets
+        } else {
+            incr count
+        }
     }
     close $listing
     puts "layout_image: $count cells highlighted"
+    if {$nets > 0} {
+        puts "layout_image: $nets nets highlighted"
+    }
+
+    # A single cell is one or two pixels wide, so a marked cell also gets a
+    # ring, which stays visible when the picture is halved
+    set block [ord::get_db_block]
+    foreach name $marks {
+        set box [[$block findInst $name] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        add_label -position [list $x $y] -anchor center -color magenta -size 16 o
+    }
+    if {[llength $marks] > 0} {
+        puts "layout_image: [llength $marks] cells ringed"
+    }
 
     gui::set_display_controls "Instances/StdCells/*" visible false
     gui::fit

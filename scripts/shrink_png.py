@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# shrink_png.py : halve a layout picture into a small grey PNG
+# shrink_png.py : halve a layout picture into a small PNG
 # ----------------------------------------------------------------------------
-# Usage: python3 scripts/shrink_png.py IN.png OUT.png
+# Usage: python3 scripts/shrink_png.py [--colour] IN.png OUT.png
 import struct
 import sys
 import zlib
@@ -58,28 +58,44 @@ def grey(rows, channels, x, y):
     return (red * 299 + green * 587 + blue * 114) // 1000
 
 
-def write_png(path, width, height, pixels):
+def write_png(path, width, height, pixels, colour=False):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
     def chunk(kind, body):
         return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
 
-    header = struct.pack(">IIBBBBB", width, height, 8, 0, 0, 0, 0)
+    header = struct.pack(">IIBBBBB", width, height, 8, 2 if colour else 0, 0, 0, 0)
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
                      + chunk(b"IEND", b""))
 
 
+def average(rows, channels, x, y, channel):
+    top, bottom = rows[2 * y], rows[2 * y + 1]
+    left, right = 2 * x * channels + channel, (2 * x + 1) * channels + channel
+    return (top[left] + top[right] + bottom[left] + bottom[right]) // 4
+
+
 def main():
-    width, height, channels, rows = read_png(sys.argv[1])
+    arguments = sys.argv[1:]
+    colour = "--colour" in arguments
+    if colour:
+        arguments.remove("--colour")
+    if len(arguments) != 2:
+        sys.exit("usage: shrink_png.py [--colour] IN.png OUT.png")
+    width, height, channels, rows = read_png(arguments[0])
     half_width, half_height = width // 2, height // 2
     pixels = []
     for y in range(half_height):
-        pixels.append([
-            (grey(rows, channels, 2 * x, 2 * y) + grey(rows, channels, 2 * x + 1, 2 * y)
-             + grey(rows, channels, 2 * x, 2 * y + 1) + grey(rows, channels, 2 * x + 1, 2 * y + 1)) // 4
-            for x in range(half_width)])
-    write_png(sys.argv[2], half_width, half_height, pixels)
+        if colour:
+            row = [average(rows, channels, x, y, channel) for x in range(half_width) for channel in range(3)]
+        else:
+            row = [
+                (grey(rows, channels, 2 * x, 2 * y) + grey(rows, channels, 2 * x + 1, 2 * y)
+                 + grey(rows, channels, 2 * x, 2 * y + 1) + grey(rows, channels, 2 * x + 1, 2 * y + 1)) // 4
+                for x in range(half_width)]
+        pixels.append(row)
+    write_png(arguments[1], half_width, half_height, pixels, colour)
 
 
 main()
