@@ -683,18 +683,21 @@ neighbour, so three chains grow and chain 3 changes polarity. The table below
 gives the chains of release 2.1's final netlist, traced by the project's scan
 chain script. The 71 spare flops join no chain.
 
-=====  ========  =======  =============  ============================================
-Chain  Clock     Flops    Polarity       New registers
-=====  ========  =======  =============  ============================================
-0      ``clk``   1,478    non-inverting  ``u_core_regs.gap_q[1:0]``
-1      ``clk``   1,472    non-inverting
-2      ``clk``   1,472    non-inverting
-3      ``clk``   1,477    inverting      ``u_req.debug_spacing[4:0]``
-4      ``clk``   1,472    non-inverting
-5      ``clk``   1,472    non-inverting
-6      ``clk``   1,472    non-inverting
-7      ``pclk``  389      inverting      ``u_regs.gap_q[1:0]``
-=====  ========  =======  =============  ============================================
+=====  ========  ============  ===============  ============================================
+Chain  Clock     Flops in 2.1  Polarity in 2.1  New registers
+=====  ========  ============  ===============  ============================================
+0      ``clk``   1,478         non-inverting    ``u_core_regs.gap_q[1:0]``
+1      ``clk``   1,472         non-inverting
+2      ``clk``   1,472         non-inverting
+3      ``clk``   1,477         inverting        ``u_req.debug_spacing[4:0]``
+4      ``clk``   1,472         non-inverting
+5      ``clk``   1,472         non-inverting
+6      ``clk``   1,472         non-inverting
+7      ``pclk``  389           inverting        ``u_regs.gap_q[1:0]``
+=====  ========  ============  ===============  ============================================
+
+Release 2.2 adds one flop to chains 0 and 7 and turns the polarity of both,
+as section 15.2 gives.
 
 14.3 Spare cells
 ----------------
@@ -726,4 +729,201 @@ database with the base layers frozen.
    ``base_layers`` against the database before the fix.
 
 A fix that uses a spare flop changes a chain, as section 14.2 did, and the
-chain table of the integration notes goes with it.
+chain table of the integration notes goes with it. Release 2.2 connects 15
+of the spare cells in this way (section 15.3).
+
+15 Release 2.2: debug pause
+===========================
+
+Release 2.2 is the 1.2 GHz grade with the bit PAUSE in DBGCTL, made in metal
+only on release 2.1's routed database. The ECO changes wires and vias only.
+It connects 15 of release 2.1's spare cells, routes 41 nets again, and adds,
+removes, moves or resizes no cell, so the base layers are release 2.1's. The
+block takes release 2.1's place in the chip with the same outline, pins,
+supply straps, clocks, port budgets and resets, so sections 2 to 5, 7 to 9
+and 14.1 hold for it. Sections 15.2 and 15.3 give its chains and its spare
+cells in place of those of sections 14.2 and 14.3. The figures below are of the ECO's layout (final
+DEF with SHA-256 prefix ``287a420951312e31``), from the ECO's mapping report
+and wiring check and from the project's scan check (``make check-scan``) and
+spare report (``make check-spares``) on that layout. Release 2.2's timing,
+clock insertion and views are not given in this section.
+
+15.1 The pause for software
+---------------------------
+
+PAUSE (DBGCTL bit 2, RW, reset 0) stops the engine's memory requests without
+a disable, for example while the chipset changes the host controller's
+memory map, and the engine keeps its state. Its requests wait inside it in
+the order of issue, the completions of reads that have already left are
+still diverted, and the root-port streams, the APB and ``irq`` keep working.
+The ports see back-pressure once the packet buffers fill. Host requests,
+completions and credits keep their 3 cycles and spread 0, paused or not. The
+interface specification gives the field in section 5.5, the pause with its
+bounds in section 5.6, and its term in the insertion rule in section 3.5.
+
+GAP and PAUSE share byte 0 of DBGCTL, so every write of PAUSE also writes
+GAP, and software writes the GAP that it wants with it. A write may be made
+at any time, DCE = 1 included, and it completes with wait states only once
+the engine holds the new value. After a write of 1 the engine can still
+insert a debug request in the first few cycles after it takes the write, but
+no debug request reaches ``fab_req`` once the write has completed. The pause
+holds only the requests that have not yet left the engine. Those that
+reached the fabric before it complete as usual, and the pause does not wait
+for them.
+
+A write of 0 lets requests go again as soon as the engine takes it, before
+the write completes. The resume is bounded from the write's setup phase. The
+write first crosses to ``clk``, the engine then spaces its first request as
+if a request had entered the merge stage just before the take, so that a
+whole GAP spacing passes, and the request reaches ``fab_req`` two cycles
+after it enters. Debug requests take only idle slots, so every host request
+in stage 1 in that time delays the resume by one more cycle. A larger GAP
+therefore resumes later, and host traffic can only stretch the resume, never
+cut it short. The specification gives the bound and a table of it for each
+GAP in section 5.6.
+
+PAUSE returns to 0 on ``presetn``, in the register file and in the engine,
+which ends a pause. Through ``rst_n`` alone the register file keeps it, and
+the replay sends it to the engine before DCE can be written again, so an
+engine that was paused before the reset is paused after it. A disable
+written during a pause does not finish. Its writes and its fence read wait
+with the other requests, and DCST.IDLE stays 0 until PAUSE = 0 is taken and
+they have completed. An enable written during a pause starts, and its first
+read waits for the resume (specification, sections 5.4 and 7). Software that
+disables the engine during a pause therefore clears PAUSE before it waits
+for DCST.IDLE.
+
+The next table gives what each release does with bit 2 of DBGCTL.
+
+=============  ====================  ============================================================
+Release        Register at 0x04C     Bit 2
+=============  ====================  ============================================================
+1.0, 1.1, 2.0  unmapped, reads 0     reads 0, a write has no effect and completes without wait
+                                     states or ``apb_pslverr``
+2.1            DBGCTL with GAP       reads 0 and is ignored by a write, which completes with wait
+                                     states as a GAP write does
+2.2            DBGCTL with GAP and   PAUSE, RW, reset 0 on ``presetn``
+               PAUSE
+=============  ====================  ============================================================
+
+A release 2.1 part therefore never pauses. A write of PAUSE = 1 completes
+there as usual and the engine goes on issuing requests, so software that
+relies on the pause must detect release 2.2 first. It does so while the
+engine is disabled and idle (DCE = 0 and DCST.IDLE = 1), where a pause holds
+no request back. It writes DBGCTL with PAUSE = 1 and the GAP that it wants,
+reads bit 2 back, and then writes PAUSE = 0 with the same GAP. Bit 2 reads 1
+only on release 2.2. The GAP read-back of section 14.1 tells release 2.1
+from the releases before it.
+
+15.2 Scan chains
+----------------
+
+The two new registers are spare SDFHx1 flops. Each is stitched into the
+chain of its clock in front of the GAP register beside it, as the next table
+gives, with its SE on a ``scan_en`` leaf inverter by the rule of section
+14.3.
+
+=======================  ===================  ========  =====  ===============  ==========================
+Register                 Spare flop           Clock     Chain  Flops before it  In front of
+=======================  ===================  ========  =====  ===============  ==========================
+``u_core_regs.pause_q``  ``spare_01_4_flop``  ``clk``   0      1,400            ``u_core_regs.gap_q[0]``
+``u_regs.pause_q``       ``spare_00_5_flop``  ``pclk``  7      290              ``u_regs.gap_q[0]``
+=======================  ===================  ========  =====  ===============  ==========================
+
+Every scan flop has an inverting output, so each of the two chains grows by
+one flop and changes polarity. Chain 0 now shifts out the complement of what
+it took in, and chain 7 no longer does. The next table gives the chains of
+both releases, traced in the final netlist by the project's scan chain
+script. The longest chain has 1,479 flops, so a chain shifts out after 1,479
+cycles at most.
+
+=====  ========  ============  ============  ===============  ===============
+Chain  Clock     Flops in 2.1  Flops in 2.2  Polarity in 2.1  Polarity in 2.2
+=====  ========  ============  ============  ===============  ===============
+0      ``clk``   1,478         1,479         non-inverting    inverting
+1      ``clk``   1,472         1,472         non-inverting    non-inverting
+2      ``clk``   1,472         1,472         non-inverting    non-inverting
+3      ``clk``   1,477         1,477         inverting        inverting
+4      ``clk``   1,472         1,472         non-inverting    non-inverting
+5      ``clk``   1,472         1,472         non-inverting    non-inverting
+6      ``clk``   1,472         1,472         non-inverting    non-inverting
+7      ``pclk``  389           390           inverting        non-inverting
+=====  ========  ============  ============  ===============  ===============
+
+In release 2.2 all 10,706 scan flops are on the eight chains, the two spare
+flops in use among them, and the 69 unused spare flops are counted apart.
+The scan shift passed through every chain of the final netlist.
+
+15.3 Spare cells left
+---------------------
+
+Release 2.2 uses 15 spare cells in six groups, beside the register file and
+the core registers in the north-west of the core and along the way of the
+engine's copy of PAUSE to the merge stage, as the next table gives. Each of
+them is a functional cell from then on, and the spare report judges it by
+its connections. The other 65 of the 71 groups are whole.
+
+===========  ===================================  ==============================================
+Group        Cells in use                         Use
+===========  ===================================  ==============================================
+00_4         INVx2, OAI21x1                       PAUSE in the data of the replay's DBGCTL step
+                                                  (``u_regs.write_data_q[2]``)
+00_5         SDFHx1, AOI22x1, NAND2x1             the register ``u_regs.pause_q`` with its load
+                                                  and its reset from ``presetn``
+00_5         INVx2, OAI21x1                       PAUSE in the APB read data
+                                                  (``u_regs.prdata_q[2]``)
+01_4         SDFHx1, AOI22x1, NAND2x1, NOR2x1     the register ``u_core_regs.pause_q`` with its
+                                                  load and its reset from ``rst_n``
+02_4, 05_4   BUFx2 in each                        repeaters of the engine's copy of PAUSE on its
+                                                  way east
+06_3         INVx2, NAND2x1                       PAUSE into the debug history at the merge stage
+                                                  (``u_req.debug_history[1]``)
+===========  ===================================  ==============================================
+
+The next table gives the spare cells left by kind. The distance is the worst
+over the rows from any point to the nearest unused cell of that kind, with
+the point where it lies. Release 2.1's figures are the spare report's on its
+final DEF (``fa14a23ea7be63df``). The 71 tie cells all stay in place, each
+holding the unused inputs of its group.
+
+=======  ===========  =====  ======  ==================  =============================
+Cell     Release 2.1  Used   Unused  Distance, 2.1 (um)  Distance, 2.2 (um)
+=======  ===========  =====  ======  ==================  =============================
+INVx2    142          3      139     20.90               20.90 at (221.40, 49.27)
+NAND2x1  71           3      68      21.33               26.95 at (4.32, 84.92)
+NOR2x1   71           1      70      21.65               21.65 at (221.40, 49.01)
+AOI21x1  71           0      71      22.14               22.14 at (4.32, 64.12)
+OAI21x1  71           2      69      22.03               32.94 at (4.32, 78.97)
+AOI22x1  71           2      69      22.09               26.41 at (4.32, 83.83)
+BUFx2    71           2      69      21.68               22.27 at (93.96, 79.78)
+SDFHx1   71           2      69      22.87               26.11 at (4.32, 84.11)
+All      639          15     624
+=======  ===========  =====  ======  ==================  =============================
+
+No cell has moved, so every point of the rows still lies within 22.87 um of
+a group, and the design plan's bound of 25 um holds as in release 2.1. The
+nearest unused cell of a kind has moved away only in the north-west, where
+the change took cells of those kinds from groups 00_4, 00_5 and 01_4. There
+an OAI21x1 lies farther than the longest leg that the design plan allows
+behind that gate within 5% of the period (section 6.5.3), and so does a
+flop.
+
+A later fix in metal only uses the spare cells as section 14.3 gives, on a
+copy of release 2.2's routed database with the base layers frozen, and in
+the following way.
+
+1. The spare report of release 2.2's layout names every cell in use. A fix
+   takes the nearest cell of the kind that the report gives as unused, in a
+   whole group or in one of the six used groups alike, since only the inputs
+   that a fix uses leave the tie net.
+2. In the north-west, a term that would need an OAI21x1 is mapped onto
+   kinds that lie nearer, and a leg longer than its driver allows, a new
+   flop's included, is driven by an INVx2 or BUFx2, as release 2.2 repeated
+   the engine's copy of PAUSE on its 50 um leg east.
+3. A spare flop that becomes a register is excepted by name from the frozen
+   clock trees in the fix's sign-off configuration, with its leaf and the
+   reason, as release 2.2 does for its two. It changes the length and the
+   polarity of its chain, and the table of section 15.2 goes with it.
+4. Only the touched nets are routed again. Every other net keeps release
+   2.2's wiring, as the wiring check of release 2.2 holds every net that its
+   change does not touch to release 2.1's wiring.
