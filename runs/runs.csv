@@ -76,3 +76,7 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 073,release 2.1 from a clean checkout of 25d03ed (recorded),54173,13432.7,57.5,31.8,0.0,549.2,9.2,0,0,026_release_2_1.rst
 074,releases 1.0 1.1 and 2.0 from a clean checkout of c85769d,,,,,,,,,,026_release_2_1.rst
 075,release bars on release 2.1 (signoff --release),54173,13432.7,57.5,31.8,0.0,549.2,9.2,0,0,026_release_2_1.rst
+076,release 2.2 bench coverage and mutants on the RTL with both patches (004e6c3),,,,,,,,,,027_eco3.rst
+077,release 2.2 mutant draws 2 3 and 4 before and after the added tests (f1162cb),,,,,,,,,,027_eco3.rst
+078,metal-only ECO with 15 spare cells (edacadd),54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,027_eco3.rst
+079,release 2.2 views read back and project checks on run 078's layout,,,,,,,,,,027_eco3.rst
