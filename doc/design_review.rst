@@ -275,3 +275,54 @@ and the mutants 30 of 30 and 19 of 20 (run 073). For LC-3, every new SE pin
 hangs on a ``scan_en`` leaf inverter of drive 2 or 4 with 16 to 24 loads, and
 sign-off's electrical check passes, with the worst slew in ``shift`` at SS
 280.3 ps of 320 ps on a hold buffer (run 073).
+
+8 Review of the change in metal only
+====================================
+
+The change of release 2.2 (ORILLIA-DBC Architecture, section 12, Late change
+in metal only: debug pause) was reviewed by one reviewer who had the
+requirements, the plan and release 2.1's sources and records. A write during
+full debug traffic, a resume, each reset alone during a pause, a write in the
+replay, scan shift, GAP and PAUSE written together, the 833 ps period with
+RVT x1 spare cells up to 25 um away, hold at FF, the scan chain rules, the
+frozen base-layer rule and the spare counts per group were worked through.
+The three findings below were shown with a failing case, and the plan was
+fixed for each. No failing case was found for the spare counts, the scan
+insertion of spare flops, the frozen base-layer rule, the replay after each
+reset or the timing of a gate one register ahead of ``insert_allowed``.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+MO-1   high      A write completes through the status echo at     The paused window runs from the completion of the   workload's pause windows with
+                 least 40 ``clk`` cycles after the engine takes   write of 1 to the setup phase of the write of 0.    the paused count and the
+                 it. Counting the paused window up to the         The resume bound is stated from the write's setup   resume bound as goals; the
+                 completion of the write of 0 takes in requests   phase, through the write's path across the clocks   bench's pause monitor in
+                 that already resumed, so the goal of 0 fails on  and the merge stage's cycles.                       every run
+                 every pause.
+MO-2   medium    A waiting debug request takes only a slot that   The resume bound adds one cycle for every slot in   workload's resumes under host
+                 stage 1 leaves idle, and the workload fills 60%  which stage 1 holds a host request, with the        load, each held to the bound
+                 of slots with host requests, so a fixed resume   spacing run out and a credit held.
+                 bound is overrun on some resumes.
+MO-3   medium    ``insert_allowed`` for the cycle after the       A debug request may still enter in the first N      specification and model cycle
+                 engine takes PAUSE = 1 was loaded before the     cycles after the engine takes the write of 1, with  by cycle against the RTL; the
+                 change, so one request enters after the          N given by the specification from the gating        bench's count after the
+                 engine's copy is 1 unless PAUSE joins the merge  point, and none after that. No request follows the  write's completion
+                 select or ``insert_allowed``'s own cone, which   write's completion.
+                 the plan keeps free of spare-cell delay.
+=====  ========  ===============================================  ==================================================  ==============================
+
+All three findings are closed on release 2.2. PAUSE holds bit 1 of the debug
+history, one register ahead of ``insert_allowed``, so the merge select and
+``insert_allowed``'s own path keep release 2.1's slack (+287.7 and +237.9 ps,
+run 078). For MO-3 the interface specification, section 5.6, gives N = 2
+from the engine's take and at most one request in those cycles, and a write
+that completes no earlier than 50 ns after its setup phase, at least 43
+cycles after the take. For MO-1 and MO-2 it states the resume bound from the
+setup phase of the write of 0, with one cycle added for each host request
+that stage 1 holds. The workload pauses 16 times under load at GAP 3 down to
+0, with 0 debug requests while paused, a worst resume of 56 cycles and 0
+resumes over the bound, and a pause monitor in every run fails a request
+after a write of 1 completes or a resume outside the bound (run 076). Each
+of these checks was seen to fail once on a bad input (test plan, section
+9.5).
