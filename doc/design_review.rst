@@ -326,3 +326,9 @@ resumes over the bound, and a pause monitor in every run fails a request
 after a write of 1 completes or a resume outside the bound (run 076). Each
 of these checks was seen to fail once on a bad input (test plan, section
 9.5).
+
+From release 2.2 a spare cell that a change uses is a functional cell. The
+scan, floorplan, clock and spare checks judge a spare by its connections, not
+by its prefix alone (design plan, section 6.5.5): LC-1's rule holds for every
+unused spare, and a used spare flop left off its chain fails the scan check
+(run 079).
