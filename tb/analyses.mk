@@ -59,9 +59,9 @@ $(GATE_DIR)/design/orillia_dbc.v: $(GATE_FINAL)/orillia_dbc.def
 	@test -f $(GATE_FINAL)/orillia_dbc.v || { echo "bench-gate: $(GATE_FINAL)/orillia_dbc.v is missing"; exit 1; }
 	cp -p $(GATE_FINAL)/orillia_dbc.v $@
 
-$(GATE_MODELS) &: tools/cell_models.sh
+$(GATE_MODELS) &: scripts/cell_models.tcl
 	@mkdir -p $(GATE_DIR)/models
-	tools/cell_models.sh $(GATE_DIR)/models > $(GATE_DIR)/models.log 2>&1 || (tail -n 5 $(GATE_DIR)/models.log; false)
+	MODELS_OUT=$(GATE_DIR)/models yosys -q -l $(GATE_DIR)/models.log -c scripts/cell_models.tcl > /dev/null
 
 $(GATE_BINARY): $(GATE_FILES) $(BENCH_HEADERS)
 	$(call analyses_build,$(GATE_DIR)/verilator,$(GATE_FILES),-CFLAGS -O1 --x-initial unique --x-assign unique)
