@@ -927,3 +927,21 @@ the following way.
 4. Only the touched nets are routed again. Every other net keeps release
    2.2's wiring, as the wiring check of release 2.2 holds every net that its
    change does not touch to release 2.1's wiring.
+
+16 Errata
+=========
+
+The limit below was found by a test of release 2.2 (test plan, section 10.5)
+and holds for every release, since no release has changed the ring manager.
+It is not corrected in the RTL, and software must keep to it.
+
+=====  ===============================================  ==============================================
+ID     Case                                             Effect and workaround
+=====  ===============================================  ==============================================
+E-1    An IN TD whose single packet spans nine or more  The TD never completes: the engine keeps at
+       TRBs that need a transfer event (IOC set, or     most eight such records and frees them only as
+       the TD's last TRB)                               the packet is sent. Software gives IOC to at
+                                                        most seven TRBs of a TD besides its last, or
+                                                        splits the packet into TDs of eight TRBs or
+                                                        fewer that need an event.
+=====  ===============================================  ==============================================
