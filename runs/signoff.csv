@@ -80,3 +80,37 @@ orillia_dbc_1g2-eco2,setup_slack_ns,0.0318
 orillia_dbc_1g2-eco2,synth_cells,43846
 orillia_dbc_1g2-eco2,timed_endpoints,49238
 orillia_dbc_1g2-eco2,wire_length_um,623839
+orillia_dbc_1g2-eco3,bench_dbg_min_spacing_change,4
+orillia_dbc_1g2-eco3,bench_dbg_min_spacing_gap0,4
+orillia_dbc_1g2-eco3,bench_dbg_min_spacing_gap1,8
+orillia_dbc_1g2-eco3,bench_dbg_min_spacing_gap2,16
+orillia_dbc_1g2-eco3,bench_dbg_min_spacing_gap3,32
+orillia_dbc_1g2-eco3,bench_dbg_requests_paused,0
+orillia_dbc_1g2-eco3,bench_host_latency_cycles,3
+orillia_dbc_1g2-eco3,bench_host_latency_spread_cycles,0
+orillia_dbc_1g2-eco3,bench_in_gbps,35.96
+orillia_dbc_1g2-eco3,bench_in_gbps_gap1,38.09
+orillia_dbc_1g2-eco3,bench_in_gbps_gap2,38.08
+orillia_dbc_1g2-eco3,bench_in_gbps_gap3,21.98
+orillia_dbc_1g2-eco3,bench_out_gbps,21.36
+orillia_dbc_1g2-eco3,bench_out_gbps_gap1,9.76
+orillia_dbc_1g2-eco3,bench_out_gbps_gap2,2.46
+orillia_dbc_1g2-eco3,bench_out_gbps_gap3,0.89
+orillia_dbc_1g2-eco3,bench_pause_count,16
+orillia_dbc_1g2-eco3,bench_pause_resume_max_cycles,56
+orillia_dbc_1g2-eco3,bench_pause_resume_over_bound,0
+orillia_dbc_1g2-eco3,bench_rate_window_end_ns,20197
+orillia_dbc_1g2-eco3,bench_rate_window_start_ns,6853
+orillia_dbc_1g2-eco3,cell_area_um2,8002.03
+orillia_dbc_1g2-eco3,core_area_um2,23561.9
+orillia_dbc_1g2-eco3,die_area_um2,25474.8
+orillia_dbc_1g2-eco3,excepted_endpoints,352
+orillia_dbc_1g2-eco3,exceptions,10
+orillia_dbc_1g2-eco3,hold_slack_ns,0.009245
+orillia_dbc_1g2-eco3,max_delays_ns,0.833
+orillia_dbc_1g2-eco3,period_ns,0.833
+orillia_dbc_1g2-eco3,power_mw,103.95
+orillia_dbc_1g2-eco3,setup_slack_ns,0.03274
+orillia_dbc_1g2-eco3,synth_cells,44050
+orillia_dbc_1g2-eco3,timed_endpoints,49246
+orillia_dbc_1g2-eco3,wire_length_um,624147
