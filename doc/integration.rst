@@ -745,8 +745,9 @@ and 14.1 hold for it. Sections 15.2 and 15.3 give its chains and its spare
 cells in place of those of sections 14.2 and 14.3. The figures below are of the ECO's layout (final
 DEF with SHA-256 prefix ``287a420951312e31``), from the ECO's mapping report
 and wiring check and from the project's scan check (``make check-scan``) and
-spare report (``make check-spares``) on that layout. Release 2.2's timing,
-clock insertion and views are not given in this section.
+spare report (``make check-spares``) on that layout. Section 15.4 gives
+its timing, clock insertion and views from run 080, the sign-off of a clean
+build of release 2.2.
 
 15.1 The pause for software
 ---------------------------
@@ -927,6 +928,41 @@ the following way.
 4. Only the touched nets are routed again. Every other net keeps release
    2.2's wiring, as the wiring check of release 2.2 holds every net that its
    change does not touch to release 2.1's wiring.
+
+15.4 Timing and views
+---------------------
+
+Run 080 built release 2.2 from a clean checkout and signed it off. Its
+figures are given in the next table beside release 2.1's of run 073 (its
+port figures from run 072). The port figures are the block's own timing on
+sign-off's parasitics, equal to sign-off's port slack within 0.01 ps at
+each corner and mode (hand-off of run 080). The timing models in
+views/1g2_eco3 give them back within 0.5 ps (read-back of run 081).
+
+=============================================  ==================  ==================
+Item                                           Release 2.1         Release 2.2
+=============================================  ==================  ==================
+Setup at SS, ``func``, 833 ps                  +31.8 ps            +32.7 ps
+Hold at FF                                     +9.2 ps             +9.2 ps
+``clk`` arrival at SS / TT / FF                --                  207.6 / 155.9 /
+                                                                   127.0 ps
+``pclk`` arrival at SS / TT / FF               --                  121.8 / 93.1 /
+                                                                   77.0 ps
+Port registers' clock skew                     10.5 ps             10.5 ps of 41.7 ps
+``hc_req_valid`` setup at SS, hold at FF       +228.3, +29.7 ps    +229.3, +29.7 ps
+``fab_req_valid`` setup at SS, hold at FF      +151.7, +62.2 ps    +150.7, +62.2 ps
+``apb_psel`` setup at SS, hold at FF           +4140.3 ps, --      +4140.7, +32.9 ps
+``rst_n`` setup at SS, hold at FF              +43.4, +28.8 ps     +43.7, +28.9 ps
+=============================================  ==================  ==================
+
+The abstract views/1g2_eco3/orillia_dbc.lef equals release 2.1's byte for
+byte, since no cell, pin or blockage moved. The arrival figures are
+sign-off's clock arrival figures of each clock and corner in ``func``
+(``clock_arrival_clk_func_SS_ns`` and the rest of its report). They were
+not kept from run 073, so release 2.1's column is left empty there, and
+release 2.1's hold figure of ``apb_psel`` was not given in its records.
+The chip's clock tree balances to release 2.2 as it does to release 2.1
+(section 13).
 
 16 Errata
 =========
