@@ -80,3 +80,7 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 077,release 2.2 mutant draws 2 3 and 4 before and after the added tests (f1162cb),,,,,,,,,,027_eco3.rst
 078,metal-only ECO with 15 spare cells (edacadd),54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,027_eco3.rst
 079,release 2.2 views read back and project checks on run 078's layout,,,,,,,,,,027_eco3.rst
+080,release 2.2 from a clean checkout of 062fa56 (recorded),54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,028_release_2_2.rst
+081,release bars on release 2.2 (signoff --release) and its views read back,54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,028_release_2_2.rst
+082,releases 1.0 1.1 2.0 and 2.1 from empty build folders at 062fa56,,,,,,,,,,028_release_2_2.rst
+083,CI command from a clean checkout of 062fa56,,,,,,,,,,028_release_2_2.rst
