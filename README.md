@@ -6,8 +6,9 @@ fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
 of four root ports. It is one flat ASAP7 block with 20 register-file macros and
 64 outstanding read tags, in two speed grades with one outline and one set of
-pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 and 2.1, level
-`orillia_dbc_1g2`). Release 2.1 adds the debug share control register DBGCTL.
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0, 2.1 and 2.2,
+level `orillia_dbc_1g2`). Release 2.1 adds the debug share control register
+DBGCTL, and release 2.2 its PAUSE bit, made in metal only.
 
 | Release 1.1, 1.0 GHz | Release 2.0, 1.2 GHz |
 |---|---|
@@ -17,21 +18,137 @@ pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 and 2.1, level
 |---|
 | ![Layout of release 2.1](doc/layout_eco2.png) |
 
+| Release 2.2, 1.2 GHz, metal only: spare cells in use ringed in magenta, rerouted nets in yellow, unused spare cells in green |
+|---|
+| ![Layout of release 2.2](doc/layout_eco3.png) |
+
 Test command: `make ci`
 
 ## Status
 
-Four releases stand in this repository. Release 2.1 is the 1.2 GHz grade
+Five releases stand in this repository. Release 2.2 is the 1.2 GHz grade
+with DBGCTL.PAUSE, made in metal only on release 2.1, release 2.1 the grade
 with DBGCTL, release 2.0 the grade without it, and release 1.1 the 1.0 GHz
-product. All three are signed off in full, and each drops into the same
+product. These four are signed off in full, and each drops into the same
 place in the chip. Release 1.0 stays buildable and provable beside them.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
-| 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2`, build/eco2/final) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075) | all pass (run 073) |
-| 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069; 31 checks in run 074) | all pass (runs 067 and 074, with the reset report in 074) |
-| 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066 and 074) | all pass (runs 049, 050, 066 and 074) |
-| 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066 and 074 | bus report fails on one bit |
+| 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3`, build/eco3/final) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
+| 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2`, build/eco2/final) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
+| 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069; 31 checks in runs 074 and 082) | all pass (runs 067, 074 and 082, with the reset report in 074 and 082) |
+| 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066, 074 and 082) | all pass (runs 049, 050, 066, 074 and 082) |
+| 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066, 074 and 082 | bus report fails on one bit |
+
+### Release 2.2, 1.2 GHz with DBGCTL.PAUSE, in metal only
+
+Release 2.2 is release 2.1 with the bit PAUSE in DBGCTL (bit 2, RW, reset 0
+on `presetn`), which holds the engine's memory requests back while
+completions, root-port streams, the APB and interrupts keep working
+(interface specification, sections 3.5, 5.5 and 5.6). It is made the way a
+late fix is made once the base layers are committed: `make eco3` works on a
+copy of release 2.1's routed database (final DEF `fa14a23ea7be63df`) and
+changes wires and vias only. It connects 15 of release 2.1's spare cells,
+two spare SDFHx1 flops among them as the new registers `u_regs.pause_q` and
+`u_core_regs.pause_q`, routes the 41 nets that the change touches around the
+held wiring of every other net, and adds, removes, moves or resizes no cell.
+The RTL, model and testbench changes are patches in eco/eco3/ that make
+applies after release 2.1's. Releases 1.0 to 2.1 stay as released: rtl/,
+tb/ and eco/eco2/ are locked. The ECO's record is runs/027_eco3.rst and the
+release record runs/028_release_2_2.rst.
+
+Release 2.2 is commit 062fa56. Run 080 cloned it with an empty build folder
+and an empty HOME and ran `make signoff-eco3 SIGNOFF_ARGS=--record` in 82
+minutes. The target built release 2.0's layout (final DEF
+`c9b0d17bb6ecd95d`), release 2.1's (`fa14a23ea7be63df`) and the ECO's
+(`287a420951312e31`, final netlist `fd236d203d41d519`), equal to those of
+run 078, and views equal to those committed in views/1g2_eco3. It gave
+SIGNOFF PASS on signoff/orillia_dbc_1g2_eco3.toml with 30 checks passed
+(antenna, levels, faults and record not applicable), frozen with the base
+layers and goals among them. Every project check passed on the ECO's layout
+and every fault run failed as it must. Its figures are recorded in
+runs/signoff.csv under `orillia_dbc_1g2-eco3`, and run 081 passed
+`--release` on them. Run 082 built releases 1.0, 1.1, 2.0 and 2.1 from the
+same commit to their released final DEFs and gave SIGNOFF PASS on each
+(runs/028_release_2_2.rst). The commits after 062fa56 change documents and
+records only. signoff/pending is empty.
+
+The change's own targets stand as goals on the bench's figures in its
+configuration. The locked limits of the grade stay as they are, and every
+one of them holds on the ECO's layout.
+
+The next table compares the change's targets with their figures.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Debug requests at `fab_req` while paused (completion of a write of 1 to the setup phase of the next write of 0) | 0 | 0 in 16 pauses | bench on the RTL with both patches, run 080 (goals) |
+| Pauses under load, at GAP 0 and at a higher GAP, each write during traffic | at least 8 | 16 | run 080 (goals) |
+| Resume after a write of 0 | t_S + 10 ns + (4 x 2^GAP + 6 + H) cycles, H the host requests meanwhile (specification, section 5.6) | worst 56 cycles from the write's setup phase t_S; 0 resumes over the bound, least margin 1 cycle | run 080 (goals) |
+| Requests after a write of 1 | none after the take and N = 2 cycles (specification, section 5.6) | none after t_S + 10 ns + 8 cycles of any timed write of 1 (take, N and the 2 cycles to `fab_req`) | bench's pause monitor in every run, run 080 |
+| Spacing of debug requests, GAP 0 / 1 / 2 / 3, and across changes | at least 4 / 8 / 16 / 32 cycles; 4 | 4 / 8 / 16 / 32; 4 cycles | run 080 (goals) |
+| Host-path latency and spread, paused or not | 3 cycles, spread 0 | 3 cycles, spread 0 | run 080 (goals) |
+| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 35.96, OUT 21.36 Gb/s, as release 2.1 | run 080 |
+| Resets: PAUSE = 1 before `rst_n` alone and before `presetn` alone | bit 2 reads 1 after `rst_n` alone and 0 after `presetn`; no debug request before the replay restores it | passes, with DCE written during the replay while paused, and the added case of a write that ends just after `rst_n` rises | bench, resets and replay runs, run 080 |
+| Register: bit 2's reset value and read-back, bits 31:3 read 0, DCE = 1 included | specification, sections 5.2 and 5.5 | passes | bench, host_pass and control runs, run 080 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +32.7 ps (release 2.1 +31.8 ps) | sign-off, run 080 |
+| Merge select and `insert_allowed` | keep their margin | +287.7 ps and +237.9 ps, both unchanged from release 2.1; PAUSE to `debug_history[1]` +361.9 ps | path classes, run 078 (same layout) |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.2 ps | sign-off, run 080 |
+| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.1 ps (`clk`), +10.1 to +12.1 ps (`pclk`), register files +22.5 ps in both modes | hold check across edges, run 080 |
+| Scan shift mode | 100 MHz | setup +548.4 ps, hold +9.2 ps | sign-off, run 080 |
+| Scan chains | every flop on a chain | 10,706 scan flops on 8 chains; chain 0 1,479 flops, inverting; chain 7 390 flops, non-inverting | scan check, run 080 |
+| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +229.3 ps at SS, hold +29.7 ps at FF; `fab_req_valid` +150.7 ps, +62.2 ps; `apb_psel` +4140.7 ps, +32.9 ps; `apb_prdata[0]` +4731.7 ps, +83.5 ps | block's own timing on sign-off's parasitics, run 080 |
+| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract equal to release 2.1's byte for byte (1,159 pins) | `make read-views-eco3`, `make check-pins-eco3` and their fault runs, run 081 |
+| `rst_n` from the north pin | 500 ps budget at 833 ps | setup +43.7 ps at SS, hold +28.9 ps at FF; 186.9 ps of the 230.6 ps left | reset report, run 080 |
+| Port registers' clock skew | 5% of the period | 10.5 ps of 41.7 ps | sign-off, run 080 |
+| Change in metal only | release 2.1's base layers kept | 0 cells added, removed, moved or resized; 41 nets rerouted; ports, pins, pin order, outline, base layers and clock trees unchanged but for the two spare flops excepted by name | sign-off's frozen check, run 080 |
+| Other nets' wiring | release 2.1's | 55,672 untouched nets with release 2.1's wiring, 0 moved | wiring check and its fault run, run 080 |
+| Function | the RTL with both patches | final netlist equal to a fresh synthesis of the patched RTL (10,746 registers, 556 outputs) and to the patched RTL | sign-off's equiv and rtl, run 080 |
+| Spare cells | every used spare judged by its connections | 15 used in six groups, 65 of 71 groups whole; every point within 22.87 um of a group (bound 25 um) | spare report and its two fault runs, run 080 |
+| Four-state run after reset | known control outputs | 37 on the RTL with both patches, 29 on the final netlist with the kit's cell models | run 080 |
+| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.0% final; SLVT 6.5% (3,547 of 54,173 cells) | project checks, run 080 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 103.95 mW over the GAP = 0 window | sign-off, run 080 |
+| Size | about 48,000 cells | 44,050 synthesized, 44,001 logic cells and 54,173 placed | sign-off, run 080 |
+| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 080 |
+| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned | bus report, run 080 |
+| Coverage and mutants | sign-off's bars | 98.9% lines, 98.6% branches; 30 of 30, 19 of 20 in control logic; draws 2, 3 and 4: 30, 27 and 28 of 30 | run 080; draws, run 077 |
+
+Closed by sign-off in run 080: lock, design, bench, coverage, mutants,
+gatesim on the fresh synthesis and on the ECO's final netlist, size,
+equivalence, RTL match, structure, crossings, frozen, placement, macros,
+grid, routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
+project's checks on the ECO's layout (run 080) pass the scan shift through
+all eight chains with the two used spare flops counted as functional, the
+four-state run after reset on the RTL with both patches and on the final
+netlist, the clock report, the hold check across clock edges, the grade's
+bus report, the reset report, the SLVT share, utilization, the floorplan
+and layout check and the spare-cell report, and each of their nine fault
+runs fails as it must. The wiring check and its fault run ran in the same
+target.
+
+Open items of release 2.2, none of them a failed check:
+
+- Four kinds of spare cell now lie farther than 25 um from the north-west
+  corner of the core, where groups 00_4, 00_5 and 01_4 were used: OAI21x1
+  32.9 um, NAND2x1 27.0 um, AOI22x1 26.4 um and SDFHx1 26.1 um (spare
+  report, run 080). A later fix there maps onto nearer kinds or repeats the
+  leg (integration notes, section 15.3).
+- The edited read-data net `_027080_` (`pclk`) runs 31.6 um from its driver,
+  over the design plan's 29 um leg for the 833 ps clock; it ran 32 um before
+  the change, and every `pclk` path keeps at least +589.2 ps of setup at SS
+  (hold check across edges, run 080).
+- The reset class loses 0.2 ps (+37.4 to +37.2 ps), since the core copy's
+  reset gate adds 3 fF to a net of the reset tree (run 078).
+- The bench's upper resume bound uses the 4-cycle take of a simulation
+  without delays, one cycle tighter than the specification's 5-cycle bound.
+- Ten mutants of the other draws stay as survivors, each argued in the test
+  plan, section 10.3, and mutant 106 of sign-off's own draw stays listed.
+- The gate-level workload (`make bench-gate`) still builds its cell models
+  with Yosys, since its rule is in the locked testbench folder.
+- Erratum E-1, found by a release 2.2 test: an IN TD of one packet with nine
+  or more TRBs that need an event never completes, in every release
+  (integration notes, section 16). It is an RTL fault of releases 1.0 to 2.1
+  that the change does not mend.
 
 ### Release 2.1, 1.2 GHz with DBGCTL
 
@@ -63,8 +180,11 @@ them. Run 074 built releases 1.0, 1.1 and 2.0 in another clean checkout
 (commit c85769d, whose flow, checks and configurations of those releases
 equal 2.1's) to their released final DEFs and gave SIGNOFF PASS on each,
 with every project check passing on releases 1.1 and 2.0 and release 1.0's
-as released. The commits after 25d03ed change documents and
-records only. signoff/pending is empty.
+as released. Release 2.2's commits after 25d03ed add files of their own
+and change release 2.1's flow only where the view read-back runs (in the
+router's session, flow/views_1g2.mk); the project's checks were changed to
+judge spares by their connections. Run 082 built release 2.1 again at
+062fa56 to its final DEF and signed it off. signoff/pending is empty.
 
 The change's own targets stand as goals on the bench's figures in its
 configuration. The locked limits of the grade stay as they are, and every
@@ -185,7 +305,9 @@ Release 1.1 is commit e531a9a. Run 050 built it from a clean checkout with an
 empty build folder: `make signoff` gave release 1.0's layout again (same
 final DEF) and SIGNOFF PASS, `make signoff-eco1` gave the ECO layout again and
 SIGNOFF PASS with every project check passing, and `--release` on it passed.
-The commits after e531a9a change documents and records only. The ECO leaves release 1.0's RTL,
+Later commits change scripts that release 1.1's flow shares with the
+grade, and its final DEF is rebuilt unchanged by them (runs 066, 074 and
+082). The ECO leaves release 1.0's RTL,
 constraints and scripts as they are, moves the AND2 in front of
 `u_req.debug_credits[0]` beside its register, and adds ten hold buffers. The
 debug request credit then runs 95.9 um from cell to cell, within the bus
@@ -255,6 +377,14 @@ The runs named in both tables were made on these commits.
 | 073 | 25d03ed | release 2.1 from a clean checkout, recorded |
 | 074 | c85769d | releases 1.0, 1.1 and 2.0 from a clean checkout |
 | 075 | 25d03ed with its record | `--release` on release 2.1 |
+| 076 | 004e6c3 | release 2.2's lock, design, bench, coverage and mutants on the RTL with both patches |
+| 077 | e74fdc1, f1162cb | sign-off's mutant draws 2, 3 and 4 before and after the added tests |
+| 078 | edacadd | the metal-only ECO and its sign-off of frozen, equivalence, RTL, slack and electrical; path classes |
+| 079 | be9fa99 | release 2.2's views, read-back, pin check and project checks on run 078's layout |
+| 080 | 062fa56 | release 2.2 from a clean checkout, recorded |
+| 081 | 062fa56 with its record | `--release` on release 2.2, and its views read back |
+| 082 | 062fa56 | releases 1.0, 1.1, 2.0 and 2.1 from empty build folders |
+| 083 | 062fa56 | the CI command from a clean checkout |
 
 Closed by sign-off in run 044: lock, design, bench, coverage (98.9% lines,
 98.4% branches), mutants (30 of 30, and 19 of 20 in control logic),
@@ -274,7 +404,7 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, and release 2.1's lock, design, bench, coverage and mutants on the patched RTL, in about fifteen minutes |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, release 2.1's lock, design, bench, coverage and mutants on the patched RTL, and release 2.2's on the RTL with both patches, in about twenty minutes |
 | `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
 | `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
 | `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
@@ -287,6 +417,12 @@ run.
 | `make handoff-eco2`, `make views-eco2`, `make read-views-eco2`, `make check-pins-eco2` | release 2.1's views in build/eco2/handoff and views/1g2_eco2, read back against sign-off's port slack, and its pins against release 2.0's; the last two have `-fault` targets |
 | `make function-eco2`, `make bench-eco2` | release 2.1's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the patched copies |
 | `make layout-image-eco2` | release 2.1's picture in doc/layout_eco2.png, the ECO's cells and spare groups highlighted |
+| `make eco3` | release 2.2: release 2.1's layout, the sources with both patches (`eco3-sources`), their synthesis (`synth-eco3`) and the metal-only ECO on a copy of release 2.1's routed database with its GDS in build/eco3/final, in about three minutes once release 2.1 is built |
+| `make signoff-eco3` | release 2.2: the ECO, its views, the wiring check and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco3.toml and the project's checks on the ECO's layout in build/checks_eco3 |
+| `make handoff-eco3`, `make views-eco3`, `make read-views-eco3`, `make check-pins-eco3` | release 2.2's views in build/eco3/handoff and views/1g2_eco3, read back against sign-off's port slack, and its pins against release 2.1's; the last two have `-fault` targets |
+| `make check-wiring-eco3`, `make check-wiring-eco3-fault` | every net that the change does not touch against release 2.1's wiring, and a copy with one such net moved, which must fail |
+| `make function-eco3`, `make bench-eco3` | release 2.2's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the copies with both patches |
+| `make layout-image-eco3` | release 2.2's picture in doc/layout_eco3.png, the used spares and rerouted nets highlighted |
 | `make check-spares` | the spare-cell report, with `check-spares-fault` and `check-spare-flops-fault` |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
@@ -301,7 +437,7 @@ run.
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade and its section 14 release 2.1. design.json and design_1g2.json are the design descriptions of the two grades, and design_1g2_eco2.json that of release 2.1 on its patched copies.
+doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its section 14 release 2.1, its section 15 release 2.2 and its section 16 the errata. design.json and design_1g2.json are the design descriptions of the two grades, design_1g2_eco2.json that of release 2.1 on its patched copies and design_1g2_eco3.json that of release 2.2.
 
 ## Repository
 
@@ -316,9 +452,10 @@ doc/integration.rst describes how the block is placed and connected in a chip, i
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of the four releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
-| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2 and release 2.1's in views/1g2_eco2 |
+| signoff/ | sign-off configurations of the five releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2 and release 2.2's in views/1g2_eco3 |
 | eco/eco2/ | release 2.1's patches of the RTL, the model and the testbench, which make applies to copies |
+| eco/eco3/ | release 2.2's patches of the RTL, the model, the testbench and its added tests, applied after release 2.1's |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
@@ -328,6 +465,6 @@ The installed sign-off command `signoff` is required. It is the project's
 sign-off, and only its SIGNOFF PASS counts. The synthesis, place-and-route,
 simulation and equivalence tools are listed with their versions, and the step
 each runs, in tools/README.rst. OpenROAD, Verilator, Yosys and KLayout are also
-needed, rumur for the protocol models, and the z3 solver for the ECO's edit
-list (`make eco2`). scripts/install_packages.sh
+needed, rumur for the protocol models, and the z3 solver for the ECOs' edit
+lists and spare mapping (`make eco2`, `make eco3`). scripts/install_packages.sh
 installs the Debian packages that the checks use.
