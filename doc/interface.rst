@@ -582,10 +582,12 @@ engine's copy. Section 7 gives the order of events after each reset alone.
 DBGCTL bit 2 exists from release 2.2. A release 2.1 part reads bit 2 as 0
 and ignores it on a write, which completes as a GAP write does, with wait
 states. In releases 1.0 to 2.0, 0x04C is unmapped (section 5.5). Software
-detects release 2.2 while the engine is disabled and idle (DCE = 0 and
-DCST.IDLE = 1), where a pause holds no request back. It writes DBGCTL with
-PAUSE = 1 and the GAP that it wants, reads bit 2, and writes PAUSE = 0 with
-the same GAP. Bit 2 reads 1 only on release 2.2.
+detects release 2.2 or later while the engine is disabled and idle (DCE = 0
+and DCST.IDLE = 1), where a pause holds no request back. It writes DBGCTL
+with PAUSE = 1 and the GAP that it wants, reads bit 2, and writes PAUSE = 0
+with the same GAP. Bit 2 reads 1 from release 2.2 on. Release 2.3 has the
+registers of release 2.2 and differs from it only in the IN transfers of
+section 6.6.
 
 6 Operation
 ===========
@@ -696,7 +698,11 @@ dword 3 [15:10]        TRB type, 1 Normal, 6 Link
 
 A zero-length Normal TRB is allowed and moves no data. Software keeps at least
 one TRB of each transfer ring free, as the xHCI ring-full rule requires, since
-the engine may still hold the Link TRB of the previous lap.
+the engine may still hold the Link TRB of the previous lap. As xHCI also
+requires, software writes a TRB slot again only after a Transfer event for a
+TRB at or after that slot in ring order has been written, so the TRBs of a TD
+stay in memory until then. The IN ring of release 2.3 reads them again in that
+time (section 6.6).
 
 6.4 Events
 ----------
@@ -756,10 +762,99 @@ The engine reads each IN TD's buffers into the TX buffer as packets of 1024
 bytes, the last packet holding the rest of the TD. A TD whose length is a
 multiple of 1024 (including 0) ends with a zero-length packet. A packet is
 offered on endpoint 1 once all its reads have completed and ``tx_ready[1]`` is
-1. Once every packet of a TRB has been sent, its Transfer event (if IOC = 1) is
-written with residual 0 and code 1. A failed read ends the TD. Its last TRB
-gets a Transfer event with code 2 and residual 0, the packets of the TD that
-have not been sent are discarded with their IOC events, and HIT is set.
+1. IN TDs are served one at a time, in ring order.
+
+An event TRB is a TRB that may need a Transfer event: one with IOC = 1, and
+the last TRB of every TD, which a failed read gives an event. Once every
+packet that holds data of a TRB with IOC = 1 has been sent, its Transfer event
+is written with residual 0 and code 1. The event of a TD's last TRB, when it
+has IOC = 1, also waits for the zero-length packet that closes a TD whose
+length is a multiple of 1024. IN Transfer events are written in ring order,
+so a zero-length TRB's event follows the event of the TRB before it, and no
+success event comes before the packets that hold the data of the TRBs before
+it. The number of event TRBs in one packet is not limited, and zero-length
+TRBs and Link TRBs may lie among them. A TD ends with its last event and its
+last packet, which is its final event where its last TRB has IOC = 1.
+
+The other ways in which a TD can end or stop are given below.
+
+=====================  ==========================================================================
+Case                   Outcome
+=====================  ==========================================================================
+Failed read            The TD's last TRB gets a Transfer event with code 2 and residual 0. The
+                       packets of the TD that have not been sent are discarded with the events of
+                       their TRBs, and HIT is set.
+TRB of a type other    The packet that is open at that TRB is closed with the data before it and
+than Normal or Link    sent, unless it is empty. The events of the TRBs before it follow as
+                       above, then the TRB gets a Transfer event with code 5, the TD ends and
+                       HIT is set.
+Disable, ``presetn``   Events not yet issued are dropped, and packets that have not started are
+                       discarded (section 6.1).
+``rst_n`` alone        The engine is cleared with every TD and event it holds (section 7).
+Bus reset or           The TD waits until the device is configured again. A packet that was cut
+disconnect             is sent again from its first byte, and the events follow as above.
+=====================  ==========================================================================
+
+The engine keeps up to eight event records, each for an event TRB that waits
+for its packets to be sent. When a ninth event TRB ends in a packet that is
+still open while all eight records wait for that packet, the engine saves
+that TRB's ring position and the ring's cycle state and goes on filling the
+packet without records. Once the packet has closed, it
+holds the TD until that packet and every earlier one have been sent and the
+events of the eight records have been written. It then reads the ring again
+from the saved position, following Link TRBs, writes the events of the event
+TRBs up to the packet's last TRB and goes on with the TD. For the open packet
+the engine therefore holds eight records, two ring positions, one cycle state
+and a few flags, whatever the number of TRBs, Link TRBs or IOC bits in it, and
+no count can fill that state. The second walk reads TRBs that the first walk
+has passed, which the rule of section 6.3 keeps in memory until then.
+
+A TD with at most eight event TRBs in each packet is served exactly as in
+release 2.2, cycle for cycle at the ports. A packet with nine or more costs,
+after it has been sent, one TRB prefetch read for each 128-byte line or Link
+TRB of its second walk, with one such read in flight at a time.
+
+A TD becomes current when its doorbell has been rung after its last TRB was
+written and the previous IN TD has ended or stopped as given above. Its end,
+or the outcome given above, comes within B counted cycles of that point::
+
+    B = (2 x S + 4 x K + 8) x (L + 64 x 2^GAP)
+
+The terms are given in the next table. S counts twice because a packet with
+nine or more event TRBs has its TRBs read twice, and in the worst layout of a
+ring (a Normal TRB at the end of a 128-byte line, then a Link TRB) each
+prefetch read brings one slot.
+
+=====  ==============================================================================
+Term   Meaning
+=====  ==============================================================================
+S      ring slots that the TD spans, its Normal TRBs and the Link TRBs between them
+K      packets of the TD, a closing zero-length packet included
+L      the fabric's longest read round trip, in cycles
+GAP    DBGCTL.GAP (section 5.5)
+=====  ==============================================================================
+
+A cycle is counted only when all of the following hold.
+
+* The port is configured: DCR = 1 and PED = 1.
+* The endpoint is not halted (HIT = 0), and PAUSE = 0.
+* The event ring has room (section 6.4).
+* The debug host holds ``tx_ready[1]`` = 1, or a packet is moving on the
+  port.
+* No OUT Transfer event and no Port Status Change event waits to be
+  written, since the event writer takes those before an IN event.
+
+A bus reset or a disconnect stops the count until the device is configured
+again, and a failed TRB read of the IN ring stops it until the ring's next
+doorbell (section 6.3). A TD is open when B counted cycles have passed without its end or an
+outcome of the table above. No TD that this specification allows stays open
+in release 2.3.
+
+Releases 1.0 to 2.2 carry erratum E-1 (integration notes, section 16). In
+those releases an IN TD whose single packet holds nine or more event TRBs
+never completes, since they keep the eight records alone. Release 2.3 mends
+the erratum, and software that keeps to the erratum's workaround runs on it
+unchanged.
 
 6.7 Root port streams
 ---------------------
