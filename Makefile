@@ -662,3 +662,38 @@ ECO3_CHECKS = CHECKS_FLOW=$(ECO3_DIR) CHECKS_DIR=build/checks_eco3 CHECKS_SDC=$(
 signoff-eco3: eco3
 	@$(MAKE) --no-print-directory handoff-eco3 check-wiring-eco3 check-wiring-eco3-fault
 	$(call signoff_run,signoff/orillia_dbc_1g2_eco3.toml,build/signoff/eco3,$(ECO3_CHECKS))
+
+# ============================================================================
+# Release 2.3: IN TDs with many events in one packet, by a functional ECO on
+# release 2.2's routed database, in build/eco4
+# ============================================================================
+
+include scripts/eco4_sources.mk
+include flow/eco4.mk
+include scripts/eco4_function.mk
+
+# Views of the ECO's layout by the grade's hand-off rules, with the pins held
+# to release 2.2's abstract
+ECO4_VIEWS = GRADE_FINAL=$(ECO4_DIR)/final GRADE_HANDOFF_DIR=$(ECO4_DIR)/handoff \
+             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco4.toml GRADE_VIEWS_DIR=views/1g2_eco4 GRADE_PINS=views/1g2_eco3/orillia_dbc.lef
+ECO4_VIEW_TARGETS := handoff-eco4 views-eco4 check-pins-eco4 check-pins-eco4-fault read-views-eco4 read-views-eco4-fault
+
+.PHONY: $(ECO4_VIEW_TARGETS) signoff-eco4
+
+handoff-eco4: eco4
+
+$(ECO4_VIEW_TARGETS):
+	@$(MAKE) --no-print-directory $(ECO4_VIEWS) $(subst -eco4,-1g2,$@)
+
+# The project's checks on the ECO's layout: the four-state run on the RTL
+# with the three patches and on the final netlist, the spare cells by their
+# connections, and release 2.0's layout for the hold check's fault runs
+ECO4_CHECKS = CHECKS_FLOW=$(ECO4_DIR) CHECKS_DIR=build/checks_eco4 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO4_SRC)/rtl \
+              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
+
+# Release 2.3's sign-off. Its frozen check compares the layout with release
+# 2.2's, which the ECO's start copies, and the wiring check holds every net
+# that the change does not touch to release 2.2's wiring.
+signoff-eco4: eco4
+	@$(MAKE) --no-print-directory handoff-eco4 check-wiring-eco4 check-wiring-eco4-fault
+	$(call signoff_run,signoff/orillia_dbc_1g2_eco4.toml,build/signoff/eco4,$(ECO4_CHECKS))

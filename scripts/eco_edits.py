@@ -21,6 +21,9 @@ from concurrent.futures import ThreadPoolExecutor
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco2_"
+KEEP_SPARES = False
+CLOCK_FANOUT = None
+SPARE_PREFIX = "spare_"
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
@@ -30,7 +33,11 @@ DELAY_CELL = re.compile(r"HB\dxp67_ASAP7_75t_(R|L|SL)$")
 SE_INVERTER = "INVx2_ASAP7_75t_R"
 SE_FANOUT = 32
 TREE_BUFFER = "BUFx2_ASAP7_75t_R"
+ROOT_INVERTER = "INVx2_ASAP7_75t_R"
+ROOT_PINS = 4
+ROOT_LOADS = 12
 SHARED_TREE_PINS = 2
+TREE_PINS = SHARED_TREE_PINS
 TREE_REACH = 20000
 
 
@@ -480,6 +487,7 @@ class Prover:
 
     def __init__(self, library):
         self.library = library
+        self.overrides = {}
 
     def cone(self, netlist, net, prefix, lines, declared, defined):
         stack = [net]
@@ -489,8 +497,17 @@ class Prover:
             if key in defined:
                 stack.pop()
                 continue
-            source = source_of(netlist, self.library, current)
             symbol = f"|{prefix}:{current}|"
+
+            # A net that the patch feeds from the other netlist's logic
+            if key in self.overrides:
+                other, other_net, inverted = self.overrides[key]
+                expression = self.cone(other, other_net, other.tag, lines, declared, defined)
+                lines.append(f"(define-fun {symbol} () Bool {'(not ' + expression + ')' if inverted else expression})")
+                defined.add(key)
+                stack.pop()
+                continue
+            source = source_of(netlist, self.library, current)
             if source is not None:
                 if source.startswith("reg:"):
                     inst, pin = netlist.driver[current]
@@ -597,6 +614,25 @@ def clock_domain(netlist, library, root):
     return root
 
 
+def keep_start_names(old, new):
+    """A register that the change keeps under another synthesis name (its
+    reset or enable style) takes its old name in the new netlist, so that it
+    stays the start's cell."""
+    def base(name):
+        return name.split("$")[0]
+    old_flops = defaultdict(list)
+    for name in old.cells:
+        if "$" in name:
+            old_flops[base(name)].append(name)
+    for name in sorted(new.cells):
+        if "$" not in name or name in old.cells or not PLAIN_FLOP.match(new.masters[name]):
+            continue
+        partners = [other for other in old_flops.get(base(name), []) if other not in new.cells]
+        if len(partners) == 1:
+            new.cells[partners[0]] = new.cells.pop(name)
+            new.masters[partners[0]] = new.masters.pop(name)
+
+
 def compare(old, new, library, prover, threads):
     old_simulation = Simulation(old, library)
     new_simulation = Simulation(new, library)
@@ -654,6 +690,9 @@ class Patch:
         self.partners = {}
         self.tree_notes = []
         self.port_nets = {start.port_nets.get(port, port) for port in start.ports}
+        self.dropped = set()
+        self.scan_sources = {}
+        self.removed_notes = []
 
         self.simulation = Simulation(start, library)
         self.index = defaultdict(list)
@@ -661,6 +700,8 @@ class Patch:
             if start.kinds.get(net, "SIGNAL") != "SIGNAL":
                 continue
             if inst and library[start.masters[inst]].kind == "gate":
+                continue
+            if inst and KEEP_SPARES and unescaped(inst).startswith(SPARE_PREFIX):
                 continue
             self.index[self.simulation.value(net)].append(net)
 
@@ -711,6 +752,247 @@ class Patch:
                 else:
                     pending |= self.build(net)
         return self.resolved
+
+    # ------------------------------------------------------------------------
+    # Mending inside the cones
+    # ------------------------------------------------------------------------
+
+    def rectify(self, changed, new_ends, new_simulation, banned=(), depth=6, reach=10, most=4000, least_care=32,
+                least_shared=4):
+        """Changed endpoints mended at a net N of the start inside their
+        cones: every load of N moves to a net M of the new synthesis, chosen
+        so that each endpoint behind N takes its new function on the
+        simulated patterns. A net N is taken when M costs no more cells than
+        rebuilding the changed endpoints behind it. Returns the changed
+        endpoints left to rebuild whole."""
+        start, library, new = self.start, self.library, self.new
+        keys = {}
+        for inst, pins in start.cells.items():
+            cell = library[start.masters[inst]]
+            name = unescaped(inst)
+            if cell.kind == "flop":
+                keys[(inst, "D")] = f"reg:{name}"
+            elif cell.kind in ("macro", "gate", "latch"):
+                for pin in pins:
+                    if is_input(cell, pin) and not (cell.kind == "gate" and pin == "SE"):
+                        keys[(inst, pin)] = f"cut:{name}/{pin}"
+        for port, direction in start.ports.items():
+            if direction == "output" and not port.startswith("scan_out"):
+                keys[("", port)] = f"port:{port}"
+        start_ends = endpoints(start, library)
+        current = {}
+
+        def value(net):
+            return current[net] if net in current else self.simulation.value(net)
+
+        def forward(net):
+            """Comb cells behind net in order, and the endpoints they reach,
+            or None where it reaches a scan or clock pin or grows too large."""
+            ends, seen = set(), set()
+            frontier = [net]
+            while frontier:
+                following = []
+                for item in frontier:
+                    for inst, pin in start.loads.get(item, ()):
+                        if (inst, pin) in keys:
+                            ends.add(keys[(inst, pin)])
+                            continue
+                        if inst == "" or library[start.masters[inst]].kind != "comb":
+                            return None
+                        if inst in seen:
+                            continue
+                        seen.add(inst)
+                        if len(seen) > most:
+                            return None
+                        for out_pin, out_net in start.cells[inst].items():
+                            if is_output(library[start.masters[inst]], out_pin):
+                                following.append(out_net)
+                frontier = following
+
+            # Cells in an order that puts each after the cells feeding it
+            waiting = {}
+            for inst in seen:
+                cell = library[start.masters[inst]]
+                sources = {start.driver.get(start.cells[inst].get(pin), ("", ""))[0] for pin in cell.inputs}
+                waiting[inst] = {source for source in sources if source in seen}
+            order = []
+            ready = sorted(inst for inst, sources in waiting.items() if not sources)
+            readers = defaultdict(list)
+            for inst, sources in waiting.items():
+                for source in sources:
+                    readers[source].append(inst)
+            while ready:
+                inst = ready.pop()
+                order.append(inst)
+                for reader in readers[inst]:
+                    waiting[reader].discard(inst)
+                    if not waiting[reader]:
+                        ready.append(reader)
+            return order, ends
+
+        def evaluate(net, forced, order):
+            values = {net: forced}
+            for inst in order:
+                master = start.masters[inst]
+                cell = library[master]
+                inputs = {pin: values.get(start.cells[inst].get(pin), None) for pin in cell.inputs}
+                for pin in cell.inputs:
+                    if inputs[pin] is None:
+                        other = start.cells[inst].get(pin)
+                        inputs[pin] = value(other) if other is not None else 0
+                for out_pin, out_net in start.cells[inst].items():
+                    if is_output(cell, out_pin):
+                        values[out_net] = self.simulation.function(master, out_pin)(inputs, MASK)
+            return values
+
+        cost_memo = {}
+
+        def cost(net):
+            """Cells that resolving a new net may take, roughly"""
+            stack = [net]
+            while stack:
+                item = stack[-1]
+                if item in cost_memo:
+                    stack.pop()
+                    continue
+                driver = new.driver.get(item)
+                if driver is None or driver[0] == "":
+                    cost_memo[item] = 0
+                    stack.pop()
+                    continue
+                kind = library[new.masters[driver[0]]].kind
+                item_value = new_simulation.value(item)
+                if kind == "tie" or item_value in self.index:
+                    cost_memo[item] = 0
+                elif kind != "comb" or (MASK ^ item_value) in self.index:
+                    cost_memo[item] = 1
+                else:
+                    inputs = [new.cells[driver[0]].get(pin) for pin in library[new.masters[driver[0]]].inputs]
+                    missing = [other for other in inputs if other is not None and other not in cost_memo]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    cost_memo[item] = min(1 + sum(cost_memo[other] for other in inputs if other is not None), 10 ** 6)
+                stack.pop()
+            return cost_memo[net]
+
+        def new_cone(net):
+            found, frontier = {net}, [net]
+            for _ in range(reach):
+                following = []
+                for item in frontier:
+                    driver = new.driver.get(item)
+                    if driver is None or driver[0] == "" or library[new.masters[driver[0]]].kind != "comb":
+                        continue
+                    for pin in library[new.masters[driver[0]]].inputs:
+                        other = new.cells[driver[0]].get(pin)
+                        if other is not None and other not in found:
+                            found.add(other)
+                            following.append(other)
+                frontier = following
+            return found
+
+        # Candidate nets: the comb-driven nets near each changed endpoint,
+        # most shared first
+        changed = [key for key in changed if key in start_ends and key in new_ends]
+        targets = {}
+        shared = defaultdict(set)
+        for key in changed:
+            frontier = [start_ends[key]]
+            for level in range(depth):
+                following = []
+                for net in frontier:
+                    if key in shared[net]:
+                        continue
+                    driver = start.driver.get(net)
+                    if driver is None or driver[0] == "" or library[start.masters[driver[0]]].kind != "comb" \
+                            or start.kinds.get(net, "SIGNAL") != "SIGNAL" or net in self.port_nets:
+                        continue
+                    shared[net].add(key)
+                    for pin in library[start.masters[driver[0]]].inputs:
+                        other = start.cells[driver[0]].get(pin)
+                        if other is not None:
+                            following.append(other)
+                frontier = following
+        order_of = sorted(shared, key=lambda net: (-len(shared[net]), net))
+
+        fixed = set()
+        self.substitutions = []
+        for net in order_of:
+            if shared[net] <= fixed or net in banned:
+                continue
+            walked = forward(net)
+            if walked is None:
+                continue
+            cells, ends = walked
+            if any(key not in new_ends or key not in start_ends for key in ends):
+                continue
+            zero = evaluate(net, 0, cells)
+            one = evaluate(net, MASK, cells)
+            need_one = need_zero = 0
+            feasible = True
+            for key in ends:
+                if key not in targets:
+                    targets[key] = new_simulation.value(new_ends[key])
+                target = targets[key]
+                end_net = start_ends[key]
+                low = zero.get(end_net, value(end_net))
+                high = one.get(end_net, value(end_net))
+                if (low ^ target) & (high ^ target):
+                    feasible = False
+                    break
+                care = low ^ high
+                need_one |= care & (MASK ^ high ^ target)
+                need_zero |= care & (high ^ target)
+            if not feasible or need_one & need_zero:
+                continue
+            # A net that few patterns reach can match a wrong function by
+            # chance, so it needs enough patterns that tell its values apart
+            care = need_one | need_zero
+            pending = [key for key in ends if key in shared[net] and key not in fixed]
+            if bin(care).count("1") < least_care or len(pending) < least_shared:
+                continue
+            choices = set()
+            for key in pending:
+                choices |= new_cone(new_ends[key])
+            best = None
+            for other in sorted(choices):
+                other_value = new_simulation.value(other)
+                for inverted in (False, True):
+                    if ((other_value ^ (MASK if inverted else 0) ^ need_one) & care) == 0:
+                        price = cost(other) + (1 if inverted else 0)
+                        if best is None or price < best[0]:
+                            best = (price, other, inverted)
+            rebuild = sum(cost(new_ends[key]) for key in pending)
+            if best is None or best[0] > rebuild:
+                continue
+            price, other, inverted = best
+            self.substitutions.append((net, other, inverted, sorted(ends), pending))
+            fixed |= set(pending) | (set(changed) & ends)
+            for key_net, key_value in evaluate(net, new_simulation.value(other) ^ (MASK if inverted else 0),
+                                               cells).items():
+                current[key_net] = key_value
+
+        # Logic behind a mended net changes its function, so no new net may
+        # be resolved onto it
+        if not hasattr(self, "full_index"):
+            self.full_index = {value_key: list(nets) for value_key, nets in self.index.items()}
+        self.index = defaultdict(list, {value_key: list(nets) for value_key, nets in self.full_index.items()})
+        behind = set()
+        for net, *_ in self.substitutions:
+            behind.add(net)
+            for inst in forward(net)[0]:
+                for pin, out_net in start.cells[inst].items():
+                    if is_output(library[start.masters[inst]], pin):
+                        behind.add(out_net)
+        for value_key in list(self.index):
+            kept = [net for net in self.index[value_key] if net not in behind]
+            if kept:
+                self.index[value_key] = kept
+            else:
+                del self.index[value_key]
+        self.behind = behind
+        return [key for key in changed if key not in fixed], start_ends
 
     def delayed(self, net):
         inst, _ = self.start.driver[net]
@@ -946,6 +1228,52 @@ class Patch:
         places = [self.start.places[member][:2] for member in members if member in self.start.places]
         return min(places, key=lambda place: distance(place, point)) if places else None
 
+    def share_buffer_roots(self):
+        """New pins on a net inside a repeater tree of the start take their
+        own repeater, fed from the tree's root, the output of the logic or
+        register that drives the tree. The tree's loads and its repeaters'
+        sizes were chosen for the old loads alone, so new pins there slow
+        every path through it; at the root they add one pin. A tree that
+        gains few pins on nets of few loads keeps them."""
+        start = self.start
+        pins_on = defaultdict(list)
+        for name, cell in sorted(self.cells.items()):
+            for pin, item in sorted(cell["pins"].items()):
+                if item[0] == "net" and item[1] in start.driver and not is_output(self.library[cell["master"]], pin):
+                    pins_on[item[1]].append((name, pin))
+        by_root = defaultdict(list)
+        busiest = defaultdict(int)
+        for net, pins in sorted(pins_on.items()):
+            root, inverted = net, False
+            for _ in range(64):
+                inst, _ = start.driver.get(root, ("", ""))
+                if not inst:
+                    break
+                master = start.masters[inst]
+                if not (REPEATER.match(master) or INVERTER.match(master)) or DELAY_CELL.match(master):
+                    break
+                inverted ^= bool(INVERTER.match(master))
+                root = start.cells[inst].get("A")
+            inst, _ = start.driver.get(root, ("", ""))
+            if root == net or not inst or root in self.port_nets or start.kinds.get(root, "SIGNAL") != "SIGNAL" \
+                    or self.library[start.masters[inst]].kind not in ("comb", "flop"):
+                continue
+            by_root[(root, inverted)] += pins
+            busiest[(root, inverted)] = max(busiest[(root, inverted)], len(start.loads.get(net, ())))
+        self.root_notes = []
+        for (root, inverted), pins in sorted(by_root.items()):
+            if len(pins) < ROOT_PINS and busiest[(root, inverted)] < ROOT_LOADS:
+                continue
+            loads = [self.places[name] for name, _ in pins]
+            centre = (sum(p[0] for p in loads) // len(loads), sum(p[1] for p in loads) // len(loads))
+            buffer = f"{PREFIX}root_{root.strip('_')}{'_inverted' if inverted else ''}".replace("[", "_").replace("]", "")
+            output = self.add_net(f"{buffer}_net")
+            self.add_cell(buffer, ROOT_INVERTER if inverted else TREE_BUFFER, "tree", {"A": ("net", root), "Y": output})
+            self.places[buffer] = centre
+            for name, pin in pins:
+                self.cells[name]["pins"][pin] = output
+            self.root_notes.append((buffer, root, inverted, len(pins)))
+
     def share_tree_taps(self, groups):
         """Nets of an input port's buffer tree, the resets above all, take
         at most SHARED_TREE_PINS new pins each. More share one buffer, fed
@@ -965,7 +1293,7 @@ class Patch:
                     pins_on[item[1]].append((name, pin))
         for net, pins in sorted(pins_on.items()):
             value = self.simulation.value(net)
-            if len(pins) <= SHARED_TREE_PINS or value not in tree_values:
+            if len(pins) <= TREE_PINS or value not in tree_values:
                 continue
             loads = [self.places[name] for name, _ in pins]
             centre = (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
@@ -991,10 +1319,10 @@ class Patch:
     def scan(self):
         start = self.start
         library = self.library
-        flops = [inst for inst, master in start.masters.items() if SCAN_FLOP.match(master)]
+        flops = [inst for inst, master in start.masters.items() if SCAN_FLOP.match(master) and inst not in self.dropped]
         roots = {inst: clock_root(start, library, start.cells[inst].get("CLK")) for inst in flops}
         domains = {inst: clock_domain(start, library, root) for inst, root in roots.items()}
-        scan_inputs = {inst: start.cells[inst].get("SI") for inst in flops}
+        scan_inputs = {inst: self.scan_sources.get(inst, start.cells[inst].get("SI")) for inst in flops}
 
         leaves = {}
         for inst in flops:
@@ -1005,6 +1333,9 @@ class Patch:
                 leaves[net] = [start.places[driver][:2], len(start.loads[net]), driver]
         self.scan_notes = []
         self.clock_notes = []
+        sinks = defaultdict(int)
+        for inst in flops:
+            sinks[start.cells[inst].get("CLK")] += 1
 
         for name in sorted(name for name, cell in self.cells.items() if cell["kind"] == "flop"):
             cell = self.cells[name]
@@ -1012,10 +1343,13 @@ class Patch:
             root = cell["pins"]["CLK"][1]
             domain = clock_domain(self.new, library, root)
             same_root = [inst for inst in flops if roots[inst] == root]
+            if CLOCK_FANOUT:
+                same_root = [inst for inst in same_root if sinks[start.cells[inst]["CLK"]] < CLOCK_FANOUT]
             if not same_root:
                 raise SystemExit(f"no flop of the start is clocked from {root}, as {name} is")
             neighbour = min(same_root, key=lambda inst: (distance(start.places[inst][:2], point), inst))
             cell["pins"]["CLK"] = ("net", start.cells[neighbour]["CLK"])
+            sinks[start.cells[neighbour]["CLK"]] += 1
             self.clock_notes.append((name, start.cells[neighbour]["CLK"], unescaped(neighbour)))
 
             # Chain: the new flop goes in front of its nearest flop of the
@@ -1077,6 +1411,119 @@ class Patch:
         return sorted(dead - {inst for inst in start.cells if not any(
             is_output(self.library[start.masters[inst]], pin) for pin in start.cells[inst])})
 
+    # ------------------------------------------------------------------------
+    # Removal of dropped registers and of logic left without loads
+    # ------------------------------------------------------------------------
+
+    def dead_cells(self, loads, dropped):
+        """Start cells whose outputs all lose their loads, from the
+        dropped registers back through the logic that fed only them."""
+        start = self.start
+        loads = {net: set(items) for net, items in loads.items()}
+        readers = defaultdict(list)
+        for inst, pins in start.cells.items():
+            cell = self.library[start.masters[inst]]
+            for pin, net in pins.items():
+                if is_input(cell, pin):
+                    readers[inst].append((pin, net))
+        dead = set()
+        queue = list(dropped)
+        for inst in start.cells:
+            cell = self.library[start.masters[inst]]
+            if cell.kind in ("comb", "tie", "gate") and cell.outputs:
+                queue.append(inst)
+        while queue:
+            inst = queue.pop()
+            if inst in dead:
+                continue
+            cell = self.library[start.masters[inst]]
+            if inst not in dropped:
+                if cell.kind not in ("comb", "tie", "gate"):
+                    continue
+                outputs = [net for pin, net in start.cells[inst].items() if is_output(cell, pin)]
+                if not outputs or any(loads.get(net) for net in outputs):
+                    continue
+            dead.add(inst)
+            for pin, net in readers[inst]:
+                if net in loads:
+                    loads[net].discard((inst, pin))
+                    if not loads[net]:
+                        driver = start.driver.get(net, ("", ""))[0]
+                        if driver and driver not in dead:
+                            queue.append(driver)
+        return dead
+
+    def remove(self, removed):
+        """Cells of the start that the change retires: the registers it
+        drops and the logic left without loads once the changed endpoints
+        take their new cones. Each scan chain closes over a dropped register,
+        its follower taking the dropped register's own scan input."""
+        start = self.start
+        for key in removed:
+            inst = start.by_plain.get(key[4:])
+            if inst is None:
+                raise SystemExit(f"removed register {key[4:]} has no cell in the start")
+            self.dropped.add(inst)
+        baseline = self.dead_cells(start.loads, set())
+
+        # Loads once the change is made: the reconnected pins leave their
+        # nets, and the new cells' pins join nets of the start
+        loads = {net: set(items) for net, items in start.loads.items()}
+        for inst, pin, _ in self.reconnects:
+            net = start.cells[inst].get(pin)
+            if net in loads:
+                loads[net].discard((inst, pin))
+        for name, cell in self.cells.items():
+            for pin, item in cell["pins"].items():
+                item = self.target(item)
+                if item[0] == "net" and item[1] in start.driver and not is_output(self.library[cell["master"]], pin):
+                    loads.setdefault(item[1], set()).add((name, pin))
+
+        # Scan chains over the dropped registers: a scan input, or a
+        # repeater that leads only to scan inputs (a hold buffer of the
+        # chain), takes the dropped register's own scan input
+        def scan_only(inst, seen):
+            master = start.masters.get(inst, "")
+            if not (REPEATER.match(master) or INVERTER.match(master)) or inst in seen:
+                return False
+            seen.add(inst)
+            output = start.cells[inst].get("Y")
+            followers = loads.get(output, ())
+            return bool(followers) and all(
+                pin == "SI" and load in start.cells or load in start.cells and scan_only(load, seen)
+                for load, pin in followers)
+
+        for inst in sorted(self.dropped):
+            for pin, net in start.cells[inst].items():
+                if not is_output(self.library[start.masters[inst]], pin):
+                    continue
+                for load, load_pin in sorted(loads.get(net, ())):
+                    if load not in start.cells or load in self.dropped and load_pin == "SI":
+                        continue
+                    if load_pin != "SI" and not (load_pin == "A" and scan_only(load, set())):
+                        continue
+                    source = start.cells[inst].get("SI")
+                    while start.driver.get(source, ("", ""))[0] in self.dropped:
+                        source = start.cells[start.driver[source][0]].get("SI")
+                    self.reconnects.append((load, load_pin, ("net", source)))
+                    loads[net].discard((load, load_pin))
+                    loads.setdefault(source, set()).add((load, load_pin))
+                    if load_pin == "SI":
+                        self.scan_sources[load] = source
+
+        dead = self.dead_cells(loads, self.dropped) - baseline
+        for inst in sorted(self.dropped):
+            for pin, net in start.cells[inst].items():
+                if not is_output(self.library[start.masters[inst]], pin):
+                    continue
+                alive = sorted(load for load, _ in loads.get(net, ()) if load not in dead)
+                if alive:
+                    raise SystemExit(f"removed register {unescaped(inst)} still drives {', '.join(alive[:5])}")
+        for inst in sorted(dead):
+            kind = "flop" if inst in self.dropped else self.library[start.masters[inst]].kind
+            self.removed_notes.append((inst, kind))
+        return sorted(dead)
+
 
 # ============================================================================
 # Main
@@ -1097,7 +1544,24 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--group", action="append", default=[], metavar="UNIT=GROUP:XL,YL,XH,YH")
     parser.add_argument("--beside", action="append", default=[], metavar="REGISTER=START_REGISTER")
+    parser.add_argument("--prefix", default="eco2_", help="name prefix of the new cells and nets")
+    parser.add_argument("--remove", action="store_true",
+                        help="remove the registers the change drops and the logic it leaves without loads")
+    parser.add_argument("--keep-spares", action="store_true", help="take no net of a spare cell")
+    parser.add_argument("--clock-fanout", type=int, help="most sinks of a clock leaf that takes a new register")
+    parser.add_argument("--tree-pins", type=int,
+                        help=f"new pins on one net of an input's buffer tree kept there, {SHARED_TREE_PINS} unless given")
+    parser.add_argument("--tree-roots", action="store_true",
+                        help="feed new pins on a start repeater tree from the tree's root through a new repeater")
+    parser.add_argument("--rectify", action="store_true",
+                        help="mend changed endpoints at a net inside their cones where that takes fewer cells")
     args = parser.parse_args()
+    global PREFIX, KEEP_SPARES, CLOCK_FANOUT, TREE_PINS
+    PREFIX = args.prefix
+    KEEP_SPARES = args.keep_spares
+    CLOCK_FANOUT = args.clock_fanout
+    if args.tree_pins is not None:
+        TREE_PINS = args.tree_pins
     groups = {}
     for value in args.group:
         unit, _, rest = value.partition("=")
@@ -1109,9 +1573,11 @@ def main():
     new = read_verilog(args.new, "new")
     start = read_start(args.start)
     wanted = set(old.masters.values()) | set(new.masters.values()) | set(start.masters.values())
-    wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER, TREE_BUFFER}
+    wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER, TREE_BUFFER, ROOT_INVERTER}
     wanted |= {f"SDFHx1_ASAP7_75t_{vt}" for vt in ("R", "L", "SL")}
     library = read_liberty(args.liberty, wanted)
+    if args.remove:
+        keep_start_names(old, new)
     for netlist in (old, new, start):
         netlist.index(library)
     prover = Prover(library)
@@ -1128,7 +1594,7 @@ def main():
         report.write(f"  added {key[4:]}\n")
     report.write(f"registers removed: {len(removed)}\n")
     for key in removed:
-        report.write(f"  removed {key[4:]} (left in place)\n")
+        report.write(f"  removed {key[4:]} ({'removed' if args.remove else 'left in place'})\n")
     renamed = {key.split("$")[0] for key in added} & {key.split("$")[0] for key in removed}
     if renamed:
         raise SystemExit(f"registers renamed by the change: {', '.join(sorted(renamed))}")
@@ -1137,7 +1603,37 @@ def main():
     new_ends = endpoints(new, library)
     patch = Patch(new, start, library, prover, args.threads)
     wanted_nets = []
-    for key in changed:
+    rebuild = changed
+    if args.rectify:
+        # A mended net with more than a tenth of its endpoints (and more than
+        # two) not proved is barred, and the search runs again without it
+        banned = set()
+        for _ in range(8):
+            rebuild, start_ends = patch.rectify(changed, new_ends, new_simulation, banned)
+            prover.overrides = {("start", net): (new, other, inverted)
+                                for net, other, inverted, _, _ in patch.substitutions}
+            checked = sorted(set(changed) | {key for _, _, _, ends, _ in patch.substitutions for key in ends})
+            proofs = prover.equal_all([(start, start_ends[key], new, new_ends[key], False) for key in checked
+                                       if key not in rebuild], args.threads)
+            failed = {key for key, equal in zip([key for key in checked if key not in rebuild], proofs) if not equal}
+            wrong = {net for net, _, _, ends, _ in patch.substitutions if len(failed & set(ends)) > max(2, len(ends) // 10)}
+            if not wrong:
+                break
+            banned |= wrong
+        complements = {}
+        for net, other, inverted, ends, pending in patch.substitutions:
+            target = ("new", other)
+            if inverted:
+                if other not in complements:
+                    name = f"{patch.net_name(other)}_complement"
+                    patch.add_cell(f"{PREFIX}complement_{other.strip('_')}", "INVx1_ASAP7_75t_R", "logic",
+                                   {"A": ("new", other), "Y": patch.add_net(name)})
+                    complements[other] = ("net", name)
+                target = complements[other]
+            for inst, pin in start.loads[net]:
+                patch.reconnects.append((inst, pin, target))
+            wanted_nets.append(other)
+    for key in rebuild:
         kind, _, name = key.partition(":")
         if kind == "reg":
             inst, pin = start.by_plain.get(name), "D"
@@ -1153,12 +1649,35 @@ def main():
     for key in added:
         wanted_nets.append(new.cells[new.by_plain[key[4:]]]["QN"])
     patch.resolve(wanted_nets, new_simulation)
+
+    # Every endpoint behind a mended net is proved against the new synthesis;
+    # one that still fails after the rounds above is rebuilt whole
+    if args.rectify:
+        failed = sorted(failed)
+        for key in failed:
+            if key.startswith("port:"):
+                raise SystemExit(f"{key} is not proved behind a mended net, and the edits do not rebuild ports")
+            inst_name, pin = (key[4:], "D") if key.startswith("reg:") else key[4:].rsplit("/", 1)
+            inst = start.by_plain.get(inst_name)
+            patch.reconnects.append((inst, pin, ("new", new_ends[key])))
+        patch.resolve([new_ends[key] for key in failed], new_simulation)
+        report.write(f"nets mended in place: {len(patch.substitutions)}, {len(banned)} barred; endpoints proved behind "
+                     f"them: {len(checked) - len(rebuild) - len(failed)} of {len(checked)}; changed endpoints rebuilt "
+                     f"whole: {len(rebuild)}, and {len(failed)} not proved\n")
+        for net, other, inverted, ends, pending in patch.substitutions:
+            report.write(f"  mended {net}: {len(start.loads[net])} loads, {len(ends)} endpoints behind it "
+                         f"({len(pending)} changed), from new net {other}{' inverted' if inverted else ''}\n")
+        for key in failed:
+            report.write(f"  not proved {key}, rebuilt whole\n")
     for key in added:
         if key[4:] not in patch.cells:
             raise SystemExit(f"new register {key[4:]} matches logic of the start")
     patch.place(groups, beside)
     patch.choose_taps()
     patch.share_tree_taps(groups)
+    if args.tree_roots:
+        patch.share_buffer_roots()
+    retired = patch.remove(removed) if args.remove else []
     patch.scan()
 
     # Edits
@@ -1177,6 +1696,8 @@ def main():
             final[(inst, pin)] = item[1]
         for (inst, pin), net in final.items():
             edits.write(f"pin\t{inst}\t{pin}\t{net}\n")
+        for inst in retired:
+            edits.write(f"remove\t{inst}\n")
 
     taps = sum(1 for cell in patch.cells.values() for item in cell["pins"].values()
                if item[0] == "net" and item[1] not in patch.nets)
@@ -1196,6 +1717,8 @@ def main():
         report.write(f"logic of {unit}: {count}{group}\n")
     for buffer, net, source, count in patch.tree_notes:
         report.write(f"tree {buffer}: {count} new pins of {net}, fed from {source}\n")
+    for buffer, root, inverted, count in getattr(patch, "root_notes", []):
+        report.write(f"root {buffer}: {count} new pins of the repeater tree of {root}{', inverted' if inverted else ''}\n")
     for name, partner in sorted(patch.partners.items()):
         report.write(f"place {name}: beside {partner}\n")
     for name, net, neighbour in patch.clock_notes:
@@ -1204,10 +1727,22 @@ def main():
         report.write(f"scan {name}: {domain[5:]} chain, in front of {follower}; "
                      f"SE from {unescaped(driver)} ({patch.cells[driver]['master'] if driver in patch.cells else start.masters[driver]}), "
                      f"{patch.leaves[leaf][1]} loads on {leaf}\n")
-    dead = patch.unloaded()
-    report.write(f"cells of the start left without loads: {len(dead)}\n")
-    for inst in dead:
-        report.write(f"  unloaded {unescaped(inst)} ({start.masters[inst]})\n")
+    if args.remove:
+        kinds = defaultdict(int)
+        for _, kind in patch.removed_notes:
+            kinds[kind] += 1
+        report.write(f"cells removed: {len(retired)}\n")
+        for kind in sorted(kinds):
+            report.write(f"  {kind}: {kinds[kind]}\n")
+        for inst, kind in patch.removed_notes:
+            report.write(f"  removed {unescaped(inst)} ({start.masters[inst]}, {kind})\n")
+        for load, source in sorted(patch.scan_sources.items()):
+            report.write(f"scan {unescaped(load)}: takes {source}, over the removed registers\n")
+    else:
+        dead = patch.unloaded()
+        report.write(f"cells of the start left without loads: {len(dead)}\n")
+        for inst in dead:
+            report.write(f"  unloaded {unescaped(inst)} ({start.masters[inst]})\n")
     report.close()
     print(open(args.report).read(), end="")
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 # Usage: IMAGE_DEF=FILE IMAGE_PNG=FILE QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 #        with IMAGE_HIGHLIGHT=FILE, openroad -gui -exit
+#        IMAGE_RESOLUTION=UM sets the microns a pixel, 0.25 unless given
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -26,8 +27,10 @@ lappend options -display_option {{Instances/Physical/Fill cell} false}
 
 # Highlighted objects: one line each, the highlight group (0 to 7), the
 # name, and "net" for a net's wiring or "mark" for a cell that also gets a
-# ring. Only the GUI highlights, and the other standard cells are hidden
-# because a highlighted cell is about one pixel wide.
+# ring, or "site" and the colour, x and y in microns of a place that a
+# removed cell left, drawn as a cross. Only the GUI highlights, and the
+# other standard cells are hidden because a highlighted cell is about one
+# pixel wide.
 set area_option {}
 if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
     if {![gui::enabled]} {
@@ -37,13 +40,19 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
     set count 0
     set nets 0
     set marks {}
+    set sites 0
     foreach line [split [read $listing] \n] {
         if {[string trim $line] eq ""} continue
-        lassign [split $line \t] group name kind
+        lassign [split $line \t] group name kind colour x y
         switch -- $kind {
             ""      { set type Inst }
             mark    { set type Inst; lappend marks $name }
             net     { set type Net }
+            site    {
+                add_label -position [list $x $y] -anchor center -color $colour -size 10 x
+                incr sites
+                continue
+            }
             default { error "layout_image: unknown kind $kind of $name" }
         }
         if {[select -type $type -name $name -highlight $group] < 1} {
@@ -73,6 +82,9 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
     if {[llength $marks] > 0} {
         puts "layout_image: [llength $marks] cells ringed"
     }
+    if {$sites > 0} {
+        puts "layout_image: $sites sites of removed cells crossed"
+    }
 
     gui::set_display_controls "Instances/StdCells/*" visible false
     gui::fit
@@ -81,4 +93,8 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
         ord::dbu_to_microns $value
     }]]
 }
-save_image {*}$area_option -resolution 0.25 {*}$options $::env(IMAGE_PNG)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)] && $::env(IMAGE_RESOLUTION) ne ""} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image {*}$area_option -resolution $resolution {*}$options $::env(IMAGE_PNG)
