@@ -39,18 +39,33 @@ FLOW_INPUTS    ?=
 export SYNTH_SETTINGS FLOW_SETTINGS
 
 .PHONY: signoff-1g2 layout-image-1g2
-.PHONY: ci function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
+.PHONY: ci ci-flows ci-function ci-function-eco function synth sizing floorplan place cts route eco finish gds signoff signoff-eco1 ci-flow equiv early timing check-floorplan check-floorplan-fault \
         layout-image FORCE
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: function ci-flow equiv early check-floorplan-fault function-1g2 ci-flow-1g2 equiv-1g2 early-1g2 function-eco2 function-eco3
+# Three lanes run side by side within the machine's 15 cores: the placement
+# flows at their own eight threads, and the function runs at four threads in
+# each of two lanes. A lane is a make of its own with one job, so its steps
+# keep their order, and its log is printed whole when it ends.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-flows ci-function ci-function-eco
+
+ci-flows:
+	$(MAKE) --no-print-directory -j 1 ci-flow equiv early check-floorplan-fault
+	$(MAKE) --no-print-directory -j 1 ci-flow-1g2 equiv-1g2 early-1g2
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 function function-1g2 function-eco2
+
+ci-function-eco:
+	$(MAKE) --no-print-directory -j 1 function-eco3 function-eco4
 
 # Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
-	signoff run signoff/orillia_dbc.toml -j 8 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/orillia_dbc.toml -j 4 --only lock,design,bench,mutants --out build/signoff/function
 
 # ============================================================================
 # Content stamps
