@@ -332,3 +332,151 @@ scan, floorplan, clock and spare checks judge a spare by its connections, not
 by its prefix alone (design plan, section 6.5.5): LC-1's rule holds for every
 unused spare, and a used spare flop left off its chain fails the scan check
 (run 079).
+
+9 Review of the functional ECO
+==============================
+
+The change of release 2.3 (ORILLIA-DBC Architecture, section 13, Functional
+ECO: IN TDs with many events in one packet) was reviewed by one reviewer who
+had the requirements, the plan, and release 2.2's specification, IN transfer
+unit, ring walker and sign-off configuration. TDs with many events in one
+packet on short rings, the endings that the specification already gives (a
+failed read, a disable, ``rst_n`` and a detach), a full packet closed by a
+zero-length packet, the frozen table of an ECO that replaces logic and the
+fallback to the full flow were worked through. Each of the five findings below
+came with its failing case, and the plan was fixed for every one.
+
+=====  ========  ===============================================  ==================================================  ==============================
+ID     Severity  Failing case                                     Fix                                                 Covered by
+=====  ========  ===============================================  ==================================================  ==============================
+IE-1   high      Two of the designs that the plan first offered   A design qualifies only if the state it holds for   the interface specification's
+                 bring the hang back. TRB cache entries kept      the open packet does not grow with the number of    argument (IN transfers); bench
+                 until their events are written fill at 64 TRBs,  TRBs, Link TRBs or IOC bits in it, such as a        case of 1,100 TRBs in one
+                 and the prefetch then stops short of the TD's    second walk of the ring from a saved pointer and    packet on a ring of three
+                 last TRB. Records that each cover a run of ring  cycle state. The plan names both designs as not     Normal TRBs and a Link TRB
+                 positions must end a run at every Link TRB, so   qualifying.
+                 a ring of three Normal TRBs and a Link TRB cuts
+                 the 1,100-TRB packet into about 367 runs.
+IE-2   high      The open-TD goal counted TDs that the            The kept rule covers success events. A TD is open   goal ``bench_in_tds_open`` at
+                 specification ends without a final event. A      when neither the events that the model expects nor  most 0 over the runs with
+                 disable and ``rst_n`` drop events not yet        its specified end has come within the               many events in one packet
+                 issued, a detach suspends the TD until the port  specification's bound. The bound counts only while
+                 is configured again, a failed read halts the     the port is configured, the endpoint is not
+                 endpoint until HIT is cleared, and a TD with     halted, PAUSE is 0 and the event ring has room,
+                 IOC on every other TRB that ends with IOC = 0    and a detach suspends it.
+                 has no final success event. The rule that an
+                 event waits for every packet of its TRB also
+                 forbade the code 2 event of a failed read.
+IE-3   medium    Nine IOC TRBs of 1,024 bytes in all leave only   The case is a TD of ten such TRBs, nine of which    bench case of ten TRBs closed
+                 eight records on the full packet. Its 1,024th    end before the 1,024th byte, so that a zero-length  by a zero-length packet, seen
+                 byte closes it before the ninth TRB finishes,    packet closes the TD.                               to hang on release 2.2's RTL
+                 whose record then targets the zero-length                                                            and to pass on the patched RTL
+                 packet, so the case passes on release 2.2's
+                 RTL.
+IE-4   high      Replacing the eight records retires about 570    Cells of replaced logic are removed. The frozen     sign-off's frozen check and
+                 flops. Left in place as tied cells they leave    table excepts them from placement and the clock     the project's scan, clock and
+                 the clock tree, which fails the frozen check.    trees, by name or by the replaced logic's instance  floorplan checks on the ECO's
+                 They cannot join the spare pool, whose cells     pattern with the reason, beside the new registers.  layout
+                 are known by their group names, and under their
+                 old names they fail the clock, scan and
+                 floorplan checks as functional flops on no tree
+                 and no chain.
+IE-5   medium    The fallback to the grade's full flow could      On the fallback the frozen table keeps ports,       sign-off of the configuration
+                 never pass a frozen table that starts at         pins, pin order and outline only, and the           that the release uses
+                 release 2.2's final DEF and keeps placement and  configuration says why.
+                 the clock trees.
+=====  ========  ===============================================  ==================================================  ==============================
+
+The table below lists every other bounded queue of release 2.2's RTL whose
+drain could wait on progress that needs a place in the same queue, with why
+the drain never needs such a place, or the case in which it does.
+
+====================  ==========================  ==============================  ====================================================  ========================
+Queue                 Capacity, filled by         Drain condition                 Why it cannot wait without end, or the case           Covered by
+====================  ==========================  ==============================  ====================================================  ========================
+IN event records      8, one pushed at the        The target packet is freed      Case E-1. With all eight records on the open packet,  bench cases of 9, 64 and
+                      finish of a TRB with IOC    (sent, or dropped after a       ``do_finish`` of a ninth such TRB waits on            1,100 such TRBs in one
+                      or of a TD's last TRB, and  failed read), then the head     ``record_full``, and the packet can close only        packet, the ten-TRB case
+                      at the take of a TRB of     record pops into an empty       through that finish. ``take_error`` also needs a      of IE-3, and eight IOC
+                      another type                event register.                 free record, so eight IOC TRBs with at least one      TRBs followed by a TRB
+                      (``in_transfer``)                                           byte in the open packet, followed by a TRB of         of another type
+                                                                                  another type, hang the same way. Fix: the second
+                                                                                  walk of release 2.3, in which a TRB of another type
+                                                                                  closes the open packet before it is taken. A record
+                                                                                  whose packet is closed drains with no new record.
+IN TX slots           8 packets of 1 KB, each     Every read of the closed        A packet closes only once its last read was granted   ``workload``,
+                      taken by the open packet    packet has completed, then the  (``piece_pending`` clear), so a closed packet needs   ``replay``, ``disable``
+                      with its first piece and    packet is sent or dropped,      no further piece, record or slot. Only ``do_piece``
+                      held from its close until   which moves ``free_seq``.       and a TD-ending ``do_finish`` wait on ``slot_ok``,
+                      sent or dropped                                             and both serve the open packet. The reads of a
+                                                                                  closed packet finish by the fabric's rule, and its
+                                                                                  sending needs only the port and the endpoint's
+                                                                                  state.
+IN reads per TX slot  15 READ_IN commands         ``in_done`` for the slot, one   Only ``do_piece`` waits at 15. ``in_done`` needs      bench case of 1,100 TRBs
+                      (``slot_reads``), one per   a cycle from the command table  only the command's own completions, so the count      in one packet (1,000
+                      piece                       once a command's reads have     falls whatever the packet holds.                      one-byte pieces)
+                                                  retired.
+Command table         16 READ_IN or READ_STR      Every read of the command is    The read lane issues the reads of an accepted         ``workload``,
+                      commands (``ring_dma``),    issued (``closed``) and every   command with free tags, and each read retires on its  ``control``
+                      each from its accept        one has retired                 completion, which the divert stage writes to the TX
+                                                  (``outstanding`` = 0).          buffer or descriptor store with no back-pressure. A
+                                                                                  full table holds off new read commands
+                                                                                  (``cmd_read_ready``), never a step of an open one.
+Read tags             ``TAGS`` = 64               The last beat of the read, or   A tag is freed by its own completion alone            ``disable``,
+                      (``tag_table``), one per    an error beat, arrives.         (``busy_next``), and debug completions are taken in   ``credits``, ``irq``
+                      read line and per fence                                     every cycle with their credit returned in the next.
+                      read from its issue                                         A waiting fence takes a free tag ahead of the read
+                                                                                  lane (``fence_request``), so reads cannot hold back
+                                                                                  the write lane. This rests on the fabric completing
+                                                                                  every read.
+OUT markers           8 (``out_transfer``), one   The head pops at once when it   A write's marker is reserved when its piece starts    ``out_align``,
+                      per WRITE_OUT taken, RX     frees an RX slot or releases    (``step_ok`` needs ``marker_space``), so no write     ``credits``, ``order``
+                      slot to free and event to   the event, and a marker that    needs a marker after its grant. ``out_done`` needs
+                      release, in issue order.    holds a write once its last     only the write lane, a debug request credit and
+                      Steps stop at 7             write request has left          PAUSE = 0. The OUT event register waits for its
+                                                  (``out_done``).                 marker and for the event writer, neither of which
+                                                                                  needs a marker. This rests on the fabric returning
+                                                                                  credits within 20 cycles.
+Events written ahead  14 events and 32 numbers    The fence read of an event      Each fence is issued by the write-lane command of     ``control`` (five port
+                      (``event_writer``), each    completes (``evt_done``) and    its own event (``fence_pending``) and needs only a    changes while 14 events
+                      event from its write until  posts every event up to its     debug request credit and a tag, which it takes ahead  wait), ``irq`` (one
+                      a fence posts it            number.                         of reads. A number is not written again while the     fence held for 30,000
+                                                                                  fence of the event that last had it is open           cycles while the numbers
+                                                                                  (``number_free``). A late fence k numbers behind the  come round)
+                                                                                  posted count gives a ``done_step`` of 33 - k, more
+                                                                                  than the 31 - k events that can then be open, so it
+                                                                                  posts nothing. This rests on the fabric completing
+                                                                                  reads and on room in the event ring.
+Port changes waiting  7 (``port_status``), one    ``psc_event_ack`` once the      One such event is staged at a time (``psc_busy``),    ``control``
+                      per change that sets CSC,   event is posted, or at once     ahead of transfer events, so its drain needs only
+                      PRC or PLC from 0           while the engine is not         the event writer's own drain. At seven the count
+                                                  running.                        stops, and further changes write no event of their
+                                                                                  own.
+IN event register     1 event (``in_transfer``    ``in_take``: the event          Records pop only into an empty register, and the      ``order``, bench cases
+                      to the event writer),       writer's stage is free and no   stage drains by the event writer's conditions above,  of many events in one
+                      loaded by a popped record   port change or OUT event is     none of which needs the IN transfer unit. The IN      packet
+                      that needs an event         offered.                        event comes last in the writer's order, so ready OUT
+                                                                                  events are written first, each in turn, and the wait
+                                                                                  ends when the OUT unit has none ready.
+TRB cache, per ring   64 TRBs (``ring_walker``),  The scan reads each entry       No entry is held past its scan, and each transfer     ``order`` (rings of
+                      from each prefetch read up  once. A Link TRB is consumed    unit takes one TRB at a time and never needs a later  three Normal TRBs and a
+                      to its first unowned TRB    by the walker (``scan_link``),  one to finish it. Each read keeps at most one Link    Link TRB), ``in_align``,
+                      or Link TRB                 and any other TRB leaves when   TRB (``cut_link``), which needs no take, so a short   bench case of 1,100 TRBs
+                                                  the transfer unit takes it.     ring cannot fill the cache with them. A read of up    on a short ring
+                                                                                  to 8 TRBs starts only with room for all of them
+                                                                                  (``room_needed``), the beats after a cut included.
+                                                                                  An unowned TRB stops the prefetch until the next
+                                                                                  doorbell, and a TD counts as current only after its
+                                                                                  doorbell.
+IN send queue         2 packets                   The packet's last beat moves    The port side needs ``tx_ready[1]``, a configured     ``replay``, ``disable``
+                      (``packet_transmit``),      on the port.                    port and HIT clear, and nothing from the IN transfer
+                      each from its offer until                                   unit.
+                      its last beat has moved
+====================  ==========================  ==============================  ====================================================  ========================
+
+These arguments rest on rules stated outside the RTL. The fabric returns each
+debug request credit within 20 cycles and completes every read within a
+bounded time (interface specification, sections 3.3 and 3.7), software keeps
+room in the event ring (section 6.4), and the debug host takes IN packets.
+The second walk also relies on the xHCI rule that software reuses a TRB slot
+only after an event at or beyond it has been written.
