@@ -799,9 +799,10 @@ The engine keeps up to eight event records, each for an event TRB that waits
 for its packets to be sent. When a ninth event TRB ends in a packet that is
 still open while all eight records wait for that packet, the engine saves
 that TRB's ring position and the ring's cycle state and goes on filling the
-packet without records. Once the packet has closed, it
-holds the TD until that packet and every earlier one have been sent and the
-events of the eight records have been written. It then reads the ring again
+packet without records. Once the packet has closed, it holds the TD until
+that packet and every earlier one have been sent and the events of the eight
+records have been passed to the event writer, which writes events in the
+order it takes them. It then reads the ring again
 from the saved position, following Link TRBs, writes the events of the event
 TRBs up to the packet's last TRB and goes on with the TD. For the open packet
 the engine therefore holds eight records, two ring positions, one cycle state

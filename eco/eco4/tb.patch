@@ -310,7 +310,7 @@
  endtask
  
  task automatic in_across_chunks();
-@@ -1100,6 +1379,225 @@
+@@ -1100,6 +1379,226 @@
    doorbell(1);
  endtask
  
@@ -495,13 +495,14 @@
 +  watch_done("prefetch held after the records of 20 IOC TRBs");
 +endtask
 +
-+// A TD of 20 IOC TRBs at slots 4 to 23 of the 32-slot ring and an ordinary TD
-+// at slot 24, rung together. Reads of the line of slot 24 are held, and the
-+// task returns once the eight records' events and the packet have come.
 +function automatic longint unsigned ring_slot_addr(int slot);
 +  return ring_base[1] + 16 * slot;
 +endfunction
 +
++// A TD of 20 IOC TRBs at slots 4 to 23 of the 32-slot ring and an ordinary TD
++// of ten TRBs from slot 24, rung together. Reads of the line of slot 24 are
++// held, and the task returns once the eight records' events and the packet
++// have come.
 +task automatic rewind_held_td(string what, output int held);
 +  int     lengths[$];
 +  bit     iocs[$];
@@ -536,7 +537,7 @@
  task automatic run_errors();
    logic [31:0] value;
    int          strays;
-@@ -1119,6 +1617,7 @@
+@@ -1119,6 +1618,7 @@
    clear_halt_in();
    in_transfer('{1500});
    software_drain(50000, "IN TD after the failed ones");
@@ -544,7 +545,7 @@
  
    // A TRB read that fails writes no event and moves nothing; the ring waits
    // for its next doorbell
-@@ -1443,6 +1942,113 @@
+@@ -1443,6 +1943,113 @@
    software_drain(100000, "OUT TD after a disable with PAUSE = 1");
  endtask
  
@@ -658,7 +659,7 @@
  task automatic run_disable();
    int waited;
    logic [31:0] value;
-@@ -1553,6 +2159,7 @@
+@@ -1553,6 +2160,7 @@
    out_transfer('{2048}, '{1024, 700});
    in_transfer('{100});
    software_drain(100000, "OUT TD after a bus reset");
@@ -666,7 +667,7 @@
  endtask
  
  // ============================================================================
-@@ -1957,6 +2564,68 @@
+@@ -1957,6 +2565,68 @@
    reg_write(REG_DBGCTL, 32'h0);
  endtask
  
@@ -735,7 +736,7 @@
  task automatic run_resets();
    host_enable = 1;
    host_rate   = 40;
-@@ -1964,6 +2633,7 @@
+@@ -1964,6 +2634,7 @@
    for (int kind = 0; kind < 3; kind++) begin
      for (int step = 0; step < 4; step++) reset_once(kind, $urandom_range(65, 0), step % 3, step == 3);
    end
