@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco4_supplies.tcl : supply pins of added cells, as release 2.2 has them
+# eco4_supplies.tcl : supply pins of new cells, as in release 2.2
 # ----------------------------------------------------------------------------
 
 # A session that reads a DEF has no global connection rules, so every supply

@@ -13,8 +13,8 @@ def   = "build/eco4/final/orillia_dbc.def"
 gds   = "build/eco4/final/orillia_dbc.gds"
 
 # Release 2.2's routed layout is the start. The change adds cells beside the
-# logic they join and moves none; it removes the cells of the logic it
-# replaces, and the clock tree gains the new registers as sinks of its leaves
+# logic they join and moves none. It removes the cells of the logic that it
+# replaces, and the clock tree gains the new registers as sinks of its leaves.
 [frozen]
 start  = "build/eco4/start/orillia_dbc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -708,7 +708,17 @@ except = ["u_ring.u_in.last_pointer*",
           "remap14510",
           "remap14540",
           "reset_tree_0_60"]
-reason = """Release 2.3 is made by a functional ECO on release 2.2's routed database. Its 130 new registers, the second walk of the IN ring in u_ring.u_in (walk_mode, overflow_armed, resume_pointer, resume_cycle, last_pointer, overflow_dropped, walk_seen, walk_last, walker_load) and the TRB cycle bit u_ring.u_in_walker.trb_cycle, join the clk tree as sinks of existing leaves, each on the nearest leaf that drives fewer than 32 sinks. The cells listed by name are the replaced logic, removed with their nets: cells of the start that fed only the changed endpoints' old logic (the record write enable, the packet close, the walker's load and pointer paths and the event register's inputs) and were left without loads. No spare cell is used, and no spare flop becomes a register."""
+reason = """Release 2.3 is made by a functional ECO on release 2.2's routed database. Its \
+130 new registers, the second walk of the IN ring in u_ring.u_in (walk_mode, \
+overflow_armed, resume_pointer, resume_cycle, last_pointer, overflow_dropped, \
+walk_seen, walk_last, walker_load) and the TRB cycle bit \
+u_ring.u_in_walker.trb_cycle, join the clk tree as sinks of existing leaves, \
+each on the nearest leaf that drives fewer than 32 sinks. The cells listed by \
+name are the replaced logic, removed with their nets: cells of the start that \
+fed only the changed endpoints' old logic (the record write enable, the packet \
+close, the walker's load and pointer paths and the event register's inputs) \
+and were left without loads. No spare cell is used, and no spare flop becomes \
+a register."""
 
 # Modes, with the grade's constraints
 [[mode]]
