@@ -114,3 +114,40 @@ orillia_dbc_1g2-eco3,setup_slack_ns,0.03274
 orillia_dbc_1g2-eco3,synth_cells,44050
 orillia_dbc_1g2-eco3,timed_endpoints,49246
 orillia_dbc_1g2-eco3,wire_length_um,624147
+orillia_dbc_1g2-eco4,bench_dbg_min_spacing_change,4
+orillia_dbc_1g2-eco4,bench_dbg_min_spacing_gap0,4
+orillia_dbc_1g2-eco4,bench_dbg_min_spacing_gap1,8
+orillia_dbc_1g2-eco4,bench_dbg_min_spacing_gap2,16
+orillia_dbc_1g2-eco4,bench_dbg_min_spacing_gap3,32
+orillia_dbc_1g2-eco4,bench_dbg_requests_paused,0
+orillia_dbc_1g2-eco4,bench_host_latency_cycles,3
+orillia_dbc_1g2-eco4,bench_host_latency_spread_cycles,0
+orillia_dbc_1g2-eco4,bench_in_event_mismatches,0
+orillia_dbc_1g2-eco4,bench_in_event_trbs_per_packet,1100
+orillia_dbc_1g2-eco4,bench_in_gbps,35.96
+orillia_dbc_1g2-eco4,bench_in_gbps_gap1,38.09
+orillia_dbc_1g2-eco4,bench_in_gbps_gap2,38.08
+orillia_dbc_1g2-eco4,bench_in_gbps_gap3,21.98
+orillia_dbc_1g2-eco4,bench_in_tds_open,0
+orillia_dbc_1g2-eco4,bench_out_gbps,21.36
+orillia_dbc_1g2-eco4,bench_out_gbps_gap1,9.76
+orillia_dbc_1g2-eco4,bench_out_gbps_gap2,2.46
+orillia_dbc_1g2-eco4,bench_out_gbps_gap3,0.89
+orillia_dbc_1g2-eco4,bench_pause_count,16
+orillia_dbc_1g2-eco4,bench_pause_resume_max_cycles,56
+orillia_dbc_1g2-eco4,bench_pause_resume_over_bound,0
+orillia_dbc_1g2-eco4,bench_rate_window_end_ns,20197
+orillia_dbc_1g2-eco4,bench_rate_window_start_ns,6853
+orillia_dbc_1g2-eco4,cell_area_um2,8124.78
+orillia_dbc_1g2-eco4,core_area_um2,23561.9
+orillia_dbc_1g2-eco4,die_area_um2,25474.8
+orillia_dbc_1g2-eco4,excepted_endpoints,352
+orillia_dbc_1g2-eco4,exceptions,10
+orillia_dbc_1g2-eco4,hold_slack_ns,0.009274
+orillia_dbc_1g2-eco4,max_delays_ns,0.833
+orillia_dbc_1g2-eco4,period_ns,0.833
+orillia_dbc_1g2-eco4,power_mw,104.369
+orillia_dbc_1g2-eco4,setup_slack_ns,0.01879
+orillia_dbc_1g2-eco4,synth_cells,44665
+orillia_dbc_1g2-eco4,timed_endpoints,49766
+orillia_dbc_1g2-eco4,wire_length_um,650529
