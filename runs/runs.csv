@@ -84,3 +84,11 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 081,release bars on release 2.2 (signoff --release) and its views read back,54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,028_release_2_2.rst
 082,releases 1.0 1.1 2.0 and 2.1 from empty build folders at 062fa56,,,,,,,,,,028_release_2_2.rst
 083,CI command from a clean checkout of 062fa56,,,,,,,,,,028_release_2_2.rst
+084,ECO of release 2.3 by release 2.1's method (cones rebuilt whole),,,,-62.8,-1514.2,,10.2,0,0,029_eco4.rst
+085,ECO of release 2.3 with shared nets mended in place and three repair rounds,,,,-11.1,-11.1,,10.2,0,0,029_eco4.rst
+086,ECO of release 2.3 with new reset gates on new buffers; sign-off checks project checks and views,,,,18.8,0.0,548.5,9.3,0,0,029_eco4.rst
+087,release 2.3 bench function sign-off mutant draws single changes and hang on release 2.2's RTL,,,,,,,,,,029_eco4.rst
+088,release 2.3 from a clean checkout of 329d46e then 9ff52cc (recorded),55239,13555.5,58.0,18.8,0.0,548.5,9.3,0,0,030_release_2_3.rst
+089,CI command from a clean checkout of 9ff52cc,,,,,,,,,,030_release_2_3.rst
+090,release bars on release 2.3 (signoff --release) and its views read back,55239,13555.5,58.0,18.8,0.0,548.5,9.3,0,0,030_release_2_3.rst
+091,release 2.2 signed off again on run 088's build,54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,030_release_2_3.rst
