@@ -387,6 +387,14 @@ IE-5   medium    The fallback to the grade's full flow could      On the fallbac
                  the clock trees.
 =====  ========  ===============================================  ==================================================  ==============================
 
+The bench cases above ran on the RTL with the three patches in runs 087 and
+088, and those that need more than eight records in one packet were seen to
+hang on release 2.2's RTL in run 087 (test plan, section 11.4). The frozen
+check, the project's checks on the ECO's layout and the sign-off of
+orillia_dbc_1g2-eco4 ran in runs 086 and 088. The ECO closed at its third
+attempt, so the fallback of IE-5 was not used, and the frozen table keeps
+placement and the clock trees (runs/029_eco4.rst).
+
 The table below lists every other bounded queue of release 2.2's RTL whose
 drain could wait on progress that needs a place in the same queue, with why
 the drain never needs such a place, or the case in which it does.

@@ -967,17 +967,145 @@ The chip's clock tree balances to release 2.2 as it does to release 2.1
 16 Errata
 =========
 
-The limit below was found by a test of release 2.2 (test plan, section 10.5)
-and holds for every release, since no release has changed the ring manager.
-It is not corrected in the RTL, and software must keep to it.
+The fault below was found by a test of release 2.2 (test plan, section 10.5).
+It is present in releases 1.0 to 2.2, since none of them changed the ring
+manager, and release 2.3 mends it (section 17). Software that must run on
+those releases keeps to the workaround.
 
 =====  ===============================================  ==============================================
 ID     Case                                             Effect and workaround
 =====  ===============================================  ==============================================
 E-1    An IN TD whose single packet spans nine or more  The TD never completes: the engine keeps at
        TRBs that need a transfer event (IOC set, or     most eight such records and frees them only as
-       the TD's last TRB)                               the packet is sent. Software gives IOC to at
-                                                        most seven TRBs of a TD besides its last, or
+       the TD's last TRB), or eight such TRBs followed  the packet is sent. Software gives IOC to at
+       by a TRB of a type other than Normal or Link     most seven TRBs of a TD besides its last, or
                                                         splits the packet into TDs of eight TRBs or
-                                                        fewer that need an event.
+                                                        fewer that need an event. Present in releases
+                                                        1.0 to 2.2, mended in release 2.3.
 =====  ===============================================  ==============================================
+
+17 Release 2.3: IN events beyond eight records
+==============================================
+
+Release 2.3 is release 2.2 with erratum E-1 mended, made as a functional ECO
+in all layers on release 2.2's routed database. The IN transfer unit keeps
+its eight event records for ordinary TDs and walks the ring a second time
+for a packet that needs more (interface specification, section 6.6). The
+ECO adds 1,746 cells in free sites beside the logic they join, 130 of them
+new registers, removes the 680 cells of the logic that the change replaces,
+and moves or resizes no cell that it keeps. It routes again the 2,987 nets
+that the change touches and the 2,918 nets whose wires lay over a new cell's
+pins, and every other net keeps release 2.2's wiring. The block takes
+release 2.2's place in the chip with the same outline, pins, supply straps,
+clocks, port budgets and resets, so sections 2 to 5, 7 to 9, 14.1 and 15.1
+hold for it. The figures below are of the ECO's layout (final DEF with
+SHA-256 prefix ``da785af1602fc17e``), built from a clean checkout in run 088
+and equal to that of run 086.
+
+17.1 IN transfers for software
+------------------------------
+
+On release 2.3 an IN TD completes whatever the number of TRBs in one packet
+that need an event, zero-length and Link TRBs among them, and its events
+keep the order, pointers, residuals and codes of the releases before it. A
+TD with at most eight such TRBs in each packet is served as in release 2.2,
+cycle for cycle at the ports. A packet with more costs one TRB read for each
+128-byte line or Link TRB of its second walk, after the packet has been sent.
+The interface specification bounds the time in which a TD ends. The second
+walk reads again TRBs that the first walk has passed, so software must keep
+to the xHCI rule that a TRB slot is written again only after a Transfer event
+at or after it (interface specification, section 6.3).
+
+The registers are those of release 2.2, and no field tells release 2.3 from
+it. Software that must also run on releases 1.0 to 2.2 keeps to the
+workaround of E-1, which release 2.3 serves unchanged. Software written for
+release 2.3 alone may drop it, once the chipset's own revision has named the
+release.
+
+17.2 Scan chains
+----------------
+
+The 130 new registers are SDFHx1 scan flops on ``clk``, each clocked from
+the leaf of its nearest neighbour and stitched into the chain of that
+neighbour in front of it, with its SE on a ``scan_en`` leaf inverter by the
+rule of section 14.3. No register is removed, so three chains grow. The next
+table gives the chains of both releases, traced in the final netlist by the
+project's scan chain script (run 088). The longest chain has 1,580 flops, so
+a chain shifts out after 1,580 cycles at most.
+
+=====  ========  ============  ============  ===============  ===============
+Chain  Clock     Flops in 2.2  Flops in 2.3  Polarity in 2.2  Polarity in 2.3
+=====  ========  ============  ============  ===============  ===============
+0      ``clk``   1,479         1,580         inverting        non-inverting
+1      ``clk``   1,472         1,500         non-inverting    non-inverting
+2      ``clk``   1,472         1,473         non-inverting    inverting
+3      ``clk``   1,477         1,477         inverting        inverting
+4      ``clk``   1,472         1,472         non-inverting    non-inverting
+5      ``clk``   1,472         1,472         non-inverting    non-inverting
+6      ``clk``   1,472         1,472         non-inverting    non-inverting
+7      ``pclk``  390           390           non-inverting    non-inverting
+=====  ========  ============  ============  ===============  ===============
+
+In release 2.3 all 10,836 scan flops are on the eight chains, and the 69
+unused spare flops are counted apart. The scan shift passed through every
+chain of the final netlist.
+
+17.3 Cells and spare cells
+--------------------------
+
+The new cells stand beside the IN transfer unit's registers, the ring walker
+and the reset tree that feeds them. The next table gives what the ECO added
+and removed.
+
+======================================  =====
+Cells                                   Count
+======================================  =====
+Logic of the changed cones              1,198
+New registers (SDFHx1)                  130
+Reset and tree repeaters                49
+Timing repair                           369
+Removed, all combinational              680
+Kept cells moved or resized             0
+======================================  =====
+
+The 75 squares of 10 um that hold a new or a removed cell were 41.9% full
+before the change and are 43.6% full after it, and the block's utilization
+goes from 57.0% to 57.5%. No spare cell is used, so section 15.3 holds for
+release 2.3: 65 of the 71 groups are whole, and the nearest unused cell of
+each kind lies where it did in release 2.2. A later fix in metal only uses
+them as section 14.3 gives, on a copy of release 2.3's routed database.
+
+17.4 Timing and views
+---------------------
+
+Run 088 built release 2.3 from a clean checkout and signed it off. Its
+figures are given in the next table beside release 2.2's of run 080. The
+port figures are the block's own timing on sign-off's parasitics, equal to
+sign-off's port slack within 0.01 ps at each corner and mode (hand-off of
+run 088). The timing models in views/1g2_eco4 give them back within 0.5 ps
+(read-back of run 090).
+
+=============================================  ==================  ==================
+Item                                           Release 2.2         Release 2.3
+=============================================  ==================  ==================
+Setup at SS, ``func``, 833 ps                  +32.7 ps            +18.8 ps
+Hold at FF                                     +9.2 ps             +9.3 ps
+``clk`` arrival at SS / TT / FF                207.6 / 155.9 /     212.4 / 159.4 /
+                                               127.0 ps            129.8 ps
+``pclk`` arrival at SS / TT / FF               121.8 / 93.1 /      121.8 / 93.1 /
+                                               77.0 ps             77.0 ps
+Port registers' clock skew                     10.5 ps of 41.7 ps  11.9 ps of 41.7 ps
+``hc_req_valid`` setup at SS, hold at FF       +229.3, +29.7 ps    +228.3, +28.8 ps
+``fab_req_valid`` setup at SS, hold at FF      +150.7, +62.2 ps    +154.2, +61.2 ps
+``apb_psel`` setup at SS, hold at FF           +4140.7, +32.9 ps   +4140.3, +32.8 ps
+``rst_n`` setup at SS, hold at FF              +43.7, +28.9 ps     +28.8, +29.5 ps
+=============================================  ==================  ==================
+
+The abstract views/1g2_eco4/orillia_dbc.lef equals release 2.2's byte for
+byte, since no pin or blockage moved and the new cells lie inside the core.
+The ``clk`` arrival figures lie 2.8 to 4.8 ps above release 2.2's, and 27
+leaves of that tree gained a register and were routed again. The chip's
+clock tree balances to release 2.3 as it does to release 2.2 (section 13),
+with those figures. The reset paths lost about half
+their margin to the gates of the new registers (runs/029_eco4.rst), and
+``rst_n`` stays one signal released on the same edge in all three blocks.
