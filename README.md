@@ -6,9 +6,10 @@ fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
 of four root ports. It is one flat ASAP7 block with 20 register-file macros and
 64 outstanding read tags, in two speed grades with one outline and one set of
-pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0, 2.1 and 2.2,
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 to 2.3,
 level `orillia_dbc_1g2`). Release 2.1 adds the debug share control register
-DBGCTL, and release 2.2 its PAUSE bit, made in metal only.
+DBGCTL, release 2.2 its PAUSE bit, made in metal only, and release 2.3 mends
+erratum E-1 of the IN transfers by a functional ECO.
 
 | Release 1.1, 1.0 GHz | Release 2.0, 1.2 GHz |
 |---|---|
@@ -22,23 +23,154 @@ DBGCTL, and release 2.2 its PAUSE bit, made in metal only.
 |---|
 | ![Layout of release 2.2](doc/layout_eco3.png) |
 
+| Release 2.3, 1.2 GHz, functional ECO: new cells in orange, sites of removed cells crossed in cyan, rerouted nets in yellow |
+|---|
+| ![Layout of release 2.3](doc/layout_eco4.png) |
+
 Test command: `make ci`
 
 ## Status
 
-Five releases stand in this repository. Release 2.2 is the 1.2 GHz grade
-with DBGCTL.PAUSE, made in metal only on release 2.1, release 2.1 the grade
-with DBGCTL, release 2.0 the grade without it, and release 1.1 the 1.0 GHz
-product. These four are signed off in full, and each drops into the same
-place in the chip. Release 1.0 stays buildable and provable beside them.
+Six releases stand in this repository. Release 2.3 is the 1.2 GHz grade
+with erratum E-1 mended, made as a functional ECO on release 2.2, release
+2.2 the grade with DBGCTL.PAUSE, made in metal only on release 2.1, release
+2.1 the grade with DBGCTL, release 2.0 the grade without it, and release 1.1
+the 1.0 GHz product. These five are signed off in full, and each drops into
+the same place in the chip. Release 1.0 stays buildable and provable beside
+them.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
+| 2.3 | 1.2 GHz | functional ECO on release 2.2's routed database (`make eco4`, build/eco4/final) | views/1g2_eco4 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 088 and 090) | all pass (run 088) |
 | 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3`, build/eco3/final) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
 | 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2`, build/eco2/final) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
 | 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069; 31 checks in runs 074 and 082) | all pass (runs 067, 074 and 082, with the reset report in 074 and 082) |
 | 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066, 074 and 082) | all pass (runs 049, 050, 066, 074 and 082) |
 | 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066, 074 and 082 | bus report fails on one bit |
+
+### Release 2.3, 1.2 GHz with IN events beyond eight records
+
+Release 2.3 is release 2.2 with erratum E-1 mended: an IN TD now completes
+whatever the number of TRBs in one packet that need a Transfer event,
+zero-length and Link TRBs among them (interface specification, section 6.6;
+integration notes, section 17). The IN transfer unit keeps its eight event
+records for ordinary TDs, which it serves cycle for cycle as release 2.2
+does. When a ninth such TRB ends in a packet that all eight records wait
+for, it goes on without records and, once the packet has been sent, walks
+the ring a second time from a saved pointer and cycle state to write their
+events, so the state that it holds for the open packet does not grow with
+the number of TRBs. The change is made as a fab makes a fix that the
+spares cannot hold: `make eco4` works on a copy of release 2.2's routed
+database (final DEF `287a420951312e31`), places 1,746 new cells in free
+sites beside the logic they join, 130 registers among them, removes the 680
+cells of the logic that it replaces, moves or resizes no kept cell, and
+routes again only the nets that the change touches or whose wires lay over
+a new cell's pins. The RTL, model and testbench changes are patches in
+eco/eco4/ that make applies after those of eco/eco2/ and eco/eco3/, and
+releases 1.0 to 2.2 stay as released: rtl/, tb/, eco/eco2/ and eco/eco3/
+are locked. The ECO's record is runs/029_eco4.rst and the release record
+runs/030_release_2_3.rst.
+
+Release 2.3 is commit 9ff52cc. Run 088 cloned commit 329d46e with an empty
+build folder and an empty HOME and ran `make eco4 handoff-eco4` in 40 min
+49 s. It built release 2.0's layout (final DEF `c9b0d17bb6ecd95d`), release
+2.1's (`fa14a23ea7be63df`), release 2.2's (`287a420951312e31`) and the
+ECO's (`da785af1602fc17e`, final netlist `ec9c6aac4ffb711c`), equal to
+those of run 086, and views equal to those committed in views/1g2_eco4.
+Updated to 9ff52cc, whose commits after 329d46e add the test plan's
+figures, the frozen table's reworded reason, a script banner and the views
+and picture that the build had made, the same clone ran `make signoff-eco4
+SIGNOFF_ARGS=--record` in 83 min. It gave SIGNOFF PASS on
+signoff/orillia_dbc_1g2_eco4.toml with 30 checks passed (antenna, levels,
+faults and record not applicable), frozen and the 20 goals among them.
+Every project check passed on the ECO's layout and every fault run failed
+as it must, and the wiring check and its fault run ran in the same target.
+Its figures are recorded in runs/signoff.csv under `orillia_dbc_1g2-eco4`
+(58158e2). Run 089 ran the CI command on 9ff52cc in 15 min 18 s, and run
+090 passed `--release` in run 088's clone (31 checks, record 39 of 39) and read the views back. Run 091
+signed release 2.2 off again on run 088's build (31 checks, record 36 of 36, all eleven project checks passing). Releases 1.0, 1.1,
+2.0 and 2.1 were not signed off again at 9ff52cc: run 088 rebuilt release
+2.0's and 2.1's final DEFs unchanged, and their configurations and the
+project's checks are those of run 082, which signed each of them off. The commits after
+9ff52cc change records and documents only. signoff/pending is empty.
+
+The change's own targets stand as goals on the bench's figures in its
+configuration, beside release 2.2's. The locked limits of the grade stay as
+they are. The next table compares the change's targets with their figures.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| IN TDs open past the specification's bound, over the runs with many events in one packet | 0 | 0 in the four runs that hold the cases | bench on the RTL with the three patches, run 088 (goals) |
+| Transfer events that differ from the model's in pointer, residual, code or order | 0 | 0 | run 088 (goals) |
+| TRBs that need an event in one packet of a completed TD | at least 1,100 | 1,100 (1,000 one-byte and 100 zero-length TRBs across 366 Link TRBs) | run 088 (goals) |
+| Time to a TD's end | B = (2S + 4K + 8) x (L + 64 x 2^GAP) counted cycles (specification, section 6.6) | at most 18.4% of B; the 1,100-TRB TD 75,738 of 465,152 cycles | bench, run 087 |
+| Cases needing more than eight records in one packet on release 2.2's RTL | seen to hang | 13 open TDs in four runs with the bench of 3221621 and the first bound; with the final bench the target ends at the watchdog (open item) | `make bench-eco4-e1`, run 087 |
+| Host-path latency and spread | 3 cycles, spread 0 | 3 cycles, spread 0 | run 088 (goals) |
+| IN and OUT at GAP = 0, spacing and pause figures | as release 2.2 | IN 35.96, OUT 21.36 Gb/s; spacing 4 / 8 / 16 / 32 and 4; 16 pauses, 0 paused requests, resume at most 56 cycles | run 088 (goals) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +18.8 ps (release 2.2 +32.7 ps) | sign-off, run 088 |
+| Merge select, `insert_allowed`, TRB cache read | keep their margin | +407.6, +240.6 and +245.5 ps (release 2.2 +407.6, +237.9, +247.5 ps) | path classes on sign-off's parasitics, run 086 |
+| Reset class, `rst_n` from the north pin | 500 ps budget | +18.8 ps (release 2.2 +37.2 ps); reset report: setup +28.8 ps at SS, hold +29.5 ps at FF, 206.2 of 235.0 ps used | path classes, run 086; reset report, run 088 |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.3 ps | sign-off, run 088 |
+| Scan shift mode | 100 MHz | setup +548.5 ps, hold +9.3 ps at FF | sign-off, run 088 |
+| Scan chains | every flop on a chain of its clock | 10,836 scan flops on 8 chains; chain 0 1,580 flops, non-inverting; chain 1 1,500; chain 2 1,473, inverting | scan check, run 088 |
+| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +228.3 ps at SS, hold +28.8 ps at FF; `fab_req_valid` +154.2 ps, +61.2 ps; `apb_psel` +4140.3 ps, +32.8 ps | block's own timing on sign-off's parasitics, run 088 |
+| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract equal to release 2.2's byte for byte (1,159 pins) | `make read-views-eco4`, `make check-pins-eco4` and their fault runs, runs 086 and 090 |
+| Cells kept | release 2.2's, in place | 0 kept cells moved or resized; ports, pins, pin order, outline, placement and clock trees unchanged but for the 680 removed cells and the 130 new registers, excepted with their reason | sign-off's frozen check, run 088 |
+| Other nets' wiring | release 2.2's | 50,874 untouched nets with release 2.2's wiring, 0 moved | wiring check and its fault run, run 088 |
+| Function | the RTL with the three patches | final netlist equal to a fresh synthesis of the patched RTL and to the patched RTL | sign-off's equiv and rtl, run 088 |
+| Spare cells | release 2.2's left | none used; 65 of 71 groups whole, nearest unused of each kind as in release 2.2 | spare report, run 088 |
+| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.5% final; SLVT 7.1% (3,924 of 55,239 cells) | project checks, run 088 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 104.37 mW over the GAP = 0 window | sign-off, run 088 |
+| DRC and LVS | clean | 0 violations (the deck on 56 of the 276 windows), 0 opens and shorts | sign-off, run 088 |
+| Bus plan of the grade | routed buses follow it | every host-path segment as planned | bus report, run 088 |
+| Size | about 48,000 cells | 44,665 synthesized, 44,609 logic cells and 55,239 placed | sign-off, run 088 |
+| Coverage and mutants | sign-off's bars | 98.8% lines, 98.5% branches; 30 of 30, 19 of 20 in control logic; draws 2, 3 and 4: 30, 27 and 28 of 30; the new logic's 161 single changes: 129 caught, 32 argued | run 088; draws and single changes, run 087 |
+
+Closed by sign-off in run 088: lock, design, bench, coverage, mutants,
+gatesim on the fresh synthesis and on the ECO's final netlist, size,
+equivalence (10,876 registers' next states, 556 outputs and 2,912 macro
+inputs), RTL match, structure, crossings, frozen, placement, macros, grid,
+routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
+project's checks on the ECO's layout (run 088) pass the scan shift through
+all eight chains with every new register on a chain, the four-state run
+after reset on the RTL with the three patches (37 control outputs known) and
+on the final netlist (29), the clock report, the hold check across clock
+edges (+10.1 ps on `clk`, +10.1 to +12.1 ps on `pclk`, register files +22.5
+ps), the grade's bus report, the reset report, the SLVT share, utilization,
+the floorplan and layout check and the spare-cell report, and each of their
+nine fault runs fails as it must.
+
+Open items of release 2.3, none of them a failed check of sign-off:
+
+- `make bench-eco4-e1` fails with the final bench: on release 2.2's RTL the
+  bound of the 1,100-TRB case outlasts the bench's watchdog, so that run
+  ends at the watchdog instead of reporting the TD open. The hang of every
+  case that needs more than eight records was shown with the bench of
+  3221621 and the first bound, which counted S once (run 087, test plan,
+  section 11.4).
+- The reset class has about half its margin left (+18.8 ps against +37.2
+  ps), since the new reset gates hang on the reset tree, and the block's
+  worst setup path is now `rst_n` to `u_ring.u_in.packet_pos[9]`. The east
+  inputs lost 3.6 ps, not analysed.
+- 2,918 nets whose pins did not change were routed again, because their
+  held wires lay over the pins of new cells; they are about 5% of the
+  block's nets. The 27 clock leaves that gained a register were routed
+  again whole.
+- Scan chain 0 now holds 1,580 flops against 1,472 to 1,500 in the others.
+- The frozen table names the 680 removed cells one by one, since the
+  removed gates carry no instance pattern.
+- The specification's bound is met on the bench with at most 18.4% of it
+  used; it rests on an argument over the second walk's reads, not on a
+  proof, and a ring of one Normal TRB and one Link TRB per segment costs
+  one read per slot in each walk.
+- The new logic's 32 surviving single changes and the survivors of the
+  other draws (2/110, 3/2, 3/14, 3/23, 3/99, 3/102, 4/14, 4/23, 4/95) are
+  argued in the test plan, sections 10.3 and 11.7, and mutant 106 of
+  sign-off's own draw stays listed.
+- From release 2.2: the spare kinds farther than 25 um from the north-west
+  corner, the read-data net `_027080_` at 31.6 um, and the gate-level
+  workload's cell models from the locked testbench folder.
 
 ### Release 2.2, 1.2 GHz with DBGCTL.PAUSE, in metal only
 
@@ -148,7 +280,7 @@ Open items of release 2.2, none of them a failed check:
 - Erratum E-1, found by a release 2.2 test: an IN TD of one packet with nine
   or more TRBs that need an event never completes, in every release
   (integration notes, section 16). It is an RTL fault of releases 1.0 to 2.1
-  that the change does not mend.
+  that the change does not mend. Release 2.3 mends it.
 
 ### Release 2.1, 1.2 GHz with DBGCTL
 
@@ -385,6 +517,14 @@ The runs named in both tables were made on these commits.
 | 081 | 062fa56 with its record | `--release` on release 2.2, and its views read back |
 | 082 | 062fa56 | releases 1.0, 1.1, 2.0 and 2.1 from empty build folders |
 | 083 | 062fa56 | the CI command from a clean checkout |
+| 084 | 9a7b335 | release 2.3's ECO by release 2.1's method, -62.8 ps |
+| 085 | 9a7b335 | release 2.3's ECO with shared nets mended in place, -11.1 ps |
+| 086 | 9a7b335 and da597d8 | release 2.3's ECO with new reset gates fed from new buffers, closed; its sign-off checks, project checks and views |
+| 087 | 3221621, cb55e9e | release 2.3's bench, function sign-off, mutant draws, single changes and the hang on release 2.2's RTL |
+| 088 | 329d46e, then 9ff52cc | release 2.3 from a clean checkout, recorded |
+| 089 | 9ff52cc | the CI command from a clean checkout |
+| 090 | 58158e2 | `--release` on release 2.3, and its views read back |
+| 091 | 58158e2 | release 2.2 signed off again on run 088's build |
 
 Closed by sign-off in run 044: lock, design, bench, coverage (98.9% lines,
 98.4% branches), mutants (30 of 30, and 19 of 20 in control logic),
@@ -404,7 +544,7 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, release 2.1's lock, design, bench, coverage and mutants on the patched RTL, and release 2.2's on the RTL with both patches, in about twenty minutes |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, release 2.1's lock, design, bench, coverage and mutants on the patched RTL, release 2.2's on the RTL with both patches and release 2.3's on the RTL with the three patches, in three lanes side by side (the two flows, and the function runs in two lanes of four threads), in about twenty minutes |
 | `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
 | `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
 | `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
@@ -423,6 +563,12 @@ run.
 | `make check-wiring-eco3`, `make check-wiring-eco3-fault` | every net that the change does not touch against release 2.1's wiring, and a copy with one such net moved, which must fail |
 | `make function-eco3`, `make bench-eco3` | release 2.2's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the copies with both patches |
 | `make layout-image-eco3` | release 2.2's picture in doc/layout_eco3.png, the used spares and rerouted nets highlighted |
+| `make eco4` | release 2.3: release 2.2's layout, the sources with the three patches (`eco4-sources`), their synthesis (`synth-eco4`) and the functional ECO on a copy of release 2.2's routed database with its GDS in build/eco4/final, in about five minutes once release 2.2 is built |
+| `make signoff-eco4` | release 2.3: the ECO, its views, the wiring check and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco4.toml and the project's checks on the ECO's layout in build/checks_eco4 |
+| `make handoff-eco4`, `make views-eco4`, `make read-views-eco4`, `make check-pins-eco4` | release 2.3's views in build/eco4/handoff and views/1g2_eco4, read back against sign-off's port slack, and its pins against release 2.2's; the last two have `-fault` targets |
+| `make check-wiring-eco4`, `make check-wiring-eco4-fault` | every net that the change does not touch against release 2.2's wiring, and a copy with one such net moved, which must fail |
+| `make function-eco4`, `make bench-eco4`, `make bench-eco4-e1` | release 2.3's lock, design, bench, coverage and mutants in sign-off, the bench alone at 0.833 ns on the copies with the three patches, and the same bench on release 2.2's RTL, which must report the cases with more than eight records in one packet as open |
+| `make layout-image-eco4` | release 2.3's picture in doc/layout_eco4.png, the new cells, the removed cells' sites and the rerouted nets highlighted |
 | `make check-spares` | the spare-cell report, with `check-spares-fault` and `check-spare-flops-fault` |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
@@ -437,7 +583,7 @@ run.
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its section 14 release 2.1, its section 15 release 2.2 and its section 16 the errata. design.json and design_1g2.json are the design descriptions of the two grades, design_1g2_eco2.json that of release 2.1 on its patched copies and design_1g2_eco3.json that of release 2.2.
+doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its section 14 release 2.1, its section 15 release 2.2, its section 16 the errata and its section 17 release 2.3. design.json and design_1g2.json are the design descriptions of the two grades, design_1g2_eco2.json that of release 2.1 on its patched copies and design_1g2_eco3.json that of release 2.2 and design_1g2_eco4.json that of release 2.3.
 
 ## Repository
 
@@ -452,10 +598,11 @@ doc/integration.rst describes how the block is placed and connected in a chip, i
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of the five releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
-| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2 and release 2.2's in views/1g2_eco3 |
+| signoff/ | sign-off configurations of the six releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2, release 2.2's in views/1g2_eco3 and release 2.3's in views/1g2_eco4 |
 | eco/eco2/ | release 2.1's patches of the RTL, the model and the testbench, which make applies to copies |
 | eco/eco3/ | release 2.2's patches of the RTL, the model, the testbench and its added tests, applied after release 2.1's |
+| eco/eco4/ | release 2.3's patches of the RTL, the model and the testbench, applied after release 2.2's |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
@@ -466,5 +613,5 @@ sign-off, and only its SIGNOFF PASS counts. The synthesis, place-and-route,
 simulation and equivalence tools are listed with their versions, and the step
 each runs, in tools/README.rst. OpenROAD, Verilator, Yosys and KLayout are also
 needed, rumur for the protocol models, and the z3 solver for the ECOs' edit
-lists and spare mapping (`make eco2`, `make eco3`). scripts/install_packages.sh
+lists and spare mapping (`make eco2`, `make eco3`, `make eco4`). scripts/install_packages.sh
 installs the Debian packages that the checks use.
