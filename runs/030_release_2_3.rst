@@ -41,8 +41,7 @@ and ``make check-pins-eco4-fault`` there.
 
 Run 091 ran ``make signoff-eco3 SIGNOFF_ARGS="-j 4" CHECKS_THREADS=2`` in
 run 088's clone on the release 2.2 layout that run 088 had rebuilt, beside
-runs 088 and 090. Its fault runs were still running when this record was
-written.
+runs 088 and 090, in 104 min.
 
 3 Results
 =========
@@ -94,15 +93,21 @@ known on the RTL with the three patches and 29 on the final netlist. The
 scan shift passed through all eight chains (chain 0 1,580 flops).
 
 Run 089 passed in 15 min 18 s, with the machine shared with run 088: the
-two flows with their floorplan checks, equivalence and early sign-off, and
-lock, design, bench, coverage and mutants of releases 2.1, 2.2 and 2.3.
+two flows with their floorplan checks, equivalence and early sign-off, the
+function checks of both grades' RTL, and lock, design, bench, coverage and
+mutants of releases 2.1, 2.2 and 2.3.
 
-Run 090 gave SIGNOFF PASS with the release bars (31 checks, record 39 of 39). The sixteen read-backs of the four timing models lay within 0.5 ps of sign-off's port slack (limit 2.0 ps), the abstract's 1,159 pins equalled release 2.2's, and the three fault runs failed as they must.
+Run 090 gave SIGNOFF PASS with the release bars (31 checks, record 39 of
+39). The sixteen read-backs of the four timing models lay within 0.5 ps of
+sign-off's port slack (limit 2.0 ps), the abstract's 1,159 pins equalled
+release 2.2's, and the three fault runs failed as they must.
 
-Run 091 gave SIGNOFF PASS on orillia_dbc_1g2-eco3 (31 checks, record 36 of 36, all eleven project checks passing) on release 2.2's
-layout as run 088 rebuilt it. Releases 1.0, 1.1, 2.0 and 2.1 were not signed
-off again in these runs. Run 088 rebuilt release 2.0's and 2.1's final
-DEFs unchanged, and their configurations and the project's checks are those
-of run 082, which signed each of them off at 062fa56. The one script of
-theirs that changed since, scripts/eco_edits.py, gives release 2.1's and
-2.2's edit lists byte for byte (run 086).
+Run 091 gave SIGNOFF PASS on orillia_dbc_1g2-eco3 with 31 checks and its
+record 36 of 36 on release 2.2's layout as run 088 rebuilt it. All eleven
+project checks passed and their nine fault runs failed as they must.
+Releases 1.0, 1.1, 2.0 and 2.1 were not signed off again in these runs. Run
+088 rebuilt release 2.0's and 2.1's final DEFs unchanged, and their
+configurations and the project's checks are those of run 082, which signed
+each of them off at 062fa56. The one script of theirs that changed since,
+scripts/eco_edits.py, gives release 2.1's and 2.2's edit lists byte for byte
+(run 086).
