@@ -712,3 +712,12 @@ ECO4_CHECKS = CHECKS_FLOW=$(ECO4_DIR) CHECKS_DIR=build/checks_eco4 CHECKS_SDC=$(
 signoff-eco4: eco4
 	@$(MAKE) --no-print-directory handoff-eco4 check-wiring-eco4 check-wiring-eco4-fault
 	$(call signoff_run,signoff/orillia_dbc_1g2_eco4.toml,build/signoff/eco4,$(ECO4_CHECKS))
+
+# ============================================================================
+# Release 2.4: IN failed-read, reconnect and interface-request mends, by a
+# functional ECO on release 2.3's routed database, in build/eco5
+# ============================================================================
+
+-include scripts/eco5_sources.mk
+-include flow/eco5.mk
+-include scripts/eco5_function.mk
