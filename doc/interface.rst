@@ -585,9 +585,8 @@ states. In releases 1.0 to 2.0, 0x04C is unmapped (section 5.5). Software
 detects release 2.2 or later while the engine is disabled and idle (DCE = 0
 and DCST.IDLE = 1), where a pause holds no request back. It writes DBGCTL
 with PAUSE = 1 and the GAP that it wants, reads bit 2, and writes PAUSE = 0
-with the same GAP. Bit 2 reads 1 from release 2.2 on. Release 2.3 has the
-registers of release 2.2 and differs from it only in the IN transfers of
-section 6.6.
+with the same GAP. Bit 2 reads 1 from release 2.2 on, and no register tells
+a later release from release 2.2.
 
 6 Operation
 ===========
@@ -701,7 +700,7 @@ one TRB of each transfer ring free, as the xHCI ring-full rule requires, since
 the engine may still hold the Link TRB of the previous lap. As xHCI also
 requires, software writes a TRB slot again only after a Transfer event for a
 TRB at or after that slot in ring order has been written, so the TRBs of a TD
-stay in memory until then. The IN ring of release 2.3 reads them again in that
+stay in memory until then. The IN transfer unit may read them again in that
 time (section 6.6).
 
 6.4 Events
@@ -735,6 +734,8 @@ Port Status Change (type 34)  dword 0 [31:24] port number (PORTSEL + 1); dword 2
 
 A Transfer event is written for a TRB with IOC = 1 when its transfer completes,
 for a TRB with ISP = 1 on a short packet, and for any TRB that ends in an error.
+Apart from a disable or a reset (sections 6.1 and 7), an IN TRB loses its
+event only to a failed read of its own TD (section 6.6).
 The completion codes are 1 Success, 13 Short Packet, 2 Data Buffer Error (a read
 that failed), 3 Babble (an OUT packet longer than the TD had room for) and 5 TRB
 Error.
@@ -762,7 +763,10 @@ The engine reads each IN TD's buffers into the TX buffer as packets of 1024
 bytes, the last packet holding the rest of the TD. A TD whose length is a
 multiple of 1024 (including 0) ends with a zero-length packet. A packet is
 offered on endpoint 1 once all its reads have completed and ``tx_ready[1]`` is
-1. IN TDs are served one at a time, in ring order.
+1. IN TDs are served one at a time, in ring order. A packet starts on the port
+only while PED = 1, DCR = 1 and HIT = 0, also when it is already queued for
+transmission, so a packet queued before a disconnect or a bus reset waits
+until the device is configured again.
 
 An event TRB is a TRB that may need a Transfer event: one with IOC = 1, and
 the last TRB of every TD, which a failed read gives an event. Once every
@@ -781,9 +785,14 @@ The other ways in which a TD can end or stop are given below.
 =====================  ==========================================================================
 Case                   Outcome
 =====================  ==========================================================================
-Failed read            The TD's last TRB gets a Transfer event with code 2 and residual 0. The
-                       packets of the TD that have not been sent are discarded with the events of
-                       their TRBs, and HIT is set.
+Failed read            The packets before the one whose read failed, of this TD and of earlier
+                       TDs, are sent first, and the events that they complete are written. The
+                       TD's last TRB then gets a Transfer event with code 2 and residual 0, and
+                       HIT is set. The packet whose read failed and every later packet of the TD
+                       are discarded with the events of their TRBs, so no packet of the TD is
+                       sent after HIT is set. The TRBs of the next TD keep their events, a
+                       zero-length TRB that opens it included, and they follow the code 2 event
+                       in ring order.
 TRB of a type other    The packet that is open at that TRB is closed with the data before it and
 than Normal or Link    sent, unless it is empty. The events of the TRBs before it follow as
                        above, then the TRB gets a Transfer event with code 5, the TD ends and
@@ -810,10 +819,10 @@ and a few flags, whatever the number of TRBs, Link TRBs or IOC bits in it, and
 no count can fill that state. The second walk reads TRBs that the first walk
 has passed, which the rule of section 6.3 keeps in memory until then.
 
-A TD with at most eight event TRBs in each packet is served exactly as in
-release 2.2, cycle for cycle at the ports. A packet with nine or more costs,
-after it has been sent, one TRB prefetch read for each 128-byte line or Link
-TRB of its second walk, with one such read in flight at a time.
+A packet with at most eight event TRBs costs no extra read. A packet with
+nine or more costs, after it has been sent, one TRB prefetch read for each
+128-byte line or Link TRB of its second walk, with one such read in flight at
+a time.
 
 A TD becomes current when its doorbell has been rung after its last TRB was
 written and the previous IN TD has ended or stopped as given above. Its end,
@@ -848,14 +857,12 @@ A cycle is counted only when all of the following hold.
 A bus reset or a disconnect stops the count until the device is configured
 again, and a failed TRB read of the IN ring stops it until the ring's next
 doorbell (section 6.3). A TD is open when B counted cycles have passed without its end or an
-outcome of the table above. No TD that this specification allows stays open
-in release 2.3.
+outcome of the table above. No TD that this specification allows stays
+open.
 
-Releases 1.0 to 2.2 carry erratum E-1 (integration notes, section 16). In
-those releases an IN TD whose single packet holds nine or more event TRBs
-never completes, since they keep the eight records alone. Release 2.3 mends
-the erratum, and software that keeps to the erratum's workaround runs on it
-unchanged.
+Releases 1.0 to 2.2 carry erratum E-1, and releases 1.0 to 2.3 carry the
+errata of a failed read and of the events of the TD after it (integration
+notes, section 16).
 
 6.7 Root port streams
 ---------------------
@@ -864,7 +871,9 @@ A beat moves on ``rx`` when ``rx_valid`` and ``rx_ready[rx_ep]`` are both 1, and
 on ``tx`` when ``tx_valid`` and ``tx_ready[tx_ep]`` are both 1. A ready bit,
 once 1, stays 1 until the last beat of a packet on its endpoint has moved,
 except on a bus reset or a disconnect. Then both sides discard a partial packet,
-and the ready bits fall. A
+and the ready bits fall. After a disconnect ``rx_ready[1]`` stays 0 and no
+bulk IN packet starts until a bus reset has ended with CCS = 1 and the device
+is configured again (sections 6.5 and 6.6). A
 sender starts a packet on an endpoint only while that endpoint's ready bit is 1,
 and never interleaves beats of two packets. Every beat but the last has
 ``keep`` = 4'b1111. The last beat's ``keep`` is 4'b0001, 4'b0011, 4'b0111 or
@@ -899,13 +908,22 @@ GET_DESCRIPTOR string 0 to 3       the descriptor read from memory at the contex
 SET_ADDRESS                        stores the address in DCCTRL[30:24]
 SET_CONFIGURATION 1                sets DCR and DRC; value 0 clears DCR and sets DRC
 GET_CONFIGURATION                  1 byte, 1 with DCR set, else 0
-GET_STATUS                         2 bytes, 0x0001 for the device, halt bit for an endpoint
+GET_STATUS                         2 bytes, 0x0001 for the device, halt bit for an endpoint,
+                                   0x0000 for interface 0 while DCR = 1
+GET_INTERFACE                      1 byte, 0x00 for interface 0 while DCR = 1
 SET_FEATURE, CLEAR_FEATURE halt    sets or clears HOT (endpoint 0x01) or HIT (endpoint 0x81)
 =================================  ==================================================================
 
+GET_STATUS and GET_INTERFACE to any other interface, or to interface 0 while
+DCR = 0, are answered with a STALL.
+
 A bus reset clears DCR, the device address, HOT and HIT, aborts any packet in
-progress on the port, and keeps the TRB state. An IN packet that was cut is sent
-again from its first byte once the device is configured again.
+progress on the port, and keeps DRC and the TRB state. A disconnect clears PED,
+DCR and the device address, keeps DRC, and keeps HOT and HIT until the next bus
+reset. An IN packet that was cut is sent again from its first byte once the
+device is configured again. Releases 1.0 to 2.3 carry the errata of a
+reconnect without a bus reset and of the interface requests (integration
+notes, section 16).
 
 7 Resets
 ========
