@@ -192,9 +192,10 @@ debug completion     engine               fabric                     8
 A credit pulse (``*_credit`` = 1 for one cycle) returns one credit. A sender
 never spends a credit of one class on a beat of the other. Host-class credits
 pass through the engine unchanged. The engine returns a debug completion credit
-on ``fab_cpl_dbg_credit`` in the cycle after the divert stage takes the beat,
-whether or not its tag is outstanding. The fabric returns each debug request
-credit within 20 cycles of the request.
+on ``fab_cpl_dbg_credit`` for every debug beat, whether or not its tag is
+outstanding. The fabric samples the credit 2 cycles after the engine sampled
+the beat. The fabric returns each debug request credit within 20 cycles of the
+request.
 
 3.4 Pipeline and latency
 ------------------------
@@ -267,9 +268,9 @@ this rule in two places.
 * A transfer event is written after the data writes of its transfer. The engine
   raises the event as pending (section 6.4) only after a fence read of the event
   has completed, so software never sees an event before its data.
-* After a disable, the engine issues a fence read of the last line it wrote and
-  shows itself idle (DCST.IDLE) only when that read and every other outstanding
-  read have completed.
+* After a disable, the engine issues a fence read of the last line of OUT data
+  it wrote (section 6.1) and shows itself idle (DCST.IDLE) only when that read
+  and every other outstanding read have completed.
 
 The fabric completes every read within a bounded time that does not depend on
 any later request. A fence read is a 16-byte read of the 16-byte line that holds
@@ -298,7 +299,9 @@ The table below lists every read kind and where its data goes.
 =================  =========================  =======================================
 Kind               Size                       Destination
 =================  =========================  =======================================
-context            64 bytes, three reads      DbC info and endpoint contexts
+context            64 bytes at DCCP, then     DbC info and endpoint contexts
+                   8 bytes at DCCP + 0x48
+                   and at DCCP + 0x88
 ERST entry         16 bytes                   event ring segment base and size
 TRB prefetch       up to 128 bytes            TRB cache of the OUT or IN ring
 IN data            up to 128 bytes            TX packet buffer, at the packet position
@@ -353,16 +356,18 @@ cleared by writing 1, WO write only.
 Offset   Name        Contents
 =======  ==========  =====================================================================
 0x000    DCID        RO. [7:0] capability ID 0x0A, [15:8] next 0, [20:16] DCERST max 0
-0x004    DCDB        WO, reads 0. [15:8] doorbell target, 0 OUT ring, 1 IN ring
-0x008    DCERSTSZ    RW. [15:0] event ring segment table size
+0x004    DCDB        WO, reads 0. [15:8] doorbell target, 0 OUT ring, 1 IN ring. Other
+                     targets are ignored.
+0x008    DCERSTSZ    RW. [15:0] event ring segment table size, written 1 (section 6.1)
 0x010    DCERSTBA    RW. [31:4] event ring segment table base, low word; [3:0] read 0
 0x014    DCERSTBA    RW. high word
 0x018    DCERDP      RW. [31:4] event ring dequeue pointer, low word; [3:0] read 0
 0x01C    DCERDP      RW. high word
 0x020    DCCTRL      [0] DCR RO, [2] HOT RW1C, [3] HIT RW1C, [4] DRC RW1C,
                      [23:16] max burst RO 0x0F, [30:24] device address RO, [31] DCE RW
-0x024    DCST        RO. [0] ER event pending, [1] IDLE, [2] CTXERR,
-                     [31:24] debug port number (PORTSEL + 1 while DCE = 1, else 0)
+0x024    DCST        RO. [0] ER event pending (section 6.4), [1] IDLE (section 6.1),
+                     [2] CTXERR, [31:24] debug port number (PORTSEL + 1 while DCE = 1,
+                     else 0)
 0x028    DCPORTSC    [0] CCS RO, [1] PED RO, [4] PR RO, [8:5] PLS RO, [13:10] speed RO,
                      [17] CSC RW1C, [21] PRC RW1C, [22] PLC RW1C
 0x030    DCCP        RW. [31:6] DbC context pointer, low word; [5:0] read 0
@@ -385,12 +390,14 @@ alone (section 7).
 5.3 Port status
 ---------------
 
-DCPORTSC follows the chosen port while DCE is 1. The fields are set as follows.
+DCPORTSC follows the chosen port while DCE is 1. While DCE is 0 it reads 0,
+PLS included, and no change bit is set. A disable clears DCR, DRC, HOT, HIT
+and the device address. The fields are set as follows.
 
 =======  =============================================================================
 Field    Behaviour
 =======  =============================================================================
-CCS      ``rpN_connect`` of the chosen port, 0 while DCE is 0
+CCS      ``rpN_connect`` of the chosen port
 PR       ``rpN_bus_reset`` while CCS is 1
 PED      set when a bus reset ends with CCS 1, cleared on disconnect or disable
 PLS      5 (RxDetect) with CCS 0, 7 (Polling) with CCS 1 and PED 0, 0 (U0) with PED 1
@@ -400,9 +407,10 @@ PRC      set when a bus reset ends
 PLC      set when PLS changes
 =======  =============================================================================
 
-Each time CSC, PRC or PLC is set from 0, the engine writes a Port Status Change
-event. Up to seven such events can wait to be written, and further changes
-while seven wait write no event of their own. A change that sets a bit that is already 1 writes no event.
+One Port Status Change event is written for each cycle in which CSC, PRC or
+PLC, one or more, is set from 0. Up to seven such events can wait to be
+written, and further changes while seven wait write no event of their own. A
+change that sets a bit that is already 1 writes no event.
 
 5.4 Concurrent updates
 ----------------------
@@ -419,7 +427,7 @@ DCE write 1 while tags are busy        the enable waits until DCST.IDLE is 1, th
 doorbell with DCE 0                    ignored
 doorbell while DCE is 1                latched, and served once the enable has completed
 PORTSEL write while DCE is 1           refused with ``apb_pslverr`` = 1, no change
-DCERDP write and a new event           pending stays 1 while the enqueue and dequeue pointers differ
+DCERDP write and a new event           DCST.ER follows section 6.4
 two doorbells on one ring              the second is merged into the first, since a ring is walked
                                        until it runs out of owned TRBs
 DBGCTL write while DCE is 1            accepted, the spacing changes as section 3.5 gives, and PAUSE
@@ -616,9 +624,10 @@ written again after a reset of ``rst_n`` alone, since the register file sends
 them to the engine again.
 
 If a context or ERST read fails, DCST.CTXERR is set and the engine stays
-disabled until DCE is written 0 and then 1.
+disabled until DCE is written 0 and then 1. Software writes DCERSTSZ = 1. With
+0 the enable sets CTXERR in the same way, and a larger value is taken as 1.
 
-The context layout is given below. Reserved bytes are not read.
+The context layout is given below.
 
 =============  ========  ======================================================
 Offset         Size      Field
@@ -641,12 +650,21 @@ RX buffer that have not been written to memory are discarded, and IN packets in
 the TX buffer that have not started are discarded. A WRITE of data or an event
 that has been issued completes, and events not yet issued are dropped. Reads
 that are outstanding complete and their data is discarded. The engine then
-issues a fence read of the last line it wrote, if it wrote any since the last
-fence. DCST.IDLE becomes 1 only when all of this has completed, so software may
-reuse its buffers, rewrite the contexts and rings, and switch ports once it
-reads IDLE, and not before. While DCE is 0 every arriving debug beat is
-discarded, its debug completion credit is returned, and its tag is freed at its
-last beat.
+issues a fence read of the last line of OUT data it wrote since the last such
+fence. It may also issue it when an event's own fence already covers that
+line, and it omits it when an event was issued after the last OUT write while
+no OUT packet or write was in progress. DCST.IDLE becomes 1 only when all of
+this has completed, so software may reuse its buffers, rewrite the contexts
+and rings, and switch ports once it reads IDLE, and not before. While DCE is 0
+every arriving debug beat is discarded, its debug completion credit is
+returned, and its tag is freed at its last beat.
+
+IDLE is 1 while no enable or disable step is under way, no debug request waits
+to leave, no debug read is outstanding, no fence is owed and no packet moves
+on the port, DCE = 1 included. After either reset it reads 0 until the first
+status word sent after the release arrives. With the engine idle, that word
+arrives at the fourth ``pclk`` edge after the release at the latest, so a read
+whose setup edge is the fifth or a later one reads IDLE = 1.
 
 6.2 Register crossing
 ---------------------
@@ -715,10 +733,14 @@ position of DCERDP, so the ring holds one entry less than its size. Each event
 is followed by its own fence read, and at most 14 events are written ahead of
 the posted pointer. Events are numbered modulo 32, and a number is not used
 again while the fence read of the event that last had it is open, so a late
-fence can never post a newer event. An event is posted once its fence read completes. DCST.ER (the pending level)
-is 1 while DCERDP lies behind the posted enqueue pointer in ring order, that is,
-while it differs from the posted pointer and does not lie between the posted
-pointer and the last written event.
+fence can never post a newer event. An event is posted once its fence read
+completes, and a fence read that fails posts its event as one that succeeds.
+DCST.ER (the pending level) is 1 while DCERDP lies behind the posted enqueue
+pointer in ring order, that is, while it lies outside the positions from the
+posted pointer to the enqueue pointer, both included. ER is 0 while the engine
+holds DCE = 0, from the ``clk`` edge after the one at which it takes the
+write. The engine uses DCERDP[16:4] alone, so the high word may be written in
+either order or not at all.
 
 The event formats are below.
 
@@ -733,7 +755,8 @@ Port Status Change (type 34)  dword 0 [31:24] port number (PORTSEL + 1); dword 2
 ============================  ==============================================================
 
 A Transfer event is written for a TRB with IOC = 1 when its transfer completes,
-for a TRB with ISP = 1 on a short packet, and for any TRB that ends in an error.
+for a TRB with ISP = 1 on a short packet (section 6.5), and for any TRB that
+ends in an error.
 Apart from a disable or a reset (sections 6.1 and 7), an IN TRB loses its
 event only to a failed read of its own TD (section 6.6).
 The completion codes are 1 Success, 13 Short Packet, 2 Data Buffer Error (a read
@@ -747,14 +770,27 @@ Bulk OUT packets of up to 1024 bytes arrive on endpoint 1 into one of eight
 1 KB slots of the RX buffer. ``rx_ready[1]`` is 1 while a slot is free, the
 port is enabled (PED = 1, after a bus reset), the device is configured (DCR = 1)
 and HOT is 0. Bulk data moves in either direction only while PED and DCR are
-both 1. The engine writes each packet into
-the buffers of the current OUT TD in order. A packet shorter than 1024 bytes
-ends the TD, and so does a packet that fills the TD's buffers exactly. The TRB where the data ended gets residual length ``TRB length -
-bytes written`` and completion code 13 if the residual is non-zero, else 1. A
-packet that does not fit in the TD's remaining space fills it, the rest is
-discarded and the TD ends with code 3 (Babble). Babble does not halt the
-endpoint. A packet's slot is freed when all of its
-write requests have been issued.
+both 1. The engine writes each packet into the buffers of the current OUT TD
+in order. A packet shorter than 1024 bytes ends the TD, and so does a packet
+that fills the TD's buffers exactly. A packet that does not fit in the TD's
+remaining space fills it, the rest is discarded and the TD ends with code 3
+(Babble). Babble does not halt the endpoint. A packet's slot is freed when all
+of its write requests have been issued.
+
+The TRB where the data ended gets residual length ``TRB length - bytes
+written`` and completion code 13 if the residual is non-zero, else 1. It gets
+its event when it has IOC, or ISP and a non-zero residual. The TD's later TRBs
+get none, even with IOC. This departs from xHCI, which also gives the TD's
+last TRB its event when it has IOC, so software sets ISP on every TRB of an
+OUT TD of several TRBs. ISP gives no event at a residual of 0, so a TD whose
+data ends exactly at the end of a TRB other than its last gets an event only
+when that TRB has IOC.
+
+A zero-length TRB completes when the engine reaches it, before the data of any
+later TRB, so its event can come before the packet that holds that data. Only
+the last TRB of a TD whose TRBs are all zero-length waits for a packet. A
+packet that writes no byte (a zero-length packet) ends the TD in the first of
+its TRBs that still has room, or in its last TRB when none has room.
 
 6.6 IN transfers
 ----------------
@@ -849,6 +885,7 @@ A cycle is counted only when all of the following hold.
 * The port is configured: DCR = 1 and PED = 1.
 * The endpoint is not halted (HIT = 0), and PAUSE = 0.
 * The event ring has room (section 6.4).
+* Stage 1 holds no host request in that cycle.
 * The debug host holds ``tx_ready[1]`` = 1, or a packet is moving on the
   port.
 * No OUT Transfer event and no Port Status Change event waits to be
@@ -904,7 +941,8 @@ GET_DESCRIPTOR configuration       44 bytes: configuration (one interface, self 
                                    1024-byte packets, each with a SuperSpeed companion of max
                                    burst DCCTRL[23:16]
 GET_DESCRIPTOR string 0 to 3       the descriptor read from memory at the context's address for
-                                   that index, its length from the context
+                                   that index, its length from the context, or a STALL when the
+                                   read fails
 SET_ADDRESS                        stores the address in DCCTRL[30:24]
 SET_CONFIGURATION 1                sets DCR and DRC; value 0 clears DCR and sets DRC
 GET_CONFIGURATION                  1 byte, 1 with DCR set, else 0
@@ -950,10 +988,15 @@ presetn alone               the register file returns to its defaults; the engin
                             is not disturbed
 ==========================  ===================================================================
 
-While ``rst_n`` is seen low in ``pclk``, a write to a software-owned register
-completes at once and is sent by the replay, and a write that sets DCE or clears
-an RW1C bit completes with ``apb_pslverr`` = 1 and no effect. A write that was
-waiting for the crossing when ``rst_n`` fell completes once ``rst_n`` is seen.
+``rst_n`` is seen low in ``pclk`` while it is low and at the first two ``pclk``
+edges after it rises, or the first three when the first of them follows the
+rise by at most one ``clk`` cycle. It is also seen low at the first two
+``pclk`` edges after ``presetn`` rises, since ``presetn`` also clears the
+synchronizer of ``rst_n``. A write whose setup edge falls in that time
+completes at once and is sent by the replay when it goes to a software-owned
+register, and a write that sets DCE or clears an RW1C bit completes with
+``apb_pslverr`` = 1 and no effect. A write that was waiting for the crossing
+when ``rst_n`` fell completes once ``rst_n`` is seen.
 
 DBGCTL.PAUSE follows these rules as GAP does. ``presetn`` alone ends a pause,
 and ``rst_n`` alone does not. After ``presetn`` alone both copies of PAUSE are 0, and the engine

@@ -512,9 +512,10 @@ MD-14
 MD-15
   The divert stage compares ``tag[7:6]`` with 2'b11, so host tags 0x80 to
   0xBF pass west unchanged. ``fab_cpl_dbg_credit`` is driven from a register
-  loaded at the edge after the one that loaded the debug beat into the divert
-  register. The west output register carries an empty slot in place of a
-  diverted beat. (PM-11)
+  that loads at the same edge as the divert register, from the debug beat of
+  the east input register, so the fabric samples the credit 2 cycles after the
+  engine sampled the beat. The west output register carries an empty slot in
+  place of a diverted beat. (PM-11)
 
 6 Counterexamples and bench tests
 =================================
