@@ -718,6 +718,6 @@ signoff-eco4: eco4
 # functional ECO on release 2.3's routed database, in build/eco5
 # ============================================================================
 
--include scripts/eco5_sources.mk
+include scripts/eco5_sources.mk
 -include flow/eco5.mk
 -include scripts/eco5_function.mk
