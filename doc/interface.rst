@@ -828,7 +828,8 @@ Failed read            The packets before the one whose read failed, of this TD 
                        are discarded with the events of their TRBs, so no packet of the TD is
                        sent after HIT is set. The TRBs of the next TD keep their events, a
                        zero-length TRB that opens it included, and they follow the code 2 event
-                       in ring order.
+                       in ring order. The event of such a zero-length TRB does not wait for HIT
+                       to be cleared, while the next TD's packets do.
 TRB of a type other    The packet that is open at that TRB is closed with the data before it and
 than Normal or Link    sent, unless it is empty. The events of the TRBs before it follow as
                        above, then the TRB gets a Transfer event with code 5, the TD ends and
