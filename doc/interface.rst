@@ -812,7 +812,7 @@ has IOC = 1, also waits for the zero-length packet that closes a TD whose
 length is a multiple of 1024. IN Transfer events are written in ring order,
 so a zero-length TRB's event follows the event of the TRB before it, and no
 success event comes before the packets that hold the data of the TRBs before
-it. The number of event TRBs in one packet is not limited, and zero-length
+it have been sent, or discarded for a failed read. The number of event TRBs in one packet is not limited, and zero-length
 TRBs and Link TRBs may lie among them. A TD ends with its last event and its
 last packet, which is its final event where its last TRB has IOC = 1.
 
