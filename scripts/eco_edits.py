@@ -24,6 +24,7 @@ PREFIX = "eco2_"
 KEEP_SPARES = False
 CLOCK_FANOUT = None
 SPARE_PREFIX = "spare_"
+ALIASES = {}
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
@@ -238,6 +239,9 @@ class Netlist:
 
     def index(self, library):
         self.by_plain = {unescaped(inst): inst for inst in self.cells}
+        for inst in self.cells:
+            if unescaped(inst) in ALIASES:
+                self.by_plain.setdefault(ALIASES[unescaped(inst)], inst)
         for inst, pins in self.cells.items():
             cell = library[self.masters[inst]]
             for pin, net in pins.items():
@@ -338,6 +342,12 @@ def unescaped(name):
     return name.replace("\\", "")
 
 
+def register_name(name):
+    """A register's name in the new synthesis, where a layout holds it under
+    the name of the cell that became it"""
+    return ALIASES.get(name, name)
+
+
 # ============================================================================
 # Cut points and simulation
 # ============================================================================
@@ -396,7 +406,7 @@ def source_of(netlist, library, net):
     cell = library[netlist.masters[inst]]
     name = unescaped(inst)
     if cell.kind == "flop":
-        return f"reg:{name}"
+        return f"reg:{register_name(name)}"
     if cell.kind in ("macro", "gate", "latch"):
         return f"cut:{name}/{pin}"
     return None
@@ -465,8 +475,8 @@ def endpoints(netlist, library):
         cell = library[netlist.masters[inst]]
         name = unescaped(inst)
         if cell.kind == "flop":
-            found[f"reg:{name}"] = pins.get("D")
-            found[f"clock:{name}"] = pins.get("CLK")
+            found[f"reg:{register_name(name)}"] = pins.get("D")
+            found[f"clock:{register_name(name)}"] = pins.get("CLK")
         elif cell.kind in ("macro", "gate", "latch"):
             for pin, net in pins.items():
                 if is_input(cell, pin) and not (cell.kind == "gate" and pin == "SE"):
@@ -640,6 +650,11 @@ def compare(old, new, library, prover, threads):
     new_ends = endpoints(new, library)
     added = sorted(key for key in new_ends if key not in old_ends and key.startswith("reg:"))
     removed = sorted(key for key in old_ends if key not in new_ends and key.startswith("reg:"))
+
+    # Where the old netlist is a layout's, its spare flops are no registers
+    # of the design, and the change leaves them to later metal-only fixes
+    if KEEP_SPARES:
+        removed = [key for key in removed if not key[4:].startswith(SPARE_PREFIX)]
     changed = []
     alike = []
     for key, net in sorted(new_ends.items()):
@@ -771,7 +786,7 @@ class Patch:
             cell = library[start.masters[inst]]
             name = unescaped(inst)
             if cell.kind == "flop":
-                keys[(inst, "D")] = f"reg:{name}"
+                keys[(inst, "D")] = f"reg:{register_name(name)}"
             elif cell.kind in ("macro", "gate", "latch"):
                 for pin in pins:
                     if is_input(cell, pin) and not (cell.kind == "gate" and pin == "SE"):
@@ -1174,7 +1189,9 @@ class Patch:
                           sorted(p[1] for p in members)[len(members) // 2])
                 anchors[name] += [middle] * 4
         everything = [point for points in anchors.values() for point in points]
-        middle = (sum(p[0] for p in everything) / len(everything), sum(p[1] for p in everything) / len(everything))
+        # A change without new cells has no anchors at all
+        middle = (sum(p[0] for p in everything) / max(1, len(everything)),
+                  sum(p[1] for p in everything) / max(1, len(everything)))
         self.places = {}
         for name in self.cells:
             points = anchors[name] or [middle]
@@ -1555,8 +1572,12 @@ def main():
                         help="feed new pins on a start repeater tree from the tree's root through a new repeater")
     parser.add_argument("--rectify", action="store_true",
                         help="mend changed endpoints at a net inside their cones where that takes fewer cells")
+    parser.add_argument("--register", action="append", default=[], metavar="CELL=REGISTER",
+                        help="a register of the start and of the old netlist held by a cell of another name, "
+                             "such as a spare flop that a metal-only change made a register")
     args = parser.parse_args()
     global PREFIX, KEEP_SPARES, CLOCK_FANOUT, TREE_PINS
+    ALIASES.update(value.split("=", 1) for value in args.register)
     PREFIX = args.prefix
     KEEP_SPARES = args.keep_spares
     CLOCK_FANOUT = args.clock_fanout
@@ -1571,6 +1592,16 @@ def main():
 
     old = read_verilog(args.old, "old")
     new = read_verilog(args.new, "new")
+
+    # A register given without the suffix that synthesis adds to its name
+    # is the one register of the new synthesis with that stem
+    for cell, register in list(ALIASES.items()):
+        if "$" in register:
+            continue
+        matches = sorted(name for name in map(unescaped, new.cells) if name.split("$")[0] == register)
+        if len(matches) != 1:
+            raise SystemExit(f"{len(matches)} registers of the new synthesis are named {register}, for {cell}")
+        ALIASES[cell] = matches[0]
     start = read_start(args.start)
     wanted = set(old.masters.values()) | set(new.masters.values()) | set(start.masters.values())
     wanted |= {"INVx1_ASAP7_75t_R", SE_INVERTER, TREE_BUFFER, ROOT_INVERTER}
