@@ -268,8 +268,9 @@ debug request, which is the window of section 3.5 of the interface
 specification. Stage 2 loads the host request of stage 1 if there is one, else
 the taken offer. The credit count loads ``count - take + credit input``. The
 divert register passes host beats to stage 3 and keeps a debug beat from it,
-and the debug completion credit register loads 1 when the divert register
-holds a debug beat. There is no stall and no bypass on either channel.
+and the debug completion credit register loads 1 at the edge at which the
+divert register takes a debug beat from the east input register. There is
+no stall and no bypass on either channel.
 
 Four reference delay lines keep what the west port, the east port and both
 credit inputs received over the last three edges, apart from the pipeline. The
@@ -345,34 +346,33 @@ apart from the committed model, and "small segment" stands for
 ==============  =====  ===============  ========  ===========  =======  ===============================================
 Model           Fault  Settings         Result    States       Seconds  First error
 ==============  =====  ===============  ========  ===========  =======  ===============================================
-messages        0                       FAIL      930,069      8        no event is posted before its fence
-                                                                        completes (PM-13)
-messages        0      NUMBER_HOLD=1    pass      3,288,573    104
-messages        0      small segment    pass      1,550,979    48
-messages        1      NUMBER_HOLD=1    fails     1,764        0        transfer event visible before its data
-messages        2      NUMBER_HOLD=1    fails     893          0        no event is posted before its fence completes
+messages        0                       pass      3,288,573    122
+messages        0      NUMBER_HOLD=0    fails     936,287      10       no event is posted before its fence completes
+messages        0      small segment    pass      1,550,979    53
+messages        1      NUMBER_HOLD=1    fails     1,201        0        transfer event visible before its data
+messages        2      NUMBER_HOLD=1    fails     1,222        0        no event is posted before its fence completes
 messages        3      NUMBER_HOLD=1    fails     11           0        a busy debug tag has exactly one read in the
                                                                         fabric
-messages        4      NUMBER_HOLD=1    fails     3,108,735    104      every transfer, read and tag completes
-messages        5      NUMBER_HOLD=1    fails     111          0        every debug beat returns its completion credit
-messages        6      NUMBER_HOLD=1    fails     1,913        0        DCST.ER means the event is in memory
-messages        7      NUMBER_HOLD=1    fails     82,236       1        software wrote a Link TRB the engine owns
-messages        8      NUMBER_HOLD=1    fails     89,246       1        DCST.ER means the event is in memory
-messages        9      NUMBER_HOLD=1    fails     310          0        no unowned TRB is kept in the cache
-messages        10     NUMBER_HOLD=1    fails     4,744        0        no unowned TRB is kept in the cache
-messages        11     NUMBER_HOLD=1    fails     35,772       1        a fenced event that software has not read
+messages        4      NUMBER_HOLD=1    fails     3,108,735    100      every transfer, read and tag completes
+messages        5      NUMBER_HOLD=1    fails     127          0        every debug beat returns its completion credit
+messages        6      NUMBER_HOLD=1    fails     3,342        0        DCST.ER means the event is in memory
+messages        7      NUMBER_HOLD=1    fails     68,799       1        software wrote a Link TRB the engine owns
+messages        8      NUMBER_HOLD=1    fails     63,581       1        DCST.ER means the event is in memory
+messages        9      NUMBER_HOLD=1    fails     390          0        no unowned TRB is kept in the cache
+messages        10     NUMBER_HOLD=1    fails     4,264        0        no unowned TRB is kept in the cache
+messages        11     NUMBER_HOLD=1    fails     32,260       0        a fenced event that software has not read
                                                                         raises DCST.ER
-messages        12     NUMBER_HOLD=1    fails     48,803       0        a fenced event that software has not read
+messages        12     NUMBER_HOLD=1    fails     45,334       1        a fenced event that software has not read
                                                                         raises DCST.ER
-merge_pipeline  0                       pass      648,550      81
-merge_pipeline  1                       fails     947          0        debug request in more than one slot in four
-merge_pipeline  2                       fails     44           0        debug request taken but not placed
-merge_pipeline  3                       fails     36           0        host completion credits are conserved
-merge_pipeline  4                       fails     1,396        0        debug request credits are conserved
+merge_pipeline  0                       pass      526,303      69
+merge_pipeline  1                       fails     5,345        0        debug request in more than one slot in four
+merge_pipeline  2                       fails     70           0        debug request taken but not placed
+merge_pipeline  3                       fails     32           0        debug completion credits are conserved
+merge_pipeline  4                       fails     1,904        0        debug request credits are conserved
 ==============  =====  ===============  ========  ===========  =======  ===============================================
 
-The whole target took 10 minutes 37 seconds, translation and compilation
-included, and ended with one case not as expected, the design as built. The
+The whole target took 11 minutes 32 seconds, translation and compilation
+included, and every case ended as expected. The
 state counts of a failing run vary from run to run, because the threads find
 the error in a different order. Every cover property of the three passing
 message runs and of the pipeline run is reached. The fault variants of the
@@ -459,12 +459,12 @@ MD-8
 MD-16
   No event is written while an open fence carries the number that the event
   would take, that is, while the fence of the event 32 events earlier has not
-  completed. The RTL as built has no such hold, and PM-13 shows the result.
-  One bit for each event number, set when the event is written and cleared
-  when its fence completes, is enough. With the hold, a fence that completes
-  late can never be taken for the fence of a newer event, however long the
-  fabric holds it. This decision is proposed and not yet in the interface
-  specification or the RTL.
+  completed. One bit for each event number, set when the event is written
+  and cleared when its fence completes, is enough. With the hold, a fence
+  that completes late can never be taken for the fence of a newer event,
+  however long the fabric holds it. The interface specification (section
+  6.4) and the event writer hold the number so. Without the hold, PM-13
+  shows the result.
 
 5.3 Disable and enable
 ----------------------
@@ -576,9 +576,9 @@ PM-4, full transfer ring (messages, fault 7)
 --------------------------------
 
 The case below was found by running the message model against the prefetch
-and event rules that the RTL now follows (MD-1 to MD-3, MD-6 and MD-7). It is
-open. The committed model shows it with ``NUMBER_HOLD`` at 0, and the fix of
-MD-16 removes it.
+and event rules that the RTL follows (MD-1 to MD-3, MD-6 and MD-7), before
+the hold of MD-16. The model shows it with ``NUMBER_HOLD`` at 0, and the
+hold removes it.
 
 PM-13, a late fence taken for a newer event (messages, fault 0)
   The event number has 5 bits, and fences may complete in any order with no
@@ -645,7 +645,7 @@ PM-9   merge, 1         merge ignores the quarter-slot window       debug reques
 PM-10  merge, 2         take decided from the west port instead     debug request taken but not placed      ``pm10_take``: host requests in alternate
                         of stage 1                                                                          cycles with a debug offer pending, and
                                                                                                             every taken request reaches the fabric
-PM-11  merge, 3         divert compares tag[7] only                 host completion credits are conserved   ``pm11_divert``: host completions with tags
+PM-11  merge, 3         divert compares tag[7] only                 debug completion credits are conserved  ``pm11_divert``: host completions with tags
                                                                                                             0x80 to 0xBF reach ``hc_cpl`` after 3 cycles
 PM-12  merge, 4         a returned debug credit masks a take in     debug request credits are conserved     ``pm12_credit_same_cycle``: the fabric model
                         the same cycle                                                                      returns a debug credit in the cycle of a

@@ -39,7 +39,7 @@ cases=(
   "merge_pipeline  0   -                    pass"
   "merge_pipeline  1   -                    debug request in more than one slot in four"
   "merge_pipeline  2   -                    debug request taken but not placed"
-  "merge_pipeline  3   -                    host completion credits are conserved"
+  "merge_pipeline  3   -                    debug completion credits are conserved"
   "merge_pipeline  4   -                    debug request credits are conserved"
 )
 

@@ -466,7 +466,7 @@ begin
   cpl_credit[2] := cpl_credit[1];
   cpl_credit[1] := host_frees;
 
-  dbg_cpl_credit := cpl2.valid & diverted(cpl2.class);
+  dbg_cpl_credit := cpl1.valid & diverted(cpl1.class);
   if cpl2.valid & !diverted(cpl2.class) then
     cpl3 := cpl2;
   else
@@ -520,7 +520,7 @@ invariant "host completion credits are conserved"
 
 invariant "debug completion credits are conserved"
   fabric.debug_cpl_credits
-  + count(cpl1.valid & cpl1.class = TAG_DEBUG) + count(cpl2.valid & cpl2.class = TAG_DEBUG)
+  + count(cpl1.valid & cpl1.class = TAG_DEBUG)
   + count(dbg_cpl_credit) = DEBUG_CPL_CREDITS;
 
 invariant "a busy tag has its read in the pipe, the fabric or the divert path"
