@@ -720,4 +720,4 @@ signoff-eco4: eco4
 
 include scripts/eco5_sources.mk
 -include flow/eco5.mk
--include scripts/eco5_function.mk
+include scripts/eco5_function.mk
