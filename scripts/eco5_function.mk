@@ -47,9 +47,10 @@ bench-eco5: eco5-sources
 	    > $(ECO5_BENCH)/logs/$$run.log 2>&1; \
 	  t1=$$(date +%s.%N); \
 	  simulated=$$(sed -n 's/.*\$$finish at \([0-9a-z]*\);.*/\1/p' $(ECO5_BENCH)/logs/$$run.log); \
+	  cpu=$$(sed -n 's/.*Verilator: cpu \([0-9.]*\) s.*/\1/p' $(ECO5_BENCH)/logs/$$run.log); \
 	  verdict=$$(grep -v '^- ' $(ECO5_BENCH)/logs/$$run.log | tail -n 1); \
 	  case "$$verdict" in "BENCH PASS") ;; *) verdict="FAIL: $$(grep -m 1 -E 'Error|BENCH FAIL' $(ECO5_BENCH)/logs/$$run.log)"; status=1;; esac; \
-	  printf '%-10s %6.2f s  %-6s %s\n' $$run $$(echo "$$t1 - $$t0" | bc) "$${simulated:-?}" "$$verdict"; \
+	  printf '%-10s %6.2f s  cpu %6s s  %-6s %s\n' $$run $$(echo "$$t1 - $$t0" | bc) "$${cpu:-?}" "$${simulated:-?}" "$$verdict"; \
 	done; \
 	printf 'total      %6.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	for case in $(ECO5_CASES); do \
