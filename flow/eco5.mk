@@ -85,8 +85,9 @@ $(ECO5_LAYOUT)/eco5_patched.def: $(ECO5_STAMPS)/place.in
 # $(4) spliced DEF, $(5) the new cells. A round that stops on pins shut in
 # by held wiring (DRT-0073) names their cells, and one that ends with
 # violations names the held nets in them. The next round releases the held
-# nets over those cells and the named ones. The route lists the nets it
-# wired, the released ones among them.
+# nets over those cells and the named ones. The placement stage names the
+# nets of release 2.3 that are released only over cells with pins shut in.
+# The route lists the nets it wired, the released ones among them.
 ECO5_ROUTE_ROUNDS := 1 2 3 4 5 6 7 8
 
 define eco5_route
@@ -94,6 +95,7 @@ define eco5_route
 	for attempt in $(ECO5_ROUTE_ROUNDS); do \
 	  FLOW_THREADS=$(ECO5_THREADS) FLOW_OUT=$(ECO5_LAYOUT) FLOW_IN=$(2) ECO5_NETS=$(3) ECO5_ROUTE_NAME=$(1) \
 	  ECO5_CELLS=$(5) ECO5_BLOCKED=$(ECO5_LAYOUT)/$(1)_blocked.txt ECO5_CONFLICTS=$(ECO5_LAYOUT)/$(1)_held_conflicts.txt \
+	  ECO5_CRITICAL=$(ECO5_LAYOUT)/eco5_critical_nets.txt \
 	      $(ROUTER) flow/eco5_route.tcl > $(ECO5_LAYOUT)/$(1).log 2>&1 && break; \
 	  grep -E '^eco5 route:' $(ECO5_LAYOUT)/$(1).log; \
 	  if grep -q 'DRT-0073' $(ECO5_LAYOUT)/$(1).log; then \
@@ -114,6 +116,7 @@ define eco5_route
 endef
 
 ECO5_ROUTE_INPUTS = $(ECO5_LAYOUT)/eco5_patched.def $(ECO5_LAYOUT)/eco5_nets.txt $(ECO5_LAYOUT)/eco5_cells.txt \
+                    $(ECO5_LAYOUT)/eco5_critical_nets.txt \
                     flow/eco5_route.tcl tools/hooks/metal_route.tcl scripts/splice_nets.py
 
 $(ECO5_STAMPS)/route.in: FORCE $(ECO5_LAYOUT)/eco5_patched.def
@@ -130,11 +133,12 @@ $(ECO5_LAYOUT)/eco5_route.def: $(ECO5_STAMPS)/route.in
 # misses with the change's own cells; the nets it touches are routed again
 # around the held wiring before the next round times them. A round without a
 # repair ends the stage. The repairs may size and buffer the cells and nets
-# that the change or an earlier round added, never a net of release 2.3.
+# that the change or an earlier round added, and of release 2.3's nets only
+# those that the placement stage opened to repair.
 ECO5_FIX_ROUNDS := 1 2 3
 
 ECO5_FIX_INPUTS = $(ECO5_LAYOUT)/eco5_route.def $(ECO5_LAYOUT)/eco5_cells.txt $(ECO5_LAYOUT)/eco5_nets.txt \
-                  $(ECO5_LAYOUT)/start_cells.txt \
+                  $(ECO5_LAYOUT)/start_cells.txt $(ECO5_LAYOUT)/eco5_repair_nets.txt $(ECO5_LAYOUT)/eco5_critical_nets.txt \
                   $(GRADE_SDC)_func.sdc $(GRADE_SDC)_shift.sdc $(STAGE_SCRIPTS) flow/eco5_fix.tcl flow/eco4_sizing.tcl \
                   flow/eco4_supplies.tcl flow/eco5_route.tcl flow/settings_1g2.tcl tools/hooks/metal_route.tcl \
                   scripts/splice_nets.py
@@ -149,7 +153,8 @@ $(ECO5_LAYOUT)/eco5.def: $(ECO5_STAMPS)/fix.in
 	current=$(ECO5_LAYOUT)/eco5_route.def; \
 	for round in $(ECO5_FIX_ROUNDS); do \
 	  $(ECO5_ENV) FLOW_IN=$$current ECO5_CELLS=$(ECO5_LAYOUT)/fix_cells.txt ECO5_NETS=$(ECO5_LAYOUT)/fix_nets.txt \
-	  ECO5_START_CELLS=$(ECO5_LAYOUT)/start_cells.txt ECO5_FIX_NAME=fix$$round \
+	  ECO5_START_CELLS=$(ECO5_LAYOUT)/start_cells.txt ECO5_REPAIR_NETS=$(ECO5_LAYOUT)/eco5_repair_nets.txt \
+	  ECO5_FIX_NAME=fix$$round \
 	      $(ROUTER) flow/eco5_fix.tcl > $(ECO5_LAYOUT)/fix$$round.log 2>&1 || { tail -20 $(ECO5_LAYOUT)/fix$$round.log; exit 1; }; \
 	  $(ROUTER_LOG_CHECK) $(ECO5_LAYOUT)/fix$$round.log || exit 1; \
 	  grep -E '^(eco5 fix:|slack routed:)' $(ECO5_LAYOUT)/fix$$round.log; \

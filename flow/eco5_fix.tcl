@@ -51,8 +51,8 @@ foreach scene {func_fast func_ideal_fast shift_fast shift_ideal_fast} {
 # Repair runs only where a scene misses, with every cell in place locked, so
 # that it adds cells beside the paths and moves none. As in the placement
 # stage it may size and buffer only the change's own cells and nets, and
-# no net of release 2.3 even where the change touched it. Its nets are
-# routed again around the held wiring of the rest.
+# of release 2.3's nets only those that the placement stage opened to it.
+# Its nets are routed again around the held wiring of the rest.
 set own_cells [dict create]
 set source [open $::env(ECO5_CELLS) r]
 foreach line [split [string trim [read $source]] \n] {
@@ -68,10 +68,16 @@ foreach line [split [read $source] \n] {
     }
 }
 close $source
+set open_nets [dict create]
+set source [open $::env(ECO5_REPAIR_NETS) r]
+foreach name [split [string trim [read $source]] \n] {
+    dict set open_nets $name 1
+}
+close $source
 set own_nets [dict create]
 set source [open $::env(ECO5_NETS) r]
 foreach name [split [string trim [read $source]] \n] {
-    if {![dict exists $release_nets $name]} {
+    if {![dict exists $release_nets $name] || [dict exists $open_nets $name]} {
         dict set own_nets $name 1
     }
 }

@@ -18,6 +18,71 @@ set db    [ord::get_db]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes start
 
+# Release 2.3's setup slack at the driver of every net that the edits give a
+# pin, on its routed wires. Repair may put such a net's old loads behind
+# two new repeaters, which costs their paths up to 25 ps, so it is open to
+# repair only where that slack is at least the margin below.
+set repair_margin 40
+set driver_slack [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set driver_slack [$net getName] [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        }
+    }
+}
+set start_slack [dict create]
+set source [open $::env(ECO5_EDITS) r]
+foreach line [split [read $source] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "pin"} continue
+    set net [$block findNet [lindex $fields 3]]
+    if {$net eq "NULL" || [dict exists $start_slack [$net getName]]} continue
+    set slack ""
+    if {[dict exists $driver_slack [$net getName]]} {
+        set slack [dict get $driver_slack [$net getName]]
+    }
+    dict set start_slack [$net getName] $slack
+}
+close $source
+
+# The route holds the wiring of the nets under the margin unless it shuts
+# in a new cell's pins
+set listing [open $out_dir/eco5_critical_nets.txt w]
+dict for {name slack} $driver_slack {
+    if {[string is double -strict $slack] && $slack < $repair_margin} {
+        puts $listing $name
+    }
+}
+close $listing
+
+# The nets of the reset ports' repeater trees stay kept from repair, since
+# the reset paths are the block's closest class and the edit script feeds
+# every new reset gate through a new buffer of its own on the tree
+set reset_tree [dict create]
+foreach port {rst_n presetn} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $reset_tree [$net getName]]} continue
+        dict set reset_tree [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+
 # Repair times every net by the placement's estimate. The router's estimate
 # would give the held nets, which keep their detailed wires and have no
 # global route, no wire at all.
@@ -175,6 +240,52 @@ foreach line $lines {
         }
     }
 }
+# The new pins on a start net with less slack than the repair margin join
+# it through one new buffer at its driver, so that the net gains one pin
+# and a short stub, and repair sizes and buffers the new side alone. The
+# reset tree's new buffers are such pins already.
+set isolated 0
+dict for {name slack} $start_slack {
+    if {[string is double -strict $slack] && $slack >= $repair_margin} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set driver NULL
+    set new_pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        if {$pin in [dict get $start_nets $name]} continue
+        if {[dict exists $added_kinds [$inst getName]] && [dict get $added_kinds [$inst getName]] eq "tree"} continue
+        lappend new_pins $iterm
+    }
+    if {$driver eq "NULL" || ![llength $new_pins]} continue
+    set buffer_name eco5_isolation_[regsub -all {[^A-Za-z0-9_]} [string trim $name _] _]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$driver getGroup] ne "NULL"} {
+        [$driver getGroup] addInst $buffer
+    }
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    $output setSigType SIGNAL
+    foreach iterm $new_pins {
+        set inst [$iterm getInst]
+        set inst_kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $inst setDoNotTouch $inst_kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set added_kinds $buffer_name tree
+    incr isolated
+}
+puts "eco5: $isolated start nets take their new pins through a buffer at their driver"
 global_connect
 
 detailed_placement
@@ -184,17 +295,22 @@ check_placement -verbose
 # Timing repair
 # ============================================================================
 
-# Repair sizes and buffers only the change's own cells and nets. A start
-# net that the change gives new pins is kept from it too, since repair would
-# put the net's old loads behind new repeaters and slow every start path
-# through it, the reset tree's trunk among them.
+# Repair sizes and buffers the change's own cells and nets, and the start
+# nets with new pins whose slack is at least the repair margin, outside the
+# reset trees
 set rerouted [changed_nets]
 set own_nets [dict create]
+set repaired_start_nets {}
 foreach name $rerouted {
     if {![dict exists $start_nets $name]} {
         dict set own_nets $name 1
+    } elseif {[dict exists $start_slack $name] && [string is double -strict [dict get $start_slack $name]] &&
+              [dict get $start_slack $name] >= $repair_margin && ![dict exists $reset_tree $name]} {
+        dict set own_nets $name 1
+        lappend repaired_start_nets $name
     }
 }
+puts "eco5: [llength $repaired_start_nets] of [dict size $start_slack] start nets with new pins open to repair"
 set nets_kept_before {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -405,6 +521,9 @@ foreach item $removed_cells {
     lassign [dict get $start_cells [lindex $item 0]] master location
     puts $listing "[lindex $item 0]\t$master\t[join $location \t]"
 }
+close $listing
+set listing [open $out_dir/eco5_repair_nets.txt w]
+puts $listing [join [lsort $repaired_start_nets] \n]
 close $listing
 set listing [open $out_dir/eco5_removed_nets.txt w]
 puts $listing [join [lsort $emptied_nets] \n]

@@ -40,51 +40,71 @@ close $source
 # A held wire on M1 or M2 over a new cell, or over a cell whose pins the
 # router found shut in, in an earlier round of this stage, is released and
 # routed again. New cells stand where fillers stood, so held wires can run
-# right over their pins. Clock nets stay held, since their wiring sets the
-# arrivals of every register they reach.
+# right over their pins. A net of release 2.3 with less slack than the
+# change's repair margin is released only over a cell whose pins it shuts
+# in, since its new route may detour around the change's nets. Clock nets
+# stay held, since their wiring sets the arrivals of every register they
+# reach.
 set reach 108
 set bin 1000
 set access_layers {M1 M2}
-set boxes [dict create]
+set boxes [dict create new {} shut {}]
 set blocked {}
-foreach variable {ECO5_CELLS ECO5_BLOCKED} column {1 0} {
+foreach variable {ECO5_CELLS ECO5_BLOCKED} column {1 0} kind {new shut} {
     if {![file exists $::env($variable)]} continue
     set source [open $::env($variable) r]
+    set names {}
     foreach line [split [string trim [read $source]] \n] {
         if {[string trim $line] ne ""} {
-            lappend blocked [lindex [split $line \t] $column]
+            lappend names [lindex [split $line \t] $column]
         }
     }
     close $source
-}
-set blocked [lsort -unique $blocked]
-foreach inst_name $blocked {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco5 route: no cell $inst_name"
-    }
-    set cell [$inst getBBox]
-    set box [list [expr {[$cell xMin] - $reach}] [expr {[$cell yMin] - $reach}] \
-                 [expr {[$cell xMax] + $reach}] [expr {[$cell yMax] + $reach}]]
-    for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
-        for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
-            dict lappend boxes $x,$y $box
+    foreach inst_name [lsort -unique $names] {
+        lappend blocked $inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco5 route: no cell $inst_name"
+        }
+        set cell [$inst getBBox]
+        set box [list [expr {[$cell xMin] - $reach}] [expr {[$cell yMin] - $reach}] \
+                     [expr {[$cell xMax] + $reach}] [expr {[$cell yMax] + $reach}]]
+        for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+            for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+                dict update boxes $kind grid {
+                    dict lappend grid $x,$y $box
+                }
+            }
         }
     }
 }
+set blocked [lsort -unique $blocked]
 
-proc over_touched_cell {box} {
+set critical [dict create]
+if {[info exists ::env(ECO5_CRITICAL)] && [file exists $::env(ECO5_CRITICAL)]} {
+    set source [open $::env(ECO5_CRITICAL) r]
+    foreach net_name [split [string trim [read $source]] \n] {
+        dict set critical $net_name 1
+    }
+    close $source
+}
+
+proc over_touched_cell {box kinds} {
     lassign $box x_low y_low x_high y_high
-    for {set x [expr {$x_low / $::bin}]} {$x <= $x_high / $::bin} {incr x} {
-        for {set y [expr {$y_low / $::bin}]} {$y <= $y_high / $::bin} {incr y} {
-            if {![dict exists $::boxes $x,$y]} continue
-            foreach cell [dict get $::boxes $x,$y] {
-                lassign $cell cell_x_low cell_y_low cell_x_high cell_y_high
-                if {$x_low < $cell_x_high && $x_high > $cell_x_low && $y_low < $cell_y_high && $y_high > $cell_y_low} {
-                    return 1
+    foreach kind $kinds {
+        set grid [dict get $::boxes $kind]
+        for {set x [expr {$x_low / $::bin}]} {$x <= $x_high / $::bin} {incr x} {
+            for {set y [expr {$y_low / $::bin}]} {$y <= $y_high / $::bin} {incr y} {
+                if {![dict exists $grid $x,$y]} continue
+                foreach cell [dict get $grid $x,$y] {
+                    lassign $cell cell_x_low cell_y_low cell_x_high cell_y_high
+                    if {$x_low < $cell_x_high && $x_high > $cell_x_low && $y_low < $cell_y_high &&
+                        $y_high > $cell_y_low} {
+                        return 1
+                    }
                 }
             }
         }
@@ -108,9 +128,10 @@ if {[file exists $::env(ECO5_CONFLICTS)]} {
     }
     close $source
 }
-foreach net [expr {[dict size $boxes] ? [$block getNets] : {}}] {
+foreach net [expr {[llength $blocked] ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL" ||
         [$net getSigType] ne "SIGNAL"} continue
+    set kinds [expr {[dict exists $critical [$net getName]] ? {shut} : {new shut}}]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
@@ -124,7 +145,7 @@ foreach net [expr {[dict size $boxes] ? [$block getNets] : {}}] {
         }
         if {$layer ni $access_layers} continue
         set box [$shape getBox]
-        if {[over_touched_cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        if {[over_touched_cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $kinds]} {
             lappend released [$net getName]
             break
         }

@@ -2,7 +2,7 @@
 # path_groups.tcl : worst slack of named path groups
 # ----------------------------------------------------------------------------
 # Usage: GROUP_DEF=FILE GROUP_SPEF=FILE GROUP_SDC=FILE GROUP_CORNER=SS|FF
-#        GROUP_MODE=NAME openroad -exit scripts/path_groups.tcl
+#        GROUP_MODE=NAME [GROUP_NEW_REGISTERS=PATTERN] openroad -exit scripts/path_groups.tcl
 #
 # One corner and one mode a session, setup at SS and hold at FF. A group is
 # the paths from the pins that its first pattern matches to the pins that
@@ -16,7 +16,12 @@ set mode     $::env(GROUP_MODE)
 # Groups
 # ============================================================================
 
+# Release 2.3's new registers, unless GROUP_NEW_REGISTERS names those of
+# another release
 set new_registers {^u_ring\.u_in\.(walk_mode|overflow_armed|resume_pointer|resume_cycle|last_pointer|overflow_dropped|walk_seen|walk_last|walker_load)|^u_ring\.u_in_walker\.trb_cycle}
+if {[info exists ::env(GROUP_NEW_REGISTERS)] && $::env(GROUP_NEW_REGISTERS) ne ""} {
+    set new_registers $::env(GROUP_NEW_REGISTERS)
+}
 set groups [list \
     "merge stage"             {/CLK$}                             {^u_req\.merge_valid[^/]*/D$} \
     "merge select"            {^u_req\.insert_allowed[^/]*/CLK$}  {^u_req\.merge_[^/]*/D$} \
@@ -26,6 +31,9 @@ set groups [list \
     "IN unit, from new ones"  "($new_registers)\[^/\]*/CLK\$"     {} \
     "IN unit"                 {}                                  {^u_ring\.u_in\.[^/]*/D$} \
     "IN ring walker"          {}                                  {^u_ring\.u_in_walker\.[^/]*/D$} \
+    "port mux"                {}                                  {^u_mux\.[^./]*/D$} \
+    "control endpoint"        {}                                  {^u_mux\.u_control\.[^/]*/D$} \
+    "transmit queue"          {}                                  {^u_mux\.u_transmit\.[^/]*/D$} \
 ]
 
 # ============================================================================
