@@ -56,12 +56,13 @@ ci:
 ci-flows:
 	$(MAKE) --no-print-directory -j 1 ci-flow equiv early check-floorplan-fault
 	$(MAKE) --no-print-directory -j 1 ci-flow-1g2 equiv-1g2 early-1g2
+	$(MAKE) --no-print-directory -j 1 ci-flow-eco5 equiv-eco5 early-eco5
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 function function-1g2 function-eco2
+	$(MAKE) --no-print-directory -j 1 function function-1g2
 
 ci-function-eco:
-	$(MAKE) --no-print-directory -j 1 function-eco3 function-eco4
+	$(MAKE) --no-print-directory -j 1 function-eco5
 
 # Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
@@ -609,115 +610,14 @@ include scripts/function_1g2.mk
 include flow/views_1g2.mk
 
 # ============================================================================
-# Release 2.1: DBGCTL by ECO on release 2.0's routed database, in build/eco2
+# Release 2.4: the grade's flow on the RTL with the patches of releases 2.1
+# to 2.4, in build/eco5
 # ============================================================================
 
-# Patched sources, their synthesis and bench, and the ECO on a copy of
-# release 2.0's final database
-include scripts/eco2_sources.mk
-include scripts/eco2_function.mk
-include flow/eco2.mk
-
-# Views of the ECO's layout by the grade's hand-off rules, with the pins held
-# to release 2.0's abstract
-ECO2_VIEWS = GRADE_FINAL=$(ECO2_DIR)/final GRADE_HANDOFF_DIR=$(ECO2_DIR)/handoff \
-             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco2.toml GRADE_VIEWS_DIR=views/1g2_eco2 GRADE_PINS=views/1g2/orillia_dbc.lef
-ECO2_VIEW_TARGETS := handoff-eco2 views-eco2 check-pins-eco2 check-pins-eco2-fault read-views-eco2 read-views-eco2-fault
-
-.PHONY: $(ECO2_VIEW_TARGETS) signoff-eco2
-
-handoff-eco2: eco2
-
-$(ECO2_VIEW_TARGETS):
-	@$(MAKE) --no-print-directory $(ECO2_VIEWS) $(subst -eco2,-1g2,$@)
-
-# The project's checks on the ECO's layout: the four-state run on the patched
-# RTL and the final netlist, the spare cells, and release 2.0's layout for
-# the hold check's fault runs
-ECO2_CHECKS = CHECKS_FLOW=$(ECO2_DIR) CHECKS_DIR=build/checks_eco2 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO2_SRC)/rtl \
-              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
-
-# Release 2.1's sign-off. Its frozen check compares the layout with release
-# 2.0's, which the ECO's start copies.
-signoff-eco2: eco2
-	@$(MAKE) --no-print-directory handoff-eco2
-	$(call signoff_run,signoff/orillia_dbc_1g2_eco2.toml,build/signoff/eco2,$(ECO2_CHECKS))
-
-# ============================================================================
-# Release 2.2: DBGCTL.PAUSE in metal only on release 2.1's routed database,
-# in build/eco3
-# ============================================================================
-
-include scripts/eco3_sources.mk
-include flow/eco3.mk
-include scripts/eco3_function.mk
-
-# Views of the ECO's layout by the grade's hand-off rules, with the pins held
-# to release 2.1's abstract
-ECO3_VIEWS = GRADE_FINAL=$(ECO3_DIR)/final GRADE_HANDOFF_DIR=$(ECO3_DIR)/handoff \
-             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco3.toml GRADE_VIEWS_DIR=views/1g2_eco3 GRADE_PINS=views/1g2_eco2/orillia_dbc.lef
-ECO3_VIEW_TARGETS := handoff-eco3 views-eco3 check-pins-eco3 check-pins-eco3-fault read-views-eco3 read-views-eco3-fault
-
-.PHONY: $(ECO3_VIEW_TARGETS) signoff-eco3
-
-handoff-eco3: eco3
-
-$(ECO3_VIEW_TARGETS):
-	@$(MAKE) --no-print-directory $(ECO3_VIEWS) $(subst -eco3,-1g2,$@)
-
-# The project's checks on the ECO's layout: the four-state run on the RTL
-# with both patches and on the final netlist, the spare cells by their
-# connections, and release 2.0's layout for the hold check's fault runs
-ECO3_CHECKS = CHECKS_FLOW=$(ECO3_DIR) CHECKS_DIR=build/checks_eco3 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO3_SRC)/rtl \
-              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
-
-# Release 2.2's sign-off. Its frozen check compares the layout with release
-# 2.1's, which the ECO's start copies, and the wiring check holds every net
-# that the change does not touch to release 2.1's wiring.
-signoff-eco3: eco3
-	@$(MAKE) --no-print-directory handoff-eco3 check-wiring-eco3 check-wiring-eco3-fault
-	$(call signoff_run,signoff/orillia_dbc_1g2_eco3.toml,build/signoff/eco3,$(ECO3_CHECKS))
-
-# ============================================================================
-# Release 2.3: IN TDs with many events in one packet, by a functional ECO on
-# release 2.2's routed database, in build/eco4
-# ============================================================================
-
-include scripts/eco4_sources.mk
-include flow/eco4.mk
-include scripts/eco4_function.mk
-
-# Views of the ECO's layout by the grade's hand-off rules, with the pins held
-# to release 2.2's abstract
-ECO4_VIEWS = GRADE_FINAL=$(ECO4_DIR)/final GRADE_HANDOFF_DIR=$(ECO4_DIR)/handoff \
-             GRADE_SIGNOFF=signoff/orillia_dbc_1g2_eco4.toml GRADE_VIEWS_DIR=views/1g2_eco4 GRADE_PINS=views/1g2_eco3/orillia_dbc.lef
-ECO4_VIEW_TARGETS := handoff-eco4 views-eco4 check-pins-eco4 check-pins-eco4-fault read-views-eco4 read-views-eco4-fault
-
-.PHONY: $(ECO4_VIEW_TARGETS) signoff-eco4
-
-handoff-eco4: eco4
-
-$(ECO4_VIEW_TARGETS):
-	@$(MAKE) --no-print-directory $(ECO4_VIEWS) $(subst -eco4,-1g2,$@)
-
-# The project's checks on the ECO's layout: the four-state run on the RTL
-# with the three patches and on the final netlist, the spare cells by their
-# connections, and release 2.0's layout for the hold check's fault runs
-ECO4_CHECKS = CHECKS_FLOW=$(ECO4_DIR) CHECKS_DIR=build/checks_eco4 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO4_SRC)/rtl \
-              CHECKS_GATES=1 CHECKS_SPARES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
-
-# Release 2.3's sign-off. Its frozen check compares the layout with release
-# 2.2's, which the ECO's start copies, and the wiring check holds every net
-# that the change does not touch to release 2.2's wiring.
-signoff-eco4: eco4
-	@$(MAKE) --no-print-directory handoff-eco4 check-wiring-eco4 check-wiring-eco4-fault
-	$(call signoff_run,signoff/orillia_dbc_1g2_eco4.toml,build/signoff/eco4,$(ECO4_CHECKS))
-
-# ============================================================================
-# Release 2.4: IN failed-read, reconnect and interface-request mends, by a
-# functional ECO on release 2.3's routed database, in build/eco5
-# ============================================================================
-
+# Releases 2.1 to 2.3 were ECOs on the routed database of the release before
+# them. Release 2.4 is a new run of the grade's flow, which needs none of
+# those ECOs but their RTL, model and testbench patches, so their flows and
+# benches stand in flow/ and scripts/ outside this build.
 include scripts/eco5_sources.mk
--include flow/eco5.mk
+include flow/eco5.mk
 include scripts/eco5_function.mk
