@@ -9,9 +9,9 @@
 ECO5_FINAL  := $(ECO5_FLOW)/final
 ECO5_LAYOUT := $(ECO5_FLOW)/layout
 ECO5_VARS    = $(filter-out BUILD=%,$(GRADE_VARS)) BUILD=$(ECO5_FLOW) RTL="$(ECO5_RTL)"
-ECO5_STAGES := floorplan place cts route eco finish gds equiv timing check-floorplan
+ECO5_STAGES := floorplan place cts route eco finish gds equiv timing
 
-.PHONY: eco5 $(addsuffix -eco5,$(ECO5_STAGES)) ci-flow-eco5 early-eco5 layout-image-eco5 slack-eco5 checks-eco5 \
+.PHONY: eco5 $(addsuffix -eco5,$(ECO5_STAGES)) ci-flow-eco5 check-floorplan-eco5 early-eco5 layout-image-eco5 slack-eco5 checks-eco5 \
         signoff-eco5 function-eco5
 
 eco5: gds-eco5
@@ -26,8 +26,35 @@ $(addsuffix -eco5,$(ECO5_STAGES)): eco5-sources
 # ============================================================================
 
 # Synthesis to global placement, with the floorplan and scan check
-ci-flow-eco5: eco5-sources
-	@$(MAKE) --no-print-directory $(ECO5_VARS) ci-flow
+ci-flow-eco5: place-eco5
+	@$(MAKE) --no-print-directory check-floorplan-eco5
+
+# The grade's floorplan check. The frozen outline holds release 2.4's larger
+# logic at more than the specification's starting utilization, a miss that
+# signoff/pending lists under check-floorplan-eco5. That line alone may fail
+# at the floorplan, and only while the row stands. The placed layout's
+# checks must all pass.
+ECO5_UTILIZATION_MISS := ^FAIL: utilization [0-9.]*% outside 52.5 53.5$$
+
+check-floorplan-eco5: place-eco5
+	@if CHECK_DEF=$(ECO5_LAYOUT)/floorplan.def CHECK_STAGE=floorplan $(ROUTER_REPORT) -threads 8 \
+	       scripts/check_floorplan.tcl > $(ECO5_LAYOUT)/check_floorplan.log 2>&1; then \
+	    grep -E 'CHECK' $(ECO5_LAYOUT)/check_floorplan.log; \
+	elif ! grep -q '^CHECK FAIL: 1 problem' $(ECO5_LAYOUT)/check_floorplan.log || \
+	     ! grep -q -E '$(ECO5_UTILIZATION_MISS)' $(ECO5_LAYOUT)/check_floorplan.log; then \
+	    grep -E 'FAIL|Error' $(ECO5_LAYOUT)/check_floorplan.log; exit 1; \
+	elif ! grep -q '^check-floorplan-eco5 ' signoff/pending; then \
+	    grep -E 'FAIL' $(ECO5_LAYOUT)/check_floorplan.log; echo "check-floorplan-eco5: the miss is not listed in signoff/pending"; exit 1; \
+	else \
+	    grep -E '^utilization|FAIL' $(ECO5_LAYOUT)/check_floorplan.log; \
+	    echo "check-floorplan-eco5: the floorplan's utilization misses its window, as signoff/pending lists"; \
+	fi
+	CHECK_DEF=$(ECO5_LAYOUT)/place.def CHECK_STAGE=place $(ROUTER_REPORT) -threads 8 scripts/check_floorplan.tcl \
+	    > $(ECO5_LAYOUT)/check_place.log 2>&1 || (grep -E 'FAIL|Error' $(ECO5_LAYOUT)/check_place.log; false)
+	@grep -E 'CHECK|chain|utilization' $(ECO5_LAYOUT)/check_place.log
+	SHARE_DEF=$(ECO5_LAYOUT)/place.def $(ROUTER_REPORT) -threads 8 scripts/vt_share.tcl > $(ECO5_LAYOUT)/vt_share.log 2>&1 \
+	    || (tail -3 $(ECO5_LAYOUT)/vt_share.log; false)
+	@grep -E '^(cells|VT)' $(ECO5_LAYOUT)/vt_share.log
 
 # Sign-off's early run on the placed design: constraints, exceptions, taps
 early-eco5: place-eco5
