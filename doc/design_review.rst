@@ -476,10 +476,17 @@ TRB cache, per ring   64 TRBs (``ring_walker``),  The scan reads each entry     
                                                                                   An unowned TRB stops the prefetch until the next
                                                                                   doorbell, and a TD counts as current only after its
                                                                                   doorbell.
-IN send queue         2 packets                   The packet's last beat moves    The port side needs ``tx_ready[1]``, a configured     ``replay``, ``disable``
-                      (``packet_transmit``),      on the port.                    port and HIT clear, and nothing from the IN transfer
-                      each from its offer until                                   unit.
-                      its last beat has moved
+IN send queue         2 packets                   The packet's last beat moves    The port side needs ``tx_ready[1]``, PED, DCR and     ``replay``, ``disable``,
+                      (``packet_transmit``),      on the port.                    HIT clear. The IN transfer unit sets HIT for a        the failed-read cases
+                      each from its offer until                                   failed read only once every packet that it has        of ``errors`` (test
+                      its last beat has moved                                     offered has been sent (``do_drop`` waits for          plan, section 12)
+                                                                                  ``free_pending`` to clear), and for a TRB error
+                                                                                  when the error's record pops behind the records of
+                                                                                  those packets, so a halt of its own never holds a
+                                                                                  queued packet. Case E-2 of releases 1.0 to 2.3,
+                                                                                  which set HIT for a failed read with packets
+                                                                                  queued. A halt that the debug host or software
+                                                                                  sets holds the queue until it is cleared.
 ====================  ==========================  ==============================  ====================================================  ========================
 
 These arguments rest on rules stated outside the RTL. The fabric returns each
