@@ -497,13 +497,16 @@ inside the units, and the east inputs, whose registers sit beside their
 pins. So no macro was moved. The grade's core reset tree, east output
 drivers and column rules are given in the closure record of runs 052 to 064.
 With the outline fixed, the starting utilization follows the grade's
-netlist, and is 53.4%.
+netlist. It is 53.4% in release 2.0 and 54.0% in release 2.4, whose RTL
+carries the changes of releases 2.1 to 2.4, above the floorplan check's
+window of 52.5 to 53.5%. That miss stands in signoff/pending.
 
 6.5 Spare cells
 ---------------
 
 Release 2.1 reopens the base layers, so its ECO also places groups of spare
-cells for later fixes in metal only. Each group holds a fixed mix of small
+cells for later fixes in metal only. Releases 2.1 to 2.3 carry them.
+Release 2.4 is a new run of the grade's flow, which places none. Each group holds a fixed mix of small
 gates and one scan flop, with its inputs tied low and its outputs open. The
 groups stand on a grid over the standard-cell area outside the register
 columns and the macro halos. ``flow/spare_cells.tcl`` places them and
