@@ -92,3 +92,8 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 089,CI command from a clean checkout of 9ff52cc,,,,,,,,,,030_release_2_3.rst
 090,release bars on release 2.3 (signoff --release) and its views read back,55239,13555.5,58.0,18.8,0.0,548.5,9.3,0,0,030_release_2_3.rst
 091,release 2.2 signed off again on run 088's build,54173,13432.7,57.5,32.7,0.0,548.4,9.2,0,0,030_release_2_3.rst
+092,ECO of release 2.4 by release 2.3's method (repair on every touched net); sign-off slack and electrical,,,,-4.1,-7.0,548.5,9.3,,0,031_eco5.rst
+093,ECO of release 2.4 with every net of release 2.3 kept from repair (flow timing),,,,-122.2,-11646.1,541.7,10.2,,0,031_eco5.rst
+094,ECO of release 2.4 with repair on release 2.3's nets of 40 ps slack or more (flow timing),,,,-124.0,-713.9,541.7,10.2,,0,031_eco5.rst
+095,ECO of release 2.4 with new pins behind a buffer at the driver of nets under 40 ps; sign-off slack and electrical,,,,-3.6,-20.5,548.5,9.3,,0,031_eco5.rst
+096,ECO of release 2.4 with the reset trees kept from repair; stopped in its third repair round (flow timing),,,,-23.1,-122.2,,10.2,,,031_eco5.rst
