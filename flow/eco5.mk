@@ -92,9 +92,10 @@ $(ECO5_VIEW_TARGETS):
 	@$(MAKE) --no-print-directory $(ECO5_VIEWS) $(subst -eco5,-1g2,$@)
 
 # The project's checks on the layout, with the four-state run on the RTL
-# with the four patches and on the final netlist
+# with the four patches and on the final netlist, and release 2.0's layout
+# for the hold check's fault runs, which sign-off builds first
 ECO5_CHECKS = CHECKS_FLOW=$(ECO5_FLOW) CHECKS_DIR=build/checks_eco5 CHECKS_SDC=$(GRADE_SDC) CHECKS_RTL=$(ECO5_SRC)/rtl \
-              CHECKS_GATES=1
+              CHECKS_GATES=1 RELEASE_FINAL=$(GRADE_DIR)/flow/final
 
 checks-eco5: gds-eco5
 	$(MAKE) --no-print-directory -k checks checks-faults $(ECO5_CHECKS)
