@@ -18,7 +18,7 @@ start  = "build/1g2/flow/final/orillia_dbc.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = """Release 2.4 is made by the grade's full flow from the RTL with the four \
 patches, since a functional ECO on release 2.3's routed database missed setup in each \
-of its five runs, by 4.1 ps at best in sign-off's timing. The block keeps the place of \
+of its five runs, by 3.6 ps at best in sign-off's timing. The block keeps the place of \
 releases 2.0 to 2.3 in the floorplan and routing of the chip, so its ports, pins, pin \
 order and outline stay as released."""
 
