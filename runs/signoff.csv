@@ -151,3 +151,42 @@ orillia_dbc_1g2-eco4,setup_slack_ns,0.01879
 orillia_dbc_1g2-eco4,synth_cells,44665
 orillia_dbc_1g2-eco4,timed_endpoints,49766
 orillia_dbc_1g2-eco4,wire_length_um,650529
+orillia_dbc_1g2-eco5,bench_bulk_moves_unconfigured,0
+orillia_dbc_1g2-eco5,bench_dbg_min_spacing_change,4
+orillia_dbc_1g2-eco5,bench_dbg_min_spacing_gap0,4
+orillia_dbc_1g2-eco5,bench_dbg_min_spacing_gap1,8
+orillia_dbc_1g2-eco5,bench_dbg_min_spacing_gap2,16
+orillia_dbc_1g2-eco5,bench_dbg_min_spacing_gap3,32
+orillia_dbc_1g2-eco5,bench_dbg_requests_paused,0
+orillia_dbc_1g2-eco5,bench_host_latency_cycles,3
+orillia_dbc_1g2-eco5,bench_host_latency_spread_cycles,0
+orillia_dbc_1g2-eco5,bench_in_event_mismatches,0
+orillia_dbc_1g2-eco5,bench_in_event_trbs_per_packet,1100
+orillia_dbc_1g2-eco5,bench_in_gbps,37.19
+orillia_dbc_1g2-eco5,bench_in_gbps_gap1,38.09
+orillia_dbc_1g2-eco5,bench_in_gbps_gap2,38.09
+orillia_dbc_1g2-eco5,bench_in_gbps_gap3,23.91
+orillia_dbc_1g2-eco5,bench_in_packets_after_hit,0
+orillia_dbc_1g2-eco5,bench_in_tds_open,0
+orillia_dbc_1g2-eco5,bench_out_gbps,20.72
+orillia_dbc_1g2-eco5,bench_out_gbps_gap1,9.72
+orillia_dbc_1g2-eco5,bench_out_gbps_gap2,2.67
+orillia_dbc_1g2-eco5,bench_out_gbps_gap3,0.82
+orillia_dbc_1g2-eco5,bench_pause_count,16
+orillia_dbc_1g2-eco5,bench_pause_resume_max_cycles,51
+orillia_dbc_1g2-eco5,bench_pause_resume_over_bound,0
+orillia_dbc_1g2-eco5,bench_rate_window_end_ns,20182.8
+orillia_dbc_1g2-eco5,bench_rate_window_start_ns,6838.8
+orillia_dbc_1g2-eco5,cell_area_um2,8067.71
+orillia_dbc_1g2-eco5,core_area_um2,23561.9
+orillia_dbc_1g2-eco5,die_area_um2,25474.8
+orillia_dbc_1g2-eco5,excepted_endpoints,352
+orillia_dbc_1g2-eco5,exceptions,10
+orillia_dbc_1g2-eco5,hold_slack_ns,0.010186
+orillia_dbc_1g2-eco5,max_delays_ns,0.833
+orillia_dbc_1g2-eco5,period_ns,0.833
+orillia_dbc_1g2-eco5,power_mw,104.28
+orillia_dbc_1g2-eco5,setup_slack_ns,0.019555
+orillia_dbc_1g2-eco5,synth_cells,44817
+orillia_dbc_1g2-eco5,timed_endpoints,49770
+orillia_dbc_1g2-eco5,wire_length_um,634326
