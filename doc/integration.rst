@@ -967,10 +967,10 @@ The chip's clock tree balances to release 2.2 as it does to release 2.1
 16 Errata
 =========
 
-The fault below was found by a test of release 2.2 (test plan, section 10.5).
-It is present in releases 1.0 to 2.2, since none of them changed the ring
-manager, and release 2.3 mends it (section 17). Software that must run on
-those releases keeps to the workaround.
+The faults below are present in the releases that each row names. Release
+2.3 mends E-1, and release 2.4 mends E-2 to E-6 (section 18). Software that
+must run on a release with a fault keeps to its workaround. The interface
+specification describes release 2.4.
 
 =====  ===============================================  ==============================================
 ID     Case                                             Effect and workaround
@@ -982,6 +982,39 @@ E-1    An IN TD whose single packet spans nine or more  The TD never completes: 
                                                         splits the packet into TDs of eight TRBs or
                                                         fewer that need an event. Present in releases
                                                         1.0 to 2.2, mended in release 2.3.
+E-2    A failed IN data read whose packet stands        HIT is set while the earlier packets wait in
+       behind a packet that the port has accepted but   the port's queue, which HIT stops, so no packet
+       not started, the usual case since reads run      and no Transfer event follows, for the failed
+       ahead of the port                                TD and for an earlier TD, until HIT is cleared.
+                                                        Software that finds HIT = 1 without a code 2
+                                                        event disables the engine and enables it again
+                                                        with its rings set up anew. Present in releases
+                                                        1.0 to 2.3, mended in release 2.4.
+E-3    HIT cleared after a failed IN read, by           The failed TD's packets that were queued
+       CLEAR_FEATURE(ENDPOINT_HALT) to 0x81 or by       before the failed one are sent after the
+       software's RW1C write                            clear, so the debug host takes them as the
+                                                        start of its next transfer. The workaround of
+                                                        E-2 also avoids this. Present in releases 1.0
+                                                        to 2.3, mended in release 2.4.
+E-4    An IN TD that opens with zero-length TRBs with   The events of those zero-length TRBs are never
+       IOC = 1, right after a TD whose data read        written, and only the TD's later TRBs get
+       failed                                           theirs. Software that has seen a code 2 event
+                                                        counts the next TD's opening zero-length TRBs
+                                                        as completed. Present in releases 1.0 to 2.3,
+                                                        mended in release 2.4.
+E-5    A disconnect and a reconnect without a bus       DCR and the device address stay set, and bulk
+       reset on the chosen root port                    data moves with PED = 0: ``rx_ready[1]`` rises
+                                                        and a queued IN packet starts within a few
+                                                        cycles of the reconnect. The debug host drives
+                                                        a bus reset after every connect, as USB asks,
+                                                        before it moves data. Present in releases 1.0
+                                                        to 2.3, mended in release 2.4.
+E-6    GET_STATUS or GET_INTERFACE to interface 0 of    The request is answered with a STALL, where
+       the configured device                            USB 3.2 asks for two bytes 0x00 0x00 and one
+                                                        byte 0x00. The debug host's driver issues
+                                                        neither request, or takes the STALL as those
+                                                        answers. Present in releases 1.0 to 2.3,
+                                                        mended in release 2.4.
 =====  ===============================================  ==============================================
 
 17 Release 2.3: IN events beyond eight records
@@ -1109,3 +1142,110 @@ clock tree balances to release 2.3 as it does to release 2.2 (section 13),
 with those figures. The reset paths lost about half
 their margin to the gates of the new registers (runs/029_eco4.rst), and
 ``rst_n`` stays one signal released on the same edge in all three blocks.
+
+18 Release 2.4: failed IN reads, reconnect and interface requests
+==================================================================
+
+Release 2.4 is release 2.3 with errata E-2 to E-6 mended (section 16). It is
+a new run of the grade's flow, the one that made release 2.0, on the RTL
+with the patches of releases 2.1 to 2.4, since a functional ECO on release
+2.3's routed database did not close timing (runs/031_release_2_4.rst). The
+block takes release 2.3's place in the chip with the same outline, pins,
+supply straps, port budgets and resets, and its abstract equals release
+2.3's byte for byte, so sections 2, 3, 5, 7 to 9, 14.1 and 15.1 hold for
+it. Its cells, clock trees, scan chains and wiring are new. It has no spare
+cells, so a later fix in metal only has none of the groups of section 14.3
+to draw on. The figures below are of the final layout with SHA-256 prefix
+``58f34fd65a2e0fb7``, signed off in run 099 and built again from a clean
+checkout in run 100.
+
+18.1 Behaviour for software
+---------------------------
+
+The registers are those of release 2.2, and no field tells release 2.4 from
+releases 2.2 and 2.3. The changes that software and the debug host see are
+given below (interface specification, sections 6.4 to 6.8).
+
+=====  ==========================================================================
+ID     Release 2.4
+=====  ==========================================================================
+E-2    After a failed IN data read, the packets before the failed one, of its TD
+       and of earlier TDs, are sent with their events, then the TD's last TRB
+       gets its code 2 event and HIT is set. The halt follows the last beat of
+       the last earlier packet by 5 cycles.
+E-3    No packet of the failed TD is sent after HIT is set, whether HIT is
+       cleared by CLEAR_FEATURE(ENDPOINT_HALT) or by the RW1C write.
+E-4    Zero-length TRBs that open the TD after a failed one keep their events,
+       which follow the code 2 event in ring order while HIT is still 1.
+E-5    A disconnect clears PED, DCR and the device address and keeps DRC, HOT
+       and HIT. ``rx_ready[1]`` stays 0 and no bulk IN packet starts until a
+       bus reset has ended and the device is configured again.
+E-6    GET_STATUS to interface 0 answers 0x00 0x00 and GET_INTERFACE to
+       interface 0 answers 0x00 while DCR = 1. Other interfaces, and both
+       requests while DCR = 0, get a STALL.
+=====  ==========================================================================
+
+Software written for releases 1.0 to 2.3 runs on release 2.4 unchanged. The
+workarounds of E-2 to E-6 are no longer needed there.
+
+18.2 Scan chains
+----------------
+
+The scan chains are stitched anew by location, as in release 2.0, into seven
+chains of ``clk`` and one of ``pclk``. The next table gives them beside release
+2.3's, traced in the final netlist by the project's scan chain script (run
+099). All 10,837 scan flops are on the eight chains, and the longest chain
+shifts out after 1,496 cycles.
+
+=====  ========  ============  ============  ===============  ===============
+Chain  Clock     Flops in 2.3  Flops in 2.4  Polarity in 2.3  Polarity in 2.4
+=====  ========  ============  ============  ===============  ===============
+0      ``clk``   1,580         1,496         non-inverting    non-inverting
+1      ``clk``   1,500         1,492         non-inverting    non-inverting
+2      ``clk``   1,473         1,492         inverting        non-inverting
+3      ``clk``   1,477         1,491         inverting        inverting
+4      ``clk``   1,472         1,492         non-inverting    non-inverting
+5      ``clk``   1,472         1,492         non-inverting    non-inverting
+6      ``clk``   1,472         1,492         non-inverting    non-inverting
+7      ``pclk``  390           390           non-inverting    non-inverting
+=====  ========  ============  ============  ===============  ===============
+
+The scan shift passed 256 bits through every chain of the final netlist.
+The chip's test program takes the new chain contents from the final
+netlist, since the order of the flops on each chain is new.
+
+18.3 Timing and views
+---------------------
+
+Run 099 signed release 2.4 off, and its figures are given in the next table
+beside release 2.3's of run 088. The port figures are the block's own timing
+on sign-off's parasitics, equal to sign-off's port slack within 0.01 ps at
+each corner and mode (hand-off of run 098). The timing models in
+views/1g2_eco5 give them back within 0.6 ps (read-back of run 101).
+
+=============================================  ==================  ==================
+Item                                           Release 2.3         Release 2.4
+=============================================  ==================  ==================
+Setup at SS, ``func``, 833 ps                  +18.8 ps            +19.6 ps
+Hold at FF                                     +9.3 ps             +10.2 ps
+``clk`` arrival at SS / TT / FF                212.4 / 159.4 /     224.0 / 170.1 /
+                                               129.8 ps            140.2 ps
+``pclk`` arrival at SS / TT / FF               121.8 / 93.1 /      124.3 / 95.1 /
+                                               77.0 ps             78.6 ps
+Port registers' clock skew                     11.9 ps of 41.7 ps  10.5 ps of 41.7 ps
+``hc_req_valid`` setup at SS, hold at FF       +228.3, +28.8 ps    +209.5, +35.1 ps
+``fab_req_valid`` setup at SS, hold at FF      +154.2, +61.2 ps    +153.4, +56.4 ps
+``apb_psel`` setup at SS, hold at FF           +4140.3, +32.8 ps   +4022.1, +25.3 ps
+``rst_n`` setup at SS, hold at FF              +28.8, +29.5 ps     +25.3, +38.6 ps
+=============================================  ==================  ==================
+
+The abstract views/1g2_eco5/orillia_dbc.lef equals release 2.3's byte for
+byte. The ``clk`` tree is new, and its mean arrival lies 11.6 ps above
+release 2.3's at SS and 10.4 ps above at FF, so the chip's clock tree is
+balanced to release 2.4's views, as section 13 gives for the grade, and not
+to release 2.3's.The project's hold check across clock
+edges gives +11.0 ps on ``clk`` and +17.0 ps on ``pclk`` at FF for every
+edge from an ideal one to that of BUFx2_ASAP7_75t_R, and +18.9 ps at the
+register files' inputs, so the clock ports take the same edges as in
+section 13.1. The reset paths use 207.8 of the 233.1 ps that ``rst_n`` has
+from its pin at SS (run 101).
