@@ -97,3 +97,9 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 094,ECO of release 2.4 with repair on release 2.3's nets of 40 ps slack or more (flow timing),,,,-124.0,-713.9,541.7,10.2,,0,031_eco5.rst
 095,ECO of release 2.4 with new pins behind a buffer at the driver of nets under 40 ps; sign-off slack and electrical,,,,-3.6,-20.5,548.5,9.3,,0,031_eco5.rst
 096,ECO of release 2.4 with the reset trees kept from repair; stopped in its third repair round (flow timing),,,,-23.1,-122.2,,10.2,,,031_eco5.rst
+097,grade's flow on release 2.4's RTL in a scratch folder at six threads (flow timing); function-eco5; protocol models,,,54.0,26.5,0.0,567.7,10.5,,0,032_release_2_4.rst
+098,release 2.4 by make eco5 in the working build (flow timing); views-eco5; CI flow steps,,,54.0,26.5,0.0,567.7,10.5,,0,032_release_2_4.rst
+099,release 2.4 sign-off on run 098's build (recorded),54388,13498.4,57.8,19.6,0.0,577.5,10.2,0,0,032_release_2_4.rst
+100,release 2.4 from a clean clone of 561a2ea (make gds-eco5 at six threads),,,,,,,,,,032_release_2_4.rst
+101,release 2.4's project checks and fault runs; views read back; bench-eco5-faults,,,,,,,,,,032_release_2_4.rst
+102,CI command from a clean clone of ba1cd4a,,,,,,,,,,032_release_2_4.rst

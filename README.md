@@ -6,364 +6,147 @@ fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
 of four root ports. It is one flat ASAP7 block with 20 register-file macros and
 64 outstanding read tags, in two speed grades with one outline and one set of
-pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 to 2.3,
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 to 2.4,
 level `orillia_dbc_1g2`). Release 2.1 adds the debug share control register
-DBGCTL, release 2.2 its PAUSE bit, made in metal only, and release 2.3 mends
-erratum E-1 of the IN transfers by a functional ECO.
+DBGCTL, release 2.2 its PAUSE bit, release 2.3 mends erratum E-1 of the IN
+transfers, and release 2.4 mends errata E-2 to E-6 (failed IN reads, a
+reconnect without bus reset, two interface requests) by a new run of the
+grade's flow.
 
-| Release 1.1, 1.0 GHz | Release 2.0, 1.2 GHz |
+| Release 1.1, 1.0 GHz | Release 2.4, 1.2 GHz |
 |---|---|
-| ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.0](doc/layout_1g2.png) |
-
-| Release 2.1, 1.2 GHz: the ECO's cells and the spare groups in white |
-|---|
-| ![Layout of release 2.1](doc/layout_eco2.png) |
-
-| Release 2.2, 1.2 GHz, metal only: spare cells in use ringed in magenta, rerouted nets in yellow, unused spare cells in green |
-|---|
-| ![Layout of release 2.2](doc/layout_eco3.png) |
-
-| Release 2.3, 1.2 GHz, functional ECO: new cells in orange, sites of removed cells crossed in cyan, rerouted nets in yellow |
-|---|
-| ![Layout of release 2.3](doc/layout_eco4.png) |
+| ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.4](doc/layout_eco5.png) |
 
 Test command: `make ci`
 
 ## Status
 
-Six releases stand in this repository. Release 2.3 is the 1.2 GHz grade
-with erratum E-1 mended, made as a functional ECO on release 2.2, release
-2.2 the grade with DBGCTL.PAUSE, made in metal only on release 2.1, release
-2.1 the grade with DBGCTL, release 2.0 the grade without it, and release 1.1
-the 1.0 GHz product. These five are signed off in full, and each drops into
-the same place in the chip. Release 1.0 stays buildable and provable beside
-them.
+Seven releases stand in this repository. Release 2.4 is the 1.2 GHz grade
+with errata E-2 to E-6 mended, made by the grade's full flow on the RTL with
+the patches of releases 2.1 to 2.4, and release 1.1 is the 1.0 GHz product.
+Releases 2.1 to 2.3 were ECOs on the routed database of the release before
+each, release 2.0 the grade's first layout. Each drops into the same place in
+the chip. Releases 1.0, 1.1, 2.0 and 2.4 build from this checkout, and
+releases 2.1 to 2.3 from commit 36e9db1, whose flows and benches stand
+unchanged in flow/ and scripts/ outside this build.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
-| 2.3 | 1.2 GHz | functional ECO on release 2.2's routed database (`make eco4`, build/eco4/final) | views/1g2_eco4 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 088 and 090) | all pass (run 088) |
-| 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3`, build/eco3/final) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
-| 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2`, build/eco2/final) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
+| 2.4 | 1.2 GHz | grade's full flow on the RTL with four patches (`make eco5`, build/eco5/flow/final) | views/1g2_eco5 | **SIGNOFF PASS**, 30 checks, recorded (run 099) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 101) |
+| 2.3 | 1.2 GHz | functional ECO on release 2.2's routed database (`make eco4` at 36e9db1) | views/1g2_eco4 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 088 and 090) | all pass (run 088) |
+| 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3` at 36e9db1) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
+| 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2` at 36e9db1) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
 | 2.0 | 1.2 GHz | full flow at 833 ps (`make gds-1g2`, build/1g2/flow/final) | views/1g2 | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 067 and 069; 31 checks in runs 074 and 082) | all pass (runs 067, 074 and 082, with the reset report in 074 and 082) |
 | 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066, 074 and 082) | all pass (runs 049, 050, 066, 074 and 082) |
 | 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066, 074 and 082 | bus report fails on one bit |
 
-### Release 2.3, 1.2 GHz with IN events beyond eight records
+### Release 2.4, 1.2 GHz with errata E-2 to E-6 mended
 
-Release 2.3 is release 2.2 with erratum E-1 mended: an IN TD now completes
-whatever the number of TRBs in one packet that need a Transfer event,
-zero-length and Link TRBs among them (interface specification, section 6.6;
-integration notes, section 17). The IN transfer unit keeps its eight event
-records for ordinary TDs, which it serves cycle for cycle as release 2.2
-does. When a ninth such TRB ends in a packet that all eight records wait
-for, it goes on without records and, once the packet has been sent, walks
-the ring a second time from a saved pointer and cycle state to write their
-events, so the state that it holds for the open packet does not grow with
-the number of TRBs. The change is made as a fab makes a fix that the
-spares cannot hold: `make eco4` works on a copy of release 2.2's routed
-database (final DEF `287a420951312e31`), places 1,746 new cells in free
-sites beside the logic they join, 130 registers among them, removes the 680
-cells of the logic that it replaces, moves or resizes no kept cell, and
-routes again only the nets that the change touches or whose wires lay over
-a new cell's pins. The RTL, model and testbench changes are patches in
-eco/eco4/ that make applies after those of eco/eco2/ and eco/eco3/, and
-releases 1.0 to 2.2 stay as released: rtl/, tb/, eco/eco2/ and eco/eco3/
-are locked. The ECO's record is runs/029_eco4.rst and the release record
-runs/030_release_2_3.rst.
+Release 2.4 is release 2.3 with five faults mended, each present since
+release 1.0 (integration notes, sections 16 and 18). A failed IN data read
+now waits until every earlier packet has been sent before it halts the
+endpoint, so neither its TD nor an earlier one hangs and no packet of the
+failed TD follows the halt (E-2, E-3). Zero-length TRBs that open the TD
+after a failed one keep their events (E-4). Bulk data moves only while PED
+is 1, and a disconnect clears DCR and the device address (E-5). GET_STATUS
+and GET_INTERFACE to interface 0 are answered while the device is
+configured (E-6). The RTL, model and testbench changes are patches in
+eco/eco5/ that make applies after those of releases 2.1 to 2.3.
 
-Release 2.3 is commit 9ff52cc. Run 088 cloned commit 329d46e with an empty
-build folder and an empty HOME and ran `make eco4 handoff-eco4` in 40 min
-49 s. It built release 2.0's layout (final DEF `c9b0d17bb6ecd95d`), release
-2.1's (`fa14a23ea7be63df`), release 2.2's (`287a420951312e31`) and the
-ECO's (`da785af1602fc17e`, final netlist `ec9c6aac4ffb711c`), equal to
-those of run 086, and views equal to those committed in views/1g2_eco4.
-Updated to 9ff52cc, whose commits after 329d46e add the test plan's
-figures, the frozen table's reworded reason, a script banner and the views
-and picture that the build had made, the same clone ran `make signoff-eco4
-SIGNOFF_ARGS=--record` in 83 min. It gave SIGNOFF PASS on
-signoff/orillia_dbc_1g2_eco4.toml with 30 checks passed (antenna, levels,
-faults and record not applicable), frozen and the 20 goals among them.
-Every project check passed on the ECO's layout and every fault run failed
-as it must, and the wiring check and its fault run ran in the same target.
-Its figures are recorded in runs/signoff.csv under `orillia_dbc_1g2-eco4`
-(58158e2). Run 089 ran the CI command on 9ff52cc in 15 min 18 s, and run
-090 passed `--release` in run 088's clone (31 checks, record 39 of 39) and read the views back. Run 091
-signed release 2.2 off again on run 088's build (31 checks, record 36 of 36, all eleven project checks passing). Releases 1.0, 1.1,
-2.0 and 2.1 were not signed off again at 9ff52cc: run 088 rebuilt release
-2.0's and 2.1's final DEFs unchanged, and their configurations and the
-project's checks are those of run 082, which signed each of them off. The commits after
-9ff52cc change records and documents only. signoff/pending is empty.
+A functional ECO on release 2.3's routed database missed setup in all five
+of its runs, by 3.6 ps at best in sign-off's timing, on the IN unit's reset
+and packet position paths (runs/031_eco5.rst). Release 2.4 is therefore a
+new run of the grade's flow, the one that made release 2.0, on the RTL with
+the four patches (`make eco5`). Its outline, pins and abstract equal release
+2.3's, and its cells, clock trees, scan chains and wiring are new. It places
+no spare cells. Its record is runs/032_release_2_4.rst.
 
-The change's own targets stand as goals on the bench's figures in its
-configuration, beside release 2.2's. The locked limits of the grade stay as
-they are. The next table compares the change's targets with their figures.
+Release 2.4's layout was built three times with the same result: run 097
+in a scratch folder at six threads, run 098 by `make eco5` in the working
+build, and run 100 from a clean clone of commit 561a2ea with an empty build
+folder and an empty HOME (`make gds-eco5`, 22 min 30 s). Each gave the final
+DEF `58f34fd65a2e0fb7` and the final netlist `f85846a33035ceb7`. Run 099 ran
+`make signoff-eco5 SIGNOFF_ARGS=--record` on run 098's build at commit
+05c197d: SIGNOFF PASS on signoff/orillia_dbc_1g2_eco5.toml with 30 checks
+passed (antenna, levels, faults and record not applicable), frozen and the
+22 goals among them, and 39 figures recorded in runs/signoff.csv under
+`orillia_dbc_1g2-eco5`. The project's checks of run 099 stopped on a
+missing release 1.1 layout for the hold check's fault runs, so release
+2.4's checks name release 2.0's layout, as the ECO releases did, and were
+run again in run 101: nine of the ten pass, and check-utilization fails on
+the floorplan's 53.97%, the miss that signoff/pending lists. All seven
+fault runs failed as they must. Run 101 also read the views back and ran `make
+bench-eco5-faults`, and run 102 ran the CI command on a clean clone of
+ba1cd4a in 16 min 38 s.
+
+The change's targets stand as goals on the bench's figures in its
+configuration, beside those of releases 2.1 to 2.3. The locked limits of the
+grade stay as they are. The next table compares the targets with their
+figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| IN TDs open past the specification's bound, over the runs with many events in one packet | 0 | 0 in the four runs that hold the cases | bench on the RTL with the three patches, run 088 (goals) |
-| Transfer events that differ from the model's in pointer, residual, code or order | 0 | 0 | run 088 (goals) |
-| TRBs that need an event in one packet of a completed TD | at least 1,100 | 1,100 (1,000 one-byte and 100 zero-length TRBs across 366 Link TRBs) | run 088 (goals) |
-| Time to a TD's end | B = (2S + 4K + 8) x (L + 64 x 2^GAP) counted cycles (specification, section 6.6) | at most 18.4% of B; the 1,100-TRB TD 75,738 of 465,152 cycles | bench, run 087 |
-| Cases needing more than eight records in one packet on release 2.2's RTL | seen to hang | 13 open TDs in four runs with the bench of 3221621 and the first bound; with the final bench the target ends at the watchdog (open item) | `make bench-eco4-e1`, run 087 |
-| Host-path latency and spread | 3 cycles, spread 0 | 3 cycles, spread 0 | run 088 (goals) |
-| IN and OUT at GAP = 0, spacing and pause figures | as release 2.2 | IN 35.96, OUT 21.36 Gb/s; spacing 4 / 8 / 16 / 32 and 4; 16 pauses, 0 paused requests, resume at most 56 cycles | run 088 (goals) |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +18.8 ps (release 2.2 +32.7 ps) | sign-off, run 088 |
-| Merge select, `insert_allowed`, TRB cache read | keep their margin | +407.6, +240.6 and +245.5 ps (release 2.2 +407.6, +237.9, +247.5 ps) | path classes on sign-off's parasitics, run 086 |
-| Reset class, `rst_n` from the north pin | 500 ps budget | +18.8 ps (release 2.2 +37.2 ps); reset report: setup +28.8 ps at SS, hold +29.5 ps at FF, 206.2 of 235.0 ps used | path classes, run 086; reset report, run 088 |
-| Hold at FF, 8 ps uncertainty | 0 ps | +9.3 ps | sign-off, run 088 |
-| Scan shift mode | 100 MHz | setup +548.5 ps, hold +9.3 ps at FF | sign-off, run 088 |
-| Scan chains | every flop on a chain of its clock | 10,836 scan flops on 8 chains; chain 0 1,580 flops, non-inverting; chain 1 1,500; chain 2 1,473, inverting | scan check, run 088 |
-| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +228.3 ps at SS, hold +28.8 ps at FF; `fab_req_valid` +154.2 ps, +61.2 ps; `apb_psel` +4140.3 ps, +32.8 ps | block's own timing on sign-off's parasitics, run 088 |
-| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract equal to release 2.2's byte for byte (1,159 pins) | `make read-views-eco4`, `make check-pins-eco4` and their fault runs, runs 086 and 090 |
-| Cells kept | release 2.2's, in place | 0 kept cells moved or resized; ports, pins, pin order, outline, placement and clock trees unchanged but for the 680 removed cells and the 130 new registers, excepted with their reason | sign-off's frozen check, run 088 |
-| Other nets' wiring | release 2.2's | 50,874 untouched nets with release 2.2's wiring, 0 moved | wiring check and its fault run, run 088 |
-| Function | the RTL with the three patches | final netlist equal to a fresh synthesis of the patched RTL and to the patched RTL | sign-off's equiv and rtl, run 088 |
-| Spare cells | release 2.2's left | none used; 65 of 71 groups whole, nearest unused of each kind as in release 2.2 | spare report, run 088 |
-| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.5% final; SLVT 7.1% (3,924 of 55,239 cells) | project checks, run 088 |
-| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 104.37 mW over the GAP = 0 window | sign-off, run 088 |
-| DRC and LVS | clean | 0 violations (the deck on 56 of the 276 windows), 0 opens and shorts | sign-off, run 088 |
-| Bus plan of the grade | routed buses follow it | every host-path segment as planned | bus report, run 088 |
-| Size | about 48,000 cells | 44,665 synthesized, 44,609 logic cells and 55,239 placed | sign-off, run 088 |
-| Coverage and mutants | sign-off's bars | 98.8% lines, 98.5% branches; 30 of 30, 19 of 20 in control logic; draws 2, 3 and 4: 30, 27 and 28 of 30; the new logic's 161 single changes: 129 caught, 32 argued | run 088; draws and single changes, run 087 |
+| Failed IN read behind queued packets, both forms of E-2 | every TD ends, code 2 event and HIT after the earlier packets | 7 cases pass; each fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
+| Packets of a failed TD after its HIT (E-3) | 0 | 0 in every run (`bench_max_in_packets_after_hit`) | run 099 (goals) |
+| Events of zero-length TRBs opening the next TD (E-4) | each written, in ring order | 3 cases pass; each fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
+| Bulk data while PED or DCR is 0 (E-5) | 0 | 0 in every run (`bench_max_bulk_moves_unconfigured`) | run 099 (goals) |
+| GET_STATUS and GET_INTERFACE to interface 0 (E-6) | answered while configured, STALL otherwise | case passes; fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
+| Releases 2.1 to 2.3's goals | as before | spacing 4 / 8 / 16 / 32 and 4; 16 pauses, 0 paused requests, resume at most 51 cycles; 0 open IN TDs and 0 event mismatches; 1,100 event TRBs in one packet | run 099 (goals) |
+| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 37.19, OUT 20.72 Gb/s (the bench's stimulus moved; the same bench gives the same on release 2.3's RTL) | run 099; run 097 |
+| Host-path latency and spread | 3 cycles, spread 0 | 3 cycles, spread 0 | run 099 (goals) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +19.6 ps (release 2.3 +18.8 ps) | sign-off, run 099 |
+| Hold at FF, 8 ps uncertainty | 0 ps | +10.2 ps | sign-off, run 099 |
+| Scan shift mode | 100 MHz | setup +577.5 ps at SS, hold +10.2 ps at FF | sign-off, run 099 |
+| Scan chains | every flop on a chain of its clock | 10,837 scan flops on 8 chains of 390 to 1,496 flops; shift passes through each | scan check, run 101 |
+| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +209.5 ps at SS, hold +35.1 ps at FF; `fab_req_valid` +153.4, +56.4 ps; `apb_psel` +4022.1, +25.3 ps | block's own timing on sign-off's parasitics, equal to sign-off's within 0.01 ps, run 098 |
+| `rst_n` from the north pin | 500 ps budget | setup +25.3 ps at SS, hold +38.6 ps at FF; 207.8 of 233.1 ps used | reset report, run 101 |
+| Views | abstract as released, models within 2 ps of sign-off | abstract equal to release 2.3's byte for byte (1,159 pins); models read back within 0.6 ps at both corners and modes | `make check-pins-eco5`, run 099; `make read-views-eco5`, run 101 |
+| Outline and pins | release 2.3's | kept (frozen: ports, pins, pin order, outline against release 2.0) | sign-off, run 099 |
+| Starting utilization | 53% | 53.97% at the floorplan (check window 52.5 to 53.5%): missed, listed in signoff/pending | floorplan check, run 098 |
+| Utilization, SLVT share | at most 35% SLVT | 57.8% final; SLVT 5.0% (2,702 of 54,388 cells) | sign-off and project checks, runs 099 and 101 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 1.01% (7.09 mV) at 104.28 mW over the GAP = 0 window (estimate) | sign-off, run 099 |
+| DRC and LVS | clean | 0 violations, 0 router violations | sign-off, run 099 |
+| Size | about 48,000 cells | 44,817 synthesized, 44,750 logic cells and 54,388 placed | sign-off, run 099 |
+| Function | the RTL with the four patches | final netlist equal to the RTL and to its synthesis | sign-off's equiv and rtl, run 099 |
+| Coverage and mutants | sign-off's bars | 98.8% lines, 98.5% branches; 30 of 30, 19 of 20 in control logic; the new logic's 63 single changes: 56 caught, 7 argued | run 099; test plan, section 12 |
 
-Closed by sign-off in run 088: lock, design, bench, coverage, mutants,
-gatesim on the fresh synthesis and on the ECO's final netlist, size,
-equivalence (10,876 registers' next states, 556 outputs and 2,912 macro
-inputs), RTL match, structure, crossings, frozen, placement, macros, grid,
-routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
-project's checks on the ECO's layout (run 088) pass the scan shift through
-all eight chains with every new register on a chain, the four-state run
-after reset on the RTL with the three patches (37 control outputs known) and
-on the final netlist (29), the clock report, the hold check across clock
-edges (+10.1 ps on `clk`, +10.1 to +12.1 ps on `pclk`, register files +22.5
-ps), the grade's bus report, the reset report, the SLVT share, utilization,
-the floorplan and layout check and the spare-cell report, and each of their
-nine fault runs fails as it must.
+Open items of release 2.4:
 
-Open items of release 2.3, none of them a failed check of sign-off:
+- The floorplan starts at 53.97% utilization, above the check's window
+  around the specification's 53%, since the outline is fixed and releases
+  2.1 to 2.4 added 132.1 um2 of cells. It stands in signoff/pending, and
+  no attempt to shrink the logic was made.
+- The release has no spare cells. A later fix in metal only has none to
+  use, where releases 2.1 to 2.3 had 71 groups.
+- The `clk` tree's insertion at SS is 224.0 ps, 11.6 ps above release
+  2.3's, so the chip's clock tree must be balanced to the new views
+  (integration notes, section 18.3).
+- The bench's twelve runs take 37.4 s in sign-off against its 40 s, a small
+  margin on a loaded machine.
+- The specification does not say how GET_STATUS, GET_CONFIGURATION and
+  GET_INTERFACE with a non-zero wValue are answered. The RTL answers them
+  as with 0, the model stalls them, and no test sends one.
+- Seven single changes of the new logic survive with written reasons, and
+  one case (`zero_length_at_drop`) hits its target cycle in one of its 17
+  rounds (test plan, section 12). Mutant 106 of sign-off's draw stays
+  listed.
+- Releases 2.1 to 2.3 were not signed off again in this change. Their
+  layouts build at commit 36e9db1, where run 088 of release 2.3 rebuilt
+  them.
 
-- `make bench-eco4-e1` fails with the final bench: on release 2.2's RTL the
-  bound of the 1,100-TRB case outlasts the bench's watchdog, so that run
-  ends at the watchdog instead of reporting the TD open. The hang of every
-  case that needs more than eight records was shown with the bench of
-  3221621 and the first bound, which counted S once (run 087, test plan,
-  section 11.4).
-- The reset class has about half its margin left (+18.8 ps against +37.2
-  ps), since the new reset gates hang on the reset tree, and the block's
-  worst setup path is now `rst_n` to `u_ring.u_in.packet_pos[9]`. The east
-  inputs lost 3.6 ps, not analysed.
-- 2,918 nets whose pins did not change were routed again, because their
-  held wires lay over the pins of new cells; they are about 5% of the
-  block's nets. The 27 clock leaves that gained a register were routed
-  again whole.
-- Scan chain 0 now holds 1,580 flops against 1,472 to 1,500 in the others.
-- The frozen table names the 680 removed cells one by one, since the
-  removed gates carry no instance pattern.
-- The specification's bound is met on the bench with at most 18.4% of it
-  used; it rests on an argument over the second walk's reads, not on a
-  proof, and a ring of one Normal TRB and one Link TRB per segment costs
-  one read per slot in each walk.
-- The new logic's 32 surviving single changes and the survivors of the
-  other draws (2/110, 3/2, 3/14, 3/23, 3/99, 3/102, 4/14, 4/23, 4/95) are
-  argued in the test plan, sections 10.3 and 11.7, and mutant 106 of
-  sign-off's own draw stays listed.
-- From release 2.2: the spare kinds farther than 25 um from the north-west
-  corner, the read-data net `_027080_` at 31.6 um, and the gate-level
-  workload's cell models from the locked testbench folder.
+### Releases 2.1 to 2.3, 1.2 GHz by ECO
 
-### Release 2.2, 1.2 GHz with DBGCTL.PAUSE, in metal only
-
-Release 2.2 is release 2.1 with the bit PAUSE in DBGCTL (bit 2, RW, reset 0
-on `presetn`), which holds the engine's memory requests back while
-completions, root-port streams, the APB and interrupts keep working
-(interface specification, sections 3.5, 5.5 and 5.6). It is made the way a
-late fix is made once the base layers are committed: `make eco3` works on a
-copy of release 2.1's routed database (final DEF `fa14a23ea7be63df`) and
-changes wires and vias only. It connects 15 of release 2.1's spare cells,
-two spare SDFHx1 flops among them as the new registers `u_regs.pause_q` and
-`u_core_regs.pause_q`, routes the 41 nets that the change touches around the
-held wiring of every other net, and adds, removes, moves or resizes no cell.
-The RTL, model and testbench changes are patches in eco/eco3/ that make
-applies after release 2.1's. Releases 1.0 to 2.1 stay as released: rtl/,
-tb/ and eco/eco2/ are locked. The ECO's record is runs/027_eco3.rst and the
-release record runs/028_release_2_2.rst.
-
-Release 2.2 is commit 062fa56. Run 080 cloned it with an empty build folder
-and an empty HOME and ran `make signoff-eco3 SIGNOFF_ARGS=--record` in 82
-minutes. The target built release 2.0's layout (final DEF
-`c9b0d17bb6ecd95d`), release 2.1's (`fa14a23ea7be63df`) and the ECO's
-(`287a420951312e31`, final netlist `fd236d203d41d519`), equal to those of
-run 078, and views equal to those committed in views/1g2_eco3. It gave
-SIGNOFF PASS on signoff/orillia_dbc_1g2_eco3.toml with 30 checks passed
-(antenna, levels, faults and record not applicable), frozen with the base
-layers and goals among them. Every project check passed on the ECO's layout
-and every fault run failed as it must. Its figures are recorded in
-runs/signoff.csv under `orillia_dbc_1g2-eco3`, and run 081 passed
-`--release` on them. Run 082 built releases 1.0, 1.1, 2.0 and 2.1 from the
-same commit to their released final DEFs and gave SIGNOFF PASS on each
-(runs/028_release_2_2.rst). The commits after 062fa56 change documents and
-records only. signoff/pending is empty.
-
-The change's own targets stand as goals on the bench's figures in its
-configuration. The locked limits of the grade stay as they are, and every
-one of them holds on the ECO's layout.
-
-The next table compares the change's targets with their figures.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Debug requests at `fab_req` while paused (completion of a write of 1 to the setup phase of the next write of 0) | 0 | 0 in 16 pauses | bench on the RTL with both patches, run 080 (goals) |
-| Pauses under load, at GAP 0 and at a higher GAP, each write during traffic | at least 8 | 16 | run 080 (goals) |
-| Resume after a write of 0 | t_S + 10 ns + (4 x 2^GAP + 6 + H) cycles, H the host requests meanwhile (specification, section 5.6) | worst 56 cycles from the write's setup phase t_S; 0 resumes over the bound, least margin 1 cycle | run 080 (goals) |
-| Requests after a write of 1 | none after the take and N = 2 cycles (specification, section 5.6) | none after t_S + 10 ns + 8 cycles of any timed write of 1 (take, N and the 2 cycles to `fab_req`) | bench's pause monitor in every run, run 080 |
-| Spacing of debug requests, GAP 0 / 1 / 2 / 3, and across changes | at least 4 / 8 / 16 / 32 cycles; 4 | 4 / 8 / 16 / 32; 4 cycles | run 080 (goals) |
-| Host-path latency and spread, paused or not | 3 cycles, spread 0 | 3 cycles, spread 0 | run 080 (goals) |
-| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 35.96, OUT 21.36 Gb/s, as release 2.1 | run 080 |
-| Resets: PAUSE = 1 before `rst_n` alone and before `presetn` alone | bit 2 reads 1 after `rst_n` alone and 0 after `presetn`; no debug request before the replay restores it | passes, with DCE written during the replay while paused, and the added case of a write that ends just after `rst_n` rises | bench, resets and replay runs, run 080 |
-| Register: bit 2's reset value and read-back, bits 31:3 read 0, DCE = 1 included | specification, sections 5.2 and 5.5 | passes | bench, host_pass and control runs, run 080 |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +32.7 ps (release 2.1 +31.8 ps) | sign-off, run 080 |
-| Merge select and `insert_allowed` | keep their margin | +287.7 ps and +237.9 ps, both unchanged from release 2.1; PAUSE to `debug_history[1]` +361.9 ps | path classes, run 078 (same layout) |
-| Hold at FF, 8 ps uncertainty | 0 ps | +9.2 ps | sign-off, run 080 |
-| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.1 ps (`clk`), +10.1 to +12.1 ps (`pclk`), register files +22.5 ps in both modes | hold check across edges, run 080 |
-| Scan shift mode | 100 MHz | setup +548.4 ps, hold +9.2 ps | sign-off, run 080 |
-| Scan chains | every flop on a chain | 10,706 scan flops on 8 chains; chain 0 1,479 flops, inverting; chain 7 390 flops, non-inverting | scan check, run 080 |
-| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +229.3 ps at SS, hold +29.7 ps at FF; `fab_req_valid` +150.7 ps, +62.2 ps; `apb_psel` +4140.7 ps, +32.9 ps; `apb_prdata[0]` +4731.7 ps, +83.5 ps | block's own timing on sign-off's parasitics, run 080 |
-| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract equal to release 2.1's byte for byte (1,159 pins) | `make read-views-eco3`, `make check-pins-eco3` and their fault runs, run 081 |
-| `rst_n` from the north pin | 500 ps budget at 833 ps | setup +43.7 ps at SS, hold +28.9 ps at FF; 186.9 ps of the 230.6 ps left | reset report, run 080 |
-| Port registers' clock skew | 5% of the period | 10.5 ps of 41.7 ps | sign-off, run 080 |
-| Change in metal only | release 2.1's base layers kept | 0 cells added, removed, moved or resized; 41 nets rerouted; ports, pins, pin order, outline, base layers and clock trees unchanged but for the two spare flops excepted by name | sign-off's frozen check, run 080 |
-| Other nets' wiring | release 2.1's | 55,672 untouched nets with release 2.1's wiring, 0 moved | wiring check and its fault run, run 080 |
-| Function | the RTL with both patches | final netlist equal to a fresh synthesis of the patched RTL (10,746 registers, 556 outputs) and to the patched RTL | sign-off's equiv and rtl, run 080 |
-| Spare cells | every used spare judged by its connections | 15 used in six groups, 65 of 71 groups whole; every point within 22.87 um of a group (bound 25 um) | spare report and its two fault runs, run 080 |
-| Four-state run after reset | known control outputs | 37 on the RTL with both patches, 29 on the final netlist with the kit's cell models | run 080 |
-| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.0% final; SLVT 6.5% (3,547 of 54,173 cells) | project checks, run 080 |
-| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 103.95 mW over the GAP = 0 window | sign-off, run 080 |
-| Size | about 48,000 cells | 44,050 synthesized, 44,001 logic cells and 54,173 placed | sign-off, run 080 |
-| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 080 |
-| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned | bus report, run 080 |
-| Coverage and mutants | sign-off's bars | 98.9% lines, 98.6% branches; 30 of 30, 19 of 20 in control logic; draws 2, 3 and 4: 30, 27 and 28 of 30 | run 080; draws, run 077 |
-
-Closed by sign-off in run 080: lock, design, bench, coverage, mutants,
-gatesim on the fresh synthesis and on the ECO's final netlist, size,
-equivalence, RTL match, structure, crossings, frozen, placement, macros,
-grid, routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
-project's checks on the ECO's layout (run 080) pass the scan shift through
-all eight chains with the two used spare flops counted as functional, the
-four-state run after reset on the RTL with both patches and on the final
-netlist, the clock report, the hold check across clock edges, the grade's
-bus report, the reset report, the SLVT share, utilization, the floorplan
-and layout check and the spare-cell report, and each of their nine fault
-runs fails as it must. The wiring check and its fault run ran in the same
-target.
-
-Open items of release 2.2, none of them a failed check:
-
-- Four kinds of spare cell now lie farther than 25 um from the north-west
-  corner of the core, where groups 00_4, 00_5 and 01_4 were used: OAI21x1
-  32.9 um, NAND2x1 27.0 um, AOI22x1 26.4 um and SDFHx1 26.1 um (spare
-  report, run 080). A later fix there maps onto nearer kinds or repeats the
-  leg (integration notes, section 15.3).
-- The edited read-data net `_027080_` (`pclk`) runs 31.6 um from its driver,
-  over the design plan's 29 um leg for the 833 ps clock; it ran 32 um before
-  the change, and every `pclk` path keeps at least +589.2 ps of setup at SS
-  (hold check across edges, run 080).
-- The reset class loses 0.2 ps (+37.4 to +37.2 ps), since the core copy's
-  reset gate adds 3 fF to a net of the reset tree (run 078).
-- The bench's upper resume bound uses the 4-cycle take of a simulation
-  without delays, one cycle tighter than the specification's 5-cycle bound.
-- Ten mutants of the other draws stay as survivors, each argued in the test
-  plan, section 10.3, and mutant 106 of sign-off's own draw stays listed.
-- The gate-level workload (`make bench-gate`) still builds its cell models
-  with Yosys, since its rule is in the locked testbench folder.
-- Erratum E-1, found by a release 2.2 test: an IN TD of one packet with nine
-  or more TRBs that need an event never completes, in every release
-  (integration notes, section 16). It is an RTL fault of releases 1.0 to 2.1
-  that the change does not mend. Release 2.3 mends it.
-
-### Release 2.1, 1.2 GHz with DBGCTL
-
-Release 2.1 is release 2.0 with the debug share control register DBGCTL at
-0x04C (interface specification, sections 3.5 and 5.5), added by an ECO on
-release 2.0's routed database. Its GAP field spaces the engine's requests at
-the merge stage at least 4 x 2^GAP cycles apart, so that debug traffic takes
-at most one request slot in 4, 8, 16 or 32. GAP = 0, the reset value, is
-release 2.0's rule. Release 2.0's RTL, testbench, model, constraints, scripts
-and layout stay as they are: the RTL, model and testbench changes are
-patches in eco/eco2/ that make applies to copies in build/eco2/src, and
-`make eco2` edits a copy of release 2.0's routed database toward a fresh
-synthesis of the patched RTL. The ECO adds 128 gates, 9 registers, 2
-reset-tree buffers, 44 repair cells and 71 groups of spare cells (710
-cells) for later fixes in metal only, and moves, removes or resizes no cell
-of release 2.0. Its record is runs/025_eco2.rst and its release record
-runs/026_release_2_1.rst.
-
-Release 2.1 is commit 25d03ed. Run 073 cloned it next to the locked files
-with an empty build folder and an empty HOME and ran `make signoff-eco2
-SIGNOFF_ARGS=--record`. The target built release 2.0's layout again (final
-DEF `c9b0d17bb6ecd95d`, the ECO's start), the ECO's layout (final DEF
-`fa14a23ea7be63df`) and its views, equal to those committed in
-views/1g2_eco2, and gave SIGNOFF PASS on signoff/orillia_dbc_1g2_eco2.toml
-with 30 checks passed, frozen and goals among them. Every project check
-passed on the ECO's layout and every fault run failed as it must. Its
-figures are recorded in runs/signoff.csv, and run 075 passed `--release` on
-them. Run 074 built releases 1.0, 1.1 and 2.0 in another clean checkout
-(commit c85769d, whose flow, checks and configurations of those releases
-equal 2.1's) to their released final DEFs and gave SIGNOFF PASS on each,
-with every project check passing on releases 1.1 and 2.0 and release 1.0's
-as released. Release 2.2's commits after 25d03ed add files of their own
-and change release 2.1's flow only where the view read-back runs (in the
-router's session, flow/views_1g2.mk); the project's checks were changed to
-judge spares by their connections. Run 082 built release 2.1 again at
-062fa56 to its final DEF and signed it off. signoff/pending is empty.
-
-The change's own targets stand as goals on the bench's figures in its
-configuration. The locked limits of the grade stay as they are, and every
-one of them holds on the ECO's layout.
-
-The next table compares the change's targets with their figures.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Spacing of debug requests, GAP 0 / 1 / 2 / 3 | at least 4 / 8 / 16 / 32 cycles | 4 / 8 / 16 / 32 cycles | bench on the patched RTL, run 073 (goals) |
-| Spacing across GAP changes during traffic | at least 4 cycles and the smaller spacing | 4 cycles; bench assertion on every pair | run 073 |
-| Host-path latency and spread, every GAP | 3 cycles, spread 0 | 3 cycles, spread 0 | run 073 (goals) |
-| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 35.96, OUT 21.36 Gb/s, as release 2.0 | run 073 |
-| IN and OUT at GAP 1 / 2 / 3 | stated, no floor | IN 38.09 / 38.08 / 21.98, OUT 9.76 / 2.46 / 0.89 Gb/s | run 073 |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup slack +31.8 ps (release 2.0 +32.5 ps) | sign-off, run 073 |
-| Hold at FF, 8 ps uncertainty | 0 ps | +9.2 ps | sign-off, run 073 |
-| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.1 ps (`clk`), +10.0 to +12.0 ps (`pclk`), register files +22.5 ps in both modes | hold check across edges, run 073 |
-| Scan shift mode | 100 MHz | setup +549.2 ps, hold +9.2 ps; SE pins by rule, worst slew in `shift` at SS 280.3 ps of 320 ps | sign-off, run 073 |
-| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +228.3 ps at SS, hold +29.7 ps at FF; `fab_req_valid` +151.7 ps, +62.2 ps; `apb_psel` +4140.3 ps, `apb_prdata[0]` +4731.8 ps | block's own timing on sign-off's parasitics, run 072 |
-| Views read back with propagated clocks | within 2 ps of sign-off's own slack | 0.5 ps at most; abstract's 1,159 pins equal to release 2.0's | `make read-views-eco2`, `make check-pins-eco2`, run 072 |
-| `rst_n` from the north pin | 500 ps budget at 833 ps | setup +43.4 ps at SS, hold +28.8 ps at FF; 186.9 ps of the 230.4 ps left | reset report, run 073 |
-| Port registers' clock skew | 5% of the period | 10.5 ps of 41.7 ps | sign-off, run 073 |
-| Change by ECO | release 2.0's layout kept | 893 cells added, 0 moved, removed or resized; ports, pins, pin order, outline and placement unchanged; clock trees gain only the 9 new registers (and the 71 tied spare flops, which join no tree) | sign-off's frozen check, run 073 |
-| Function | the patched RTL | final netlist equal to a fresh synthesis of the patched RTL and to the patched RTL | sign-off's equiv and rtl, run 073 |
-| Spare cells | about 1% of cells, every point near a group | 639 spare cells and 71 tie cells in 71 groups (1.2% of release 2.0's cells); every point of the rows within 22.87 um of a group (bound 25 um) | spare-cell report, run 073 |
-| Utilization, SLVT share | 53% start, at most 35% SLVT | 53.4% at the floorplan, 57.0% final; SLVT 6.5% (3,547 of 54,173 cells) | project checks, run 073 |
-| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% VDD, 0.91% VSS (estimate) at 103.9 mW over the GAP = 0 window | sign-off, run 073 |
-| Size | about 48,000 cells | 43,846 synthesized, 43,795 logic cells and 54,173 placed | sign-off, run 073 |
-| DRC and LVS | clean | 0 violations, 0 opens and shorts | sign-off, run 073 |
-| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned | bus report, run 073 |
-
-Closed by sign-off in run 073: lock, design, bench, coverage (98.9% lines,
-98.6% branches), mutants (30 of 30, and 19 of 20 in control logic),
-gatesim on the fresh synthesis and on the ECO's final netlist, size,
-equivalence, RTL match, structure, crossings, frozen, placement, macros,
-grid, routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, sdc, constraints, exceptions, goals and the rebuilt views. The
-project's checks on the ECO's layout (run 073) pass the scan shift through
-all eight chains with the spare flops counted apart, the four-state run
-after reset on the patched RTL and on the final netlist with the kit's cell
-models, the clock report, the hold check across clock edges with the
-register files in `shift`, the grade's bus report, the reset report, the
-SLVT share, utilization, the floorplan and layout check and the spare-cell
-report, each with its fault run. The four-state run of releases 1.0 to 2.0
-simulates rtl/, and that of release 2.1 the patched copy in
-build/eco2/src/rtl and the final netlist. The netlist run does not judge the
-scan outputs, which no reset clears in `func` (runs/025_eco2.rst).
+Release 2.1 (commit 25d03ed) added DBGCTL by an ECO on release 2.0's routed
+database with 71 groups of spare cells, release 2.2 (commit 062fa56) its
+PAUSE bit in metal only with those spares, and release 2.3 (commit 9ff52cc)
+mended erratum E-1 by a functional ECO on release 2.2's. Each was signed off
+in full with its own configuration (signoff/orillia_dbc_1g2_eco2.toml to
+_eco4.toml) and views (views/1g2_eco2 to views/1g2_eco4), and each carries
+errata E-2 to E-6. Their layouts are built by `make eco2`, `make eco3` and
+`make eco4` at commit 36e9db1, whose README gives their targets, figures and
+open items. Their records are runs/025_eco2.rst to runs/030_release_2_3.rst,
+and their pictures doc/layout_eco2.png, doc/layout_eco3.png and
+doc/layout_eco4.png.
 
 ### Release 2.0, 1.2 GHz
 
@@ -544,7 +327,7 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the grade's lock, design and bench at 0.833 ns, its flow through global placement with the floorplan check, its equivalence and its early sign-off, release 2.1's lock, design, bench, coverage and mutants on the patched RTL, release 2.2's on the RTL with both patches and release 2.3's on the RTL with the three patches, in three lanes side by side (the two flows, and the function runs in two lanes of four threads), in about twenty minutes |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the same flow steps on release 2.0's and release 2.4's RTL, release 2.0's lock, design and bench at 0.833 ns, and release 2.4's lock, design, bench, coverage and mutants on the RTL with the four patches, in three lanes side by side (the three flows at eight threads, and the function runs in two lanes of four threads) |
 | `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
 | `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
 | `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
@@ -552,24 +335,13 @@ run.
 | `make report-classes`, `make report-classes-1g2-start` | setup and hold by path class at SS and FF, on the grade's layout or on release 1.1's with the grade's constraints |
 | `make function-1g2`, `make bench-1g2`, `make bench-gate-1g2` | the grade's lock, design and bench in sign-off, the bench alone at 0.833 ns, and the workload on the grade's final netlist |
 | `make layout-image-1g2` | the grade's picture in doc/layout_1g2.png |
-| `make eco2` | release 2.1: the patched sources (`eco2-sources`), their synthesis (`synth-eco2`) and the ECO on a copy of release 2.0's routed database with its GDS in build/eco2/final, in about three minutes once release 2.0 is built |
-| `make signoff-eco2` | release 2.1: release 2.0's layout, the ECO, its views, the full sign-off on signoff/orillia_dbc_1g2_eco2.toml and the project's checks on the ECO's layout in build/checks_eco2 |
-| `make handoff-eco2`, `make views-eco2`, `make read-views-eco2`, `make check-pins-eco2` | release 2.1's views in build/eco2/handoff and views/1g2_eco2, read back against sign-off's port slack, and its pins against release 2.0's; the last two have `-fault` targets |
-| `make function-eco2`, `make bench-eco2` | release 2.1's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the patched copies |
-| `make layout-image-eco2` | release 2.1's picture in doc/layout_eco2.png, the ECO's cells and spare groups highlighted |
-| `make eco3` | release 2.2: release 2.1's layout, the sources with both patches (`eco3-sources`), their synthesis (`synth-eco3`) and the metal-only ECO on a copy of release 2.1's routed database with its GDS in build/eco3/final, in about three minutes once release 2.1 is built |
-| `make signoff-eco3` | release 2.2: the ECO, its views, the wiring check and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco3.toml and the project's checks on the ECO's layout in build/checks_eco3 |
-| `make handoff-eco3`, `make views-eco3`, `make read-views-eco3`, `make check-pins-eco3` | release 2.2's views in build/eco3/handoff and views/1g2_eco3, read back against sign-off's port slack, and its pins against release 2.1's; the last two have `-fault` targets |
-| `make check-wiring-eco3`, `make check-wiring-eco3-fault` | every net that the change does not touch against release 2.1's wiring, and a copy with one such net moved, which must fail |
-| `make function-eco3`, `make bench-eco3` | release 2.2's lock, design, bench, coverage and mutants in sign-off, and the bench alone at 0.833 ns on the copies with both patches |
-| `make layout-image-eco3` | release 2.2's picture in doc/layout_eco3.png, the used spares and rerouted nets highlighted |
-| `make eco4` | release 2.3: release 2.2's layout, the sources with the three patches (`eco4-sources`), their synthesis (`synth-eco4`) and the functional ECO on a copy of release 2.2's routed database with its GDS in build/eco4/final, in about five minutes once release 2.2 is built |
-| `make signoff-eco4` | release 2.3: the ECO, its views, the wiring check and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco4.toml and the project's checks on the ECO's layout in build/checks_eco4 |
-| `make handoff-eco4`, `make views-eco4`, `make read-views-eco4`, `make check-pins-eco4` | release 2.3's views in build/eco4/handoff and views/1g2_eco4, read back against sign-off's port slack, and its pins against release 2.2's; the last two have `-fault` targets |
-| `make check-wiring-eco4`, `make check-wiring-eco4-fault` | every net that the change does not touch against release 2.2's wiring, and a copy with one such net moved, which must fail |
-| `make function-eco4`, `make bench-eco4`, `make bench-eco4-e1` | release 2.3's lock, design, bench, coverage and mutants in sign-off, the bench alone at 0.833 ns on the copies with the three patches, and the same bench on release 2.2's RTL, which must report the cases with more than eight records in one packet as open |
-| `make layout-image-eco4` | release 2.3's picture in doc/layout_eco4.png, the new cells, the removed cells' sites and the rerouted nets highlighted |
-| `make check-spares` | the spare-cell report, with `check-spares-fault` and `check-spare-flops-fault` |
+| `make eco5` | release 2.4: the sources with the four patches (`eco5-sources`) and the grade's flow on them, synthesis to GDS in build/eco5/flow/final, in about 22 minutes on eight threads (`floorplan-eco5` to `gds-eco5` run single stages) |
+| `make signoff-eco5` | release 2.4: release 2.0's layout (the frozen check's start), release 2.4's GDS and views, the pin check against release 2.3's abstract and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco5.toml and the project's checks on the layout in build/checks_eco5 |
+| `make handoff-eco5`, `make views-eco5`, `make read-views-eco5`, `make check-pins-eco5` | release 2.4's views in build/eco5/handoff and views/1g2_eco5, read back against sign-off's port slack, and its pins against release 2.3's; the last two have `-fault` targets |
+| `make function-eco5`, `make bench-eco5`, `make bench-eco5-faults` | release 2.4's lock, design, bench, coverage and mutants in sign-off, the bench alone at 0.833 ns on the copies with the four patches, and the mends' cases on release 2.3's RTL, each of which must fail |
+| `make ci-flow-eco5`, `make equiv-eco5`, `make early-eco5`, `make slack-eco5` | release 2.4's flow through global placement with the floorplan check, its equivalence, the early sign-off, and sign-off's slack and electrical checks alone |
+| `make layout-image-eco5` | release 2.4's picture in doc/layout_eco5.png |
+| `make check-spares` | the spare-cell report of a layout with spare cells (releases 2.1 to 2.3), with `check-spares-fault` and `check-spare-flops-fault` |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
 | `make signoff-eco1` | release 1.1: the ECO, its views, the full sign-off on signoff/orillia_dbc_eco1.toml and the project's checks on the ECO layout in build/checks_eco1, which all run whichever fails (`SIGNOFF_ARGS=--record` records the figures) |
@@ -583,7 +355,7 @@ run.
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its section 14 release 2.1, its section 15 release 2.2, its section 16 the errata and its section 17 release 2.3. design.json and design_1g2.json are the design descriptions of the two grades, design_1g2_eco2.json that of release 2.1 on its patched copies and design_1g2_eco3.json that of release 2.2 and design_1g2_eco4.json that of release 2.3.
+doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its sections 14 to 17 releases 2.1 to 2.3, its section 16 the errata and its section 18 release 2.4. design.json and design_1g2.json are the design descriptions of the two grades, and design_1g2_eco2.json to design_1g2_eco5.json those of releases 2.1 to 2.4 on their patched copies.
 
 ## Repository
 
@@ -598,11 +370,12 @@ doc/integration.rst describes how the block is placed and connected in a chip, i
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of the six releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
-| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2, release 2.2's in views/1g2_eco3 and release 2.3's in views/1g2_eco4 |
+| signoff/ | sign-off configurations of the seven releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2, release 2.2's in views/1g2_eco3, release 2.3's in views/1g2_eco4 and release 2.4's in views/1g2_eco5 |
 | eco/eco2/ | release 2.1's patches of the RTL, the model and the testbench, which make applies to copies |
 | eco/eco3/ | release 2.2's patches of the RTL, the model, the testbench and its added tests, applied after release 2.1's |
 | eco/eco4/ | release 2.3's patches of the RTL, the model and the testbench, applied after release 2.2's |
+| eco/eco5/ | release 2.4's patches of the RTL, the model and the testbench, applied after release 2.3's |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
@@ -612,6 +385,6 @@ The installed sign-off command `signoff` is required. It is the project's
 sign-off, and only its SIGNOFF PASS counts. The synthesis, place-and-route,
 simulation and equivalence tools are listed with their versions, and the step
 each runs, in tools/README.rst. OpenROAD, Verilator, Yosys and KLayout are also
-needed, rumur for the protocol models, and the z3 solver for the ECOs' edit
-lists and spare mapping (`make eco2`, `make eco3`, `make eco4`). scripts/install_packages.sh
+needed, rumur for the protocol models, and the z3 solver for the edit lists
+and spare mapping of the ECOs of releases 2.1 to 2.3 (at commit 36e9db1). scripts/install_packages.sh
 installs the Debian packages that the checks use.
