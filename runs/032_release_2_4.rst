@@ -130,7 +130,10 @@ fault runs failed as they must. ``make bench-eco5-faults`` failed every one
 of the fifteen cases on release 2.3's RTL, as it must.
 
 Run 102, the CI command on a clean clone of ba1cd4a, ended with exit 0 in
-16 min 38 s.
+16 min 38 s. Run 103 ran it again on a clean clone of f0a95a8, which holds
+this record's first form, with an empty HOME and the system's PATH, and
+ended with exit 0 in 21 min 29 s. Its floorplan target for release 2.4
+printed the listed miss (53.97%) and passed the placed layout's checks.
 
 5 Not run or open
 =================

@@ -103,3 +103,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 100,release 2.4 from a clean clone of 561a2ea (make gds-eco5 at six threads),,,,,,,,,,032_release_2_4.rst
 101,release 2.4's project checks and fault runs; views read back; bench-eco5-faults,,,,,,,,,,032_release_2_4.rst
 102,CI command from a clean clone of ba1cd4a,,,,,,,,,,032_release_2_4.rst
+103,CI command from a clean clone of f0a95a8 with an empty HOME and the system's PATH,,,,,,,,,,032_release_2_4.rst

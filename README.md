@@ -76,8 +76,9 @@ missing release 1.1 layout for the hold check's fault runs, so release
 run again in run 101: nine of the ten pass, and check-utilization fails on
 the floorplan's 53.97%, the miss that signoff/pending lists. All seven
 fault runs failed as they must. Run 101 also read the views back and ran `make
-bench-eco5-faults`, and run 102 ran the CI command on a clean clone of
-ba1cd4a in 16 min 38 s.
+bench-eco5-faults`, and runs 102 and 103 ran the CI command on clean
+clones of ba1cd4a and f0a95a8 in 16 min 38 s and 21 min 29 s. The commits
+after f0a95a8 change records only.
 
 The change's targets stand as goals on the bench's figures in its
 configuration, beside those of releases 2.1 to 2.3. The locked limits of the
