@@ -135,6 +135,11 @@ this record's first form, with an empty HOME and the system's PATH, and
 ended with exit 0 in 21 min 29 s. Its floorplan target for release 2.4
 printed the listed miss (53.97%) and passed the placed layout's checks.
 
+Run 104 ran ``signoff run signoff/orillia_dbc_1g2_eco5.toml -j 8 --release``
+on run 098's build at commit 9c2174e: SIGNOFF PASS with 31 checks passed
+(antenna, levels and faults not applicable), the record's 41 items among
+them, in 41 min.
+
 5 Not run or open
 =================
 

@@ -104,3 +104,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 101,release 2.4's project checks and fault runs; views read back; bench-eco5-faults,,,,,,,,,,032_release_2_4.rst
 102,CI command from a clean clone of ba1cd4a,,,,,,,,,,032_release_2_4.rst
 103,CI command from a clean clone of f0a95a8 with an empty HOME and the system's PATH,,,,,,,,,,032_release_2_4.rst
+104,release bars on release 2.4 (signoff --release) on run 098's build,54388,13498.4,57.8,19.6,0.0,577.5,10.2,0,0,032_release_2_4.rst

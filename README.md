@@ -32,7 +32,7 @@ unchanged in flow/ and scripts/ outside this build.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
-| 2.4 | 1.2 GHz | grade's full flow on the RTL with four patches (`make eco5`, build/eco5/flow/final) | views/1g2_eco5 | **SIGNOFF PASS**, 30 checks, recorded (run 099) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 101) |
+| 2.4 | 1.2 GHz | grade's full flow on the RTL with four patches (`make eco5`, build/eco5/flow/final) | views/1g2_eco5 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 099 and 104) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 101) |
 | 2.3 | 1.2 GHz | functional ECO on release 2.2's routed database (`make eco4` at 36e9db1) | views/1g2_eco4 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 088 and 090) | all pass (run 088) |
 | 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3` at 36e9db1) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
 | 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2` at 36e9db1) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
@@ -77,8 +77,9 @@ run again in run 101: nine of the ten pass, and check-utilization fails on
 the floorplan's 53.97%, the miss that signoff/pending lists. All seven
 fault runs failed as they must. Run 101 also read the views back and ran `make
 bench-eco5-faults`, and runs 102 and 103 ran the CI command on clean
-clones of ba1cd4a and f0a95a8 in 16 min 38 s and 21 min 29 s. The commits
-after f0a95a8 change records only.
+clones of ba1cd4a and f0a95a8 in 16 min 38 s and 21 min 29 s. Run 104 passed
+`--release` (31 checks, the record's 41 items among them) on the same build.
+The commits after f0a95a8 change records only.
 
 The change's targets stand as goals on the bench's figures in its
 configuration, beside those of releases 2.1 to 2.3. The locked limits of the
