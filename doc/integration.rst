@@ -1149,7 +1149,7 @@ their margin to the gates of the new registers (runs/029_eco4.rst), and
 Release 2.4 is release 2.3 with errata E-2 to E-6 mended (section 16). It is
 a new run of the grade's flow, the one that made release 2.0, on the RTL
 with the patches of releases 2.1 to 2.4, since a functional ECO on release
-2.3's routed database did not close timing (runs/031_release_2_4.rst). The
+2.3's routed database did not close timing (runs/031_eco5.rst). The
 block takes release 2.3's place in the chip with the same outline, pins,
 supply straps, port budgets and resets, and its abstract equals release
 2.3's byte for byte, so sections 2, 3, 5, 7 to 9, 14.1 and 15.1 hold for
@@ -1243,7 +1243,7 @@ The abstract views/1g2_eco5/orillia_dbc.lef equals release 2.3's byte for
 byte. The ``clk`` tree is new, and its mean arrival lies 11.6 ps above
 release 2.3's at SS and 10.4 ps above at FF, so the chip's clock tree is
 balanced to release 2.4's views, as section 13 gives for the grade, and not
-to release 2.3's.The project's hold check across clock
+to release 2.3's. The project's hold check across clock
 edges gives +11.0 ps on ``clk`` and +17.0 ps on ``pclk`` at FF for every
 edge from an ideal one to that of BUFx2_ASAP7_75t_R, and +18.9 ps at the
 register files' inputs, so the clock ports take the same edges as in
