@@ -779,18 +779,30 @@ of its write requests have been issued.
 
 The TRB where the data ended gets residual length ``TRB length - bytes
 written`` and completion code 13 if the residual is non-zero, else 1. It gets
-its event when it has IOC, or ISP and a non-zero residual. The TD's later TRBs
-get none, even with IOC. This departs from xHCI, which also gives the TD's
-last TRB its event when it has IOC, so software sets ISP on every TRB of an
-OUT TD of several TRBs. ISP gives no event at a residual of 0, so a TD whose
-data ends exactly at the end of a TRB other than its last gets an event only
-when that TRB has IOC.
+its event when it has IOC, or when it has ISP and either the residual is
+non-zero or a packet shorter than 1024 bytes ended the TD there. A short
+packet that ends exactly at the end of a TRB with ISP therefore gives that
+TRB an event with residual 0 and code 1. The TD's later TRBs get none, even
+with IOC. This departs from xHCI, which also gives the TD's last TRB its
+event when it has IOC, so software sets ISP on every TRB of an OUT TD of
+several TRBs.
 
 A zero-length TRB completes when the engine reaches it, before the data of any
 later TRB, so its event can come before the packet that holds that data. Only
 the last TRB of a TD whose TRBs are all zero-length waits for a packet. A
 packet that writes no byte (a zero-length packet) ends the TD in the first of
 its TRBs that still has room, or in its last TRB when none has room.
+
+Where the data ends exactly at the end of a TRB that only zero-length TRBs
+follow in its TD, the outcome depends on the packet. A packet shorter than
+1024 bytes ends the TD at that TRB, which gets its event by the rule above,
+and the zero-length TRBs get none. After a packet of 1024 bytes the engine
+reaches the zero-length TRBs, each completes with its event when it has IOC,
+and the TD ends at its last TRB without waiting for another packet.
+
+Releases 1.0 to 2.4 carry erratum E-7, which loses the event of a TRB with
+ISP where a short packet ends exactly at its end (integration notes, section
+16).
 
 6.6 IN transfers
 ----------------
