@@ -56,13 +56,13 @@ ci:
 ci-flows:
 	$(MAKE) --no-print-directory -j 1 ci-flow equiv early check-floorplan-fault
 	$(MAKE) --no-print-directory -j 1 ci-flow-1g2 equiv-1g2 early-1g2
-	$(MAKE) --no-print-directory -j 1 ci-flow-eco5 equiv-eco5 early-eco5
+	$(MAKE) --no-print-directory -j 1 ci-flow-eco6 equiv-eco6 early-eco6
 
 ci-function:
 	$(MAKE) --no-print-directory -j 1 function function-1g2
 
 ci-function-eco:
-	$(MAKE) --no-print-directory -j 1 function-eco5
+	$(MAKE) --no-print-directory -j 1 function-eco6
 
 # Lock, design description, bench and mutants on the RTL, in a folder of their own
 function:
@@ -610,14 +610,15 @@ include scripts/function_1g2.mk
 include flow/views_1g2.mk
 
 # ============================================================================
-# Release 2.4: the grade's flow on the RTL with the patches of releases 2.1
-# to 2.4, in build/eco5
+# Release 2.5: the grade's flow on the RTL with the patches of releases 2.1
+# to 2.5, in build/eco6
 # ============================================================================
 
 # Releases 2.1 to 2.3 were ECOs on the routed database of the release before
-# them. Release 2.4 is a new run of the grade's flow, which needs none of
-# those ECOs but their RTL, model and testbench patches, so their flows and
-# benches stand in flow/ and scripts/ outside this build.
-include scripts/eco5_sources.mk
-include flow/eco5.mk
-include scripts/eco5_function.mk
+# them, and release 2.4 a run of the grade's flow. Release 2.5 is a new run
+# of that flow, which needs none of those layouts but their RTL, model and
+# testbench patches, so their flows and benches stand in flow/ and scripts/
+# outside this build.
+include scripts/eco6_sources.mk
+include flow/eco6.mk
+include scripts/eco6_function.mk
