@@ -12,13 +12,15 @@ ECO6_BENCH_RUNS := host_pass out_align in_align control errors disable resets ir
 ECO6_EVENT_RUNS := in_align errors disable resets
 
 # The cases of release 2.5's mend, each with the run that holds it. Every
-# one prints a CASE line with its verdict. The last two are the endings at a
-# TRB end that release 2.4 already gave, so they must pass on its RTL too.
+# one prints a CASE line with its verdict. The last three hold endings that
+# release 2.4 already gave, so they must pass on its RTL too.
 ECO6_CASES := out_align:isp_short_first_trb_end out_align:isp_short_middle_trb_end \
               out_align:isp_short_mixed_traffic out_align:isp_short_before_zero_length \
               out_align:isp_short_fills_last_trb out_align:isp_zero_length_packet \
-              out_align:full_packet_at_trb_end out_align:short_packet_inside_trb
-ECO6_KEPT_CASES := out_align:full_packet_at_trb_end out_align:short_packet_inside_trb
+              out_align:full_packet_at_trb_end out_align:short_packet_inside_trb \
+              out_align:zero_length_trbs_reached
+ECO6_KEPT_CASES := out_align:full_packet_at_trb_end out_align:short_packet_inside_trb \
+                   out_align:zero_length_trbs_reached
 ECO6_CASE_RUNS  := $(sort $(foreach case,$(ECO6_CASES),$(firstword $(subst :, ,$(case)))))
 
 # The cases of release 2.4's five mends, which must still pass

@@ -43,7 +43,7 @@
    foreach (td.trbs[i]) begin
 --- a/tb/tb_runs.svh
 +++ b/tb/tb_runs.svh
-@@ -394,10 +394,188 @@
+@@ -394,10 +394,205 @@
  // out_align: OUT data at every buffer offset, short packets and babble
  // ============================================================================
  
@@ -213,6 +213,22 @@
 +  out_case_end();
 +endtask
 +
++// Zero-length IOC TRBs that the engine reaches complete with their events:
++// one that opens a TD, one between TRBs that a packet runs across, and two
++// after a full packet that ends at a TRB end, before the TD's last TRB
++task automatic zero_length_trbs_reached();
++  string name;
++  name = "zero_length_trbs_reached";
++  out_case_begin(name);
++  out_flags_td(name, '{0, 100}, '{1, 1}, '{1, 1}, '{40}, '{0, 1}, '{CC_SUCCESS, CC_SHORT_PACKET}, '{0, 60});
++  out_flags_td({name, ", between TRBs"}, '{100, 0, 200}, '{1, 1, 1}, '{0, 1, 1}, '{150}, '{1, 2},
++               '{CC_SUCCESS, CC_SHORT_PACKET}, '{0, 150});
++  out_flags_td({name, ", after a full packet"}, '{1024, 0, 0, 300}, '{1, 0, 0, 1}, '{0, 1, 1, 1}, '{1024, 50},
++               '{1, 2, 3}, '{CC_SUCCESS, CC_SUCCESS, CC_SHORT_PACKET}, '{0, 0, 250});
++  out_next_td(name);
++  out_case_end();
++endtask
++
 +task automatic out_isp_cases();
 +  isp_short_first_trb_end();
 +  isp_short_middle_trb_end();
@@ -222,6 +238,7 @@
 +  isp_zero_length_packet();
 +  full_packet_at_trb_end();
 +  short_packet_inside_trb();
++  zero_length_trbs_reached();
 +endtask
 +
  task automatic run_out_align();
@@ -232,7 +249,7 @@
  
    // Every start offset, one TRB, a full and a short packet
    for (int offset = 0; offset < 16; offset++) begin
-@@ -448,7 +626,9 @@
+@@ -448,7 +643,9 @@
    out_transfer('{0}, '{0});
  
    // Short packets ending TRBs with ISP and IOC drawn at random, so that some
@@ -243,7 +260,7 @@
    for (int k = 0; k < 24; k++) begin
      int lengths[$];
      int sizes[$];
-@@ -458,6 +638,7 @@
+@@ -458,6 +655,7 @@
      total = 0;
      foreach (lengths[i]) total += lengths[i];
      sizes.push_back($urandom_range(total - 1 < 1 ? 1 : total - 1, 0));
