@@ -205,15 +205,19 @@ $(LAYOUT_DIR)/eco.def: $(STAMPS)/eco.in
 
 FINAL_DIR = $(BUILD)/final
 
-INPUTS_finish  = $(LAYOUT_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl $(FLOW_SETTINGS)
+# The routed database that the fillers go into: the ECO stage's, unless a
+# release adds a stage of its own after it
+FINISH_IN     ?= eco
+
+INPUTS_finish  = $(LAYOUT_DIR)/$(FINISH_IN).odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/finish.tcl $(FLOW_SETTINGS)
 COMMAND_finish = $(ROUTER) flow/finish.tcl
 
-$(STAMPS)/finish.in: $(LAYOUT_DIR)/eco.def
+$(STAMPS)/finish.in: $(LAYOUT_DIR)/$(FINISH_IN).def
 
 finish: $(FINAL_DIR)/orillia_dbc.def
 
 $(FINAL_DIR)/orillia_dbc.def: $(STAMPS)/finish.in
-	$(LAYOUT_ENV) FLOW_IN=$(LAYOUT_DIR)/eco.odb FLOW_FINAL=$(FINAL_DIR) \
+	$(LAYOUT_ENV) FLOW_IN=$(LAYOUT_DIR)/$(FINISH_IN).odb FLOW_FINAL=$(FINAL_DIR) \
 	    $(ROUTER) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(LAYOUT_DIR)/finish.log; false)
 	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/finish.log
 	@grep -E '^slack final' $(LAYOUT_DIR)/finish.log

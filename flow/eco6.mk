@@ -8,8 +8,8 @@
 # there and redoes only when the content of its inputs changes.
 ECO6_FINAL  := $(ECO6_FLOW)/final
 ECO6_LAYOUT := $(ECO6_FLOW)/layout
-ECO6_VARS    = $(filter-out BUILD=%,$(GRADE_VARS)) BUILD=$(ECO6_FLOW) RTL="$(ECO6_RTL)"
-ECO6_STAGES := floorplan place cts route eco finish gds equiv timing
+ECO6_VARS    = $(filter-out BUILD=%,$(GRADE_VARS)) BUILD=$(ECO6_FLOW) RTL="$(ECO6_RTL)" FINISH_IN=buses
+ECO6_STAGES := floorplan place cts route eco buses finish gds equiv timing
 
 .PHONY: eco6 $(addsuffix -eco6,$(ECO6_STAGES)) ci-flow-eco6 check-floorplan-eco6 early-eco6 layout-image-eco6 slack-eco6 checks-eco6 \
         signoff-eco6 function-eco6
@@ -20,6 +20,29 @@ eco6: gds-eco6
 # redone
 $(addsuffix -eco6,$(ECO6_STAGES)): eco6-sources
 	@$(MAKE) --no-print-directory $(ECO6_VARS) $(@:-eco6=)
+
+# ============================================================================
+# Bus cells moved onto their paths, on the routed database
+# ============================================================================
+
+# A stage of release 2.5 alone between the ECO and the fillers. Inside the
+# call above it is one more stage of the grade's flow, and finish takes its
+# database.
+ifeq ($(BUILD),$(ECO6_FLOW))
+INPUTS_buses  = $(LAYOUT_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_SCRIPTS) flow/eco6_buses.tcl $(BUS_SCRIPTS) $(FLOW_SETTINGS)
+COMMAND_buses = $(ROUTER) flow/eco6_buses.tcl
+
+.PHONY: buses
+
+$(STAMPS)/buses.in: $(LAYOUT_DIR)/eco.def
+
+buses: $(LAYOUT_DIR)/buses.def
+
+$(LAYOUT_DIR)/buses.def: $(STAMPS)/buses.in
+	$(LAYOUT_ENV) $(ROUTER) flow/eco6_buses.tcl > $(LAYOUT_DIR)/buses.log 2>&1 || (tail -20 $(LAYOUT_DIR)/buses.log; false)
+	$(ROUTER_LOG_CHECK) $(LAYOUT_DIR)/buses.log
+	@grep -E '^(buses:|slack buses)' $(LAYOUT_DIR)/buses.log
+endif
 
 # ============================================================================
 # Continuous integration
