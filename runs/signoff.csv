@@ -190,3 +190,42 @@ orillia_dbc_1g2-eco5,setup_slack_ns,0.019555
 orillia_dbc_1g2-eco5,synth_cells,44817
 orillia_dbc_1g2-eco5,timed_endpoints,49770
 orillia_dbc_1g2-eco5,wire_length_um,634326
+orillia_dbc_1g2-eco6,bench_bulk_moves_unconfigured,0
+orillia_dbc_1g2-eco6,bench_dbg_min_spacing_change,4
+orillia_dbc_1g2-eco6,bench_dbg_min_spacing_gap0,4
+orillia_dbc_1g2-eco6,bench_dbg_min_spacing_gap1,8
+orillia_dbc_1g2-eco6,bench_dbg_min_spacing_gap2,16
+orillia_dbc_1g2-eco6,bench_dbg_min_spacing_gap3,32
+orillia_dbc_1g2-eco6,bench_dbg_requests_paused,0
+orillia_dbc_1g2-eco6,bench_host_latency_cycles,3
+orillia_dbc_1g2-eco6,bench_host_latency_spread_cycles,0
+orillia_dbc_1g2-eco6,bench_in_event_mismatches,0
+orillia_dbc_1g2-eco6,bench_in_event_trbs_per_packet,1100
+orillia_dbc_1g2-eco6,bench_in_gbps,37.19
+orillia_dbc_1g2-eco6,bench_in_gbps_gap1,38.09
+orillia_dbc_1g2-eco6,bench_in_gbps_gap2,38.09
+orillia_dbc_1g2-eco6,bench_in_gbps_gap3,23.91
+orillia_dbc_1g2-eco6,bench_in_packets_after_hit,0
+orillia_dbc_1g2-eco6,bench_in_tds_open,0
+orillia_dbc_1g2-eco6,bench_out_gbps,20.72
+orillia_dbc_1g2-eco6,bench_out_gbps_gap1,9.72
+orillia_dbc_1g2-eco6,bench_out_gbps_gap2,2.67
+orillia_dbc_1g2-eco6,bench_out_gbps_gap3,0.82
+orillia_dbc_1g2-eco6,bench_pause_count,16
+orillia_dbc_1g2-eco6,bench_pause_resume_max_cycles,51
+orillia_dbc_1g2-eco6,bench_pause_resume_over_bound,0
+orillia_dbc_1g2-eco6,bench_rate_window_end_ns,20182.8
+orillia_dbc_1g2-eco6,bench_rate_window_start_ns,6838.8
+orillia_dbc_1g2-eco6,cell_area_um2,8059.02
+orillia_dbc_1g2-eco6,core_area_um2,23561.9
+orillia_dbc_1g2-eco6,die_area_um2,25474.8
+orillia_dbc_1g2-eco6,excepted_endpoints,352
+orillia_dbc_1g2-eco6,exceptions,10
+orillia_dbc_1g2-eco6,hold_slack_ns,0.009987
+orillia_dbc_1g2-eco6,max_delays_ns,0.833
+orillia_dbc_1g2-eco6,period_ns,0.833
+orillia_dbc_1g2-eco6,power_mw,104.051
+orillia_dbc_1g2-eco6,setup_slack_ns,0.026692
+orillia_dbc_1g2-eco6,synth_cells,44777
+orillia_dbc_1g2-eco6,timed_endpoints,49770
+orillia_dbc_1g2-eco6,wire_length_um,625322
