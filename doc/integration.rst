@@ -968,9 +968,9 @@ The chip's clock tree balances to release 2.2 as it does to release 2.1
 =========
 
 The faults below are present in the releases that each row names. Release
-2.3 mends E-1, and release 2.4 mends E-2 to E-6 (section 18). Software that
-must run on a release with a fault keeps to its workaround. The interface
-specification describes release 2.4.
+2.3 mends E-1, release 2.4 mends E-2 to E-6 (section 18), and release 2.5
+mends E-7 (section 19). Software that must run on a release with a fault
+keeps to its workaround. The interface specification describes release 2.5.
 
 =====  ===============================================  ==============================================
 ID     Case                                             Effect and workaround
@@ -1015,6 +1015,14 @@ E-6    GET_STATUS or GET_INTERFACE to interface 0 of    The request is answered 
                                                         neither request, or takes the STALL as those
                                                         answers. Present in releases 1.0 to 2.3,
                                                         mended in release 2.4.
+E-7    An OUT packet shorter than 1024 bytes that       No Transfer event is written for the TD. Its
+       ends exactly at the end of a TRB with ISP = 1    later TRBs get none either, IOC included, so
+       and IOC = 0                                      software learns neither that the TD ended nor
+                                                        how many bytes it holds. Software gives every
+                                                        OUT TD a single TRB with ISP and IOC set, or
+                                                        sets IOC on every TRB of an OUT TD, so that
+                                                        the TRB where the data ends has IOC. Present
+                                                        in releases 1.0 to 2.4, mended in release 2.5.
 =====  ===============================================  ==============================================
 
 17 Release 2.3: IN events beyond eight records
@@ -1249,3 +1257,88 @@ edge from an ideal one to that of BUFx2_ASAP7_75t_R, and +18.9 ps at the
 register files' inputs, so the clock ports take the same edges as in
 section 13.1. The reset paths use 207.8 of the 233.1 ps that ``rst_n`` has
 from its pin at SS (run 101).
+
+19 Release 2.5: ISP events of short OUT packets
+===============================================
+
+Release 2.5 is release 2.4 with erratum E-7 mended (section 16). It is a new
+run of the grade's flow on the RTL with the patches of releases 2.1 to 2.5,
+since release 2.4 has no spare cells, with one stage more between the ECO
+and the fillers that moves five cells of three host-path bits back onto
+their paths and sizes one bus buffer up (runs/033_release_2_5.rst). The
+block takes release 2.4's place in the chip with the same outline, pins,
+supply straps, port budgets and resets, and its abstract equals release
+2.4's byte for byte, so sections 2, 3, 5, 7 to 9, 14.1 and 15.1 hold for
+it. Its cells, clock trees, scan chains and wiring are new, and it has no
+spare cells. The figures below are of the final layout with SHA-256 prefix
+``c207d18be91ec346``, signed off in run 113 and built again from a clean
+checkout in run 114.
+
+19.1 Behaviour for software
+---------------------------
+
+The registers are those of release 2.2, and no field tells release 2.5 from
+releases 2.2 to 2.4. Where a packet shorter than 1024 bytes ends an OUT TD
+exactly at the end of a TRB with ISP, that TRB gets a Transfer event with
+residual 0 and code 1, as the interface specification gives in section
+6.5. A TD of one TRB that such a packet fills exactly also gets that event
+when the TRB has ISP without IOC. Every other OUT and IN outcome is that of
+release 2.4.
+
+Software written for releases 1.0 to 2.4 runs on release 2.5 unchanged. It
+may see one event more for an OUT TD whose TRBs have ISP, where release 2.4
+gave none. The workaround of E-7 is no longer needed on release 2.5.
+
+19.2 Scan chains
+----------------
+
+The scan chains are stitched anew by location into seven chains of ``clk``
+and one of ``pclk``, with the lengths and polarities of release 2.4's: chain
+0 has 1,496 flops, chain 3 1,491 and inverts, chains 1, 2 and 4 to 6 have
+1,492 each and chain 7 on ``pclk`` has 390 (project's scan chain script, run
+112). All 10,837 scan flops are on the eight chains, and the scan shift
+passed 256 bits through every chain of the final netlist. The order of the
+flops on each chain is new, so the chip's test program takes the chain
+contents from the final netlist.
+
+19.3 Timing and views
+---------------------
+
+Run 113 signed release 2.5 off, and its figures are given in the next table
+beside release 2.4's of run 099. The port figures are the block's own timing
+on sign-off's parasitics, equal to sign-off's port slack within 0.01 ps at
+each corner and mode (hand-off of run 111). The timing models in
+views/1g2_eco6 give them back within 0.5 ps (read-back of run 111).
+
+=============================================  ==================  ==================
+Item                                           Release 2.4         Release 2.5
+=============================================  ==================  ==================
+Setup at SS, ``func``, 833 ps                  +19.6 ps            +26.7 ps
+Hold at FF                                     +10.2 ps            +10.0 ps
+``clk`` arrival at SS / TT / FF                224.0 / 170.1 /     218.6 / 164.1 /
+                                               140.2 ps            133.9 ps
+``pclk`` arrival at SS / TT / FF               124.3 / 95.1 /      123.7 / 94.3 /
+                                               78.6 ps             77.6 ps
+Port registers' clock skew                     10.5 ps of 41.7 ps  7.3 ps of 41.7 ps
+``hc_req_valid`` setup at SS, hold at FF       +209.5, +35.1 ps    +245.4, +26.5 ps
+``fab_req_valid`` setup at SS, hold at FF      +153.4, +56.4 ps    +141.2, +63.5 ps
+``apb_psel`` setup at SS, hold at FF           +4022.1, +25.3 ps   +4088.4, +14.2 ps
+``rst_n`` setup at SS, hold at FF              +25.3, +38.6 ps     +33.4, +40.2 ps
+=============================================  ==================  ==================
+
+The abstract views/1g2_eco6/orillia_dbc.lef equals release 2.4's byte for
+byte. The ``clk`` tree is new, and its mean arrival lies 5.4 ps below
+release 2.4's at SS and 6.3 ps below at FF, so the chip's clock tree is
+balanced to release 2.5's views, as section 13 gives for the grade. The
+project's hold check across clock edges gives +10.5 ps on ``clk`` and +11.8
+ps on ``pclk`` at FF for every edge from an ideal one to that of
+BUFx2_ASAP7_75t_R, and +16.6 ps at the register files' inputs, so the clock
+ports take the same edges as in section 13.1. The reset paths use 200.5 of
+the 233.9 ps that ``rst_n`` has from its pin at SS (run 112).
+
+The model sessions, which leave the driving cell off every input, read
+-1.7 ps at FF and -2.7 ps at SS, where release 2.4's read +7.5 and +26.0
+ps. The misses are the scan inputs ``scan_in[0]`` and ``scan_in[1]`` into
+the first flops of chains 0 and 1, driven by an ideal data edge, which the
+port budgets of section 7 exclude, as section 13.1 gives. With BUFx2_ASAP7_75t_R on every input,
+sign-off's hold is +10.0 ps at FF.
