@@ -105,3 +105,15 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 102,CI command from a clean clone of ba1cd4a,,,,,,,,,,032_release_2_4.rst
 103,CI command from a clean clone of f0a95a8 with an empty HOME and the system's PATH,,,,,,,,,,032_release_2_4.rst
 104,release bars on release 2.4 (signoff --release) on run 098's build,54388,13498.4,57.8,19.6,0.0,577.5,10.2,0,0,032_release_2_4.rst
+105,grade's flow on release 2.5's RTL by make eco6 in the working build (flow timing),,,54.0,26.1,0.0,541.9,10.5,0,0,033_release_2_5.rst
+106,release 2.5's bench: bench-eco6 and bench-eco6-faults; the new line's single changes; release 2.4's workload on release 2.3's and release 2.4's RTL,,,,,,,,,,033_release_2_5.rst
+107,release 2.5's views on run 105's layout and their read-back,,,,,,,,,,033_release_2_5.rst
+108,project's checks on run 105's layout: bus report with four departures and the listed utilization miss,,,,,,,,,,033_release_2_5.rst
+109,sign-off with --record on run 105's layout; stopped after 1408 s once the bus report had failed,,,,,,,,,,033_release_2_5.rst
+110,bus stage on run 105's routed database with fillers and GDS (make gds-eco6; flow timing); bus report passes,,,,26.0,0.0,541.9,10.5,,0,033_release_2_5.rst
+111,release 2.5's views on the final layout; read-back and pin check with their fault runs,,,,,,,,,,033_release_2_5.rst
+112,project's checks and fault runs on the final layout,,,,,,,,,,033_release_2_5.rst
+113,release 2.5 sign-off on run 110's build (recorded),54551,13489.7,57.7,26.7,0.0,549.1,10.0,0,0,033_release_2_5.rst
+114,release 2.5 from a clean clone of 15388c1 (make gds-eco6 at four threads),,,,26.0,0.0,541.9,10.5,,,033_release_2_5.rst
+115,CI command from a clean clone of 3d9cbf5 with an empty HOME and the system's PATH,,,,,,,,,,033_release_2_5.rst
+116,release bars on release 2.5 (signoff --release) on run 110's build,54551,13489.7,57.7,26.7,0.0,549.1,10.0,0,0,033_release_2_5.rst
