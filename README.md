@@ -6,33 +6,36 @@ fixed three-cycle pipeline, while the engine inserts its own ring and data
 traffic into idle request slots and moves packets between target memory and one
 of four root ports. It is one flat ASAP7 block with 20 register-file macros and
 64 outstanding read tags, in two speed grades with one outline and one set of
-pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 to 2.4,
+pins: 1.0 GHz (releases 1.0 and 1.1) and 1.2 GHz (releases 2.0 to 2.5,
 level `orillia_dbc_1g2`). Release 2.1 adds the debug share control register
 DBGCTL, release 2.2 its PAUSE bit, release 2.3 mends erratum E-1 of the IN
-transfers, and release 2.4 mends errata E-2 to E-6 (failed IN reads, a
-reconnect without bus reset, two interface requests) by a new run of the
-grade's flow.
+transfers, release 2.4 mends errata E-2 to E-6 (failed IN reads, a
+reconnect without bus reset, two interface requests), and release 2.5
+mends erratum E-7 (the event of a short OUT packet that ends a TD at the
+end of a TRB), each of the last two by a new run of the grade's flow.
 
-| Release 1.1, 1.0 GHz | Release 2.4, 1.2 GHz |
+| Release 1.1, 1.0 GHz | Release 2.5, 1.2 GHz |
 |---|---|
-| ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.4](doc/layout_eco5.png) |
+| ![Layout of release 1.1](doc/layout.png) | ![Layout of release 2.5](doc/layout_eco6.png) |
 
 Test command: `make ci`
 
 ## Status
 
-Seven releases stand in this repository. Release 2.4 is the 1.2 GHz grade
-with errata E-2 to E-6 mended, made by the grade's full flow on the RTL with
-the patches of releases 2.1 to 2.4, and release 1.1 is the 1.0 GHz product.
+Eight releases stand in this repository. Release 2.5 is the 1.2 GHz grade
+with errata E-2 to E-7 mended, made by the grade's full flow on the RTL with
+the patches of releases 2.1 to 2.5, and release 1.1 is the 1.0 GHz product.
 Releases 2.1 to 2.3 were ECOs on the routed database of the release before
-each, release 2.0 the grade's first layout. Each drops into the same place in
-the chip. Releases 1.0, 1.1, 2.0 and 2.4 build from this checkout, and
-releases 2.1 to 2.3 from commit 36e9db1, whose flows and benches stand
+each, release 2.4 a run of the grade's flow, and release 2.0 the grade's
+first layout. Each drops into the same place in the chip. Releases 1.0,
+1.1, 2.0 and 2.5 build from this checkout, releases 2.1 to 2.3 from commit
+36e9db1 and release 2.4 from commit 991b67b, whose flows and benches stand
 unchanged in flow/ and scripts/ outside this build.
 
 | Release | Grade | Layout | Views | Sign-off | Project checks |
 |---|---|---|---|---|---|
-| 2.4 | 1.2 GHz | grade's full flow on the RTL with four patches (`make eco5`, build/eco5/flow/final) | views/1g2_eco5 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 099 and 104) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 101) |
+| 2.5 | 1.2 GHz | grade's full flow on the RTL with five patches and a bus stage (`make eco6`, build/eco6/flow/final) | views/1g2_eco6 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 113 and 116) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 112) |
+| 2.4 | 1.2 GHz | grade's full flow on the RTL with four patches (`make eco5` at 991b67b) | views/1g2_eco5 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 099 and 104) | all pass but check-utilization, the listed miss of the floorplan's utilization (run 101) |
 | 2.3 | 1.2 GHz | functional ECO on release 2.2's routed database (`make eco4` at 36e9db1) | views/1g2_eco4 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 088 and 090) | all pass (run 088) |
 | 2.2 | 1.2 GHz | ECO in metal only on release 2.1's routed database (`make eco3` at 36e9db1) | views/1g2_eco3 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 080 and 081) | all pass (run 080) |
 | 2.1 | 1.2 GHz | ECO on release 2.0's routed database (`make eco2` at 36e9db1) | views/1g2_eco2 | **SIGNOFF PASS**, 30 checks, recorded, `--release` passed (runs 073 and 075; again in run 082) | all pass (runs 073 and 082) |
@@ -40,101 +43,116 @@ unchanged in flow/ and scripts/ outside this build.
 | 1.1 | 1.0 GHz | ECO on release 1.0's routed database (`make eco1`, build/eco1/final) | views/ | **SIGNOFF PASS**, 30 checks, `--release` passed (runs 044 and 050; 31 checks in runs 066, 074 and 082) | all pass (runs 049, 050, 066, 074 and 082) |
 | 1.0 | 1.0 GHz | full flow of commit 54ccf59 (build/flow/final) | views/release_1_0 | **SIGNOFF PASS**, 29 checks in runs 039 and 041, 30 in runs 050, 066, 074 and 082 | bus report fails on one bit |
 
-### Release 2.4, 1.2 GHz with errata E-2 to E-6 mended
+### Release 2.5, 1.2 GHz with erratum E-7 mended
 
-Release 2.4 is release 2.3 with five faults mended, each present since
-release 1.0 (integration notes, sections 16 and 18). A failed IN data read
-now waits until every earlier packet has been sent before it halts the
-endpoint, so neither its TD nor an earlier one hangs and no packet of the
-failed TD follows the halt (E-2, E-3). Zero-length TRBs that open the TD
-after a failed one keep their events (E-4). Bulk data moves only while PED
-is 1, and a disconnect clears DCR and the device address (E-5). GET_STATUS
-and GET_INTERFACE to interface 0 are answered while the device is
-configured (E-6). The RTL, model and testbench changes are patches in
-eco/eco5/ that make applies after those of releases 2.1 to 2.3.
+Release 2.5 is release 2.4 with one fault mended that every release since
+1.0 carries (integration notes, sections 16 and 19). Where a packet shorter
+than 1024 bytes ended an OUT TD exactly at the end of a TRB, that TRB got no
+Transfer event even with ISP, so the TD could end with no event at all
+(E-7). Such a TRB now gets its event with residual 0 and code 1 (interface
+specification, section 6.5). The RTL, model and testbench changes are
+patches in eco/eco6/ that make applies after those of releases 2.1 to 2.4.
 
-A functional ECO on release 2.3's routed database missed setup in all five
-of its runs, by 3.6 ps at best in sign-off's timing, on the IN unit's reset
-and packet position paths (runs/031_eco5.rst). Release 2.4 is therefore a
-new run of the grade's flow, the one that made release 2.0, on the RTL with
-the four patches (`make eco5`). Its outline, pins and abstract equal release
-2.3's, and its cells, clock trees, scan chains and wiring are new. It places
-no spare cells. Its record is runs/032_release_2_4.rst.
+Release 2.4 has no spare cells, so release 2.5 is a new run of the grade's
+flow on the RTL with the five patches (`make eco6`), as release 2.4 was. Its
+outline, pins and abstract equal release 2.4's, and its cells, clock trees,
+scan chains and wiring are new. The first layout (run 105) met timing, but
+the project's bus report found three host-path bits with a cell off their
+line and one bus buffer too weak for its wire (run 108). A stage of release
+2.5's own between the ECO and the fillers, flow/eco6_buses.tcl, moves those
+five cells back onto their lines and sizes the buffer up on the routed
+database, after which every segment is as planned (run 110). Its record is
+runs/033_release_2_5.rst.
 
-Release 2.4's layout was built three times with the same result: run 097
-in a scratch folder at six threads, run 098 by `make eco5` in the working
-build, and run 100 from a clean clone of commit 561a2ea with an empty build
-folder and an empty HOME (`make gds-eco5`, 22 min 30 s). Each gave the final
-DEF `58f34fd65a2e0fb7` and the final netlist `f85846a33035ceb7`. Run 099 ran
-`make signoff-eco5 SIGNOFF_ARGS=--record` on run 098's build at commit
-05c197d: SIGNOFF PASS on signoff/orillia_dbc_1g2_eco5.toml with 30 checks
-passed (antenna, levels, faults and record not applicable), frozen and the
-22 goals among them, and 39 figures recorded in runs/signoff.csv under
-`orillia_dbc_1g2-eco5`. The project's checks of run 099 stopped on a
-missing release 1.1 layout for the hold check's fault runs, so release
-2.4's checks name release 2.0's layout, as the ECO releases did, and were
-run again in run 101: nine of the ten pass, and check-utilization fails on
-the floorplan's 53.97%, the miss that signoff/pending lists. All seven
-fault runs failed as they must. Run 101 also read the views back and ran `make
-bench-eco5-faults`, and runs 102 and 103 ran the CI command on clean
-clones of ba1cd4a and f0a95a8 in 16 min 38 s and 21 min 29 s. Run 104 passed
-`--release` (31 checks, the record's 41 items among them) on the same build.
-The commits after f0a95a8 change records only.
+The final DEF `c207d18be91ec346` and netlist `fc406551a3ac688d` came out
+the same from `make gds-eco6` in the working build at eight threads (run
+110) and from a clean clone of commit 15388c1 with an empty build folder
+and an empty HOME at four threads (run 114, 39 min 22 s). Run 113 ran
+`signoff run signoff/orillia_dbc_1g2_eco6.toml -j 8 --record` on that build
+at commit 3d9cbf5: SIGNOFF PASS with 30 checks passed (antenna, levels,
+faults and record not applicable), frozen and the 22 goals among them, and
+39 figures recorded in runs/signoff.csv under `orillia_dbc_1g2-eco6`. Run
+112 ran the project's checks: nine of the ten pass, and check-utilization
+fails on the floorplan's 53.95%, the miss that signoff/pending lists. All
+seven fault runs failed as they must. Run 111 wrote and read back the views,
+run 115 ran the CI command on a clean clone of 3d9cbf5 in 26 min 8 s, and
+run 116 passed `--release` on the same build (31 checks, the record's 41
+items among them).
 
-The change's targets stand as goals on the bench's figures in its
-configuration, beside those of releases 2.1 to 2.3. The locked limits of the
-grade stay as they are. The next table compares the targets with their
-figures.
+The change's targets are the bench's cases and the goals of releases 2.1
+to 2.4, which stand in its configuration. The locked limits of the grade
+stay as they are. The next table compares the targets with their figures,
+from run 113 unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Failed IN read behind queued packets, both forms of E-2 | every TD ends, code 2 event and HIT after the earlier packets | 7 cases pass; each fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
-| Packets of a failed TD after its HIT (E-3) | 0 | 0 in every run (`bench_max_in_packets_after_hit`) | run 099 (goals) |
-| Events of zero-length TRBs opening the next TD (E-4) | each written, in ring order | 3 cases pass; each fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
-| Bulk data while PED or DCR is 0 (E-5) | 0 | 0 in every run (`bench_max_bulk_moves_unconfigured`) | run 099 (goals) |
-| GET_STATUS and GET_INTERFACE to interface 0 (E-6) | answered while configured, STALL otherwise | case passes; fails on release 2.3's RTL | bench, run 099; `make bench-eco5-faults`, run 101 |
-| Releases 2.1 to 2.3's goals | as before | spacing 4 / 8 / 16 / 32 and 4; 16 pauses, 0 paused requests, resume at most 51 cycles; 0 open IN TDs and 0 event mismatches; 1,100 event TRBs in one packet | run 099 (goals) |
-| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 37.19, OUT 20.72 Gb/s (the bench's stimulus moved; the same bench gives the same on release 2.3's RTL) | run 099; run 097 |
-| Host-path latency and spread | 3 cycles, spread 0 | 3 cycles, spread 0 | run 099 (goals) |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +19.6 ps (release 2.3 +18.8 ps) | sign-off, run 099 |
-| Hold at FF, 8 ps uncertainty | 0 ps | +10.2 ps | sign-off, run 099 |
-| Scan shift mode | 100 MHz | setup +577.5 ps at SS, hold +10.2 ps at FF | sign-off, run 099 |
-| Scan chains | every flop on a chain of its clock | 10,837 scan flops on 8 chains of 390 to 1,496 flops; shift passes through each | scan check, run 101 |
-| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +209.5 ps at SS, hold +35.1 ps at FF; `fab_req_valid` +153.4, +56.4 ps; `apb_psel` +4022.1, +25.3 ps | block's own timing on sign-off's parasitics, equal to sign-off's within 0.01 ps, run 098 |
-| `rst_n` from the north pin | 500 ps budget | setup +25.3 ps at SS, hold +38.6 ps at FF; 207.8 of 233.1 ps used | reset report, run 101 |
-| Views | abstract as released, models within 2 ps of sign-off | abstract equal to release 2.3's byte for byte (1,159 pins); models read back within 0.6 ps at both corners and modes | `make check-pins-eco5`, run 099; `make read-views-eco5`, run 101 |
-| Outline and pins | release 2.3's | kept (frozen: ports, pins, pin order, outline against release 2.0) | sign-off, run 099 |
-| Starting utilization | 53% | 53.97% at the floorplan (check window 52.5 to 53.5%): missed, listed in signoff/pending | floorplan check, run 098 |
-| Utilization, SLVT share | at most 35% SLVT | 57.8% final; SLVT 5.0% (2,702 of 54,388 cells) | sign-off and project checks, runs 099 and 101 |
-| Static IR drop, 3 mW per macro added | at most 3% per rail | 1.01% (7.09 mV) at 104.28 mW over the GAP = 0 window (estimate) | sign-off, run 099 |
-| DRC and LVS | clean | 0 violations, 0 router violations | sign-off, run 099 |
-| Size | about 48,000 cells | 44,817 synthesized, 44,750 logic cells and 54,388 placed | sign-off, run 099 |
-| Function | the RTL with the four patches | final netlist equal to the RTL and to its synthesis | sign-off's equiv and rtl, run 099 |
-| Coverage and mutants | sign-off's bars | 98.8% lines, 98.5% branches; 30 of 30, 19 of 20 in control logic; the new logic's 63 single changes: 56 caught, 7 argued | run 099; test plan, section 12 |
+| ISP event where a short OUT packet ends a TD at the end of a TRB (E-7) | event with residual 0 and code 1 | 6 cases pass; each fails on release 2.4's RTL | bench, run 113; `make bench-eco6-faults`, run 106 |
+| OUT endings that release 2.4 gave | unchanged | 3 cases pass on release 2.4's and release 2.5's RTL | `make bench-eco6` and `make bench-eco6-faults`, run 106 |
+| Goals of releases 2.1 to 2.4 | as before | spacing 4 / 8 / 16 / 32 and 4; 16 pauses, 0 paused requests, resume at most 51 cycles; 0 open IN TDs and 0 event mismatches; 1,100 event TRBs in one packet; 0 bulk moves while unconfigured, 0 packets after HIT | goals |
+| IN and OUT at GAP = 0 | IN at least 34.56, OUT at least 10 Gb/s | IN 37.19, OUT 20.72 Gb/s | bench |
+| Host-path latency and spread | 3 cycles, spread 0 | 3 cycles, spread 0 | goals |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps (1.2 GHz) | setup +26.7 ps (release 2.4 +19.6 ps) | sign-off |
+| Hold at FF, 8 ps uncertainty | 0 ps | +10.0 ps | sign-off |
+| Hold at FF for any clock edge from ideal to BUFx2 | 0 ps | +10.5 ps (`clk`), +11.8 ps (`pclk`), register files +16.6 ps | hold check across edges, run 112 |
+| Scan shift mode | 100 MHz | setup +549.1 ps at SS, hold +10.0 ps at FF | sign-off |
+| Scan chains | every flop on a chain of its clock | 10,837 scan flops on 8 chains of 390 to 1,496 flops; shift passes through each | scan check, run 112 |
+| Port budgets (west, east, APB) | 350, 500 ps, 5 ns | `hc_req_valid` setup +245.4 ps at SS, hold +26.5 ps at FF; `fab_req_valid` +141.2, +63.5 ps; `apb_psel` +4088.4, +14.2 ps | block's own timing on sign-off's parasitics, equal to sign-off's within 0.01 ps, run 111 |
+| `rst_n` from the north pin | 500 ps budget | setup +33.4 ps at SS, hold +40.2 ps at FF; 200.5 of 233.9 ps used | reset report, run 112 |
+| Bus plan of the grade | routed buses follow it | 27 of 27 segments as planned (4 departures before the bus stage, run 108) | bus report, run 112 |
+| Views | abstract as released, models within 2 ps of sign-off | abstract equal to release 2.4's byte for byte (1,159 pins); models read back within 0.5 ps at both corners and modes | `make check-pins-eco6` and `make read-views-eco6`, run 111 |
+| Outline and pins | release 2.4's | kept (frozen: ports, pins, pin order, outline against release 2.0) | sign-off |
+| Starting utilization | 53% | 53.95% at the floorplan (check window 52.5 to 53.5%): missed, listed in signoff/pending | floorplan check, run 105 |
+| Utilization, SLVT share | at most 35% SLVT | 57.7% final; SLVT 7.0% (3,809 of 54,551 cells) | sign-off; project checks, run 112 |
+| Static IR drop, 3 mW per macro added | at most 3% per rail | 0.98% (6.83 mV) at 104.05 mW over the GAP = 0 window (estimate) | sign-off |
+| DRC and LVS | clean | 0 violations, 0 router violations | sign-off |
+| Size | about 48,000 cells | 44,777 synthesized, 44,719 logic cells and 54,551 placed | sign-off |
+| Function | the RTL with the five patches | final netlist equal to the RTL and to its synthesis | sign-off's equiv and rtl |
+| Coverage and mutants | sign-off's bars | 98.8% lines, 98.5% branches; 30 of 30, 19 of 20 in control logic; the new line's 13 single changes: 12 caught, 1 proved equal at the unit's registers | sign-off; test plan, section 13.6 |
 
-Open items of release 2.4:
+Open items of release 2.5:
 
-- The floorplan starts at 53.97% utilization, above the check's window
+- The floorplan starts at 53.95% utilization, above the check's window
   around the specification's 53%, since the outline is fixed and releases
-  2.1 to 2.4 added 132.1 um2 of cells. It stands in signoff/pending, and
+  2.1 to 2.5 added 128.4 um2 of cells. It stands in signoff/pending, and
   no attempt to shrink the logic was made.
-- The release has no spare cells. A later fix in metal only has none to
-  use, where releases 2.1 to 2.3 had 71 groups.
-- The `clk` tree's insertion at SS is 224.0 ps, 11.6 ps above release
-  2.3's, so the chip's clock tree must be balanced to the new views
-  (integration notes, section 18.3).
-- The bench's twelve runs take 37.4 s in sign-off against its 40 s, a small
-  margin on a loaded machine.
-- The specification does not say how GET_STATUS, GET_CONFIGURATION and
-  GET_INTERFACE with a non-zero wValue are answered. The RTL answers them
-  as with 0, the model stalls them, and no test sends one.
-- Seven single changes of the new logic survive with written reasons, and
-  one case (`zero_length_at_drop`) hits its target cycle in one of its 17
-  rounds (test plan, section 12). Mutant 106 of sign-off's draw stays
-  listed.
-- Releases 2.1 to 2.3 were not signed off again in this change. Their
-  layouts build at commit 36e9db1, where run 088 of release 2.3 rebuilt
-  them.
+- The release has no spare cells, so a later fix in metal only has none to
+  use.
+- The `clk` tree's insertion at SS is 218.6 ps, 5.4 ps below release 2.4's,
+  so the chip's clock tree must be balanced to the new views (integration
+  notes, section 19.3).
+- The bench's twelve runs took 46 s in sign-off against the 40 s above which
+  its gate-level and mutant runs grow slow, on a loaded machine. The check
+  passed with that note, and the margin of release 2.4 (37.4 s) is gone.
+- The bus stage names the cells of run 105's routed database and stops on
+  any other, so a change that reruns the flow must write its moves anew
+  from that run's bus report.
+- The specification does not say whether a packet that overruns a TD whose
+  data ends before zero-length TRBs gets its code 3 event at the TRB where
+  the data ended or at the TD's last TRB. The model gives the first, the
+  RTL the second, and no test sends it (test plan, section 13.7). Nor does
+  it say how GET_STATUS, GET_CONFIGURATION and GET_INTERFACE with a non-zero
+  wValue are answered; the RTL answers them as with 0, the model stalls
+  them, and no test sends one.
+- Seven single changes of release 2.4's logic survive with written reasons
+  (test plan, section 12), and mutant 106 of sign-off's draw stays listed.
+- Releases 2.1 to 2.4 were not signed off again in this change. Release
+  2.4's layout builds at commit 991b67b, where runs 099 to 104 signed it
+  off.
+
+### Release 2.4, 1.2 GHz with errata E-2 to E-6 mended
+
+Release 2.4 (commit f0a95a8, with run records to 991b67b) mended errata E-2
+to E-6 (failed IN reads, a reconnect without bus reset, two interface
+requests) by a new run of the grade's flow, after a functional ECO on
+release 2.3's routed database had missed setup in five runs
+(runs/031_eco5.rst). It gave SIGNOFF PASS on
+signoff/orillia_dbc_1g2_eco5.toml with setup +19.6 ps and hold +10.2 ps
+(run 099) and passed `--release` (run 104), with the floorplan's 53.97%
+utilization listed. It carries erratum E-7. Its flow and bench
+(flow/eco5.mk, scripts/eco5_sources.mk and scripts/eco5_function.mk) build
+at commit 991b67b, whose README gives its targets, figures and open items.
+Its record is runs/032_release_2_4.rst, its views views/1g2_eco5 and its
+picture doc/layout_eco5.png.
 
 ### Releases 2.1 to 2.3, 1.2 GHz by ECO
 
@@ -144,7 +162,7 @@ PAUSE bit in metal only with those spares, and release 2.3 (commit 9ff52cc)
 mended erratum E-1 by a functional ECO on release 2.2's. Each was signed off
 in full with its own configuration (signoff/orillia_dbc_1g2_eco2.toml to
 _eco4.toml) and views (views/1g2_eco2 to views/1g2_eco4), and each carries
-errata E-2 to E-6. Their layouts are built by `make eco2`, `make eco3` and
+errata E-2 to E-7. Their layouts are built by `make eco2`, `make eco3` and
 `make eco4` at commit 36e9db1, whose README gives their targets, figures and
 open items. Their records are runs/025_eco2.rst to runs/030_release_2_3.rst,
 and their pictures doc/layout_eco2.png, doc/layout_eco3.png and
@@ -329,7 +347,7 @@ run.
 
 | Command | Result |
 |---|---|
-| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the same flow steps on release 2.0's and release 2.4's RTL, release 2.0's lock, design and bench at 0.833 ns, and release 2.4's lock, design, bench, coverage and mutants on the RTL with the four patches, in three lanes side by side (the three flows at eight threads, and the function runs in two lanes of four threads) |
+| `make ci` | sign-off's lock, design, bench and mutant checks, synthesis through global placement with the floorplan and scan check and its fault run, equivalence of the placed netlist and the early sign-off, then the same flow steps on release 2.0's and release 2.5's RTL, release 2.0's lock, design and bench at 0.833 ns, and release 2.5's lock, design, bench, coverage and mutants on the RTL with the five patches, in three lanes side by side (the three flows at eight threads, and the function runs in two lanes of four threads) |
 | `make gds-1g2` | release 2.0: the grade's synthesis, layout and GDS in build/1g2/flow/final, with the settings of tools/synth_1g2.tcl and flow/settings_1g2.tcl, in about thirteen minutes on eight threads (`synth-1g2` to `finish-1g2` run single stages) |
 | `make signoff-1g2` | release 2.0: release 1.1's layout (the frozen check's start), the grade's GDS and views, the full sign-off on signoff/orillia_dbc_1g2.toml and the project's checks on the grade's layout in build/checks_1g2 |
 | `make handoff-1g2`, `make views-1g2` | the grade's views in build/1g2/handoff from sign-off's own parasitics, and the copy of its abstract and timing models to views/1g2 |
@@ -337,12 +355,12 @@ run.
 | `make report-classes`, `make report-classes-1g2-start` | setup and hold by path class at SS and FF, on the grade's layout or on release 1.1's with the grade's constraints |
 | `make function-1g2`, `make bench-1g2`, `make bench-gate-1g2` | the grade's lock, design and bench in sign-off, the bench alone at 0.833 ns, and the workload on the grade's final netlist |
 | `make layout-image-1g2` | the grade's picture in doc/layout_1g2.png |
-| `make eco5` | release 2.4: the sources with the four patches (`eco5-sources`) and the grade's flow on them, synthesis to GDS in build/eco5/flow/final, in about 22 minutes on eight threads (`floorplan-eco5` to `gds-eco5` run single stages) |
-| `make signoff-eco5` | release 2.4: release 2.0's layout (the frozen check's start), release 2.4's GDS and views, the pin check against release 2.3's abstract and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco5.toml and the project's checks on the layout in build/checks_eco5 |
-| `make handoff-eco5`, `make views-eco5`, `make read-views-eco5`, `make check-pins-eco5` | release 2.4's views in build/eco5/handoff and views/1g2_eco5, read back against sign-off's port slack, and its pins against release 2.3's; the last two have `-fault` targets |
-| `make function-eco5`, `make bench-eco5`, `make bench-eco5-faults` | release 2.4's lock, design, bench, coverage and mutants in sign-off, the bench alone at 0.833 ns on the copies with the four patches, and the mends' cases on release 2.3's RTL, each of which must fail |
-| `make ci-flow-eco5`, `make equiv-eco5`, `make early-eco5`, `make slack-eco5` | release 2.4's flow through global placement with the floorplan check, its equivalence, the early sign-off, and sign-off's slack and electrical checks alone |
-| `make layout-image-eco5` | release 2.4's picture in doc/layout_eco5.png |
+| `make eco6` | release 2.5: the sources with the five patches (`eco6-sources`) and the grade's flow on them with the bus stage, synthesis to GDS in build/eco6/flow/final, in about 23 minutes on eight threads (`floorplan-eco6` to `gds-eco6` run single stages, `buses-eco6` the bus stage) |
+| `make signoff-eco6` | release 2.5: release 2.0's layout (the frozen check's start), release 2.5's GDS and views, the pin check against release 2.4's abstract and its fault run, the full sign-off on signoff/orillia_dbc_1g2_eco6.toml and the project's checks on the layout in build/checks_eco6 |
+| `make handoff-eco6`, `make views-eco6`, `make read-views-eco6`, `make check-pins-eco6` | release 2.5's views in build/eco6/handoff and views/1g2_eco6, read back against sign-off's port slack, and its pins against release 2.4's; the last two have `-fault` targets |
+| `make function-eco6`, `make bench-eco6`, `make bench-eco6-faults` | release 2.5's lock, design, bench, coverage and mutants in sign-off, the bench alone at 0.833 ns on the copies with the five patches, and the mend's cases on release 2.4's RTL, where each new case must fail and each kept ending pass |
+| `make ci-flow-eco6`, `make equiv-eco6`, `make early-eco6`, `make slack-eco6` | release 2.5's flow through global placement with the floorplan check, its equivalence, the early sign-off, and sign-off's slack and electrical checks alone |
+| `make layout-image-eco6` | release 2.5's picture in doc/layout_eco6.png |
 | `make check-spares` | the spare-cell report of a layout with spare cells (releases 2.1 to 2.3), with `check-spares-fault` and `check-spare-flops-fault` |
 | `make gds` | release 1.0: synthesis, layout and the streamed GDS in build/flow/final, in about seven minutes on eight threads |
 | `make eco1` | release 1.1: the ECO on a copy of release 1.0's routed database and its GDS in build/eco1/final, in about five minutes more |
@@ -357,7 +375,7 @@ run.
 | `make bench`, `make model` | the testbench alone, and the protocol models |
 | `make bench-gate`, `make bench-tags16` | the workload on release 1.0's final netlist (`GATE_FINAL=build/eco1/final` for release 1.1's), and at 16 tags |
 
-doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its sections 14 to 17 releases 2.1 to 2.3, its section 16 the errata and its section 18 release 2.4. design.json and design_1g2.json are the design descriptions of the two grades, and design_1g2_eco2.json to design_1g2_eco5.json those of releases 2.1 to 2.4 on their patched copies.
+doc/integration.rst describes how the block is placed and connected in a chip, its section 13 the grade, its sections 14 to 17 releases 2.1 to 2.3, its section 16 the errata, its section 18 release 2.4 and its section 19 release 2.5. design.json and design_1g2.json are the design descriptions of the two grades, and design_1g2_eco2.json to design_1g2_eco6.json those of releases 2.1 to 2.5 on their patched copies.
 
 ## Repository
 
@@ -372,12 +390,13 @@ doc/integration.rst describes how the block is placed and connected in a chip, i
 | flow/ | floorplan, power grid, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | scripts/ | the project's own checks and small flow helpers |
 | tools/ | tool commands, synthesis script, hooks and versions |
-| signoff/ | sign-off configurations of the seven releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
-| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2, release 2.2's in views/1g2_eco3, release 2.3's in views/1g2_eco4 and release 2.4's in views/1g2_eco5 |
+| signoff/ | sign-off configurations of the eight releases, the 1.0 GHz releases' shared settings, locked limits of both grades, pending items |
+| views/ | release 1.1's LEF abstract and timing models, release 1.0's in views/release_1_0, release 2.0's in views/1g2, release 2.1's in views/1g2_eco2, release 2.2's in views/1g2_eco3, release 2.3's in views/1g2_eco4, release 2.4's in views/1g2_eco5 and release 2.5's in views/1g2_eco6 |
 | eco/eco2/ | release 2.1's patches of the RTL, the model and the testbench, which make applies to copies |
 | eco/eco3/ | release 2.2's patches of the RTL, the model, the testbench and its added tests, applied after release 2.1's |
 | eco/eco4/ | release 2.3's patches of the RTL, the model and the testbench, applied after release 2.2's |
 | eco/eco5/ | release 2.4's patches of the RTL, the model and the testbench, applied after release 2.3's |
+| eco/eco6/ | release 2.5's patches of the RTL, the model and the testbench, applied after release 2.4's |
 | doc/ | interface specification, plan, design review, protocol models, bus plan, integration notes |
 | runs/ | run table, run records and the sign-off record |
 
