@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 033_release_2_5.rst : release 2.5 by the grade's flow, runs 105 to 116
+.. 033_release_2_5.rst : release 2.5 by the grade's flow, runs 105 to 117
 .. ----------------------------------------------------------------------------
 
 =================================================
-Release 2.5 by the grade's flow: runs 105 to 116
+Release 2.5 by the grade's flow: runs 105 to 117
 =================================================
 
 1 Change
@@ -172,6 +172,10 @@ miss (53.95%) and passed the placed layout's checks, and its function lane
 passed release 2.5's lock, design, bench (47 s of runs), coverage and
 mutants.
 
+Run 117 ran the CI command again on a clean clone of d8b9c0f, which holds
+this record's first form, with an empty HOME and the system's PATH, on an
+otherwise idle machine: exit 0 in 19 min 1 s, with 43 s of bench runs.
+
 Run 116 ran ``signoff run signoff/orillia_dbc_1g2_eco6.toml -j 8 --release``
 on run 110's build at commit 25419a7, which holds run 113's record: SIGNOFF
 PASS with 31 checks passed (antenna, levels and faults not applicable), the
@@ -184,7 +188,7 @@ The specification's starting utilization of 53% is missed at 53.95%
 (signoff/pending), with no attempt to shrink the logic. Release 2.5 places
 no spare cells. Its ``clk`` insertion differs from release 2.4's, so the
 chip balances to the new views. The bench's runs took 42 to 47 s in the
-sign-off and CI runs of this session on a loaded machine, over the 40 s
+sign-off and CI runs of this session, over the 40 s
 that sign-off notes. The bus stage is written for run 105's routed
 database and stops on any other. Releases 2.1 to 2.4 were not signed off
 again, and the protocol models were not run, since no message or pipeline

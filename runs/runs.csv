@@ -117,3 +117,4 @@ run,stage,cells,area_um2,utilization_pct,setup_wns_func_ps,setup_tns_func_ps,set
 114,release 2.5 from a clean clone of 15388c1 (make gds-eco6 at four threads),,,,26.0,0.0,541.9,10.5,,,033_release_2_5.rst
 115,CI command from a clean clone of 3d9cbf5 with an empty HOME and the system's PATH,,,,,,,,,,033_release_2_5.rst
 116,release bars on release 2.5 (signoff --release) on run 110's build,54551,13489.7,57.7,26.7,0.0,549.1,10.0,0,0,033_release_2_5.rst
+117,CI command from a clean clone of d8b9c0f with an empty HOME and the system's PATH,,,,,,,,,,033_release_2_5.rst

@@ -75,9 +75,10 @@ faults and record not applicable), frozen and the 22 goals among them, and
 112 ran the project's checks: nine of the ten pass, and check-utilization
 fails on the floorplan's 53.95%, the miss that signoff/pending lists. All
 seven fault runs failed as they must. Run 111 wrote and read back the views,
-run 115 ran the CI command on a clean clone of 3d9cbf5 in 26 min 8 s, and
-run 116 passed `--release` on the same build (31 checks, the record's 41
-items among them).
+runs 115 and 117 ran the CI command on clean clones of 3d9cbf5 and d8b9c0f
+in 26 min 8 s and 19 min 1 s, and run 116 passed `--release` on the same
+build (31 checks, the record's 41 items among them). The commits after
+d8b9c0f change records only.
 
 The change's targets are the bench's cases and the goals of releases 2.1
 to 2.4, which stand in its configuration. The locked limits of the grade
